@@ -1,0 +1,16 @@
+# SM register file: build, test and sign-off
+SHELL := /bin/bash
+BUILD ?= build
+REVISION ?= base
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "targets: bench synth place route signoff model formal ci"
+
+-include tools/tools.mk
+-include tb/bench.mk
+-include flow/flow.mk
+-include protocol/model.mk
+-include formal/formal.mk
