@@ -1,0 +1,82 @@
+# Quadrant partition smrf_quad, in ps and fF
+# SIGNOFF_MODE selects func or shift. Without it (the flow) the functional
+# clock and budgets apply and scan_en is left free.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+if {$mode ni {flow func shift}} {
+    error "smrf_quad.sdc: unknown mode $mode"
+}
+
+# core_clk, the gated root clock from the top
+if {$mode eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 714
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The bank macro has a typical view only, so it gets twice the cell derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# test modes
+if {$mode eq "func"} {
+    # Functional mode: no shift, clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode: scan flops take their scan inputs and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+proc port_budget {kind reference delay ports} {
+    set_${kind}_delay {*}$reference -max $delay $ports
+    set_${kind}_delay {*}$reference -min 0 $ports
+}
+
+if {$mode eq "shift"} {
+    port_budget input $core 5000 [all_inputs -no_clocks]
+    port_budget output $core 5000 [all_outputs]
+} else {
+    # scheduler, north edge
+    port_budget input $core 420 [get_ports {op_valid op_unit op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}]
+    port_budget output $core 440 [get_ports op_ready]
+
+    # ALU pipe, outer edge
+    port_budget input $core 345 [get_ports alu_res_*]
+    port_budget output $core 345 [get_ports alu_opd_*]
+
+    # SFU partition links
+    port_budget input $core 357 [get_ports {sfu_opd_credit sfu_res_valid sfu_res_warp* sfu_res_dst* sfu_res_group* sfu_res_mask* sfu_res_data*}]
+    port_budget output $core 357 [get_ports {sfu_opd_valid sfu_opd_ctrl* sfu_opd_data* sfu_res_credit}]
+
+    # load return and control from the top
+    port_budget input $core 357 [get_ports {ld_valid ld_warp* ld_dst* ld_group* ld_mask* ld_data* op_enable}]
+    port_budget output $core 357 [get_ports ld_credit]
+    port_budget output $core 400 [get_ports active]
+
+    # reset and scan
+    port_budget input $core 200 [get_ports rst_n]
+    port_budget input $core 475 [get_ports {scan_en scan_in*}]
+    port_budget output $core 475 [get_ports scan_out*]
+}

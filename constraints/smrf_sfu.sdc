@@ -1,0 +1,75 @@
+# SFU partition smrf_sfu, in ps and fF
+# SIGNOFF_MODE selects func or shift. Without it (the flow) the functional
+# clock and budgets apply and scan_en is left free.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+if {$mode ni {flow func shift}} {
+    error "smrf_sfu.sdc: unknown mode $mode"
+}
+
+# core_clk, the gated root clock from the top
+if {$mode eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 714
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The FIFO macro has a typical view only, so it gets twice the cell derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# test modes
+if {$mode eq "func"} {
+    # Functional mode: no shift, clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Shift mode: scan flops take their scan inputs and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+proc port_budget {kind reference delay ports} {
+    set_${kind}_delay {*}$reference -max $delay $ports
+    set_${kind}_delay {*}$reference -min 0 $ports
+}
+
+if {$mode eq "shift"} {
+    port_budget input $core 5000 [all_inputs -no_clocks]
+    port_budget output $core 5000 [all_outputs]
+} else {
+    # quadrant links, both inner edges
+    port_budget input $core 357 [get_ports {q*_opd_valid q*_opd_ctrl* q*_opd_data* q*_res_credit}]
+    port_budget output $core 357 [get_ports {q*_opd_credit q*_res_valid q*_res_warp* q*_res_dst* q*_res_group* q*_res_mask* q*_res_data*}]
+    port_budget output $core 400 [get_ports {q*_res_wake active}]
+
+    # SFU pipe, south edge
+    port_budget input $core 415 [get_ports {sfu_req_ready sfu_rsp_valid sfu_rsp_tag* sfu_rsp_data*}]
+    port_budget output $core 415 [get_ports {sfu_req_valid sfu_req_ctrl* sfu_req_data*}]
+    port_budget output $core 435 [get_ports sfu_rsp_ready]
+
+    # reset and scan
+    port_budget input $core 200 [get_ports rst_n]
+    port_budget input $core 475 [get_ports {scan_en scan_in*}]
+    port_budget output $core 475 [get_ports scan_out*]
+}
