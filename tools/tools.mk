@@ -1,0 +1,115 @@
+# Tool invocations, included by the top Makefile
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+SYNTH_THREADS ?= 4
+EQ_WALL_S ?= 3600
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# RTL of a revision: base reads rtl/, final reads a patched copy
+ifeq ($(REVISION),final)
+RTL_ROOT := $(BUILD)/final/rtl
+else
+RTL_ROOT := rtl
+endif
+
+sources = $(shell python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1) \
+	| sed -e 's|^rtl/|$(RTL_ROOT)/|')
+
+.PHONY: final-rtl
+final-rtl:
+	rm -rf $(BUILD)/final/rtl
+	mkdir -p $(BUILD)/final
+	cp -r rtl $(BUILD)/final/rtl
+	for patch in eco/*.patch; do \
+		[ -e "$$patch" ] || { echo "final-rtl: no patch in eco/"; exit 1; }; \
+		patch -d $(BUILD)/final -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+ifeq ($(REVISION),final)
+SYNTH_RTL := final-rtl
+endif
+
+#----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+#   make synth-quad synth-sfu synth-top [REVISION=base|final]
+#   make synth-quad-trial NUM_COLLECTORS=2
+#----------------------------------------------------------------------------
+
+.PHONY: synth synth-quad synth-sfu synth-top synth-quad-trial
+synth: synth-quad synth-sfu synth-top
+
+# $(1) top, $(2) output folder, $(3) design JSON, $(4) further words for tools/synth.tcl
+define run_gatesyn
+	mkdir -p $(2)
+	printf '%s\n' $(call sources,$(3)) > $(2)/sources.txt
+	set -o pipefail; $(GATESYN) tools/synth.tcl top=$(1) out=$(2) sdc=constraints/$(1).sdc \
+		sources=$(2)/sources.txt threads=$(SYNTH_THREADS) $(4) 2>&1 | tee $(2)/synth.log
+endef
+
+synth-quad: $(SYNTH_RTL)
+	$(call run_gatesyn,smrf_quad,$(BUILD)/$(REVISION)/smrf_quad,designs/smrf_quad.json)
+
+synth-sfu: $(SYNTH_RTL)
+	$(call run_gatesyn,smrf_sfu,$(BUILD)/$(REVISION)/smrf_sfu,designs/smrf_sfu.json)
+
+synth-top: $(SYNTH_RTL)
+	$(call run_gatesyn,smrf,$(BUILD)/$(REVISION)/smrf,design.json,blackbox=smrf_quad blackbox=smrf_sfu)
+
+NUM_COLLECTORS ?= 2
+synth-quad-trial: $(SYNTH_RTL)
+	$(call run_gatesyn,smrf_quad,$(BUILD)/trial/smrf_quad_nc$(NUM_COLLECTORS),designs/smrf_quad.json,parameter=NUM_COLLECTORS=$(NUM_COLLECTORS))
+
+#----------------------------------------------------------------------------
+# Equivalence of the synthesized partitions with their RTL (eqcheck)
+#   make eq-quad eq-sfu [REVISION=base|final]
+# eqcheck refuses links and inputs in its working folder, so it runs in the
+# real build folder with its inputs one level below. Scan outputs are taken off
+# both sides and scan_en is held at 0.
+#----------------------------------------------------------------------------
+
+EQ_LIBS := $(foreach flavour,LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+
+.PHONY: eq-quad eq-sfu
+
+# $(1) top, $(2) synthesis folder, $(3) design JSON
+define run_eqcheck
+	rm -rf $(2)/eq
+	mkdir -p $(2)/eq/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(realpath $(lib))) --remove-port scan_out \
+		--findings $(2)/eq/in/findings.txt -o $(2)/eq/in/ref.v $(call sources,$(3)) 2>&1 | tee $(2)/eq/ref.log
+	python3 tools/remove_ports.py $(1) scan_out < $(2)/synth.v > $(2)/eq/in/net.v
+	cp -r $(2)/hints $(2)/eq/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQ_LIBS),'$(realpath $(lib))')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(2)/eq/job.yaml
+	sed -n 's/^# the job needs //p' $(2)/hints/hints.lec >> $(2)/eq/job.yaml
+	cd "$$(realpath $(2)/eq)" && $(EQCHECK) --config job.yaml
+endef
+comma := ,
+space := $(subst ,, )
+
+eq-quad:
+	$(call run_eqcheck,smrf_quad,$(BUILD)/$(REVISION)/smrf_quad,designs/smrf_quad.json)
+
+eq-sfu:
+	$(call run_eqcheck,smrf_sfu,$(BUILD)/$(REVISION)/smrf_sfu,designs/smrf_sfu.json)
