@@ -1,0 +1,1065 @@
+SM register file and operand collector
+======================================
+
+The block ``smrf`` is the register file and operand collector of one streaming
+multiprocessor. It holds the registers of 16 warps for four quadrants of eight lanes,
+gathers up to three operands for each warp instruction and feeds them to four ALU pipes
+and one shared SFU pipe. It also takes results back from the ALU pipes, the SFU pipe and
+the memory pipe and writes them into the banks. The block is built on ASAP7 at 1.40 GHz
+and placed 48 times on the chip, so it is hardened once, with its pins, abstract and
+timing views.
+
+What is seen at the ports, including the ring-accessible registers, is specified in the
+*Interface of the SM register file* and is not repeated here.
+
+Levels and names
+----------------
+
+The block has three levels. One hardened quadrant serves all four quadrant instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+     - cells (estimate)
+     - layers
+   * - quadrant partition
+     - ``smrf_quad``
+     - ``u_quad0`` to ``u_quad3``
+     - 16 banks, collectors, bank arbiter, serializer, write-back staging
+     - 75,000 each
+     - M1 to M5
+   * - SFU partition
+     - ``smrf_sfu``
+     - ``u_sfu``
+     - 16 FIFO macros, round-robin arbiter, credit links
+     - 22,000
+     - M1 to M5
+   * - top
+     - ``smrf``
+     - \-
+     - load return, register ring, clock-gate roots, reset synchronizers
+     - 25,000
+     - M1 to M7
+
+The cell counts are placed cells and are estimates until synthesis. The final revision
+adds about 8% to the quadrant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - core clock
+     - ``core_clk`` on port ``clk``
+     - 714 ps in mode ``func``, 10 ns in mode ``shift``
+   * - ring clock
+     - ``ring_clk`` on port ``ring_clk``
+     - 10 ns, asynchronous to ``core_clk``
+   * - modes
+     - ``func``, ``shift``
+     - ``shift`` runs both clocks at 100 MHz with ``scan_en`` at 1
+   * - uncertainty
+     - every clock and mode
+     - 21 ps setup, 8 ps hold
+   * - resets
+     - ``rst_n`` (core), ``ring_rst_n`` (ring)
+     - active low, asserted asynchronously, released through a synchronizer
+   * - sizing parameter
+     - ``NUM_COLLECTORS``
+     - 3 planned, 2 accepted after trial synthesis
+   * - revisions
+     - ``base``, ``final``
+     - the final revision adds the operand reuse latch
+   * - workload figures
+     - ``FIGURE alu_issue_pct``, ``FIGURE sfu_issue_pct``
+     - at least 90 each
+
+Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
+Sign-off has one configuration for each level, each with the two revisions as variants.
+
+Data layout
+-----------
+
+Thread ``t`` of a warp lives in lane ``t mod 8``, in slot ``t div 8`` of that lane's
+128-bit word. A word therefore holds one register of four threads of the lane, with
+thread ``8g + l`` on bits ``[32g+31:32g]`` of lane ``l``'s word. Slot ``g`` of all eight
+lanes is thread group ``g``. The ALU pipe, the SFU pipe and the load return all move one
+thread group (8 x 32 bits) per cycle, so a warp register takes four cycles.
+
+Each lane owns two banks of the kit's ``fakeram_256x128``, behind the wrapper
+``rf_bank``. Register ``r`` of warp ``w`` is in the even bank when ``r[0]`` is 0 and in
+the odd bank otherwise, at row ``{w, r[4:1]}``. The 256 rows of the two banks hold the
+512 registers (16 warps x 32) of the lane's four thread columns. A quadrant has 16 banks
+and the block 64. For example, r7 of warp 5 is in the odd banks at row ``{0101, 0011}``,
+that is row 83, and thread 19 of it is in lane 3, bits ``[95:64]``.
+
+All eight lanes of a quadrant read or write the same row in the same cycle. The arbiter
+therefore sees two bank groups, even and odd, each with one access per cycle, and
+register parity alone decides the group.
+
+Quadrant partition
+------------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - op input register
+     - captures the scheduler op, with a skid buffer so that ``op_ready`` can come from a
+       register
+   * - collector allocator
+     - gives each accepted op a free collector and enters its read requests
+   * - bank arbiter
+     - grants one access per bank group and cycle, and loads the per-lane address
+       registers
+   * - collectors (``NUM_COLLECTORS``)
+     - three 1,024-bit operand slots each, held per lane next to that lane's banks
+   * - serializer
+     - a 12:1 select per lane and operand bit (three collectors, four groups) in each
+       lane's channel, so only 96 bits a lane travel to the outer edge
+   * - write-back staging
+     - per lane and per source (ALU, SFU, load): one word being assembled and one
+       complete word waiting for its bank
+   * - SFU operand sender
+     - sends the four beats of an SFU op on the SFU operand link under FIFO credits
+   * - activity tracking
+     - drives ``active`` for the clock-gate controller at the top
+   * - reuse latch (final revision)
+     - per lane and bank: the last word read, its row and a valid bit
+
+The per-lane address registers are kept as separate registers and must not be merged by
+synthesis, because each one drives the macro pins of one lane only.
+
+ALU op pipeline
+~~~~~~~~~~~~~~~
+
+An ALU op with no conflict moves as follows, counted from the edge that accepts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - op captured in the input register (valid and ready)
+   * - 1
+     - collector allocated, read requests enter the arbiter
+   * - 2
+     - arbiter grants, per-lane address registers loaded
+   * - 3
+     - banks sample the first read of each group
+   * - 4
+     - first reads captured straight into the collector, banks sample the second
+   * - 5
+     - second read captured, collector complete
+   * - 6
+     - serializer loads thread group 0 into the ALU output register
+   * - 7 to 9
+     - groups 1 to 3 follow, one per edge
+
+The operand latency limit is edge 7 for group 0, so one edge is spare. It covers a third
+read in one group or a write that takes a bank cycle. For example ``FFMA r2, r4, r6, r9``
+reads r4 and r9 at edge 3 and r6 at edge 4, and its group 0 is loaded at edge 6.
+``FFMA r2, r4, r6, r8`` has all three sources in the even group, reads at edges 3, 4 and
+5, and loads group 0 at edge 7. The bound holds for all accepted ops, because the
+quadrant drops ``op_ready`` for an issue slot in which it could not keep it.
+
+A collector is busy from edge 1 until its group 3 leaves the serializer at edge 9. With
+one ALU op every four cycles and an SFU op in flight, three collectors keep the issue rate,
+and two bring the floor down to 75%.
+
+SFU op path
+~~~~~~~~~~~
+
+An SFU op reads its one source like any op, but at the lowest bank priority. Once the
+word is in its collector, the SFU operand sender sends it as four beats of 256 bits,
+groups 0 to 3 on consecutive cycles, and only while it holds a FIFO credit (taken at
+group 0). The scheduler may interleave ALU and SFU ops, and one of each can be in flight.
+The SFU op then waits in its quadrant's FIFO in ``u_sfu`` until the arbiter sends it on
+``sfu_req``. Its result comes back through ``u_sfu`` on the quadrant's SFU result link
+and is written back like any result.
+
+Bank priority
+~~~~~~~~~~~~~
+
+Each bank group grants one access per cycle, in this order:
+
+1. a write-back word that has waited 8 cycles, or whose buffer would otherwise overflow
+2. an SFU read that has reached its age limit
+3. ALU collector reads, oldest op first
+4. other write-back words
+5. SFU reads
+
+SFU ops carry no operand latency bound, so their reads normally take only slots that no
+ALU read or write needs. A flood of ALU traffic could then starve an SFU read, and the
+read would return a value written long after the op was accepted. We bound it. Each
+source of an op accepted at edge ``e`` is sampled from its bank, or taken from staging,
+no later than edge ``e + 8``. An SFU read that reaches its age limit outranks ALU reads,
+and the quadrant drops ``op_ready`` in advance so that the ALU bound still holds. The
+testbench asserts both bounds on all ops.
+
+Write-back
+~~~~~~~~~~
+
+Every result beat carries an 8-bit thread mask, so a complete word (four beats) has 32
+mask bits. The banks have no write mask, so a word that does not write all 32 threads is
+merged with the old row before it is written.
+
+Staging follows the absorb-then-merge rule. When a staged word completes, it first
+absorbs any older staged word for the same register, from any of the three sources. It
+copies the threads that its mask leaves out and ORs the masks, and the older word is
+dropped. Only then, if its mask is still not all ones, it reads the bank row in a free
+slot of its group and merges over it. A merge is therefore always over the newest older
+value, and staging never holds two candidates for one register. A partly masked word
+costs one extra bank read.
+
+For example, take a load to r4 with mask 0x0000FFFF completing at edge 10, and an ALU
+result to r4 with mask 0xFFFF0000 completing at edge 14 before the load word has reached
+its bank. The ALU word takes threads 0 to 15 from the load word, its mask becomes all
+ones, and it is written without a merge read. The load word is dropped.
+
+Writes to one register take effect in the order in which they complete in staging, and
+two words that complete at the same edge are ordered by a fixed source priority. Load
+and SFU result beats reach staging two edges later than an ALU beat that arrives at its
+port in the same cycle, because they pass two registers on the way (the south-edge and hop
+registers for loads, the south-end and link registers in ``u_sfu`` for SFU results).
+Completion order can therefore differ from port arrival order for results less than four
+cycles apart, which is why the interface leaves their order free.
+
+A collector whose source is in staging takes it from there. Where the staged word is
+partly masked and not yet merged, the collector takes the bank row and overlays the
+staged threads, which gives the same value as the merge. A result whose last beat
+arrives at edge ``t`` is read by all ops accepted at ``t + 3`` or later. An op accepted
+earlier reads, for the whole register, either the old or the new value, and the reference
+model accepts both.
+
+A complete word gets its bank slot (and its merge read) within 8 cycles. After 8 cycles
+it goes ahead of reads, and ``op_ready`` drops for an issue slot so that the 7-cycle
+operand bound holds. Because of this bound, ``mem_ld_ready`` and ``sfu_rsp_ready`` wait
+at most a few cycles for a free staging slot.
+
+Reuse latch
+~~~~~~~~~~~
+
+The final revision adds one latch per lane and bank. It holds the last word read from the
+bank, its row and a valid bit. A source with its reuse bit set skips the bank read when
+the latch holds its row. Staging ranks above the latch. A result word invalidates the
+latch of its register when it completes in staging and again when it is written to the
+bank, so a latch loaded in between is cleared too. The latch therefore cannot supply a
+value older than the read-after-write rule allows. The latch changes only how often the banks
+are read. It lands on the collector input select and on the arbiter's request terms.
+
+SFU partition
+-------------
+
+``u_sfu`` holds one operand FIFO per quadrant. Each FIFO is four ``fakeregfile_64x64``
+macros behind the wrapper ``sfu_fifo_ram``, with both macro clocks on the core clock.
+Macro ``i`` holds bits ``[64i+63:64i]`` of a beat, so the four macros together hold 64
+beats of 256 bits, which is 16 ops. Beat ``b`` of the op in entry ``k`` is at address
+``4k + b``. A 16-entry header FIFO in flops holds each op's opcode, warp, destination
+and four group masks.
+
+Beats from a quadrant are registered at the partition edge and written one per cycle at
+the write pointer. An op counts as waiting once its group 3 beat is written. The
+round-robin arbiter picks a quadrant that has a whole op waiting and sends its four beats
+back to back on ``sfu_req``. The beats pass through a three-entry buffer at the south end,
+which lets the macros be read without looking at ``sfu_req_ready`` and still sustains one
+beat per cycle. The quadrant gets its op credit back when the op's last beat has been
+read.
+
+The macro model reads unknown data when a read and a write meet on one address in one
+cycle, so the FIFO must not let them meet. It cannot, because an address is written only after
+its old op has been read and its credit has gone back to the quadrant, and it is read only
+after its op's last beat has been written. An assertion in the wrapper checks it.
+
+Credit links
+~~~~~~~~~~~~
+
+All credits are one-cycle pulses from a register, one pulse per credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - sender holds
+     - initial credits
+     - credit returned when
+   * - SFU operands, quadrant to ``u_sfu``
+     - quadrant
+     - 16 ops per quadrant
+     - the op's four beats have left the FIFO
+   * - SFU results, ``u_sfu`` to quadrant
+     - ``u_sfu``
+     - 2 words per quadrant
+     - a word leaves the quadrant's SFU staging
+   * - loads, top to quadrant
+     - top
+     - 2 words per quadrant
+     - a word leaves the quadrant's load staging
+
+The sender of SFU results or loads takes a credit at group 0 and starts a new register
+only when it holds a credit for that quadrant. The four beats of one register are not
+interleaved with another register on the same link, and gaps are allowed.
+``sfu_rsp_ready`` and ``mem_ld_ready`` are high only while all quadrants hold a credit,
+so a whole register always has space wherever its tag points.
+
+Result return
+~~~~~~~~~~~~~
+
+``sfu_rsp`` beats are captured in a register at the south end of ``u_sfu``, then in a link
+register at the partition edge facing the quadrant named in the tag. The quadrant's wake
+(``q<q>_res_wake``) comes from the first of these, one edge before the link register
+loads.
+
+Top level
+---------
+
+Load return
+~~~~~~~~~~~
+
+``mem_ld`` beats are registered at the south edge on the top's free-running clock and
+sent to the quadrant named in the tag through one register hop, placed near that
+quadrant's inner edge. ``mem_ld_ready`` comes from a register. The top keeps two load
+credits per quadrant.
+
+Ready rule
+~~~~~~~~~~
+
+Every ready and credit at a block port is driven from registers, and no path runs from an
+input port to an output port. ``sched<q>_op_ready`` is the quadrant's registered
+``op_ready`` ANDed with the registered root state, and ``sfu_rsp_ready`` is formed in the
+same way from ``u_sfu``.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring node runs on ``ring_clk`` near the north edge. It forwards packets that are not
+for this block after one ``ring_clk`` cycle and serves the block's registers, which
+are listed in the *Interface of the SM register file*, section Register ring.
+
+A local access crosses into the core clock by a four-phase request and acknowledge
+handshake:
+
+1. The ring side holds the address, write flag and data stable and raises the request.
+2. The core side sees the request through a two-flop synchronizer, performs the access,
+   holds the read data stable and raises the acknowledge.
+3. The ring side sees the acknowledge through a second synchronizer, captures the data,
+   sends the response and drops the request.
+4. The core side drops the acknowledge, and the ring side sees it low before it starts
+   another handshake.
+
+The address, data and read data cross without synchronizers. They are stable for at least
+one cycle of the receiving clock before the synchronized control samples them, and the
+constraints bound them with a maximum delay.
+
+While the core is in reset (a flag synchronized into ``ring_clk``), or while the previous
+handshake is still returning to idle, a local request is answered at once with status 1
+and has no effect. The core therefore cannot hold up ring traffic. ``ring_in_ready`` is
+low while the ring node is in reset and while a local access is in its handshake.
+
+Clock gating
+------------
+
+Roots
+~~~~~
+
+Each quadrant and ``u_sfu`` has a clock-gate root, one ``clock_gate`` wrapper around
+the kit's ICG cell with its test enable on ``scan_en``. The five roots are placed in the
+top's area next to the clock pin of the partition that each one drives. Below the roots,
+synthesis gates the wide held registers (collectors, staging and reuse latches) with clock
+gates instead of hold muxes.
+
+Gating rules
+~~~~~~~~~~~~
+
+The top has one controller per partition, on the free-running core clock. Its
+``root_open`` register drives the root's enable.
+
+* ``root_open`` is forced to 1 while the partition's reset is asserted and for 4 cycles
+  after its release, and while ``CTRL`` bit 4 (gating enable) is 0.
+* Otherwise the root stays open while the partition's ``active`` is high or any of its
+  wake terms is high, and closes after 4 consecutive idle cycles.
+* A partition never receives a beat while its root is closed.
+
+.. list-table:: Wake terms
+   :header-rows: 1
+
+   * - partition
+     - wake term
+   * - quadrant q
+     - ``sched<q>_op_valid`` at the port, registered
+   * - quadrant q
+     - a load beat for q in the south-edge register (its wake is registered with it)
+   * - quadrant q
+     - ``u_sfu``'s ``q<q>_res_wake``
+   * - ``u_sfu``
+     - any quadrant accepting an SFU op at its port (valid, ready and ``op_unit`` at 1)
+   * - ``u_sfu``
+     - ``sfu_rsp_valid`` at the port
+   * - ``u_sfu``
+     - any quadrant's ``sfu_opd_valid`` or ``active``
+
+A wake term must reach the ICG no later than the edge at which the partition's first
+input register captures the data, and it must come from a register that is clocked at
+that time. Take a load beat for quadrant 2 that is captured at the south edge at edge
+``e`` together with its wake. ``root_open[2]`` rises at ``e + 1``, the ICG passes edge
+``e + 2``, and that is the edge at which ``u_quad2`` captures the beat from the hop
+register. A partition's first capture stage after a closed period depends on no earlier
+partition state.
+
+A quadrant's ``active`` is high while it holds any op, staged word or outstanding ALU
+result, while a credit that it owes is not yet returned, or while it holds fewer than 16
+SFU FIFO credits. ``u_sfu``'s ``active`` is high while it holds any op or result, or
+while it holds fewer than 2 result credits for some quadrant. A root therefore stays open
+until all transfers and credits in either direction are complete.
+``STATUS`` shows the five root states.
+
+Why a reset forces the roots open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition flop resets synchronously, so a partition whose root is closed would not
+see its reset at all. Forcing the root open while the partition's reset is asserted, and
+for 4 cycles after its release, lets all partition flops take the reset and lets the
+first cycles after release run with a clock.
+
+Clocks and latency plan
+-----------------------
+
+``core_clk`` enters on the north edge and is distributed by the top to the five roots
+and to the top's registers. Each partition's tree targets 200 ps of insertion at SS
+behind its clock pin. The top balances its registers to the partitions' registers,
+so the mean clock arrival that the port budgets count from also describes the
+partitions' port registers. Without this, each input with a 0 ps minimum delay would
+need about 200 ps of hold buffering.
+
+The banks' inputs need 50 ps of hold at all corners, and the kit has one bank view for
+all corners. We meet most of it by clocking the banks up to 50 ps ahead of their
+lane's registers, which the read path gains and the address path can spare, and leave the
+rest to hold repair. The alternative, about five delay buffers on each of the 2,208 bank
+inputs of a quadrant, would cost about 800 um2 per quadrant.
+
+``ring_clk`` has a small tree of its own at the north edge and is not balanced to
+``core_clk``. Both clocks run at 100 MHz in scan shift.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - partition insertion at SS
+     - 200 ps
+     - to fill from runs/ (first clock tree of each partition)
+   * - port register arrival spread at the top
+     - within 30 ps of the mean
+     - to fill from runs/ (first top-level clock tree)
+   * - bank clock lead over lane registers
+     - 0 to 50 ps
+     - to fill from runs/ (first clock tree of the quadrant)
+
+Resets
+------
+
+Each clock domain has a reset synchronizer that asserts at once and releases on the
+second clock edge. These two are the only flops with an asynchronous reset. ``rst_n`` is
+then registered once per partition, and the fan-out registers release on the same edge
+for all partitions. In test mode a mux after the fan-out registers takes each partition's
+reset straight from the port. Every other flop resets synchronously, because the kit's
+scan flops have no reset pin, so scan shift cannot disturb a chain.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` returns all core-clock registers to their reset values. Ops, collectors, staged
+words, result beats in flight and credits are dropped, and the credit counters return to
+their initial values. ``CTRL`` and the issue counters are reset. The banks keep their
+contents, except that a write in progress may be lost. The roots are forced open. The
+ALU, SFU and memory pipes are reset with ``rst_n`` and discard all outstanding returns
+before its release, so no return straddles the reset. The ring keeps forwarding, and a
+local request is answered with status 1 until the core-in-reset flag clears.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` clears the ring node and the ring side of the handshake. The packet held
+in the node is dropped, and ``ring_in_ready`` and ``ring_out_valid`` are low. If a
+handshake was in progress, the core side sees the request drop and returns to idle, so a
+local write whose handshake had started may or may not take effect. The core keeps
+working.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``rst_n``
+     - 64 ``clk`` cycles and at least 4 ``ring_clk`` cycles
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+
+The core reset must clear all core registers and tell the ring side. In core clock
+cycles, the synchronizer asserts at once, the fan-out register follows at the next edge,
+``root_open`` is forced at the edge after and the ICG passes the third edge. A partition
+that distributes its reset through up to two more register stages has all flops in
+reset by the sixth edge. The ring side learns of the core reset through a two-flop
+synchronizer on ``ring_clk``, which takes up to three ``ring_clk`` edges, and acts on the
+fourth. At 1.40 GHz, 4 ``ring_clk`` cycles are 56 ``clk`` cycles, so 64 ``clk`` cycles
+cover both with margin. The second condition binds when the clock ratio is lower, as in
+scan shift. The same flag covers a pending handshake. The core side drops its
+acknowledge in reset, and the ring side, which sees the flag, answers with status 1
+instead of waiting. The pipes must finish discarding their outstanding returns within the
+same 64 cycles.
+
+The ring reset must clear the node and leave the handshake idle. The node's request
+register takes the reset at the first ``ring_clk`` edge. The core side sees the request
+drop through its synchronizer and drops its acknowledge within three ``clk`` cycles,
+which is about 2 ns in function and 30 ns in scan shift. The node leaves reset two
+``ring_clk`` edges after ``ring_rst_n`` is released, so after 4 cycles of reset it
+leaves at the sixth edge at the earliest. By then the acknowledge has dropped in both
+modes, and the node's acknowledge synchronizer starts from an idle handshake.
+
+The ready outputs rise within 16 cycles after ``rst_n`` is released, and a transfer
+offered in the first cycle after either reset waits for its ready.
+
+Scan
+----
+
+The design is full scan with the chains kept inside each partition, stitched by location
+after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in``/``scan_out`` bits
+     - flops per chain (estimate)
+   * - quadrant q
+     - 8
+     - ``8q`` to ``8q+7``
+     - about 2,600
+   * - ``u_sfu``
+     - 4
+     - 32 to 35
+     - about 1,700
+   * - top, core clock
+     - 3
+     - 36 to 38
+     - about 600
+   * - top, ring clock
+     - 1
+     - 39
+     - about 200
+
+Core and ring domains are on separate chains. The two reset synchronizers stay off the
+chains, since the kit's scan flops have no reset pin. A chain must not end on a
+synchronizer's first stage. The kit's scan flop has only an inverted output, so a chain
+can invert its data, and the scan shift simulation expects that. The longest chain takes
+about 26 us to load at 100 MHz.
+
+The per-partition reset fan-out registers are on a top chain. Shifting a 0 through one
+of them drives that partition's reset low in mid-shift, which is harmless because the
+reset is synchronous and, in test mode, the partition takes its reset from the port.
+
+Partition port contract
+-----------------------
+
+All partition ports are synchronous to the partition's ``clk``, the gated clock from its
+root. ``rst_n`` of a partition is synchronous and active low. Every partition output is
+driven by a register or a constant. Field layouts of the control words are those of the
+block ports.
+
+.. list-table:: ``smrf_quad`` (parameter ``NUM_COLLECTORS``, 2 to 3, default 3)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - gated core clock, synchronous reset
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable, also the test enable of the partition's clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains, stitched by the flow (``scan_out`` tied low in RTL)
+   * - ``op_enable``
+     - in
+     - 1
+     - quadrant enable from ``CTRL`` (quasi-static), 0 keeps ``op_ready`` low
+   * - ``op_valid``, ``op_unit``, ``op_opcode``, ``op_warp``, ``op_dst``, ``op_src0``
+       to ``op_src2``, ``op_src_en``, ``op_reuse``, ``op_mask``
+     - in
+     - as the block port
+     - scheduler op
+   * - ``op_ready``
+     - out
+     - 1
+     - registered
+   * - ``alu_opd_valid``, ``alu_opd_ctrl``
+     - out
+     - 1, 27
+     - as the block port
+   * - ``alu_opd_a``, ``alu_opd_b``, ``alu_opd_c``
+     - out
+     - 256 each
+     - operands
+   * - ``alu_res_valid``, ``alu_res_warp``, ``alu_res_dst``, ``alu_res_group``,
+       ``alu_res_mask``, ``alu_res_data``
+     - in
+     - 1, 4, 5, 2, 8, 256
+     - ALU result beat
+   * - ``sfu_opd_valid``, ``sfu_opd_ctrl``, ``sfu_opd_data``
+     - out
+     - 1, 27, 256
+     - SFU operand beat to this quadrant's FIFO in ``u_sfu``
+   * - ``sfu_opd_credit``
+     - in
+     - 1
+     - one op left this quadrant's FIFO
+   * - ``sfu_res_valid``, ``sfu_res_warp``, ``sfu_res_dst``, ``sfu_res_group``,
+       ``sfu_res_mask``, ``sfu_res_data``
+     - in
+     - 1, 4, 5, 2, 8, 256
+     - SFU result beat
+   * - ``sfu_res_credit``
+     - out
+     - 1
+     - one SFU staging word freed
+   * - ``ld_valid``, ``ld_warp``, ``ld_dst``, ``ld_group``, ``ld_mask``, ``ld_data``
+     - in
+     - 1, 4, 5, 2, 8, 256
+     - load beat from the top
+   * - ``ld_credit``
+     - out
+     - 1
+     - one load staging word freed
+   * - ``active``
+     - out
+     - 1
+     - registered activity for the root controller
+
+.. list-table:: ``smrf_sfu`` (ports with prefix ``q<q>_`` exist once per quadrant)
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - as for the quadrant
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``q<q>_opd_valid``, ``q<q>_opd_ctrl``, ``q<q>_opd_data``
+     - in
+     - 1, 27, 256
+     - from quadrant q's ``sfu_opd``
+   * - ``q<q>_opd_credit``
+     - out
+     - 1
+     - to quadrant q's ``sfu_opd_credit``
+   * - ``q<q>_res_valid``, ``q<q>_res_warp``, ``q<q>_res_dst``, ``q<q>_res_group``,
+       ``q<q>_res_mask``, ``q<q>_res_data``
+     - out
+     - 1, 4, 5, 2, 8, 256
+     - to quadrant q's ``sfu_res``, from the link register
+   * - ``q<q>_res_credit``
+     - in
+     - 1
+     - from quadrant q's ``sfu_res_credit``
+   * - ``q<q>_res_wake``
+     - out
+     - 1
+     - high in the cycle before ``q<q>_res_valid`` can rise
+   * - ``sfu_req_valid``, ``sfu_req_ctrl``, ``sfu_req_data``
+     - out
+     - 1, 29, 256
+     - to the block port
+   * - ``sfu_req_ready``
+     - in
+     - 1
+     - from the block port
+   * - ``sfu_rsp_valid``, ``sfu_rsp_tag``, ``sfu_rsp_data``
+     - in
+     - 1, 21, 256
+     - from the block port
+   * - ``sfu_rsp_ready``
+     - out
+     - 1
+     - registered, high only while every quadrant holds a result credit
+   * - ``active``
+     - out
+     - 1
+     - registered activity for the root controller
+
+The top holds ``u_quad0`` to ``u_quad3`` and ``u_sfu``, the two reset synchronizers, the
+registered reset fan-out with its test-mode mux, the five roots and their controllers,
+the load return, and the ring node with its handshake and the core-side registers. Its
+ports are those of the block. The rules for credits, beats and wake terms are given once,
+in the sections above.
+
+Floorplan
+---------
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+                       north: sched0 to sched3, ring, clk, rst_n
+      +------------------+---------+------------------+
+      |                  | top     |                  |
+      |  u_quad0 (R0)    +---------+  u_quad2 (MY)    |
+   W  |  ALU0 pins       |         |  ALU2 pins       |  E
+      |                  |  u_sfu  |                  |
+      +------------------+         +------------------+
+      |                  |  q0, q1 |                  |
+      |  u_quad1 (R0)    |  links W|  u_quad3 (MY)    |
+   W  |  ALU1 pins       |  q2, q3 |  ALU3 pins       |  E
+      |                  |  links E|                  |
+      +------------------+---------+------------------+
+                       south: sfu_req, sfu_rsp, mem_ld, scan
+
+The west quadrants are placed R0 and the east ones mirrored (MY). A quadrant's outer
+edge holds the ALU pins in lane order, its north edge the scheduler pins, and its inner
+edge the SFU links (20 to 130 um above its south edge), the load return, clock, reset,
+scan and ``active``. The scheduler nets of ``u_quad1`` and ``u_quad3`` cross the upper
+quadrants on M6 and M7.
+
+Inside a quadrant there are two rows of four lane columns. A lane's even bank (MY) and
+odd bank (R0) face each other across the lane's channel, which holds its address
+registers, collector slots, serializer select and write staging. The banks obstruct M1 to
+M4 over their whole footprint and the partition ends at M5, which is vertical, so no
+east-west wire can cross a bank. Between the two rows runs a macro-free band that carries
+all east-west buses and holds the arbiter and allocator. Macros stay in R0 or MY so that
+their M4 pins face a channel, flush with the partition's north and south edges.
+
+``u_sfu`` is a column from the south edge between the quadrant columns. Each FIFO stack
+sits beside the quadrant it serves, with its pins toward that quadrant, so each
+quadrant's 512-bit SFU bus crosses one channel, pin facing pin. The arbiter and the
+``sfu_req`` and ``sfu_rsp`` registers are at its south end, with the ``sfu_`` pins on M3
+and M5.
+
+Sizes
+~~~~~
+
+Utilization is standard-cell area, taps included and fill not, over the area of the
+placement rows, which is the core less the macros and their 2 um row halos. The
+floorplan generator (``flow/floorplan.py``) derives the outlines below from the
+synthesized cell area of the final revision, and the floorplan check measures the
+result after placement. Until synthesis we run the generator on our estimate. The
+rules that it applies are these.
+
+* The quadrant's height is two bank rows of 84 um and a macro-free band of at least 45 um,
+  rounded up to 8 rows (2.16 um), which gives 213.84 um and a 45.84 um band. The band
+  is widened only if the rows would otherwise start above 64%.
+* The die's height is two quadrants, one 12 um channel and a 10 um margin at each edge
+  for the top's port buffers, 459.68 um, rounded up to 460.08 um. The 1.3:1 outline then
+  sets the width.
+* ``u_sfu`` is two FIFO stacks back to back, each with a 16 um strip between it and the
+  partition edge for the link registers, 2 x (8.36 + 16) = 48.72 um, rounded to 48.816
+  um. A strip of 16 um keeps 14 um of rows beside the macros after the halo, which is the
+  narrowest row beside a macro that still receives taps from the flow's tap insertion.
+* Each FIFO stack is four macros of 28 um with 4 um between them (124 um) and is centred
+  on its quadrant's link pins, 20 to 130 um above the quadrant's south edge. ``u_sfu``
+  ends at the top of the upper stacks, 137 um above the upper quadrants' south edge, so
+  it overlaps that row by 137 um, more than the 100 um that the links need.
+* The quadrant keeps 16 um strips at its outer and inner edges, and the rest of its width
+  goes to the four lane channels, each at least 18 um between the banks.
+
+The band's width follows from its wire count. The busiest cut, near the outer edge,
+carries the serializer outputs (768), the ALU results (256) and the slices of the inner
+links that serve the outermost lanes (about 190), about 1,200 wires. At the usable track
+density of about 32 per um of height on M2 and M4, which the design review found for the
+first arrangement, 45.84 um gives about 1,470 tracks.
+
+.. list-table:: Outline from our estimate (generator run with 13,500 um2 for the quadrant
+   and 3,960 um2 for ``u_sfu``)
+   :header-rows: 1
+
+   * - object
+     - size (um)
+     - lower left (um)
+   * - die
+     - 597.672 x 460.08 (1.299:1)
+     - 0, 0
+   * - ``u_quad1``, ``u_quad0`` (R0)
+     - 252.396 x 213.84
+     - 10, 10 and 10, 235.84
+   * - ``u_quad3``, ``u_quad2`` (MY)
+     - 252.396 x 213.84
+     - 335.212, 10 and 335.212, 235.84
+   * - ``u_sfu``
+     - 48.816 x 362.88
+     - 274.396, 10
+   * - top region above ``u_sfu``
+     - 48.816 x 65.2
+     - 274.396, 384.88
+   * - lane channel (between banks, halos included)
+     - 21.66
+     - \-
+
+.. list-table:: Row area and utilization (final revision)
+   :header-rows: 1
+
+   * - item
+     - quadrant
+     - ``u_sfu``
+   * - row area
+     - 27,486 um2
+     - 12,444 um2
+   * - taps
+     - 277 um2
+     - 145 um2
+   * - cell area for 64%
+     - about 17,300 um2
+     - about 7,800 um2
+   * - cell area, our estimate before synthesis
+     - about 13,500 um2
+     - about 3,960 um2
+   * - row utilization at that estimate
+     - 50.1%
+     - 33.0%
+   * - cell area and utilization from synthesis
+     - to fill from runs/ (first synthesis, both revisions)
+     - to fill from runs/ (first synthesis)
+
+Our estimate counts flops at the kit's scan flop (SDFHx1, 0.3645 um2) and all other cells
+at 0.10 um2, a mix of gates, muxes and buffers of the LVT library (NAND2xp5 is 0.058 um2,
+BUFx2 0.073 um2 and AO22x1 0.131 um2). The quadrant has about 20,500 flops in the final
+revision: collectors 9,216, staging words and masks 6,340, reuse latches 2,190, ALU
+operand register 800, result input registers 830, SFU operand register 280, address
+registers 160 and control about 650. ``u_sfu`` has about 6,650 flops, counted from its
+elaborated RTL at commit 317e4fc with the macro models left out.
+
+At this estimate both partitions start well below 64%. The outlines are set by the
+macros, the minimum band, the tap strips, the link pins and the 1.3:1 shape, not by cell
+area, so a smaller cell area does not shrink them. Two places are dense all the same. The
+lane channels hold about 1,100 um2 of cells each in 17.66 um of rows beside the banks,
+about 74% locally, and the rows of ``u_sfu`` below its lower stacks are only about 11 um
+tall, too small for the arbiter, the request buffer and the response register (about
+1,200 flops), which therefore spill into the space between the lower and upper stacks.
+The congestion map of the first placement shows whether the lane channels must widen.
+The sizes are set again from the first synthesis of both revisions. If the rows then
+start well below 64%, the channels and the band are narrowed where the congestion map
+allows, or the bank arrangement is redesigned, and such a change goes through the design
+review. The die area becomes a locked goal at RTL freeze.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions have M1 and M2 rails and M5 straps that cross the macros' M4 supply bars,
+with their supply pins on M5. The top runs M6 and M7 straps over everything, and its M7
+straps are the block's supply pins, on which the chip grid lands.
+
+The static IR drop limit of 3% per rail is shared between the levels, since their drops
+add. Each partition gets 2.0%, from its M5 pins to its cells, and the top gets 1.0%, from
+the M7 straps to the partition pins and the top's cells. The partitions take the
+larger share because their current flows through M5 and the thin M1 and M2 rails. The
+macros draw 1.1 mW each in a quadrant (17.6 mW per quadrant) and 0.5 mW each in ``u_sfu``
+(8 mW).
+
+Budgets
+-------
+
+Read path
+~~~~~~~~~
+
+The bank-to-collector path carries the macro access in a single cycle. At SS with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 714
+   * - setup uncertainty
+     - \- 21
+   * - macro access (218 ps with the 10% derate of a typical-only view)
+     - \- 240
+   * - local wire, 2:1 bank select and hold mux
+     - \- 60
+   * - collector flop setup
+     - \- 25
+   * - local skew
+     - \- 20
+   * - margin
+     - 348
+
+The bank is never followed by more logic in the same cycle. The serializer path
+(collector, 12:1 select and up to 200 um to the outer edge) has its own cycle. The early
+bank clock of the latency plan adds to the margin.
+
+ALU output
+~~~~~~~~~~
+
+The ALU operand outputs have 714 - 285 - 21 = 408 ps for the quadrant's clock-to-output,
+its output buffer, the few microns to the top's port buffer and that buffer. The ALU
+result inputs have the same 408 ps to their input register.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's port delays count from the mean clock arrival at its registers, which
+the latency plan makes equal to the top's. Where a partition port continues to a block
+port, its outside delay is the block budget plus the top's share, the port buffer and the
+wire between the partition pin and the die edge. Links inside the block, from register to
+register, split the cycle after uncertainty (693 ps) into 250 ps for the sender, 50 ps
+for the channel and 393 ps for the receiver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - block budget
+     - top's share
+     - outside delay at the partition pin
+     - inside the partition
+   * - quadrant ``alu_opd_*`` out, ``alu_res_*`` in
+     - 285 ps
+     - 40 ps (10 um to the west or east edge)
+     - 325 ps
+     - 368 ps
+   * - quadrant ``op_*`` in, ``op_ready`` out
+     - 320 ps
+     - 110 ps (about 240 um over the upper quadrant, the AND with ``root_open``)
+     - 430 ps
+     - 263 ps
+   * - ``u_sfu`` ``sfu_req_*`` out, ``sfu_rsp_ready`` out, ``sfu_req_ready`` in,
+       ``sfu_rsp_*`` in
+     - 355 ps
+     - 40 ps (10 um to the south edge)
+     - 395 ps
+     - 298 ps
+   * - link outputs (``sfu_opd_*``, credits, ``q<q>_res_*``, ``q<q>_res_wake``,
+       ``active``)
+     - \-
+     - \-
+     - 443 ps
+     - 250 ps
+   * - link inputs (the same links, ``ld_*``, ``op_enable``, ``rst_n``)
+     - \-
+     - \-
+     - 300 ps
+     - 393 ps
+
+The top's shares are estimates until the first top-level route. The quadrant's budgets
+use the lower quadrants' longer scheduler route, because one hardened block serves all
+four copies. ``scan_en`` is a constant in each mode.
+
+Vt
+~~
+
+LVT is the main flavour, used for the flops, the clock trees and most logic. SLVT goes
+only on paths that need it, at most 25% of cells at each level and over the block, as
+counted by the project's script on the final netlists.
+
+Idle power
+~~~~~~~~~~
+
+Idle standard-cell power must be at most 15% of full load. The idle window is 64 cycles
+with no op at any scheduler port and no write-back arriving, right after the workload's
+last results have landed. The full-load window is the sustained workload. Both come
+from the workload run, and the idle-power script reports the ratio for each revision.
+
+At full load the clock is about three quarters of standard-cell power. Nearly all of the
+flops (about 88,000 of 90,000) are behind the roots, and the roots close 4 cycles into
+the idle window.
+
+.. list-table:: Idle estimate, as a share of full-load power
+   :header-rows: 1
+
+   * - term
+     - share
+   * - partition clocks for 4 of 64 cycles (0.75 x 0.98 x 4/64)
+     - 4.6%
+   * - top's registers for 64 cycles (0.75 x 0.022)
+     - 1.7%
+   * - trunk from the clock port to the roots
+     - about 1%
+   * - leakage at the typical corner
+     - under 1%
+   * - total
+     - about 8%
+
+With the roots closing after 16 cycles instead, the partition clocks alone would cost
+0.75 x 16/64, about 19%, which is why the idle count is 4. Gating the wide held registers
+below the roots cuts the 4 open cycles further, and we do not count it. The kit's typical
+scan flop leaks about 2.3 nW against roughly 2 uW of clock power at 1.40 GHz, which is
+why leakage is small. The measured ratios go in the table below.
+
+Checks carried by the design
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - checked by
+   * - group 0 of an ALU op accepted at ``e`` is in the output register by ``e + 7``
+     - bench assertion on all ops
+   * - each source of an op accepted at ``e`` is sampled by ``e + 8``
+     - bench assertion on all ops
+   * - a result whose last beat arrives at ``t`` is read by ops accepted at ``t + 3`` or
+       later
+     - bench assertion and reference model
+   * - a complete staged word reaches its bank within 8 cycles
+     - bench assertion
+   * - no partition input register receives data while its root is closed
+     - bench assertion
+   * - no bank group is accessed twice in one cycle
+     - proof, with its invariant kept and rechecked on the final revision
+   * - no credit counter passes its bounds
+     - proof, with its invariant kept and rechecked on the final revision
+   * - no FIFO macro sees a read and a write on one address in one cycle
+     - assertion in ``sfu_fifo_ram``
+
+Figures from runs
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+   * - quadrant cells, area and row utilization
+     - to fill from runs/ (first synthesis)
+     - to fill from runs/ (first synthesis)
+   * - ``u_sfu`` cells, area and row utilization
+     - to fill from runs/ (first synthesis)
+     - to fill from runs/ (first synthesis)
+   * - top cells
+     - to fill from runs/ (first top-level synthesis)
+     - to fill from runs/
+   * - SLVT share at each level and over the block
+     - to fill from runs/
+     - to fill from runs/
+   * - idle power ratio
+     - to fill from runs/ (idle-power script on the workload run)
+     - to fill from runs/
+   * - ``alu_issue_pct``, ``sfu_issue_pct``
+     - to fill from runs/ (``+test=workload``)
+     - to fill from runs/
