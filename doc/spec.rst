@@ -373,8 +373,9 @@ Roots
 ~~~~~
 
 Each quadrant and ``u_sfu`` has a clock-gate root, one ``clock_gate`` wrapper around
-the kit's ICG cell with its test enable on ``scan_en``. The five roots are placed in the
-top's area next to the clock pin of the partition that each one drives. Below the roots,
+the kit's ICG cell with its test enable on ``scan_en``. The five roots and their
+controllers sit near the die centre, in the channels beside ``u_sfu`` where the quadrant
+rows meet, since ``u_sfu`` itself covers the centre. Below the roots,
 synthesis gates the wide held registers (collectors, staging and reuse latches) with clock
 gates instead of hold muxes.
 
@@ -926,48 +927,71 @@ A partition's port delays count from the mean clock arrival at its registers, wh
 the latency plan makes equal to the top's. Where a partition port continues to a block
 port, its outside delay is the block budget plus the top's share, the port buffer and the
 wire between the partition pin and the die edge. Links inside the block, from register to
-register, split the cycle after uncertainty (693 ps) into 250 ps for the sender, 50 ps
-for the channel and 393 ps for the receiver.
+register across one channel, split the cycle in half. Each end sees 357 ps outside and
+keeps 336 ps inside, and 21 ps remain for the channel. The root controllers sit about
+200 ps of tree ahead of the partition registers, so ``active`` and ``q<q>_res_wake`` get
+400 ps outside. A partition spreads its reset over all its flops, so ``rst_n`` gets most
+of the cycle inside.
 
-.. list-table::
+.. list-table:: Partition budgets in ``func``, ps at the partition pin
    :header-rows: 1
 
    * - partition ports
      - block budget
      - top's share
-     - outside delay at the partition pin
-     - inside the partition
+     - outside
+     - inside
+   * - quadrant ``op_*`` in (not ``op_enable``)
+     - 320
+     - 100
+     - 420
+     - 273
+   * - quadrant ``op_ready`` out
+     - 320
+     - 120
+     - 440
+     - 253
    * - quadrant ``alu_opd_*`` out, ``alu_res_*`` in
-     - 285 ps
-     - 40 ps (10 um to the west or east edge)
-     - 325 ps
-     - 368 ps
-   * - quadrant ``op_*`` in, ``op_ready`` out
-     - 320 ps
-     - 110 ps (about 240 um over the upper quadrant, the AND with ``root_open``)
-     - 430 ps
-     - 263 ps
-   * - ``u_sfu`` ``sfu_req_*`` out, ``sfu_rsp_ready`` out, ``sfu_req_ready`` in,
-       ``sfu_rsp_*`` in
-     - 355 ps
-     - 40 ps (10 um to the south edge)
-     - 395 ps
-     - 298 ps
-   * - link outputs (``sfu_opd_*``, credits, ``q<q>_res_*``, ``q<q>_res_wake``,
-       ``active``)
+     - 285
+     - 60
+     - 345
+     - 348
+   * - ``u_sfu`` ``sfu_req_*``, ``sfu_rsp_valid``, ``sfu_rsp_tag``, ``sfu_rsp_data``
+     - 355
+     - 60
+     - 415
+     - 278
+   * - ``u_sfu`` ``sfu_rsp_ready`` out
+     - 355
+     - 80
+     - 435
+     - 258
+   * - links (``sfu_opd_*``, ``sfu_res_*``, ``ld_*``, credits, ``op_enable``)
      - \-
      - \-
-     - 443 ps
-     - 250 ps
-   * - link inputs (the same links, ``ld_*``, ``op_enable``, ``rst_n``)
+     - 357
+     - 336
+   * - ``active``, ``q<q>_res_wake`` out
      - \-
      - \-
-     - 300 ps
-     - 393 ps
+     - 400
+     - 293
+   * - ``rst_n`` in
+     - \-
+     - \-
+     - 200
+     - 493
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 355
+     - 120
+     - 475
+     - 218
 
 The top's shares are estimates until the first top-level route. The quadrant's budgets
-use the lower quadrants' longer scheduler route, because one hardened block serves all
-four copies. ``scan_en`` is a constant in each mode.
+use the lower quadrants' longer scheduler route (about 240 um over the upper quadrant on
+M6 and M7), because one hardened block serves all four copies, and ``op_ready`` adds the
+AND with ``root_open``. The constraints carry these figures, and the partitions' sign-off
+configurations hold each SDC to them. In scan shift every port has 5 ns.
 
 Vt
 ~~
