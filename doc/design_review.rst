@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan of the block was reviewed before any design work by reviewers who had no part
+in it. They worked concrete cases through the plan, recomputed its budgets and reported
+only the faults that they could show, each with its failing case. Every fix below is in
+the specification. The "covered by" column names the bench case (printed as
+``CASE <name> PASS``), the bench run, the script or the run record that checks the fix,
+and the status column says whether that check exists and what it has shown so far.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 3 27 7 30 23 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Data or credits reach a partition whose root is closed. A load beat is registered
+       at the south edge at edge ``e``, its wake at ``e + 1``, and the quadrant captures
+       the hop at ``e + 1``, so beat 0 is lost, the word never completes, its credit never
+       returns and ``mem_ld_ready`` stays low for the whole SM. ``u_sfu`` had no wake for
+       operand beats, for SFU results or for credit returns.
+     - high
+     - A root stays open while any transfer or credit is outstanding in either direction
+       and closes after 4 idle cycles. Each wake term reaches the ICG by the edge of the
+       partition's first capture, from a register clocked then. ``op_ready`` and
+       ``sfu_rsp_ready`` are low while the root behind them is closed.
+     - ``dr1_load_to_closed_quadrant``, ``dr1_sfu_result_to_closed_quadrant``,
+       ``dr1_sfu_operands_to_closed_sfu``, ``dr1_credit_return_to_closed_partition``
+       in ``+test=review``, the closed-root assertion in every run, and ``+test=gating``
+     - to be written
+   * - 2
+     - Staged words can wait without limit and lose write order. With three even sources
+       and an even destination at full rate, a completed load word for r4 never gets a
+       slot. In ``ld r4; add r4, r4, r2`` the add's result is written first and the stale
+       load word then overwrites it.
+     - high
+     - Writes to one register retire in completion order, and a completing word takes
+       over any older staged word for its register. A staged word that has waited 8
+       cycles goes ahead of reads, and ``op_ready`` drops for an issue slot so that the
+       7-cycle bound holds.
+     - ``dr2_load_then_dependent_add`` in ``+test=review``, and the 8-cycle assertion
+       in every run
+     - to be written
+   * - 3
+     - An SFU read takes the only free slot of an ALU write, which is then forced into
+       the next ALU op's reads. With ALU op A (r2, r4, r7) at edge 0, SFU op S (r6) at 3,
+       ALU word W (r8) complete at 4 and ALU op B (r10, r12, r14) at 4, B's group 0
+       reaches the ALU at edge 12, past the bound of 7. Register parity, not the unit,
+       decides the bank group.
+     - high
+     - Bank priority: aged or overflowing write-back words, ALU reads (oldest first),
+       other write-back words, SFU reads. SFU ops have no latency bound.
+     - ``dr3_sfu_read_against_alu_write`` in ``+test=review`` under the 7-cycle
+       assertion, and the issue figures of ``+test=workload``
+     - to be written
+   * - 4
+     - A predicated three-source op (``@P0 FFMA r2, r4, r6, r8`` with P0 false for
+       threads 0 to 7) cannot read its destination as a fourth source, and the bank has
+       no write mask, so the write overwrites r2 for the inactive threads. Pins cannot be
+       added later, since the final revision keeps every pin.
+     - high
+     - The op carries a 32-bit thread mask and every result beat an 8-bit mask. Staging
+       merges a partly masked word with the old row before writing it, and bypass
+       returns the merged value.
+     - ``dr4_predicated_three_source_op`` in ``+test=review``, ``+test=masks``, masked
+       results in ``+test=random +seed=1`` and ``+test=random +seed=2
+       +backpressure=1``, and one result in eight partly masked in ``+test=workload``,
+       all against the reference model
+     - to be written
+   * - 5
+     - East-west buses cannot cross the bank rows. The banks obstruct M1 to M4 over their
+       whole footprint and the partition ends at M5, which is vertical. Two 84 um rows in
+       a 196 um quadrant left 28 um for about 1,800 wires against about 900 usable
+       tracks.
+     - high
+     - A macro-free band of at least 45 um between the bank rows carries all east-west
+       buses, and the serializer select sits in each lane's channel, so only 96 bits a
+       lane cross the band.
+     - the first quadrant placement record in runs/ (placement and global route with the
+       congestion map, no overflow in the band or the channels)
+     - not run yet
+   * - 6
+     - The 64% sizing left out the macros' 2 um row halos. ``u_sfu`` at 40 x 260 um
+       would start at 96% row density, and the quadrant at 79%.
+     - high
+     - Utilization is standard-cell area over the placement rows (core less macros and
+       halos), and each partition is sized so that its rows start at 64% with the final
+       revision.
+     - ``scripts/check_floorplan.py`` (row utilization of each partition at placement,
+       both revisions)
+     - to be written
+   * - 7
+     - ``u_sfu`` faced the upper quadrants over only 42 to 52 um. About 546 link pins did
+       not fit that stretch of ``u_quad0``'s inner edge, its four FIFO macros could not
+       sit beside it, and ``u_quad1``'s links landed in ``u_sfu``'s crowded south end.
+     - medium
+     - ``u_sfu`` overlaps each quadrant row by at least 100 um, the quadrant's link pins
+       sit 20 to 130 um above its south edge, and the ``sfu_`` pins go on M3 and M5.
+     - ``scripts/check_floorplan.py`` (pin sides, layers and the overlap)
+     - to be written
+   * - 8
+     - Idle power missed 15%. Roots closed only after 16 idle cycles, so each quadrant's
+       flops were clocked for a quarter of the 64-cycle idle window. With the clock at
+       about three quarters of full-load power, that alone is about 19% of full load.
+     - medium
+     - Roots close after 4 idle cycles, and synthesis clock-gates the wide held
+       registers (collectors, staging, reuse latches) instead of holding them with muxes.
+       The idle window is defined in the specification.
+     - ``scripts/idle_power.py`` on the workload's full-load and idle windows, for each
+       revision
+     - to be written
+   * - 9
+     - Ports without a ready took transfers while the logic behind them was in reset. A
+       ring read during ``rst_n`` waits for an acknowledge that never comes. A ring word
+       just after ``ring_rst_n`` is released is lost. ALU result beats of ops sent before
+       a core reset could underflow the outstanding count and keep the root open.
+     - medium
+     - The ring is valid/ready and ``ring_in_ready`` is low while the node is in reset.
+       During a core reset or a pending handshake a local access is answered at once as
+       not available. The ALU pipes are reset with ``rst_n``, and a quadrant drops result
+       beats in reset and beats for which no op is outstanding.
+     - ``dr9_ring_during_core_reset``, ``dr9_ring_after_ring_reset``,
+       ``dr9_alu_results_across_core_reset`` in ``+test=review``, with
+       ``+test=reset_core``, ``+test=reset_ring`` and ``+test=ring``
+     - to be written
+   * - 10
+     - Scan shift could reset the partitions. The reset fan-out registers sit on a top
+       chain, so shifting a 0 through one drives that partition's reset low in mid-shift,
+       and a reset that acts without the clock would clear the chain contents.
+     - medium
+     - Every flop except the two reset synchronizers resets synchronously, so shift
+       ignores the reset. In test mode a mux after the fan-out registers takes each
+       partition's reset from the port.
+     - ``scripts/scan_shift.py`` through every chain, with patterns that load 0 and 1
+       into the reset fan-out registers
+     - to be written
+
+A second review of the plan found five more cases. The fixes are decisions that bind
+every level, the specification and the bench, and each case has a directed bench case in
+``+test=review2``.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - rv1
+     - Two partly masked writes to one register lose the first write's threads, because
+       the later word dropped the older one and merged over the bank.
+     - A completing word first absorbs any older staged word for its register (copies
+       the threads that its mask leaves out and ORs the masks), and only then merges
+       with the bank row if its mask is still not full. A merge is always over the
+       newest older value.
+     - ``rv1_two_masked_writes_one_register``
+     - to be written
+   * - rv2
+     - An SFU source read can starve behind ALU traffic and then return a value written
+       by a later op.
+     - Each source of an op accepted at edge ``e`` is sampled by edge ``e + 8``. SFU
+       reads get an age limit after which they outrank ALU reads, and ``op_ready`` drops
+       in advance so that the ALU bound still holds.
+     - ``rv2_sfu_read_starvation``
+     - to be written
+   * - rv3
+     - A closed clock root keeps the synchronous reset from its partition.
+     - Every root is forced open while its partition's reset is asserted and for 4
+       cycles after its release.
+     - ``rv3_reset_with_roots_closed``
+     - to be written
+   * - rv4
+     - Load and SFU returns that straddle a core reset are undefined.
+     - The ALU, SFU and memory pipes are reset with ``rst_n`` and discard every
+       outstanding return before its release. The bench resets between the beats of
+       each kind of return.
+     - ``rv4_reset_between_return_beats``
+     - to be written
+   * - rv5
+     - An op accepted just before ``t + 3`` may read its source after the result has
+       landed, so it does not always see the old value as the plan said.
+     - Such an op reads either the whole old or the whole new register, and the
+       reference model accepts both.
+     - ``rv5_read_before_t3_old_or_new``
+     - to be written
