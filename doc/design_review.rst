@@ -64,7 +64,7 @@ and the status column says whether that check exists and what it has shown so fa
        no write mask, so the write overwrites r2 for the inactive threads. Pins cannot be
        added later, since the final revision keeps every pin.
      - high
-     - The op carries a 32-bit thread mask and every result beat an 8-bit mask. Staging
+     - The op carries a 32-bit thread mask and each result beat an 8-bit mask. Staging
        merges a partly masked word with the old row before writing it, and bypass
        returns the merged value.
      - ``dr4_predicated_three_source_op`` in ``+test=review``, ``+test=masks``, masked
@@ -136,12 +136,12 @@ and the status column says whether that check exists and what it has shown so fa
      - Every flop except the two reset synchronizers resets synchronously, so shift
        ignores the reset. In test mode a mux after the fan-out registers takes each
        partition's reset from the port.
-     - ``scripts/scan_shift.py`` through every chain, with patterns that load 0 and 1
+     - ``scripts/scan_shift.py`` through all chains, with patterns that load 0 and 1
        into the reset fan-out registers
      - to be written
 
 A second review of the plan found five more cases. The fixes are decisions that bind
-every level, the specification and the bench, and each case has a directed bench case in
+all levels, the specification and the bench, and each case has a directed bench case in
 ``+test=review2``.
 
 .. list-table:: Second review
@@ -178,8 +178,8 @@ every level, the specification and the bench, and each case has a directed bench
      - to be written
    * - rv4
      - Load and SFU returns that straddle a core reset are undefined.
-     - The ALU, SFU and memory pipes are reset with ``rst_n`` and discard every
-       outstanding return before its release. The bench resets between the beats of
+     - The ALU, SFU and memory pipes are reset with ``rst_n`` and discard all
+       outstanding returns before its release. The bench resets between the beats of
        each kind of return.
      - ``rv4_reset_between_return_beats``
      - to be written
