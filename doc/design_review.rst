@@ -53,8 +53,9 @@ and the status column says whether that check exists and what it has shown so fa
        reaches the ALU at edge 12, past the bound of 7. Register parity, not the unit,
        decides the bank group.
      - high
-     - Bank priority: aged or overflowing write-back words, ALU reads (oldest first),
-       other write-back words, SFU reads. SFU ops have no latency bound.
+     - Banks grant aged or overflowing write-back words first, then ALU reads (oldest
+       first), then other write-back words, and SFU reads last. SFU ops have no latency
+       bound.
      - ``dr3_sfu_read_against_alu_write`` in ``+test=review`` under the 7-cycle
        assertion, and the issue figures of ``+test=workload``
      - to be written

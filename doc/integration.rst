@@ -33,10 +33,11 @@ checkout.
      - the merged layout, partitions and macros included
      - to fill (hand-off target of the Makefile)
    * - LEF
-     - the abstract: outline, pins with their layers, M7 supply pins, obstructions
+     - the abstract with the outline, the pins and their layers, the M7 supply pins and
+       the obstructions
      - to fill
    * - Liberty
-     - one timing view per corner (slow: SS, 0.63 V, 100 C; fast: FF; typical), each
+     - one timing view per corner (slow at SS, 0.63 V and 100 C, fast at FF, and typical), each
        written in a session with only that corner loaded
      - to fill
    * - netlist

@@ -460,8 +460,8 @@ inputs of a quadrant, would cost about 800 um2 per quadrant.
    * - partition insertion at SS
      - 200 ps
      - to fill from runs/ (first clock tree of each partition)
-   * - port register arrival spread at the top
-     - within 30 ps of the mean
+   * - top's registers against the partitions' registers
+     - balanced to the same mean arrival
      - to fill from runs/ (first top-level clock tree)
    * - bank clock lead over lane registers
      - 0 to 50 ps
