@@ -622,7 +622,7 @@ module smrf
 
   logic checks_on;
 
-  assign checks_on = top_rst_n && !scan_en && !test_mode;
+  assign checks_on = rst_n && top_rst_n && !scan_en && !test_mode;
 
   for (genvar q = 0; q < 4; q++) begin : g_check
     assert property (@(posedge clk) disable iff (!checks_on)
