@@ -852,7 +852,7 @@ BUFx2 0.073 um2 and AO22x1 0.131 um2). The quadrant has about 20,500 flops in th
 revision: collectors 9,216, staging words and masks 6,340, reuse latches 2,190, ALU
 operand register 800, result input registers 830, SFU operand register 280, address
 registers 160 and control about 650. ``u_sfu`` has about 6,650 flops, counted from its
-elaborated RTL at commit 317e4fc with the macro models left out.
+elaborated RTL at commit 0b8ea74 with the macro models left out.
 
 At this estimate both partitions start well below 64%. The outlines are set by the
 macros, the minimum band, the tap strips, the link pins and the 1.3:1 shape, not by cell
