@@ -79,7 +79,7 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
    * - ``op_ready``
      - out
      - 1
-     - the quadrant takes the op at this edge; driven by a register
+     - the quadrant takes the op at this edge; driven from registers only
    * - ``op_unit``
      - in
      - 1
@@ -187,7 +187,7 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
    * - ``rsp_ready``
      - out
      - 1
-     - driven by a register
+     - driven from registers only
    * - ``rsp_tag``
      - in
      - 21
@@ -211,7 +211,7 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
    * - ``ld_ready``
      - out
      - 1
-     - driven by a register
+     - driven from registers only
    * - ``ld_tag``
      - in
      - 21
@@ -235,7 +235,7 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
    * - ``in_ready``
      - out
      - 1
-     - driven by a register; low while ``ring_rst_n`` is low
+     - driven from registers only; low while ``ring_rst_n`` is low
    * - ``in_data``
      - in
      - 48
@@ -252,6 +252,12 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
      - out
      - 48
      - packet
+
+A ready output is the AND of at most a few registers (for example the quadrant's own
+ready and its clock root's state), with no path from an input port. The scan chains
+are bits 8q to 8q+7 for quadrant q, 32 to 35 for the SFU partition, 36 to 38 for the
+top's core-clock chains and 39 for the top's ring-clock chain, which shifts on
+``ring_clk``.
 
 Every handshake follows one rule: a transfer happens at a rising edge where valid and
 ready are both high. A valid that is high is held, with its data, until the transfer.
@@ -384,8 +390,9 @@ forwarded unchanged. A request with ``hops`` equal to 0 is answered by this node
 packet leaves as a response with the same address, ``status`` set and ``data`` holding
 the read value (for a write, the data written).
 
-A local access crosses into the core clock by a request and acknowledge handshake and
-takes a few ``ring_clk`` cycles, during which ``ring_in_ready`` is low. While ``rst_n``
+A local access crosses into the core clock by a request and acknowledge handshake. While
+``clk`` runs at its functional period, the response leaves within 8 ``ring_clk`` cycles
+of the request's acceptance, and ``ring_in_ready`` is low meanwhile. While ``rst_n``
 is asserted (as seen in the ring clock), or while the previous handshake is still
 returning to idle, a local request is answered at once with status 1 (not available)
 and has no effect.
@@ -435,7 +442,8 @@ Clock gating
 Each partition's clock stops after four idle cycles and starts again when work
 arrives. Nothing of this is seen at the ports except through ``op_ready``,
 ``sfu_rsp_ready`` and ``STATUS``: a transfer offered to a stopped partition waits until
-its clock runs again, and no transfer is lost. With ``CTRL`` bit 4 at 0 the clocks
+its clock runs again, and no transfer is lost. ALU result beats are never offered to a
+stopped quadrant, because its clock runs while any of its ALU ops is outstanding. With ``CTRL`` bit 4 at 0 the clocks
 run at all times.
 
 Resets
