@@ -113,3 +113,14 @@ eq-quad:
 
 eq-sfu:
 	$(call run_eqcheck,smrf_sfu,$(BUILD)/$(REVISION)/smrf_sfu,designs/smrf_sfu.json)
+
+#----------------------------------------------------------------------------
+# Place and route (laypnr)
+#   PNR_FLOW runs a stage of the stock flow; PNR_SHELL runs one of the flow's
+#   own scripts. Both are pinned to PNR_THREADS so that runs repeat.
+#----------------------------------------------------------------------------
+
+LAYPNR ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 4
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
+PNR_SHELL = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
