@@ -1,0 +1,41 @@
+# Settings shared by every level, by stage of the flow
+
+export PLATFORM = asap7
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export FLOORPLAN_TCL = $(FLOORPLAN_DIR)/$(DESIGN_NAME).tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+export SDC_FILE = $(LEVEL_SDC)
+
+# libraries: LVT first, as in synthesis, then SLVT
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/parasitics.tcl
+
+# floorplan: outline from the generator, pins and macros from the level's scripts
+include $(FLOORPLAN_DIR)/$(DESIGN_NAME).mk
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_EN_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_NO_CHAIN_END =
+
+# placement: timing-driven, chains stitched after the first placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# clock tree: the SDC is read again once the tree exists, then timing is repaired
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,37 @@
+# Abstract of a placed partition: LEF, and the timing view of one corner
+
+set corner $::env(VIEW_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set suffix [dict get {slow SS fast FF} $corner]
+foreach flavour {LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        read_liberty $lib_dir/asap7sc7p5t_[format $group $flavour $suffix]
+    }
+}
+foreach macro $::env(VIEW_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(STAGE_ODB)
+
+# The view must not carry the driving cell of the block's own SDC, or every arc
+# gains that cell's delay at the top.
+set sdc [open $::env(LEVEL_SDC)]
+set text [read $sdc]
+close $sdc
+set filtered [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_view.sdc w]
+foreach line [split $text \n] {
+    if {![regexp {^\s*set_driving_cell} $line]} {
+        puts $filtered $line
+    }
+}
+close $filtered
+read_sdc $::env(VIEW_DIR)/$::env(DESIGN_NAME)_view.sdc
+
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,16 @@
+# Top: four quadrants and the SFU column placed from their abstracts
+export DESIGN_NAME = smrf
+export DESIGN_NICKNAME = smrf
+include $(PROJECT_DIR)/flow/common.mk
+
+export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/smrf_quad.lef $(ABSTRACT_DIR)/smrf_sfu.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/smrf_quad_fast.lib $(ABSTRACT_DIR)/smrf_sfu_fast.lib
+
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export SCAN_CHAINS = clk {36 37 38} ring_clk {39}
+export SCAN_NO_CHAIN_END = synchronizer.*stage.*0|sync.*first
+
+export PLACE_DENSITY = 0.60
+export MAX_ROUTING_LAYER = M7

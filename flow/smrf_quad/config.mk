@@ -1,0 +1,14 @@
+# Quadrant partition: 16 banks in two rows of four lane columns
+export DESIGN_NAME = smrf_quad
+export DESIGN_NICKNAME = smrf_quad
+include $(PROJECT_DIR)/flow/common.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_quad.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7}
+
+export PLACE_DENSITY = 0.70
+export MAX_ROUTING_LAYER = M5
