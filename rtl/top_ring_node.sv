@@ -36,10 +36,12 @@ module top_ring_node
   logic core_running;
   logic acknowledge_seen;
 
+  // The core reset is tracked through a ring reset too, so that a local request right after the ring
+  // reset ends is not refused while the synchronizer refills.
   synchronizer #(
     .WIDTH(1),
     .RESET_VALUE(1'b0),
-    .USE_RESET(1'b1)
+    .USE_RESET(1'b0)
   ) u_core_reset_sync (
     .clk(ring_clk),
     .rst_n(rst_n),
