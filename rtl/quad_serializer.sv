@@ -1,0 +1,98 @@
+// Serializer: sends the collectors' ops to the ALU pipe in allocation order, one thread group a cycle.
+// Per lane it picks 96 bits out of the collectors' operand slots (collector and group, a 12:1 select at
+// three collectors) into the ALU output register. A collector is released at the edge that loads its group 3.
+
+module quad_serializer
+  import smrf_pkg::*;
+#(
+  parameter int NUM_COLLECTORS = 3
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [NUM_COLLECTORS-1:0] ready,
+  input  logic [NUM_COLLECTORS-1:0][OPCODE_BITS-1:0] opcode,
+  input  logic [NUM_COLLECTORS-1:0][WARP_BITS-1:0] warp,
+  input  logic [NUM_COLLECTORS-1:0][REG_BITS-1:0] dst,
+  input  logic [NUM_COLLECTORS-1:0][THREADS-1:0] mask,
+  input  logic [NUM_COLLECTORS-1:0][2:0] src_en,
+  input  logic [NUM_COLLECTORS-1:0][2:0][LANES-1:0][WORD_BITS-1:0] operand,
+
+  output logic [NUM_COLLECTORS-1:0] release_unit,
+  output logic draining,
+  output logic op_sent,
+  output logic [$clog2(NUM_COLLECTORS)-1:0] head,
+
+  output logic alu_opd_valid,
+  output logic [CTRL_BITS-1:0] alu_opd_ctrl,
+  output logic [BEAT_BITS-1:0] alu_opd_a,
+  output logic [BEAT_BITS-1:0] alu_opd_b,
+  output logic [BEAT_BITS-1:0] alu_opd_c
+);
+
+  localparam int INDEX_BITS = $clog2(NUM_COLLECTORS);
+
+  logic [INDEX_BITS-1:0] head_q;
+  logic out_valid_q;
+  logic [1:0] out_group_q;
+  logic continue_op;
+  logic start_op;
+  logic send;
+  logic [1:0] send_group;
+  logic last_beat;
+
+  assign continue_op = out_valid_q && out_group_q != 2'd3;
+  assign start_op = !continue_op && ready[head_q];
+  assign send = continue_op || start_op;
+  assign send_group = continue_op ? out_group_q + 2'd1 : 2'd0;
+  assign last_beat = continue_op && out_group_q == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      out_valid_q <= 1'b0;
+      out_group_q <= '0;
+    end else begin
+      out_valid_q <= send;
+      if (send) begin
+        out_group_q <= send_group;
+      end
+      if (last_beat) begin
+        head_q <= INDEX_BITS'((32'(head_q) + 1) % NUM_COLLECTORS);
+      end
+    end
+  end
+
+  // ALU output register
+  logic [2:0][BEAT_BITS-1:0] beat;
+
+  always_comb begin
+    for (int source = 0; source < 3; source++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        beat[source][32*lane +: 32] = src_en[head_q][source] ? operand[head_q][source][lane][32*send_group +: 32] : 32'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      alu_opd_ctrl <= {opcode[head_q], warp[head_q], dst[head_q], send_group, mask[head_q][8*send_group +: 8]};
+      alu_opd_a <= beat[0];
+      alu_opd_b <= beat[1];
+      alu_opd_c <= beat[2];
+    end
+  end
+
+  assign alu_opd_valid = out_valid_q;
+
+  always_comb begin
+    release_unit = '0;
+    release_unit[head_q] = last_beat;
+  end
+
+  // the head collector has started and is released within three edges
+  assign draining = continue_op;
+  assign op_sent = start_op;
+  assign head = head_q;
+
+endmodule
