@@ -1,0 +1,121 @@
+// Op input register and the registered op_ready of the quadrant.
+// op_ready for the next edge is high only if an op taken there, of either kind, keeps its bounds: a
+// collector or SFU entry is free when it allocates, no SFU read is still waiting for its bank (an aged SFU
+// read would take a grant edge from the new op), and neither bank group has two or more write-back
+// accesses queued. The port's op_valid enters this logic only in its last gates.
+
+module quad_op_input
+  import smrf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic op_enable,
+
+  input  logic op_valid,
+  output logic op_ready,
+  input  logic op_unit,
+  input  logic [OPCODE_BITS-1:0] op_opcode,
+  input  logic [WARP_BITS-1:0] op_warp,
+  input  logic [REG_BITS-1:0] op_dst,
+  input  logic [REG_BITS-1:0] op_src0,
+  input  logic [REG_BITS-1:0] op_src1,
+  input  logic [REG_BITS-1:0] op_src2,
+  input  logic [2:0] op_src_en,
+  input  logic [THREADS-1:0] op_mask,
+
+  input  logic [1:0] collectors_available,
+  input  logic [1:0] sfu_available,
+  input  logic sfu_read_waiting,
+  input  logic write_back_busy,
+
+  output logic held_valid,
+  output logic held_unit,
+  output logic [OPCODE_BITS-1:0] held_opcode,
+  output logic [WARP_BITS-1:0] held_warp,
+  output logic [REG_BITS-1:0] held_dst,
+  output logic [2:0][REG_BITS-1:0] held_src,
+  output logic [2:0] held_src_en,
+  output logic [THREADS-1:0] held_mask
+);
+
+  logic ready_q;
+  logic accept;
+
+  assign accept = op_valid && ready_q;
+  assign op_ready = ready_q;
+
+  // op input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      held_unit <= op_unit;
+      held_opcode <= op_opcode;
+      held_warp <= op_warp;
+      held_dst <= op_dst;
+      held_src <= {op_src2, op_src1, op_src0};
+      held_src_en <= op_src_en;
+      held_mask <= op_mask;
+    end
+  end
+
+  // admission, first without and then with an op taken at this edge
+  logic held_alu;
+  logic held_sfu;
+  logic held_sfu_read;
+  logic ready_idle;
+  logic ready_after_alu;
+  logic ready_after_sfu;
+  logic ready_d;
+
+  assign held_alu = held_valid && !held_unit;
+  assign held_sfu = held_valid && held_unit;
+  assign held_sfu_read = held_sfu && held_src_en[0];
+
+  assign ready_idle = op_enable && !write_back_busy && !sfu_read_waiting && !held_sfu_read
+                   && collectors_available > 2'(held_alu) && sfu_available > 2'(held_sfu);
+  assign ready_after_alu = ready_idle && collectors_available > 2'(held_alu) + 2'd1;
+  assign ready_after_sfu = ready_idle && sfu_available > 2'(held_sfu) + 2'd1;
+
+  always_comb begin
+    if (!accept) begin
+      ready_d = ready_idle;
+    end else if (!op_unit) begin
+      ready_d = ready_after_alu;
+    end else if (op_src_en[0]) begin
+      ready_d = 1'b0;
+    end else begin
+      ready_d = ready_after_sfu;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_d;
+    end
+  end
+
+  // scheduler rule: ALU ops at least four edges apart
+  logic [1:0] since_alu_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      since_alu_q <= 2'd3;
+    end else if (accept && !op_unit) begin
+      since_alu_q <= 2'd0;
+    end else if (since_alu_q != 2'd3) begin
+      since_alu_q <= since_alu_q + 2'd1;
+    end
+  end
+
+  alu_op_spacing: assert property (@(posedge clk) disable iff (!rst_n) accept && !op_unit |-> since_alu_q == 2'd3);
+
+endmodule
