@@ -106,12 +106,13 @@ module top_ring_node
   assign refused = !known_register || (in_write && !writable_register);
   assign start = accept && local_request && !not_available && !refused;
 
-  // packet that enters the output stage this cycle
+  // output register and skid entry
   logic skid_valid;
   logic [RING_BITS-1:0] skid_packet;
   logic output_free;
   logic skid_valid_next;
 
+  // packet that enters the output stage this cycle
   logic enter_valid;
   logic [RING_BITS-1:0] enter_packet;
   logic finish;
@@ -138,7 +139,7 @@ module top_ring_node
     end
   end
 
-  // output register and skid entry
+  // output stage update
   assign output_free = !ring_out_valid || ring_out_ready;
 
   always_comb begin
