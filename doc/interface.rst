@@ -471,9 +471,12 @@ state and in the middle of any transfer.
        may not take effect
 
 The ALU, SFU and memory pipes are reset with ``rst_n``: a pipe discards every
-outstanding result before ``rst_n`` is released. During ``rst_n`` the block drives
-``op_ready``, ``sfu_rsp_ready`` and ``mem_ld_ready`` low, drops ALU result beats, and
-sends nothing on ``opd_valid`` and ``sfu_req_valid``. The ready outputs rise within 16
+outstanding result before ``rst_n`` is released. ``rst_n`` reaches the logic through a
+synchronizer and a registered fan-out, so the readies and ``sfu_req_valid`` fall by the
+second ``clk`` edge after ``rst_n`` falls. A transfer taken at those two edges is dropped
+with everything else in flight. From then until release the block drives ``op_ready``,
+``sfu_rsp_ready`` and ``mem_ld_ready`` low, drops ALU result beats, and sends nothing on
+``opd_valid`` and ``sfu_req_valid``. The ready outputs rise within 16
 cycles after ``rst_n`` is released. A transfer offered in the first cycle after either
 reset ends waits for its ready and is then taken normally.
 
