@@ -15,6 +15,11 @@ gds = "build/$variant/smrf_sfu/final.gds"
 name = "fakeregfile_64x64"
 model = ["model/macros/fakeregfile_64x64.v"]
 
+# The top's bench runs this partition in place, with the other partitions' memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -1,0 +1,79 @@
+# Top level of the SM register file: four quadrant partitions, the SFU partition,
+# the load return, the register ring and the clock-gate roots
+include = "signoff/smrf.limits.toml"
+name = "smrf-$variant"
+design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/$variant/smrf/synth.v"
+def = "build/$variant/smrf/final.def"
+gds = "build/$variant/smrf/final.gds"
+
+# Hardened partitions and the memories inside them
+[[macro]]
+name = "smrf_quad"
+lef = "build/$variant/abstract/smrf_quad.lef"
+gds = "build/$variant/smrf_quad/final.gds"
+lib = { slow = "build/$variant/abstract/smrf_quad_slow.lib", typical = "build/$variant/abstract/smrf_quad_typical.lib", fast = "build/$variant/abstract/smrf_quad_fast.lib" }
+
+[[macro]]
+name = "smrf_sfu"
+lef = "build/$variant/abstract/smrf_sfu.lef"
+gds = "build/$variant/smrf_sfu/final.gds"
+lib = { slow = "build/$variant/abstract/smrf_sfu_slow.lib", typical = "build/$variant/abstract/smrf_sfu_typical.lib", fast = "build/$variant/abstract/smrf_sfu_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/macros/fakeregfile_64x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/smrf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smrf.sdc"]
+
+# Scan is stitched by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through the reset synchronizers of top_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode the partition resets and the ring node reset come straight from the ports, which the tester holds stable while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_registers.acknowledge", "u_reset.u_core_reset_sync.rst_n_out"]
+reason = "ring request into core_clk, its acknowledge and the core reset flag into ring_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_registers.read_data"]
+reason = "request fields and read data are held from before the request (or acknowledge) is raised until the other side has seen it through its synchronizer"
+
+# Power of the sustained workload, over its full-load window
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
