@@ -130,6 +130,9 @@ foreach line [split [read $usage] \n] {
 close $usage
 set summary [open $out/counts.txt w]
 dict for {key value} $counts {
+    if {$key eq "area"} {
+        set value [format %.1f $value]
+    }
     puts $summary "$key $value"
 }
 set logic [expr {[dict get $counts cells] - [dict get $counts macros]}]
