@@ -36,7 +36,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL ties scan_out low"
 
-# Port budgets at the partition pins, derived from the top's (constraints/README.rst)
+# Port budgets at the partition pins, derived from the top's in Constraints, "Port budgets"
 [[timing.port]]
 name = ["q*_opd_valid", "q*_opd_ctrl*", "q*_opd_data*", "q*_res_credit"]
 modes = ["func"]

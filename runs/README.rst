@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Synthesis rows give the slack of
+the netlist with ideal clocks and wires by fan-out, before any repair. A dash
+means that the run does not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - revision
+     - stage reached
+     - cells
+     - area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - record
+   * - synth-sfu
+     - ``smrf_sfu``
+     - base
+     - synthesis
+     - 20,681
+     - 6,787
+     - -69
+     - -20,740
+     - \-
+     - \-
+     - \-
+     - First synthesis of every level
+   * - synth-quad
+     - ``smrf_quad``
+     - base, pre-commit RTL
+     - synthesis
+     - 101,779
+     - 37,811
+     - -159
+     - -1,329,858
+     - \-
+     - \-
+     - \-
+     - First synthesis of every level
+   * - synth-quad-trial, 2 collectors
+     - ``smrf_quad``
+     - base, pre-commit RTL
+     - synthesis
+     - 93,221
+     - 36,256
+     - -117
+     - -482,200
+     - \-
+     - \-
+     - \-
+     - First synthesis of every level
+   * - synth-top
+     - ``smrf``
+     - base
+     - synthesis
+     - 4,796
+     - 735
+     - -82
+     - -6,333
+     - \-
+     - \-
+     - \-
+     - First synthesis of every level
