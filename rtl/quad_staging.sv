@@ -1,8 +1,9 @@
 // Write-back staging of one result source (ALU, SFU or load).
-// Beats are assembled group by group into a free word slot; the group 3 beat completes the word, which at
-// that edge absorbs the older staged word for the same register and gives up the threads of a newer word
-// completing at the same edge. A complete word whose mask is not full reads its bank row once and merges
-// over it, then asks for a write; a slot is free again one edge after its write was granted.
+// Beats are assembled group by group into a free word slot, and the group 3 beat completes the word. A
+// completing word takes its threads away from the older staged words of its register, which stay behind
+// it and are written together with it in one bank access, so the bank always gets the newest value of each
+// thread. The newest word leads its register: unless its own mask is full it reads the bank row once and
+// fills the threads that no staged word holds, then asks for the write. Slots are free one edge later.
 
 module quad_staging
   import smrf_pkg::*;
@@ -22,32 +23,35 @@ module quad_staging
   input  logic [LANES-1:0] beat_mask,
   input  logic [BEAT_BITS-1:0] beat_data,
 
-  // completion
+  // completion, and newer words of the same register
   output logic finish,
   output logic [8:0] finish_tag,
   output logic [THREADS-1:0] finish_mask,
-  input  logic [THREADS-1:0] absorb_mask,
-  input  logic [LANES-1:0][WORD_BITS-1:0] absorb_data,
   input  logic [THREADS-1:0] yield_mask,
-  input  logic [SLOTS-1:0] absorbed,
+  input  logic yield_lead,
+  input  logic [SLOTS-1:0][THREADS-1:0] taken_mask,
+  input  logic [SLOTS-1:0] lead_lost,
 
-  // slots as seen by bypass, absorb and the write data select
+  // slots as seen by bypass and the write data select
   output logic [SLOTS-1:0] slot_complete,
   output logic [SLOTS-1:0] slot_writing,
+  output logic [SLOTS-1:0] slot_lead,
   output logic [SLOTS-1:0][8:0] slot_tag,
   output logic [SLOTS-1:0][THREADS-1:0] slot_mask,
   output logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data,
 
-  // bank access
-  output logic [SLOTS-1:0] request,
+  // bank access by the leading word; gap_mask is the register's threads that no staged word holds
+  input  logic [SLOTS-1:0][THREADS-1:0] gap_mask,
   output logic [SLOTS-1:0] request_write,
-  output logic [SLOTS-1:0][3:0] request_rank,
   output logic [SLOTS-1:0] request_merge,
-  input  logic [SLOTS-1:0] grant,
+  output logic [SLOTS-1:0][3:0] request_rank,
+  input  logic [SLOTS-1:0] grant_merge,
+  input  logic [SLOTS-1:0] write_start,
   input  logic [SLOTS-1:0] merge_load,
   input  logic [1:0][LANES-1:0][WORD_BITS-1:0] merge_data,
 
   output logic [1:0][1:0] late_accesses,
+  output logic assembling,
   output logic credit,
   output logic busy
 );
@@ -56,18 +60,18 @@ module quad_staging
   localparam logic [1:0] ASSEMBLING = 2'd1;
   localparam logic [1:0] COMPLETE = 2'd2;
   localparam logic [1:0] WRITING = 2'd3;
-  localparam int INDEX_BITS = $clog2(SLOTS);
   localparam int OWED_BITS = $clog2(SLOTS + 1);
 
   logic [SLOTS-1:0][1:0] state_q;
+  logic [SLOTS-1:0] lead_q;
   logic [SLOTS-1:0] merge_pending_q;
+  logic [SLOTS-1:0] merged_q;
   logic [SLOTS-1:0][3:0] age_q;
   logic [SLOTS-1:0][8:0] tag_q;
   logic [SLOTS-1:0][THREADS-1:0] mask_q;
   logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] data_q;
-  logic assembling_q;
-  logic assembling_late_q;
-  logic [INDEX_BITS-1:0] assembling_slot_q;
+  logic [SLOTS-1:0] assembling_q;
+  logic late_q;
 
   function automatic logic [LANES-1:0][WORD_BITS-1:0] thread_bits(input logic [THREADS-1:0] mask);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -77,80 +81,79 @@ module quad_staging
     end
   endfunction
 
-  // slot for a new register
-  logic [INDEX_BITS-1:0] free_slot;
-  logic free_found;
+  // slot for a new register, lowest free first
+  logic [SLOTS-1:0] free_slot;
 
   always_comb begin
     free_slot = '0;
-    free_found = 1'b0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       if (state_q[slot] == EMPTY || state_q[slot] == WRITING) begin
-        free_slot = INDEX_BITS'(slot);
-        free_found = 1'b1;
+        free_slot = '0;
+        free_slot[slot] = 1'b1;
       end
     end
   end
 
   logic start;
   logic next_beat;
-  logic [INDEX_BITS-1:0] beat_slot;
-
-  assign start = beat_valid && beat_group == 2'd0;
-  assign next_beat = beat_valid && beat_group != 2'd0 && assembling_q;
-  assign beat_slot = start ? free_slot : assembling_slot_q;
-
-  // completion
   logic [THREADS-1:0] beat_threads;
-  logic [THREADS-1:0] final_mask;
-
-  assign beat_threads = THREADS'(beat_mask) << (8 * beat_group);
-  assign finish = next_beat && beat_group == 2'd3;
-  assign finish_tag = tag_q[assembling_slot_q];
-  assign finish_mask = mask_q[assembling_slot_q] | beat_threads | absorb_mask;
-  assign final_mask = finish_mask & ~yield_mask;
-
-  // slot updates
   logic [SLOTS-1:0] write_beat;
   logic [SLOTS-1:0] finish_here;
+
+  assign start = beat_valid && beat_group == 2'd0;
+  assign next_beat = beat_valid && beat_group != 2'd0 && assembling_q != '0;
+  assign beat_threads = THREADS'(beat_mask) << (8 * beat_group);
+  assign finish = next_beat && beat_group == 2'd3;
+  assign write_beat = start ? free_slot : next_beat ? assembling_q : '0;
+  assign finish_here = finish ? assembling_q : '0;
+
+  // the assembling word's tag and mask, also kept apart from its slot for the completion logic
+  logic [8:0] assembling_tag_q;
+  logic [THREADS-1:0] assembling_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      assembling_tag_q <= {beat_warp, beat_dst};
+      assembling_mask_q <= THREADS'(beat_mask);
+    end else if (next_beat) begin
+      assembling_mask_q <= assembling_mask_q | beat_threads;
+    end
+  end
+
+  assign finish_tag = assembling_tag_q;
+  assign finish_mask = assembling_mask_q | beat_threads;
+
+  logic [THREADS-1:0] final_mask;
+
+  assign final_mask = finish_mask & ~yield_mask;
+
+  // Merge data lands in the register's gaps, in the cycle its write may already be granted. It still lands
+  // when a newer word of the register completes at that edge, outside the newer word's threads.
   logic [SLOTS-1:0] merge_here;
-  logic [SLOTS-1:0] granted_write;
   logic [SLOTS-1:0] freed;
-  logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] data_d;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      write_beat[slot] = (start && free_found || next_beat) && beat_slot == INDEX_BITS'(slot);
-      finish_here[slot] = finish && assembling_slot_q == INDEX_BITS'(slot);
-      merge_here[slot] = merge_load[slot] && merge_pending_q[slot] && !absorbed[slot];
-      granted_write[slot] = grant[slot] && request_write[slot];
-      freed[slot] = absorbed[slot] || state_q[slot] == WRITING || finish_here[slot] && final_mask == '0;
+      merge_here[slot] = merge_load[slot] && merge_pending_q[slot];
+      freed[slot] = state_q[slot] == WRITING
+                 || state_q[slot] == COMPLETE && !write_start[slot] && (mask_q[slot] & ~taken_mask[slot]) == '0
+                 || finish_here[slot] && final_mask == '0;
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      data_d[slot] = data_q[slot];
-      if (write_beat[slot]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          data_d[slot][lane][32*beat_group +: 32] = beat_data[32*lane +: 32];
-        end
-      end
-      if (finish_here[slot]) begin
-        data_d[slot] = (data_d[slot] & ~thread_bits(absorb_mask & ~(mask_q[slot] | beat_threads)))
-                     | (absorb_data & thread_bits(absorb_mask & ~(mask_q[slot] | beat_threads)));
-      end
-      if (merge_here[slot]) begin
-        data_d[slot] = (data_q[slot] & thread_bits(mask_q[slot])) | (merge_data[tag_q[slot][0]] & ~thread_bits(mask_q[slot]));
-      end
-    end
-  end
-
-  // wide data, enable-loaded
+  // wide data, enable-loaded per thread group
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (write_beat[slot] || merge_here[slot]) begin
-        data_q[slot] <= data_d[slot];
+      for (int group = 0; group < GROUPS; group++) begin
+        if (write_beat[slot] && beat_group == 2'(group)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            data_q[slot][lane][32*group +: 32] <= beat_data[32*lane +: 32];
+          end
+        end
+      end
+      if (merge_here[slot]) begin
+        data_q[slot] <= (data_q[slot] & ~thread_bits(gap_mask[slot]))
+                      | (merge_data[tag_q[slot][0]] & thread_bits(gap_mask[slot]));
       end
     end
   end
@@ -167,70 +170,80 @@ module quad_staging
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= '0;
+      lead_q <= '0;
       merge_pending_q <= '0;
+      merged_q <= '0;
       age_q <= '0;
       mask_q <= '0;
-      assembling_q <= 1'b0;
-      assembling_late_q <= 1'b0;
-      assembling_slot_q <= '0;
+      assembling_q <= '0;
+      late_q <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (absorbed[slot]) begin
-          state_q[slot] <= EMPTY;
-          merge_pending_q[slot] <= 1'b0;
-        end else if (write_beat[slot] && start) begin
+        if (write_beat[slot] && start) begin
+          mask_q[slot] <= THREADS'(beat_mask);
+        end else if (finish_here[slot]) begin
+          mask_q[slot] <= final_mask;
+        end else if (write_beat[slot]) begin
+          mask_q[slot] <= mask_q[slot] | beat_threads;
+        end else begin
+          mask_q[slot] <= (mask_q[slot] | (merge_here[slot] ? gap_mask[slot] : '0)) & ~taken_mask[slot];
+        end
+
+        if (write_beat[slot] && start) begin
           state_q[slot] <= ASSEMBLING;
-          mask_q[slot] <= {{(THREADS - LANES){1'b0}}, beat_mask};
           merge_pending_q[slot] <= 1'b0;
         end else if (finish_here[slot]) begin
           state_q[slot] <= final_mask == '0 ? EMPTY : COMPLETE;
-          mask_q[slot] <= final_mask;
+          lead_q[slot] <= !yield_lead;
+          merge_pending_q[slot] <= 1'b0;
+          merged_q[slot] <= 1'b0;
           age_q[slot] <= '0;
-        end else if (write_beat[slot]) begin
-          mask_q[slot] <= mask_q[slot] | beat_threads;
-        end else if (granted_write[slot]) begin
+        end else if (write_start[slot]) begin
           state_q[slot] <= WRITING;
-          if (merge_here[slot]) begin
-            mask_q[slot] <= '1;
-          end
         end else if (state_q[slot] == WRITING) begin
           state_q[slot] <= EMPTY;
-        end else begin
-          if (grant[slot]) begin
+        end else if (state_q[slot] == COMPLETE) begin
+          if ((mask_q[slot] & ~taken_mask[slot]) == '0) begin
+            state_q[slot] <= EMPTY;
+          end
+          if (lead_lost[slot]) begin
+            lead_q[slot] <= 1'b0;
+            merge_pending_q[slot] <= 1'b0;
+          end else if (grant_merge[slot]) begin
             merge_pending_q[slot] <= 1'b1;
             age_q[slot] <= '0;
-          end else if (request[slot] && age_q[slot] != 4'hf) begin
-            age_q[slot] <= age_q[slot] + 4'd1;
-          end
-          if (merge_here[slot]) begin
+          end else if (merge_here[slot]) begin
             merge_pending_q[slot] <= 1'b0;
-            mask_q[slot] <= '1;
+            merged_q[slot] <= 1'b1;
+          end else if ((request_merge[slot] || request_write[slot]) && age_q[slot] != 4'hf) begin
+            age_q[slot] <= age_q[slot] + 4'd1;
           end
         end
       end
 
-      if (start && free_found) begin
-        assembling_q <= 1'b1;
-        assembling_late_q <= 1'b0;
-        assembling_slot_q <= free_slot;
+      if (start) begin
+        assembling_q <= free_slot;
+        late_q <= 1'b0;
       end else if (finish) begin
-        assembling_q <= 1'b0;
+        assembling_q <= '0;
       end else if (next_beat && beat_group == 2'd2) begin
-        assembling_late_q <= 1'b1;
+        late_q <= 1'b1;
       end
     end
   end
 
+  // requests of the leading word; it asks for its write in the cycle its merge data arrives
   logic [SLOTS-1:0][4:0] rank_sum;
+  logic [SLOTS-1:0] own_full;
 
-  // requests; a word asks for its write in the cycle its merge data arrives
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_complete[slot] = state_q[slot] == COMPLETE;
       slot_writing[slot] = state_q[slot] == WRITING;
-      request_merge[slot] = slot_complete[slot] && !merge_pending_q[slot] && mask_q[slot] != '1;
-      request_write[slot] = slot_complete[slot] && (!merge_pending_q[slot] && mask_q[slot] == '1 || merge_here[slot]);
-      request[slot] = request_merge[slot] || request_write[slot];
+      slot_lead[slot] = slot_complete[slot] && lead_q[slot];
+      own_full[slot] = mask_q[slot] == '1;
+      request_merge[slot] = slot_lead[slot] && !merge_pending_q[slot] && !merged_q[slot] && !own_full[slot];
+      request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && (merged_q[slot] || own_full[slot]) || merge_here[slot]);
       rank_sum[slot] = {1'b0, age_q[slot]} + {1'b0, RANK_START};
       request_rank[slot] = rank_sum[slot][4] ? 4'hf : rank_sum[slot][3:0];
     end
@@ -239,16 +252,20 @@ module quad_staging
   // a word with three groups in completes within a cycle or two
   always_comb begin
     late_accesses = '0;
-    if (assembling_q && assembling_late_q) begin
-      late_accesses[tag_q[assembling_slot_q][0]] = mask_q[assembling_slot_q][23:0] == '1 ? 2'd1 : 2'd2;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (assembling_q[slot] && late_q) begin
+        late_accesses[tag_q[slot][0]] = mask_q[slot][23:0] == '1 ? 2'd1 : 2'd2;
+      end
     end
   end
 
+  assign assembling = assembling_q != '0;
   assign slot_tag = tag_q;
   assign slot_mask = mask_q;
   assign slot_data = data_q;
 
-  // credits, one pulse a cycle for each freed slot
+  // credits, one pulse a cycle for each freed slot, counted a cycle later
+  logic [SLOTS-1:0] freed_q;
   logic [OWED_BITS-1:0] freed_count;
   logic [OWED_BITS-1:0] owed_q;
   logic [OWED_BITS:0] owed_sum;
@@ -257,7 +274,7 @@ module quad_staging
   always_comb begin
     freed_count = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      freed_count = freed_count + OWED_BITS'(freed[slot]);
+      freed_count = freed_count + OWED_BITS'(freed_q[slot]);
     end
   end
 
@@ -265,9 +282,11 @@ module quad_staging
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      freed_q <= '0;
       owed_q <= '0;
       credit_q <= 1'b0;
     end else if (CREDITS) begin
+      freed_q <= freed;
       credit_q <= owed_sum != '0;
       owed_q <= OWED_BITS'(owed_sum - (OWED_BITS + 1)'(owed_sum != '0));
     end
@@ -276,18 +295,20 @@ module quad_staging
   assign credit = credit_q;
 
   always_comb begin
-    busy = assembling_q || owed_q != '0 || credit_q;
+    busy = freed_q != '0 || owed_q != '0 || credit_q;
     for (int slot = 0; slot < SLOTS; slot++) begin
       busy = busy || state_q[slot] != EMPTY;
     end
   end
 
   // checks
-  staging_overflow: assert property (@(posedge clk) disable iff (!rst_n) start |-> free_found);
+  staging_overflow: assert property (@(posedge clk) disable iff (!rst_n) start |-> free_slot != '0);
   staging_credit_range: assert property (@(posedge clk) disable iff (!rst_n) owed_sum <= (OWED_BITS + 1)'(SLOTS));
 
+  // Each access that a leading word asks for is granted within eight edges.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bound
-    staged_word_bound: assert property (@(posedge clk) disable iff (!rst_n) request[slot] |-> age_q[slot] < 4'd8);
+    staged_word_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      request_merge[slot] || request_write[slot] |-> age_q[slot] < 4'd8);
   end
 
 endmodule
