@@ -1,7 +1,7 @@
 // Bank arbiter: one access per bank group per cycle, chosen by priority.
 // Highest first: an ALU read whose op has no spare grant edge left, an aged SFU read, a staged word, other
-// ALU reads, other SFU reads. Older ops go first among ALU and SFU reads, and the staged word with the
-// highest rank (its wait, with a head start for ALU words) goes first among staged words.
+// ALU reads, other SFU reads. Older ops go first among ALU and SFU reads. Staged words go by rank (their
+// wait, with a head start for ALU words) in three tiers, and ALU words go first when ALU staging fills.
 
 module quad_arbiter
   import smrf_pkg::*;
@@ -18,6 +18,7 @@ module quad_arbiter
   input  logic [$clog2(SFU_ENTRIES)-1:0] sfu_oldest,
   input  logic [1:0][WB_SLOTS-1:0] wb_request,
   input  logic [WB_SLOTS-1:0][3:0] wb_rank,
+  input  logic [WB_SLOTS-1:0] wb_first,
 
   output logic [1:0][NUM_COLLECTORS-1:0] collector_grant,
   output logic [1:0][SFU_ENTRIES-1:0] sfu_grant,
@@ -28,9 +29,11 @@ module quad_arbiter
                                                                    input int start);
     oldest_collector = '0;
     for (int step = NUM_COLLECTORS - 1; step >= 0; step--) begin
-      if (request[(start + step) % NUM_COLLECTORS]) begin
-        oldest_collector = '0;
-        oldest_collector[(start + step) % NUM_COLLECTORS] = 1'b1;
+      for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
+        if (unit == (start + step) % NUM_COLLECTORS && request[unit]) begin
+          oldest_collector = '0;
+          oldest_collector[unit] = 1'b1;
+        end
       end
     end
   endfunction
@@ -38,25 +41,43 @@ module quad_arbiter
   function automatic logic [SFU_ENTRIES-1:0] oldest_entry(input logic [SFU_ENTRIES-1:0] request, input int start);
     oldest_entry = '0;
     for (int step = SFU_ENTRIES - 1; step >= 0; step--) begin
-      if (request[(start + step) % SFU_ENTRIES]) begin
-        oldest_entry = '0;
-        oldest_entry[(start + step) % SFU_ENTRIES] = 1'b1;
+      for (int entry = 0; entry < SFU_ENTRIES; entry++) begin
+        if (entry == (start + step) % SFU_ENTRIES && request[entry]) begin
+          oldest_entry = '0;
+          oldest_entry[entry] = 1'b1;
+        end
       end
     end
   endfunction
 
-  // highest rank, then lowest slot
-  function automatic logic [WB_SLOTS-1:0] oldest_slot(input logic [WB_SLOTS-1:0] request,
-                                                      input logic [WB_SLOTS-1:0][3:0] rank);
-    logic [3:0] best;
-    oldest_slot = '0;
-    best = '0;
-    for (int slot = 0; slot < WB_SLOTS; slot++) begin
-      if (request[slot] && (oldest_slot == '0 || rank[slot] > best)) begin
-        oldest_slot = '0;
-        oldest_slot[slot] = 1'b1;
-        best = rank[slot];
+  function automatic logic [WB_SLOTS-1:0] first_slot(input logic [WB_SLOTS-1:0] request);
+    first_slot = '0;
+    for (int slot = WB_SLOTS - 1; slot >= 0; slot--) begin
+      if (request[slot]) begin
+        first_slot = '0;
+        first_slot[slot] = 1'b1;
       end
+    end
+  endfunction
+
+  // staged words by rank in three tiers, lowest slot first within a tier
+  logic [WB_SLOTS-1:0] rank_high;
+  logic [WB_SLOTS-1:0] rank_middle;
+
+  always_comb begin
+    for (int slot = 0; slot < WB_SLOTS; slot++) begin
+      rank_high[slot] = wb_rank[slot] >= 4'd6;
+      rank_middle[slot] = wb_rank[slot] >= 4'd3;
+    end
+  end
+
+  function automatic logic [WB_SLOTS-1:0] oldest_slot(input logic [WB_SLOTS-1:0] request);
+    if ((request & rank_high) != '0) begin
+      oldest_slot = first_slot(request & rank_high);
+    end else if ((request & rank_middle) != '0) begin
+      oldest_slot = first_slot(request & rank_middle);
+    end else begin
+      oldest_slot = first_slot(request);
     end
   endfunction
 
@@ -69,8 +90,10 @@ module quad_arbiter
         collector_grant[group] = oldest_collector(collector_urgent[group], int'(collector_oldest));
       end else if (sfu_aged[group] != '0) begin
         sfu_grant[group] = oldest_entry(sfu_aged[group], int'(sfu_oldest));
+      end else if ((wb_request[group] & wb_first) != '0) begin
+        wb_grant[group] = oldest_slot(wb_request[group] & wb_first);
       end else if (wb_request[group] != '0) begin
-        wb_grant[group] = oldest_slot(wb_request[group], wb_rank);
+        wb_grant[group] = oldest_slot(wb_request[group]);
       end else if (collector_request[group] != '0) begin
         collector_grant[group] = oldest_collector(collector_request[group], int'(collector_oldest));
       end else if (sfu_request[group] != '0) begin

@@ -58,54 +58,80 @@ module quad_collector
   end
 
   // one request per group, lowest source first
-  logic [1:0][1:0] pending_count;
-
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       request[group] = 1'b0;
       request_source[group] = 2'd0;
-      pending_count[group] = 2'd0;
       for (int source = 2; source >= 0; source--) begin
-        if (pending_q[source] && src_q[source][0] == group[0]) begin
+        if (pending_q[source] && src_q[source][0] == 1'(group)) begin
           request[group] = 1'b1;
           request_source[group] = 2'(source);
-          pending_count[group] = pending_count[group] + 2'd1;
         end
       end
       request_tag[group] = {warp, src_q[request_source[group]]};
-      request_urgent[group] = request[group] && pending_count[group] >= edges_left_q;
     end
   end
 
-  // source state
+  // source state, and whether a group's reads fill its remaining grant edges (kept in a register)
+  logic [2:0] pending_d;
+  logic [1:0] edges_left_d;
+  logic [2:0][REG_BITS-1:0] src_d;
+  logic [1:0][1:0] pending_count_d;
+  logic [1:0] urgent_q;
+
+  always_comb begin
+    if (allocate) begin
+      pending_d = op_src_en;
+      edges_left_d = 2'd3;
+      src_d = op_src;
+    end else begin
+      pending_d = pending_q;
+      for (int group = 0; group < 2; group++) begin
+        if (grant[group]) begin
+          pending_d[request_source[group]] = 1'b0;
+        end
+      end
+      edges_left_d = edges_left_q == 2'd0 ? 2'd0 : edges_left_q - 2'd1;
+      src_d = src_q;
+    end
+    for (int group = 0; group < 2; group++) begin
+      pending_count_d[group] = '0;
+      for (int source = 0; source < 3; source++) begin
+        if (pending_d[source] && src_d[source][0] == 1'(group)) begin
+          pending_count_d[group] = pending_count_d[group] + 2'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       pending_q <= '0;
       arrived_q <= '0;
       edges_left_q <= '0;
+      urgent_q <= '0;
       src_en <= '0;
-    end else if (allocate) begin
-      busy_q <= 1'b1;
-      pending_q <= op_src_en;
-      arrived_q <= ~op_src_en;
-      edges_left_q <= 2'd3;
-      src_en <= op_src_en;
     end else begin
-      if (release_unit) begin
-        busy_q <= 1'b0;
-      end
+      pending_q <= pending_d;
+      edges_left_q <= edges_left_d;
       for (int group = 0; group < 2; group++) begin
-        if (grant[group]) begin
-          pending_q[request_source[group]] <= 1'b0;
-        end
+        urgent_q[group] <= pending_count_d[group] != 2'd0 && pending_count_d[group] >= edges_left_d;
       end
-      arrived_q <= arrived_q | capture;
-      if (edges_left_q != 2'd0) begin
-        edges_left_q <= edges_left_q - 2'd1;
+      if (allocate) begin
+        busy_q <= 1'b1;
+        arrived_q <= ~op_src_en;
+        src_en <= op_src_en;
+      end else begin
+        if (release_unit) begin
+          busy_q <= 1'b0;
+        end
+        arrived_q <= arrived_q | capture;
       end
     end
   end
+
+  assign request_urgent = urgent_q;
 
   // operand slots, loaded from the bank of the source's group
   always_ff @(posedge clk) begin

@@ -1,8 +1,8 @@
 // Op input register and the registered op_ready of the quadrant.
 // op_ready for the next edge is high only if an op taken there, of either kind, keeps its bounds: a
 // collector or SFU entry is free when it allocates, no SFU read is still waiting for its bank (an aged SFU
-// read would take a grant edge from the new op), and neither bank group has two or more write-back
-// accesses queued. The port's op_valid enters this logic only in its last gates.
+// read would take a grant edge from the new op), and the staged words do not need the banks for a while.
+// The port's op_valid enters this logic only in its last gates.
 
 module quad_op_input
   import smrf_pkg::*;
@@ -38,11 +38,13 @@ module quad_op_input
   output logic [THREADS-1:0] held_mask
 );
 
+  // The port has a register copy of its own, so its output delay does not carry the internal fan-out.
   logic ready_q;
+  logic port_ready_q;
   logic accept;
 
   assign accept = op_valid && ready_q;
-  assign op_ready = ready_q;
+  assign op_ready = port_ready_q;
 
   // op input register
   always_ff @(posedge clk) begin
@@ -98,8 +100,10 @@ module quad_op_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      port_ready_q <= 1'b0;
     end else begin
       ready_q <= ready_d;
+      port_ready_q <= ready_d;
     end
   end
 

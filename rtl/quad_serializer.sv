@@ -41,8 +41,38 @@ module quad_serializer
   logic [1:0] send_group;
   logic last_beat;
 
+  // head collector's fields
+  logic head_ready;
+  logic [OPCODE_BITS-1:0] head_opcode;
+  logic [WARP_BITS-1:0] head_warp;
+  logic [REG_BITS-1:0] head_dst;
+  logic [THREADS-1:0] head_mask;
+  logic [2:0] head_src_en;
+  logic [2:0][LANES-1:0][WORD_BITS-1:0] head_operand;
+
+  always_comb begin
+    head_ready = 1'b0;
+    head_opcode = '0;
+    head_warp = '0;
+    head_dst = '0;
+    head_mask = '0;
+    head_src_en = '0;
+    head_operand = '0;
+    for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
+      if (head_q == INDEX_BITS'(unit)) begin
+        head_ready = ready[unit];
+        head_opcode = opcode[unit];
+        head_warp = warp[unit];
+        head_dst = dst[unit];
+        head_mask = mask[unit];
+        head_src_en = src_en[unit];
+        head_operand = operand[unit];
+      end
+    end
+  end
+
   assign continue_op = out_valid_q && out_group_q != 2'd3;
-  assign start_op = !continue_op && ready[head_q];
+  assign start_op = !continue_op && head_ready;
   assign send = continue_op || start_op;
   assign send_group = continue_op ? out_group_q + 2'd1 : 2'd0;
   assign last_beat = continue_op && out_group_q == 2'd2;
@@ -69,14 +99,14 @@ module quad_serializer
   always_comb begin
     for (int source = 0; source < 3; source++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        beat[source][32*lane +: 32] = src_en[head_q][source] ? operand[head_q][source][lane][32*send_group +: 32] : 32'd0;
+        beat[source][32*lane +: 32] = head_src_en[source] ? head_operand[source][lane][32*send_group +: 32] : 32'd0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      alu_opd_ctrl <= {opcode[head_q], warp[head_q], dst[head_q], send_group, mask[head_q][8*send_group +: 8]};
+      alu_opd_ctrl <= {head_opcode, head_warp, head_dst, send_group, head_mask[8*send_group +: 8]};
       alu_opd_a <= beat[0];
       alu_opd_b <= beat[1];
       alu_opd_c <= beat[2];
@@ -86,8 +116,9 @@ module quad_serializer
   assign alu_opd_valid = out_valid_q;
 
   always_comb begin
-    release_unit = '0;
-    release_unit[head_q] = last_beat;
+    for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
+      release_unit[unit] = last_beat && head_q == INDEX_BITS'(unit);
+    end
   end
 
   // the head collector has started and is released within three edges

@@ -1,7 +1,8 @@
 // SFU operand sender: reads source 0 of each SFU op into an entry and sends it as four beats.
 // Entries are taken and sent in acceptance order. A read still waiting three edges after allocation is
-// flagged as aged, and the arbiter then puts it ahead of every other access, so it is sampled by the
-// eighth edge after acceptance. A beat group goes out only while a FIFO op credit is held, taken at group 0.
+// aged and goes ahead of every access but an urgent ALU read; since no ALU op is taken while an SFU read
+// waits, it is sampled by the eighth edge after acceptance. Beats go out only while a FIFO op credit is
+// held, taken at group 0.
 
 module quad_sfu_sender
   import smrf_pkg::*;
