@@ -7,7 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/rf_bank.sv",
     "rtl/quad_op_input.sv",
-    "rtl/quad_lookup.sv",
+    "rtl/quad_bypass.sv",
     "rtl/quad_arbiter.sv",
     "rtl/quad_collector.sv",
     "rtl/quad_serializer.sv",

@@ -4,7 +4,7 @@
     "rtl/smrf_pkg.sv",
     "rtl/rf_bank.sv",
     "rtl/quad_op_input.sv",
-    "rtl/quad_lookup.sv",
+    "rtl/quad_bypass.sv",
     "rtl/quad_arbiter.sv",
     "rtl/quad_collector.sv",
     "rtl/quad_serializer.sv",

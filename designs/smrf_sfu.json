@@ -11,7 +11,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "smrf_tb", "files": ["rtl/synchronizer.sv", "rtl/reset_synchronizer.sv", "rtl/clock_gate.sv", "rtl/rf_bank.sv", "rtl/quad_op_input.sv", "rtl/quad_lookup.sv", "rtl/quad_arbiter.sv", "rtl/quad_collector.sv", "rtl/quad_serializer.sv", "rtl/quad_staging.sv", "rtl/quad_sfu_sender.sv", "rtl/smrf_quad.sv", "rtl/top_reset.sv", "rtl/top_clock_control.sv", "rtl/top_load_return.sv", "rtl/top_ring_node.sv", "rtl/top_registers.sv", "rtl/smrf.sv", "model/smrf_model_pkg.sv", "tb/smrf_tb.sv"], "inc": ["tb"], "data": [], "seconds": 40, "timescale": "1ns/1ps", "instance": "dut.u_sfu", "plusargs": [
+  "bench": {"top": "smrf_tb", "files": ["rtl/synchronizer.sv", "rtl/reset_synchronizer.sv", "rtl/clock_gate.sv", "rtl/rf_bank.sv", "rtl/quad_op_input.sv", "rtl/quad_bypass.sv", "rtl/quad_arbiter.sv", "rtl/quad_collector.sv", "rtl/quad_serializer.sv", "rtl/quad_staging.sv", "rtl/quad_sfu_sender.sv", "rtl/smrf_quad.sv", "rtl/top_reset.sv", "rtl/top_clock_control.sv", "rtl/top_load_return.sv", "rtl/top_ring_node.sv", "rtl/top_registers.sv", "rtl/smrf.sv", "model/smrf_model_pkg.sv", "tb/smrf_tb.sv"], "inc": ["tb"], "data": [], "seconds": 40, "timescale": "1ns/1ps", "instance": "dut.u_sfu", "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +backpressure=1",
