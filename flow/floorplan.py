@@ -20,8 +20,15 @@ DIE_ASPECT = 1.3
 CHANNEL = 12.0
 DIE_MARGIN = 10.0
 
-# quadrant
-MIN_BAND = 45.0
+# quadrant: the band between the macro rows carries every east-west wire on M2
+# and M4 alone, so its height follows the wires that cross its worst cut. Both
+# figures come from the global route of the quadrant placed with a 50 um band:
+# 2,056 wires crossed 1,341 tracks, about 26.7 tracks a micron of band after the
+# router's reserve. The band is sized for 90% of its tracks.
+BAND_WIRES = 2056
+BAND_TRACKS_PER_UM = 26.7
+BAND_USAGE = 0.9
+MIN_BAND = max(45.0, BAND_WIRES / (BAND_TRACKS_PER_UM * BAND_USAGE))
 LINK_BOTTOM = 20.0
 LINK_TOP = 130.0
 STRIP_MIN = 16.0

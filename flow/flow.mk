@@ -34,8 +34,10 @@ $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
 	$(PNR_FLOW) $(call flow_args,$*) do-1_synth do-floorplan
 	$(call export_stage,$*,2_floorplan,floorplan)
 
+# placement ends with setup repair on the placed cells, which the later stages start from
 $(addprefix place_,$(FLOW_LEVELS)): place_%: floorplan_%
-	$(PNR_FLOW) $(call flow_args,$*) do-place
+	$(PNR_FLOW) $(call flow_args,$*) do-place do-3_6_place_repair_timing
+	cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb
 	$(call export_stage,$*,3_place,place)
 
 floorplan_smrf: abstracts

@@ -34,10 +34,13 @@ set placed 0
 set seen {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![dict exists $::macro_patterns $master]} {
+    if {[info exists ::floorplan(place,[$inst getName])]} {
+        set key place,[$inst getName]
+    } elseif {[dict exists $::macro_patterns $master]} {
+        set key [macro_key $master [$inst getName]]
+    } else {
         continue
     }
-    set key [macro_key $master [$inst getName]]
     if {![info exists ::floorplan($key)] || [dict exists $seen $key]} {
         error "macros.tcl: [$inst getName] maps to $key, which has no place or is taken"
     }
@@ -48,7 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr placed
 }
 
-set expected [llength [array names ::floorplan -regexp {^(bank|fifo),}]]
+set expected [llength [array names ::floorplan -regexp {^(bank|fifo|place),}]]
 if {$placed != $expected} {
     error "macros.tcl: placed $placed macros, the floorplan has $expected"
 }

@@ -23,7 +23,7 @@ set step $::pin_step(M4)
 if {$::floorplan(link_bottom) + [llength $links] * $step > $::floorplan(link_top)} {
     error "pins_quad.tcl: [llength $links] link pins do not fit between $::floorplan(link_bottom) and $::floorplan(link_top) um"
 }
-place_pin_row $links east M4 $::floorplan(link_bottom) $step
+place_pin_row $links east M4 [expr {$::floorplan(link_bottom) + $step / 2}] $step
 
 # load return, then clock, reset, scan and status above the links
 set other [concat [load_order ld_] clk rst_n scan_en [bus scan_in 8] [bus scan_out 8] active]

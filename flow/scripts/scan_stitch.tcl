@@ -3,15 +3,34 @@
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Positions come from a first placement unless the flow already made one.
-set unplaced 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE"} {
-        incr unplaced
+# Runs after the timing-driven global placement, so the chains follow the cells'
+# final places. The port buffers stand by then: a chain starts behind the input
+# buffer of its scan_in bit and ends at the input of the scan_out bit's buffer.
+proc port_side_net {term} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        return $net
     }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
 }
-if {$unplaced > 0} {
-    global_placement -skip_io -density [place_density_with_lb_addon]
+
+proc chain_end_pin {term} {
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                return [$inst findITerm A]
+            }
+        }
+    }
+    return $term
 }
 
 # The clock domain of a flop is the port that its clock pin traces back to,
@@ -63,49 +82,69 @@ foreach inst [$block getInsts] {
     dict lappend groups $clock [list [expr {double($x) / $units}] [expr {double($y) / $units}] $inst]
 }
 
-# Serpentine order: columns of the given width, up one and down the next, then
-# cut into equal runs, so every chain covers one compact region.
-set column_width 20.0
+# Each chain goes out from its scan pins and comes back to them, so both of its
+# ends stand near their ports. The flops of a clock are cut into sectors around
+# the pins, one sector a chain, and each sector into an outward and a homeward
+# half, walked in arcs a few microns apart.
 set first_stage $::env(SCAN_NO_CHAIN_END)
-set scan_in [$block findBTerm $::env(SCAN_IN_PORT)\[0\]]
+set step 5.0
 set report {}
+
+proc arcs {entries step descending} {
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry angle distance inst
+        set ring [expr {int($distance / $step)}]
+        lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst]
+    }
+    set order [lsort -real -index 1 $keyed]
+    if {$descending} {
+        set order [lsort -integer -decreasing -index 0 $order]
+    } else {
+        set order [lsort -integer -index 0 $order]
+    }
+    set insts {}
+    foreach entry $order {
+        lappend insts [lindex $entry 2]
+    }
+    return $insts
+}
+
 dict for {clock bits} $chains {
     if {![dict exists $groups $clock]} {
         error "scan_stitch.tcl: no scan flops on clock $clock"
     }
-    set flops [dict get $groups $clock]
-    set keyed {}
-    foreach flop $flops {
-        lassign $flop x y inst
-        set column [expr {int($x / $column_width)}]
-        set along [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $column $along $x $inst]
+
+    # centre of this clock's scan pins
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach bit $bits {
+        set term [$block findBTerm "$::env(SCAN_IN_PORT)\[$bit\]"]
+        if {$term eq "NULL"} {
+            error "scan_stitch.tcl: scan port bit $bit is missing"
+        }
+        lassign [$term getFirstPinLocation] found px py
+        set sum_x [expr {$sum_x + double($px) / $units}]
+        set sum_y [expr {$sum_y + double($py) / $units}]
     }
-    set ordered [lsort -integer -index 0 [lsort -real -index 2 [lsort -real -index 1 $keyed]]]
+    set cx [expr {$sum_x / [llength $bits]}]
+    set cy [expr {$sum_y / [llength $bits]}]
+
+    set entries {}
+    foreach flop [dict get $groups $clock] {
+        lassign $flop x y inst
+        lappend entries [list [expr {atan2($y - $cy, $x - $cx)}] [expr {hypot($x - $cx, $y - $cy)}] $inst]
+    }
+    set entries [lsort -real -index 0 $entries]
 
     set count [llength $bits]
-    set total [llength $ordered]
+    set total [llength $entries]
     for {set chain 0} {$chain < $count} {incr chain} {
-        set first [expr {$chain * $total / $count}]
-        set last [expr {($chain + 1) * $total / $count - 1}]
-        set members {}
-        foreach entry [lrange $ordered $first $last] {
-            lappend members [lindex $entry 3]
-        }
-
-        # Run each chain toward its scan output pin.
+        set sector [lrange $entries [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+        set half [expr {[llength $sector] / 2}]
+        set members [concat [arcs [lrange $sector 0 [expr {$half - 1}]] $step 0] \
+            [arcs [lrange $sector $half end] $step 1]]
         set bit [lindex $bits $chain]
-        set out_term [$block findBTerm "$::env(SCAN_OUT_PORT)\[$bit\]"]
-        if {$out_term ne "NULL"} {
-            lassign [$out_term getFirstPinLocation] found px py
-            if {$found} {
-                lassign [[lindex $members 0] getLocation] hx hy
-                lassign [[lindex $members end] getLocation] tx ty
-                if {abs($hx - $px) + abs($hy - $py) < abs($tx - $px) + abs($ty - $py)} {
-                    set members [lreverse $members]
-                }
-            }
-        }
 
         # A chain must not end on the first stage of a synchronizer.
         if {$first_stage ne ""} {
@@ -120,10 +159,10 @@ dict for {clock bits} $chains {
 
         set in_term [$block findBTerm "$::env(SCAN_IN_PORT)\[$bit\]"]
         set out_term [$block findBTerm "$::env(SCAN_OUT_PORT)\[$bit\]"]
-        if {$in_term eq "NULL" || $out_term eq "NULL"} {
-            error "scan_stitch.tcl: scan port bit $bit is missing"
+        if {$out_term eq "NULL"} {
+            error "scan_stitch.tcl: scan output bit $bit is missing"
         }
-        set previous [$in_term getNet]
+        set previous [port_side_net $in_term]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block "scan_in_net_$bit"]
             $in_term connect $previous
@@ -140,8 +179,9 @@ dict for {clock bits} $chains {
         }
 
         # The scan output was tied low in the RTL: drop the tie and take the last flop.
-        set old [$out_term getNet]
-        $out_term disconnect
+        set end [chain_end_pin $out_term]
+        set old [$end getNet]
+        $end disconnect
         if {$old ne "NULL"} {
             set loads 0
             foreach iterm [$old getITerms] {
@@ -159,7 +199,7 @@ dict for {clock bits} $chains {
                 odb::dbNet_destroy $old
             }
         }
-        $out_term connect $previous
+        $end connect $previous
         lappend report "chain $bit ($clock): [llength $members] flops"
     }
 }

@@ -1,0 +1,156 @@
+# Port registers: every register that meets a port through repeaters alone is
+# put beside that port's pin and held there through global placement, so the
+# port's budget is spent at the edge and the long wire lies inside the cycle.
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# follow a net through repeaters to the registers that it reaches
+proc registers_behind {net direction depth} {
+    set found {}
+    if {$net eq "NULL" || $depth > 4} {
+        return $found
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$direction eq "load" && [$iterm isInputSignal]} {
+            if {[is_register $inst] && $pin eq "D"} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                set found [concat $found [registers_behind [[$inst findITerm Y] getNet] load [expr {$depth + 1}]]]
+            }
+        } elseif {$direction eq "driver" && [$iterm isOutputSignal]} {
+            if {[is_register $inst]} {
+                lappend found $inst
+            } elseif {[is_repeater $inst]} {
+                set found [concat $found [registers_behind [[$inst findITerm A] getNet] driver [expr {$depth + 1}]]]
+            }
+        }
+    }
+    return $found
+}
+
+# free sites per row, as lists of taken intervals
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] $row]
+}
+set rows [lsort -integer -index 0 $rows]
+set ::port_taken [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend ::port_taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc free_x {y_row x_from width direction x_min x_max} {
+
+    set intervals [expr {[dict exists $::port_taken $y_row] ? [dict get $::port_taken $y_row] : {}}]
+    set site 54
+    set x $x_from
+    for {set step 0} {$step < 400} {incr step} {
+        if {$x < $x_min || $x + $width > $x_max} {
+            return ""
+        }
+        set clear 1
+        foreach interval $intervals {
+            lassign $interval a b
+            if {$x < $b && $x + $width > $a} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            dict lappend ::port_taken $y_row [list $x [expr {$x + $width}]]
+            return $x
+        }
+        set x [expr {$direction > 0 ? $x + $site : $x - $site}]
+    }
+    return ""
+}
+
+set placed 0
+set skipped 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk|rst_n|scan_)} $name]} {
+        continue
+    }
+    lassign [$term getFirstPinLocation] found px py
+    if {!$found} {
+        continue
+    }
+    set direction [expr {[$term getIoType] eq "INPUT" ? "load" : "driver"}]
+    set registers [lsort -unique [registers_behind [$term getNet] $direction 0]]
+    if {[llength $registers] != 1} {
+        incr skipped
+        continue
+    }
+    set inst [lindex $registers 0]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        continue
+    }
+
+    # nearest row to the pin, then the first free sites inward from the pin's edge
+    set width [[$inst getMaster] getWidth]
+    # rows are cut by the macros: take the piece nearest the pin, across and along
+    set best ""
+    set best_cost ""
+    foreach row $rows {
+        lassign $row y x0 x1 orient
+        set gap [expr {$px < $x0 ? $x0 - $px : ($px > $x1 ? $px - $x1 : 0)}]
+        set cost [expr {abs($y - $py) + $gap}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $row
+            set best_cost $cost
+        }
+    }
+    lassign $best y x0 x1 orient
+    set west [expr {abs($px - [$die xMin])}]
+    set east [expr {abs([$die xMax] - $px)}]
+    set south [expr {abs($py - [$die yMin])}]
+    set north [expr {abs([$die yMax] - $py)}]
+    set x ""
+    if {min($west, $east) <= min($south, $north)} {
+        if {$west < $east} {
+            set x [free_x $y [expr {$x0 + 4 * 54}] $width 1 $x0 $x1]
+        } else {
+            set x [free_x $y [expr {$x1 - 4 * 54 - $width}] $width -1 $x0 $x1]
+        }
+    } else {
+        # north and south pins: rows just inside the edge, near the pin's x
+        foreach row $rows {
+            lassign $row ry rx0 rx1 rorient
+            if {abs($ry - $py) < 30 * 270} {
+                set x [free_x $ry [expr {$px - $px % 54}] $width 1 $rx0 $rx1]
+                if {$x ne ""} {
+                    set y $ry
+                    set orient $rorient
+                    break
+                }
+            }
+        }
+    }
+    if {$x eq ""} {
+        incr skipped
+        continue
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend ::port_registers [$inst getName]
+    incr placed
+}
+puts "port_registers.tcl: $placed registers held beside their pins, $skipped ports without a single register"
