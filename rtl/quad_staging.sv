@@ -2,8 +2,9 @@
 // Beats are assembled group by group into a free word slot, and the group 3 beat completes the word. A
 // completing word takes its threads away from the older staged words of its register, which stay behind
 // it and are written together with it in one bank access, so the bank always gets the newest value of each
-// thread. The newest word leads its register: unless its own mask is full it reads the bank row once and
-// fills the threads that no staged word holds, then asks for the write. Slots are free one edge later.
+// thread. The newest word leads its register: unless the staged words cover every thread when it completes,
+// it reads the bank row once and fills the threads that none holds, then asks for the write. Slots are
+// free one edge after the write.
 
 module quad_staging
   import smrf_pkg::*;
@@ -29,6 +30,7 @@ module quad_staging
   output logic [THREADS-1:0] finish_mask,
   input  logic [THREADS-1:0] yield_mask,
   input  logic yield_lead,
+  input  logic finish_covered,
   input  logic [SLOTS-1:0][THREADS-1:0] taken_mask,
   input  logic [SLOTS-1:0] lead_lost,
 
@@ -36,6 +38,7 @@ module quad_staging
   output logic [SLOTS-1:0] slot_complete,
   output logic [SLOTS-1:0] slot_writing,
   output logic [SLOTS-1:0] slot_lead,
+  output logic [SLOTS-1:0] slot_merging,
   output logic [SLOTS-1:0][8:0] slot_tag,
   output logic [SLOTS-1:0][THREADS-1:0] slot_mask,
   output logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data,
@@ -66,6 +69,7 @@ module quad_staging
   logic [SLOTS-1:0] lead_q;
   logic [SLOTS-1:0] merge_pending_q;
   logic [SLOTS-1:0] merged_q;
+  logic [SLOTS-1:0] covered_q;
   logic [SLOTS-1:0][3:0] age_q;
   logic [SLOTS-1:0][8:0] tag_q;
   logic [SLOTS-1:0][THREADS-1:0] mask_q;
@@ -173,6 +177,7 @@ module quad_staging
       lead_q <= '0;
       merge_pending_q <= '0;
       merged_q <= '0;
+      covered_q <= '0;
       age_q <= '0;
       mask_q <= '0;
       assembling_q <= '0;
@@ -197,6 +202,7 @@ module quad_staging
           lead_q[slot] <= !yield_lead;
           merge_pending_q[slot] <= 1'b0;
           merged_q[slot] <= 1'b0;
+          covered_q[slot] <= finish_covered;
           age_q[slot] <= '0;
         end else if (write_start[slot]) begin
           state_q[slot] <= WRITING;
@@ -234,16 +240,14 @@ module quad_staging
 
   // requests of the leading word; it asks for its write in the cycle its merge data arrives
   logic [SLOTS-1:0][4:0] rank_sum;
-  logic [SLOTS-1:0] own_full;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_complete[slot] = state_q[slot] == COMPLETE;
       slot_writing[slot] = state_q[slot] == WRITING;
       slot_lead[slot] = slot_complete[slot] && lead_q[slot];
-      own_full[slot] = mask_q[slot] == '1;
-      request_merge[slot] = slot_lead[slot] && !merge_pending_q[slot] && !merged_q[slot] && !own_full[slot];
-      request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && (merged_q[slot] || own_full[slot]) || merge_here[slot]);
+      request_merge[slot] = slot_lead[slot] && !merge_pending_q[slot] && !merged_q[slot] && !covered_q[slot];
+      request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && (merged_q[slot] || covered_q[slot]) || merge_here[slot]);
       rank_sum[slot] = {1'b0, age_q[slot]} + {1'b0, RANK_START};
       request_rank[slot] = rank_sum[slot][4] ? 4'hf : rank_sum[slot][3:0];
     end
@@ -260,6 +264,7 @@ module quad_staging
   end
 
   assign assembling = assembling_q != '0;
+  assign slot_merging = merge_here;
   assign slot_tag = tag_q;
   assign slot_mask = mask_q;
   assign slot_data = data_q;
@@ -302,13 +307,13 @@ module quad_staging
   end
 
   // checks
-  staging_overflow: assert property (@(posedge clk) disable iff (!rst_n) start |-> free_slot != '0);
+  staging_overflow: assert property (@(posedge clk) disable iff (!rst_n) !start || free_slot != '0);
   staging_credit_range: assert property (@(posedge clk) disable iff (!rst_n) owed_sum <= (OWED_BITS + 1)'(SLOTS));
 
   // Each access that a leading word asks for is granted within eight edges.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bound
     staged_word_bound: assert property (@(posedge clk) disable iff (!rst_n)
-      request_merge[slot] || request_write[slot] |-> age_q[slot] < 4'd8);
+      !(request_merge[slot] || request_write[slot]) || age_q[slot] < 4'd8);
   end
 
 endmodule

@@ -373,6 +373,7 @@ module smrf_quad
   logic [WB_SLOTS-1:0] slot_complete;
   logic [WB_SLOTS-1:0] slot_writing;
   logic [WB_SLOTS-1:0] slot_lead;
+  logic [WB_SLOTS-1:0] slot_merging;
   logic [WB_SLOTS-1:0][8:0] slot_tag;
   logic [WB_SLOTS-1:0][THREADS-1:0] slot_mask;
   logic [WB_SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data;
@@ -392,6 +393,7 @@ module smrf_quad
   logic [2:0][THREADS-1:0] finish_mask;
   logic [2:0][THREADS-1:0] yield_mask;
   logic [2:0] yield_lead;
+  logic [2:0] finish_covered;
   logic [2:0] stage_busy;
   logic [2:0][1:0][1:0] late_accesses;
   // only the ALU unit's is read
@@ -423,11 +425,13 @@ module smrf_quad
     .finish_mask   (finish_mask[0]),
     .yield_mask    (yield_mask[0]),
     .yield_lead    (yield_lead[0]),
+    .finish_covered (finish_covered[0]),
     .taken_mask    (slot_taken[ALU_SLOTS-1:0]),
     .lead_lost     (slot_lead_lost[ALU_SLOTS-1:0]),
     .slot_complete (slot_complete[ALU_SLOTS-1:0]),
     .slot_writing  (slot_writing[ALU_SLOTS-1:0]),
     .slot_lead     (slot_lead[ALU_SLOTS-1:0]),
+    .slot_merging  (slot_merging[ALU_SLOTS-1:0]),
     .slot_tag      (slot_tag[ALU_SLOTS-1:0]),
     .slot_mask     (slot_mask[ALU_SLOTS-1:0]),
     .slot_data     (slot_data[ALU_SLOTS-1:0]),
@@ -463,11 +467,13 @@ module smrf_quad
     .finish_mask   (finish_mask[1]),
     .yield_mask    (yield_mask[1]),
     .yield_lead    (yield_lead[1]),
+    .finish_covered (finish_covered[1]),
     .taken_mask    (slot_taken[LOAD_BASE-1:SFU_BASE]),
     .lead_lost     (slot_lead_lost[LOAD_BASE-1:SFU_BASE]),
     .slot_complete (slot_complete[LOAD_BASE-1:SFU_BASE]),
     .slot_writing  (slot_writing[LOAD_BASE-1:SFU_BASE]),
     .slot_lead     (slot_lead[LOAD_BASE-1:SFU_BASE]),
+    .slot_merging  (slot_merging[LOAD_BASE-1:SFU_BASE]),
     .slot_tag      (slot_tag[LOAD_BASE-1:SFU_BASE]),
     .slot_mask     (slot_mask[LOAD_BASE-1:SFU_BASE]),
     .slot_data     (slot_data[LOAD_BASE-1:SFU_BASE]),
@@ -503,11 +509,13 @@ module smrf_quad
     .finish_mask   (finish_mask[2]),
     .yield_mask    (yield_mask[2]),
     .yield_lead    (yield_lead[2]),
+    .finish_covered (finish_covered[2]),
     .taken_mask    (slot_taken[WB_SLOTS-1:LOAD_BASE]),
     .lead_lost     (slot_lead_lost[WB_SLOTS-1:LOAD_BASE]),
     .slot_complete (slot_complete[WB_SLOTS-1:LOAD_BASE]),
     .slot_writing  (slot_writing[WB_SLOTS-1:LOAD_BASE]),
     .slot_lead     (slot_lead[WB_SLOTS-1:LOAD_BASE]),
+    .slot_merging  (slot_merging[WB_SLOTS-1:LOAD_BASE]),
     .slot_tag      (slot_tag[WB_SLOTS-1:LOAD_BASE]),
     .slot_mask     (slot_mask[WB_SLOTS-1:LOAD_BASE]),
     .slot_data     (slot_data[WB_SLOTS-1:LOAD_BASE]),
@@ -547,6 +555,24 @@ module smrf_quad
   end
 
   // A completing word takes its threads from the complete words of its register, which lose the lead.
+  // It needs no merge read if they, any merge data landing now and it cover the register, unless those
+  // words leave in a write granted at this same edge.
+  always_comb begin
+    for (int source = 0; source < 3; source++) begin
+      logic [THREADS-1:0] union_mask;
+      logic leaving;
+      union_mask = finish_mask[source];
+      leaving = 1'b0;
+      for (int slot = 0; slot < WB_SLOTS; slot++) begin
+        if (slot_complete[slot] && finish_tag[source] == slot_tag[slot]) begin
+          union_mask = union_mask | slot_mask[slot] | (slot_merging[slot] ? slot_gap[slot] : '0);
+          leaving = leaving || slot_write_start[slot];
+        end
+      end
+      finish_covered[source] = union_mask == '1 && !leaving;
+    end
+  end
+
   always_comb begin
     for (int slot = 0; slot < WB_SLOTS; slot++) begin
       slot_taken[slot] = '0;
