@@ -24,7 +24,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_EN_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
-export SCAN_NO_CHAIN_END =
+export SCAN_FIRST_STAGE =
 
 # placement: port registers held at their pins, timing-driven, chains stitched by the cells' places once it is done
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_registers.tcl

@@ -20,8 +20,11 @@ export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call lev
 .PHONY: floorplan place sizes check_floorplan check_floorplan_bad abstracts
 .PHONY: $(addprefix floorplan_,$(FLOW_LEVELS)) $(addprefix place_,$(FLOW_LEVELS)) $(addprefix abstract_,$(FLOW_PARTITIONS))
 
+# the top is placed from the partitions' abstracts, so the levels run in order
 floorplan: $(addprefix floorplan_,$(FLOW_LEVELS))
-place: $(addprefix place_,$(FLOW_LEVELS))
+place: place_smrf_quad place_smrf_sfu
+	$(MAKE) abstracts
+	$(MAKE) place_smrf
 abstracts: $(addprefix abstract_,$(FLOW_PARTITIONS))
 
 sizes:
@@ -42,10 +45,11 @@ $(addprefix place_,$(FLOW_LEVELS)): place_%: floorplan_%
 
 floorplan_smrf: abstracts
 
-# timing views in one session a corner, so the fast view keeps its own clock-to-output
-$(addprefix abstract_,$(FLOW_PARTITIONS)): abstract_%: place_%
+# timing views in one session a corner, so the fast view keeps its own clock-to-output;
+# they read the placed partition, so place_LEVEL comes first
+$(addprefix abstract_,$(FLOW_PARTITIONS)): abstract_%:
 	mkdir -p $(ABSTRACT_DIR)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(ABSTRACT_DIR) DESIGN_NAME=$* \
 		VIEW_MACROS="$(if $(filter smrf_quad,$*),fakeram_256x128,fakeregfile_64x64)" \
 		STAGE_ODB=$(call results_dir,$*)/3_place.odb LEVEL_SDC=$(CURDIR)/constraints/$*.sdc \

@@ -50,6 +50,8 @@ PIN_RULES = {
 LINK_SPAN = (20.0, 130.0)
 
 CHAINS = {"smrf_quad": 8, "smrf_sfu": 4, "smrf": 4}
+MEMORIES = ("fakeram_256x128", "fakeregfile_64x64")
+PARTITION_CHANNEL = 12.0
 TOP_LAYER = {"smrf_quad": "M5", "smrf_sfu": "M5", "smrf": "M7"}
 
 
@@ -225,6 +227,8 @@ def check_macros(level, design, boxes, misses, lines):
         if orientation not in ("N", "FN"):
             misses.append("macro %s: orientation %s, not R0 or MY" % (label, orientation))
             continue
+        if master not in MEMORIES:
+            continue
         # pins on the left edge: R0 faces west, MY faces east
         facing = "west" if orientation == "N" else "east"
         if facing == "west":
@@ -242,6 +246,23 @@ def check_macros(level, design, boxes, misses, lines):
         if level == "smrf_quad" and abs(y0 - die[1]) > FLUSH and abs(y1 - die[3]) > FLUSH:
             misses.append("macro %s: not flush with the north or south edge" % label)
 
+    if level == "smrf":
+        # partitions side by side keep a channel of at most 12 um
+        for name, (_, _, (x0, y0, x1, y1)) in sorted(boxes.items()):
+            gaps = []
+            for other, (_, _, (ox0, oy0, ox1, oy1)) in boxes.items():
+                if other == name:
+                    continue
+                if oy1 > y0 and oy0 < y1 and ox0 >= x1 - 1e-3:
+                    gaps.append(ox0 - x1)
+                if ox1 > x0 and ox0 < x1 and oy0 >= y1 - 1e-3:
+                    gaps.append(oy0 - y1)
+            for gap in [min(gaps)] if gaps else []:
+                if gap > PARTITION_CHANNEL + 1e-3:
+                    misses.append("channel: %.2f um beside %s, over %.0f um" % (gap, unescape(name), PARTITION_CHANNEL))
+        lines.append("smrf channels between partitions: %s um"
+                     % " ".join(sorted({"%.1f" % g for g in channel_gaps(boxes)})))
+
     if level == "smrf_quad":
         south = [y1 for _, _, (x0, y0, x1, y1) in boxes.values() if y0 - die[1] < FLUSH]
         north = [y0 for _, _, (x0, y0, x1, y1) in boxes.values() if die[3] - y1 < FLUSH]
@@ -252,6 +273,17 @@ def check_macros(level, design, boxes, misses, lines):
         lines.append("smrf_quad band between the macro rows: %.1f um" % band)
         if band < BAND_MIN:
             misses.append("band: %.1f um between the macro rows, less than %.0f um" % (band, BAND_MIN))
+
+
+def channel_gaps(boxes):
+    gaps = []
+    for name, (_, _, (x0, y0, x1, y1)) in boxes.items():
+        nearest_x = [ox0 - x1 for other, (_, _, (ox0, oy0, ox1, oy1)) in boxes.items()
+                     if other != name and oy1 > y0 and oy0 < y1 and ox0 >= x1 - 1e-3]
+        nearest_y = [oy0 - y1 for other, (_, _, (ox0, oy0, ox1, oy1)) in boxes.items()
+                     if other != name and ox1 > x0 and ox0 < x1 and oy0 >= y1 - 1e-3]
+        gaps.extend(min(group) for group in (nearest_x, nearest_y) if group)
+    return gaps
 
 
 def pin_edge(pin, die, units):

@@ -2,7 +2,7 @@
 
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set suffix [dict get {slow SS fast FF} $corner]
+set suffix [dict get {slow SS typical TT fast FF} $corner]
 foreach flavour {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {

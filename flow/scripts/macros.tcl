@@ -46,8 +46,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     dict set seen $key 1
     lassign $::floorplan($key) x y orientation
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+    }
     incr placed
 }
 

@@ -2,12 +2,29 @@
 source $::env(FLOW_SCRIPTS)/pin_plan.tcl
 source $::env(FLOORPLAN_TCL)
 
+# the partitions stand first, so that their pins have places to face
+source $::env(FLOW_SCRIPTS)/macros.tcl
+
 set block [ord::get_db_block]
 set ::units [[ord::get_db_tech] getDbUnitsPerMicron]
 set width $::floorplan(width)
 set height $::floorplan(height)
 
-# edge and layer of each port group: west and east on M4, north and south on M5
+# edge of each port group; west and east pins go on M4, north and south on M5,
+# but for the SFU request, which faces the SFU column's M3 pins
+proc port_layer {name edge} {
+    if {$edge in {west east}} {
+        return {M4 0.192}
+    }
+    if {[string match sfu_req_* $name]} {
+        return {M3 0.072}
+    }
+    if {[string match sfu_rsp_* $name]} {
+        return {M5 0.096}
+    }
+    return {M5 0.192}
+}
+
 proc port_edge {name} {
     switch -glob -- $name {
         alu0_* - alu1_* { return west }
@@ -41,10 +58,10 @@ proc partition_pin_position {term edge} {
 # load return west of the SFU pins, test east of them
 lassign $::floorplan(top_region) region_x0 region_y0 region_x1 region_y1
 set fallback_start [dict create north [expr {($region_x0 + $region_x1) / 2 - 30}] \
-    south,mem [expr {$region_x0 - 70}] south,other [expr {$region_x1 + 4}] west 1.0 east 1.0]
+    south,mem [expr {$region_x0 - 60}] south,other [expr {$region_x1 + 4}] west 1.0 east 1.0]
 set fallback_count [dict create]
 
-set wanted [dict create west {} east {} north {} south {}]
+set wanted [dict create]
 foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} {
         continue
@@ -60,16 +77,16 @@ foreach term [$block getBTerms] {
         dict incr fallback_count $key
         set position [expr {[dict get $fallback_start $key] + [dict get $fallback_count $key] * 0.192}]
     }
-    dict lappend wanted $edge [list $position $name]
+    lassign [port_layer $name $edge] layer step
+    dict lappend wanted "$edge $layer" [list $position $name $step]
 }
 
-# Sweep each edge in order and keep pins one pitch apart.
-foreach edge {west east north south} {
-    set layer [expr {$edge in {west east} ? "M4" : "M5"}]
-    set step $::pin_step($layer)
+# Sweep each edge and layer in order and keep pins one pitch apart.
+dict for {key pins} $wanted {
+    lassign $key edge layer
     set last -1e9
-    foreach entry [lsort -real -index 0 [dict get $wanted $edge]] {
-        lassign $entry position name
+    foreach entry [lsort -real -index 0 $pins] {
+        lassign $entry position name step
         set position [expr {max($position, $last + $step)}]
         set last $position
         switch $edge {

@@ -86,7 +86,7 @@ foreach inst [$block getInsts] {
 # ends stand near their ports. The flops of a clock are cut into sectors around
 # the pins, one sector a chain, and each sector into an outward and a homeward
 # half, walked in arcs a few microns apart.
-set first_stage $::env(SCAN_NO_CHAIN_END)
+set first_stage $::env(SCAN_FIRST_STAGE)
 set step 5.0
 set report {}
 
@@ -130,9 +130,49 @@ dict for {clock bits} $chains {
     set cx [expr {$sum_x / [llength $bits]}]
     set cy [expr {$sum_y / [llength $bits]}]
 
+    # A synchronizer's first stage rides just ahead of its own second stage, so
+    # that its output reaches no flop but that one, in function or in shift.
+    set ahead [dict create]
+    set riders [dict create]
+    if {$first_stage ne ""} {
+        foreach flop [dict get $groups $clock] {
+            set inst [lindex $flop 2]
+            if {![regexp $first_stage [$inst getName]]} {
+                continue
+            }
+            # QN may pass an inverter or the reset gate on its way to the second stage
+            set second ""
+            set nets [list [[$inst findITerm QN] getNet]]
+            for {set depth 0} {$depth < 3 && $second eq ""} {incr depth} {
+                set following {}
+                foreach net $nets {
+                    foreach iterm [$net getITerms] {
+                        set load [$iterm getInst]
+                        set master [[$load getMaster] getName]
+                        if {[[$iterm getMTerm] getName] eq "D" && [string match SDF* $master]} {
+                            set second $load
+                        } elseif {[$iterm isInputSignal] && ![regexp {^(SDF|DFF|ICG)} $master]
+                                  && [$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} {
+                            lappend following [[$load findITerm Y] getNet]
+                        }
+                    }
+                }
+                set nets $following
+            }
+            if {$second eq ""} {
+                error "scan_stitch.tcl: no second stage behind [$inst getName]"
+            }
+            dict set ahead [$second getName] $inst
+            dict set riders [$inst getName] 1
+        }
+    }
+
     set entries {}
     foreach flop [dict get $groups $clock] {
         lassign $flop x y inst
+        if {[dict exists $riders [$inst getName]]} {
+            continue
+        }
         lappend entries [list [expr {atan2($y - $cy, $x - $cx)}] [expr {hypot($x - $cx, $y - $cy)}] $inst]
     }
     set entries [lsort -real -index 0 $entries]
@@ -146,16 +186,14 @@ dict for {clock bits} $chains {
             [arcs [lrange $sector $half end] $step 1]]
         set bit [lindex $bits $chain]
 
-        # A chain must not end on the first stage of a synchronizer.
-        if {$first_stage ne ""} {
-            for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-                if {![regexp $first_stage [[lindex $members $index] getName]]} {
-                    break
-                }
+        set ordered {}
+        foreach inst $members {
+            if {[dict exists $ahead [$inst getName]]} {
+                lappend ordered [dict get $ahead [$inst getName]]
             }
-            set tail [lindex $members $index]
-            set members [concat [lreplace $members $index $index] [list $tail]]
+            lappend ordered $inst
         }
+        set members $ordered
 
         set in_term [$block findBTerm "$::env(SCAN_IN_PORT)\[$bit\]"]
         set out_term [$block findBTerm "$::env(SCAN_OUT_PORT)\[$bit\]"]

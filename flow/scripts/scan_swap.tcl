@@ -42,5 +42,5 @@ foreach inst [$block getInsts] {
 
 puts "scan_swap.tcl: $swapped flops swapped for scan flops, [llength $kept] other flops kept"
 foreach name $kept {
-    puts "scan_swap.tcl: kept [$block findInst $name] $name"
+    puts "scan_swap.tcl: kept $name"
 }

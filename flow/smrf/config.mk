@@ -10,7 +10,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ABSTRACT_DIR)/smrf_quad_fast.lib 
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_top.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export SCAN_CHAINS = clk {36 37 38} ring_clk {39}
-export SCAN_NO_CHAIN_END = synchronizer.*stage.*0|sync.*first
+export SCAN_FIRST_STAGE = _sync\.first_stage
 
 export PLACE_DENSITY = 0.60
 export MAX_ROUTING_LAYER = M7
