@@ -34,6 +34,30 @@ means that the run does not reach the stage that gives the figure.
      - First synthesis of every level
    * - synth-quad
      - ``smrf_quad``
+     - base, 1289058
+     - synthesis
+     - 89,189
+     - 35,966
+     - -116
+     - -14,813
+     - \-
+     - \-
+     - \-
+     - First synthesis of every level
+   * - synth-quad-trial, 2 collectors
+     - ``smrf_quad``
+     - base, 1289058
+     - synthesis
+     - 80,493
+     - 34,381
+     - -94
+     - -42,916
+     - \-
+     - \-
+     - \-
+     - First synthesis of every level
+   * - synth-quad
+     - ``smrf_quad``
      - base, pre-commit RTL
      - synthesis
      - 101,779
