@@ -33,6 +33,7 @@ module quad_staging
   input  logic finish_covered,
   input  logic [SLOTS-1:0][THREADS-1:0] taken_mask,
   input  logic [SLOTS-1:0] lead_lost,
+  input  logic [SLOTS-1:0] covered_now,
 
   // slots as seen by bypass and the write data select
   output logic [SLOTS-1:0] slot_complete,
@@ -131,16 +132,19 @@ module quad_staging
 
   assign final_mask = finish_mask & ~yield_mask;
 
-  // Merge data lands in the register's gaps, in the cycle its write may already be granted. It still lands
-  // when a newer word of the register completes at that edge, outside the newer word's threads.
+  // Merge data lands in the register's gaps, in the cycle its write may already be granted. It lands in a
+  // word that has lost the lead as well, outside the newer words' threads, and then covers the register
+  // for the newest word.
   logic [SLOTS-1:0] merge_here;
   logic [SLOTS-1:0] freed;
+  logic [SLOTS-1:0][THREADS-1:0] kept_mask;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      merge_here[slot] = merge_load[slot] && merge_pending_q[slot];
+      merge_here[slot] = merge_load[slot] && merge_pending_q[slot] && state_q[slot] == COMPLETE;
+      kept_mask[slot] = (mask_q[slot] | (merge_here[slot] ? gap_mask[slot] : '0)) & ~taken_mask[slot];
       freed[slot] = state_q[slot] == WRITING
-                 || state_q[slot] == COMPLETE && !write_start[slot] && (mask_q[slot] & ~taken_mask[slot]) == '0
+                 || state_q[slot] == COMPLETE && !write_start[slot] && kept_mask[slot] == '0
                  || finish_here[slot] && final_mask == '0;
     end
   end
@@ -191,7 +195,7 @@ module quad_staging
         end else if (write_beat[slot]) begin
           mask_q[slot] <= mask_q[slot] | beat_threads;
         end else begin
-          mask_q[slot] <= (mask_q[slot] | (merge_here[slot] ? gap_mask[slot] : '0)) & ~taken_mask[slot];
+          mask_q[slot] <= kept_mask[slot];
         end
 
         if (write_beat[slot] && start) begin
@@ -206,16 +210,17 @@ module quad_staging
           age_q[slot] <= '0;
         end else if (write_start[slot]) begin
           state_q[slot] <= WRITING;
+          merge_pending_q[slot] <= 1'b0;
         end else if (state_q[slot] == WRITING) begin
           state_q[slot] <= EMPTY;
         end else if (state_q[slot] == COMPLETE) begin
-          if ((mask_q[slot] & ~taken_mask[slot]) == '0) begin
-            state_q[slot] <= EMPTY;
-          end
           if (lead_lost[slot]) begin
             lead_q[slot] <= 1'b0;
-            merge_pending_q[slot] <= 1'b0;
-          end else if (grant_merge[slot]) begin
+          end
+          if (covered_now[slot]) begin
+            covered_q[slot] <= 1'b1;
+          end
+          if (grant_merge[slot]) begin
             merge_pending_q[slot] <= 1'b1;
             age_q[slot] <= '0;
           end else if (merge_here[slot]) begin
@@ -223,6 +228,10 @@ module quad_staging
             merged_q[slot] <= 1'b1;
           end else if ((request_merge[slot] || request_write[slot]) && age_q[slot] != 4'hf) begin
             age_q[slot] <= age_q[slot] + 4'd1;
+          end
+          if (kept_mask[slot] == '0) begin
+            state_q[slot] <= EMPTY;
+            merge_pending_q[slot] <= 1'b0;
           end
         end
       end

@@ -379,6 +379,7 @@ module smrf_quad
   logic [WB_SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data;
   logic [WB_SLOTS-1:0][THREADS-1:0] slot_taken;
   logic [WB_SLOTS-1:0] slot_lead_lost;
+  logic [WB_SLOTS-1:0] slot_covered_now;
   logic [WB_SLOTS-1:0][THREADS-1:0] slot_gap;
   logic [WB_SLOTS-1:0] slot_request_write;
   logic [WB_SLOTS-1:0] slot_request_merge;
@@ -428,6 +429,7 @@ module smrf_quad
     .finish_covered (finish_covered[0]),
     .taken_mask    (slot_taken[ALU_SLOTS-1:0]),
     .lead_lost     (slot_lead_lost[ALU_SLOTS-1:0]),
+    .covered_now   (slot_covered_now[ALU_SLOTS-1:0]),
     .slot_complete (slot_complete[ALU_SLOTS-1:0]),
     .slot_writing  (slot_writing[ALU_SLOTS-1:0]),
     .slot_lead     (slot_lead[ALU_SLOTS-1:0]),
@@ -470,6 +472,7 @@ module smrf_quad
     .finish_covered (finish_covered[1]),
     .taken_mask    (slot_taken[LOAD_BASE-1:SFU_BASE]),
     .lead_lost     (slot_lead_lost[LOAD_BASE-1:SFU_BASE]),
+    .covered_now   (slot_covered_now[LOAD_BASE-1:SFU_BASE]),
     .slot_complete (slot_complete[LOAD_BASE-1:SFU_BASE]),
     .slot_writing  (slot_writing[LOAD_BASE-1:SFU_BASE]),
     .slot_lead     (slot_lead[LOAD_BASE-1:SFU_BASE]),
@@ -512,6 +515,7 @@ module smrf_quad
     .finish_covered (finish_covered[2]),
     .taken_mask    (slot_taken[WB_SLOTS-1:LOAD_BASE]),
     .lead_lost     (slot_lead_lost[WB_SLOTS-1:LOAD_BASE]),
+    .covered_now   (slot_covered_now[WB_SLOTS-1:LOAD_BASE]),
     .slot_complete (slot_complete[WB_SLOTS-1:LOAD_BASE]),
     .slot_writing  (slot_writing[WB_SLOTS-1:LOAD_BASE]),
     .slot_lead     (slot_lead[WB_SLOTS-1:LOAD_BASE]),
@@ -589,13 +593,16 @@ module smrf_quad
   // staged words of each slot's register, and the threads none of them holds
   logic [WB_SLOTS-1:0][WB_SLOTS-1:0] same_register;
 
+  // Merge data landing in any word of a register fills every gap, so the leading word is covered then.
   always_comb begin
     for (int slot = 0; slot < WB_SLOTS; slot++) begin
       slot_gap[slot] = '1;
+      slot_covered_now[slot] = 1'b0;
       for (int other = 0; other < WB_SLOTS; other++) begin
         same_register[slot][other] = slot_complete[other] && slot_tag[other] == slot_tag[slot];
         if (same_register[slot][other]) begin
           slot_gap[slot] = slot_gap[slot] & ~slot_mask[other];
+          slot_covered_now[slot] = slot_covered_now[slot] || slot_merging[other];
         end
       end
     end
