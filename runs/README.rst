@@ -92,3 +92,27 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - First synthesis of every level
+   * - synth-quad
+     - ``smrf_quad``
+     - base, 80ed98a
+     - synthesis
+     - 89,422
+     - 36,047
+     - -145
+     - -66,719
+     - \-
+     - \-
+     - \-
+     - Final revision, first synthesis
+   * - synth-quad
+     - ``smrf_quad``
+     - final, 80ed98a
+     - synthesis
+     - 95,539
+     - 36,901
+     - -146
+     - -322,994
+     - \-
+     - \-
+     - \-
+     - Final revision, first synthesis

@@ -167,5 +167,6 @@ failure was not pinned down, since that RTL no longer exists.
 Not checked
 -----------
 
-The final revision was not synthesized, since ``eco/`` holds no patch yet. No
-count was taken with the scan flops in place.
+The final revision was not synthesized here, since ``eco/`` held no patch yet
+(see Final revision, first synthesis). No count was taken with the scan flops
+in place.
