@@ -16,11 +16,14 @@ endif
 sources = $(shell python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1) \
 	| sed -e 's|^rtl/|$(RTL_ROOT)/|')
 
+# FINAL_BASE may name a clean export of a commit's rtl/ when the work tree differs
+FINAL_BASE ?= rtl
+
 .PHONY: final-rtl
 final-rtl:
 	rm -rf $(BUILD)/final/rtl
 	mkdir -p $(BUILD)/final
-	cp -r rtl $(BUILD)/final/rtl
+	cp -r $(FINAL_BASE) $(BUILD)/final/rtl
 	for patch in eco/*.patch; do \
 		[ -e "$$patch" ] || { echo "final-rtl: no patch in eco/"; exit 1; }; \
 		patch -d $(BUILD)/final -p1 --no-backup-if-mismatch < $$patch || exit 1; \
