@@ -94,19 +94,19 @@ means that the run does not reach the stage that gives the figure.
      - First synthesis of every level
    * - synth-quad
      - ``smrf_quad``
-     - base, 80ed98a
+     - base, 6b257f1
      - synthesis
-     - 89,422
-     - 36,047
-     - -145
-     - -66,719
+     - 89,574
+     - 36,046
+     - -125
+     - -7,652
      - \-
      - \-
      - \-
      - Final revision, first synthesis
    * - synth-quad
      - ``smrf_quad``
-     - final, 80ed98a
+     - final, 6b257f1
      - synthesis
      - 95,539
      - 36,901
@@ -116,3 +116,63 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - Final revision, first synthesis
+   * - place-quad, run A
+     - ``smrf_quad``
+     - base, pre-commit RTL
+     - placement, no repair
+     - 146,294
+     - 42,691
+     - -810
+     - -7,222,056
+     - \-
+     - 1,130,556
+     - \-
+     - Placement of every level
+   * - place-quad, run D
+     - ``smrf_quad``
+     - base, pre-commit RTL
+     - placement
+     - 128,272
+     - 41,232
+     - -258
+     - -2,647,297
+     - \-
+     - 233,537
+     - \-
+     - Placement of every level
+   * - place-quad, run F
+     - ``smrf_quad``
+     - base, 88d8723
+     - placement
+     - 114,975
+     - 39,363
+     - -236
+     - -2,582,333
+     - \-
+     - 1,363
+     - \-
+     - Placement of every level
+   * - place-sfu
+     - ``smrf_sfu``
+     - base
+     - placement
+     - 31,926
+     - 7,921
+     - -182
+     - -674,037
+     - \-
+     - 1,193
+     - \-
+     - Placement of every level
+   * - place-top
+     - ``smrf``
+     - base
+     - placement
+     - 29,129
+     - 1,927
+     - -630
+     - -172,452
+     - \-
+     - 0
+     - \-
+     - Placement of every level

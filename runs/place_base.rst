@@ -8,7 +8,9 @@ with the floorplan from ``flow/floorplan.py``. Each ran with ``make place`` (or
 worst paths at the slow corner with the level's flow constraints (5% derates,
 21 ps setup uncertainty, ideal clocks, scan flops and clock gates in place), a
 global route for the congestion map, and a picture. Overflow below is the global
-router's total, with the platform's 25% reserve on every layer.
+router's total, with the platform's 25% reserve on every layer. In the runs
+table, cells and area count every placed instance with taps and memories, and at
+the top they leave out the partitions.
 
 Runs A to E placed the quadrant netlist synthesized from its RTL just before the
 first commit. Run F placed the quadrant synthesized again from commit 88d8723
@@ -26,21 +28,22 @@ Run A put the quadrant in the first-cut outline (258.0 x 218.2 um, band of
 
 Two faults in our own scripts made most of that. The scan stitch sorted each
 column by x before y, so consecutive flops of a chain stood up to the whole
-column apart (1.12 mm of scan wire in the worst case, 52 um a hop). And the
-port registers were left to the placer, which put them beside their logic, so
-the SFU operand register of lane 4 sat at the outer edge, 245 um from its pin::
+column apart (385 mm of scan wire in run A, 18 um a hop). And the
+port registers were left to the placer, which put them beside their logic. In
+run B the SFU operand register of lane 4 sat at the outer edge, 245 um from its
+pin::
 
     -718.9   slack (VIOLATED)    u_sfu_sender.sfu_opd_data[136] -> sfu_opd_data[136]
 
 Run B walked each column in y and stitched after the timing-driven placement,
 from the cells' final places. Run C held each port register on the row next to
 its pin through global placement, and ended placement with setup repair. Chains
-now run out and back in a sector around their scan pins (2.4 um a hop, 51 mm in
-all). Run D fixed a slip in C, which took the first row piece at the pin's height
-and so put the inner edge's registers at the outer edge.
+now run out and back in a sector around their scan pins (2.4 um a hop, 54 mm
+in all in run F). Run D fixed a slip in C, which took the first row piece at the
+pin's height and so put the inner edge's registers at the outer edge.
 
 Run D still overflowed, and only in the band, where M2 and M4 carry every
-east-west wire. At its worst cut (the mouth of lane 2's channel) 2,056 wires
+east-west wire. At its worst cut (x = 183 um) 2,056 wires
 crossed 1,341 tracks. The generator now sizes the band for 90% of its tracks
 (86.9 um), and the 1.3:1 die then sets the quadrant's width. Run E is that
 outline, and run F the same outline with the committed RTL.
@@ -53,7 +56,7 @@ outline, and run F the same outline with the committed RTL.
      - outline (um)
      - usage
      - overflow
-     - wire (mm)
+     - wire (m)
      - WNS (ps)
    * - A
      - first cut
@@ -134,8 +137,8 @@ Top
 
 The first top placement put its pins before the partitions stood, so every port
 faced its partition pin as if that partition sat at the origin, and the wires
-ran 1.74 mm. With the partitions placed first the top's own wire fell to
-0.40 mm and the global route to 3.7% of the tracks, with no overflow. The
+ran 1.74 m. With the partitions placed first the top's own wire fell to
+0.40 m and the global route to 3.7% of the tracks, with no overflow. The
 partitions are timed by the views written from their placed databases, so the
 top's figures leave out paths inside them. Worst paths::
 
