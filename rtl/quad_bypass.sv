@@ -8,7 +8,6 @@ module quad_bypass
   parameter int SLOTS = 7
 ) (
   input  logic clk,
-  input  logic rst_n,
 
   input  logic sample,
   input  logic [8:0] sample_tag,
@@ -23,13 +22,10 @@ module quad_bypass
   // Slots that match one register hold disjoint thread masks, so an AND-OR gathers them.
   logic [SLOTS-1:0][THREADS-1:0] select_q;
 
+  // no reset: sample is low while in reset, which clears the selects within a cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      select_q <= '0;
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        select_q[slot] <= sample && slot_valid[slot] && slot_tag[slot] == sample_tag ? slot_mask[slot] : '0;
-      end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      select_q[slot] <= sample && slot_valid[slot] && slot_tag[slot] == sample_tag ? slot_mask[slot] : '0;
     end
   end
 

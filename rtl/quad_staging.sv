@@ -174,6 +174,21 @@ module quad_staging
     end
   end
 
+  // thread masks, meaningful only while a slot is in use, so they need no reset
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (write_beat[slot] && start) begin
+        mask_q[slot] <= THREADS'(beat_mask);
+      end else if (finish_here[slot]) begin
+        mask_q[slot] <= final_mask;
+      end else if (write_beat[slot]) begin
+        mask_q[slot] <= mask_q[slot] | beat_threads;
+      end else begin
+        mask_q[slot] <= kept_mask[slot];
+      end
+    end
+  end
+
   // slot state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,21 +198,10 @@ module quad_staging
       merged_q <= '0;
       covered_q <= '0;
       age_q <= '0;
-      mask_q <= '0;
       assembling_q <= '0;
       late_q <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (write_beat[slot] && start) begin
-          mask_q[slot] <= THREADS'(beat_mask);
-        end else if (finish_here[slot]) begin
-          mask_q[slot] <= final_mask;
-        end else if (write_beat[slot]) begin
-          mask_q[slot] <= mask_q[slot] | beat_threads;
-        end else begin
-          mask_q[slot] <= kept_mask[slot];
-        end
-
         if (write_beat[slot] && start) begin
           state_q[slot] <= ASSEMBLING;
           merge_pending_q[slot] <= 1'b0;

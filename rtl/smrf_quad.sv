@@ -825,7 +825,6 @@ module smrf_quad
       .SLOTS (WB_SLOTS)
     ) u_bypass (
       .clk        (clk),
-      .rst_n      (rst_n),
       .sample     (sample_valid_q[group]),
       .sample_tag (sample_tag_q[group]),
       .slot_valid (slot_complete | slot_writing),
