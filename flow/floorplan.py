@@ -22,9 +22,10 @@ DIE_MARGIN = 10.0
 
 # quadrant: the band between the macro rows carries every east-west wire on M2
 # and M4 alone, so its height follows the wires that cross its worst cut. Both
-# figures come from the global route of the quadrant placed with a 50 um band:
-# 2,056 wires crossed 1,341 tracks, about 26.7 tracks a micron of band after the
-# router's reserve. The band is sized for 90% of its tracks.
+# figures come from the global route of the quadrant placed with a 50 um band
+# (runs, "Placement of every level", run D): 2,056 wires crossed 1,341 tracks,
+# about 26.7 tracks a micron of band after the router's reserve. The band is
+# sized for 90% of its tracks.
 BAND_WIRES = 2056
 BAND_TRACKS_PER_UM = 26.7
 BAND_USAGE = 0.9
@@ -264,6 +265,7 @@ def die_plan(quadrant, column):
     east_x = sfu_x + column.width + CHANNEL
     lower_y = DIE_MARGIN
     upper_y = lower_y + quadrant.height + CHANNEL
+    west_x, sfu_x, east_x, lower_y, upper_y = (round(v, 4) for v in (west_x, sfu_x, east_x, lower_y, upper_y))
     return {
         "die": [0.0, 0.0, die_width, die_height],
         "instances": {
@@ -273,7 +275,8 @@ def die_plan(quadrant, column):
             "u_quad3": [east_x, lower_y, "MY"],
             "u_sfu": [sfu_x, lower_y, "R0"],
         },
-        "top_region": [sfu_x, lower_y + column.height + CHANNEL, sfu_x + column.width, die_height - DIE_MARGIN],
+        "top_region": [round(v, 4) for v in (sfu_x, lower_y + column.height + CHANNEL, sfu_x + column.width,
+                                             die_height - DIE_MARGIN)],
     }
 
 
