@@ -12,8 +12,8 @@ diff -ruN a/rtl/quad_bypass.sv b/rtl/quad_bypass.sv
  
  module quad_bypass
    import smrf_pkg::*;
-@@ -11,32 +12,46 @@
-   input  logic rst_n,
+@@ -10,29 +11,42 @@
+   input  logic clk,
  
    input  logic sample,
 +  input  logic sample_reuse,
@@ -34,28 +34,24 @@ diff -ruN a/rtl/quad_bypass.sv b/rtl/quad_bypass.sv
 +  logic [THREADS-1:0] reuse_select_q;
 +  logic [SLOTS-1:0][THREADS-1:0] select_d;
 +  logic [THREADS-1:0] staged_d;
-+
+ 
+-  // no reset: sample is low while in reset, which clears the selects within a cycle
+-  always_ff @(posedge clk) begin
 +  always_comb begin
 +    staged_d = '0;
-+    for (int slot = 0; slot < SLOTS; slot++) begin
+     for (int slot = 0; slot < SLOTS; slot++) begin
+-      select_q[slot] <= sample && slot_valid[slot] && slot_tag[slot] == sample_tag ? slot_mask[slot] : '0;
 +      select_d[slot] = sample && slot_valid[slot] && slot_tag[slot] == sample_tag ? slot_mask[slot] : '0;
 +      staged_d = staged_d | select_d[slot];
-+    end
-+  end
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       select_q <= '0;
-+      reuse_select_q <= '0;
-     end else begin
--      for (int slot = 0; slot < SLOTS; slot++) begin
--        select_q[slot] <= sample && slot_valid[slot] && slot_tag[slot] == sample_tag ? slot_mask[slot] : '0;
--      end
-+      select_q <= select_d;
-+      reuse_select_q <= sample && sample_reuse ? ~staged_d : '0;
      end
    end
  
++  // no reset: sample is low while in reset, which clears the selects within a cycle
++  always_ff @(posedge clk) begin
++    select_q <= select_d;
++    reuse_select_q <= sample && sample_reuse ? ~staged_d : '0;
++  end
++
    logic [THREADS-1:0] hit;
  
    always_comb begin
@@ -64,7 +60,7 @@ diff -ruN a/rtl/quad_bypass.sv b/rtl/quad_bypass.sv
      for (int slot = 0; slot < SLOTS; slot++) begin
        hit = hit | select_q[slot];
      end
-@@ -45,7 +60,7 @@
+@@ -41,7 +55,7 @@
    always_comb begin
      for (int lane = 0; lane < LANES; lane++) begin
        for (int part = 0; part < GROUPS; part++) begin
@@ -376,9 +372,9 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -827,12 +898,14 @@
+@@ -826,12 +897,14 @@
+     ) u_bypass (
        .clk        (clk),
-       .rst_n      (rst_n),
        .sample     (sample_valid_q[group]),
 +      .sample_reuse (sample_reuse_q[group]),
        .sample_tag (sample_tag_q[group]),
