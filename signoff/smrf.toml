@@ -49,7 +49,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL ties scan_out low"
 
-# Crossings
+# Crossings, named by register instance (synthesis appends the cell kind after $)
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -64,12 +64,12 @@ reason = "in test mode the partition resets and the ring node reset come straigh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_registers.acknowledge", "u_reset.u_core_reset_sync.rst_n_out"]
+from = ["u_ring_node.request$*", "u_registers.acknowledge$*", "u_reset.u_core_reset_sync.rst_n_out$*"]
 reason = "ring request into core_clk, its acknowledge and the core reset flag into ring_clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data", "u_registers.read_data"]
+from = ["u_ring_node.request_write$*", "u_ring_node.request_address*", "u_ring_node.request_data*", "u_registers.read_data*"]
 reason = "request fields and read data are held from before the request (or acknowledge) is raised until the other side has seen it through its synchronizer"
 
 # Power of the sustained workload, over its full-load window
