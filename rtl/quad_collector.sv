@@ -148,8 +148,8 @@ module quad_collector
   // Every read is granted by the third edge after allocation, which keeps group 0 at the ALU port by
   // the seventh edge after acceptance.
   collector_read_window: assert property (@(posedge clk) disable iff (!rst_n)
-    busy_q && edges_left_q == 2'd0 |-> pending_q == '0);
+    !(busy_q && edges_left_q == 2'd0) || pending_q == '0);
   collector_allocate_free: assert property (@(posedge clk) disable iff (!rst_n)
-    allocate |-> !busy_q || release_unit);
+    !allocate || !busy_q || release_unit);
 
 endmodule

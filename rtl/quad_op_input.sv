@@ -120,6 +120,6 @@ module quad_op_input
     end
   end
 
-  alu_op_spacing: assert property (@(posedge clk) disable iff (!rst_n) accept && !op_unit |-> since_alu_q == 2'd3);
+  alu_op_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(accept && !op_unit) || since_alu_q == 2'd3);
 
 endmodule

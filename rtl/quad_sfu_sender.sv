@@ -180,10 +180,10 @@ module quad_sfu_sender
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_deadline
-    sfu_read_deadline: assert property (@(posedge clk) disable iff (!rst_n) pending_q[entry] |-> age_q[entry] <= 3'd5);
+    sfu_read_deadline: assert property (@(posedge clk) disable iff (!rst_n) !pending_q[entry] || age_q[entry] <= 3'd5);
   end
   sfu_credit_range: assert property (@(posedge clk) disable iff (!rst_n) credits_q <= 5'(SFU_FIFO_OPS));
   sfu_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
-    allocate |-> !valid_q[tail_q] || last_beat && head_q == tail_q);
+    !allocate || !valid_q[tail_q] || last_beat && head_q == tail_q);
 
 endmodule
