@@ -559,21 +559,17 @@ module smrf_quad
   end
 
   // A completing word takes its threads from the complete words of its register, which lose the lead.
-  // It needs no merge read if they, any merge data landing now and it cover the register, unless those
-  // words leave in a write granted at this same edge.
+  // It needs no merge read if they, any merge data landing now and it cover the register.
   always_comb begin
     for (int source = 0; source < 3; source++) begin
       logic [THREADS-1:0] union_mask;
-      logic leaving;
       union_mask = finish_mask[source];
-      leaving = 1'b0;
       for (int slot = 0; slot < WB_SLOTS; slot++) begin
         if (slot_complete[slot] && finish_tag[source] == slot_tag[slot]) begin
           union_mask = union_mask | slot_mask[slot] | (slot_merging[slot] ? slot_gap[slot] : '0);
-          leaving = leaving || slot_write_start[slot];
         end
       end
-      finish_covered[source] = union_mask == '1 && !leaving;
+      finish_covered[source] = union_mask == '1;
     end
   end
 
@@ -612,14 +608,15 @@ module smrf_quad
   // bank arbiter
   //--------------------------------------------------------------------------
 
-  // A write granted as a newer word of the register completes leaves that word's threads out; the
-  // newer word then merges over the row after it.
+  // A register's write waits while a newer word of it completes, so the newer word can count on the
+  // older words staying behind it.
   logic [1:0][WB_SLOTS-1:0] wb_request;
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       for (int slot = 0; slot < WB_SLOTS; slot++) begin
-        wb_request[group][slot] = (slot_request_write[slot] || slot_request_merge[slot]) && slot_tag[slot][0] == 1'(group);
+        wb_request[group][slot] = (slot_request_write[slot] && !slot_lead_lost[slot] || slot_request_merge[slot])
+                                && slot_tag[slot][0] == 1'(group);
       end
     end
   end
