@@ -263,7 +263,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .grant          (sfu_grant_any),
      .capture        (sfu_capture),
      .capture_data   (capture_bus),
-@@ -700,6 +706,52 @@
+@@ -697,6 +703,52 @@
      end
    end
  
@@ -316,7 +316,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    assign slot_grant_merge = access_merge[0] | access_merge[1];
    assign slot_write_start = access_write_slot[0] | access_write_slot[1];
  
-@@ -708,6 +760,8 @@
+@@ -705,6 +757,8 @@
    //--------------------------------------------------------------------------
  
    logic [1:0] sample_valid_q;
@@ -325,7 +325,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [1:0][8:0] sample_tag_q;
    logic [1:0][NUM_COLLECTORS-1:0][2:0] sample_collector_q;
    logic [1:0][SFU_ENTRIES-1:0] sample_sfu_q;
-@@ -728,6 +782,8 @@
+@@ -725,6 +779,8 @@
    end
  
    always_ff @(posedge clk) begin
@@ -334,7 +334,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      sample_tag_q <= access_tag;
      sample_collector_q <= access_collector;
      sample_sfu_q <= access_sfu;
-@@ -755,6 +811,7 @@
+@@ -752,6 +808,7 @@
    //--------------------------------------------------------------------------
  
    logic [1:0][LANES-1:0][WORD_BITS-1:0] bank_data;
@@ -342,7 +342,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [1:0] bank_ce_q;
-@@ -769,7 +826,7 @@
+@@ -766,7 +823,7 @@
          bank_we_q <= '0;
          write_slot_q <= '0;
        end else begin
@@ -351,7 +351,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
          bank_we_q <= access_write;
          write_slot_q <= access_write_slot;
        end
-@@ -797,6 +854,20 @@
+@@ -794,6 +851,20 @@
        end
      end
  
@@ -372,7 +372,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -826,12 +897,14 @@
+@@ -823,12 +894,14 @@
      ) u_bypass (
        .clk        (clk),
        .sample     (sample_valid_q[group]),
