@@ -14,7 +14,8 @@ the top they leave out the partitions.
 
 Runs A to E placed the quadrant netlist synthesized from its RTL just before the
 first commit. Run F placed the quadrant synthesized again from commit 88d8723
-(89,422 cells, 36,047 um2 with the banks).
+(89,422 cells, 36,047 um2 with the banks), and run G the base and final
+netlists of every level synthesized at 6b257f1.
 
 Quadrant
 --------
@@ -100,20 +101,35 @@ outline, and run F the same outline with the committed RTL.
      - 1,363
      - 1.80
      - -236
+   * - G
+     - RTL at 6b257f1, base
+     - 305.7 x 254.9
+     - 38.3%
+     - 2,080
+     - 1.77
+     - -232
+   * - G
+     - RTL at 6b257f1, final
+     - 305.7 x 254.9
+     - 39.5%
+     - 2,640
+     - 1.84
+     - -232
 
-In run F the rows start at 31.1% with the base netlist (the generator gives
-33.7% for the final revision, base plus 8%), far below the 64% that the
-requirements set. The band, not the logic, now fixes the quadrant's height, and
+In run G the rows start at 31.1% with the base netlist and 33.1% with the
+final one, far below the 64% that the requirements set. The band, not the logic, now fixes the quadrant's height, and
 the die's aspect its width, which leaves lane channels of 35 um. The remaining
 overflow sits in the middle of the band, round the arbiter and allocator.
 
-The worst paths of run F are in the RTL, not in the wires. The first two are
-the staging state feeding the admission's ready, about 20 gates deep::
+The worst paths of run G are in the RTL, not in the wires. The staging state
+reaches the admission's ready through 20 cells, four of them full adders, with
+794 ps of logic and loads under 6 fF until the last cell::
 
-    -213.5  u_stage_alu.mask_q[17] -> u_op_input.ready_q
-    -187.3  u_stage_sfu.assembling_tag_q[4] -> u_stage_load.freed_q[0]
-    -160.9  op_src_en[0] (input, 420 ps outside) -> u_op_input.ready_q
-    -235.6  scan_en (input, 475 ps outside) -> alu_in_data[254]/SE
+    base   -217.7  u_stage_alu.mask_q[45] -> u_op_input.port_ready_q
+    base   -186.0  op_unit (input, 420 ps outside) -> u_op_input.port_ready_q
+    final  -231.9  u_stage_load.tag_q[15] -> u_stage_load.covered_q[1]
+    final  -226.5  u_stage_sfu.mask_q[37] -> u_op_input.ready_q
+    base   -231.6  scan_en (input, 475 ps outside) -> alu_in_data[185]/SE
 
 The last path runs scan_en to 22,109 scan enables within the 714 ps functional
 period, since the flow mode leaves scan_en free with a 475 ps input delay.
@@ -140,20 +156,22 @@ faced its partition pin as if that partition sat at the origin, and the wires
 ran 1.74 m. With the partitions placed first the top's own wire fell to
 0.40 m and the global route to 3.7% of the tracks, with no overflow. The
 partitions are timed by the views written from their placed databases, so the
-top's figures leave out paths inside them. Worst paths::
+top's figures leave out paths inside them. Worst paths of run G, base::
 
-    -630.3  test_mode (core_clk input) -> u_ring_node.ring_out_valid (ring_clk)
-    -536.7  scan_en (core_clk input) -> u_quad2
-    -176.4  u_reset.quad_reset_q[3] -> u_quad3/rst_n
-    -172.7  u_quad3/op_ready -> sched3_op_ready
+    -618.8  test_mode (input) -> u_quad2/rst_n, through the test-mode reset mux
+    -503.8  scan_en (input) -> u_quad2/scan_en
+    -188.6  u_quad3/op_ready -> sched3_op_ready
+    -176.3  u_reset.quad_reset_q[3] -> u_quad3/rst_n
+    -157.2  u_quad0/scan_out[4] -> scan_out[4]
 
-The first two cross from core_clk to ring_clk or run at the functional period
-on test signals. The last two run from the die centre to the far copy.
+The first two run test signals at the functional period. The others run from
+the far copies and the die centre to the top's ports and partition pins. The
+final revision gave -681.5 on the same test_mode path.
 
 Checks
 ------
 
-``make check_floorplan`` passed on all three levels of run F, and
+``make check_floorplan`` passed on all three levels of run G, both revisions, and
 ``make check_floorplan_bad`` saw the check fail on the committed bad case with
 ten misses. ``signoff run signoff/LEVEL.toml --early build/base/LEVEL/place.def``
 gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and

@@ -143,7 +143,7 @@ dict for {clock bits} $chains {
             # QN may pass an inverter or the reset gate on its way to the second stage
             set second ""
             set nets [list [[$inst findITerm QN] getNet]]
-            for {set depth 0} {$depth < 3 && $second eq ""} {incr depth} {
+            for {set depth 0} {$depth < 6 && $second eq ""} {incr depth} {
                 set following {}
                 foreach net $nets {
                     foreach iterm [$net getITerms] {
@@ -151,9 +151,12 @@ dict for {clock bits} $chains {
                         set master [[$load getMaster] getName]
                         if {[[$iterm getMTerm] getName] eq "D" && [string match SDF* $master]} {
                             set second $load
-                        } elseif {[$iterm isInputSignal] && ![regexp {^(SDF|DFF|ICG)} $master]
-                                  && [$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} {
-                            lappend following [[$load findITerm Y] getNet]
+                        } elseif {[$iterm isInputSignal] && ![regexp {^(SDF|DFF|ICG)} $master]} {
+                            foreach output [$load getITerms] {
+                                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                    lappend following [$output getNet]
+                                }
+                            }
                         }
                     }
                 }
