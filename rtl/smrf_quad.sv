@@ -7,7 +7,7 @@
 module smrf_quad
   import smrf_pkg::*;
 #(
-  parameter int NUM_COLLECTORS = 3
+  parameter int NUM_COLLECTORS = 2
 ) (
   input  logic clk,
   input  logic rst_n,
