@@ -168,6 +168,11 @@ The first two run test signals at the functional period. The others run from
 the far copies and the die centre to the top's ports and partition pins. The
 final revision gave -681.5 on the same test_mode path.
 
+The five root clock gates first landed in the channel west of the SFU column,
+at heights from 266 to 428 um. They now stand at the foot of the top region,
+where the plan puts them, and the top's worst register path kept its slack
+(WNS of the test_mode path -606.4 ps, global route 3.6% with no overflow).
+
 Checks
 ------
 

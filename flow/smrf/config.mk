@@ -14,3 +14,7 @@ export SCAN_FIRST_STAGE = _sync\.first_stage
 
 export PLACE_DENSITY = 0.60
 export MAX_ROUTING_LAYER = M7
+
+# clock roots at the foot of the top region
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pre_place.tcl
+export CLOCK_ROOT_PATTERN = u_clock_root_*
