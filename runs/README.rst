@@ -152,6 +152,30 @@ means that the run does not reach the stage that gives the figure.
      - 1,363
      - \-
      - Placement of every level
+   * - place-quad, run G
+     - ``smrf_quad``
+     - base, 6b257f1
+     - placement
+     - 115,671
+     - 39,393
+     - -232
+     - -2,768,246
+     - \-
+     - 2,080
+     - \-
+     - Placement of every level
+   * - place-quad, run G
+     - ``smrf_quad``
+     - final, 6b257f1
+     - placement
+     - 121,752
+     - 40,547
+     - -232
+     - -2,848,241
+     - \-
+     - 2,640
+     - \-
+     - Placement of every level
    * - place-sfu
      - ``smrf_sfu``
      - base
@@ -164,14 +188,26 @@ means that the run does not reach the stage that gives the figure.
      - 1,193
      - \-
      - Placement of every level
-   * - place-top
+   * - place-top, run G
      - ``smrf``
-     - base
+     - base, 6b257f1
      - placement
-     - 29,129
-     - 1,927
-     - -630
-     - -172,452
+     - 28,961
+     - 1,926
+     - -606
+     - -201,203
+     - \-
+     - 0
+     - \-
+     - Placement of every level
+   * - place-top, run G
+     - ``smrf``
+     - final, 6b257f1
+     - placement
+     - 28,957
+     - 1,920
+     - -681
+     - -184,440
      - \-
      - 0
      - \-
