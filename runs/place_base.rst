@@ -178,7 +178,7 @@ Checks
 
 ``make check_floorplan`` passed on all three levels of run G, both revisions, and
 ``make check_floorplan_bad`` saw the check fail on the committed bad case with
-ten misses. ``signoff run signoff/LEVEL.toml --early build/base/LEVEL/place.def``
+eleven misses, one a chain that mixes the core and ring clocks. ``signoff run signoff/LEVEL.toml --early build/base/LEVEL/place.def``
 gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and
 sdc passed at every level (quadrant in 8 minutes, SFU and top in one each).
 

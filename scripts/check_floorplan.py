@@ -366,8 +366,29 @@ def check_chains(level, design, misses, lines):
                 break
         return flops, ports
 
+    def clock_source(inst):
+        """The port that a flop's clock pin traces back to, through gates and repeaters."""
+        net = pin_net.get((inst, "CLK"))
+        for _ in range(32):
+            if net is None:
+                return None
+            driver = None
+            for other, pin in design["nets"].get(net, []):
+                if other == "PIN":
+                    port = design["pins"].get(pin)
+                    if port is not None and pin in outputs.values():
+                        continue
+                    return pin
+                if pin in ("GCLK", "Y"):
+                    driver = other
+            if driver is None:
+                return None
+            net = pin_net.get((driver, "CLK"), pin_net.get((driver, "A")))
+        return None
+
     chains = []
     chained = set()
+    mixed = []
     for bit, net in sorted(scan_inputs.items()):
         length = 0
         seen = set()
@@ -375,6 +396,10 @@ def check_chains(level, design, misses, lines):
             flops, ports = next_stops(net)
             if not flops and len(ports) == 1:
                 chains.append((bit, ports[0], length))
+                clocks = {clock_source(inst) for inst in seen}
+                if len(clocks) > 1:
+                    mixed.append("chain %d mixes clocks %s" % (bit, " ".join(sorted(str(c) for c in clocks))))
+                lines.append("%s chain %d: %d flops on %s" % (level, bit, length, " ".join(sorted(str(c) for c in clocks))))
                 break
             if len(flops) != 1 or flops[0] in seen:
                 break
@@ -388,6 +413,8 @@ def check_chains(level, design, misses, lines):
                  % (level, len(lengths), " ".join(str(n) for n in lengths), len(chained), len(scan_flops)))
     if len(lengths) != CHAINS[level]:
         misses.append("chains: %d complete chains, the level has %d" % (len(lengths), CHAINS[level]))
+    for miss in mixed:
+        misses.append("chains: " + miss)
     if scan_flops - chained:
         misses.append("chains: %d scan flops on no chain" % len(scan_flops - chained))
     plain = [name for name, (master, _) in design["components"].items() if re.match(r"^DFF(H|L)QN", master)]
