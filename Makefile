@@ -14,3 +14,5 @@ help:
 -include flow/flow.mk
 -include protocol/model.mk
 -include formal/formal.mk
+-include signoff.mk
+-include ci.mk

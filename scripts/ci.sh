@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Continuous integration: every step in its track, tracks side by side, one log a step.
+# usage: scripts/ci.sh [TRACK...]
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=${CI_LOG_DIR:-build/ci}
+mkdir -p "$log_dir"
+: > "$log_dir/results.txt"
+
+# step NAME COMMAND...: run one step, record its verdict and minutes
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "start  $name  $(date +%H:%M:%S)"
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        verdict=PASS
+    else
+        verdict=FAIL
+    fi
+    local minutes=$(( (SECONDS - start + 30) / 60 ))
+    printf '%-28s %s  %3d min\n' "$name" "$verdict" "$minutes" | tee -a "$log_dir/results.txt"
+    [ "$verdict" = PASS ]
+}
+
+# function: sign-off's design, bench, coverage and mutant checks, then the
+# simulator's four-state run of the same bench
+track_function() {
+    step signoff_function signoff run signoff/smrf.toml -j 3 --out build/ci/signoff-function \
+        --only lock,design,bench,coverage,mutants
+    step bench_four_state make bench-poppy
+}
+
+# proofs and the checks' bad inputs
+track_formal() {
+    step formal make formal FORMAL_THREADS=2
+    step formal_bad make formal-bad FORMAL_THREADS=2
+    step check_floorplan_bad make check_floorplan_bad
+    step own_checks_bad make signoff-scripts-bad
+}
+
+# both revisions synthesized and proved, every level placed and routed at full size
+track_flow() {
+    step synth_base make synth SYNTH_THREADS=8
+    step eq_base make eq-quad eq-sfu SYNTH_THREADS=8
+    step route_base make route PNR_THREADS=10
+    step check_floorplan make check_floorplan
+    step flow_check make flow-check
+    step eq_routed make eq-routed SYNTH_THREADS=8
+    for level in smrf_quad smrf_sfu smrf; do
+        step "early_$level" signoff run "signoff/$level.toml" -j 4 --out "build/ci/early-$level" \
+            --early "build/base/$level/place.def"
+    done
+    step synth_final make synth REVISION=final SYNTH_THREADS=8
+    step eq_final make eq-quad eq-sfu REVISION=final SYNTH_THREADS=8
+}
+
+tracks=("$@")
+[ ${#tracks[@]} -gt 0 ] || tracks=(function formal flow)
+
+pids=()
+for track in "${tracks[@]}"; do
+    "track_$track" > "$log_dir/track_$track.log" 2>&1 &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
+
+echo
+sort "$log_dir/results.txt"
+passed=$(grep -c ' PASS ' "$log_dir/results.txt")
+failed=$(grep -c ' FAIL ' "$log_dir/results.txt")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
