@@ -1,0 +1,34 @@
+# Top-level testbench in Verilator, on the RTL or on the behavioural model (BENCH_DUT=model)
+
+BENCH_BUILD := $(BUILD)/tb
+BENCH_DUT ?= rtl
+BENCH_PERIOD_NS := 0.714
+BENCH_THREADS ?= 4
+BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2,backpressure=1 test=masks \
+	test=reset_core test=reset_ring test=reset_both test=ring test=gating test=review \
+	test=review2 test=latency
+
+BENCH_TB := model/smrf_model_pkg.sv tb/smrf_tb.sv
+ifeq ($(BENCH_DUT),model)
+BENCH_DESIGN := rtl/smrf_pkg.sv model/smrf_model.sv
+else
+BENCH_DESIGN = rtl/smrf_pkg.sv $(filter-out rtl/smrf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	$(sort $(wildcard model/macros/*.v)) tb/cell_models.v
+endif
+BENCH_SOURCES = $(BENCH_DESIGN) $(BENCH_TB)
+BENCH_OBJ = $(BENCH_BUILD)/obj_$(BENCH_DUT)
+BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	--output-split 4000 --output-split-cfuncs 200 -CFLAGS -O1 --top-module smrf_tb -Itb \
+	-j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)
+
+.PHONY: bench bench-build
+bench: bench-build
+	tb/run_bench.sh $(BENCH_BUILD)/logs_$(BENCH_DUT) $(BENCH_PERIOD_NS) $(BENCH_OBJ)/Vsmrf_tb -- $(BENCH_RUNS)
+
+bench-build:
+	mkdir -p $(BENCH_OBJ)
+	$(BENCH_VERILATOR) -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_OBJ)/build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_OBJ)/build.log; exit 1; }
+
+-include tb/mutants.mk
+-include tools/bench.mk

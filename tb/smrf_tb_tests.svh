@@ -1,0 +1,1322 @@
+// Runs and directed cases
+
+  // Methods of a class are compiled one by one, where the simulator would
+  // otherwise inline every task into one process and one huge function.
+  class smrf_runs;
+
+    // waiting helpers for the tests
+
+    task wait_edges(int count);
+      repeat (count) @(engine_done);
+    endtask
+
+    task wait_until_edge(longint target);
+      while (now_edge < target)
+        @(engine_done);
+    endtask
+
+    task push_op(int quad, op_t op);
+      sched_queue[quad].push_back(op);
+    endtask
+
+    task wait_accepted(int id, output longint edge_accepted);
+      while (!accepted_at.exists(id))
+        @(engine_done);
+      edge_accepted = accepted_at[id];
+    endtask
+
+    task wait_finished(int id);
+      while (!finished.exists(id))
+        @(engine_done);
+    endtask
+
+    function bit core_idle();
+      for (int q = 0; q < 4; q++) begin
+        if (sched_queue[q].size() > 0 || offering[q] || alu_expect[q].size() > 0 || sfu_expect[q].size() > 0)
+          return 0;
+        if (alu_returns[q].size() > 0 || alu_injects[q].size() > 0 || load_queue[q].size() > 0)
+          return 0;
+        if (load_current_group[q] >= 0 || sfu_current_group[q] >= 0)
+          return 0;
+      end
+      return sfu_returns.size() == 0;
+    endfunction
+
+    task drain_core(int limit);
+      longint start;
+      start = now_edge;
+      while (!core_idle()) begin
+        if (now_edge - start > limit) begin
+          fail($sformatf("traffic did not drain in %0d cycles", limit));
+          for (int q = 0; q < 4; q++)
+            $display("  q%0d: queue %0d offering %0d alu %0d sfu %0d returns %0d loads %0d", q,
+                     sched_queue[q].size(), offering[q], alu_expect[q].size(), sfu_expect[q].size(),
+                     alu_returns[q].size(), load_queue[q].size());
+          return;
+        end
+        @(engine_done);
+      end
+    endtask
+
+    task load_register(int quad, int warp, int register, logic [31:0] mask, reg_value_t data);
+      word_t word;
+      word.quad = quad;
+      word.warp = warp[3:0];
+      word.dst = register[4:0];
+      word.mask = mask;
+      word.data = data;
+      word.ready_edge = 0;
+      word.tracked = 1;
+      claim_write(SOURCE_LOAD, entry_index(quad, warp, register));
+      load_queue[quad].push_back(word);
+    endtask
+
+    // Write every register of the first warps of every quadrant, so that the
+    // operands read later are defined.
+    task preload(int warps);
+      for (int w = 0; w < warps; w++)
+        for (int r = 0; r < 32; r++)
+          for (int q = 0; q < 4; q++)
+            load_register(q, w, r, 32'hFFFF_FFFF, random_register());
+      drain_core(200 * warps * 32);
+    endtask
+
+
+    // helpers for the tests
+
+    function ring_item ring_make(bit local_access, ring_packet_t packet);
+      ring_item item;
+      item = new();
+      item.id = ring_next_id++;
+      item.sent = packet;
+      item.local_access = local_access;
+      item.done = 0;
+      item.lost = 0;
+      return item;
+    endfunction
+
+    function ring_packet_t ring_request(int hops, bit write, logic [5:0] address, logic [31:0] data);
+      ring_packet_t packet;
+      packet.hops = 6'(hops);
+      packet.response = 1'b0;
+      packet.write = write;
+      packet.status = 2'd0;
+      packet.address = address;
+      packet.data = data;
+      return packet;
+    endfunction
+
+    // an access to this node; returns when its response has left
+    task ring_access(bit write, logic [5:0] address, logic [31:0] data, output logic [1:0] status,
+                               output logic [31:0] value, output bit lost);
+      ring_item item;
+      item = ring_make(1, ring_request(0, write, address, data));
+      ring_send_queue.push_back(item);
+      while (!item.done && !item.lost)
+        @(ring_done);
+      status = item.status;
+      value = item.data;
+      lost = item.lost;
+    endtask
+
+    // Retry while the node answers "not available" outside a reset, as the
+    // handshake may still be returning to idle.
+    task ring_access_retry(bit write, logic [5:0] address, logic [31:0] data, output logic [1:0] status,
+                                     output logic [31:0] value);
+      bit lost;
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        ring_access(write, address, data, status, value, lost);
+        if (!lost && status !== RING_NOT_AVAILABLE)
+          return;
+        repeat (2) @(ring_done);
+      end
+      fail($sformatf("ring access to %h never answered done", address));
+    endtask
+
+    task ring_read(logic [5:0] address, output logic [31:0] value);
+      logic [1:0] status;
+      ring_access_retry(0, address, 32'd0, status, value);
+    endtask
+
+    task ring_write(logic [5:0] address, logic [31:0] data);
+      logic [1:0] status;
+      logic [31:0] value;
+      ring_access_retry(1, address, data, status, value);
+    endtask
+
+    // a packet for another node, or a response passing through
+    task ring_pass(ring_packet_t packet);
+      ring_send_queue.push_back(ring_make(!packet.response && packet.hops == 0, packet));
+    endtask
+
+    function ring_packet_t random_ring_packet();
+      ring_packet_t packet;
+      packet = 48'(random_beat());
+      if (packet.response == 1'b0 && packet.hops == 0)
+        packet.hops = 6'(range(1, 63));
+      return packet;
+    endfunction
+
+    task ring_drain(int limit);
+      int count;
+      count = 0;
+      while ((ring_send_queue.size() > 0 || ring_offering || ring_expect.size() > 0) && count < limit) begin
+        @(ring_done);
+        count++;
+      end
+      if (count >= limit)
+        fail("ring traffic did not drain");
+    endtask
+
+    // exact counters once the core is quiet
+    task check_counters();
+      logic [31:0] value;
+      for (int q = 0; q < 4; q++) begin
+        ring_read(ADDR_ISSUE0 + 6'(q), value);
+        if (value !== 32'(issue_count[q]))
+          fail($sformatf("ISSUE%0d reads %0d, %0d ops were accepted", q, value, issue_count[q]));
+      end
+      ring_read(ADDR_SFU_ISSUE, value);
+      if (value !== 32'(sfu_finished))
+        fail($sformatf("SFU_ISSUE reads %0d, %0d SFU ops were sent", value, sfu_finished));
+      ring_read(ADDR_ID, value);
+      ring_read(ADDR_CTRL, value);
+      if (value !== ctrl_value)
+        fail($sformatf("CTRL reads %h, expected %h", value, ctrl_value));
+    endtask
+
+
+
+    // directed op helpers
+
+    function op_t alu_op(logic [7:0] opcode, int warp, int dst, int src0, int src1, int src2,
+                                   logic [2:0] src_en, logic [31:0] mask);
+      op_t op;
+      op = make_op(0, opcode, warp, dst, src0, src1, src2, src_en, mask);
+      op.keep = 1;
+      return op;
+    endfunction
+
+    function op_t sfu_op(logic [7:0] opcode, int warp, int dst, int src0, logic [31:0] mask);
+      op_t op;
+      op = make_op(1, opcode, warp, dst, src0, 0, 0, 3'b001, mask);
+      op.keep = 1;
+      return op;
+    endfunction
+
+    task issue(int quad, op_t op, output longint edge_accepted);
+      claim_write(op.unit ? SOURCE_SFU : SOURCE_ALU, entry_index(quad, op.warp, op.dst));
+      push_op(quad, op);
+      wait_accepted(op.id, edge_accepted);
+    endtask
+
+    // Read a register through an ALU op with an empty mask, which writes nothing.
+    task read_register(int quad, int warp, int register, output reg_value_t value);
+      op_t op;
+      longint accepted;
+      op = alu_op(OP_MOV, warp, register, register, 0, 0, 3'b001, 32'd0);
+      issue(quad, op, accepted);
+      wait_finished(op.id);
+      value = finished[op.id].captured[0];
+    endtask
+
+    function reg_value_t splat(logic [31:0] value);
+      reg_value_t result;
+      for (int t = 0; t < 32; t++)
+        result[32*t +: 32] = value;
+      return result;
+    endfunction
+
+    function reg_value_t merge(reg_value_t old_value, reg_value_t new_value, logic [31:0] mask);
+      reg_value_t result;
+      for (int t = 0; t < 32; t++)
+        result[32*t +: 32] = mask[t] ? new_value[32*t +: 32] : old_value[32*t +: 32];
+      return result;
+    endfunction
+
+    task expect_register(int quad, int warp, int register, reg_value_t expected, string what);
+      reg_value_t value;
+      read_register(quad, warp, register, value);
+      if (value !== expected)
+        fail($sformatf("%s: q%0d w%0d r%0d reads %h, expected %h", what, quad, warp, register, value, expected));
+    endtask
+
+    task load_and_wait(int quad, int warp, int register, logic [31:0] mask, reg_value_t data);
+      load_register(quad, warp, register, mask, data);
+      drain_core(200);
+    endtask
+
+    function reg_value_t newest_value(int quad, int warp, int register);
+      reg_value_t value;
+      logic [31:0] known;
+      history.newest(quad, warp, register, value, known);
+      return value;
+    endfunction
+
+    task core_reset(int cycles);
+      reset_assert_edge = now_edge + 1;
+      reset_release_edge = reset_assert_edge + cycles;
+      wait_until_edge(reset_release_edge);
+    endtask
+
+    task ring_reset(int cycles);
+      ring_reset_assert_edge = ring_now_edge + 1;
+      ring_reset_release_edge = ring_reset_assert_edge + cycles;
+      while (ring_now_edge < ring_reset_release_edge)
+        @(ring_done);
+    endtask
+
+    // Minimum core reset: 64 clk cycles and at least four ring_clk cycles
+    function int core_reset_minimum();
+      int cycles;
+      cycles = int'($ceil(41.0 / period_ns));
+      return cycles > 64 ? cycles : 64;
+    endfunction
+
+    task idle(int cycles);
+      drain_core(2000);
+      wait_edges(cycles);
+    endtask
+
+    // background ring traffic
+    bit ring_traffic_on;
+
+    task ring_traffic();
+      while (ring_traffic_on) begin
+        repeat (range(1, 6)) @(ring_done);
+        if (ring_send_queue.size() < 3) begin
+          if (chance(25))
+            ring_send_queue.push_back(ring_make(1, ring_request(0, 0, 6'(range(0, 9)), 32'd0)));
+          else
+            ring_pass(random_ring_packet());
+        end
+      end
+    endtask
+
+    task traffic(int cycles);
+      gen_enable = 1;
+      wait_edges(cycles);
+      gen_enable = 0;
+    endtask
+
+    task finish_run();
+      gen_enable = 0;
+      ring_traffic_on = 0;
+      drain_core(4000);
+      ring_drain(400);
+      check_counters();
+      ring_drain(400);
+    endtask
+
+    // sustained workload
+
+    longint workload_op_count;
+    bit workload_on;
+
+    task workload_feeder();
+      int sfu_turn;
+      sfu_turn = 0;
+      while (workload_on) begin
+        @(engine_done);
+        for (int q = 0; q < 4; q++) begin
+          int alu_waiting;
+          alu_waiting = 0;
+          foreach (sched_queue[q][i])
+            if (!sched_queue[q][i].unit)
+              alu_waiting++;
+          if (alu_waiting == 0)
+            workload_push(q, 0);
+        end
+        if (now_edge % 4 == 0) begin
+          workload_push(sfu_turn, 1);
+          sfu_turn = (sfu_turn + 1) % 4;
+        end
+        if (now_edge % 24 == 0) begin
+          word_t word;
+          if (random_load(now_edge, word))
+            load_queue[word.quad].push_back(word);
+        end
+      end
+    endtask
+
+    task workload_push(int quad, bit unit);
+      op_t op;
+      if (!random_op(quad, now_edge, unit, op))
+        return;
+      workload_op_count++;
+      op.mask = (workload_op_count % 8 == 7) ? ((rnd() & 32'h7FFF_FFFE) | 32'h0000_0100) : 32'hFFFF_FFFF;
+      sched_queue[quad].push_back(op);
+    endtask
+
+    task test_workload();
+      longint start_edge;
+      longint alu_start;
+      longint sfu_start;
+      int window;
+      real alu_percent;
+      real sfu_percent;
+      alu_latency = 6;
+      sfu_latency_min = 8;
+      sfu_latency_max = 24;
+      gen_full_mask_percent = 100;
+      gen_three_even_percent = 25;
+      gen_warps = 2;
+      preload(2);
+      workload_on = 1;
+      fork
+        workload_feeder();
+      join_none
+      wait_edges(64);
+      window = 1600;
+      start_edge = now_edge;
+      alu_start = alu_accepts;
+      sfu_start = sfu_accepts;
+      $display("FIGURE load_start_ns %0.3f", $realtime);
+      wait_edges(window);
+      $display("FIGURE load_end_ns %0.3f", $realtime);
+      alu_percent = 100.0 * real'(alu_accepts - alu_start) / real'(window);
+      sfu_percent = 100.0 * real'(sfu_accepts - sfu_start) / (real'(window) / 4.0);
+      $display("FIGURE alu_issue_pct %0.1f", alu_percent);
+      $display("FIGURE sfu_issue_pct %0.1f", sfu_percent);
+      workload_on = 0;
+      wait_edges(2);
+      for (int q = 0; q < 4; q++)
+        foreach (sched_queue[q][i])
+          pending_writes[sched_queue[q][i].unit ? SOURCE_SFU : SOURCE_ALU]
+                        [entry_index(q, sched_queue[q][i].warp, sched_queue[q][i].dst)]--;
+      for (int q = 0; q < 4; q++)
+        sched_queue[q].delete();
+      drain_core(4000);
+      $display("FIGURE idle_start_ns %0.3f", $realtime);
+      wait_edges(64);
+      $display("FIGURE idle_end_ns %0.3f", $realtime);
+      finish_run();
+    endtask
+
+    // random traffic with bank conflicts, masks and back-pressure
+
+    task backpressure_pattern(int cycles);
+      for (int i = 0; i < cycles; i += 100) begin
+        sfu_req_hold = (i % 300) == 100;
+        sfu_rsp_hold = (i % 400) == 200;
+        wait_edges(100);
+      end
+      sfu_req_hold = 0;
+      sfu_rsp_hold = 0;
+    endtask
+
+    task test_random(int seed, bit backpressure);
+      alu_latency = (seed % 2 == 1) ? 2 : 9;
+      gen_warps = 3;
+      gen_op_percent = '{60, 60, 60, 60};
+      gen_sfu_percent = backpressure ? 50 : 30;
+      gen_load_percent = 15;
+      gen_full_mask_percent = 70;
+      gen_three_even_percent = 30;
+      gen_reuse = 1;
+      if (backpressure) begin
+        sfu_ready_percent = 40;
+        sfu_latency_min = 4;
+        sfu_latency_max = 120;
+        sfu_gap_percent = 30;
+        load_gap_percent = 30;
+        ring_out_ready_percent = 50;
+      end
+      preload(2);
+      ring_traffic_on = 1;
+      fork
+        ring_traffic();
+      join_none
+      if (backpressure) begin
+        fork
+          traffic(2400);
+          backpressure_pattern(2400);
+        join
+      end else begin
+        traffic(2400);
+      end
+      finish_run();
+    endtask
+
+    // masked writes from every source
+
+    task test_masks();
+      reg_value_t previous;
+      reg_value_t after;
+      longint accepted;
+      op_t op;
+      logic [31:0] masks [6];
+      masks = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h00FF_FF00, 32'hA5A5_5A5A, 32'h8000_0001};
+      alu_latency = 3;
+      gen_warps = 1;
+      preload(1);
+
+      // loads
+      foreach (masks[m]) begin
+        previous = newest_value(0, 0, 4);
+        after = random_register();
+        load_and_wait(0, 0, 4, masks[m], after);
+        wait_edges(4);
+        expect_register(0, 0, 4, merge(previous, after, masks[m]), "masked load");
+      end
+
+      // ALU results
+      foreach (masks[m]) begin
+        previous = newest_value(1, 0, 6);
+        op = alu_op(OP_ADD, 0, 6, 1, 2, 0, 3'b011, masks[m]);
+        issue(1, op, accepted);
+        drain_core(200);
+        after = merge(previous, finished[op.id].result_data, masks[m]);
+        expect_register(1, 0, 6, after, "masked ALU result");
+      end
+
+      // SFU results
+      foreach (masks[m]) begin
+        previous = newest_value(2, 0, 9);
+        op = sfu_op(8'h31, 0, 9, 3, masks[m]);
+        issue(2, op, accepted);
+        drain_core(400);
+        expect_register(2, 0, 9, merge(previous, newest_value(2, 0, 9), 32'hFFFF_FFFF), "masked SFU result");
+      end
+
+      // partial writes from different sources in turn, each over the newest value
+      for (int i = 0; i < 6; i++) begin
+        load_register(3, 0, 12, masks[i], random_register());
+        wait_edges(8);
+        op = alu_op(OP_XOR, 0, 12, 5, 7, 0, 3'b011, ~masks[(i + 2) % 6]);
+        issue(3, op, accepted);
+        wait_edges(12);
+        op = sfu_op(8'h44, 0, 12, 13, masks[(i + 3) % 6]);
+        issue(3, op, accepted);
+        drain_core(400);
+        expect_register(3, 0, 12, newest_value(3, 0, 12), "partial writes from three sources");
+      end
+
+      // disabled sources read as zero
+      for (int en = 0; en < 8; en++) begin
+        op = alu_op(OP_FMA, 0, 20, 21, 22, 23, 3'(en), 32'hFFFF_FFFF);
+        issue(0, op, accepted);
+      end
+      drain_core(400);
+
+      // mask-heavy random traffic
+      gen_warps = 1;
+      gen_op_percent = '{50, 50, 50, 50};
+      gen_sfu_percent = 30;
+      gen_load_percent = 25;
+      gen_full_mask_percent = 20;
+      traffic(1200);
+      finish_run();
+    endtask
+
+    // core reset in mid-traffic
+
+    task reset_in_traffic(int round);
+      int cycles;
+      op_t op;
+      longint assert_edge;
+      longint release_edge;
+      logic [1:0] status;
+      logic [31:0] value;
+      bit lost;
+      // wait for a load, an SFU result and an ALU result to be between beats
+      for (int i = 0; i < 300; i++) begin
+        bit load_mid;
+        bit sfu_mid;
+        load_mid = 0;
+        sfu_mid = 0;
+        for (int q = 0; q < 4; q++) begin
+          if (load_current_group[q] > 0)
+            load_mid = 1;
+          if (sfu_current_group[q] > 0)
+            sfu_mid = 1;
+        end
+        if (load_mid && (sfu_mid || i > 200))
+          break;
+        wait_edges(1);
+      end
+      cycles = core_reset_minimum() + (round == 0 ? 0 : range(0, 20));
+      gen_op_percent[3] = 0;
+      assert_edge = now_edge + 1;
+      reset_assert_edge = assert_edge;
+      release_edge = assert_edge + cycles;
+      reset_release_edge = release_edge;
+      wait_until_edge(assert_edge + 6);
+
+      // ALU result beats into quadrant 3 during the reset and right after it
+      for (int g = 0; g < 8; g++) begin
+        alu_beat_t beat;
+        beat.due = (g < 4) ? assert_edge + 10 + g : release_edge + 1 + g;
+        beat.warp = 0;
+        beat.dst = 5'(round + 1);
+        beat.group = 2'(g);
+        beat.mask = 8'hFF;
+        beat.data = random_beat();
+        beat.last = 0;
+        alu_injects[3].push_back(beat);
+      end
+
+      // the ring keeps forwarding and answers local requests with status 1
+      ring_pass(random_ring_packet());
+      fork
+        begin
+          wait_edges(10);
+          ring_access(0, ADDR_ISSUE0, 32'd0, status, value, lost);
+        end
+      join_none
+
+      // an op and a load offered in the first cycle after the reset
+      wait_until_edge(release_edge - 2);
+      gen_enable = 0;
+      op = make_op(0, OP_ADD, 0, 7, 8, 9, 10, 3'b111, 32'hFFFF_FFFF);
+      claim_write(SOURCE_ALU, entry_index(0, 0, 7));
+      op.earliest = release_edge;
+      push_op(0, op);
+      op = make_op(1, 8'h12, 0, 11, 12, 0, 0, 3'b001, 32'hFFFF_FFFF);
+      claim_write(SOURCE_SFU, entry_index(1, 0, 11));
+      op.earliest = release_edge;
+      push_op(1, op);
+      load_register(2, 0, 13, 32'hFFFF_FFFF, random_register());
+      wait_until_edge(release_edge);
+      wait_edges(16);
+      gen_op_percent[3] = 60;
+      gen_enable = 1;
+    endtask
+
+    task test_reset_core();
+      alu_latency = 5;
+      gen_warps = 1;
+      gen_op_percent = '{60, 60, 60, 60};
+      gen_sfu_percent = 30;
+      gen_load_percent = 30;
+      gen_full_mask_percent = 70;
+      sfu_latency_min = 2;
+      sfu_latency_max = 30;
+      preload(1);
+      ring_traffic_on = 1;
+      fork
+        ring_traffic();
+      join_none
+      gen_enable = 1;
+      for (int round = 0; round < 3; round++) begin
+        wait_edges(range(150, 300));
+        reset_in_traffic(round);
+      end
+      wait_edges(300);
+      // registers are kept across the reset, apart from writes in progress
+      for (int r = 0; r < 32; r += 5)
+        expect_register(2, 0, r, newest_value(2, 0, r), "register after core reset");
+      finish_run();
+    endtask
+
+    // ring reset in mid-transfer, core running
+
+    task test_reset_ring();
+      ring_item item;
+      logic [31:0] value;
+      alu_latency = 4;
+      gen_warps = 1;
+      gen_op_percent = '{40, 40, 40, 40};
+      gen_sfu_percent = 30;
+      gen_load_percent = 10;
+      preload(1);
+      gen_enable = 1;
+      for (int offset = 0; offset < 6; offset++) begin
+        ring_pass(random_ring_packet());
+        item = ring_make(1, ring_request(0, offset % 2, offset % 2 ? ADDR_CTRL : ADDR_ISSUE0, CTRL_RESET));
+        ring_send_queue.push_back(item);
+        ring_pass(random_ring_packet());
+        while (item.take_edge == 0 && !item.lost)
+          @(ring_done);
+        repeat (offset) @(ring_done);
+        ring_reset_assert_edge = ring_now_edge + 1;
+        ring_reset_release_edge = ring_reset_assert_edge + 4;
+        while (ring_now_edge < ring_reset_release_edge - 1)
+          @(ring_done);
+        // offered in the first ring cycle after the reset
+        ring_pass(random_ring_packet());
+        ring_send_queue.push_back(ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0)));
+        ring_drain(100);
+        ring_read(ADDR_CTRL, value);
+      end
+      gen_enable = 0;
+      finish_run();
+    endtask
+
+    // both resets, and a reset in each cycle of a ring-to-core transfer
+
+    task test_reset_both();
+      ring_item item;
+      logic [31:0] value;
+      longint take_edge;
+      alu_latency = 4;
+      gen_warps = 1;
+      gen_op_percent = '{50, 50, 50, 50};
+      gen_sfu_percent = 30;
+      gen_load_percent = 20;
+      preload(1);
+
+      // both at their minimum lengths from a random point in traffic
+      gen_enable = 1;
+      wait_edges(range(50, 400));
+      gen_enable = 0;
+      reset_assert_edge = now_edge + 1;
+      reset_release_edge = reset_assert_edge + core_reset_minimum();
+      ring_reset_assert_edge = ring_now_edge + 1;
+      ring_reset_release_edge = ring_reset_assert_edge + 4;
+      wait_until_edge(reset_release_edge - 1);
+      ring_send_queue.push_back(ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0)));
+      push_op(0, make_op(0, OP_ADD, 0, 3, 4, 5, 6, 3'b111, 32'hFFFF_FFFF));
+      claim_write(SOURCE_ALU, entry_index(0, 0, 3));
+      wait_edges(40);
+      ring_drain(100);
+      gen_enable = 1;
+      wait_edges(200);
+      gen_enable = 0;
+      drain_core(1000);
+
+      // core reset at each offset of a local write crossing into the core
+      for (int offset = 0; offset < 64; offset += 3) begin
+        item = ring_make(1, ring_request(0, 1, ADDR_ISSUE0 + 6'd2, 32'(1000 + offset)));
+        ring_send_queue.push_back(item);
+        while (item.take_edge == 0 && !item.lost)
+          @(engine_done);
+        take_edge = now_edge;
+        note_uncertain_write(item.sent);
+        wait_until_edge(take_edge + offset);
+        core_reset(core_reset_minimum());
+        ring_drain(100);
+        wait_edges(20);
+        ring_read(ADDR_ISSUE0 + 6'd2, value);
+        if (issue_uncertain[2] && value !== 32'd0 && value !== 32'(1000 + offset))
+          fail($sformatf("ISSUE2 reads %0d after a reset during its write", value));
+        issue_uncertain[2] = 0;
+        issue_count[2] = value;
+      end
+
+      // ring reset at each ring cycle of a local write
+      for (int offset = 0; offset < 6; offset++) begin
+        item = ring_make(1, ring_request(0, 1, ADDR_ISSUE0 + 6'd1, 32'(2000 + offset)));
+        ring_send_queue.push_back(item);
+        while (item.take_edge == 0 && !item.lost)
+          @(ring_done);
+        repeat (offset) @(ring_done);
+        ring_reset(4);
+        ring_drain(100);
+        ring_read(ADDR_ISSUE0 + 6'd1, value);
+        issue_uncertain[1] = 0;
+      end
+
+      // both resets during a local read
+      for (int offset = 0; offset < 4; offset++) begin
+        item = ring_make(1, ring_request(0, 0, ADDR_SFU_ISSUE, 32'd0));
+        ring_send_queue.push_back(item);
+        while (item.take_edge == 0 && !item.lost)
+          @(ring_done);
+        repeat (offset) @(ring_done);
+        reset_assert_edge = now_edge + 1;
+        reset_release_edge = reset_assert_edge + core_reset_minimum();
+        ring_reset(4);
+        wait_until_edge(reset_release_edge + 20);
+        ring_drain(100);
+      end
+      gen_enable = 1;
+      wait_edges(200);
+      finish_run();
+    endtask
+
+    // ring node
+
+    task test_ring();
+      logic [31:0] value;
+      logic [1:0] status;
+      bit lost;
+      longint accepted;
+      op_t op;
+      alu_latency = 4;
+      ring_out_ready_percent = 60;
+
+      // every register, and some addresses with none
+      for (int a = 0; a < 12; a++)
+        ring_read(6'(a), value);
+      ring_read(6'h3F, value);
+      ring_read(6'h20, value);
+
+      // read-only and unlisted bits
+      ring_write(ADDR_ID, 32'h1234_5678);
+      ring_write(ADDR_STATUS, 32'h0000_001F);
+      ring_write(6'h03, 32'h0000_0001);
+      ring_write(6'h11, 32'h0000_0001);
+      ring_read(ADDR_ID, value);
+      ring_write(ADDR_CTRL, 32'h0000_000F);
+      ring_read(ADDR_CTRL, value);
+      ring_write(ADDR_CTRL, CTRL_RESET);
+
+      // counters set by a write, and the wrap at 2^32
+      ring_write(ADDR_ISSUE0, 32'hFFFF_FFFE);
+      ring_write(ADDR_SFU_ISSUE, 32'd1000);
+      gen_warps = 1;
+      for (int i = 0; i < 3; i++) begin
+        op = make_op(0, OP_ADD, 0, 30, 1, 2, 3, 3'b000, 32'd0);
+        claim_write(SOURCE_ALU, entry_index(0, 0, 30));
+        issue(0, op, accepted);
+      end
+      op = make_op(1, 8'h55, 0, 31, 1, 0, 0, 3'b000, 32'd0);
+      claim_write(SOURCE_SFU, entry_index(0, 0, 31));
+      issue(0, op, accepted);
+      drain_core(400);
+      check_counters();
+
+      // forwarding under back-pressure, with local requests in between
+      for (int i = 0; i < 40; i++) begin
+        ring_pass(random_ring_packet());
+        if (i % 5 == 0)
+          ring_send_queue.push_back(ring_make(1, ring_request(0, 0, 6'(range(0, 9)), 32'd0)));
+        if (i % 7 == 0) begin
+          ring_packet_t response;
+          response = random_ring_packet();
+          response.response = 1'b1;
+          response.hops = 6'd0;
+          ring_pass(response);
+        end
+      end
+      ring_drain(1000);
+
+      // back-to-back local requests, without back-pressure
+      ring_out_ready_percent = 100;
+      for (int i = 0; i < 6; i++)
+        ring_send_queue.push_back(ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0)));
+      ring_drain(200);
+
+      // local reads while the core runs
+      preload(1);
+      gen_op_percent = '{40, 40, 40, 40};
+      gen_sfu_percent = 30;
+      gen_enable = 1;
+      for (int i = 0; i < 10; i++)
+        ring_access(0, ADDR_ISSUE0 + 6'(i % 5), 32'd0, status, value, lost);
+      gen_enable = 0;
+      finish_run();
+    endtask
+
+    // clock gating
+
+    task expect_status(logic [4:0] expected);
+      logic [31:0] value;
+      status_known = 1;
+      status_expected = expected;
+      ring_read(ADDR_STATUS, value);
+      status_known = 0;
+    endtask
+
+    task test_gating();
+      op_t op;
+      longint accepted;
+      alu_latency = 4;
+      preload(1);
+
+      // every root closes after four idle cycles
+      idle(32);
+      expect_status(5'h00);
+
+      // an op, a load and an SFU result, each to a closed partition
+      issue(1, alu_op(OP_ADD, 0, 2, 3, 4, 5, 3'b111, 32'hFFFF_FFFF), accepted);
+      idle(32);
+      expect_status(5'h00);
+      load_register(2, 0, 6, 32'hFFFF_FFFF, random_register());
+      idle(32);
+      expect_register(2, 0, 6, newest_value(2, 0, 6), "load to a closed quadrant");
+      sfu_rsp_hold = 1;
+      op = sfu_op(8'h21, 0, 8, 9, 32'hFFFF_FFFF);
+      issue(3, op, accepted);
+      wait_finished(op.id);
+      wait_edges(32);
+      expect_status(5'h00);
+      sfu_rsp_hold = 0;
+      idle(32);
+      expect_register(3, 0, 8, newest_value(3, 0, 8), "SFU result to a closed quadrant");
+
+      // with gating off every root stays open
+      ring_write(ADDR_CTRL, 32'h0000_000F);
+      idle(32);
+      expect_status(5'h1F);
+      ring_write(ADDR_CTRL, CTRL_RESET);
+      idle(32);
+      expect_status(5'h00);
+
+      // a disabled quadrant takes no op and finishes those it holds
+      for (int i = 0; i < 2; i++)
+        issue(1, alu_op(OP_XOR, 0, 10 + i, 3, 4, 5, 3'b111, 32'hFFFF_FFFF), accepted);
+      ring_write(ADDR_CTRL, 32'h0000_001D);
+      op = alu_op(OP_ADD, 0, 12, 3, 4, 5, 3'b111, 32'hFFFF_FFFF);
+      claim_write(SOURCE_ALU, entry_index(1, 0, 12));
+      push_op(1, op);
+      wait_edges(60);
+      if (accepted_at.exists(op.id))
+        fail("quadrant 1 took an op while disabled");
+      ring_write(ADDR_CTRL, CTRL_RESET);
+      wait_accepted(op.id, accepted);
+      drain_core(400);
+
+      // sparse traffic, so roots close and open all the time
+      gen_warps = 1;
+      gen_op_percent = '{4, 4, 4, 4};
+      gen_sfu_percent = 40;
+      gen_load_percent = 4;
+      gen_full_mask_percent = 70;
+      traffic(1200);
+      finish_run();
+    endtask
+
+    // read after write and operand latency
+
+    task raw_sweep(int source, int offset, logic [31:0] mask);
+      op_t writer;
+      op_t reader;
+      longint accepted;
+      longint landed;
+      longint target;
+      reg_value_t old_value;
+      reg_value_t new_value;
+      int register;
+      int index;
+      register = 2 * range(1, 14) + (offset & 1);
+      index = entry_index(0, 0, register);
+      old_value = newest_value(0, 0, register);
+      wait_until_edge(last_alu_accept[0] + 8);
+      if (source == SOURCE_LOAD) begin
+        load_register(0, 0, register, mask, random_register());
+        target = now_edge + 1 + 3 + offset;
+      end else if (source == SOURCE_ALU) begin
+        writer = alu_op(OP_ADD, 0, register, 1, 3, 0, 3'b011, mask);
+        issue(0, writer, accepted);
+      end else begin
+        writer = sfu_op(8'h66, 0, register, 5, mask);
+        issue(0, writer, accepted);
+      end
+      if (source != SOURCE_LOAD) begin
+        while (pending_writes[source][index] != 0)
+          @(engine_done);
+        target = last_landing[index] + offset;
+      end
+      reader = alu_op(OP_MOV, 0, register, register, register, register, 3'b111, 32'd0);
+      claim_write(SOURCE_ALU, index);
+      reader.earliest = target;
+      push_op(0, reader);
+      wait_finished(reader.id);
+      landed = last_landing[index];
+      new_value = newest_value(0, 0, register);
+      if (finished[reader.id].accept_edge >= landed + 3 && finished[reader.id].captured[0] !== new_value)
+        fail($sformatf("op accepted %0d edges after the last beat read the old value",
+                       finished[reader.id].accept_edge - landed));
+      if (finished[reader.id].captured[0] !== new_value && finished[reader.id].captured[0] !== old_value)
+        fail($sformatf("op accepted %0d edges after the last beat read neither the old nor the new value",
+                       finished[reader.id].accept_edge - landed));
+    endtask
+
+    task test_latency();
+      alu_latency = 1;
+      sfu_latency_min = 1;
+      sfu_latency_max = 3;
+      gen_warps = 1;
+      preload(1);
+      sched_in_order = 1;
+      for (int source = 0; source < 3; source++)
+        for (int offset = (source == SOURCE_LOAD ? -3 : 1); offset <= 4; offset++) begin
+          raw_sweep(source, offset, 32'hFFFF_FFFF);
+          raw_sweep(source, offset, 32'h0F0F_F0F0);
+        end
+      sched_in_order = 0;
+
+      // full rate with three even sources, even writes and SFU reads
+      gen_op_percent = '{100, 100, 100, 100};
+      gen_sfu_percent = 20;
+      gen_load_percent = 30;
+      gen_three_even_percent = 100;
+      gen_full_mask_percent = 80;
+      traffic(800);
+      finish_run();
+    endtask
+
+    // findings of the design review
+
+    task case_dr1();
+      op_t op;
+      longint accepted;
+      logic [31:0] value;
+      case_begin("dr1_load_to_closed_quadrant");
+      idle(32);
+      expect_status(5'h00);
+      load_register(1, 0, 14, 32'hFFFF_FFFF, random_register());
+      wait_edges(40);
+      if (mem_ld_ready !== 1'b1)
+        fail("mem_ld_ready low after a load to a closed quadrant");
+      expect_register(1, 0, 14, newest_value(1, 0, 14), "load to a closed quadrant");
+      case_end();
+
+      case_begin("dr1_sfu_result_to_closed_quadrant");
+      sfu_rsp_hold = 1;
+      op = sfu_op(8'h0C, 0, 15, 16, 32'hFFFF_FFFF);
+      issue(2, op, accepted);
+      wait_finished(op.id);
+      wait_edges(40);
+      expect_status(5'h00);
+      sfu_rsp_hold = 0;
+      idle(20);
+      if (sfu_rsp_ready !== 1'b1 && mem_ld_ready !== 1'b1)
+        fail("readies low after an SFU result to a closed quadrant");
+      expect_register(2, 0, 15, newest_value(2, 0, 15), "SFU result to a closed quadrant");
+      case_end();
+
+      case_begin("dr1_sfu_operands_to_closed_sfu");
+      idle(32);
+      expect_status(5'h00);
+      op = sfu_op(8'h0D, 0, 17, 18, 32'hFFFF_FFFF);
+      issue(3, op, accepted);
+      drain_core(400);
+      if (finished[op.id].captured[0] !== newest_value(3, 0, 18))
+        fail("SFU operands sent to a closed SFU partition were lost or changed");
+      case_end();
+
+      // fill one quadrant's SFU queue while the pipe stalls, let everything
+      // close, then drain; all 16 credits must come back
+      case_begin("dr1_credit_return_to_closed_partition");
+      sfu_req_hold = 1;
+      for (int i = 0; i < 16; i++) begin
+        op = sfu_op(8'(i), 1, i, 31 - i, 32'hFFFF_FFFF);
+        claim_write(SOURCE_SFU, entry_index(0, 1, i));
+        push_op(0, op);
+      end
+      wait_accepted(op.id, accepted);
+      wait_edges(40);
+      sfu_req_hold = 0;
+      idle(40);
+      expect_status(5'h00);
+      sfu_req_hold = 1;
+      for (int i = 0; i < 16; i++) begin
+        op = sfu_op(8'(i + 16), 1, i + 16, i, 32'hFFFF_FFFF);
+        claim_write(SOURCE_SFU, entry_index(0, 1, i + 16));
+        push_op(0, op);
+      end
+      wait_edges(80);
+      if (!accepted_at.exists(op.id))
+        fail("quadrant 0 took fewer than 16 SFU ops after its credits returned");
+      sfu_req_hold = 0;
+      drain_core(1000);
+      case_end();
+    endtask
+
+    task case_dr2();
+      longint accepted;
+      longint accepted_add;
+      op_t op;
+      op_t add;
+      case_begin("dr2_load_then_dependent_add");
+      // three even sources and an even destination at full rate
+      gen_warps = 1;
+      gen_op_percent = '{100, 0, 0, 0};
+      gen_sfu_percent = 0;
+      gen_load_percent = 0;
+      gen_three_even_percent = 100;
+      gen_full_mask_percent = 100;
+      gen_enable = 1;
+      wait_edges(20);
+      gen_enable = 0;
+      drain_core(400);
+      fork
+        begin
+          for (int i = 0; i < 10; i++) begin
+            op = alu_op(OP_ADD, 1, 6 + 2 * (i % 4), 8, 10, 12, 3'b111, 32'hFFFF_FFFF);
+            issue(0, op, accepted);
+          end
+        end
+        begin
+          wait_edges(6);
+          load_register(0, 1, 4, 32'hFFFF_FFFF, random_register());
+          while (pending_writes[SOURCE_LOAD][entry_index(0, 1, 4)] != 0)
+            @(engine_done);
+          wait_edges(3);
+          add = alu_op(OP_ADD, 1, 4, 4, 2, 0, 3'b011, 32'hFFFF_FFFF);
+          issue(0, add, accepted_add);
+          load_register(0, 1, 20, 32'hFFFF_FFFF, random_register());
+        end
+      join
+      drain_core(400);
+      expect_register(0, 1, 4, newest_value(0, 1, 4), "r4 after ld r4; add r4, r4, r2");
+      if (newest_value(0, 1, 4) !== finished[add.id].result_data)
+        fail("r4 does not hold the result of the add");
+      expect_register(0, 1, 20, newest_value(0, 1, 20), "second load");
+      case_end();
+    endtask
+
+    task case_dr3();
+      op_t a;
+      op_t s;
+      op_t w;
+      op_t b;
+      longint edge_a;
+      longint edge_b;
+      longint accepted;
+      case_begin("dr3_sfu_read_against_alu_write");
+      // the result for r8 is held in the ALU pipe and released to complete at edge 4
+      alu_latency = 40;
+      w = alu_op(OP_XOR, 2, 8, 9, 11, 0, 3'b011, 32'hFFFF_FFFF);
+      issue(1, w, accepted);
+      wait_finished(w.id);
+      wait_edges(4);
+      a = alu_op(OP_FMA, 2, 1, 2, 4, 7, 3'b111, 32'hFFFF_FFFF);
+      issue(1, a, edge_a);
+      alu_latency = 4;
+      foreach (alu_returns[1][i])
+        alu_returns[1][i].due = edge_a + 1 + i;
+      s = sfu_op(8'h77, 2, 3, 6, 32'hFFFF_FFFF);
+      s.earliest = edge_a + 3;
+      claim_write(SOURCE_SFU, entry_index(1, 2, 3));
+      push_op(1, s);
+      b = alu_op(OP_ADD, 2, 5, 10, 12, 14, 3'b111, 32'hFFFF_FFFF);
+      b.earliest = edge_a + 4;
+      issue(1, b, edge_b);
+      $display("dr3: A at %0d, S at %0d, B at %0d", edge_a, accepted_at[s.id], edge_b);
+      drain_core(400);
+      case_end();
+    endtask
+
+    task case_dr4();
+      op_t op;
+      longint accepted;
+      reg_value_t previous;
+      reg_value_t after;
+      case_begin("dr4_predicated_three_source_op");
+      previous = newest_value(2, 1, 2);
+      op = alu_op(OP_FMA, 1, 2, 4, 6, 8, 3'b111, 32'hFFFF_FF00);
+      issue(2, op, accepted);
+      drain_core(200);
+      after = merge(previous, finished[op.id].result_data, 32'hFFFF_FF00);
+      expect_register(2, 1, 2, after, "@P0 FFMA r2, r4, r6, r8 with threads 0-7 off");
+      case_end();
+    endtask
+
+    task case_dr9();
+      logic [1:0] status;
+      logic [31:0] value;
+      bit lost;
+      longint assert_edge;
+      reg_value_t previous;
+      ring_item item;
+
+      case_begin("dr9_ring_during_core_reset");
+      assert_edge = now_edge + 1;
+      reset_assert_edge = assert_edge;
+      reset_release_edge = assert_edge + 200;
+      wait_edges(70);
+      ring_pass(random_ring_packet());
+      ring_access(0, ADDR_ID, 32'd0, status, value, lost);
+      if (lost || status !== RING_NOT_AVAILABLE)
+        fail($sformatf("ring read during rst_n answered status %0d", status));
+      ring_access(1, ADDR_CTRL, 32'h0000_0003, status, value, lost);
+      if (lost || status !== RING_NOT_AVAILABLE)
+        fail($sformatf("ring write during rst_n answered status %0d", status));
+      ring_pass(random_ring_packet());
+      ring_drain(100);
+      wait_until_edge(reset_release_edge + 20);
+      ring_read(ADDR_CTRL, value);
+      if (value !== CTRL_RESET)
+        fail($sformatf("CTRL reads %h after a write during rst_n", value));
+      case_end();
+
+      case_begin("dr9_ring_after_ring_reset");
+      ring_pass(random_ring_packet());
+      ring_reset_assert_edge = ring_now_edge + 1;
+      ring_reset_release_edge = ring_reset_assert_edge + 4;
+      while (ring_now_edge < ring_reset_release_edge - 1)
+        @(ring_done);
+      item = ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0));
+      ring_send_queue.push_back(item);
+      ring_pass(random_ring_packet());
+      while (!item.done && !item.lost)
+        @(ring_done);
+      if (item.lost || item.status !== RING_DONE)
+        fail("ring request offered right after ring_rst_n was not answered");
+      ring_drain(100);
+      case_end();
+
+      case_begin("dr9_alu_results_across_core_reset");
+      previous = newest_value(3, 0, 9);
+      assert_edge = now_edge + 1;
+      reset_assert_edge = assert_edge;
+      reset_release_edge = assert_edge + core_reset_minimum();
+      for (int g = 0; g < 8; g++) begin
+        alu_beat_t beat;
+        beat.due = (g < 4) ? assert_edge + 20 + g : reset_release_edge + g - 3;
+        beat.warp = 0;
+        beat.dst = 5'd9;
+        beat.group = 2'(g);
+        beat.mask = 8'hFF;
+        beat.data = random_beat();
+        beat.last = 0;
+        alu_injects[3].push_back(beat);
+      end
+      wait_until_edge(reset_release_edge + 20);
+      drain_core(100);
+      expect_register(3, 0, 9, previous, "register after ALU beats during and after rst_n");
+      case_end();
+    endtask
+
+    task test_review();
+      alu_latency = 4;
+      preload(2);
+      case_dr1();
+      case_dr2();
+      case_dr3();
+      case_dr4();
+      case_dr9();
+      finish_run();
+    endtask
+
+    // cases of the second review
+
+    task case_rv1();
+      op_t a;
+      op_t b;
+      longint edge_a;
+      longint edge_b;
+      reg_value_t expected;
+      case_begin("rv1_two_masked_writes_one_register");
+      a = alu_op(OP_CONST | 8'd1, 0, 5, 0, 0, 0, 3'b000, 32'h0000_FFFF);
+      b = alu_op(OP_CONST | 8'd2, 0, 5, 0, 0, 0, 3'b000, 32'hFFFF_0000);
+      claim_write(SOURCE_ALU, entry_index(0, 0, 5));
+      claim_write(SOURCE_ALU, entry_index(0, 0, 5));
+      push_op(0, a);
+      push_op(0, b);
+      wait_accepted(a.id, edge_a);
+      wait_accepted(b.id, edge_b);
+      drain_core(200);
+      expected = merge(splat(32'd2), splat(32'd1), 32'h0000_FFFF);
+      expect_register(0, 0, 5, expected, "r5 after A (threads 0-15) and B (threads 16-31)");
+      case_end();
+    endtask
+
+    task case_rv2();
+      op_t s;
+      op_t op;
+      longint edge_s;
+      longint accepted;
+      reg_value_t old_value;
+      case_begin("rv2_sfu_read_starvation");
+      drain_core(200);
+      old_value = newest_value(1, 0, 4);
+      sfu_req_hold = 1;
+      s = sfu_op(8'h3A, 0, 21, 4, 32'hFFFF_FFFF);
+      issue(1, s, edge_s);
+      for (int i = 0; i < 12; i++) begin
+        op = alu_op(OP_ADD, 0, (i == 2) ? 4 : 6 + 2 * (i % 3), 8, 10, 12, 3'b111, 32'hFFFF_FFFF);
+        op.earliest = edge_s + 4 + 4 * i;
+        issue(1, op, accepted);
+      end
+      wait_edges(20);
+      sfu_req_hold = 0;
+      wait_finished(s.id);
+      if (finished[s.id].captured[0] !== old_value)
+        fail("SFU op did not read the old r4");
+      drain_core(400);
+      case_end();
+    endtask
+
+    task case_rv3();
+      op_t op;
+      longint accepted;
+      case_begin("rv3_reset_with_roots_closed");
+      idle(32);
+      expect_status(5'h00);
+      core_reset(core_reset_minimum());
+      wait_edges(20);
+      op = alu_op(OP_ADD, 0, 25, 26, 27, 28, 3'b111, 32'hFFFF_FFFF);
+      issue(2, op, accepted);
+      op = sfu_op(8'h19, 0, 26, 27, 32'hFFFF_FFFF);
+      issue(3, op, accepted);
+      load_register(0, 0, 27, 32'hFFFF_FFFF, random_register());
+      drain_core(400);
+      expect_register(0, 0, 27, newest_value(0, 0, 27), "load after a reset with roots closed");
+      expect_register(2, 0, 28, newest_value(2, 0, 28), "register kept across the reset");
+      case_end();
+    endtask
+
+    task case_rv4();
+      reg_value_t load_old;
+      reg_value_t sfu_old;
+      op_t op;
+      longint accepted;
+      case_begin("rv4_reset_between_return_beats");
+      drain_core(200);
+      load_old = newest_value(2, 0, 16);
+      sfu_old = newest_value(2, 0, 17);
+      sfu_rsp_hold = 1;
+      op = sfu_op(8'h5C, 0, 17, 18, 32'hFFFF_FFFF);
+      issue(2, op, accepted);
+      op = alu_op(OP_SUB, 0, 19, 20, 21, 0, 3'b011, 32'hFFFF_FFFF);
+      issue(2, op, accepted);
+      wait_finished(op.id);
+      wait_edges(30);
+      sfu_rsp_hold = 0;
+      load_gap_percent = 0;
+      sfu_gap_percent = 0;
+      load_register(2, 0, 16, 32'hFFFF_FFFF, random_register());
+      // stop after two beats of each
+      while (!(load_current_group[2] >= 2 && sfu_current_group[2] >= 1))
+        @(engine_done);
+      core_reset(core_reset_minimum());
+      wait_edges(20);
+      expect_register(2, 0, 16, load_old, "load cut by a reset");
+      expect_register(2, 0, 17, sfu_old, "SFU result cut by a reset");
+      load_and_wait(2, 0, 16, 32'hFFFF_FFFF, random_register());
+      expect_register(2, 0, 16, newest_value(2, 0, 16), "load after the reset");
+      case_end();
+    endtask
+
+    task case_rv5();
+      case_begin("rv5_read_before_t3_old_or_new");
+      sched_in_order = 1;
+      for (int offset = -2; offset <= 3; offset++) begin
+        raw_sweep(SOURCE_LOAD, offset, 32'hFFFF_FFFF);
+        raw_sweep(SOURCE_LOAD, offset, 32'h00FF_FF00);
+      end
+      for (int offset = 1; offset <= 3; offset++) begin
+        raw_sweep(SOURCE_ALU, offset, 32'hFFFF_FFFF);
+        raw_sweep(SOURCE_SFU, offset, 32'hF0F0_F0F0);
+      end
+      sched_in_order = 0;
+      case_end();
+    endtask
+
+    task test_review2();
+      alu_latency = 3;
+      preload(1);
+      case_rv1();
+      case_rv2();
+      case_rv3();
+      case_rv4();
+      case_rv5();
+      finish_run();
+    endtask
+
+    task run(string name, int seed, bit backpressure);
+      wait_until_edge(110);
+      while (ring_now_edge < 8)
+        @(ring_done);
+      case (name)
+        "workload": test_workload();
+        "random": test_random(seed, backpressure);
+        "masks": test_masks();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "reset_both": test_reset_both();
+        "ring": test_ring();
+        "gating": test_gating();
+        "review": test_review();
+        "review2": test_review2();
+        "latency": test_latency();
+        default: fail($sformatf("no run named %s", name));
+      endcase
+    endtask
+
+  endclass
