@@ -1,0 +1,63 @@
+# Sign-off: the sign-off command at every level and the project's own checks
+
+-include tools/signoff.mk
+
+SIGNOFF_THREADS ?= 3
+SIGNOFF_OWN = $(BUILD)/signoff-own
+SIGNOFF_RUNS = $(BUILD)/signoff-runs
+CELL_MODELS = $(SIGNOFF_OWN)/cells/cells.v
+OWN_DIR = $(abspath $(SIGNOFF_OWN)/$(REVISION))
+
+# The checks read the placed databases until the levels are routed (CHECK_STAGE=6_final).
+CHECK_STAGE ?= 3_place
+stage_odb = $(abspath $(BUILD)/$(REVISION)/$(1))/orfs/results/asap7/$(1)/base/$(CHECK_STAGE).odb
+stage_netlist = $(OWN_DIR)/$(1)/$(CHECK_STAGE).v
+
+.PHONY: cell-models own-netlists scan-shift scan-shift-bad
+.PHONY: $(addprefix own-netlist-,smrf_quad smrf_sfu smrf) $(addprefix scan-shift-,smrf_quad smrf_sfu smrf)
+
+cell-models: $(CELL_MODELS)
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --out $@
+
+own-netlists: $(addprefix own-netlist-,smrf_quad smrf_sfu smrf)
+$(addprefix own-netlist-,smrf_quad smrf_sfu smrf): own-netlist-%:
+	mkdir -p $(OWN_DIR)/$*
+	STAGE_ODB=$(call stage_odb,$*) NETLIST=$(call stage_netlist,$*) \
+		$(PNR_SHELL) scripts/write_netlist.tcl > $(OWN_DIR)/$*/netlist.log 2>&1 \
+		|| { tail -n 5 $(OWN_DIR)/$*/netlist.log; exit 1; }
+
+# Scan shift through every chain: three loads and a flush, checked bit by bit at scan_out.
+# At the top the partitions' netlists stand in place, and the reset fan-out registers
+# are loaded with 0 and then 1 while the partitions' reset pins must stay high.
+scan_args_smrf_quad = --top smrf_quad --chains 8 --netlist $(call stage_netlist,smrf_quad)
+scan_args_smrf_sfu = --top smrf_sfu --chains 4 --netlist $(call stage_netlist,smrf_sfu)
+scan_args_smrf = --top smrf --chains 40 --netlist $(call stage_netlist,smrf) \
+	--netlist $(call stage_netlist,smrf_quad) --netlist $(call stage_netlist,smrf_sfu) \
+	--watch 'u_reset.quad_reset_q*' --watch 'u_reset.sfu_reset_q*' \
+	$(foreach block,u_quad0 u_quad1 u_quad2 u_quad3 u_sfu,--held-high $(block).rst_n)
+scan_sources_smrf = $(call stage_netlist,smrf) $(call stage_netlist,smrf_quad) $(call stage_netlist,smrf_sfu)
+scan_sources = $(if $(scan_sources_$(1)),$(scan_sources_$(1)),$(call stage_netlist,$(1)))
+
+# $(1) run folder, $(2) script arguments, $(3) netlists
+scan_shift_run = rm -rf $(1) && python3 scripts/scan_shift.py $(2) --out $(1) \
+	&& { $(NETLIST_SIM_BUILD) --top-module scan_shift_tb -Mdir $(1)/obj $(CELL_MODELS) \
+		model/macros/fakeram_256x128.v model/macros/fakeregfile_64x64.v $(3) $(1)/scan_shift_tb.sv \
+		> $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; false; }; } \
+	&& { $(1)/obj/Vscan_shift_tb > $(1)/run.log 2>&1; status=$$?; grep -e '^SCAN' -e 'Error' $(1)/run.log | head -n 30; \
+		[ $$status -eq 0 ] && [ "$$(grep '^SCAN' $(1)/run.log | tail -n 1)" = "SCAN PASS" ]; }
+
+scan-shift: $(addprefix scan-shift-,smrf_quad smrf_sfu smrf)
+$(addprefix scan-shift-,smrf_quad smrf_sfu smrf): scan-shift-%: $(CELL_MODELS)
+	$(call scan_shift_run,$(OWN_DIR)/$*/scan,$(scan_args_$*),$(call scan_sources,$*))
+
+# the simulation must fail on a chain whose clock gate stays closed in shift
+scan-shift-bad: $(CELL_MODELS)
+	if ( $(call scan_shift_run,$(SIGNOFF_OWN)/bad/scan,--top shift_bad --chains 2 \
+		--netlist tests/cases/scan_bad/netlist.v,tests/cases/scan_bad/netlist.v) ); then \
+		echo "scan-shift-bad: the shift simulation passed a chain that cannot shift"; exit 1; fi
+	@echo "scan-shift-bad: the shift simulation failed on the bad case, as it must"
+
+# every own check must fail on its bad case
+.PHONY: signoff-scripts-bad
+signoff-scripts-bad: scan-shift-bad
