@@ -42,6 +42,26 @@ endmodule
 SUFFIX = {"LVT": "L", "SLVT": "SL", "RVT": "R"}
 
 
+def physical_cells(lef_dir):
+    """Cells of the kit's LEF with supply pins alone (taps, fill, decap), which get empty modules."""
+    cells = []
+    for path in sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"))):
+        macro = None
+        signal = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, signal = words[1], False
+                elif len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") == "SIGNAL":
+                    signal = True
+                elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    if not signal:
+                        cells.append(macro)
+                    macro = None
+    return cells
+
+
 def liberty_files(folder, flavour):
     files = []
     for group in GROUPS:
@@ -57,6 +77,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lib/NLDM"))
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                          "platforms/asap7/lef"))
     parser.add_argument("--out", required=True, help="Verilog file to write")
     args = parser.parse_args()
 
@@ -87,6 +109,9 @@ def main():
                     models.write(OWN_MODELS.format(size=size, suffix=suffix))
             if "module DFFASRHQNx1_ASAP7_75t_%s(" % suffix not in text:
                 models.write(ASYNC_FLOP.format(suffix=suffix))
+        for cell in physical_cells(args.lef_dir):
+            if "module %s(" % cell not in text:
+                models.write("module %s ();\nendmodule\n" % cell)
     print("cell_models: wrote %s" % args.out)
 
 

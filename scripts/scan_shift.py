@@ -57,33 +57,30 @@ class Level:
             self.scan_outputs[bit] = int(re.search(r"\[(\d+)\]", bit).group(1)) if "[" in bit else 0
 
     def next_stop(self, net):
-        """The scan input or output that a net reaches through repeaters, with the inversions on the way."""
-        inverted = 0
+        """The one scan input or output that a net reaches through repeaters, with the inversions on the way."""
+        stops = []
+        frontier = [(net, 0)]
         for _ in range(64):
-            stops = []
             onward = []
-            for target in [net] + self.alias.get(net, []):
-                if target in self.scan_outputs:
-                    stops.append(("port", target))
-                for master, name, pin in self.loads.get(target, []):
-                    if SCAN_FLOP.match(master) and pin == "SI":
-                        stops.append(("flop", (master, name)))
-                    elif master in self.modules and pin.startswith("scan_in"):
-                        stops.append(("block", (master, name, pin)))
-                    elif pin == "A" and (REPEATER.match(master) or INVERTER.match(master)):
-                        onward.append((master, name))
-            if stops and not onward:
-                if len(stops) != 1:
-                    raise ChainError("net %s reaches %d scan inputs" % (net, len(stops)))
-                return stops[0], inverted
-            if len(onward) != 1 or stops:
-                raise ChainError("net %s fans out to %d repeaters and %d scan inputs" % (net, len(onward), len(stops)))
-            master, name = onward[0]
-            inverted ^= 1 if INVERTER.match(master) else 0
-            net = self.outputs.get((name, "Y"))
-            if net is None:
-                raise ChainError("repeater %s drives nothing" % name)
-        raise ChainError("net %s passes more than 64 repeaters" % net)
+            for current, inverted in frontier:
+                for target in [current] + self.alias.get(current, []):
+                    if target in self.scan_outputs:
+                        stops.append((("port", target), inverted))
+                    for master, name, pin in self.loads.get(target, []):
+                        if SCAN_FLOP.match(master) and pin == "SI":
+                            stops.append((("flop", (master, name)), inverted))
+                        elif master in self.modules and pin.startswith("scan_in"):
+                            stops.append((("block", (master, name, pin)), inverted))
+                        elif pin == "A" and (REPEATER.match(master) or INVERTER.match(master)):
+                            following = self.outputs.get((name, "Y"))
+                            if following is not None:
+                                onward.append((following, inverted ^ (1 if INVERTER.match(master) else 0)))
+            frontier = onward
+            if not frontier:
+                break
+        if len(stops) != 1:
+            raise ChainError("net %s reaches %d scan inputs or outputs" % (net, len(stops)))
+        return stops[0]
 
 
 def trace(module_name, modules, cache):
