@@ -60,4 +60,39 @@ scan-shift-bad: $(CELL_MODELS)
 
 # every own check must fail on its bad case
 .PHONY: signoff-scripts-bad
-signoff-scripts-bad: scan-shift-bad
+signoff-scripts-bad: scan-shift-bad flow-check-bad
+
+# Flow check for CI, from each level's routed database, router report and metrics
+FLOW_CHECK_STAGE ?= 5_route
+ASAP7_SS_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+flow_libs_smrf_quad = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+flow_libs_smrf_sfu = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+flow_libs_smrf = $(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib
+orfs_dir = $(abspath $(BUILD)/$(REVISION)/$(1))/orfs
+
+.PHONY: flow-check flow-check-bad $(addprefix flow-check-,smrf_quad smrf_sfu smrf)
+flow-check: $(addprefix flow-check-,smrf_quad smrf_sfu smrf)
+$(addprefix flow-check-,smrf_quad smrf_sfu smrf): flow-check-%:
+	mkdir -p $(OWN_DIR)/$*
+	FLOW_LIBS="$(ASAP7_SS_LIBS) $(flow_libs_$*)" FLOW_SDC=constraints/$*.sdc FLOW_FACTS=$(OWN_DIR)/$*/flow_facts.txt \
+		FLOW_ODB=$(call orfs_dir,$*)/results/asap7/$*/base/$(FLOW_CHECK_STAGE).odb \
+		$(PNR_SHELL) scripts/check_flow.tcl > $(OWN_DIR)/$*/flow_check.log 2>&1 \
+		|| { tail -n 5 $(OWN_DIR)/$*/flow_check.log; exit 1; }
+	python3 scripts/check_flow.py --level $* --revision $(REVISION) --facts $(OWN_DIR)/$*/flow_facts.txt \
+		--metrics $(call orfs_dir,$*)/logs/asap7/$*/base --drc $(call orfs_dir,$*)/reports/asap7/$*/base/5_route_drc.rpt \
+		$(if $(filter 3_place,$(FLOW_CHECK_STAGE)),--placed)
+
+# the check must fail on a design with one fault of each kind
+FLOW_BAD = tests/cases/flow_bad
+flow-check-bad:
+	mkdir -p $(SIGNOFF_OWN)/bad/flow
+	FLOW_LIBS="$(ASAP7_SS_LIBS) $(flow_libs_smrf_quad)" FLOW_SDC=$(FLOW_BAD)/flow_bad.sdc \
+		FLOW_FACTS=$(SIGNOFF_OWN)/bad/flow/flow_facts.txt FLOW_DEF=$(FLOW_BAD)/design.def \
+		FLOW_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+		$(PNR_SHELL) scripts/check_flow.tcl > $(SIGNOFF_OWN)/bad/flow/flow_check.log 2>&1 \
+		|| { tail -n 5 $(SIGNOFF_OWN)/bad/flow/flow_check.log; exit 1; }
+	if python3 scripts/check_flow.py --level flow_bad --facts $(SIGNOFF_OWN)/bad/flow/flow_facts.txt \
+		--metrics $(FLOW_BAD)/metrics --drc $(FLOW_BAD)/route_drc.rpt --pending $(FLOW_BAD)/pending; then \
+		echo "flow-check-bad: the flow check passed a design with faults"; exit 1; fi
+	@echo "flow-check-bad: the flow check failed on the bad case, as it must"

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Judge one level's flow run from its database facts, its router report and its metrics."""
+
+import argparse
+import fnmatch
+import glob
+import json
+import os
+import re
+import sys
+
+
+def read_facts(path):
+    facts = {}
+    details = {}
+    with open(path) as source:
+        for line in source:
+            words = line.split(None, 2)
+            if len(words) == 3 and words[0] == "FACT":
+                facts[words[1]] = words[2].strip()
+            elif len(words) == 3 and words[0] == "DETAIL":
+                details.setdefault(words[1], []).append(words[2].strip())
+    return facts, details
+
+
+def pending_keys(path):
+    keys = []
+    with open(path) as source:
+        for line in source:
+            stripped = line.strip()
+            if stripped and not stripped.startswith("#"):
+                keys.append(stripped.split()[0])
+    return keys
+
+
+def listed(keys, level, revision, check, item):
+    """Whether a pending row covers LEVEL:CHECK:ITEM, as the sign-off command reads its keys."""
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) < 2:
+            continue
+        names = (level, "%s-%s" % (level, revision))
+        if not any(fnmatch.fnmatchcase(name, parts[0]) for name in names):
+            continue
+        if parts[1] != check:
+            continue
+        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]) or fnmatch.fnmatchcase(item.split("/")[0], parts[2]):
+            return key
+    return None
+
+
+def router_markers(path):
+    count = 0
+    with open(path) as report:
+        for line in report:
+            if line.lower().startswith("violation type:"):
+                count += 1
+    return count
+
+
+def worst_slacks(folder):
+    """Setup and hold worst slack (ps) of the flow's last stage that reports them."""
+    found = {}
+    for path in sorted(glob.glob(os.path.join(folder, "*.json"))):
+        with open(path) as source:
+            metrics = json.load(source)
+        for key, value in metrics.items():
+            match = re.match(r"^(\w+)__timing__(setup|hold)__ws$", key)
+            if match and isinstance(value, (int, float)):
+                found[match.group(2)] = (value, os.path.basename(path))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--revision", default="base")
+    parser.add_argument("--facts", required=True)
+    parser.add_argument("--metrics", required=True, help="the flow's folder of stage metrics (JSON)")
+    parser.add_argument("--drc", help="the router's violation report")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--placed", action="store_true", help="judge a placed database: routing is not judged")
+    args = parser.parse_args()
+
+    misses = []
+    lines = []
+    try:
+        facts, details = read_facts(args.facts)
+        keys = pending_keys(args.pending)
+        needed = ["instances", "unmatched", "constraints_clean", "macros_illegal", "supply_unconnected",
+                  "nets_routed", "nets_unrouted"]
+        absent = [name for name in needed if name not in facts]
+        if absent:
+            raise ValueError("facts missing: %s" % " ".join(absent))
+
+        lines.append("%d instances, %s macros" % (int(facts["instances"]), facts.get("macros", "0")))
+        if int(facts["unmatched"]):
+            misses.append("%s constraint patterns match nothing: %s"
+                          % (facts["unmatched"], "; ".join(details.get("unmatched", [])[:5])))
+        if facts["constraints_clean"] != "1":
+            misses.append("unconstrained endpoints or unclocked registers (%s.setup)" % args.facts)
+        if int(facts["macros_illegal"]):
+            misses.append("%s illegal macros: %s" % (facts["macros_illegal"], "; ".join(details.get("macro", [])[:5])))
+        if int(facts["supply_unconnected"]):
+            misses.append("%s supply pins on no supply net: %s"
+                          % (facts["supply_unconnected"], "; ".join(details.get("supply", [])[:3])))
+        grids = {name[5:]: value for name, value in facts.items() if name.startswith("grid_")}
+        if not grids:
+            misses.append("no supply net")
+        for net, state in sorted(grids.items()):
+            lines.append("supply %s %s" % (net, state))
+            if state != "joined":
+                misses.append("supply net %s is not in one piece, or some supply pins do not reach it" % net)
+
+        if args.placed:
+            lines.append("placed database: unrouted nets and router markers are not judged")
+        else:
+            unrouted = int(facts["nets_unrouted"])
+            lines.append("%s nets routed, %d unrouted" % (facts["nets_routed"], unrouted))
+            if unrouted:
+                misses.append("%d unrouted nets, e.g. %s" % (unrouted, " ".join(details.get("unrouted", [])[:3])))
+            if not args.drc:
+                raise ValueError("no router report given")
+            markers = router_markers(args.drc)
+            lines.append("router markers %d" % markers)
+            if markers:
+                key = listed(keys, args.level, args.revision, "routing", "rules/*")
+                if key:
+                    lines.append("router markers listed under %s" % key)
+                else:
+                    misses.append("%d router markers, not listed in %s" % (markers, args.pending))
+
+        slacks = worst_slacks(args.metrics)
+        for kind in ("setup", "hold"):
+            if kind not in slacks:
+                raise ValueError("no %s slack in the flow's metrics in %s" % (kind, args.metrics))
+            value, source = slacks[kind]
+            lines.append("%s worst slack %.1f ps (%s)" % (kind, value, source))
+            if value < 0:
+                key = listed(keys, args.level, args.revision, "slack", "%s/func/slow" % kind)
+                if key:
+                    lines.append("%s slack listed under %s" % (kind, key))
+                else:
+                    misses.append("%s slack %.1f ps, not listed in %s" % (kind, value, args.pending))
+    except (OSError, ValueError, json.JSONDecodeError) as error:
+        print("check_flow: %s: cannot judge: %s" % (args.level, error))
+        return 2
+
+    for line in lines:
+        print("check_flow: %s: %s" % (args.level, line))
+    for miss in misses:
+        print("check_flow: %s: MISS %s" % (args.level, miss))
+    print("check_flow: %s %s" % (args.level, "FAIL" if misses else "PASS"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
