@@ -6,10 +6,11 @@ design = "design.json"
 
 [vars]
 variant = "base"
+stage = "final"                     # "place" reads the placed DEF while the level is not routed
 
 [files]
 synth = "build/$variant/smrf/synth.v"
-def = "build/$variant/smrf/final.def"
+def = "build/$variant/smrf/$stage.def"
 gds = "build/$variant/smrf/final.gds"
 
 # Hardened partitions and the memories inside them

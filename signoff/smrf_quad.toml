@@ -5,10 +5,11 @@ design = "designs/smrf_quad.json"
 
 [vars]
 variant = "base"
+stage = "final"                     # "place" reads the placed DEF while the level is not routed
 
 [files]
 synth = "build/$variant/smrf_quad/synth.v"
-def = "build/$variant/smrf_quad/final.def"
+def = "build/$variant/smrf_quad/$stage.def"
 gds = "build/$variant/smrf_quad/final.gds"
 
 [[macro]]

@@ -5,10 +5,11 @@ design = "designs/smrf_sfu.json"
 
 [vars]
 variant = "base"
+stage = "final"                     # "place" reads the placed DEF while the level is not routed
 
 [files]
 synth = "build/$variant/smrf_sfu/synth.v"
-def = "build/$variant/smrf_sfu/final.def"
+def = "build/$variant/smrf_sfu/$stage.def"
 gds = "build/$variant/smrf_sfu/final.gds"
 
 [[macro]]
