@@ -45,8 +45,10 @@ module quad_collector
   logic [2:0] arrived_q;
   logic [1:0] edges_left_q;
   logic [2:0][REG_BITS-1:0] src_q;
+  logic [2:0] capture_group_q;
 
-  // header
+  // The operand slots' 1,024-bit selects load a copy of each source's group bit, so that src_q drives
+  // only the request logic on its way to the arbiter.
   always_ff @(posedge clk) begin
     if (allocate) begin
       opcode <= op_opcode;
@@ -54,6 +56,9 @@ module quad_collector
       dst <= op_dst;
       mask <= op_mask;
       src_q <= op_src;
+      for (int source = 0; source < 3; source++) begin
+        capture_group_q[source] <= op_src[source][0];
+      end
     end
   end
 
@@ -137,7 +142,7 @@ module quad_collector
   always_ff @(posedge clk) begin
     for (int source = 0; source < 3; source++) begin
       if (capture[source]) begin
-        operand[source] <= capture_data[src_q[source][0]];
+        operand[source] <= capture_data[capture_group_q[source]];
       end
     end
   end

@@ -50,6 +50,7 @@ module quad_sfu_sender
   logic [ENTRIES-1:0][WARP_BITS-1:0] warp_q;
   logic [ENTRIES-1:0][REG_BITS-1:0] dst_q;
   logic [ENTRIES-1:0][REG_BITS-1:0] src_q;
+  logic [ENTRIES-1:0] capture_group_q;
   logic [ENTRIES-1:0] src_en_q;
   logic [ENTRIES-1:0][THREADS-1:0] mask_q;
   logic [ENTRIES-1:0][LANES-1:0][WORD_BITS-1:0] data_q;
@@ -80,11 +81,12 @@ module quad_sfu_sender
         warp_q[entry] <= op_warp;
         dst_q[entry] <= op_dst;
         src_q[entry] <= op_src;
+        capture_group_q[entry] <= op_src[0];
         src_en_q[entry] <= op_src_en;
         mask_q[entry] <= op_mask;
       end
       if (capture[entry]) begin
-        data_q[entry] <= capture_data[src_q[entry][0]];
+        data_q[entry] <= capture_data[capture_group_q[entry]];
       end
     end
   end

@@ -26,7 +26,7 @@ module quad_staging
 
   // completion, and newer words of the same register
   output logic finish,
-  output logic [8:0] finish_tag,
+  output logic [8:0] finish_tag_next,
   output logic [THREADS-1:0] finish_mask,
   input  logic [THREADS-1:0] yield_mask,
   input  logic yield_lead,
@@ -41,6 +41,7 @@ module quad_staging
   output logic [SLOTS-1:0] slot_lead,
   output logic [SLOTS-1:0] slot_merging,
   output logic [SLOTS-1:0][8:0] slot_tag,
+  output logic [SLOTS-1:0][8:0] slot_tag_next,
   output logic [SLOTS-1:0][THREADS-1:0] slot_mask,
   output logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data,
 
@@ -49,6 +50,7 @@ module quad_staging
   output logic [SLOTS-1:0] request_write,
   output logic [SLOTS-1:0] request_merge,
   output logic [SLOTS-1:0][3:0] request_rank,
+  output logic [SLOTS-1:0] waited,
   input  logic [SLOTS-1:0] grant_merge,
   input  logic [SLOTS-1:0] write_start,
   input  logic [SLOTS-1:0] merge_load,
@@ -125,7 +127,7 @@ module quad_staging
     end
   end
 
-  assign finish_tag = assembling_tag_q;
+  assign finish_tag_next = start ? {beat_warp, beat_dst} : assembling_tag_q;
   assign finish_mask = assembling_mask_q | beat_threads;
 
   logic [THREADS-1:0] final_mask;
@@ -166,12 +168,14 @@ module quad_staging
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (write_beat[slot] && start) begin
-        tag_q[slot] <= {beat_warp, beat_dst};
-      end
+      slot_tag_next[slot] = write_beat[slot] && start ? {beat_warp, beat_dst} : tag_q[slot];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_q <= slot_tag_next;
   end
 
   // thread masks, meaningful only while a slot is in use, so they need no reset
@@ -263,6 +267,7 @@ module quad_staging
       request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && (merged_q[slot] || covered_q[slot]) || merge_here[slot]);
       rank_sum[slot] = {1'b0, age_q[slot]} + {1'b0, RANK_START};
       request_rank[slot] = rank_sum[slot][4] ? 4'hf : rank_sum[slot][3:0];
+      waited[slot] = age_q[slot] != 4'd0;
     end
   end
 

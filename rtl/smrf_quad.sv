@@ -387,10 +387,12 @@ module smrf_quad
   logic [WB_SLOTS-1:0] slot_grant_merge;
   logic [WB_SLOTS-1:0] slot_write_start;
   logic [WB_SLOTS-1:0] slot_merge_load;
+  logic [WB_SLOTS-1:0] slot_waited;
 
   // one entry per source: 0 ALU, 1 SFU, 2 load
   logic [2:0] finish;
-  logic [2:0][8:0] finish_tag;
+  logic [2:0][8:0] finish_tag_next;
+  logic [WB_SLOTS-1:0][8:0] slot_tag_next;
   logic [2:0][THREADS-1:0] finish_mask;
   logic [2:0][THREADS-1:0] yield_mask;
   logic [2:0] yield_lead;
@@ -422,7 +424,7 @@ module smrf_quad
     .beat_mask     (alu_in_mask),
     .beat_data     (alu_in_data),
     .finish        (finish[0]),
-    .finish_tag    (finish_tag[0]),
+    .finish_tag_next (finish_tag_next[0]),
     .finish_mask   (finish_mask[0]),
     .yield_mask    (yield_mask[0]),
     .yield_lead    (yield_lead[0]),
@@ -435,12 +437,14 @@ module smrf_quad
     .slot_lead     (slot_lead[ALU_SLOTS-1:0]),
     .slot_merging  (slot_merging[ALU_SLOTS-1:0]),
     .slot_tag      (slot_tag[ALU_SLOTS-1:0]),
+    .slot_tag_next (slot_tag_next[ALU_SLOTS-1:0]),
     .slot_mask     (slot_mask[ALU_SLOTS-1:0]),
     .slot_data     (slot_data[ALU_SLOTS-1:0]),
     .gap_mask      (slot_gap[ALU_SLOTS-1:0]),
     .request_write (slot_request_write[ALU_SLOTS-1:0]),
     .request_merge (slot_request_merge[ALU_SLOTS-1:0]),
     .request_rank  (slot_rank[ALU_SLOTS-1:0]),
+    .waited        (slot_waited[ALU_SLOTS-1:0]),
     .grant_merge   (slot_grant_merge[ALU_SLOTS-1:0]),
     .write_start   (slot_write_start[ALU_SLOTS-1:0]),
     .merge_load    (slot_merge_load[ALU_SLOTS-1:0]),
@@ -465,7 +469,7 @@ module smrf_quad
     .beat_mask     (sfu_in_mask),
     .beat_data     (sfu_in_data),
     .finish        (finish[1]),
-    .finish_tag    (finish_tag[1]),
+    .finish_tag_next (finish_tag_next[1]),
     .finish_mask   (finish_mask[1]),
     .yield_mask    (yield_mask[1]),
     .yield_lead    (yield_lead[1]),
@@ -478,12 +482,14 @@ module smrf_quad
     .slot_lead     (slot_lead[LOAD_BASE-1:SFU_BASE]),
     .slot_merging  (slot_merging[LOAD_BASE-1:SFU_BASE]),
     .slot_tag      (slot_tag[LOAD_BASE-1:SFU_BASE]),
+    .slot_tag_next (slot_tag_next[LOAD_BASE-1:SFU_BASE]),
     .slot_mask     (slot_mask[LOAD_BASE-1:SFU_BASE]),
     .slot_data     (slot_data[LOAD_BASE-1:SFU_BASE]),
     .gap_mask      (slot_gap[LOAD_BASE-1:SFU_BASE]),
     .request_write (slot_request_write[LOAD_BASE-1:SFU_BASE]),
     .request_merge (slot_request_merge[LOAD_BASE-1:SFU_BASE]),
     .request_rank  (slot_rank[LOAD_BASE-1:SFU_BASE]),
+    .waited        (slot_waited[LOAD_BASE-1:SFU_BASE]),
     .grant_merge   (slot_grant_merge[LOAD_BASE-1:SFU_BASE]),
     .write_start   (slot_write_start[LOAD_BASE-1:SFU_BASE]),
     .merge_load    (slot_merge_load[LOAD_BASE-1:SFU_BASE]),
@@ -508,7 +514,7 @@ module smrf_quad
     .beat_mask     (ld_in_mask),
     .beat_data     (ld_in_data),
     .finish        (finish[2]),
-    .finish_tag    (finish_tag[2]),
+    .finish_tag_next (finish_tag_next[2]),
     .finish_mask   (finish_mask[2]),
     .yield_mask    (yield_mask[2]),
     .yield_lead    (yield_lead[2]),
@@ -521,12 +527,14 @@ module smrf_quad
     .slot_lead     (slot_lead[WB_SLOTS-1:LOAD_BASE]),
     .slot_merging  (slot_merging[WB_SLOTS-1:LOAD_BASE]),
     .slot_tag      (slot_tag[WB_SLOTS-1:LOAD_BASE]),
+    .slot_tag_next (slot_tag_next[WB_SLOTS-1:LOAD_BASE]),
     .slot_mask     (slot_mask[WB_SLOTS-1:LOAD_BASE]),
     .slot_data     (slot_data[WB_SLOTS-1:LOAD_BASE]),
     .gap_mask      (slot_gap[WB_SLOTS-1:LOAD_BASE]),
     .request_write (slot_request_write[WB_SLOTS-1:LOAD_BASE]),
     .request_merge (slot_request_merge[WB_SLOTS-1:LOAD_BASE]),
     .request_rank  (slot_rank[WB_SLOTS-1:LOAD_BASE]),
+    .waited        (slot_waited[WB_SLOTS-1:LOAD_BASE]),
     .grant_merge   (slot_grant_merge[WB_SLOTS-1:LOAD_BASE]),
     .write_start   (slot_write_start[WB_SLOTS-1:LOAD_BASE]),
     .merge_load    (slot_merge_load[WB_SLOTS-1:LOAD_BASE]),
@@ -537,6 +545,28 @@ module smrf_quad
     .busy          (stage_busy[2])
   );
 
+  // Tag matches between completing words and staged words, registered from the tags' next values so
+  // that the completion and write logic starts from flops instead of 9-bit compares.
+  logic [2:0][2:0] finish_match_q;
+  logic [2:0][WB_SLOTS-1:0] finish_slot_match_q;
+  logic [WB_SLOTS-1:0][WB_SLOTS-1:0] slot_match_q;
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 3; source++) begin
+      for (int other = 0; other < 3; other++) begin
+        finish_match_q[source][other] <= finish_tag_next[source] == finish_tag_next[other];
+      end
+      for (int slot = 0; slot < WB_SLOTS; slot++) begin
+        finish_slot_match_q[source][slot] <= finish_tag_next[source] == slot_tag_next[slot];
+      end
+    end
+    for (int slot = 0; slot < WB_SLOTS; slot++) begin
+      for (int other = 0; other < WB_SLOTS; other++) begin
+        slot_match_q[slot][other] <= slot_tag_next[slot] == slot_tag_next[other];
+      end
+    end
+  end
+
   // Words of one register completing at the same edge keep disjoint threads: SFU gives way to ALU, and
   // load to both, which stands for their order at the block ports. The newest word leads.
   always_comb begin
@@ -544,14 +574,14 @@ module smrf_quad
     yield_lead[0] = 1'b0;
     yield_mask[1] = '0;
     yield_lead[1] = 1'b0;
-    if (finish[0] && finish_tag[0] == finish_tag[1]) begin
+    if (finish[0] && finish_match_q[0][1]) begin
       yield_mask[1] = finish_mask[0];
       yield_lead[1] = 1'b1;
     end
     yield_mask[2] = '0;
     yield_lead[2] = 1'b0;
     for (int source = 0; source < 2; source++) begin
-      if (finish[source] && finish_tag[source] == finish_tag[2]) begin
+      if (finish[source] && finish_match_q[source][2]) begin
         yield_mask[2] = yield_mask[2] | finish_mask[source];
         yield_lead[2] = 1'b1;
       end
@@ -565,7 +595,7 @@ module smrf_quad
       logic [THREADS-1:0] union_mask;
       union_mask = finish_mask[source];
       for (int slot = 0; slot < WB_SLOTS; slot++) begin
-        if (slot_complete[slot] && finish_tag[source] == slot_tag[slot]) begin
+        if (slot_complete[slot] && finish_slot_match_q[source][slot]) begin
           union_mask = union_mask | slot_mask[slot] | (slot_merging[slot] ? slot_gap[slot] : '0);
         end
       end
@@ -578,7 +608,7 @@ module smrf_quad
       slot_taken[slot] = '0;
       slot_lead_lost[slot] = 1'b0;
       for (int source = 0; source < 3; source++) begin
-        if (slot_complete[slot] && finish[source] && finish_tag[source] == slot_tag[slot]) begin
+        if (slot_complete[slot] && finish[source] && finish_slot_match_q[source][slot]) begin
           slot_taken[slot] = slot_taken[slot] | (finish_mask[source] & ~yield_mask[source]);
           slot_lead_lost[slot] = 1'b1;
         end
@@ -595,7 +625,7 @@ module smrf_quad
       slot_gap[slot] = '1;
       slot_covered_now[slot] = 1'b0;
       for (int other = 0; other < WB_SLOTS; other++) begin
-        same_register[slot][other] = slot_complete[other] && slot_tag[other] == slot_tag[slot];
+        same_register[slot][other] = slot_complete[other] && slot_match_q[slot][other];
         if (same_register[slot][other]) begin
           slot_gap[slot] = slot_gap[slot] & ~slot_mask[other];
           slot_covered_now[slot] = slot_covered_now[slot] || slot_merging[other];
@@ -622,18 +652,26 @@ module smrf_quad
   end
 
   // With every ALU slot taken, the next ALU result could find no slot, so ALU words go first.
+  logic [ALU_SLOTS:0] alu_staged;
+  logic alu_staged_two;
+  logic alu_staged_three;
   logic [WB_SLOTS-1:0] alu_first;
-  logic [1:0] alu_staged;
+
+  assign alu_staged = {stage_assembling[0], slot_complete[ALU_SLOTS-1:0]};
 
   always_comb begin
-    alu_staged = 2'(stage_assembling[0]);
-    for (int slot = 0; slot < ALU_SLOTS; slot++) begin
-      alu_staged = alu_staged + 2'(slot_complete[slot]);
+    alu_staged_two = 1'b0;
+    alu_staged_three = 1'b0;
+    for (int first = 0; first <= ALU_SLOTS; first++) begin
+      for (int second = first + 1; second <= ALU_SLOTS; second++) begin
+        alu_staged_two = alu_staged_two | alu_staged[first] & alu_staged[second];
+        for (int third = second + 1; third <= ALU_SLOTS; third++) begin
+          alu_staged_three = alu_staged_three | alu_staged[first] & alu_staged[second] & alu_staged[third];
+        end
+      end
     end
     alu_first = '0;
-    if (alu_staged == 2'd3) begin
-      alu_first[ALU_SLOTS-1:0] = '1;
-    end
+    alu_first[ALU_SLOTS-1:0] = {ALU_SLOTS{alu_staged_three}};
   end
 
   logic [1:0][WB_SLOTS-1:0] wb_grant;
@@ -838,39 +876,51 @@ module smrf_quad
   //--------------------------------------------------------------------------
 
   // Accesses still owed by leading and nearly complete words of each group: one for a word whose own
-  // mask is full, two otherwise (older words of the register may fill the gaps, which is not looked at). Three or more, a word that waits a cycle for its grant, or ALU words piling
-  // up hold op_ready low, so that new ALU reads leave the banks to the staged words. An ALU word must be
-  // written within eight edges of completing or the next-but-one ALU result finds no slot. Only registered
-  // state enters here, which keeps this off the arbiter's path.
-  logic [1:0][3:0] owed_accesses;
-  logic write_waiting;
+  // mask is full, two otherwise (older words of the register may fill the gaps, which is not looked at).
+  // Three or more, a word that waits a cycle for its grant, or ALU words piling up hold op_ready low, so
+  // that new ALU reads leave the banks to the staged words. An ALU word must be written within eight
+  // edges of completing or the next-but-one ALU result finds no slot. Only registered state enters here,
+  // which keeps this off the arbiter's path.
+  //
+  // Each word owes one or two accesses, so three are owed when three words owe any or two do and one of
+  // them owes two. We count words with small threshold terms instead of adding, to keep this shallow.
+  localparam int OWING = WB_SLOTS + 3;
 
-  always_comb begin
-    write_waiting = 1'b0;
-    for (int group = 0; group < 2; group++) begin
-      owed_accesses[group] = 4'(late_accesses[0][group]) + 4'(late_accesses[1][group]) + 4'(late_accesses[2][group]);
-      for (int slot = 0; slot < WB_SLOTS; slot++) begin
-        if (slot_lead[slot] && slot_tag[slot][0] == 1'(group)) begin
-          owed_accesses[group] = owed_accesses[group] + (slot_mask[slot] == '1 ? 4'd1 : 4'd2);
+  function automatic logic [2:0] at_least(input logic [OWING-1:0] owing);
+    at_least = {1'b0, 1'b0, owing != '0};
+    for (int first = 0; first < OWING; first++) begin
+      for (int second = first + 1; second < OWING; second++) begin
+        at_least[1] = at_least[1] | owing[first] & owing[second];
+        for (int third = second + 1; third < OWING; third++) begin
+          at_least[2] = at_least[2] | owing[first] & owing[second] & owing[third];
         end
       end
     end
-    for (int slot = 0; slot < WB_SLOTS; slot++) begin
-      write_waiting = write_waiting || slot_lead[slot] && slot_rank[slot] >= (slot < SFU_BASE ? 4'd4 : 4'd1);
-    end
-  end
+  endfunction
 
-  logic [1:0] alu_complete;
+  logic [1:0][OWING-1:0] owing_one;
+  logic [1:0][OWING-1:0] owing_two;
+  logic [1:0][2:0] owing_words;
+  logic [1:0] owed_three;
+  logic write_waiting;
 
   always_comb begin
-    alu_complete = '0;
-    for (int slot = 0; slot < ALU_SLOTS; slot++) begin
-      alu_complete = alu_complete + 2'(slot_complete[slot]);
+    for (int group = 0; group < 2; group++) begin
+      for (int source = 0; source < 3; source++) begin
+        owing_one[group][WB_SLOTS + source] = late_accesses[source][group] != 2'd0;
+        owing_two[group][WB_SLOTS + source] = late_accesses[source][group][1];
+      end
+      for (int slot = 0; slot < WB_SLOTS; slot++) begin
+        owing_one[group][slot] = slot_lead[slot] && slot_tag[slot][0] == 1'(group);
+        owing_two[group][slot] = owing_one[group][slot] && slot_mask[slot] != '1;
+      end
+      owing_words[group] = at_least(owing_one[group]);
+      owed_three[group] = owing_words[group][2] || owing_words[group][1] && owing_two[group] != '0;
     end
   end
 
-  assign write_back_busy = owed_accesses[0] >= 4'd3 || owed_accesses[1] >= 4'd3 || write_waiting
-                         || alu_staged >= 2'd2;
+  assign write_waiting = (slot_lead & slot_waited) != '0;
+  assign write_back_busy = owed_three != '0 || write_waiting || alu_staged_two;
 
   //--------------------------------------------------------------------------
   // activity for the clock root
