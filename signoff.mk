@@ -20,10 +20,22 @@ cell-models: $(CELL_MODELS)
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --out $@
 
+# Netlists from the stage's database, with parasitics estimated from the placement until
+# the level is routed; routed levels take the flow's own netlist and extracted parasitics.
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
+	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) \
+	$(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+ASAP7_SS_LIBS = $(call corner_libs,SS)
+level_libs = $(ASAP7_SS_LIBS) $(if $(filter smrf,$(1)),$(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib)
+stage_spef = $(OWN_DIR)/$(1)/$(CHECK_STAGE).spef
+
 own-netlists: $(addprefix own-netlist-,smrf_quad smrf_sfu smrf)
 $(addprefix own-netlist-,smrf_quad smrf_sfu smrf): own-netlist-%:
 	mkdir -p $(OWN_DIR)/$*
-	STAGE_ODB=$(call stage_odb,$*) NETLIST=$(call stage_netlist,$*) \
+	STAGE_ODB=$(call stage_odb,$*) NETLIST=$(call stage_netlist,$*) LEVEL_SPEF=$(call stage_spef,$*) \
+		LEVEL_ROUTED=$(if $(filter 3_place,$(CHECK_STAGE)),0,1) \
+		LEVEL_LIBS="$(call level_libs,$*)" PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(PNR_SHELL) scripts/write_netlist.tcl > $(OWN_DIR)/$*/netlist.log 2>&1 \
 		|| { tail -n 5 $(OWN_DIR)/$*/netlist.log; exit 1; }
 
@@ -64,18 +76,13 @@ signoff-scripts-bad: scan-shift-bad flow-check-bad
 
 # Flow check for CI, from each level's routed database, router report and metrics
 FLOW_CHECK_STAGE ?= 5_route
-ASAP7_SS_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
-	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
-flow_libs_smrf_quad = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-flow_libs_smrf_sfu = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
-flow_libs_smrf = $(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib
 orfs_dir = $(abspath $(BUILD)/$(REVISION)/$(1))/orfs
 
 .PHONY: flow-check flow-check-bad $(addprefix flow-check-,smrf_quad smrf_sfu smrf)
 flow-check: $(addprefix flow-check-,smrf_quad smrf_sfu smrf)
 $(addprefix flow-check-,smrf_quad smrf_sfu smrf): flow-check-%:
 	mkdir -p $(OWN_DIR)/$*
-	FLOW_LIBS="$(ASAP7_SS_LIBS) $(flow_libs_$*)" FLOW_SDC=constraints/$*.sdc FLOW_FACTS=$(OWN_DIR)/$*/flow_facts.txt \
+	FLOW_LIBS="$(call level_libs,$*)" FLOW_SDC=constraints/$*.sdc FLOW_FACTS=$(OWN_DIR)/$*/flow_facts.txt \
 		FLOW_ODB=$(call orfs_dir,$*)/results/asap7/$*/base/$(FLOW_CHECK_STAGE).odb \
 		$(PNR_SHELL) scripts/check_flow.tcl > $(OWN_DIR)/$*/flow_check.log 2>&1 \
 		|| { tail -n 5 $(OWN_DIR)/$*/flow_check.log; exit 1; }
@@ -87,7 +94,7 @@ $(addprefix flow-check-,smrf_quad smrf_sfu smrf): flow-check-%:
 FLOW_BAD = tests/cases/flow_bad
 flow-check-bad:
 	mkdir -p $(SIGNOFF_OWN)/bad/flow
-	FLOW_LIBS="$(ASAP7_SS_LIBS) $(flow_libs_smrf_quad)" FLOW_SDC=$(FLOW_BAD)/flow_bad.sdc \
+	FLOW_LIBS="$(ASAP7_SS_LIBS)" FLOW_SDC=$(FLOW_BAD)/flow_bad.sdc \
 		FLOW_FACTS=$(SIGNOFF_OWN)/bad/flow/flow_facts.txt FLOW_DEF=$(FLOW_BAD)/design.def \
 		FLOW_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 		$(PNR_SHELL) scripts/check_flow.tcl > $(SIGNOFF_OWN)/bad/flow/flow_check.log 2>&1 \
@@ -96,3 +103,34 @@ flow-check-bad:
 		--metrics $(FLOW_BAD)/metrics --drc $(FLOW_BAD)/route_drc.rpt --pending $(FLOW_BAD)/pending; then \
 		echo "flow-check-bad: the flow check passed a design with faults"; exit 1; fi
 	@echo "flow-check-bad: the flow check failed on the bad case, as it must"
+
+# Timing of each level alone and of the block read flat, every mode at SS and FF.
+# A placed stage has no tree, so its clocks stay ideal and no arrivals are measured.
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+corner_code_slow = SS
+corner_code_fast = FF
+TIMING_PROPAGATED = $(if $(filter 3_place,$(CHECK_STAGE)),0,1)
+timing_libs = $(call corner_libs,$(corner_code_$(2))) \
+	$(if $(filter smrf,$(1)),$(ABSTRACT_DIR)/smrf_quad_$(2).lib $(ABSTRACT_DIR)/smrf_sfu_$(2).lib)
+FLAT_NETLISTS = $(call stage_netlist,smrf) $(call stage_netlist,smrf_quad) $(call stage_netlist,smrf_sfu)
+FLAT_SPEF = - $(call stage_spef,smrf) $(foreach quad,u_quad0 u_quad1 u_quad2 u_quad3,$(quad) $(call stage_spef,smrf_quad)) \
+	u_sfu $(call stage_spef,smrf_sfu)
+
+# $(1) level or flat, $(2) mode, $(3) corner
+timing_run = mkdir -p $(OWN_DIR)/timing && TIMING_FACTS=$(OWN_DIR)/timing/$(1)_$(2)_$(3).txt TIMING_MODE=$(2) TIMING_CORNER=$(3) \
+	TIMING_LIBS="$(if $(filter flat,$(1)),$(call corner_libs,$(corner_code_$(3))),$(call timing_libs,$(1),$(3)))" \
+	TIMING_NETLISTS="$(if $(filter flat,$(1)),$(FLAT_NETLISTS),$(call stage_netlist,$(1)))" \
+	TIMING_TOP=$(if $(filter flat,$(1)),smrf,$(1)) \
+	TIMING_SPEF="$(if $(filter flat,$(1)),$(FLAT_SPEF),- $(call stage_spef,$(1)))" \
+	TIMING_SDC=constraints/$(if $(filter flat,$(1)),smrf,$(1)).sdc TIMING_PROPAGATED=$(TIMING_PROPAGATED) \
+	$(PNR_SHELL) scripts/timing_facts.tcl > $(OWN_DIR)/timing/$(1)_$(2)_$(3).log 2>&1 \
+	|| { tail -n 5 $(OWN_DIR)/timing/$(1)_$(2)_$(3).log; false; }
+
+.PHONY: timing-levels timing-flat $(addprefix timing-,smrf_quad smrf_sfu smrf)
+timing-levels: $(addprefix timing-,smrf_quad smrf_sfu smrf)
+$(addprefix timing-,smrf_quad smrf_sfu smrf): timing-%:
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_run,$*,$(mode),$(corner)) && )) true
+
+timing-flat:
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_run,flat,$(mode),$(corner)) && )) true
