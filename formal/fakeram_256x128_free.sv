@@ -1,0 +1,16 @@
+// Bank macro stand-in for the proofs: its read data is free at every edge
+
+module fakeram_256x128 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [7:0] addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  (* anyseq *) logic [127:0] read_data;
+
+  assign rd_out = read_data;
+
+endmodule
