@@ -309,6 +309,7 @@ module smrf_tb;
     ctrl_value = CTRL_RESET;
     ctrl_written_edge = -100;
     ctrl_uncertain = 0;
+    ctrl_write_pending = 0;
     ctrl_alternative = '0;
     status_known = 0;
     status_expected = '0;

@@ -476,7 +476,8 @@
         op_reuse[q] = offered[q].reuse;
         op_mask[q] = offered[q].mask;
       end
-      if (!ctrl_value[q] && edge_now > ctrl_written_edge + 4 && op_ready[q] === 1'b1)
+      if (!ctrl_value[q] && !ctrl_write_pending && !(ctrl_uncertain && ctrl_alternative[q]) &&
+          edge_now > ctrl_written_edge + 4 && op_ready[q] === 1'b1)
         fail($sformatf("sched%0d_op_ready high while the quadrant is disabled in CTRL", q));
       offer_taken[q] = offering[q] && op_ready[q] === 1'b1;
       if (offer_taken[q])

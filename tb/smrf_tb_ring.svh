@@ -34,8 +34,6 @@
   bit ring_backpressure_since_take;
 
   // a write to one of these may have been lost to a reset
-  bit ctrl_uncertain;
-  logic [31:0] ctrl_alternative;
   bit issue_uncertain [5];
   logic [31:0] issue_alternative [5];
 
@@ -65,6 +63,8 @@
     item.status = packet.status;
     item.data = packet.data;
     item.done = 1;
+    if (write && address == ADDR_CTRL)
+      ctrl_write_pending = 0;
     if (packet.address !== address)
       fail($sformatf("ring response address %h for request %h", packet.address, address));
     reset_window = core_reset_overlaps(item.take_time - 45.0) || item.take_epoch != reset_epoch;
@@ -157,6 +157,7 @@
   endfunction
 
   function automatic void ring_drop_all();
+    ctrl_write_pending = 0;
     foreach (ring_expect[i])
       ring_expect[i].lost = 1;
     ring_expect.delete();
@@ -243,6 +244,8 @@
       ring_offer.sfu_low = sfu_finished;
       if (ring_expect.size() == 0)
         ring_backpressure_since_take = 0;
+      if (ring_offer.local_access && ring_offer.sent.write && ring_offer.sent.address == ADDR_CTRL)
+        ctrl_write_pending = 1;
       ring_expect.push_back(ring_offer);
     end
   endfunction

@@ -853,7 +853,8 @@
       push_op(1, op);
       wait_edges(60);
       if (accepted_at.exists(op.id))
-        fail("quadrant 1 took an op while disabled");
+        fail($sformatf("quadrant 1 took op %0d at edge %0d while disabled in CTRL since edge %0d", op.id,
+                       accepted_at[op.id], ctrl_written_edge));
       ring_write(ADDR_CTRL, CTRL_RESET);
       wait_accepted(op.id, accepted);
       drain_core(400);

@@ -217,6 +217,9 @@
   longint sfu_started;
   longint sfu_finished;
   logic [31:0] ctrl_value;
+  bit ctrl_write_pending;
+  bit ctrl_uncertain;
+  logic [31:0] ctrl_alternative;
   int reset_epoch;
   longint fold_limit;
 
