@@ -300,6 +300,7 @@ module smrf (
       op_valid_seen <= op_valid;
       for (int p = 0; p < 5; p++) begin
         bit busy;
+  bit hold_full;
         if (p < 4)
           busy = op_valid_seen[p] || alu_queue[p].size() > 0 || alu_outstanding[p] > 0 || sfu_queue[p].size() > 0;
         else
@@ -314,68 +315,12 @@ module smrf (
         reset_hold--;
 
       for (int q = 0; q < 4; q++)
-        op_ready[q] <= ctrl[q] && root_open[q] && sfu_queue[q].size() < 14 && alu_queue[q].size() < 2;
+        op_ready[q] <= ctrl[q] && root_open[q] && sfu_queue[q].size() < 16 && alu_queue[q].size() < 2;
       sfu_rsp_ready <= 1'b1;
       mem_ld_ready <= 1'b1;
     end
-  end
 
-  // ring node
-  logic [47:0] ring_hold;
-  logic ring_hold_valid;
-  logic [47:0] local_request;
-  logic request_toggle;
-  logic [2:0] ack_sync;
-  logic [2:0] request_sync;
-  logic ack_toggle;
-  logic [33:0] local_answer;
-  logic [1:0] core_reset_seen;
-  bit busy;
-
-  assign ring_out_valid = ring_hold_valid;
-  assign ring_out_data = ring_hold;
-
-  function automatic logic [47:0] answer(logic [47:0] request, logic [1:0] status, logic [31:0] data);
-    return {request[47:42], 1'b1, request[40], status, request[37:32], data};
-  endfunction
-
-  always @(posedge ring_clk) begin : ring
-    core_reset_seen <= {core_reset_seen[0], core_reset};
-    ack_sync <= {ack_sync[1:0], ack_toggle};
-    if (ring_reset) begin
-      ring_hold_valid <= 1'b0;
-      ring_in_ready <= 1'b0;
-      busy = 0;
-      request_toggle <= ack_sync[1];
-    end else begin
-      if (ring_hold_valid && ring_out_ready)
-        ring_hold_valid <= 1'b0;
-      if (busy && ack_sync[2] != ack_sync[1]) begin
-        busy = 0;
-        ring_hold <= answer(local_request, local_answer[33:32], local_answer[31:0]);
-        ring_hold_valid <= 1'b1;
-      end else if (ring_in_valid && ring_in_ready) begin
-        if (ring_in_data[41]) begin
-          ring_hold <= ring_in_data;
-          ring_hold_valid <= 1'b1;
-        end else if (ring_in_data[47:42] != 0) begin
-          ring_hold <= {ring_in_data[47:42] - 6'd1, ring_in_data[41:0]};
-          ring_hold_valid <= 1'b1;
-        end else if (core_reset_seen[1]) begin
-          ring_hold <= answer(ring_in_data, 2'd1, ring_in_data[31:0]);
-          ring_hold_valid <= 1'b1;
-        end else begin
-          local_request <= ring_in_data;
-          request_toggle <= !request_toggle;
-          busy = 1;
-        end
-      end
-      ring_in_ready <= !busy && !(ring_hold_valid && !ring_out_ready) && !(ring_in_valid && ring_in_ready);
-    end
-  end
-
-  // register access in the core clock
-  always @(posedge clk) begin : registers_access
+    // register access from the ring
     request_sync <= {request_sync[1:0], request_toggle};
     if (request_sync[2] != request_sync[1]) begin
       logic [5:0] address;
@@ -405,6 +350,61 @@ module smrf (
       end else
         local_answer <= {2'd2, 32'd0};
       ack_toggle <= request_sync[1];
+    end
+  end
+
+  // ring node
+  logic [47:0] ring_hold;
+  logic ring_hold_valid;
+  logic [47:0] local_request;
+  logic request_toggle;
+  logic [2:0] ack_sync;
+  logic [2:0] request_sync;
+  logic ack_toggle;
+  logic [33:0] local_answer;
+  logic [1:0] core_reset_seen;
+  bit busy;
+  bit hold_full;
+
+  assign ring_out_valid = ring_hold_valid;
+  assign ring_out_data = ring_hold;
+
+  function automatic logic [47:0] answer(logic [47:0] request, logic [1:0] status, logic [31:0] data);
+    return {request[47:42], 1'b1, request[40], status, request[37:32], data};
+  endfunction
+
+  always @(posedge ring_clk) begin : ring
+    core_reset_seen <= {core_reset_seen[0], core_reset};
+    ack_sync <= {ack_sync[1:0], ack_toggle};
+    if (ring_reset) begin
+      ring_hold_valid <= 1'b0;
+      ring_in_ready <= 1'b0;
+      busy = 0;
+      request_toggle <= ack_sync[1];
+    end else begin
+      hold_full = ring_hold_valid && !ring_out_ready;
+      if (busy && ack_sync[2] != ack_sync[1] && !hold_full) begin
+        busy = 0;
+        ring_hold <= answer(local_request, local_answer[33:32], local_answer[31:0]);
+        hold_full = 1;
+      end else if (ring_in_valid && ring_in_ready) begin
+        if (ring_in_data[41]) begin
+          ring_hold <= ring_in_data;
+          hold_full = 1;
+        end else if (ring_in_data[47:42] != 0) begin
+          ring_hold <= {ring_in_data[47:42] - 6'd1, ring_in_data[41:0]};
+          hold_full = 1;
+        end else if (core_reset_seen[1]) begin
+          ring_hold <= answer(ring_in_data, 2'd1, ring_in_data[31:0]);
+          hold_full = 1;
+        end else begin
+          local_request <= ring_in_data;
+          request_toggle <= !request_toggle;
+          busy = 1;
+        end
+      end
+      ring_hold_valid <= hold_full;
+      ring_in_ready <= !busy && !hold_full;
     end
   end
 
