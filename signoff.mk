@@ -72,7 +72,7 @@ scan-shift-bad: $(CELL_MODELS)
 
 # every own check must fail on its bad case
 .PHONY: signoff-scripts-bad
-signoff-scripts-bad: scan-shift-bad flow-check-bad
+signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad
 
 # Flow check for CI, from each level's routed database, router report and metrics
 FLOW_CHECK_STAGE ?= 5_route
@@ -134,3 +134,24 @@ $(addprefix timing-,smrf_quad smrf_sfu smrf): timing-%:
 
 timing-flat:
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call timing_run,flat,$(mode),$(corner)) && )) true
+
+# Four-state run of each level's netlist from X: no control output may be unknown after reset
+xcheck_sources = $(if $(filter smrf,$(1)),$(FLAT_NETLISTS),$(call stage_netlist,$(1)))
+
+# $(1) run folder, $(2) top, $(3) the top's netlist, $(4) all netlists
+xcheck_run = mkdir -p $(1) && python3 scripts/xcheck_bench.py --top $(2) --netlist $(3) --out $(1)/xcheck_tb.sv \
+	&& { $(FOUR_STATE_SIM) --top xcheck_tb $(CELL_MODELS) model/macros/fakeram_256x128.v \
+		model/macros/fakeregfile_64x64.v $(4) $(1)/xcheck_tb.sv > $(1)/run.log 2>&1; status=$$?; \
+		grep -e '^XCHECK' -e 'ERROR' $(1)/run.log | head -n 20; \
+		[ $$status -eq 0 ] && [ "$$(grep '^XCHECK' $(1)/run.log | tail -n 1)" = "XCHECK PASS" ]; }
+
+.PHONY: xcheck xcheck-bad $(addprefix xcheck-,smrf_quad smrf_sfu smrf)
+xcheck: $(addprefix xcheck-,smrf_quad smrf_sfu smrf)
+$(addprefix xcheck-,smrf_quad smrf_sfu smrf): xcheck-%: $(CELL_MODELS)
+	$(call xcheck_run,$(OWN_DIR)/$*/xcheck,$*,$(call stage_netlist,$*),$(call xcheck_sources,$*))
+
+# the run must fail on a valid that no reset reaches
+xcheck-bad: $(CELL_MODELS)
+	if ( $(call xcheck_run,$(SIGNOFF_OWN)/bad/xcheck,xcheck_bad,tests/cases/xcheck_bad/netlist.v,tests/cases/xcheck_bad/netlist.v) ); then \
+		echo "xcheck-bad: the four-state run passed a valid that stays unknown"; exit 1; fi
+	@echo "xcheck-bad: the four-state run failed on the bad case, as it must"
