@@ -1,0 +1,337 @@
+// Write-back staging of one result source (ALU, SFU or load).
+// Beats are assembled group by group into a free word slot, and the group 3 beat completes the word. A
+// completing word takes its threads away from the older staged words of its register, which stay behind
+// it and are written together with it in one bank access, so the bank always gets the newest value of each
+// thread. The newest word leads its register: unless the staged words cover every thread when it completes,
+// it reads the bank row once and fills the threads that none holds, then asks for the write. Slots are
+// free one edge after the write.
+
+module quad_staging
+  import smrf_pkg::*;
+#(
+  parameter int SLOTS = 2,
+  parameter bit CREDITS = 1'b1,
+  parameter logic [3:0] RANK_START = 4'd0
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // registered result beat
+  input  logic beat_valid,
+  input  logic [WARP_BITS-1:0] beat_warp,
+  input  logic [REG_BITS-1:0] beat_dst,
+  input  logic [1:0] beat_group,
+  input  logic [LANES-1:0] beat_mask,
+  input  logic [BEAT_BITS-1:0] beat_data,
+
+  // completion, and newer words of the same register
+  output logic finish,
+  output logic [8:0] finish_tag_next,
+  output logic [THREADS-1:0] finish_mask,
+  input  logic [THREADS-1:0] yield_mask,
+  input  logic yield_lead,
+  input  logic finish_covered,
+  input  logic [SLOTS-1:0][THREADS-1:0] taken_mask,
+  input  logic [SLOTS-1:0] lead_lost,
+  input  logic [SLOTS-1:0] covered_now,
+
+  // slots as seen by bypass and the write data select
+  output logic [SLOTS-1:0] slot_complete,
+  output logic [SLOTS-1:0] slot_writing,
+  output logic [SLOTS-1:0] slot_lead,
+  output logic [SLOTS-1:0] slot_merging,
+  output logic [SLOTS-1:0][8:0] slot_tag,
+  output logic [SLOTS-1:0][8:0] slot_tag_next,
+  output logic [SLOTS-1:0][THREADS-1:0] slot_mask,
+  output logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data,
+
+  // bank access by the leading word; gap_mask is the register's threads that no staged word holds
+  input  logic [SLOTS-1:0][THREADS-1:0] gap_mask,
+  output logic [SLOTS-1:0] request_write,
+  output logic [SLOTS-1:0] request_merge,
+  output logic [SLOTS-1:0][3:0] request_rank,
+  output logic [SLOTS-1:0] waited,
+  input  logic [SLOTS-1:0] grant_merge,
+  input  logic [SLOTS-1:0] write_start,
+  input  logic [SLOTS-1:0] merge_load,
+  input  logic [1:0][LANES-1:0][WORD_BITS-1:0] merge_data,
+
+  output logic [1:0][1:0] late_accesses,
+  output logic assembling,
+  output logic credit,
+  output logic busy
+);
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] ASSEMBLING = 2'd1;
+  localparam logic [1:0] COMPLETE = 2'd2;
+  localparam logic [1:0] WRITING = 2'd3;
+  localparam int OWED_BITS = $clog2(SLOTS + 1);
+
+  logic [SLOTS-1:0][1:0] state_q;
+  logic [SLOTS-1:0] lead_q;
+  logic [SLOTS-1:0] merge_pending_q;
+  logic [SLOTS-1:0] merged_q;
+  logic [SLOTS-1:0] covered_q;
+  logic [SLOTS-1:0][3:0] age_q;
+  logic [SLOTS-1:0][8:0] tag_q;
+  logic [SLOTS-1:0][THREADS-1:0] mask_q;
+  logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] data_q;
+  logic [SLOTS-1:0] assembling_q;
+  logic late_q;
+
+  function automatic logic [LANES-1:0][WORD_BITS-1:0] thread_bits(input logic [THREADS-1:0] mask);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        thread_bits[lane][32*group +: 32] = {32{mask[8*group + lane]}};
+      end
+    end
+  endfunction
+
+  // slot for a new register, lowest free first
+  logic [SLOTS-1:0] free_slot;
+
+  always_comb begin
+    free_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (state_q[slot] == EMPTY || state_q[slot] == WRITING) begin
+        free_slot = '0;
+        free_slot[slot] = 1'b1;
+      end
+    end
+  end
+
+  logic start;
+  logic next_beat;
+  logic [THREADS-1:0] beat_threads;
+  logic [SLOTS-1:0] write_beat;
+  logic [SLOTS-1:0] finish_here;
+
+  assign start = beat_valid && beat_group == 2'd0;
+  assign next_beat = beat_valid && beat_group != 2'd0 && assembling_q != '0;
+  assign beat_threads = THREADS'(beat_mask) << (8 * beat_group);
+  assign finish = next_beat && beat_group == 2'd3;
+  assign write_beat = start ? free_slot : next_beat ? assembling_q : '0;
+  assign finish_here = finish ? assembling_q : '0;
+
+  // the assembling word's tag and mask, also kept apart from its slot for the completion logic
+  logic [8:0] assembling_tag_q;
+  logic [THREADS-1:0] assembling_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      assembling_tag_q <= {beat_warp, beat_dst};
+      assembling_mask_q <= THREADS'(beat_mask);
+    end else if (next_beat) begin
+      assembling_mask_q <= assembling_mask_q | beat_threads;
+    end
+  end
+
+  assign finish_tag_next = start ? {beat_warp, beat_dst} : assembling_tag_q;
+  assign finish_mask = assembling_mask_q | beat_threads;
+
+  logic [THREADS-1:0] final_mask;
+
+  assign final_mask = finish_mask & ~yield_mask;
+
+  // Merge data lands in the register's gaps, in the cycle its write may already be granted. It lands in a
+  // word that has lost the lead as well, outside the newer words' threads, and then covers the register
+  // for the newest word.
+  logic [SLOTS-1:0] merge_here;
+  logic [SLOTS-1:0] freed;
+  logic [SLOTS-1:0][THREADS-1:0] kept_mask;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      merge_here[slot] = merge_load[slot] && merge_pending_q[slot] && state_q[slot] == COMPLETE;
+      kept_mask[slot] = (mask_q[slot] | (merge_here[slot] ? gap_mask[slot] : '0)) & ~taken_mask[slot];
+      freed[slot] = state_q[slot] == WRITING
+                 || state_q[slot] == COMPLETE && !write_start[slot] && kept_mask[slot] == '0
+                 || finish_here[slot] && final_mask == '0;
+    end
+  end
+
+  // wide data, enable-loaded per thread group
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        if (write_beat[slot] && beat_group == 2'(group)) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            data_q[slot][lane][32*group +: 32] <= beat_data[32*lane +: 32];
+          end
+        end
+      end
+      if (merge_here[slot]) begin
+        data_q[slot] <= (data_q[slot] & ~thread_bits(gap_mask[slot]))
+                      | (merge_data[tag_q[slot][0]] & thread_bits(gap_mask[slot]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_tag_next[slot] = write_beat[slot] && start ? {beat_warp, beat_dst} : tag_q[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_q <= slot_tag_next;
+  end
+
+  // thread masks, meaningful only while a slot is in use, so they need no reset
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (write_beat[slot] && start) begin
+        mask_q[slot] <= THREADS'(beat_mask);
+      end else if (finish_here[slot]) begin
+        mask_q[slot] <= final_mask;
+      end else if (write_beat[slot]) begin
+        mask_q[slot] <= mask_q[slot] | beat_threads;
+      end else begin
+        mask_q[slot] <= kept_mask[slot];
+      end
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= '0;
+      lead_q <= '0;
+      merge_pending_q <= '0;
+      merged_q <= '0;
+      covered_q <= '0;
+      age_q <= '0;
+      assembling_q <= '0;
+      late_q <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (write_beat[slot] && start) begin
+          state_q[slot] <= ASSEMBLING;
+          merge_pending_q[slot] <= 1'b0;
+        end else if (finish_here[slot]) begin
+          state_q[slot] <= final_mask == '0 ? EMPTY : COMPLETE;
+          lead_q[slot] <= !yield_lead;
+          merge_pending_q[slot] <= 1'b0;
+          merged_q[slot] <= 1'b0;
+          covered_q[slot] <= finish_covered;
+          age_q[slot] <= '0;
+        end else if (write_start[slot]) begin
+          state_q[slot] <= WRITING;
+          merge_pending_q[slot] <= 1'b0;
+        end else if (state_q[slot] == WRITING) begin
+          state_q[slot] <= EMPTY;
+        end else if (state_q[slot] == COMPLETE) begin
+          if (lead_lost[slot]) begin
+            lead_q[slot] <= 1'b0;
+          end
+          if (covered_now[slot]) begin
+            covered_q[slot] <= 1'b1;
+          end
+          if (grant_merge[slot]) begin
+            merge_pending_q[slot] <= 1'b1;
+            age_q[slot] <= '0;
+          end else if (merge_here[slot]) begin
+            merge_pending_q[slot] <= 1'b0;
+            merged_q[slot] <= 1'b1;
+          end else if ((request_merge[slot] || request_write[slot]) && age_q[slot] != 4'hf) begin
+            age_q[slot] <= age_q[slot] + 4'd1;
+          end
+          if (kept_mask[slot] == '0) begin
+            state_q[slot] <= EMPTY;
+            merge_pending_q[slot] <= 1'b0;
+          end
+        end
+      end
+
+      if (start) begin
+        assembling_q <= free_slot;
+        late_q <= 1'b0;
+      end else if (finish) begin
+        assembling_q <= '0;
+      end else if (next_beat && beat_group == 2'd2) begin
+        late_q <= 1'b1;
+      end
+    end
+  end
+
+  // requests of the leading word; it asks for its write in the cycle its merge data arrives
+  logic [SLOTS-1:0][4:0] rank_sum;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_complete[slot] = state_q[slot] == COMPLETE;
+      slot_writing[slot] = state_q[slot] == WRITING;
+      slot_lead[slot] = slot_complete[slot] && lead_q[slot];
+      request_merge[slot] = slot_lead[slot] && !merge_pending_q[slot] && !merged_q[slot] && !covered_q[slot];
+      request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && (merged_q[slot] || covered_q[slot]) || merge_here[slot]);
+      rank_sum[slot] = {1'b0, age_q[slot]} + {1'b0, RANK_START};
+      request_rank[slot] = rank_sum[slot][4] ? 4'hf : rank_sum[slot][3:0];
+      waited[slot] = age_q[slot] != 4'd0;
+    end
+  end
+
+  // a word with three groups in completes within a cycle or two
+  always_comb begin
+    late_accesses = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (assembling_q[slot] && late_q) begin
+        late_accesses[tag_q[slot][0]] = mask_q[slot][23:0] == '1 ? 2'd1 : 2'd2;
+      end
+    end
+  end
+
+  assign assembling = assembling_q != '0;
+  assign slot_merging = merge_here;
+  assign slot_tag = tag_q;
+  assign slot_mask = mask_q;
+  assign slot_data = data_q;
+
+  // credits, one pulse a cycle for each freed slot, counted a cycle later
+  logic [SLOTS-1:0] freed_q;
+  logic [OWED_BITS-1:0] freed_count;
+  logic [OWED_BITS-1:0] owed_q;
+  logic [OWED_BITS:0] owed_sum;
+  logic credit_q;
+
+  always_comb begin
+    freed_count = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      freed_count = freed_count + OWED_BITS'(freed_q[slot]);
+    end
+  end
+
+  assign owed_sum = (OWED_BITS + 1)'(owed_q) + (OWED_BITS + 1)'(freed_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_q <= '0;
+      owed_q <= '0;
+      credit_q <= 1'b0;
+    end else if (CREDITS) begin
+      freed_q <= freed;
+      credit_q <= owed_sum != '0;
+      owed_q <= OWED_BITS'(owed_sum - (OWED_BITS + 1)'(owed_sum != '0));
+    end
+  end
+
+  assign credit = credit_q;
+
+  always_comb begin
+    busy = freed_q != '0 || owed_q != '0 || credit_q;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      busy = busy || state_q[slot] != EMPTY;
+    end
+  end
+
+  // checks
+  staging_overflow: assert property (@(posedge clk) disable iff (!rst_n) !start || free_slot != '0);
+  staging_credit_range: assert property (@(posedge clk) disable iff (!rst_n) owed_sum <= (OWED_BITS + 1)'(SLOTS));
+
+  // Each access that a leading word asks for is granted within eight edges.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_bound
+    staged_word_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      !(request_merge[slot] || request_write[slot]) || age_q[slot] < 4'd8);
+  end
+
+endmodule
