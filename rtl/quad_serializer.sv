@@ -104,9 +104,17 @@ module quad_serializer
     end
   end
 
+  // The control fields are reset so that the port is never unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alu_opd_ctrl <= '0;
+    end else if (send) begin
+      alu_opd_ctrl <= {head_opcode, head_warp, head_dst, send_group, head_mask[8*send_group +: 8]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send) begin
-      alu_opd_ctrl <= {head_opcode, head_warp, head_dst, send_group, head_mask[8*send_group +: 8]};
       alu_opd_a <= beat[0];
       alu_opd_b <= beat[1];
       alu_opd_c <= beat[2];

@@ -154,10 +154,18 @@ module quad_sfu_sender
     end
   end
 
+  // The control fields are reset so that the link is never unknown after reset.
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (!rst_n) begin
+      sfu_opd_ctrl <= '0;
+    end else if (send) begin
       sfu_opd_ctrl <= {opcode_q[head_q], warp_q[head_q], dst_q[head_q], send_group,
                        mask_q[head_q][8*send_group +: 8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
       for (int lane = 0; lane < LANES; lane++) begin
         sfu_opd_data[32*lane +: 32] <= src_en_q[head_q] ? data_q[head_q][lane][32*send_group +: 32] : 32'd0;
       end

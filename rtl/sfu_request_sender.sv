@@ -122,13 +122,27 @@ module sfu_request_sender
   assign arrive_slot = slot_count - 2'(leave);
   assign arrive_data = read_data[flight_ctrl[28:27]];
 
+  // Every entry's control is reset, since a leaving head takes the next entry's whether it is valid or not,
+  // and sfu_req_ctrl must never be unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ctrl <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (flight_valid && (arrive_slot == 2'(i))) begin
+          slot_ctrl[i] <= flight_ctrl;
+        end else if (leave && (i < SLOTS - 1)) begin
+          slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       if (flight_valid && (arrive_slot == 2'(i))) begin
-        slot_ctrl[i] <= flight_ctrl;
         slot_data[i] <= arrive_data;
       end else if (leave && (i < SLOTS - 1)) begin
-        slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
         slot_data[i] <= slot_data[(i + 1) % SLOTS];
       end
     end

@@ -73,12 +73,26 @@ module sfu_result_return
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_warp <= '0;
+      res_dst <= '0;
+      res_group <= '0;
+      res_mask <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (beat_for_quadrant[q]) begin
+          res_warp[q] <= beat_tag[18:15];
+          res_dst[q] <= beat_tag[14:10];
+          res_group[q] <= beat_tag[9:8];
+          res_mask[q] <= beat_tag[7:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (beat_for_quadrant[q]) begin
-        res_warp[q] <= beat_tag[18:15];
-        res_dst[q] <= beat_tag[14:10];
-        res_group[q] <= beat_tag[9:8];
-        res_mask[q] <= beat_tag[7:0];
         res_data[q] <= beat_data;
       end
     end

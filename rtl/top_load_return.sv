@@ -71,12 +71,26 @@ module top_load_return
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_warp <= '0;
+      ld_dst <= '0;
+      ld_group <= '0;
+      ld_mask <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (south_for_quadrant[q]) begin
+          ld_warp[q] <= south_tag[18:15];
+          ld_dst[q] <= south_tag[14:10];
+          ld_group[q] <= south_tag[9:8];
+          ld_mask[q] <= south_tag[7:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
       if (south_for_quadrant[q]) begin
-        ld_warp[q] <= south_tag[18:15];
-        ld_dst[q] <= south_tag[14:10];
-        ld_group[q] <= south_tag[9:8];
-        ld_mask[q] <= south_tag[7:0];
         ld_data[q] <= south_data;
       end
     end

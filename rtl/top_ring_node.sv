@@ -163,11 +163,16 @@ module top_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
-    if (output_free && skid_valid) begin
+    if (!rst_n) begin
+      ring_out_data <= '0;
+    end else if (output_free && skid_valid) begin
       ring_out_data <= skid_packet;
     end else if (output_free && enter_valid) begin
       ring_out_data <= enter_packet;
     end
+  end
+
+  always_ff @(posedge ring_clk) begin
     if (enter_valid && (skid_valid || !output_free)) begin
       skid_packet <= enter_packet;
     end
