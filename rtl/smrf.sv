@@ -228,6 +228,7 @@ module smrf
     .clk(clk),
     .rst_n(top_rst_n),
     .gating_enable(gating_enable),
+    .quad_enable(quad_enable),
     .sched_op_valid(sched_op_valid),
     .load_wake(load_wake),
     .sfu_result_wake(sfu_res_wake),

@@ -1,11 +1,13 @@
 // Clock-root controller: one root-open register per partition (quadrants 0 to 3, then the SFU partition).
 // A root is held open during reset and for four cycles after it, while gating is off in CTRL, and while
-// its partition is active or a wake term is high; it closes after four idle cycles in a row.
+// its partition is active or a wake term is high; it closes after four idle cycles in a row. A change of a
+// quadrant's enable in CTRL wakes its root too, so that the quadrant's registered op_ready follows it.
 
 module top_clock_control (
   input  logic clk,
   input  logic rst_n,
   input  logic gating_enable,
+  input  logic [3:0] quad_enable,
 
   // quadrant terms
   input  logic [3:0] sched_op_valid,
@@ -37,13 +39,32 @@ module top_clock_control (
     end
   end
 
+  // A closed quadrant keeps the op_ready it had before its enable fell, and would take the op that opens
+  // its root. The change opens the root, so op_ready falls within two edges.
+  logic [3:0] enable_seen;
+  logic [3:0] enable_wake;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_seen <= '1;
+    end else begin
+      enable_seen <= quad_enable;
+    end
+  end
+
+  assign enable_wake = enable_seen ^ quad_enable;
+
   // busy terms
+  // The port's op_valid holds a root open as well as waking it. An open root that counted only the
+  // registered wake could close at the very edge that takes the op, and the op would lose cycles of its
+  // latency bound.
   logic [PARTITIONS-1:0] busy;
   logic [2:0] release_count;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      busy[q] = quad_active[q] || sched_wake[q] || load_wake[q] || sfu_result_wake[q];
+      busy[q] = quad_active[q] || sched_op_valid[q] || sched_wake[q] || load_wake[q] || sfu_result_wake[q]
+             || enable_wake[q];
     end
     busy[4] = sfu_active || sfu_op_accepted || sfu_rsp_valid || (|quad_sfu_opd_valid) || (|quad_active);
   end
