@@ -78,6 +78,8 @@ write_hints $out/hints
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 report_checks -path_count 20 > $out/paths.txt
+report_checks -path_count 5000 -format end > $out/endpoints.txt
+report_estimate -path_count 4 > $out/estimate.txt
 write_netlist $out/synth_raw.v
 
 # The inferred gates come with their test enable tied low. Wire it to scan_en,
