@@ -151,6 +151,44 @@ module quad_staging
     end
   end
 
+  // A merge read is pending from its grant until its data lands, the slot is written or freed, or a new
+  // word starts in it. The flag is only ever set while the slot holds a complete word.
+  logic [SLOTS-1:0] merge_pending_next;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      merge_pending_next[slot] = merge_pending_q[slot];
+      if (write_beat[slot] && start || finish_here[slot] || write_start[slot]) begin
+        merge_pending_next[slot] = 1'b0;
+      end else if (state_q[slot] == COMPLETE) begin
+        if (grant_merge[slot]) begin
+          merge_pending_next[slot] = 1'b1;
+        end else if (merge_here[slot]) begin
+          merge_pending_next[slot] = 1'b0;
+        end
+        if (kept_mask[slot] == '0) begin
+          merge_pending_next[slot] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The 1,024-bit merge select of each slot has its own copies of the pending flag and the group bit, so
+  // that the control logic above does not carry its fan-out.
+  logic [SLOTS-1:0] merge_armed_q;
+  logic [SLOTS-1:0] merge_group_q;
+  logic [SLOTS-1:0] merge_data_here;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (write_beat[slot] && start) begin
+        merge_group_q[slot] <= beat_dst[0];
+      end
+    end
+  end
+
+  assign merge_data_here = merge_load & merge_armed_q;
+
   // wide data, enable-loaded per thread group
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -161,9 +199,9 @@ module quad_staging
           end
         end
       end
-      if (merge_here[slot]) begin
+      if (merge_data_here[slot]) begin
         data_q[slot] <= (data_q[slot] & ~thread_bits(gap_mask[slot]))
-                      | (merge_data[tag_q[slot][0]] & thread_bits(gap_mask[slot]));
+                      | (merge_data[merge_group_q[slot]] & thread_bits(gap_mask[slot]));
       end
     end
   end
@@ -199,26 +237,26 @@ module quad_staging
       state_q <= '0;
       lead_q <= '0;
       merge_pending_q <= '0;
+      merge_armed_q <= '0;
       merged_q <= '0;
       covered_q <= '0;
       age_q <= '0;
       assembling_q <= '0;
       late_q <= 1'b0;
     end else begin
+      merge_pending_q <= merge_pending_next;
+      merge_armed_q <= merge_pending_next;
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (write_beat[slot] && start) begin
           state_q[slot] <= ASSEMBLING;
-          merge_pending_q[slot] <= 1'b0;
         end else if (finish_here[slot]) begin
           state_q[slot] <= final_mask == '0 ? EMPTY : COMPLETE;
           lead_q[slot] <= !yield_lead;
-          merge_pending_q[slot] <= 1'b0;
           merged_q[slot] <= 1'b0;
           covered_q[slot] <= finish_covered;
           age_q[slot] <= '0;
         end else if (write_start[slot]) begin
           state_q[slot] <= WRITING;
-          merge_pending_q[slot] <= 1'b0;
         end else if (state_q[slot] == WRITING) begin
           state_q[slot] <= EMPTY;
         end else if (state_q[slot] == COMPLETE) begin
@@ -229,17 +267,14 @@ module quad_staging
             covered_q[slot] <= 1'b1;
           end
           if (grant_merge[slot]) begin
-            merge_pending_q[slot] <= 1'b1;
             age_q[slot] <= '0;
           end else if (merge_here[slot]) begin
-            merge_pending_q[slot] <= 1'b0;
             merged_q[slot] <= 1'b1;
           end else if ((request_merge[slot] || request_write[slot]) && age_q[slot] != 4'hf) begin
             age_q[slot] <= age_q[slot] + 4'd1;
           end
           if (kept_mask[slot] == '0) begin
             state_q[slot] <= EMPTY;
-            merge_pending_q[slot] <= 1'b0;
           end
         end
       end
@@ -325,6 +360,8 @@ module quad_staging
   end
 
   // checks
+  merge_only_when_complete: assert property (@(posedge clk) disable iff (!rst_n)
+    (merge_pending_q & ~slot_complete) == '0);
   staging_overflow: assert property (@(posedge clk) disable iff (!rst_n) !start || free_slot != '0);
   staging_credit_range: assert property (@(posedge clk) disable iff (!rst_n) owed_sum <= (OWED_BITS + 1)'(SLOTS));
 

@@ -752,13 +752,23 @@ module smrf_quad
   logic [1:0][SFU_ENTRIES-1:0] return_sfu_q;
   logic [1:0][WB_SLOTS-1:0] return_merge_q;
 
+  // The return registers hold their targets already qualified by the sample's valid bit, so the capture
+  // enables of the operand slots and staged words come straight from flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_valid_q <= '0;
       return_valid_q <= '0;
+      return_collector_q <= '0;
+      return_sfu_q <= '0;
+      return_merge_q <= '0;
     end else begin
       sample_valid_q <= access & ~access_write;
       return_valid_q <= sample_valid_q;
+      for (int group = 0; group < 2; group++) begin
+        return_collector_q[group] <= sample_valid_q[group] ? sample_collector_q[group] : '0;
+        return_sfu_q[group] <= sample_valid_q[group] ? sample_sfu_q[group] : '0;
+        return_merge_q[group] <= sample_valid_q[group] ? sample_merge_q[group] : '0;
+      end
     end
   end
 
@@ -767,23 +777,11 @@ module smrf_quad
     sample_collector_q <= access_collector;
     sample_sfu_q <= access_sfu;
     sample_merge_q <= access_merge;
-    return_collector_q <= sample_collector_q;
-    return_sfu_q <= sample_sfu_q;
-    return_merge_q <= sample_merge_q;
   end
 
-  always_comb begin
-    collector_capture = '0;
-    sfu_capture = '0;
-    slot_merge_load = '0;
-    for (int group = 0; group < 2; group++) begin
-      if (return_valid_q[group]) begin
-        collector_capture = collector_capture | return_collector_q[group];
-        sfu_capture = sfu_capture | return_sfu_q[group];
-        slot_merge_load = slot_merge_load | return_merge_q[group];
-      end
-    end
-  end
+  assign collector_capture = return_collector_q[0] | return_collector_q[1];
+  assign sfu_capture = return_sfu_q[0] | return_sfu_q[1];
+  assign slot_merge_load = return_merge_q[0] | return_merge_q[1];
 
   //--------------------------------------------------------------------------
   // lanes: banks, per-lane address copies and write data select
