@@ -125,10 +125,56 @@ module sfu_fifo_control
     end
   end
 
-  assign head_opcode = header_opcode[read_entry];
-  assign head_warp = header_warp[read_entry];
-  assign head_dst = header_dst[read_entry];
-  assign head_mask = header_mask[read_entry][read_pointer[1:0]];
+  // The head entry is kept in registers, loaded from the following entry when the last beat of an op is
+  // read, so that the sender's select of the quadrant starts from flops at the far end of the column. A
+  // header field written into the head entry goes into these registers at the same edge.
+  logic [3:0] following_entry;
+  logic [3:0] next_entry;
+  logic [OPCODE_BITS-1:0] head_opcode_q;
+  logic [WARP_BITS-1:0] head_warp_q;
+  logic [REG_BITS-1:0] head_dst_q;
+  logic [3:0][7:0] head_mask_q;
+  logic [OPCODE_BITS-1:0] head_opcode_next;
+  logic [WARP_BITS-1:0] head_warp_next;
+  logic [REG_BITS-1:0] head_dst_next;
+  logic [3:0][7:0] head_mask_next;
+
+  assign following_entry = read_entry + 4'd1;
+  assign next_entry = last_beat_read ? following_entry : read_entry;
+
+  always_comb begin
+    if (last_beat_read) begin
+      head_opcode_next = header_opcode[following_entry];
+      head_warp_next = header_warp[following_entry];
+      head_dst_next = header_dst[following_entry];
+      head_mask_next = header_mask[following_entry];
+    end else begin
+      head_opcode_next = head_opcode_q;
+      head_warp_next = head_warp_q;
+      head_dst_next = head_dst_q;
+      head_mask_next = head_mask_q;
+    end
+    if (in_valid && (write_entry == next_entry)) begin
+      if (write_group == 2'd0) begin
+        head_opcode_next = in_opcode;
+        head_warp_next = in_warp;
+        head_dst_next = in_dst;
+      end
+      head_mask_next[write_group] = in_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_opcode_q <= head_opcode_next;
+    head_warp_q <= head_warp_next;
+    head_dst_q <= head_dst_next;
+    head_mask_q <= head_mask_next;
+  end
+
+  assign head_opcode = head_opcode_q;
+  assign head_warp = head_warp_q;
+  assign head_dst = head_dst_q;
+  assign head_mask = head_mask_q[read_pointer[1:0]];
 
   // whole ops waiting for the sender
   logic [4:0] waiting_ops;
@@ -191,5 +237,9 @@ module sfu_fifo_control
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(read_request && (used_slots == 5'd0)));
+
+  sfu_head_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    !op_waiting || (head_opcode_q == header_opcode[read_entry]) && (head_warp_q == header_warp[read_entry])
+    && (head_dst_q == header_dst[read_entry]) && (head_mask_q == header_mask[read_entry]));
 
 endmodule

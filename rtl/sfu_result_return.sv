@@ -43,12 +43,17 @@ module sfu_result_return
   logic [TAG_BITS-3:0] beat_tag;
   logic [BEAT_BITS-1:0] beat_data;
 
+  // The wake ports have register copies of their own, so that their output delay carries no internal load.
+  logic [3:0] wake_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_for_quadrant <= '0;
+      wake_q <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         beat_for_quadrant[q] <= accept && (tag_quadrant == 2'(q));
+        wake_q[q] <= accept && (tag_quadrant == 2'(q));
       end
     end
   end
@@ -61,7 +66,7 @@ module sfu_result_return
   end
 
   // The wake leaves one cycle ahead of the link register so that the quadrant's root opens in time.
-  assign res_wake = beat_for_quadrant;
+  assign res_wake = wake_q;
 
   // link registers
   always_ff @(posedge clk) begin
@@ -72,21 +77,14 @@ module sfu_result_return
     end
   end
 
+  // The control fields load every cycle and are zero without a beat, so they are known one edge into
+  // reset without a reset of their own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_warp <= '0;
-      res_dst <= '0;
-      res_group <= '0;
-      res_mask <= '0;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        if (beat_for_quadrant[q]) begin
-          res_warp[q] <= beat_tag[18:15];
-          res_dst[q] <= beat_tag[14:10];
-          res_group[q] <= beat_tag[9:8];
-          res_mask[q] <= beat_tag[7:0];
-        end
-      end
+    for (int q = 0; q < 4; q++) begin
+      res_warp[q] <= beat_for_quadrant[q] ? beat_tag[18:15] : '0;
+      res_dst[q] <= beat_for_quadrant[q] ? beat_tag[14:10] : '0;
+      res_group[q] <= beat_for_quadrant[q] ? beat_tag[9:8] : '0;
+      res_mask[q] <= beat_for_quadrant[q] ? beat_tag[7:0] : '0;
     end
   end
 
