@@ -97,16 +97,22 @@ module top_load_return
   end
 
   // load credits
+  // Whether a quadrant runs out is worked out from the count and the credit pulse for both outcomes of the
+  // incoming tag, so the tag only selects between two ready terms on its way to mem_ld_ready.
   logic [3:0][1:0] credits;
   logic [3:0][1:0] credits_next;
   logic [3:0] take;
+  logic [3:0] empty_if_take;
+  logic [3:0] empty_if_not;
   logic [3:0] space_next;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       take[q] = accept && (tag_quadrant == 2'(q)) && (tag_group == 2'd0);
       credits_next[q] = credits[q] - 2'(take[q]) + 2'(ld_credit[q]);
-      space_next[q] = (credits_next[q] != 2'd0);
+      empty_if_take[q] = ld_credit[q] ? credits[q] == 2'd0 : credits[q] == 2'd1;
+      empty_if_not[q] = ld_credit[q] ? credits[q] == 2'd3 : credits[q] == 2'd0;
+      space_next[q] = take[q] ? !empty_if_take[q] : !empty_if_not[q];
     end
   end
 
