@@ -88,23 +88,23 @@ diff -ruN a/rtl/quad_collector.sv b/rtl/quad_collector.sv
    input  logic [1:0] grant,
  
    // read data
-@@ -45,6 +47,7 @@
-   logic [2:0] arrived_q;
+@@ -46,6 +48,7 @@
    logic [1:0] edges_left_q;
    logic [2:0][REG_BITS-1:0] src_q;
+   logic [2:0] capture_group_q;
 +  logic [2:0] reuse_q;
  
-   // header
-   always_ff @(posedge clk) begin
-@@ -54,6 +57,7 @@
+   // The operand slots' 1,024-bit selects load a copy of each source's group bit, so that src_q drives
+   // only the request logic on its way to the arbiter.
+@@ -56,6 +59,7 @@
        dst <= op_dst;
        mask <= op_mask;
        src_q <= op_src;
 +      reuse_q <= op_reuse;
-     end
-   end
- 
-@@ -69,6 +73,7 @@
+       for (int source = 0; source < 3; source++) begin
+         capture_group_q[source] <= op_src[source][0];
+       end
+@@ -74,6 +78,7 @@
          end
        end
        request_tag[group] = {warp, src_q[request_source[group]]};
@@ -157,23 +157,23 @@ diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
    input  logic [ENTRIES-1:0] grant,
    input  logic [ENTRIES-1:0] capture,
    input  logic [1:0][LANES-1:0][WORD_BITS-1:0] capture_data,
-@@ -51,6 +53,7 @@
-   logic [ENTRIES-1:0][REG_BITS-1:0] dst_q;
+@@ -52,6 +54,7 @@
    logic [ENTRIES-1:0][REG_BITS-1:0] src_q;
+   logic [ENTRIES-1:0] capture_group_q;
    logic [ENTRIES-1:0] src_en_q;
 +  logic [ENTRIES-1:0] reuse_q;
    logic [ENTRIES-1:0][THREADS-1:0] mask_q;
    logic [ENTRIES-1:0][LANES-1:0][WORD_BITS-1:0] data_q;
    logic [INDEX_BITS-1:0] tail_q;
-@@ -81,6 +84,7 @@
-         dst_q[entry] <= op_dst;
+@@ -83,6 +86,7 @@
          src_q[entry] <= op_src;
+         capture_group_q[entry] <= op_src[0];
          src_en_q[entry] <= op_src_en;
 +        reuse_q[entry] <= op_reuse;
          mask_q[entry] <= op_mask;
        end
        if (capture[entry]) begin
-@@ -134,6 +138,7 @@
+@@ -136,6 +140,7 @@
        request[entry] = pending_q[entry];
        request_aged[entry] = pending_q[entry] && age_q[entry] >= 3'd3;
        request_tag[entry] = {warp_q[entry], src_q[entry]};
@@ -181,6 +181,81 @@ diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
      end
    end
  
+diff -ruN a/rtl/sfu_request_sender.sv b/rtl/sfu_request_sender.sv
+--- a/rtl/sfu_request_sender.sv
++++ b/rtl/sfu_request_sender.sv
+@@ -122,27 +122,13 @@
+   assign arrive_slot = slot_count - 2'(leave);
+   assign arrive_data = read_data[flight_ctrl[28:27]];
+ 
+-  // Every entry's control is reset, since a leaving head takes the next entry's whether it is valid or not,
+-  // and sfu_req_ctrl must never be unknown after reset.
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      slot_ctrl <= '0;
+-    end else begin
+-      for (int i = 0; i < SLOTS; i++) begin
+-        if (flight_valid && (arrive_slot == 2'(i))) begin
+-          slot_ctrl[i] <= flight_ctrl;
+-        end else if (leave && (i < SLOTS - 1)) begin
+-          slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
+-        end
+-      end
+-    end
+-  end
+-
+   always_ff @(posedge clk) begin
+     for (int i = 0; i < SLOTS; i++) begin
+       if (flight_valid && (arrive_slot == 2'(i))) begin
++        slot_ctrl[i] <= flight_ctrl;
+         slot_data[i] <= arrive_data;
+       end else if (leave && (i < SLOTS - 1)) begin
++        slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
+         slot_data[i] <= slot_data[(i + 1) % SLOTS];
+       end
+     end
+@@ -162,8 +148,10 @@
+     end
+   end
+ 
++  // The control field is gated with the valid bit rather than reset, which keeps rst_n and a reset gate
++  // off the buffer's shift path behind sfu_req_ready.
+   assign sfu_req_valid = slot_valid[0];
+-  assign sfu_req_ctrl = slot_ctrl[0];
++  assign sfu_req_ctrl = slot_valid[0] ? slot_ctrl[0] : '0;
+   assign sfu_req_data = slot_data[0];
+ 
+   assign holding = sending || flight_valid || (|slot_valid);
+diff -ruN a/rtl/sfu_result_return.sv b/rtl/sfu_result_return.sv
+--- a/rtl/sfu_result_return.sv
++++ b/rtl/sfu_result_return.sv
+@@ -43,17 +43,12 @@
+   logic [TAG_BITS-3:0] beat_tag;
+   logic [BEAT_BITS-1:0] beat_data;
+ 
+-  // The wake ports have register copies of their own, so that their output delay carries no internal load.
+-  logic [3:0] wake_q;
+-
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       beat_for_quadrant <= '0;
+-      wake_q <= '0;
+     end else begin
+       for (int q = 0; q < 4; q++) begin
+         beat_for_quadrant[q] <= accept && (tag_quadrant == 2'(q));
+-        wake_q[q] <= accept && (tag_quadrant == 2'(q));
+       end
+     end
+   end
+@@ -66,7 +61,7 @@
+   end
+ 
+   // The wake leaves one cycle ahead of the link register so that the quadrant's root opens in time.
+-  assign res_wake = wake_q;
++  assign res_wake = beat_for_quadrant;
+ 
+   // link registers
+   always_ff @(posedge clk) begin
 diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
 --- a/rtl/smrf_quad.sv
 +++ b/rtl/smrf_quad.sv
@@ -263,7 +338,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .grant          (sfu_grant_any),
      .capture        (sfu_capture),
      .capture_data   (capture_bus),
-@@ -697,6 +703,52 @@
+@@ -735,6 +741,52 @@
      end
    end
  
@@ -316,7 +391,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    assign slot_grant_merge = access_merge[0] | access_merge[1];
    assign slot_write_start = access_write_slot[0] | access_write_slot[1];
  
-@@ -705,6 +757,8 @@
+@@ -743,6 +795,8 @@
    //--------------------------------------------------------------------------
  
    logic [1:0] sample_valid_q;
@@ -325,7 +400,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [1:0][8:0] sample_tag_q;
    logic [1:0][NUM_COLLECTORS-1:0][2:0] sample_collector_q;
    logic [1:0][SFU_ENTRIES-1:0] sample_sfu_q;
-@@ -725,6 +779,8 @@
+@@ -773,6 +827,8 @@
    end
  
    always_ff @(posedge clk) begin
@@ -334,7 +409,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      sample_tag_q <= access_tag;
      sample_collector_q <= access_collector;
      sample_sfu_q <= access_sfu;
-@@ -752,6 +808,7 @@
+@@ -788,6 +844,7 @@
    //--------------------------------------------------------------------------
  
    logic [1:0][LANES-1:0][WORD_BITS-1:0] bank_data;
@@ -342,7 +417,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [1:0] bank_ce_q;
-@@ -766,7 +823,7 @@
+@@ -802,7 +859,7 @@
          bank_we_q <= '0;
          write_slot_q <= '0;
        end else begin
@@ -351,7 +426,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
          bank_we_q <= access_write;
          write_slot_q <= access_write_slot;
        end
-@@ -794,6 +851,20 @@
+@@ -830,6 +887,20 @@
        end
      end
  
@@ -372,7 +447,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -823,12 +894,14 @@
+@@ -859,12 +930,14 @@
      ) u_bypass (
        .clk        (clk),
        .sample     (sample_valid_q[group]),
