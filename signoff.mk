@@ -8,10 +8,13 @@ SIGNOFF_RUNS = $(BUILD)/signoff-runs
 CELL_MODELS = $(SIGNOFF_OWN)/cells/cells.v
 OWN_DIR = $(abspath $(SIGNOFF_OWN)/$(REVISION))
 
-# The checks read the placed databases until the levels are routed (CHECK_STAGE=6_final).
+# The checks read the placed databases, with our own netlists and estimated parasitics, until
+# the levels are routed; then (CHECK_STAGE=6_final) the flow's final netlists and extracted parasitics.
 CHECK_STAGE ?= 3_place
+placed = $(filter 3_place,$(CHECK_STAGE))
 stage_odb = $(abspath $(BUILD)/$(REVISION)/$(1))/orfs/results/asap7/$(1)/base/$(CHECK_STAGE).odb
-stage_netlist = $(OWN_DIR)/$(1)/$(CHECK_STAGE).v
+stage_netlist = $(if $(placed),$(OWN_DIR)/$(1)/$(CHECK_STAGE).v,$(abspath $(BUILD)/$(REVISION)/$(1))/final.v)
+stage_spef = $(if $(placed),$(OWN_DIR)/$(1)/$(CHECK_STAGE).spef,$(abspath $(BUILD)/$(REVISION)/$(1))/final_$(2).spef)
 
 .PHONY: cell-models own-netlists scan-shift scan-shift-bad
 .PHONY: $(addprefix own-netlist-,smrf_quad smrf_sfu smrf) $(addprefix scan-shift-,smrf_quad smrf_sfu smrf)
@@ -20,21 +23,18 @@ cell-models: $(CELL_MODELS)
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py --out $@
 
-# Netlists from the stage's database, with parasitics estimated from the placement until
-# the level is routed; routed levels take the flow's own netlist and extracted parasitics.
+# netlists and estimated parasitics of the placed levels
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) \
 	$(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 ASAP7_SS_LIBS = $(call corner_libs,SS)
 level_libs = $(ASAP7_SS_LIBS) $(if $(filter smrf,$(1)),$(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib)
-stage_spef = $(OWN_DIR)/$(1)/$(CHECK_STAGE).spef
 
-own-netlists: $(addprefix own-netlist-,smrf_quad smrf_sfu smrf)
+own-netlists: $(if $(placed),$(addprefix own-netlist-,smrf_quad smrf_sfu smrf))
 $(addprefix own-netlist-,smrf_quad smrf_sfu smrf): own-netlist-%:
 	mkdir -p $(OWN_DIR)/$*
 	STAGE_ODB=$(call stage_odb,$*) NETLIST=$(call stage_netlist,$*) LEVEL_SPEF=$(call stage_spef,$*) \
-		LEVEL_ROUTED=$(if $(filter 3_place,$(CHECK_STAGE)),0,1) \
 		LEVEL_LIBS="$(call level_libs,$*)" PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(PNR_SHELL) scripts/write_netlist.tcl > $(OWN_DIR)/$*/netlist.log 2>&1 \
 		|| { tail -n 5 $(OWN_DIR)/$*/netlist.log; exit 1; }
@@ -72,35 +72,41 @@ scan-shift-bad: $(CELL_MODELS)
 
 # every own check must fail on its bad case
 .PHONY: signoff-scripts-bad
-signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad
+signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad targets-bad flat-slack-bad
 
-# Flow check for CI, from each level's routed database, router report and metrics
-FLOW_CHECK_STAGE ?= 5_route
+# Flow check for CI, from each level's routed database and router report, timed with the flow's wire values
+# The latest routed database of the level is judged; FLOW_CHECK_STAGE=3_place judges the placement.
+FLOW_CHECK_STAGE ?= routed
+routed_odbs = $(addprefix $(call orfs_dir,$(1))/results/asap7/$(1)/base/,6_final.odb 5_route.odb 5_3_fillcell.odb 5_2_route.odb)
+flow_check_odb = $(if $(filter routed,$(FLOW_CHECK_STAGE)),$(firstword $(wildcard $(call routed_odbs,$(1))) no-routed-database),$(call orfs_dir,$(1))/results/asap7/$(1)/base/$(FLOW_CHECK_STAGE).odb)
+FLOW_PARASITICS = $(CURDIR)/scripts/flow_parasitics.tcl
 orfs_dir = $(abspath $(BUILD)/$(REVISION)/$(1))/orfs
 
 .PHONY: flow-check flow-check-bad $(addprefix flow-check-,smrf_quad smrf_sfu smrf)
 flow-check: $(addprefix flow-check-,smrf_quad smrf_sfu smrf)
 $(addprefix flow-check-,smrf_quad smrf_sfu smrf): flow-check-%:
 	mkdir -p $(OWN_DIR)/$*
-	FLOW_LIBS="$(call level_libs,$*)" FLOW_SDC=constraints/$*.sdc FLOW_FACTS=$(OWN_DIR)/$*/flow_facts.txt \
-		FLOW_ODB=$(call orfs_dir,$*)/results/asap7/$*/base/$(FLOW_CHECK_STAGE).odb \
+	FLOW_LIBS="$(call level_libs,$*)" FLOW_FAST_LIBS="$(call timing_libs,$*,fast)" FLOW_ROUTED=$(if $(filter 3_place,$(FLOW_CHECK_STAGE)),0,1) \
+		FLOW_PARASITICS=$(FLOW_PARASITICS) FLOW_SDC=constraints/$*.sdc FLOW_FACTS=$(OWN_DIR)/$*/flow_facts.txt \
+		FLOW_ODB=$(call flow_check_odb,$*) \
 		$(PNR_SHELL) scripts/check_flow.tcl > $(OWN_DIR)/$*/flow_check.log 2>&1 \
 		|| { tail -n 5 $(OWN_DIR)/$*/flow_check.log; exit 1; }
 	python3 scripts/check_flow.py --level $* --revision $(REVISION) --facts $(OWN_DIR)/$*/flow_facts.txt \
-		--metrics $(call orfs_dir,$*)/logs/asap7/$*/base --drc $(call orfs_dir,$*)/reports/asap7/$*/base/5_route_drc.rpt \
+		--drc $(call orfs_dir,$*)/reports/asap7/$*/base/5_route_drc.rpt \
 		$(if $(filter 3_place,$(FLOW_CHECK_STAGE)),--placed)
 
 # the check must fail on a design with one fault of each kind
 FLOW_BAD = tests/cases/flow_bad
 flow-check-bad:
 	mkdir -p $(SIGNOFF_OWN)/bad/flow
-	FLOW_LIBS="$(ASAP7_SS_LIBS)" FLOW_SDC=$(FLOW_BAD)/flow_bad.sdc \
+	FLOW_LIBS="$(ASAP7_SS_LIBS)" FLOW_FAST_LIBS="$(call corner_libs,FF)" FLOW_ROUTED=0 \
+		FLOW_PARASITICS=$(FLOW_PARASITICS) FLOW_SDC=$(FLOW_BAD)/flow_bad.sdc \
 		FLOW_FACTS=$(SIGNOFF_OWN)/bad/flow/flow_facts.txt FLOW_DEF=$(FLOW_BAD)/design.def \
 		FLOW_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 		$(PNR_SHELL) scripts/check_flow.tcl > $(SIGNOFF_OWN)/bad/flow/flow_check.log 2>&1 \
 		|| { tail -n 5 $(SIGNOFF_OWN)/bad/flow/flow_check.log; exit 1; }
 	if python3 scripts/check_flow.py --level flow_bad --facts $(SIGNOFF_OWN)/bad/flow/flow_facts.txt \
-		--metrics $(FLOW_BAD)/metrics --drc $(FLOW_BAD)/route_drc.rpt --pending $(FLOW_BAD)/pending; then \
+		--drc $(FLOW_BAD)/route_drc.rpt --pending $(FLOW_BAD)/pending; then \
 		echo "flow-check-bad: the flow check passed a design with faults"; exit 1; fi
 	@echo "flow-check-bad: the flow check failed on the bad case, as it must"
 
@@ -110,19 +116,19 @@ TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
 corner_code_slow = SS
 corner_code_fast = FF
-TIMING_PROPAGATED = $(if $(filter 3_place,$(CHECK_STAGE)),0,1)
+TIMING_PROPAGATED = $(if $(placed),0,1)
 timing_libs = $(call corner_libs,$(corner_code_$(2))) \
 	$(if $(filter smrf,$(1)),$(ABSTRACT_DIR)/smrf_quad_$(2).lib $(ABSTRACT_DIR)/smrf_sfu_$(2).lib)
 FLAT_NETLISTS = $(call stage_netlist,smrf) $(call stage_netlist,smrf_quad) $(call stage_netlist,smrf_sfu)
-FLAT_SPEF = - $(call stage_spef,smrf) $(foreach quad,u_quad0 u_quad1 u_quad2 u_quad3,$(quad) $(call stage_spef,smrf_quad)) \
-	u_sfu $(call stage_spef,smrf_sfu)
+flat_spef = - $(call stage_spef,smrf,$(1)) $(foreach quad,u_quad0 u_quad1 u_quad2 u_quad3,$(quad) $(call stage_spef,smrf_quad,$(1))) \
+	u_sfu $(call stage_spef,smrf_sfu,$(1))
 
 # $(1) level or flat, $(2) mode, $(3) corner
 timing_run = mkdir -p $(OWN_DIR)/timing && TIMING_FACTS=$(OWN_DIR)/timing/$(1)_$(2)_$(3).txt TIMING_MODE=$(2) TIMING_CORNER=$(3) \
 	TIMING_LIBS="$(if $(filter flat,$(1)),$(call corner_libs,$(corner_code_$(3))),$(call timing_libs,$(1),$(3)))" \
 	TIMING_NETLISTS="$(if $(filter flat,$(1)),$(FLAT_NETLISTS),$(call stage_netlist,$(1)))" \
 	TIMING_TOP=$(if $(filter flat,$(1)),smrf,$(1)) \
-	TIMING_SPEF="$(if $(filter flat,$(1)),$(FLAT_SPEF),- $(call stage_spef,$(1)))" \
+	TIMING_SPEF="$(if $(filter flat,$(1)),$(call flat_spef,$(3)),- $(call stage_spef,$(1),$(3)))" \
 	TIMING_SDC=constraints/$(if $(filter flat,$(1)),smrf,$(1)).sdc TIMING_PROPAGATED=$(TIMING_PROPAGATED) \
 	$(PNR_SHELL) scripts/timing_facts.tcl > $(OWN_DIR)/timing/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -n 5 $(OWN_DIR)/timing/$(1)_$(2)_$(3).log; false; }
@@ -155,3 +161,120 @@ xcheck-bad: $(CELL_MODELS)
 	if ( $(call xcheck_run,$(SIGNOFF_OWN)/bad/xcheck,xcheck_bad,tests/cases/xcheck_bad/netlist.v,tests/cases/xcheck_bad/netlist.v) ); then \
 		echo "xcheck-bad: the four-state run passed a valid that stays unknown"; exit 1; fi
 	@echo "xcheck-bad: the four-state run failed on the bad case, as it must"
+
+# Idle and full-load standard-cell power: the workload runs once on the netlists to find its
+# windows, then once for each window, and each window's activity is timed at the typical corner.
+POWER_DIR = $(OWN_DIR)/power
+POWER_NETLISTS = $(FLAT_NETLISTS)
+# The flow extracts no typical corner, so power takes the slow corner's wires.
+POWER_SPEF = $(call flat_spef,slow)
+POWER_BENCH = -I$(CURDIR)/tb -v $(abspath $(CELL_MODELS)) -v $(CURDIR)/model/macros/fakeram_256x128.v \
+	-v $(CURDIR)/model/macros/fakeregfile_64x64.v $(abspath $(POWER_NETLISTS)) $(CURDIR)/model/smrf_model_pkg.sv \
+	$(CURDIR)/tb/smrf_tb.sv $(CURDIR)/scripts/power_stop.sv --top smrf_tb --top power_stop \
+	+test=workload +period_ns=0.714
+figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_DIR)/workload.log | tail -n 1)
+
+.PHONY: power power-workload
+power-workload: $(CELL_MODELS)
+	mkdir -p $(POWER_DIR)
+	cd $(POWER_DIR) && $(WORKLOAD_SIM) $(POWER_BENCH) > workload.log 2>&1; \
+		grep -e '^FIGURE' -e 'BENCH' $(POWER_DIR)/workload.log
+	@for name in load_start_ns load_end_ns idle_start_ns idle_end_ns; do \
+		grep -q "^FIGURE $$name " $(POWER_DIR)/workload.log || { echo "power: the workload printed no $$name"; exit 1; }; \
+	done
+
+# $(1) window name, $(2) start figure, $(3) end figure
+power_window = cd $(POWER_DIR) && start_ps=$$(echo "$(call figure,$(2)) * 1000 / 1" | bc) \
+	&& $(WORKLOAD_SIM) $(POWER_BENCH) +power_stop_ns=$(call figure,$(3)) \
+		$(call activity_args,$(1)_nets.saif,$$start_ps) > $(1).log 2>&1 \
+	&& grep -q '^POWER stopped' $(1).log \
+	&& cd $(CURDIR) && python3 scripts/saif_pins.py --saif $(POWER_DIR)/$(1)_nets.saif --top smrf --scope smrf_tb/dut \
+		$(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) --out $(POWER_DIR)/$(1).saif \
+	&& POWER_FACTS=$(POWER_DIR)/$(1).txt POWER_WINDOW=$(1) POWER_LIBS="$(call corner_libs,TT)" \
+		POWER_NETLISTS="$(POWER_NETLISTS)" POWER_TOP=smrf POWER_SPEF="$(POWER_SPEF)" \
+		POWER_SDC=constraints/smrf.sdc POWER_SAIF=$(POWER_DIR)/$(1).saif POWER_SCOPE=smrf_tb/dut \
+		POWER_PROPAGATED=$(TIMING_PROPAGATED) \
+		$(PNR_SHELL) scripts/power_facts.tcl > $(POWER_DIR)/$(1)_power.log 2>&1 \
+	|| { tail -n 5 $(POWER_DIR)/$(1)*.log; false; }
+
+power: power-workload
+	$(call power_window,load,load_start_ns,load_end_ns)
+	$(call power_window,idle,idle_start_ns,idle_end_ns)
+	grep -h -e '^POWER' -e 'total_mw' $(POWER_DIR)/load.txt $(POWER_DIR)/idle.txt
+
+# Targets that the sign-off command does not measure, from the stage's DEFs and the runs above
+stage_def = $(abspath $(BUILD)/$(REVISION)/$(1))/$(if $(filter 3_place,$(CHECK_STAGE)),place,final).def
+TARGETS_BAD = tests/cases/targets_bad
+
+.PHONY: own-targets targets-bad
+own-targets:
+	python3 scripts/check_targets.py --revision $(REVISION) \
+		$(foreach level,smrf_quad smrf_sfu smrf,--def $(level)=$(call stage_def,$(level))) \
+		$(foreach level,smrf_quad smrf_sfu,--start-def $(level)=$(abspath $(BUILD)/$(REVISION)/$(level))/floorplan.def) \
+		--lef $(ABSTRACT_DIR)/smrf_quad.lef --lef $(ABSTRACT_DIR)/smrf_sfu.lef \
+		$(foreach level,smrf_quad smrf_sfu smrf flat,--clocks $(level)=$(OWN_DIR)/timing/$(level)_func_slow.txt) \
+		--power-load $(POWER_DIR)/load.txt --power-idle $(POWER_DIR)/idle.txt \
+		$(foreach sdc,$(wildcard constraints/*.sdc),--sdc $(sdc))
+
+# the check must fail on layouts that miss every target
+targets-bad:
+	if python3 scripts/check_targets.py --revision base \
+		$(foreach level,smrf_quad smrf_sfu smrf,--def $(level)=$(TARGETS_BAD)/$(level).def) \
+		$(foreach level,smrf_quad smrf_sfu,--start-def $(level)=$(TARGETS_BAD)/$(level).def) \
+		--lef $(TARGETS_BAD)/partitions.lef \
+		$(foreach level,smrf_quad smrf_sfu smrf flat,--clocks $(level)=$(TARGETS_BAD)/clocks.txt) \
+		--power-load $(TARGETS_BAD)/power_load.txt --power-idle $(TARGETS_BAD)/power_idle.txt \
+		--sdc $(TARGETS_BAD)/clock_slew.sdc; then \
+		echo "targets-bad: the targets check passed layouts that miss every target"; exit 1; fi
+	@echo "targets-bad: the targets check failed on the bad case, as it must"
+
+# make signoff: both revisions from their sources to GDS, the sign-off command at every level
+# (partitions first, one whole run at a time), then the project's own checks on the routed
+# databases. A failing step does not stop the others; the summary lists each step's verdict.
+SIGNOFF_REVISIONS ?= base final
+SIGNOFF_JOBS ?= 3
+SIGNOFF_SUMMARY = $(SIGNOFF_RUNS)/summary.txt
+signoff_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_SUMMARY); \
+	else echo "FAIL $(1)" >> $(SIGNOFF_SUMMARY); fi; }
+
+.PHONY: signoff signoff-build signoff-levels signoff-own
+signoff:
+	mkdir -p $(SIGNOFF_RUNS)
+	: > $(SIGNOFF_SUMMARY)
+	for revision in $(SIGNOFF_REVISIONS); do \
+		$(MAKE) --no-print-directory signoff-build signoff-levels signoff-own REVISION=$$revision CHECK_STAGE=6_final; \
+	done
+	cat $(SIGNOFF_SUMMARY)
+	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff-build:
+	$(call signoff_step,synthesis $(REVISION),$(MAKE) --no-print-directory synth)
+	$(call signoff_step,layout to GDS $(REVISION),$(MAKE) --no-print-directory gds)
+
+signoff-levels:
+	for level in smrf_quad smrf_sfu smrf; do \
+		$(call signoff_step,sign-off $$level $(REVISION),signoff run signoff/$$level.toml -D variant=$(REVISION) \
+			-j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level-$(REVISION) > $(SIGNOFF_RUNS)/$$level-$(REVISION).log 2>&1); \
+		tail -n 1 $(SIGNOFF_RUNS)/$$level-$(REVISION).log; \
+	done
+
+signoff-own: $(CELL_MODELS)
+	$(call signoff_step,netlists $(REVISION),$(MAKE) --no-print-directory own-netlists)
+	$(call signoff_step,scan shift $(REVISION),$(MAKE) --no-print-directory scan-shift)
+	$(call signoff_step,four-state reset $(REVISION),$(MAKE) --no-print-directory xcheck)
+	$(call signoff_step,timing of each level $(REVISION),$(MAKE) --no-print-directory timing-levels)
+	$(call signoff_step,flat timing $(REVISION),$(MAKE) --no-print-directory timing-flat)
+	$(call signoff_step,flat slack $(REVISION),$(MAKE) --no-print-directory flat-slack)
+	$(call signoff_step,idle power $(REVISION),$(MAKE) --no-print-directory power)
+	$(call signoff_step,targets $(REVISION),$(MAKE) --no-print-directory own-targets)
+	$(call signoff_step,flow check $(REVISION),$(MAKE) --no-print-directory flow-check)
+	$(call signoff_step,floorplan check $(REVISION),$(MAKE) --no-print-directory check_floorplan)
+
+# flat slack: negative setup, negative hold and a missing mode must each fail
+.PHONY: flat-slack flat-slack-bad
+flat-slack:
+	python3 scripts/check_slack.py $(wildcard $(OWN_DIR)/timing/flat_*.txt)
+flat-slack-bad:
+	if python3 scripts/check_slack.py $(wildcard tests/cases/slack_bad/*.txt); then \
+		echo "flat-slack-bad: the slack check passed negative slack"; exit 1; fi
+	@echo "flat-slack-bad: the slack check failed on the bad case, as it must"

@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Judge one level's flow run from its database facts, its router report and its metrics."""
+"""Judge one level's flow run from the facts of its database and its router report."""
 
 import argparse
 import fnmatch
-import glob
-import json
-import os
-import re
 import sys
 
 
@@ -58,25 +54,11 @@ def router_markers(path):
     return count
 
 
-def worst_slacks(folder):
-    """Setup and hold worst slack (ps) of the flow's last stage that reports them."""
-    found = {}
-    for path in sorted(glob.glob(os.path.join(folder, "*.json"))):
-        with open(path) as source:
-            metrics = json.load(source)
-        for key, value in metrics.items():
-            match = re.match(r"^(\w+)__timing__(setup|hold)__ws$", key)
-            if match and isinstance(value, (int, float)):
-                found[match.group(2)] = (value, os.path.basename(path))
-    return found
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--revision", default="base")
     parser.add_argument("--facts", required=True)
-    parser.add_argument("--metrics", required=True, help="the flow's folder of stage metrics (JSON)")
     parser.add_argument("--drc", help="the router's violation report")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--placed", action="store_true", help="judge a placed database: routing is not judged")
@@ -88,7 +70,7 @@ def main():
         facts, details = read_facts(args.facts)
         keys = pending_keys(args.pending)
         needed = ["instances", "unmatched", "constraints_clean", "macros_illegal", "supply_unconnected",
-                  "nets_routed", "nets_unrouted"]
+                  "nets_routed", "nets_unrouted", "setup_ws_ps", "hold_ws_ps"]
         absent = [name for name in needed if name not in facts]
         if absent:
             raise ValueError("facts missing: %s" % " ".join(absent))
@@ -130,19 +112,16 @@ def main():
                 else:
                     misses.append("%d router markers, not listed in %s" % (markers, args.pending))
 
-        slacks = worst_slacks(args.metrics)
         for kind in ("setup", "hold"):
-            if kind not in slacks:
-                raise ValueError("no %s slack in the flow's metrics in %s" % (kind, args.metrics))
-            value, source = slacks[kind]
-            lines.append("%s worst slack %.1f ps (%s)" % (kind, value, source))
+            value = float(facts["%s_ws_ps" % kind])
+            lines.append("%s worst slack %.1f ps over the slow and fast corners" % (kind, value))
             if value < 0:
                 key = listed(keys, args.level, args.revision, "slack", "%s/func/slow" % kind)
                 if key:
                     lines.append("%s slack listed under %s" % (kind, key))
                 else:
                     misses.append("%s slack %.1f ps, not listed in %s" % (kind, value, args.pending))
-    except (OSError, ValueError, json.JSONDecodeError) as error:
+    except (OSError, ValueError) as error:
         print("check_flow: %s: cannot judge: %s" % (args.level, error))
         return 2
 

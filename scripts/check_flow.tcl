@@ -10,9 +10,13 @@ proc detail {name text} {
 
 set facts [open $::env(FLOW_FACTS) w]
 
-# libraries and the database
+# libraries at both corners, then the database
+define_corners slow fast
 foreach lib $::env(FLOW_LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
 }
 if {[info exists ::env(FLOW_DEF)]} {
     foreach lef $::env(FLOW_LEFS) {
@@ -63,6 +67,11 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     watch_query $command
 }
 
+# A routed level is timed with its tree, so the SDC places its port budgets after it.
+set routed [expr {[info exists ::env(FLOW_ROUTED)] && $::env(FLOW_ROUTED) eq "1"}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 fact unmatched [llength $unmatched]
 foreach query [lsort -unique $unmatched] {
@@ -169,5 +178,18 @@ foreach net [$block getNets] {
 }
 fact nets_routed $routed
 fact nets_unrouted $unrouted
+
+# worst slack over both corners, with the flow's wire values
+source $::env(FLOW_PARASITICS)
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+set scale [sta::unit_scale time]
+fact setup_ws_ps [format %.1f [expr {[sta::worst_slack_cmd max] / $scale}]]
+fact hold_ws_ps [format %.1f [expr {[sta::worst_slack_cmd min] / $scale}]]
+report_checks -path_delay min_max -group_path_count 5 -format end > $::env(FLOW_FACTS).paths
 
 close $facts

@@ -31,6 +31,11 @@ foreach {path spef} $::env(TIMING_SPEF) {
 }
 fact spef_files $annotated
 
+# With a tree, the SDC places the port budgets after it.
+set propagated [expr {$::env(TIMING_PROPAGATED) eq "1"}]
+if {$propagated} {
+    set ::clock_tree_built 1
+}
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(TIMING_SDC)
 
@@ -43,7 +48,6 @@ foreach memory {fakeram_256x128 fakeregfile_64x64} {
     }
 }
 
-set propagated [expr {$::env(TIMING_PROPAGATED) eq "1"}]
 if {$propagated} {
     set_propagated_clock [all_clocks]
 }
