@@ -43,6 +43,7 @@ module quad_staging
   output logic [SLOTS-1:0][8:0] slot_tag,
   output logic [SLOTS-1:0][8:0] slot_tag_next,
   output logic [SLOTS-1:0][THREADS-1:0] slot_mask,
+  output logic [SLOTS-1:0][THREADS-1:0] slot_write_mask,
   output logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data,
 
   // bank access by the leading word; gap_mask is the register's threads that no staged word holds
@@ -216,19 +217,28 @@ module quad_staging
     tag_q <= slot_tag_next;
   end
 
-  // thread masks, meaningful only while a slot is in use, so they need no reset
-  always_ff @(posedge clk) begin
+  // Thread masks, meaningful only while a slot is in use, so they need no reset. The bank write select in
+  // the lanes reads a copy of its own, since each mask bit there gates 64 data bits in its lane's channel.
+  logic [SLOTS-1:0][THREADS-1:0] mask_next;
+  logic [SLOTS-1:0][THREADS-1:0] write_mask_q;
+
+  always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (write_beat[slot] && start) begin
-        mask_q[slot] <= THREADS'(beat_mask);
+        mask_next[slot] = THREADS'(beat_mask);
       end else if (finish_here[slot]) begin
-        mask_q[slot] <= final_mask;
+        mask_next[slot] = final_mask;
       end else if (write_beat[slot]) begin
-        mask_q[slot] <= mask_q[slot] | beat_threads;
+        mask_next[slot] = mask_q[slot] | beat_threads;
       end else begin
-        mask_q[slot] <= kept_mask[slot];
+        mask_next[slot] = kept_mask[slot];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_q <= mask_next;
+    write_mask_q <= mask_next;
   end
 
   // slot state
@@ -320,6 +330,7 @@ module quad_staging
   assign slot_merging = merge_here;
   assign slot_tag = tag_q;
   assign slot_mask = mask_q;
+  assign slot_write_mask = write_mask_q;
   assign slot_data = data_q;
 
   // credits, one pulse a cycle for each freed slot, counted a cycle later

@@ -376,6 +376,7 @@ module smrf_quad
   logic [WB_SLOTS-1:0] slot_merging;
   logic [WB_SLOTS-1:0][8:0] slot_tag;
   logic [WB_SLOTS-1:0][THREADS-1:0] slot_mask;
+  logic [WB_SLOTS-1:0][THREADS-1:0] slot_write_mask;
   logic [WB_SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] slot_data;
   logic [WB_SLOTS-1:0][THREADS-1:0] slot_taken;
   logic [WB_SLOTS-1:0] slot_lead_lost;
@@ -439,6 +440,7 @@ module smrf_quad
     .slot_tag      (slot_tag[ALU_SLOTS-1:0]),
     .slot_tag_next (slot_tag_next[ALU_SLOTS-1:0]),
     .slot_mask     (slot_mask[ALU_SLOTS-1:0]),
+    .slot_write_mask (slot_write_mask[ALU_SLOTS-1:0]),
     .slot_data     (slot_data[ALU_SLOTS-1:0]),
     .gap_mask      (slot_gap[ALU_SLOTS-1:0]),
     .request_write (slot_request_write[ALU_SLOTS-1:0]),
@@ -484,6 +486,7 @@ module smrf_quad
     .slot_tag      (slot_tag[LOAD_BASE-1:SFU_BASE]),
     .slot_tag_next (slot_tag_next[LOAD_BASE-1:SFU_BASE]),
     .slot_mask     (slot_mask[LOAD_BASE-1:SFU_BASE]),
+    .slot_write_mask (slot_write_mask[LOAD_BASE-1:SFU_BASE]),
     .slot_data     (slot_data[LOAD_BASE-1:SFU_BASE]),
     .gap_mask      (slot_gap[LOAD_BASE-1:SFU_BASE]),
     .request_write (slot_request_write[LOAD_BASE-1:SFU_BASE]),
@@ -529,6 +532,7 @@ module smrf_quad
     .slot_tag      (slot_tag[WB_SLOTS-1:LOAD_BASE]),
     .slot_tag_next (slot_tag_next[WB_SLOTS-1:LOAD_BASE]),
     .slot_mask     (slot_mask[WB_SLOTS-1:LOAD_BASE]),
+    .slot_write_mask (slot_write_mask[WB_SLOTS-1:LOAD_BASE]),
     .slot_data     (slot_data[WB_SLOTS-1:LOAD_BASE]),
     .gap_mask      (slot_gap[WB_SLOTS-1:LOAD_BASE]),
     .request_write (slot_request_write[WB_SLOTS-1:LOAD_BASE]),
@@ -822,7 +826,7 @@ module smrf_quad
         write_data[group] = '0;
         for (int slot = 0; slot < WB_SLOTS; slot++) begin
           for (int part = 0; part < GROUPS; part++) begin
-            if (write_slot_q[group][slot] && slot_mask[slot][8*part + lane]) begin
+            if (write_slot_q[group][slot] && slot_write_mask[slot][8*part + lane]) begin
               write_data[group][32*part +: 32] = write_data[group][32*part +: 32] | slot_data[slot][lane][32*part +: 32];
             end
           end
