@@ -338,7 +338,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .grant          (sfu_grant_any),
      .capture        (sfu_capture),
      .capture_data   (capture_bus),
-@@ -735,6 +741,52 @@
+@@ -739,6 +745,52 @@
      end
    end
  
@@ -391,7 +391,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    assign slot_grant_merge = access_merge[0] | access_merge[1];
    assign slot_write_start = access_write_slot[0] | access_write_slot[1];
  
-@@ -743,6 +795,8 @@
+@@ -747,6 +799,8 @@
    //--------------------------------------------------------------------------
  
    logic [1:0] sample_valid_q;
@@ -400,7 +400,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [1:0][8:0] sample_tag_q;
    logic [1:0][NUM_COLLECTORS-1:0][2:0] sample_collector_q;
    logic [1:0][SFU_ENTRIES-1:0] sample_sfu_q;
-@@ -773,6 +827,8 @@
+@@ -777,6 +831,8 @@
    end
  
    always_ff @(posedge clk) begin
@@ -409,7 +409,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      sample_tag_q <= access_tag;
      sample_collector_q <= access_collector;
      sample_sfu_q <= access_sfu;
-@@ -788,6 +844,7 @@
+@@ -792,6 +848,7 @@
    //--------------------------------------------------------------------------
  
    logic [1:0][LANES-1:0][WORD_BITS-1:0] bank_data;
@@ -417,7 +417,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [1:0] bank_ce_q;
-@@ -802,7 +859,7 @@
+@@ -806,7 +863,7 @@
          bank_we_q <= '0;
          write_slot_q <= '0;
        end else begin
@@ -426,7 +426,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
          bank_we_q <= access_write;
          write_slot_q <= access_write_slot;
        end
-@@ -830,6 +887,20 @@
+@@ -834,6 +891,20 @@
        end
      end
  
@@ -447,7 +447,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -859,12 +930,14 @@
+@@ -863,12 +934,14 @@
      ) u_bypass (
        .clk        (clk),
        .sample     (sample_valid_q[group]),
