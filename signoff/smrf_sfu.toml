@@ -37,6 +37,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL ties scan_out low"
 
+# The write pointer gives each beat's group, so the group field that a quadrant sends
+# with its operand beats is only compared with it by an assertion.
+[[allow]]
+what = "unread_input"
+names = ["q*_opd_ctrl[8]", "q*_opd_ctrl[9]"]
+reason = "group field of the operand ctrl (bits 9:8), checked against the FIFO's write pointer by an assertion only"
+
 # Port budgets at the partition pins, derived from the top's in Constraints, "Port budgets"
 [[timing.port]]
 name = ["q*_opd_valid", "q*_opd_ctrl*", "q*_opd_data*", "q*_res_credit"]
