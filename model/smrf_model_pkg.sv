@@ -181,7 +181,7 @@ package smrf_model_pkg;
       index = entry_index(quad, warp, register);
       first = base_count[index];
       last = base_count[index];
-      foreach (results[index][j]) begin
+      for (int j = 0; j < results[index].size(); j++) begin
         if (results[index][j].edge_time <= accept_edge - RAW_EDGES)
           first = base_count[index] + j + 1;
         if (results[index][j].edge_time <= accept_edge + WAR_EDGES)

@@ -17,7 +17,7 @@ BENCH_DESIGN = rtl/smrf_pkg.sv $(filter-out rtl/smrf_pkg.sv,$(sort $(wildcard rt
 endif
 BENCH_SOURCES = $(BENCH_DESIGN) $(BENCH_TB)
 BENCH_OBJ = $(BENCH_BUILD)/obj_$(BENCH_DUT)
-BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+BENCH_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--output-split 4000 --output-split-cfuncs 200 -CFLAGS -O1 --top-module smrf_tb -Itb \
 	-j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)
 

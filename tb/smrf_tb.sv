@@ -211,9 +211,12 @@ module smrf_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The ring clock starts on an odd picosecond, so at the 714 ps core period
+  // none of its edges meets a falling core edge, where the two engines would
+  // run in an order of the simulator's choosing.
   initial begin : clock_ring
     ring_clk = 1'b0;
-    #(1.3);
+    #(1.301);
     forever #(5.0) ring_clk = ~ring_clk;
   end
 
@@ -224,7 +227,9 @@ module smrf_tb;
       seed = 1;
     if (!$value$plusargs("backpressure=%d", backpressure))
       backpressure = 0;
+    trace_on = $test$plusargs("trace");
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    ring_rng_state = 64'h6A09_E667_F3BC_C909 ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     history = new();
     errors = 0;
     next_op_id = 1;

@@ -424,6 +424,8 @@
   function automatic void accept_op(int quad, longint edge_now);
     pending_op p;
     p = new(offered[quad], edge_now);
+    if (trace_on)
+      $display("TRACE edge %0d q%0d accepts op %0d unit %0d", edge_now, quad, offered[quad].id, offered[quad].unit);
     accepted_at[offered[quad].id] = edge_now;
     issue_count[quad]++;
     if (offered[quad].unit) begin
@@ -510,6 +512,12 @@
     bit found;
     bit even;
     int source;
+    logic [7:0] opcode;
+    int src0;
+    int src1;
+    int src2;
+    logic [2:0] src_en;
+    logic [31:0] mask;
     source = unit ? SOURCE_SFU : SOURCE_ALU;
     warp = range(0, gen_warps - 1);
     found = 0;
@@ -520,11 +528,19 @@
     end
     if (!found)
       return 0;
+    // one draw per statement, as the order of a call's arguments is the simulator's choice
+    opcode = unit ? 8'(rnd()) : random_alu_opcode();
+    src0 = random_source(even);
+    if (!unit) begin
+      src1 = random_source(even);
+      src2 = random_source(even);
+      src_en = chance(75) ? 3'b111 : 3'(rnd());
+    end
+    mask = random_mask(gen_full_mask_percent);
     if (unit)
-      op = make_op(1, 8'(rnd()), warp, dst, random_source(even), 0, 0, 3'b001, random_mask(gen_full_mask_percent));
+      op = make_op(1, opcode, warp, dst, src0, 0, 0, 3'b001, mask);
     else
-      op = make_op(0, random_alu_opcode(), warp, dst, random_source(even), random_source(even), random_source(even),
-                   chance(75) ? 3'b111 : 3'(rnd()), random_mask(gen_full_mask_percent));
+      op = make_op(0, opcode, warp, dst, src0, src1, src2, src_en, mask);
     if (gen_reuse)
       op.reuse = 3'(rnd());
     claim_write(source, entry_index(quad, warp, dst));
@@ -610,5 +626,5 @@
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $finish;
     end
-    ->engine_done;
+    engine_done = !engine_done;
   end

@@ -173,7 +173,7 @@
     ring_packet_t packet;
     ring_item item;
     ring_packet_t expected;
-    ring_out_ready = (ring_rst_n === 1'b1) && chance(ring_out_ready_percent);
+    ring_out_ready = (ring_rst_n === 1'b1) && ring_chance(ring_out_ready_percent);
     if (ring_rst_n !== 1'b1) begin
       if (edge_now - ring_reset_started_edge >= 2) begin
         ring_reset_acted = 1;
@@ -287,5 +287,5 @@
       ring_expect[0].lost = 1;
       void'(ring_expect.pop_front());
     end
-    ->ring_done;
+    ring_done = !ring_done;
   end

@@ -6,6 +6,13 @@
 
     // waiting helpers for the tests
 
+    // Test code resumes after the core engine, also when it waits for the ring,
+    // so that it runs in the same order in every simulator.
+    task wait_ring_edge();
+      @(ring_done);
+      @(engine_done);
+    endtask
+
     task wait_edges(int count);
       repeat (count) @(engine_done);
     endtask
@@ -113,7 +120,7 @@
       item = ring_make(1, ring_request(0, write, address, data));
       ring_send_queue.push_back(item);
       while (!item.done && !item.lost)
-        @(ring_done);
+        wait_ring_edge();
       status = item.status;
       value = item.data;
       lost = item.lost;
@@ -128,7 +135,7 @@
         ring_access(write, address, data, status, value, lost);
         if (!lost && status !== RING_NOT_AVAILABLE)
           return;
-        repeat (2) @(ring_done);
+        repeat (2) wait_ring_edge();
       end
       fail($sformatf("ring access to %h never answered done", address));
     endtask
@@ -149,11 +156,16 @@
       ring_send_queue.push_back(ring_make(!packet.response && packet.hops == 0, packet));
     endtask
 
-    function ring_packet_t random_ring_packet();
+    function ring_packet_t random_ring_packet(bit ring_side = 0);
       ring_packet_t packet;
-      packet = 48'(random_beat());
+      if (ring_side) begin
+        packet[47:32] = 16'(ring_rnd());
+        packet[31:0] = ring_rnd();
+      end else begin
+        packet = 48'(random_beat());
+      end
       if (packet.response == 1'b0 && packet.hops == 0)
-        packet.hops = 6'(range(1, 63));
+        packet.hops = 6'(ring_side ? ring_range(1, 63) : range(1, 63));
       return packet;
     endfunction
 
@@ -161,7 +173,7 @@
       int count;
       count = 0;
       while ((ring_send_queue.size() > 0 || ring_offering || ring_expect.size() > 0) && count < limit) begin
-        @(ring_done);
+        wait_ring_edge();
         count++;
       end
       if (count >= limit)
@@ -263,7 +275,7 @@
       ring_reset_assert_edge = ring_now_edge + 1;
       ring_reset_release_edge = ring_reset_assert_edge + cycles;
       while (ring_now_edge < ring_reset_release_edge)
-        @(ring_done);
+        wait_ring_edge();
     endtask
 
     // Minimum core reset: 64 clk cycles and at least four ring_clk cycles
@@ -283,12 +295,12 @@
 
     task ring_traffic();
       while (ring_traffic_on) begin
-        repeat (range(1, 6)) @(ring_done);
+        repeat (ring_range(1, 6)) @(ring_done);
         if (ring_send_queue.size() < 3) begin
-          if (chance(25))
-            ring_send_queue.push_back(ring_make(1, ring_request(0, 0, 6'(range(0, 9)), 32'd0)));
+          if (ring_chance(25))
+            ring_send_queue.push_back(ring_make(1, ring_request(0, 0, 6'(ring_range(0, 9)), 32'd0)));
           else
-            ring_pass(random_ring_packet());
+            ring_pass(random_ring_packet(1));
         end
       end
     endtask
@@ -321,7 +333,7 @@
         for (int q = 0; q < 4; q++) begin
           int alu_waiting;
           alu_waiting = 0;
-          foreach (sched_queue[q][i])
+          for (int i = 0; i < sched_queue[q].size(); i++)
             if (!sched_queue[q][i].unit)
               alu_waiting++;
           if (alu_waiting == 0)
@@ -381,7 +393,7 @@
       workload_on = 0;
       wait_edges(2);
       for (int q = 0; q < 4; q++)
-        foreach (sched_queue[q][i])
+        for (int i = 0; i < sched_queue[q].size(); i++)
           pending_writes[sched_queue[q][i].unit ? SOURCE_SFU : SOURCE_ALU]
                         [entry_index(q, sched_queue[q][i].warp, sched_queue[q][i].dst)]--;
       for (int q = 0; q < 4; q++)
@@ -627,12 +639,12 @@
         ring_send_queue.push_back(item);
         ring_pass(random_ring_packet());
         while (item.take_edge == 0 && !item.lost)
-          @(ring_done);
-        repeat (offset) @(ring_done);
+          wait_ring_edge();
+        repeat (offset) wait_ring_edge();
         ring_reset_assert_edge = ring_now_edge + 1;
         ring_reset_release_edge = ring_reset_assert_edge + 4;
         while (ring_now_edge < ring_reset_release_edge - 1)
-          @(ring_done);
+          wait_ring_edge();
         // offered in the first ring cycle after the reset
         ring_pass(random_ring_packet());
         ring_send_queue.push_back(ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0)));
@@ -699,8 +711,8 @@
         item = ring_make(1, ring_request(0, 1, ADDR_ISSUE0 + 6'd1, 32'(2000 + offset)));
         ring_send_queue.push_back(item);
         while (item.take_edge == 0 && !item.lost)
-          @(ring_done);
-        repeat (offset) @(ring_done);
+          wait_ring_edge();
+        repeat (offset) wait_ring_edge();
         ring_reset(4);
         ring_drain(100);
         ring_read(ADDR_ISSUE0 + 6'd1, value);
@@ -712,8 +724,8 @@
         item = ring_make(1, ring_request(0, 0, ADDR_SFU_ISSUE, 32'd0));
         ring_send_queue.push_back(item);
         while (item.take_edge == 0 && !item.lost)
-          @(ring_done);
-        repeat (offset) @(ring_done);
+          wait_ring_edge();
+        repeat (offset) wait_ring_edge();
         reset_assert_edge = now_edge + 1;
         reset_release_edge = reset_assert_edge + core_reset_minimum();
         ring_reset(4);
@@ -1068,7 +1080,7 @@
       a = alu_op(OP_FMA, 2, 1, 2, 4, 7, 3'b111, 32'hFFFF_FFFF);
       issue(1, a, edge_a);
       alu_latency = 4;
-      foreach (alu_returns[1][i])
+      for (int i = 0; i < alu_returns[1].size(); i++)
         alu_returns[1][i].due = edge_a + 1 + i;
       s = sfu_op(8'h77, 2, 3, 6, 32'hFFFF_FFFF);
       s.earliest = edge_a + 3;
@@ -1130,12 +1142,12 @@
       ring_reset_assert_edge = ring_now_edge + 1;
       ring_reset_release_edge = ring_reset_assert_edge + 4;
       while (ring_now_edge < ring_reset_release_edge - 1)
-        @(ring_done);
+        wait_ring_edge();
       item = ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0));
       ring_send_queue.push_back(item);
       ring_pass(random_ring_packet());
       while (!item.done && !item.lost)
-        @(ring_done);
+        wait_ring_edge();
       if (item.lost || item.status !== RING_DONE)
         fail("ring request offered right after ring_rst_n was not answered");
       ring_drain(100);
@@ -1303,7 +1315,7 @@
     task run(string name, int seed, bit backpressure);
       wait_until_edge(110);
       while (ring_now_edge < 8)
-        @(ring_done);
+        wait_ring_edge();
       case (name)
         "workload": test_workload();
         "random": test_random(seed, backpressure);

@@ -77,18 +77,38 @@
   string case_name;
   string test_name;
 
-  // random numbers, repeatable in every simulator
+  // Random numbers, repeatable in every simulator. The ring side draws from a
+  // stream of its own, because the ring engine can run in the same time step
+  // as the core engine, in an order that the simulator chooses.
   longint unsigned rng_state;
+  longint unsigned ring_rng_state;
+
+  function automatic longint unsigned xorshift(longint unsigned state);
+    state = state ^ (state >> 12);
+    state = state ^ (state << 25);
+    return state ^ (state >> 27);
+  endfunction
 
   function automatic int unsigned rnd();
-    rng_state = rng_state ^ (rng_state >> 12);
-    rng_state = rng_state ^ (rng_state << 25);
-    rng_state = rng_state ^ (rng_state >> 27);
+    rng_state = xorshift(rng_state);
     return 32'((rng_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function automatic int unsigned ring_rnd();
+    ring_rng_state = xorshift(ring_rng_state);
+    return 32'((ring_rng_state * 64'h2545_F491_4F6C_DD1D) >> 32);
   endfunction
 
   function automatic int range(int low, int high);
     return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic int ring_range(int low, int high);
+    return low + int'(ring_rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit ring_chance(int percent);
+    return int'(ring_rnd() % 100) < percent;
   endfunction
 
   function automatic bit chance(int percent);
@@ -124,6 +144,7 @@
   endfunction
 
   // error reporting
+  bit trace_on;
   longint now_edge;
   longint ring_now_edge;
 
@@ -248,5 +269,8 @@
   longint sfu_accepts;
   longint last_write_edge;
 
-  event engine_done;
-  event ring_done;
+  // Each engine toggles its bit at the end of its pass. These are bits and not
+  // events because Verilator resumes an @ on an event at once when the event
+  // fired at any earlier time and the process waited on something else since.
+  bit engine_done;
+  bit ring_done;
