@@ -831,6 +831,30 @@
       idle(32);
       expect_status(5'h00);
 
+      // An ALU op, an SFU op and a load offered in each cycle around the
+      // closing of their partition's root. The bounds on the op and its
+      // operand values are checked as in any run.
+      for (int delay = 0; delay < 12; delay++) begin
+        idle(delay);
+        issue(1, alu_op(OP_ADD, 0, 16 + delay % 4, 3, 4, 5, 3'b111, 32'hFFFF_FFFF), accepted);
+        issue(1, alu_op(OP_SUB, 0, 28 + delay % 4, 6, 7, 8, 3'b111, 32'hFFFF_FFFF), accepted);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        idle(delay);
+        issue(2, sfu_op(8'h40, 0, 20 + delay % 4, 9, 32'hFFFF_FFFF), accepted);
+      end
+      for (int delay = 0; delay < 12; delay++) begin
+        idle(delay);
+        load_register(3, 0, 24 + delay % 4, 32'hFFFF_FFFF, random_register());
+      end
+      idle(8);
+      for (int r = 0; r < 4; r++) begin
+        expect_register(1, 0, 16 + r, newest_value(1, 0, 16 + r), "ALU result after a root closed");
+        expect_register(2, 0, 20 + r, newest_value(2, 0, 20 + r), "SFU result after a root closed");
+        expect_register(3, 0, 24 + r, newest_value(3, 0, 24 + r), "load after a root closed");
+        expect_register(1, 0, 28 + r, newest_value(1, 0, 28 + r), "second ALU result after a root closed");
+      end
+
       // an op, a load and an SFU result, each to a closed partition
       issue(1, alu_op(OP_ADD, 0, 2, 3, 4, 5, 3'b111, 32'hFFFF_FFFF), accepted);
       idle(32);
