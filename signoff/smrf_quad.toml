@@ -37,6 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL ties scan_out low"
 
+# The base revision ignores the reuse bit, whose encoding the scheduler has not settled.
+[[allow]]
+what = "unread_input"
+names = ["op_reuse"]
+reason = "the base revision ignores the operand reuse bits; the final revision's reuse latch reads them"
+
 # Port budgets at the partition pins, derived from the top's in Constraints, "Port budgets"
 [[timing.port]]
 name = ["op_valid", "op_unit", "op_opcode*", "op_warp*", "op_dst*", "op_src*", "op_reuse*", "op_mask*"]
