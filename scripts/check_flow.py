@@ -69,7 +69,7 @@ def main():
     try:
         facts, details = read_facts(args.facts)
         keys = pending_keys(args.pending)
-        needed = ["instances", "unmatched", "constraints_clean", "macros_illegal", "supply_unconnected",
+        needed = ["instances", "unmatched", "clocks_clean", "unconstrained", "macros_illegal", "supply_unconnected",
                   "nets_routed", "nets_unrouted", "setup_ws_ps", "hold_ws_ps"]
         absent = [name for name in needed if name not in facts]
         if absent:
@@ -79,8 +79,11 @@ def main():
         if int(facts["unmatched"]):
             misses.append("%s constraint patterns match nothing: %s"
                           % (facts["unmatched"], "; ".join(details.get("unmatched", [])[:5])))
-        if facts["constraints_clean"] != "1":
-            misses.append("unconstrained endpoints or unclocked registers (%s.setup)" % args.facts)
+        if facts["clocks_clean"] != "1":
+            misses.append("registers without a clock (%s.clocks)" % args.facts)
+        if int(facts["unconstrained"]):
+            misses.append("%s unconstrained endpoints, e.g. %s"
+                          % (facts["unconstrained"], " ".join(details.get("unconstrained", [])[:3])))
         if int(facts["macros_illegal"]):
             misses.append("%s illegal macros: %s" % (facts["macros_illegal"], "; ".join(details.get("macro", [])[:5])))
         if int(facts["supply_unconnected"]):

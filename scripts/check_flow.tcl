@@ -78,9 +78,20 @@ foreach query [lsort -unique $unmatched] {
     detail unmatched $query
 }
 
-# unconstrained endpoints and unclocked registers
-set report $::env(FLOW_FACTS).setup
-fact constraints_clean [check_setup -verbose -unconstrained_endpoints -no_clock > $report]
+# Unclocked registers, and endpoints (register and memory inputs, outputs) that no constraint
+# times. An input that reaches no cell is no endpoint, so an unread port does not count.
+fact clocks_clean [check_setup -verbose -no_clock > $::env(FLOW_FACTS).clocks]
+set unconstrained 0
+foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack eq "inf"} {
+        incr unconstrained
+        if {$unconstrained <= 20} {
+            detail unconstrained [get_full_name $pin]
+        }
+    }
+}
+fact unconstrained $unconstrained
 
 # macros and partitions: placed, inside the die, on the grid, apart, R0 or MY
 set die [$block getDieArea]
