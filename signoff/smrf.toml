@@ -3,6 +3,7 @@
 include = "signoff/smrf.limits.toml"
 name = "smrf-$variant"
 design = "design.json"
+patience = 2                        # the partitions' memories and the top's wide buses make long runs
 
 [vars]
 variant = "base"
@@ -19,12 +20,14 @@ name = "smrf_quad"
 lef = "build/$variant/abstract/smrf_quad.lef"
 gds = "build/$variant/smrf_quad/final.gds"
 lib = { slow = "build/$variant/abstract/smrf_quad_slow.lib", typical = "build/$variant/abstract/smrf_quad_typical.lib", fast = "build/$variant/abstract/smrf_quad_fast.lib" }
+report = "build/signoff-runs/smrf_quad-$variant/report.json"
 
 [[macro]]
 name = "smrf_sfu"
 lef = "build/$variant/abstract/smrf_sfu.lef"
 gds = "build/$variant/smrf_sfu/final.gds"
 lib = { slow = "build/$variant/abstract/smrf_sfu_slow.lib", typical = "build/$variant/abstract/smrf_sfu_typical.lib", fast = "build/$variant/abstract/smrf_sfu_fast.lib" }
+report = "build/signoff-runs/smrf_sfu-$variant/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

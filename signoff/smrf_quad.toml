@@ -2,6 +2,7 @@
 include = "signoff/smrf_quad.limits.toml"
 name = "smrf_quad-$variant"
 design = "designs/smrf_quad.json"
+patience = 2                        # some 130,000 placed cells, beyond the size the default time-outs suit
 
 [vars]
 variant = "base"
