@@ -117,6 +117,16 @@ package smrf_model_pkg;
       results[index].push_back(entry);
     endfunction
 
+    // threads whose value the specification leaves open between two results
+    function void add_unknown(int quad, int warp, int register, longint edge_time, logic [31:0] mask);
+      result_t entry;
+      entry.edge_time = edge_time;
+      entry.mask = mask;
+      entry.data = '0;
+      entry.known = '0;
+      results[entry_index(quad, warp, register)].push_back(entry);
+    endfunction
+
     // Writes in progress at a core reset may be lost, so the threads of
     // results that landed after edge_time become unknown.
     function void forget_after(longint edge_time);

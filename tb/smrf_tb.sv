@@ -285,6 +285,7 @@ module smrf_tb;
     for (int i = 0; i < NUM_ENTRIES; i++) begin
       last_landing[i] = -100;
       last_landing_source[i] = 0;
+      last_landing_mask[i] = '0;
       for (int s = 0; s < 3; s++)
         pending_writes[s][i] = 0;
     end

@@ -20,11 +20,18 @@
     int index;
     index = entry_index(quad, warp, register);
     history.add_result(quad, warp, register, edge_now, mask, data);
+
+    // Results of two sources fewer than four cycles apart take effect in
+    // either order, so the threads that both write are left unjudged.
+    if (last_landing_source[index] != source && edge_now - last_landing[index] < 4 &&
+        (mask & last_landing_mask[index]) != '0)
+      history.add_unknown(quad, warp, register, edge_now, mask & last_landing_mask[index]);
     history.fold_before(index, fold_limit);
     if (pending_writes[source][index] > 0)
       pending_writes[source][index]--;
     last_landing[index] = edge_now;
     last_landing_source[index] = source;
+    last_landing_mask[index] = mask;
     last_write_edge = edge_now;
   endfunction
 

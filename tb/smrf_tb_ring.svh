@@ -10,6 +10,7 @@
     longint issue_low [4];
     longint sfu_low;
     bit forward_checked;
+    bit delayed;
     bit done;
     bit lost;
     logic [1:0] status;
@@ -192,8 +193,11 @@
       fail("ring_out dropped or changed before it was taken");
     ring_out_offered_last = ring_out_valid === 1'b1 && !ring_out_ready;
     ring_out_last = ring_out_data;
-    if (ring_out_valid === 1'b1 && !ring_out_ready)
+    if (ring_out_valid === 1'b1 && !ring_out_ready) begin
       ring_backpressure_since_take = 1;
+      foreach (ring_expect[i])
+        ring_expect[i].delayed = 1;
+    end
     if (!(ring_out_valid === 1'b1 && ring_out_ready))
       return;
     packet = ring_out_data;
@@ -204,6 +208,9 @@
     item = ring_expect.pop_front();
     expected = item.sent;
     if (item.local_access) begin
+      if (!item.delayed && edge_now - item.take_edge > 8)
+        fail($sformatf("local response to %h left %0d ring cycles after its request", item.sent,
+                       edge_now - item.take_edge));
       if (packet.response !== 1'b1)
         fail($sformatf("ring answer %h to local request %h is not a response", packet, item.sent));
       else

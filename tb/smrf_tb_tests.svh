@@ -99,6 +99,7 @@
       item.local_access = local_access;
       item.done = 0;
       item.lost = 0;
+      item.delayed = 0;
       return item;
     endfunction
 
@@ -246,11 +247,19 @@
       return result;
     endfunction
 
+    // Threads that were never written with known data are not judged.
     task expect_register(int quad, int warp, int register, reg_value_t expected, string what);
       reg_value_t value;
+      reg_value_t newest;
+      logic [31:0] known;
       read_register(quad, warp, register, value);
-      if (value !== expected)
-        fail($sformatf("%s: q%0d w%0d r%0d reads %h, expected %h", what, quad, warp, register, value, expected));
+      history.newest(quad, warp, register, newest, known);
+      for (int t = 0; t < 32; t++)
+        if (known[t] && value[32*t +: 32] !== expected[32*t +: 32]) begin
+          fail($sformatf("%s: q%0d w%0d r%0d reads %h, expected %h (threads known %h)", what, quad, warp, register,
+                         value, expected, known));
+          break;
+        end
     endtask
 
     task load_and_wait(int quad, int warp, int register, logic [31:0] mask, reg_value_t data);
@@ -504,6 +513,10 @@
         expect_register(3, 0, 12, newest_value(3, 0, 12), "partial writes from three sources");
       end
 
+      // an ALU result and a load for one register, fewer than four cycles apart
+      for (int offset = -3; offset <= 3; offset++)
+        same_register_pair(offset);
+
       // disabled sources read as zero
       for (int en = 0; en < 8; en++) begin
         op = alu_op(OP_FMA, 0, 20, 21, 22, 23, 3'(en), 32'hFFFF_FFFF);
@@ -519,6 +532,56 @@
       gen_full_mask_percent = 20;
       traffic(1200);
       finish_run();
+    endtask
+
+    // The load's last beat arrives offset edges after the ALU result's. Each
+    // thread must end as one of the two values where both masks hold it.
+    task same_register_pair(int offset);
+      op_t writer;
+      word_t word;
+      longint accepted;
+      longint start;
+      int register;
+      logic [31:0] alu_mask;
+      reg_value_t old_value;
+      reg_value_t alu_value;
+      reg_value_t value;
+      register = 19 + offset;
+      alu_mask = 32'hFFFF_00FF;
+      old_value = newest_value(1, 0, register);
+      alu_latency = 60;
+      writer = alu_op(OP_XOR, 0, register, 1, 2, 0, 3'b011, alu_mask);
+      issue(1, writer, accepted);
+      wait_finished(writer.id);
+      alu_latency = 3;
+      start = now_edge + 10;
+      for (int i = 0; i < alu_returns[1].size(); i++)
+        alu_returns[1][i].due = start + i;
+      word.quad = 1;
+      word.warp = 0;
+      word.dst = register[4:0];
+      word.mask = 32'h00FF_FFF0;
+      word.data = random_register();
+      word.ready_edge = start + offset;
+      word.tracked = 1;
+      claim_write(SOURCE_LOAD, entry_index(1, 0, register));
+      load_queue[1].push_back(word);
+      drain_core(200);
+      alu_value = finished[writer.id].result_data;
+      read_register(1, 0, register, value);
+      for (int t = 0; t < 32; t++) begin
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] got;
+        a = alu_value[32*t +: 32];
+        b = word.data[32*t +: 32];
+        got = value[32*t +: 32];
+        if (alu_mask[t] && word.mask[t] ? got !== a && got !== b :
+            alu_mask[t] ? got !== a : word.mask[t] ? got !== b : got !== old_value[32*t +: 32])
+          fail($sformatf("r%0d thread %0d after an ALU result and a load %0d edges apart reads %h", register, t,
+                         offset, got));
+      end
+      load_and_wait(1, 0, register, 32'hFFFF_FFFF, random_register());
     endtask
 
     // core reset in mid-traffic
@@ -731,6 +794,22 @@
         ring_reset(4);
         wait_until_edge(reset_release_edge + 20);
         ring_drain(100);
+      end
+
+      // a core reset far longer than the handshake, from each ring cycle of a local write
+      for (int offset = 0; offset < 4; offset++) begin
+        item = ring_make(1, ring_request(0, 1, ADDR_ISSUE0 + 6'd3, 32'(3000 + offset)));
+        ring_send_queue.push_back(item);
+        while (item.take_edge == 0 && !item.lost)
+          wait_ring_edge();
+        note_uncertain_write(item.sent);
+        repeat (offset) wait_ring_edge();
+        core_reset(400);
+        ring_drain(100);
+        wait_edges(20);
+        ring_read(ADDR_ISSUE0 + 6'd3, value);
+        issue_uncertain[3] = 0;
+        issue_count[3] = value;
       end
       gen_enable = 1;
       wait_edges(200);
@@ -972,7 +1051,33 @@
       gen_three_even_percent = 100;
       gen_full_mask_percent = 80;
       traffic(800);
+
+      // Bursts of partly masked SFU results and loads into quadrant 0 while
+      // its even banks are busy with reads and partly masked ALU words, so
+      // that every staging unit fills.
+      gen_full_mask_percent = 0;
+      fork
+        traffic(500);
+        begin
+          op_t op;
+          wait_edges(100);
+          sfu_rsp_hold = 1;
+          for (int i = 0; i < 8; i++) begin
+            op = sfu_op(8'h21 + 8'(i), 2, 2 * i, 1, 32'hF0F0_FF00);
+            claim_write(SOURCE_SFU, entry_index(0, 2, 2 * i));
+            push_op(0, op);
+          end
+          wait_edges(80);
+          for (int i = 0; i < 12; i++)
+            load_register(0, 1, 2 * i, 32'h00FF_FF00, random_register());
+          sfu_rsp_hold = 0;
+        end
+      join
       finish_run();
+      for (int i = 0; i < 12; i++)
+        expect_register(0, 1, 2 * i, newest_value(0, 1, 2 * i), "load of a burst into a busy quadrant");
+      for (int i = 0; i < 8; i++)
+        expect_register(0, 2, 2 * i, newest_value(0, 2, 2 * i), "SFU result of a burst into a busy quadrant");
     endtask
 
     // findings of the design review

@@ -232,6 +232,7 @@
   int pending_writes [3][NUM_ENTRIES];
   longint last_landing [NUM_ENTRIES];
   int last_landing_source [NUM_ENTRIES];
+  logic [31:0] last_landing_mask [NUM_ENTRIES];
 
   // ring-visible counters and control, as the bench sees them
   longint issue_count [4];
