@@ -181,81 +181,6 @@ diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
      end
    end
  
-diff -ruN a/rtl/sfu_request_sender.sv b/rtl/sfu_request_sender.sv
---- a/rtl/sfu_request_sender.sv
-+++ b/rtl/sfu_request_sender.sv
-@@ -122,27 +122,13 @@
-   assign arrive_slot = slot_count - 2'(leave);
-   assign arrive_data = read_data[flight_ctrl[28:27]];
- 
--  // Every entry's control is reset, since a leaving head takes the next entry's whether it is valid or not,
--  // and sfu_req_ctrl must never be unknown after reset.
--  always_ff @(posedge clk) begin
--    if (!rst_n) begin
--      slot_ctrl <= '0;
--    end else begin
--      for (int i = 0; i < SLOTS; i++) begin
--        if (flight_valid && (arrive_slot == 2'(i))) begin
--          slot_ctrl[i] <= flight_ctrl;
--        end else if (leave && (i < SLOTS - 1)) begin
--          slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
--        end
--      end
--    end
--  end
--
-   always_ff @(posedge clk) begin
-     for (int i = 0; i < SLOTS; i++) begin
-       if (flight_valid && (arrive_slot == 2'(i))) begin
-+        slot_ctrl[i] <= flight_ctrl;
-         slot_data[i] <= arrive_data;
-       end else if (leave && (i < SLOTS - 1)) begin
-+        slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
-         slot_data[i] <= slot_data[(i + 1) % SLOTS];
-       end
-     end
-@@ -162,8 +148,10 @@
-     end
-   end
- 
-+  // The control field is gated with the valid bit rather than reset, which keeps rst_n and a reset gate
-+  // off the buffer's shift path behind sfu_req_ready.
-   assign sfu_req_valid = slot_valid[0];
--  assign sfu_req_ctrl = slot_ctrl[0];
-+  assign sfu_req_ctrl = slot_valid[0] ? slot_ctrl[0] : '0;
-   assign sfu_req_data = slot_data[0];
- 
-   assign holding = sending || flight_valid || (|slot_valid);
-diff -ruN a/rtl/sfu_result_return.sv b/rtl/sfu_result_return.sv
---- a/rtl/sfu_result_return.sv
-+++ b/rtl/sfu_result_return.sv
-@@ -43,17 +43,12 @@
-   logic [TAG_BITS-3:0] beat_tag;
-   logic [BEAT_BITS-1:0] beat_data;
- 
--  // The wake ports have register copies of their own, so that their output delay carries no internal load.
--  logic [3:0] wake_q;
--
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       beat_for_quadrant <= '0;
--      wake_q <= '0;
-     end else begin
-       for (int q = 0; q < 4; q++) begin
-         beat_for_quadrant[q] <= accept && (tag_quadrant == 2'(q));
--        wake_q[q] <= accept && (tag_quadrant == 2'(q));
-       end
-     end
-   end
-@@ -66,7 +61,7 @@
-   end
- 
-   // The wake leaves one cycle ahead of the link register so that the quadrant's root opens in time.
--  assign res_wake = wake_q;
-+  assign res_wake = beat_for_quadrant;
- 
-   // link registers
-   always_ff @(posedge clk) begin
 diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
 --- a/rtl/smrf_quad.sv
 +++ b/rtl/smrf_quad.sv
@@ -338,31 +263,35 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .grant          (sfu_grant_any),
      .capture        (sfu_capture),
      .capture_data   (capture_bus),
-@@ -739,6 +745,52 @@
+@@ -739,6 +745,56 @@
      end
    end
  
 +  // reuse latch: a granted read marked for reuse of the row last read in its group, with no write to
-+  // that row since, takes the latch's word and leaves the bank idle
++  // that row since, takes the latch's word and leaves the bank idle. Every requester's row is compared
++  // with the latch's row beside the arbiter, so the grant only selects among the results.
 +  logic [1:0] last_read_valid_q;
 +  logic [1:0][ROW_BITS-1:0] last_read_row_q;
 +  logic [1:0] access_reuse;
++  logic [1:0] write_hits_latch;
++  logic [1:0][NUM_COLLECTORS-1:0] collector_hit;
++  logic [1:0][SFU_ENTRIES-1:0] sfu_hit;
++  logic [1:0][WB_SLOTS-1:0] slot_hit;
 +
 +  always_comb begin
 +    for (int group = 0; group < 2; group++) begin
-+      access_reuse[group] = 1'b0;
 +      for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
-+        if (collector_grant[group][unit] && collector_reuse[unit][group]) begin
-+          access_reuse[group] = 1'b1;
-+        end
++        collector_hit[group][unit] = collector_reuse[unit][group] && last_read_row_q[group] == collector_tag[unit][group][8:1];
 +      end
 +      for (int entry = 0; entry < SFU_ENTRIES; entry++) begin
-+        if (sfu_grant[group][entry] && sfu_reuse[entry]) begin
-+          access_reuse[group] = 1'b1;
-+        end
++        sfu_hit[group][entry] = sfu_reuse[entry] && last_read_row_q[group] == sfu_tag[entry][8:1];
 +      end
-+      access_reuse[group] = access_reuse[group] && last_read_valid_q[group]
-+                         && last_read_row_q[group] == access_tag[group][8:1];
++      for (int slot = 0; slot < WB_SLOTS; slot++) begin
++        slot_hit[group][slot] = last_read_row_q[group] == slot_tag[slot][8:1];
++      end
++      access_reuse[group] = last_read_valid_q[group]
++                         && ((collector_grant[group] & collector_hit[group]) != '0 || (sfu_grant[group] & sfu_hit[group]) != '0);
++      write_hits_latch[group] = access_write[group] && (wb_grant[group] & slot_hit[group]) != '0;
 +    end
 +  end
 +
@@ -373,7 +302,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
 +      for (int group = 0; group < 2; group++) begin
 +        if (access[group] && !access_write[group] && !access_reuse[group]) begin
 +          last_read_valid_q[group] <= 1'b1;
-+        end else if (access_write[group] && last_read_row_q[group] == access_tag[group][8:1]) begin
++        end else if (write_hits_latch[group]) begin
 +          last_read_valid_q[group] <= 1'b0;
 +        end
 +      end
@@ -391,7 +320,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    assign slot_grant_merge = access_merge[0] | access_merge[1];
    assign slot_write_start = access_write_slot[0] | access_write_slot[1];
  
-@@ -747,6 +799,8 @@
+@@ -747,6 +803,8 @@
    //--------------------------------------------------------------------------
  
    logic [1:0] sample_valid_q;
@@ -400,7 +329,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [1:0][8:0] sample_tag_q;
    logic [1:0][NUM_COLLECTORS-1:0][2:0] sample_collector_q;
    logic [1:0][SFU_ENTRIES-1:0] sample_sfu_q;
-@@ -777,6 +831,8 @@
+@@ -777,6 +835,8 @@
    end
  
    always_ff @(posedge clk) begin
@@ -409,7 +338,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      sample_tag_q <= access_tag;
      sample_collector_q <= access_collector;
      sample_sfu_q <= access_sfu;
-@@ -792,6 +848,7 @@
+@@ -792,6 +852,7 @@
    //--------------------------------------------------------------------------
  
    logic [1:0][LANES-1:0][WORD_BITS-1:0] bank_data;
@@ -417,7 +346,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [1:0] bank_ce_q;
-@@ -806,7 +863,7 @@
+@@ -806,7 +867,7 @@
          bank_we_q <= '0;
          write_slot_q <= '0;
        end else begin
@@ -426,7 +355,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
          bank_we_q <= access_write;
          write_slot_q <= access_write_slot;
        end
-@@ -834,6 +891,20 @@
+@@ -834,6 +895,20 @@
        end
      end
  
@@ -447,7 +376,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -863,12 +934,14 @@
+@@ -863,12 +938,14 @@
      ) u_bypass (
        .clk        (clk),
        .sample     (sample_valid_q[group]),
