@@ -212,3 +212,75 @@ means that the run does not reach the stage that gives the figure.
      - 0
      - \-
      - Placement of every level
+   * - synth-quad
+     - ``smrf_quad``
+     - base, fc22e22
+     - synthesis
+     - 81,012
+     - 34,489
+     - -102
+     - -15,134
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-sfu
+     - ``smrf_sfu``
+     - base, fc22e22
+     - synthesis
+     - 20,681
+     - 6,787
+     - -69
+     - -20,740
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - base, 1622b9d
+     - synthesis
+     - 81,358
+     - 34,602
+     - -36
+     - -2,667
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-sfu
+     - ``smrf_sfu``
+     - base, 1622b9d
+     - synthesis
+     - 21,571
+     - 6,914
+     - -152
+     - -60,942
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-top
+     - ``smrf``
+     - base, 1622b9d
+     - synthesis
+     - 4,863
+     - 744
+     - -43
+     - -308
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - final, ec5f568
+     - synthesis
+     - 84,023
+     - 35,467
+     - -91
+     - -7,024
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement

@@ -1,0 +1,195 @@
+RTL timing before the next placement
+====================================
+
+Placement of the base revision at 6b257f1 (run G in "Placement of every level")
+left WNS -232 ps in the quadrant, -182 ps in the SFU column and -606 ps at the
+top, against -36 ps or better that we want from placement. The quadrant's and
+the SFU column's worst paths were in the RTL, so we restructured them. Every
+change keeps the latency contracts of the interface specification (first thread
+group at the ALU port within 7 cycles, a result readable by an op accepted 3
+cycles after its last group, 8 cycles for a staged word) and the behaviour at
+the ports.
+
+We measured each change with ``make BUILD=build/rtl synth-quad`` (and
+``synth-sfu``, ``synth-top``) on the project's synthesis script, and proved every
+netlist equal to its RTL with ``make eq-quad`` and ``make eq-sfu``. We did not
+place any of these netlists, so the placement figures for them are still open.
+
+Causes and fixes
+----------------
+
+Staging to op_ready. In run G the quadrant's worst path ran from a staged word's
+thread mask to the registered op_ready through 20 cells, four of them full
+adders, with 794 ps of logic::
+
+    base   -217.7  u_stage_alu.mask_q[45] -> u_op_input.port_ready_q
+
+The adders counted the bank accesses that staged words still owe. Each word owes
+one or two, so e30a80f replaces the sum with threshold terms (three words owe
+any, or two do and one of them owes two). The same commit counts staged ALU
+words the same way. In 1622b9d the lanes' bank write select reads a copy of each
+mask of its own. Each mask bit there gated 64 data bits in its lane's channel,
+and that load pulled the mask flops away from the admission logic. In the
+synthesized quadrant the worst path from a mask to the ready register went from
+-29.4 ps to +72.9 ps (``report_checks -from u_stage_*mask_q*/CLK -to
+u_op_input.*ready_q*/D`` on both netlists).
+
+Tag compares. The final revision's worst path compared staging tags::
+
+    final  -231.9  u_stage_load.tag_q[15] -> u_stage_load.covered_q[1]
+
+e30a80f registers every tag match (completing word against completing word,
+against staged words, and staged words against each other) from the tags' next
+values, so the completion logic starts from flops instead of 9-bit compares. The
+collectors and the SFU sender also load a copy of each source's group bit for
+their 1,024-bit operand selects, which had hung 40 and 162 loads on one bit of
+``src_q``. From a tag to ``covered_q`` the synthesized slack went from -44.4 ps
+to +39.0 ps.
+
+Capture enables. 20eb9ee loads the read-return registers already qualified by
+the sample's valid bit, and gives each staged word's merge select its own copy
+of the merge-pending flag and group bit. Before it, one signal behind
+``return_valid_q`` drove 307 loads in the middle of the staging control.
+
+SFU column. The sender read each quadrant's header FIFO through a 16-entry
+select at the far end of the column::
+
+    -146.2  g_quad[1].u_control.read_pointer[4] -> u_sender.flight_ctrl[7]
+    -171.8  sfu_rsp_tag[19] (input) -> u_return.sfu_rsp_ready
+
+cab17cd keeps each FIFO's head entry in registers beside the FIFO, loaded from the
+following entry when an op's last beat is read, with a header field that is
+written at the same edge going straight in. An assertion holds the registers to
+the FIFO entry whenever an op waits. 5522fc3 works out, for each quadrant, whether
+its result credits run out both when the incoming tag takes a slot and when it
+does not, so the tag only selects between two ready terms. 7e2f966 does the same
+for ``mem_ld_ready`` at the top. From a read pointer to ``flight_ctrl`` the slack
+went from -48.8 ps to +224.8 ps, and from the tag to ``sfu_rsp_ready`` from +7.3
+ps to +70.2 ps.
+
+Results
+-------
+
+Each row is the synthesis of every level at that commit, from a clean export of
+its ``rtl/`` (``build/rtl/series``). Slacks are with ideal clocks and wires by
+fan-out, before any repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - quadrant cells
+     - quadrant WNS / TNS (ps)
+     - SFU cells
+     - SFU WNS / TNS (ps)
+     - top WNS / TNS (ps)
+   * - fc22e22
+     - before this work
+     - 81,012
+     - -102.4 / -15,134
+     - 20,681
+     - -68.7 / -20,740
+     - -61.8 / -286
+   * - e30a80f
+     - thresholds, registered tag matches, group bit copies
+     - 79,663
+     - -70.7 / -5,440
+     - 20,681
+     - -68.7 / -20,740
+     - -61.8 / -286
+   * - 5522fc3
+     - SFU result ready from two precomputed terms
+     - 79,663
+     - -70.7 / -5,440
+     - 19,728
+     - -86.0 / -30,196
+     - -61.8 / -286
+   * - 10cd97c
+     - control outputs reset
+     - 79,987
+     - -98.4 / -5,743
+     - 20,792
+     - -99.1 / -35,840
+     - -64.6 / -279
+   * - 05e927e
+     - clock roots held open by op_valid and enable changes
+     - 79,987
+     - -98.4 / -5,743
+     - 20,792
+     - -99.1 / -35,840
+     - -39.9 / -498
+   * - 20eb9ee
+     - qualified return registers, merge select copies
+     - 79,597
+     - -59.4 / -4,211
+     - 20,792
+     - -99.1 / -35,840
+     - -39.9 / -498
+   * - cab17cd
+     - SFU head registers, wake port registers
+     - 79,597
+     - -59.4 / -4,211
+     - 21,571
+     - -151.7 / -60,942
+     - -39.9 / -498
+   * - 7e2f966
+     - load ready from two precomputed terms
+     - 79,597
+     - -59.4 / -4,211
+     - 21,571
+     - -151.7 / -60,942
+     - -42.8 / -308
+   * - 1622b9d
+     - lanes' own mask copies
+     - 81,358
+     - -36.0 / -2,667
+     - 21,571
+     - -151.7 / -60,942
+     - -42.8 / -308
+
+The final revision at ec5f568 (the patch on 1622b9d) synthesizes to 84,023
+quadrant cells with WNS -91.2 ps and TNS -7,024 ps. Its worst endpoints are the
+op_ready registers and the ALU control fields behind ``rst_n``, whose fan-out
+synthesis leaves unbuffered, then the staging and the latch row register.
+ec5f568 also moves the latch-hit compare beside the arbiter, so a grant only
+selects a result. Both partitions of the final revision are proved equal to the
+patched RTL.
+
+What the figures do and do not say
+----------------------------------
+
+The SFU column's synthesized WNS got worse while its logic got shallower. Its
+worst path now runs from the ``sfu_req_ready`` input to the 855 flops of the
+south buffer, logic that no commit here touched, and the figure moves with how
+synthesis maps that fan-out, which it leaves to layout::
+
+    -151.7  sfu_req_ready -> u_sender.slot_valid[0], AND2x4 driving 172 loads (225 ps)
+
+The same logic gave -68.7 ps at fc22e22. The layout estimate that synthesis
+writes beside the netlist (``estimate.txt``, with the buffers that it leaves to
+layout) puts this path at +39 ps at cab17cd. The estimate does not follow the
+floorplan, though. It put the quadrant's worst register path at -6.8 ps at
+fc22e22, where placement gave -232 ps, so we used it only to see where output
+budgets stand.
+
+We tried two more changes and took them back. A ring buffer in the SFU sender,
+with ``sfu_req_ready`` moving only a read pointer, put a three-way select between
+the buffer and the ``sfu_req_data`` port. The estimate then gave -131 ps on that
+output, because the SFU partition's output budgets leave 70 to 110 ps after the
+clock edge at the registers. A registered copy of each staged word's complete state gave -46.4 ps
+and TNS -4,391 ps against -36.0 ps and -2,667 ps without it.
+
+Still open
+----------
+
+* Placement of the committed RTL at every level, which is the measure that
+  counts. None of the figures here comes from a placed netlist.
+* Output budgets. The estimate puts ``op_ready`` and ``active`` of the quadrant
+  at -14 to -16 ps (1622b9d) and ``sfu_req_ctrl`` at -17 ps (cab17cd), each straight from a
+  register to its port, so only the budgets or the clock insertion can move them.
+* The top's worst paths of run G start at ``test_mode`` and ``scan_en`` (a
+  matter for the constraints), or run from the far quadrant and the die centre to
+  partition pins (``u_quad3/op_ready``, ``u_reset.quad_reset_q[3]``), which the
+  RTL cannot shorten without adding a cycle to the readies' fall in reset, and
+  the interface specification fixes that at two edges.
