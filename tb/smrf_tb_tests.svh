@@ -1070,11 +1070,15 @@
           wait_edges(80);
           for (int i = 0; i < 12; i++)
             load_register(0, 1, 2 * i, 32'h00FF_FF00, random_register());
+
+          // whole registers that a newer load of the same register replaces while they wait
+          for (int i = 0; i < 3; i++)
+            load_register(0, 1, 24, 32'hFFFF_FFFF, random_register());
           sfu_rsp_hold = 0;
         end
       join
       finish_run();
-      for (int i = 0; i < 12; i++)
+      for (int i = 0; i < 13; i++)
         expect_register(0, 1, 2 * i, newest_value(0, 1, 2 * i), "load of a burst into a busy quadrant");
       for (int i = 0; i < 8; i++)
         expect_register(0, 2, 2 * i, newest_value(0, 2, 2 * i), "SFU result of a burst into a busy quadrant");
