@@ -8,4 +8,4 @@ bench-poppy:
 		-- $(BENCH_RUNS)
 
 # Mutants and their short runs go through Poppy, which compiles the design in under a second.
-MUTANT_SIM = $(BENCH_POPPY)
+MUTANT_SIM = poppy sim --top smrf_tb -I tb --timescale 1ns/1ps --threads 1 --build-threads 1
