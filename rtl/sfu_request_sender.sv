@@ -1,8 +1,9 @@
 // Round-robin sender of SFU ops onto the sfu_req link.
 // The arbiter grants a quadrant with a whole op waiting and reads its four beats from the FIFO macros,
-// one a cycle, into a three-entry buffer at the south end whose head drives the port. A read is issued
-// only while the buffer and the read in flight leave a free entry, which needs no look at sfu_req_ready
-// and still sustains one beat a cycle, so once group 0 has left the next beats are always waiting.
+// one a cycle, into a three-entry buffer at the south end: a head register that drives the port and two
+// spare entries behind it. A read is issued only while the buffer and the read in flight leave a free
+// entry, which needs no look at sfu_req_ready and still sustains one beat a cycle, so once group 0 has
+// left the next beats are always waiting. sfu_req_ready reaches only the head and the spares' pointers.
 
 module sfu_request_sender
   import smrf_pkg::*;
@@ -41,15 +42,20 @@ module sfu_request_sender
   logic [REQ_CTRL_BITS-1:0] flight_ctrl;
 
   // south buffer
-  logic [SLOTS-1:0] slot_valid;
-  logic [SLOTS-1:0][REQ_CTRL_BITS-1:0] slot_ctrl;
-  logic [SLOTS-1:0][BEAT_BITS-1:0] slot_data;
+  logic head_valid;
+  logic [REQ_CTRL_BITS-1:0] head_ctrl;
+  logic [BEAT_BITS-1:0] head_data;
+  logic [SLOTS-2:0] spare_valid;
+  logic [SLOTS-2:0][REQ_CTRL_BITS-1:0] spare_ctrl;
+  logic [SLOTS-2:0][BEAT_BITS-1:0] spare_data;
+  logic spare_write;
+  logic spare_read;
 
   logic [1:0] slot_count;
   logic [2:0] occupancy;
   logic issue;
 
-  assign slot_count = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_valid[2]);
+  assign slot_count = 2'(head_valid) + 2'(spare_valid[0]) + 2'(spare_valid[1]);
   assign occupancy = 3'(slot_count) + 3'(flight_valid);
   assign issue = sending && (occupancy < 3'(SLOTS));
 
@@ -115,60 +121,73 @@ module sfu_request_sender
 
   // buffer fill and drain
   logic leave;
-  logic [1:0] arrive_slot;
+  logic head_open;
+  logic spare_any;
+  logic flight_to_head;
   logic [BEAT_BITS-1:0] arrive_data;
 
-  assign leave = slot_valid[0] && sfu_req_ready;
-  assign arrive_slot = slot_count - 2'(leave);
+  assign leave = head_valid && sfu_req_ready;
+  assign head_open = leave || !head_valid;
+  assign spare_any = spare_valid != '0;
+  assign flight_to_head = head_open && !spare_any && flight_valid;
   assign arrive_data = read_data[flight_ctrl[28:27]];
 
-  // Every entry's control is reset, since a leaving head takes the next entry's whether it is valid or not,
-  // and sfu_req_ctrl must never be unknown after reset.
+  // An arriving beat is written into a spare entry even when it goes on to the head at once, so the spares'
+  // enables never wait for sfu_req_ready.
+  always_ff @(posedge clk) begin
+    if (flight_valid) begin
+      spare_ctrl[spare_write] <= flight_ctrl;
+      spare_data[spare_write] <= arrive_data;
+    end
+  end
+
+  // The head's control field is reset so that sfu_req_ctrl is never unknown after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_ctrl <= '0;
-    end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (flight_valid && (arrive_slot == 2'(i))) begin
-          slot_ctrl[i] <= flight_ctrl;
-        end else if (leave && (i < SLOTS - 1)) begin
-          slot_ctrl[i] <= slot_ctrl[(i + 1) % SLOTS];
-        end
-      end
+      head_ctrl <= '0;
+    end else if (head_open && spare_any) begin
+      head_ctrl <= spare_ctrl[spare_read];
+    end else if (flight_to_head) begin
+      head_ctrl <= flight_ctrl;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (flight_valid && (arrive_slot == 2'(i))) begin
-        slot_data[i] <= arrive_data;
-      end else if (leave && (i < SLOTS - 1)) begin
-        slot_data[i] <= slot_data[(i + 1) % SLOTS];
-      end
+    if (head_open && spare_any) begin
+      head_data <= spare_data[spare_read];
+    end else if (flight_to_head) begin
+      head_data <= arrive_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
+      head_valid <= 1'b0;
+      spare_valid <= '0;
+      spare_write <= 1'b0;
+      spare_read <= 1'b0;
     end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (flight_valid && (arrive_slot == 2'(i))) begin
-          slot_valid[i] <= 1'b1;
-        end else if (leave) begin
-          slot_valid[i] <= (i < SLOTS - 1) ? slot_valid[(i + 1) % SLOTS] : 1'b0;
-        end
+      if (head_open) begin
+        head_valid <= spare_any || flight_valid;
+      end
+      if (head_open && spare_any) begin
+        spare_valid[spare_read] <= 1'b0;
+        spare_read <= !spare_read;
+      end
+      if (flight_valid && !flight_to_head) begin
+        spare_valid[spare_write] <= 1'b1;
+        spare_write <= !spare_write;
       end
     end
   end
 
-  assign sfu_req_valid = slot_valid[0];
-  assign sfu_req_ctrl = slot_ctrl[0];
-  assign sfu_req_data = slot_data[0];
+  assign sfu_req_valid = head_valid;
+  assign sfu_req_ctrl = head_ctrl;
+  assign sfu_req_data = head_data;
 
-  assign holding = sending || flight_valid || (|slot_valid);
+  assign holding = sending || flight_valid || head_valid || spare_any;
 
-  // checks: the buffer fills in order, and an op once started leaves without a gap
+  // checks: the spares fill in ring order and never overflow, and an op once started leaves without a gap
   logic in_op;
   logic [1:0] next_group;
 
@@ -189,9 +208,12 @@ module sfu_request_sender
     !sfu_req_valid || (sfu_req_ctrl[9:8] == next_group));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (slot_valid == 3'b000) || (slot_valid == 3'b001) || (slot_valid == 3'b011) || (slot_valid == 3'b111));
+    !spare_any || head_valid);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(flight_valid && (arrive_slot == 2'd3)));
+    (spare_valid != 2'b11) || (spare_write == spare_read));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(flight_valid && !flight_to_head && spare_valid[spare_write] && !(head_open && spare_read == spare_write)));
 
 endmodule
