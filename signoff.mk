@@ -124,7 +124,7 @@ flat_spef = - $(call stage_spef,smrf,$(1)) $(foreach quad,u_quad0 u_quad1 u_quad
 	u_sfu $(call stage_spef,smrf_sfu,$(1))
 
 # $(1) level or flat, $(2) mode, $(3) corner
-timing_run = mkdir -p $(OWN_DIR)/timing && TIMING_FACTS=$(OWN_DIR)/timing/$(1)_$(2)_$(3).txt TIMING_MODE=$(2) TIMING_CORNER=$(3) \
+timing_run = mkdir -p $(OWN_DIR)/timing && rm -f $(OWN_DIR)/timing/$(1)_$(2)_$(3).txt && TIMING_FACTS=$(OWN_DIR)/timing/$(1)_$(2)_$(3).txt TIMING_MODE=$(2) TIMING_CORNER=$(3) \
 	TIMING_LIBS="$(if $(filter flat,$(1)),$(call corner_libs,$(corner_code_$(3))),$(call timing_libs,$(1),$(3)))" \
 	TIMING_NETLISTS="$(if $(filter flat,$(1)),$(FLAT_NETLISTS),$(call stage_netlist,$(1)))" \
 	TIMING_TOP=$(if $(filter flat,$(1)),smrf,$(1)) \
@@ -176,6 +176,7 @@ figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_DIR)/workload.log | tail -n 1)
 
 .PHONY: power power-workload
 power-workload: $(CELL_MODELS)
+	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
 	cd $(POWER_DIR) && $(WORKLOAD_SIM) $(POWER_BENCH) > workload.log 2>&1; \
 		grep -e '^FIGURE' -e 'BENCH' $(POWER_DIR)/workload.log
@@ -184,7 +185,7 @@ power-workload: $(CELL_MODELS)
 	done
 
 # $(1) window name, $(2) start figure, $(3) end figure
-power_window = cd $(POWER_DIR) && start_ps=$$(echo "$(call figure,$(2)) * 1000 / 1" | bc) \
+power_window = cd $(POWER_DIR) && rm -f $(1).txt $(1).saif $(1)_nets.saif && start_ps=$$(echo "$(call figure,$(2)) * 1000 / 1" | bc) \
 	&& $(WORKLOAD_SIM) $(POWER_BENCH) +power_stop_ns=$(call figure,$(3)) \
 		$(call activity_args,$(1)_nets.saif,$$start_ps) > $(1).log 2>&1 \
 	&& grep -q '^POWER stopped' $(1).log \
@@ -273,7 +274,7 @@ signoff-own: $(CELL_MODELS)
 # flat slack: negative setup, negative hold and a missing mode must each fail
 .PHONY: flat-slack flat-slack-bad
 flat-slack:
-	python3 scripts/check_slack.py $(wildcard $(OWN_DIR)/timing/flat_*.txt)
+	python3 scripts/check_slack.py $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(OWN_DIR)/timing/flat_$(mode)_$(corner).txt))
 flat-slack-bad:
 	if python3 scripts/check_slack.py $(wildcard tests/cases/slack_bad/*.txt); then \
 		echo "flat-slack-bad: the slack check passed negative slack"; exit 1; fi
