@@ -284,3 +284,15 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - RTL timing before the next placement
+   * - synth-sfu
+     - ``smrf_sfu``
+     - base, fff0ed4
+     - synthesis
+     - 21,176
+     - 6,884
+     - -43
+     - -3,102
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement

@@ -67,6 +67,18 @@ for ``mem_ld_ready`` at the top. From a read pointer to ``flight_ctrl`` the slac
 went from -48.8 ps to +224.8 ps, and from the tag to ``sfu_rsp_ready`` from +7.3
 ps to +70.2 ps.
 
+The ``sfu_req_ready`` input shifted the whole three-entry south buffer, 855 flops,
+and synthesis leaves that fan-out to layout::
+
+    -151.7  sfu_req_ready -> u_sender.slot_valid[0], AND2x4 driving 172 loads (225 ps)
+
+In fff0ed4 the buffer is a head register that drives the port and two spare
+entries in a ring behind it. An arriving beat is written into a spare entry
+whatever the ready does, and goes on to the head in the same edge when the head is
+free and no spare waits, so the beats at the port are as before (the bench gave
+the same cycle counts and figures in all 12 runs with and without the change).
+The ready now reaches the head's 285 flops and the spares' pointers.
+
 Results
 -------
 
@@ -147,6 +159,13 @@ fan-out, before any repair.
      - 21,571
      - -151.7 / -60,942
      - -42.8 / -308
+   * - fff0ed4
+     - SFU head register and spare ring
+     - 81,358
+     - -36.0 / -2,667
+     - 21,176
+     - -42.8 / -3,102
+     - -42.8 / -308
 
 The final revision at ec5f568 (the patch on 1622b9d) synthesizes to 84,023
 quadrant cells with WNS -91.2 ps and TNS -7,024 ps. Its worst endpoints are the
@@ -159,17 +178,13 @@ patched RTL.
 What the figures do and do not say
 ----------------------------------
 
-The SFU column's synthesized WNS got worse while its logic got shallower. Its
-worst path now runs from the ``sfu_req_ready`` input to the 855 flops of the
-south buffer, logic that no commit here touched, and the figure moves with how
-synthesis maps that fan-out, which it leaves to layout::
-
-    -151.7  sfu_req_ready -> u_sender.slot_valid[0], AND2x4 driving 172 loads (225 ps)
-
-The same logic gave -68.7 ps at fc22e22. The layout estimate that synthesis
-writes beside the netlist (``estimate.txt``, with the buffers that it leaves to
-layout) puts this path at +39 ps at cab17cd. The estimate does not follow the
-floorplan, though. It put the quadrant's worst register path at -6.8 ps at
+Between 5522fc3 and 1622b9d the SFU column's synthesized WNS got worse while
+its logic got shallower. The worst path ran from ``sfu_req_ready`` into the south
+buffer, logic that those commits did not touch, and the figure moved with how
+synthesis mapped that fan-out (-68.7 ps at fc22e22, -151.7 ps at cab17cd). The
+layout estimate that synthesis writes beside the netlist (``estimate.txt``, with
+the buffers that it leaves to layout) put the same path at +39 ps at cab17cd. The
+estimate does not follow the floorplan, though. It put the quadrant's worst register path at -6.8 ps at
 fc22e22, where placement gave -232 ps, so we used it only to see where output
 budgets stand.
 
