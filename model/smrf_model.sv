@@ -146,6 +146,20 @@ module smrf (
       ring_sync <= {ring_sync[0], 1'b1};
   wire ring_reset = !ring_sync[1];
 
+  // ring node state
+  logic [47:0] ring_hold;
+  logic ring_hold_valid;
+  logic [47:0] local_request;
+  logic request_toggle;
+  logic [2:0] ack_sync;
+  logic [2:0] request_sync;
+  logic ack_toggle;
+  logic [33:0] local_answer;
+  logic [1:0] core_reset_seen;
+  bit busy;
+  bit hold_full;
+
+
   // core state
   logic [1023:0] registers [4096];
   model_op_t alu_queue [4][$];
@@ -354,18 +368,6 @@ module smrf (
   end
 
   // ring node
-  logic [47:0] ring_hold;
-  logic ring_hold_valid;
-  logic [47:0] local_request;
-  logic request_toggle;
-  logic [2:0] ack_sync;
-  logic [2:0] request_sync;
-  logic ack_toggle;
-  logic [33:0] local_answer;
-  logic [1:0] core_reset_seen;
-  bit busy;
-  bit hold_full;
-
   assign ring_out_valid = ring_hold_valid;
   assign ring_out_data = ring_hold;
 
