@@ -127,3 +127,15 @@ LAYPNR ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 4
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
 PNR_SHELL = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Clock tree: laypnr copies clock gates next to their registers and aims its
+# leaves at 50 ps of slew at the slow corner, which keeps the typical corner
+# well inside sign-off's 60 ps.
+PNR_CTS_ARGS = -clone_clock_gates -max_slew 50
+
+# Reports time a routed level even where the router left shorts, which stand
+# in the router's report and fail the flow's checks on their own.
+PNR_EXTRACT_ARGS = -allow_connection_faults
+
+# ECO on the routed database: laypnr's own repair on extracted wires
+PNR_ECO_HOOK = $(CURDIR)/tools/hooks/eco_repair.tcl
