@@ -1,6 +1,7 @@
 # Top level smrf, in ps and fF
 # SIGNOFF_MODE selects func or shift. Without it (the flow) the functional
-# clocks and budgets apply and scan_en and test_mode are left free.
+# clocks and budgets apply, and scan_en and test_mode are left free with the
+# shift bound.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -105,6 +106,14 @@ if {$mode eq "shift"} {
     # register ring, north edge
     port_budget input $ring 5000 $ring_inputs
     port_budget output $ring 5000 $ring_outputs
+}
+
+# test inputs in the flow
+if {$mode eq "flow"} {
+    # scan_en and test_mode are held at 0 in func and switch only in shift, where the period is
+    # 10 ns and the port has 5 ns. The flow times one mode, so these paths get the
+    # shift bound instead of the functional period, and keep their hold check.
+    set_max_delay 5000 -from [get_ports {scan_en test_mode}]
 }
 
 # ring node crossings

@@ -1,6 +1,6 @@
 # Quadrant partition smrf_quad, in ps and fF
 # SIGNOFF_MODE selects func or shift. Without it (the flow) the functional
-# clock and budgets apply and scan_en is left free.
+# clock and budgets apply, and scan_en is left free with the shift bound.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -79,4 +79,12 @@ if {$mode eq "shift"} {
     port_budget input $core 200 [get_ports rst_n]
     port_budget input $core 475 [get_ports {scan_en scan_in*}]
     port_budget output $core 475 [get_ports scan_out*]
+}
+
+# test inputs in the flow
+if {$mode eq "flow"} {
+    # scan_en is held at 0 in func and switches only in shift, where the period is
+    # 10 ns and the port has 5 ns. The flow times one mode, so these paths get the
+    # shift bound instead of the functional period, and keep their hold check.
+    set_max_delay 5000 -from [get_ports scan_en]
 }

@@ -33,10 +33,18 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# clock tree: the SDC is read again once the tree exists, then timing is repaired
+# clock tree: memories lifted a level once it is built, then the SDC is read again and timing repaired in a stage of its own
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CTS_LEAD_MACROS =
 export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+export SKIP_REPORT_METRICS = 1
+# The global route keeps its last overflow and leaves it to the detailed router,
+# which then decides; the overflow stands in the stage's log.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# finish: the memories have no layout, so the merge lets their cells stay empty
+export GDS_ALLOW_EMPTY = fake.*

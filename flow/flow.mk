@@ -1,4 +1,4 @@
-# Physical flow through placement, level by level: make floorplan_LEVEL, place_LEVEL, or floorplan and place for all
+# Physical flow, level by level: floorplan, place, cts, grt, droute, route, eco, finish and gds, each as STAGE_LEVEL
 
 FLOW_LEVELS := smrf_quad smrf_sfu smrf
 FLOW_PARTITIONS := smrf_quad smrf_sfu
@@ -7,55 +7,153 @@ ABSTRACT_DIR = $(abspath $(BUILD)/$(REVISION)/abstract)
 level_dir = $(abspath $(BUILD)/$(REVISION)/$(1))
 results_dir = $(call level_dir,$(1))/orfs/results/asap7/$(1)/base
 
-# DFFHQx4 has no scan twin, so no step may bring it back.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin, so no step may bring it back. Clock gates stay
+# free, so that the tree builder may size and copy them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 
 flow_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_dir,$(1))/orfs \
 	PROJECT_DIR=$(CURDIR) FLOORPLAN_DIR=$(FLOORPLAN_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)')
 
 export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call level_dir,$(1))/$(3) \
 	$(PNR_SHELL) flow/scripts/export_def.tcl > $(call level_dir,$(1))/$(3)_export.log
 
-.PHONY: floorplan place sizes check_floorplan check_floorplan_bad abstracts
-.PHONY: $(addprefix floorplan_,$(FLOW_LEVELS)) $(addprefix place_,$(FLOW_LEVELS)) $(addprefix abstract_,$(FLOW_PARTITIONS))
+# A stage runs again only when the content of its inputs or its command changes.
+# $(1) level, $(2) stage, $(3) inputs, $(4) outputs, then the command
+run_stage = python3 flow/stage.py --dir $(call level_dir,$(1)) --stage $(2) --inputs $(3) --outputs $(4) --
+level_inputs = $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/common.mk $(CURDIR)/constraints/$(1).sdc
+stage_log = $(call level_dir,$(1))/logs/$(2).log
+
+.PHONY: floorplan place route eco finish gds sizes check_floorplan check_floorplan_bad abstracts
+.PHONY: $(foreach stage,floorplan place cts grt droute route eco finish gds,$(addprefix $(stage)_,$(FLOW_LEVELS)))
+.PHONY: $(addprefix abstract_,$(FLOW_PARTITIONS))
 
 # the top is placed from the partitions' abstracts, so the levels run in order
 floorplan: $(addprefix floorplan_,$(FLOW_LEVELS))
 place: place_smrf_quad place_smrf_sfu
-	$(MAKE) abstracts
-	$(MAKE) place_smrf
+	$(MAKE) abstracts ABSTRACT_STAGE=3_place
+	$(MAKE) place_smrf ABSTRACT_STAGE=3_place
 abstracts: $(addprefix abstract_,$(FLOW_PARTITIONS))
+
+# Routing takes every level through its ECO, the partitions first, because the
+# top is timed by views of the finished partitions.
+route: eco_smrf_quad eco_smrf_sfu
+	$(MAKE) abstracts
+	$(MAKE) eco_smrf
+gds: route
+	$(MAKE) gds_smrf_quad gds_smrf_sfu
+	$(MAKE) gds_smrf
 
 sizes:
 	python3 flow/floorplan.py --build $(BUILD) --out $(FLOORPLAN_DIR)
 
+FLOORPLAN_SCRIPTS = macros.tcl pin_plan.tcl pins_quad.tcl pins_sfu.tcl pins_top.tcl pdn_partition.tcl pdn_top.tcl \
+	scan_swap.tcl parasitics.tcl
+PLACE_SCRIPTS = port_registers.tcl top_pre_place.tcl post_global_place.tcl scan_stitch.tcl \
+	release_port_registers.tcl parasitics.tcl
+
 $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
-	mkdir -p $(call results_dir,$*)
-	cp $(BUILD)/$(REVISION)/$*/synth.v $(call results_dir,$*)/1_2_yosys.v
-	cp constraints/$*.sdc $(call results_dir,$*)/1_2_yosys.sdc
-	$(PNR_FLOW) $(call flow_args,$*) do-1_synth do-floorplan
+	mkdir -p $(call results_dir,$*) $(call level_dir,$*)/logs
+	$(call run_stage,$*,floorplan,$(call level_inputs,$*) $(abspath $(BUILD)/$(REVISION)/$*/synth.v) \
+		$(wildcard $(FLOORPLAN_DIR)/$*.*) $(addprefix $(CURDIR)/flow/scripts/,$(FLOORPLAN_SCRIPTS)) \
+		$(if $(filter smrf,$*),$(wildcard $(ABSTRACT_DIR)/*.lef $(ABSTRACT_DIR)/*.lib)),\
+		$(call results_dir,$*)/2_floorplan.odb) \
+		bash -c "cp $(BUILD)/$(REVISION)/$*/synth.v $(call results_dir,$*)/1_2_yosys.v && \
+		cp constraints/$*.sdc $(call results_dir,$*)/1_2_yosys.sdc && \
+		$(PNR_FLOW) $(call flow_args,$*) do-1_synth do-floorplan > $(call stage_log,$*,floorplan) 2>&1"
 	$(call export_stage,$*,2_floorplan,floorplan)
 
 # placement ends with setup repair on the placed cells, which the later stages start from
 $(addprefix place_,$(FLOW_LEVELS)): place_%: floorplan_%
-	$(PNR_FLOW) $(call flow_args,$*) do-place do-3_6_place_repair_timing
-	cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb
+	$(call run_stage,$*,place,$(call level_inputs,$*) $(call results_dir,$*)/2_floorplan.odb \
+		$(addprefix $(CURDIR)/flow/scripts/,$(PLACE_SCRIPTS)),$(call results_dir,$*)/3_place.odb) \
+		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-place do-3_6_place_repair_timing > $(call stage_log,$*,place) 2>&1 && \
+		cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb"
 	$(call export_stage,$*,3_place,place)
+
+# Stages after placement, each from the database of the one before. A hook or
+# script of ORFS reads and writes the results folder, and a stage of our own
+# runs there through the flow's run target.
+run_script = $(PNR_FLOW) $(call flow_args,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
+	RUN_LOG_NAME_STEM=$(2) ECO_REPAIR_TCL=$(PNR_ECO_HOOK) EXTRACT_ARGS='$(PNR_EXTRACT_ARGS)'
+stage_scripts = $(addprefix $(CURDIR)/flow/scripts/,load_stage.tcl $(1))
+
+$(addprefix cts_,$(FLOW_LEVELS)): cts_%: place_%
+	$(call run_stage,$*,cts,$(call level_inputs,$*) $(call results_dir,$*)/3_place.odb \
+		$(call stage_scripts,cts_post.tcl),$(call results_dir,$*)/4_1_cts.odb) \
+		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-4_1_cts > $(call stage_log,$*,cts) 2>&1"
+	$(call run_stage,$*,cts_repair,$(call level_inputs,$*) $(call results_dir,$*)/4_1_cts.odb \
+		$(call stage_scripts,cts_repair.tcl clock_report.tcl),$(call results_dir,$*)/4_cts.odb) \
+		bash -c "$(call run_script,$*,cts_repair) > $(call stage_log,$*,cts_repair) 2>&1"
+
+$(addprefix grt_,$(FLOW_LEVELS)): grt_%: cts_%
+	$(call run_stage,$*,grt,$(call level_inputs,$*) $(call results_dir,$*)/4_cts.odb,$(call results_dir,$*)/5_1_grt.odb) \
+		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-5_1_grt > $(call stage_log,$*,grt) 2>&1"
+	$(call run_stage,$*,antenna,$(call level_inputs,$*) $(call results_dir,$*)/5_1_grt.odb \
+		$(call stage_scripts,antenna.tcl),$(call results_dir,$*)/5_1_antenna.odb) \
+		bash -c "$(call run_script,$*,antenna) > $(call stage_log,$*,antenna) 2>&1"
+
+$(addprefix droute_,$(FLOW_LEVELS)): droute_%: grt_%
+	$(call run_stage,$*,droute,$(call level_inputs,$*) $(call results_dir,$*)/5_1_antenna.odb \
+		$(call stage_scripts,droute.tcl),$(call results_dir,$*)/5_2_route.odb) \
+		bash -c "$(call run_script,$*,droute) > $(call stage_log,$*,droute) 2>&1"
+
+# route_LEVEL ends with the routed database and its timing at both corners
+$(addprefix route_,$(FLOW_LEVELS)): route_%: droute_%
+	$(call route_report,$*,5_2_route,route,5_4_route_report)
+
+$(addprefix eco_,$(FLOW_LEVELS)): eco_%: route_%
+	$(call run_stage,$*,eco,$(call level_inputs,$*) $(call results_dir,$*)/5_2_route.odb $(PNR_ECO_HOOK) \
+		$(call stage_scripts,eco.tcl),$(call results_dir,$*)/5_route.odb) \
+		bash -c "$(call run_script,$*,eco) > $(call stage_log,$*,eco) 2>&1"
+	$(call route_report,$*,5_2_eco,eco,5_5_eco_report)
+
+$(addprefix finish_,$(FLOW_LEVELS)): finish_%: eco_%
+	$(call run_stage,$*,fill,$(call level_inputs,$*) $(call results_dir,$*)/5_route.odb \
+		$(call stage_scripts,fill.tcl),$(call results_dir,$*)/5_3_fillcell.odb) \
+		bash -c "$(call run_script,$*,fill) > $(call stage_log,$*,fill) 2>&1"
+	$(call run_stage,$*,final,$(call level_inputs,$*) $(call results_dir,$*)/5_3_fillcell.odb \
+		$(call stage_scripts,final.tcl),$(call results_dir,$*)/6_final.odb $(call results_dir,$*)/6_final.def) \
+		bash -c "$(call run_script,$*,final) > $(call stage_log,$*,final) 2>&1"
+	for kind in odb def v sdc; do cp $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final.$$kind; done
+	for corner in $(CORNERS_ALL); do cp $(call results_dir,$*)/6_final_$$corner.spef $(call level_dir,$*)/final_$$corner.spef; done
+
+$(addprefix gds_,$(FLOW_LEVELS)): gds_%: finish_%
+	$(call run_stage,$*,gds,$(call results_dir,$*)/6_final.def $(call level_inputs,$*) \
+		$(if $(filter smrf,$*),$(call level_dir,smrf_quad)/final.gds $(call level_dir,smrf_sfu)/final.gds),\
+		$(call results_dir,$*)/6_final.gds) \
+		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-gds > $(call stage_log,$*,gds) 2>&1"
+	cp $(call results_dir,$*)/6_final.gds $(call level_dir,$*)/final.gds
+
+CORNERS_ALL = slow fast
+
+# timing of a routed stage at both corners, with its clock arrivals; its worst
+# slacks go into the flow's metrics under the name $(4)
+route_report = $(call run_stage,$(1),$(3)_report,$(call results_dir,$(1))/$(2).odb $(call level_inputs,$(1)) \
+	$(call stage_scripts,route_report.tcl clock_report.tcl),$(call level_dir,$(1))/$(3).setup.txt) \
+	bash -c "$(call run_script,$(1),route_report) REPORT_STAGE=$(2) REPORT_PREFIX=$(call level_dir,$(1))/$(3) \
+		REPORT_METRICS=$(4) > $(call level_dir,$(1))/$(3)_report.log 2>&1"
 
 floorplan_smrf: abstracts
 
-# timing views in one session a corner, so the fast view keeps its own clock-to-output;
-# they read the placed partition, so place_LEVEL comes first
+# Abstracts of the partitions: LEF and a timing view a corner, each corner in a
+# session of its own so that the fast view keeps its own clock-to-output. They
+# come from the finished partition (ECO stage, extracted wires), or with
+# ABSTRACT_STAGE=3_place from the placed one.
+ABSTRACT_STAGE ?= 5_2_eco
+abstract_views = $(ABSTRACT_DIR)/$(1).lef $(foreach corner,slow typical fast,$(ABSTRACT_DIR)/$(1)_$(corner).lib)
 $(addprefix abstract_,$(FLOW_PARTITIONS)): abstract_%:
 	mkdir -p $(ABSTRACT_DIR)
-	for corner in slow typical fast; do \
+	$(call run_stage,$*,abstract,$(call results_dir,$*)/$(ABSTRACT_STAGE).odb $(CURDIR)/constraints/$*.sdc \
+		$(CURDIR)/flow/scripts/abstract.tcl $(CURDIR)/flow/scripts/parasitics.tcl,$(call abstract_views,$*)) \
+		bash -c 'for corner in slow typical fast; do \
 		VIEW_CORNER=$$corner VIEW_DIR=$(ABSTRACT_DIR) DESIGN_NAME=$* \
 		VIEW_MACROS="$(if $(filter smrf_quad,$*),fakeram_256x128,fakeregfile_64x64)" \
-		STAGE_ODB=$(call results_dir,$*)/3_place.odb LEVEL_SDC=$(CURDIR)/constraints/$*.sdc \
+		STAGE_ODB=$(call results_dir,$*)/$(ABSTRACT_STAGE).odb LEVEL_SDC=$(CURDIR)/constraints/$*.sdc \
+		EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
 		FLOW_SCRIPTS=$(CURDIR)/flow/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(PNR_SHELL) flow/scripts/abstract.tcl > $(ABSTRACT_DIR)/$*_$$corner.log || exit 1; \
-	done
+		done'
 
 # placed design against the floorplan and scan targets
 check_floorplan:

@@ -13,6 +13,10 @@ foreach macro $::env(VIEW_MACROS) {
     read_liberty $lib_dir/$macro.lib
 }
 read_db $::env(STAGE_ODB)
+set routed [expr {[file rootname [file tail $::env(STAGE_ODB)]] ne "3_place"}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 
 # The view must not carry the driving cell of the block's own SDC, or every arc
 # gains that cell's delay at the top.
@@ -29,7 +33,16 @@ close $filtered
 read_sdc $::env(VIEW_DIR)/$::env(DESIGN_NAME)_view.sdc
 
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
+    set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

@@ -11,11 +11,21 @@ foreach {quadrant edge offset} [list 0 west $::floorplan(upper_offset) 1 west 0 
     place_pin_row $links $edge M4 [expr {$::floorplan(link_bottom) + $offset}] $step
 }
 
-# SFU pipe: requests on M3, responses on M5, on every other track
+# SFU pipe: requests on M3, responses on M5, on every third track, so that the
+# router reaches each pin past its neighbours' line ends
 set request [concat sfu_req_valid sfu_req_ready [bus sfu_req_ctrl 29] [bus sfu_req_data 256]]
 set response [concat sfu_rsp_valid sfu_rsp_ready [bus sfu_rsp_tag 21] [bus sfu_rsp_data 256]]
-place_pin_row $request south M3 [expr {($width - [llength $request] * 0.072) / 2}] 0.072
-place_pin_row $response south M5 [expr {($width - [llength $response] * 0.096) / 2}] 0.096
+place_pin_row $response south M5 [expr {($width - [llength $response] * 0.144) / 2}] 0.144
+
+# The macros block M3 from 13 um above the south edge, so request pins under
+# them would all turn sideways in that band. Half the requests stand in each
+# strip beside the stacks instead, centred on it.
+set strip [lindex $::floorplan(fifo,1,0) 0]
+set half [expr {([llength $request] + 1) / 2}]
+set west [lrange $request 0 [expr {$half - 1}]]
+set east [lrange $request $half end]
+place_pin_row $west south M3 [expr {($strip - [llength $west] * 0.108) / 2}] 0.108
+place_pin_row $east south M3 [expr {$width - ($strip + [llength $east] * 0.108) / 2}] 0.108
 
 # scan toward the die's south edge, clock, reset and wake toward the clock roots
 set scan [concat scan_en [bus scan_in 4] [bus scan_out 4]]

@@ -18,3 +18,6 @@ export MAX_ROUTING_LAYER = M7
 # clock roots at the foot of the top region
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pre_place.tcl
 export CLOCK_ROOT_PATTERN = u_clock_root_*
+
+# the partitions' finished layouts go into the merged GDS
+export ADDITIONAL_GDS = $(ABSTRACT_DIR)/../smrf_quad/final.gds $(ABSTRACT_DIR)/../smrf_sfu/final.gds

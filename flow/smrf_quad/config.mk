@@ -9,6 +9,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_quad.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7}
+export CTS_LEAD_MACROS = fakeram_256x128
 
 export PLACE_DENSITY = 0.70
 export MAX_ROUTING_LAYER = M5

@@ -5,11 +5,11 @@ include $(PROJECT_DIR)/flow/common.mk
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export GDS_ALLOW_EMPTY = fake.*
 
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins_sfu.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
 export SCAN_CHAINS = clk {0 1 2 3}
+export CTS_LEAD_MACROS = fakeregfile_64x64
 
 export PLACE_DENSITY = 0.45
 export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,24 @@
+# Timing repair after the tree: port budgets follow the built tree, then setup and hold
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 4_cts.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
