@@ -37,6 +37,8 @@ Where it lands
      - a reuse read takes the latch's word where no staged word holds the thread
    * - lanes
      - a 128-bit latch word per bank, loaded from the bank's read data
+   * - ring registers
+     - ``ID`` reads revision 2
 
 Applying it
 -----------

@@ -391,3 +391,15 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
        .read_data  (capture_bus[group])
      );
    end
+diff -ruN a/rtl/top_registers.sv b/rtl/top_registers.sv
+--- a/rtl/top_registers.sv
++++ b/rtl/top_registers.sv
+@@ -24,7 +24,7 @@
+ );
+ 
+   localparam logic [15:0] BLOCK_CODE = 16'h534D;
+-  localparam logic [15:0] REVISION = 16'd1;
++  localparam logic [15:0] REVISION = 16'd2;
+ 
+   localparam logic [5:0] ADDRESS_ID = 6'h00;
+   localparam logic [5:0] ADDRESS_CTRL = 6'h01;
