@@ -8,24 +8,35 @@ BENCH_RUNS ?= test=workload test=random,seed=1 test=random,seed=2,backpressure=1
 	test=reset_core test=reset_ring test=reset_both test=ring test=gating test=review \
 	test=review2 test=latency
 
+# The final revision is the base RTL with the patches of eco/ applied, in the build folder.
+ifeq ($(REVISION),final)
+BENCH_RTL = $(BUILD)/final/rtl
+BENCH_PREPARE = final-rtl
+BENCH_NAME = $(BENCH_DUT)_final
+else
+BENCH_RTL = rtl
+BENCH_PREPARE =
+BENCH_NAME = $(BENCH_DUT)
+endif
+
 BENCH_TB := model/smrf_model_pkg.sv tb/smrf_tb.sv
 ifeq ($(BENCH_DUT),model)
 BENCH_DESIGN := rtl/smrf_pkg.sv model/smrf_model.sv
 else
-BENCH_DESIGN = rtl/smrf_pkg.sv $(filter-out rtl/smrf_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+BENCH_DESIGN = $(BENCH_RTL)/smrf_pkg.sv $(filter-out %/smrf_pkg.sv,$(sort $(wildcard $(BENCH_RTL)/*.sv))) \
 	$(sort $(wildcard model/macros/*.v)) tb/cell_models.v
 endif
 BENCH_SOURCES = $(BENCH_DESIGN) $(BENCH_TB)
-BENCH_OBJ = $(BENCH_BUILD)/obj_$(BENCH_DUT)
+BENCH_OBJ = $(BENCH_BUILD)/obj_$(BENCH_NAME)
 BENCH_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	--output-split 4000 --output-split-cfuncs 200 -CFLAGS -O1 --top-module smrf_tb -Itb \
 	-j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)
 
 .PHONY: bench bench-build
 bench: bench-build
-	tb/run_bench.sh $(BENCH_BUILD)/logs_$(BENCH_DUT) $(BENCH_PERIOD_NS) $(BENCH_OBJ)/Vsmrf_tb -- $(BENCH_RUNS)
+	tb/run_bench.sh $(BENCH_BUILD)/logs_$(BENCH_NAME) $(BENCH_PERIOD_NS) $(BENCH_OBJ)/Vsmrf_tb -- $(BENCH_RUNS)
 
-bench-build:
+bench-build: $(BENCH_PREPARE)
 	mkdir -p $(BENCH_OBJ)
 	$(BENCH_VERILATOR) -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_OBJ)/build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_OBJ)/build.log; exit 1; }
