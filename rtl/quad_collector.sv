@@ -77,18 +77,22 @@ module quad_collector
     end
   end
 
-  // source state, and whether a group's reads fill its remaining grant edges (kept in a register)
+  // Source state, and whether a group's reads fill its remaining grant edges (kept in a register). A grant
+  // takes exactly one read of its own group, so the urgency after this edge is worked out from the
+  // registers for both outcomes and the grant only selects between them.
   logic [2:0] pending_d;
   logic [1:0] edges_left_d;
-  logic [2:0][REG_BITS-1:0] src_d;
-  logic [1:0][1:0] pending_count_d;
+  logic [1:0][1:0] pending_count;
+  logic [1:0][1:0] allocate_count;
+  logic [1:0] urgent_if_grant;
+  logic [1:0] urgent_if_not;
+  logic [1:0] urgent_if_allocate;
   logic [1:0] urgent_q;
 
   always_comb begin
     if (allocate) begin
       pending_d = op_src_en;
       edges_left_d = 2'd3;
-      src_d = op_src;
     end else begin
       pending_d = pending_q;
       for (int group = 0; group < 2; group++) begin
@@ -97,15 +101,26 @@ module quad_collector
         end
       end
       edges_left_d = edges_left_q == 2'd0 ? 2'd0 : edges_left_q - 2'd1;
-      src_d = src_q;
     end
+  end
+
+  always_comb begin
     for (int group = 0; group < 2; group++) begin
-      pending_count_d[group] = '0;
+      pending_count[group] = '0;
+      allocate_count[group] = '0;
       for (int source = 0; source < 3; source++) begin
-        if (pending_d[source] && src_d[source][0] == 1'(group)) begin
-          pending_count_d[group] = pending_count_d[group] + 2'd1;
+        if (pending_q[source] && src_q[source][0] == 1'(group)) begin
+          pending_count[group] = pending_count[group] + 2'd1;
+        end
+        if (op_src_en[source] && op_src[source][0] == 1'(group)) begin
+          allocate_count[group] = allocate_count[group] + 2'd1;
         end
       end
+      urgent_if_grant[group] = pending_count[group] > 2'd1
+                            && pending_count[group] - 2'd1 >= (edges_left_q == 2'd0 ? 2'd0 : edges_left_q - 2'd1);
+      urgent_if_not[group] = pending_count[group] != 2'd0
+                          && pending_count[group] >= (edges_left_q == 2'd0 ? 2'd0 : edges_left_q - 2'd1);
+      urgent_if_allocate[group] = allocate_count[group] == 2'd3;
     end
   end
 
@@ -121,7 +136,13 @@ module quad_collector
       pending_q <= pending_d;
       edges_left_q <= edges_left_d;
       for (int group = 0; group < 2; group++) begin
-        urgent_q[group] <= pending_count_d[group] != 2'd0 && pending_count_d[group] >= edges_left_d;
+        if (allocate) begin
+          urgent_q[group] <= urgent_if_allocate[group];
+        end else if (grant[group]) begin
+          urgent_q[group] <= urgent_if_grant[group];
+        end else begin
+          urgent_q[group] <= urgent_if_not[group];
+        end
       end
       if (allocate) begin
         busy_q <= 1'b1;
