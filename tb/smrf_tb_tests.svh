@@ -986,9 +986,14 @@
 
     // read after write and operand latency
 
+    // With sweep_reuse a read marked for reuse fills the register's latch
+    // first, and the reader is marked for reuse too.
+    bit sweep_reuse;
+
     task raw_sweep(int source, int offset, logic [31:0] mask);
       op_t writer;
       op_t reader;
+      op_t primer;
       longint accepted;
       longint landed;
       longint target;
@@ -1000,6 +1005,12 @@
       index = entry_index(0, 0, register);
       old_value = newest_value(0, 0, register);
       wait_until_edge(last_alu_accept[0] + 8);
+      if (sweep_reuse) begin
+        primer = alu_op(OP_MOV, 0, register, register, register, register, 3'b111, 32'd0);
+        primer.reuse = 3'b111;
+        issue(0, primer, accepted);
+        wait_until_edge(last_alu_accept[0] + 8);
+      end
       if (source == SOURCE_LOAD) begin
         load_register(0, 0, register, mask, random_register());
         target = now_edge + 1 + 3 + offset;
@@ -1016,6 +1027,7 @@
         target = last_landing[index] + offset;
       end
       reader = alu_op(OP_MOV, 0, register, register, register, register, 3'b111, 32'd0);
+      reader.reuse = sweep_reuse ? 3'b111 : 3'b000;
       claim_write(SOURCE_ALU, index);
       reader.earliest = target;
       push_op(0, reader);
@@ -1042,6 +1054,13 @@
           raw_sweep(source, offset, 32'hFFFF_FFFF);
           raw_sweep(source, offset, 32'h0F0F_F0F0);
         end
+
+      // the same with the reader's sources marked for reuse after a read of the register
+      sweep_reuse = 1;
+      for (int source = 0; source < 3; source++)
+        for (int offset = (source == SOURCE_LOAD ? -3 : 1); offset <= 4; offset++)
+          raw_sweep(source, offset, 32'h0F0F_F0F0);
+      sweep_reuse = 0;
       sched_in_order = 0;
 
       // full rate with three even sources, even writes and SFU reads
