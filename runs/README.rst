@@ -296,3 +296,15 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - base, bd25477
+     - synthesis
+     - 80,043
+     - 34,559
+     - -126
+     - -26,137
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement

@@ -166,6 +166,13 @@ fan-out, before any repair.
      - 21,176
      - -42.8 / -3,102
      - -42.8 / -308
+   * - bd25477
+     - collector urgency for both grant outcomes
+     - 80,043
+     - -126.1 / -26,137
+     - 21,176
+     - -42.8 / -3,102
+     - -42.8 / -308
 
 The final revision at ec5f568 (the patch on 1622b9d) synthesizes to 84,023
 quadrant cells with WNS -91.2 ps and TNS -7,024 ps. Its worst endpoints are the
@@ -177,6 +184,36 @@ patched RTL.
 
 What the figures do and do not say
 ----------------------------------
+
+One synthesis run is a single draw. bd25477 shortened the collectors' urgency
+path (``urgent_q`` from -33.3 ps to -13.4 ps), yet the quadrant's WNS went from
+-36.0 ps to -126.1 ps on the staging loop, which it does not touch, behind a
+decode that synthesis left driving 130 loads. We synthesized both commits at
+four seeds (``synthesize -seed``) to see the spread:
+
+.. list-table:: Quadrant WNS / TNS (ps) by seed
+   :header-rows: 1
+
+   * - seed
+     - 1622b9d (as at fff0ed4)
+     - bd25477
+   * - 0
+     - -36.0 / -2,667
+     - -126.1 / -26,137
+   * - 1
+     - -49.0 / -8,666
+     - -76.0 / -10,486
+   * - 2
+     - -137.8 / -34,789
+     - -33.5 / -1,407
+   * - 3
+     - -82.8 / -7,411
+     - -57.6 / -2,925
+
+The two spread alike, so the quadrant's rows in the table above differ by the
+draw more than by the change. The staging loop (a staged word's state, its
+write request, the arbiter, the grant and back to the state) is the deepest
+logic left in the quadrant, at 20 to 22 cells.
 
 Between 5522fc3 and 1622b9d the SFU column's synthesized WNS got worse while
 its logic got shallower. The worst path ran from ``sfu_req_ready`` into the south
