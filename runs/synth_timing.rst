@@ -229,8 +229,10 @@ We tried two more changes and took them back. A ring buffer in the SFU sender,
 with ``sfu_req_ready`` moving only a read pointer, put a three-way select between
 the buffer and the ``sfu_req_data`` port. The estimate then gave -131 ps on that
 output, because the SFU partition's output budgets leave 70 to 110 ps after the
-clock edge at the registers. A registered copy of each staged word's complete state gave -46.4 ps
-and TNS -4,391 ps against -36.0 ps and -2,667 ps without it.
+clock edge at the registers. A registered copy of each staged word's complete state, to take the
+decode and its fan-out off the staging loop, gave WNS -101, -46, -45 and
+-145 ps at seeds 0 to 3 on bd25477 (TNS -3,734, -3,315, -3,857 and
+-34,024 ps), which is no better than the table above.
 
 Still open
 ----------
