@@ -147,8 +147,9 @@ was read at TT.
      - 7.5%
 
 Three quadrants fall to 0.17 mW in the idle window, but ``u_quad0`` stays at
-25.1 mW, which suggests that its root stays open for much of the window. We
-have not traced why. The clock tree, which
+25.1 mW. Its ``active`` and that of ``u_sfu`` are high for the first 7.5 ns of
+the window (about 10 cycles), so ``u_quad0``'s clock pin sees 15 of the 64
+cycles. We have not traced what is still outstanding then. The clock tree, which
 runs in the idle window up to the roots, is missing here, and the share will
 rise on the layout.
 
