@@ -1,0 +1,369 @@
+Top-level testbench
+===================
+
+The testbench in ``tb/`` drives every port of ``smrf`` and checks every output.
+It stands in for the four schedulers, the four ALU pipes, the SFU pipe, the
+memory pipe and the next node of the register ring. Each engine drives its
+inputs and samples the outputs at the falling edge of its clock, so nothing
+races the rising edge or the gated clocks behind it. The operands of every op
+are checked against a history of each register (``model/smrf_model_pkg.sv``),
+which allows exactly the values that the interface specification leaves open
+in its section Latency contracts: a source reads the register after some prefix
+of its results that holds every result landed by ``e - 3`` and none landed after
+``e + 8``. The behavioural model ``model/smrf_model.sv`` stands in for the RTL
+with ``BENCH_DUT=model``, which lets us check the bench without the RTL.
+
+All figures below come from a clean export of commit 2b160d8, run in
+``build/tb/export`` with ``make bench``, ``make bench BENCH_DUT=model``,
+``make bench REVISION=final``, ``make mutants`` and ``make coverage``. The same
+entries were also run in the team's four-state simulator, through the target
+that ``tools/bench.mk`` adds (``tools/README.rst`` names it).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - cycles
+     - Verilator (s)
+     - four-state (s)
+     - result
+   * - ``test=workload``
+     - sustained issue on all quadrants, one SFU op per 4 cycles, a load every
+       24 cycles, one result in eight partly masked; full-load and idle
+       windows for power
+     - 5,914
+     - 1.0
+     - 0.6
+     - pass
+   * - ``test=random,seed=1``
+     - random ops, SFU ops, loads and masks with bank conflicts, random reuse
+       bits, background ring traffic, ALU latency 2
+     - 7,594
+     - 1.4
+     - 0.7
+     - pass
+   * - ``test=random,seed=2,backpressure=1``
+     - the same with back-pressure on ``sfu_req`` and ``ring_out``, SFU results
+       held and returned out of order after up to 120 cycles, ALU latency 9
+     - 6,264
+     - 1.2
+     - 0.5
+     - pass
+   * - ``test=masks``
+     - masked writes from each source (all-zero, full and partial masks), three
+       sources in turn on one register, an ALU result and a load on one
+       register 3 to 0 cycles apart, disabled sources
+     - 5,732
+     - 0.8
+     - 0.4
+     - pass
+   * - ``test=reset_core``
+     - ``rst_n`` at its minimum length three times in mid-traffic, ALU beats
+       during and after it, an op, an SFU op and a load in the first cycle
+       after it, ring accesses during it
+     - 3,883
+     - 0.6
+     - 0.5
+     - pass
+   * - ``test=reset_ring``
+     - ``ring_rst_n`` at 4 ring cycles in each cycle of a local access, with the
+       core running, and a request in the first ring cycle after it
+     - 6,236
+     - 1.1
+     - 0.6
+     - pass
+   * - ``test=reset_both``
+     - both resets at their minimum lengths from a random point in traffic, a
+       core reset at each third cycle of a local write crossing into the core,
+       a ring reset at each ring cycle of a local write, both during a local
+       read, and a core reset of 400 cycles during a local write
+     - 11,684
+     - 1.2
+     - 0.5
+     - pass
+   * - ``test=ring``
+     - every register and unknown addresses, read-only writes, counter wrap at
+       2^32, forwarding under back-pressure, back-to-back local requests,
+       reads while the core runs
+     - 7,678
+     - 0.5
+     - 0.3
+     - pass
+   * - ``test=gating``
+     - every root closing after 4 idle cycles, work to each closed partition,
+       work offered in each cycle around a root's closing, gating off in
+       ``CTRL``, a quadrant disabled while its root is closed
+     - 5,199
+     - 0.5
+     - 0.3
+     - pass
+   * - ``test=review``
+     - the directed cases of the design review (findings 1, 2, 3, 4 and 9)
+     - 4,611
+     - 0.5
+     - 0.3
+     - pass
+   * - ``test=review2``
+     - the second review's cases rv1 to rv5
+     - 2,790
+     - 0.3
+     - 0.2
+     - pass
+   * - ``test=latency``
+     - read after write at every offset from each source, full and partial
+       masks, again with the reuse bits set after a read that fills the latch,
+       full rate with three even sources, bursts of partly masked SFU results
+       and loads into a quadrant with busy banks
+     - 5,130
+     - 0.6
+     - 0.5
+     - pass
+
+The twelve runs take 9.7 s in Verilator, 60 s with the build on 4 jobs, and
+5.7 s in the four-state simulator, compile included. The final
+revision passes all twelve in both, with the same cycle counts. The model
+passes all twelve as well.
+
+Every run has a watchdog at 24,000 cycles. Each op is checked for the 7-cycle
+operand bound, group order, ``opd_ctrl`` and its operand values, and each SFU
+op for its beats, their order and its source. The ring checks cover every
+forwarded packet, each local response against the registers, and a local
+response within 8 ring cycles when the ring is not held. The RTL's own
+assertions are active in both simulators (Verilator builds with ``--assert``).
+They check what the ports cannot show, such as the 8-cycle bound on a staged
+word, one access per bank group and cycle, and no data into a partition whose
+root is closed.
+
+The CASE lines of ``review`` and ``review2`` all pass: ``dr1_load_to_closed_quadrant``,
+``dr1_sfu_result_to_closed_quadrant``, ``dr1_sfu_operands_to_closed_sfu``,
+``dr1_credit_return_to_closed_partition``, ``dr2_load_then_dependent_add``,
+``dr3_sfu_read_against_alu_write``, ``dr4_predicated_three_source_op``,
+``dr9_ring_during_core_reset``, ``dr9_ring_after_ring_reset``,
+``dr9_alu_results_across_core_reset``, ``rv1_two_masked_writes_one_register``,
+``rv2_sfu_read_starvation``, ``rv3_reset_with_roots_closed``,
+``rv4_reset_between_return_beats`` and ``rv5_read_before_t3_old_or_new``.
+
+Workload figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL, base and final
+     - model
+     - goal
+   * - ``alu_issue_pct``
+     - 72.6
+     - 100.0
+     - at least 90
+   * - ``sfu_issue_pct``
+     - 99.8
+     - 100.0
+     - at least 90
+   * - ``load_start_ns`` to ``load_end_ns``
+     - 1,428.0 to 2,570.4
+     - \-
+     - \-
+   * - ``idle_start_ns`` to ``idle_end_ns``
+     - 3,594.3 to 3,640.0
+     - \-
+     - \-
+
+The ALU figure is the ops accepted over 1,600 cycles divided by one op per
+quadrant every 4 cycles. It misses the goal, and also the 75% floor that the
+requirements give for two collector units. A trial harness had measured about
+79% for two collector units. The workload was not changed after it was first
+measured. A quarter of its ops read three even registers, which costs a bank
+cycle, and an SFU op with a source holds ``op_ready`` low until its read is
+granted, so each SFU op takes an ALU issue slot in its quadrant.
+
+Build time
+----------
+
+Verilator inlines every task into the process that calls it. With all runs
+called from one ``initial`` block, the bench became one coroutine of 975,000
+lines of C++ (``Vsmrf_tb_smrf_tb__0.cpp``), which one compiler process had been
+compiling for over 35 minutes when we stopped it. The tasks are now methods of
+one class, ``smrf_runs``, which Verilator compiles one by one. The engines stay
+at module level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - largest C++ file of the bench (lines)
+     - build and twelve runs, 4 jobs
+   * - tasks at module level
+     - 975,000
+     - build stopped after 35 min
+   * - tasks in a class
+     - 7,438
+     - 60 s (``make bench`` at 2b160d8)
+
+Simulator agreement
+-------------------
+
+At first the four-state simulator and Verilator took different paths through
+the same runs, and a fault showed in one and not the other. We found three
+causes in the bench and removed them:
+
+- Verilator resumed an ``@`` on an event at once when the event had fired at
+  any earlier time and the process had waited on something else since. The
+  engines now toggle a bit at the end of each pass.
+- The ring engine and the core engine could run in one time step, in an order
+  of the simulator's choosing, and both drew from one random stream. The ring
+  clock now starts on an odd picosecond, so no ring edge meets a falling core
+  edge at 714 ps, the ring side draws from a stream of its own, and test code
+  resumes after the core engine.
+- A call with several random arguments drew them in the simulator's order. Each
+  draw is now a statement of its own.
+
+Since then both simulators accept every op of the twelve runs at the same edge,
+checked by comparing the ``+trace`` lines of each run. What still differs: the
+four-state simulator propagates X, for example from words never written, which
+Verilator reads as 0, and it compiles the design in under a second where
+Verilator takes about 50 s.
+
+RTL faults found
+----------------
+
+Two faults were reported to the RTL owner and fixed in 05e927e ("Hold a
+quadrant's clock root open while op_valid is high and when its enable
+changes"). On the RTL of 05e927e^ the gating run fails both ways, on 05e927e
+and later it passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - seen as
+   * - A quadrant disabled in ``CTRL`` while its root was closed kept the
+       ``op_ready`` it had before and took one op when the root opened.
+     - ``quadrant 1 took op 7 at edge 1938 while disabled in CTRL since edge 1935``
+   * - A root could close at the edge that took an op, because the wake was
+       the registered ``op_valid``, and the quadrant lost a clock edge with the
+       op in flight.
+     - ``quad_op_input.sv:123 ... alu_op_spacing`` at 2072.385 ns in ``u_quad0``
+
+Mutants
+-------
+
+``make mutants`` applies each of 26 edits to a copy of ``rtl/`` under
+``build/tb/mutants`` and runs the bench entries on it, in the four-state
+simulator, until one fails. The clean RTL must pass every entry first. The run
+takes 23 s with 4 jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules broken by the mutants
+     - mutants
+     - caught
+     - caught with the RTL's assertions left out
+   * - bank arbitration, bounds and priorities
+     - 5
+     - 4
+     - 2
+   * - mask merge and write order
+     - 3
+     - 3
+     - 3
+   * - bypass
+     - 2
+     - 2
+     - 2
+   * - credits and admission
+     - 5
+     - 5
+     - 4
+   * - root gating and wakes
+     - 6
+     - 6
+     - 5
+   * - reset
+     - 3
+     - 3
+     - 3
+   * - ring node and registers
+     - 2
+     - 2
+     - 2
+   * - total
+     - 26
+     - 25
+     - 21
+
+``mutants.csv`` in the build folder gives each mutant's verdict and the run
+that caught it. The one survivor, ``first_tier_words_ignored``, takes away the
+tier in which ALU words go first once three ALU words are staged. No run
+reaches that state, as the admission logic stops new ALU reads well before the
+ALU staging fills. We added bursts of partly masked SFU results and loads into
+a quadrant with busy banks, and ran six more random seeds, and none of them
+caught it. ``aged_rank_never_high`` is caught only by the staged-word bound
+assertion, and only in the latency run at this commit. It survived at 0e15cb3,
+where the latency run took another path, so it is close to the edge of what the
+runs reach.
+
+Without the RTL's assertions, ``aged_sfu_read_ignored``,
+``sfu_result_credit_extra`` and ``idle_close_after_one`` survive as well. An
+SFU op with a source holds ``op_ready`` low until its read is granted, so no
+later ALU read can delay it far enough to show at the ports. Note that the
+sign-off command builds the bench without ``--assert``, so there only the
+port checks act.
+
+Earlier survivors gave these checks: an ALU result and a load on one register
+fewer than four cycles apart, the load and SFU result bursts, a local ring
+response within 8 ring cycles, a core reset of 400 cycles during a local
+write, and the reuse sweep. Three mutants were replaced after reading the RTL
+showed that no legal input tells them apart: a collector term that only
+matters for an ALU op within 4 cycles of the last, a wake that another term
+always covers, and a ring status that another path gives a cycle later.
+
+Coverage
+--------
+
+``make coverage`` builds the bench with Verilator's line coverage, runs the
+twelve entries and merges them. Over ``rtl/`` it reaches 1,031 of 1,032 lines
+(99.9%) and 851 of 866 branches (98.3%), against a target of 90% each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - not reached
+     - reason
+   * - ``top_reset.sv`` 45 to 48, the test-mode arm of each reset mux
+     - the bench runs in function mode; the scan shift simulation covers it
+   * - ``top_registers.sv`` 128, the default read value
+     - the ring node answers unknown addresses itself, so the core never reads one
+   * - ``quad_staging.sv`` 170, 171, 286, 287, a complete word whose threads
+       are all taken by a newer word
+     - three loads of one register during a burst did not catch a word waiting
+       for its bank
+   * - ``quad_staging.sv`` 314, the saturated rank
+     - reached only by a word that has waited longer than its 8-cycle bound
+   * - ``quad_staging.sv`` 357 to 360, credits
+     - the ALU instance has no credits (``CREDITS = 0``)
+
+Sign-off bench check
+--------------------
+
+``signoff run signoff/smrf.toml --only lock,design,bench`` passed lock (2 of 2
+items), design (14 of 14) and bench (16 of 16) in 54 s, with 12 runs and the
+figure ``bench_cycles`` = 5,914. It ran on the work tree at 7b47d42, whose
+``rtl/`` then held uncommitted edits of the RTL owner.
+
+Open items
+----------
+
+- ``alu_issue_pct`` is 72.6 against the goal of 90. It stands in
+  ``tb/pending`` with this figure.
+- ``first_tier_words_ignored`` survives every run.
+- Four of the 25 caught mutants are caught only by the RTL's assertions, which
+  the sign-off command's build leaves out.
+- Not run here: the sign-off command's coverage, mutant and gate-level checks,
+  and the bench on a netlist.
