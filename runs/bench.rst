@@ -360,8 +360,8 @@ figure ``bench_cycles`` = 5,914. It ran on the work tree at 7b47d42, whose
 Open items
 ----------
 
-- ``alu_issue_pct`` is 72.6 against the goal of 90. It stands in
-  ``tb/pending`` with this figure.
+- ``alu_issue_pct`` is 72.6 against the goal of 90. Its row in
+  ``signoff/pending`` is ``smrf:goals:bench_alu_issue_pct``.
 - ``first_tier_words_ignored`` survives every run.
 - Four of the 25 caught mutants are caught only by the RTL's assertions, which
   the sign-off command's build leaves out.
