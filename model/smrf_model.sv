@@ -159,7 +159,6 @@ module smrf (
   bit busy;
   bit hold_full;
 
-
   // core state
   logic [1023:0] registers [4096];
   model_op_t alu_queue [4][$];
