@@ -432,7 +432,8 @@
     pending_op p;
     p = new(offered[quad], edge_now);
     if (trace_on)
-      $display("TRACE edge %0d q%0d accepts op %0d unit %0d", edge_now, quad, offered[quad].id, offered[quad].unit);
+      $display("TRACE edge %0d q%0d accepts op %0d unit %0d w%0d r%0d mask %h", edge_now, quad, offered[quad].id,
+               offered[quad].unit, offered[quad].warp, offered[quad].dst, offered[quad].mask);
     accepted_at[offered[quad].id] = edge_now;
     issue_count[quad]++;
     if (offered[quad].unit) begin

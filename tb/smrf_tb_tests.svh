@@ -678,7 +678,12 @@
         reset_in_traffic(round);
       end
       wait_edges(300);
-      // registers are kept across the reset, apart from writes in progress
+
+      // registers are kept across the reset, apart from writes in progress;
+      // traffic stops first, as a write landing during a read would race the
+      // value expected here
+      gen_enable = 0;
+      drain_core(2000);
       for (int r = 0; r < 32; r += 5)
         expect_register(2, 0, r, newest_value(2, 0, r), "register after core reset");
       finish_run();
