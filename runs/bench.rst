@@ -353,9 +353,17 @@ Sign-off bench check
 --------------------
 
 ``signoff run signoff/smrf.toml --only lock,design,bench`` passed lock (2 of 2
-items), design (14 of 14) and bench (16 of 16) in 54 s, with 12 runs and the
-figure ``bench_cycles`` = 5,914. It ran on the work tree at 7b47d42, whose
-``rtl/`` then held uncommitted edits of the RTL owner.
+items), design (14 of 14) and bench (16 of 16) in 57 s. It ran on the work tree
+at 9e2c610, whose ``quad_serializer.sv`` and ``smrf_quad.sv`` held uncommitted
+edits of the RTL owner. On that RTL the workload gave ``bench_cycles`` = 5,900
+and ``alu_issue_pct`` = 78.4, which no commit holds yet.
+
+An earlier run on that work tree failed ``test=reset_core``, reading r20 of
+quadrant 2 as zeros where the check expected the value before a write. The
+fault was in the bench: traffic was still running during the register checks
+after the resets, and the value expected was taken before a write that landed
+while the check read the register. Since 9e2c610 the run stops traffic and
+drains before these checks. At 2b160d8 the run had passed by chance.
 
 Open items
 ----------
