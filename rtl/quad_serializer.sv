@@ -1,6 +1,8 @@
 // Serializer: sends the collectors' ops to the ALU pipe in allocation order, one thread group a cycle.
 // Per lane it picks 96 bits out of the collectors' operand slots (collector and group, a 12:1 select at
-// three collectors) into the ALU output register. A collector is released at the edge that loads its group 3.
+// three collectors) into the ALU output register. A collector is released at the edge that loads its group 0,
+// when the serializer takes a copy of the op's header. The operand slots stay as they are until group 3
+// has left, since a new op's first read lands three edges after its allocation at the earliest.
 
 module quad_serializer
   import smrf_pkg::*;
@@ -19,7 +21,7 @@ module quad_serializer
   input  logic [NUM_COLLECTORS-1:0][2:0][LANES-1:0][WORD_BITS-1:0] operand,
 
   output logic [NUM_COLLECTORS-1:0] release_unit,
-  output logic draining,
+  output logic releasing,
   output logic op_sent,
   output logic [$clog2(NUM_COLLECTORS)-1:0] head,
 
@@ -71,6 +73,13 @@ module quad_serializer
     end
   end
 
+  // header of the op being sent, taken at its group 0
+  logic [OPCODE_BITS-1:0] sent_opcode_q;
+  logic [WARP_BITS-1:0] sent_warp_q;
+  logic [REG_BITS-1:0] sent_dst_q;
+  logic [THREADS-1:0] sent_mask_q;
+  logic [2:0] sent_src_en_q;
+
   assign continue_op = out_valid_q && out_group_q != 2'd3;
   assign start_op = !continue_op && head_ready;
   assign send = continue_op || start_op;
@@ -93,13 +102,34 @@ module quad_serializer
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (start_op) begin
+      sent_opcode_q <= head_opcode;
+      sent_warp_q <= head_warp;
+      sent_dst_q <= head_dst;
+      sent_mask_q <= head_mask;
+      sent_src_en_q <= head_src_en;
+    end
+  end
+
   // ALU output register
+  logic [OPCODE_BITS-1:0] send_opcode;
+  logic [WARP_BITS-1:0] send_warp;
+  logic [REG_BITS-1:0] send_dst;
+  logic [THREADS-1:0] send_mask;
+  logic [2:0] send_src_en;
   logic [2:0][BEAT_BITS-1:0] beat;
+
+  assign send_opcode = continue_op ? sent_opcode_q : head_opcode;
+  assign send_warp = continue_op ? sent_warp_q : head_warp;
+  assign send_dst = continue_op ? sent_dst_q : head_dst;
+  assign send_mask = continue_op ? sent_mask_q : head_mask;
+  assign send_src_en = continue_op ? sent_src_en_q : head_src_en;
 
   always_comb begin
     for (int source = 0; source < 3; source++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        beat[source][32*lane +: 32] = head_src_en[source] ? head_operand[source][lane][32*send_group +: 32] : 32'd0;
+        beat[source][32*lane +: 32] = send_src_en[source] ? head_operand[source][lane][32*send_group +: 32] : 32'd0;
       end
     end
   end
@@ -109,7 +139,7 @@ module quad_serializer
     if (!rst_n) begin
       alu_opd_ctrl <= '0;
     end else if (send) begin
-      alu_opd_ctrl <= {head_opcode, head_warp, head_dst, send_group, head_mask[8*send_group +: 8]};
+      alu_opd_ctrl <= {send_opcode, send_warp, send_dst, send_group, send_mask[8*send_group +: 8]};
     end
   end
 
@@ -125,13 +155,15 @@ module quad_serializer
 
   always_comb begin
     for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
-      release_unit[unit] = last_beat && head_q == INDEX_BITS'(unit);
+      release_unit[unit] = start_op && head_q == INDEX_BITS'(unit);
     end
   end
 
-  // the head collector has started and is released within three edges
-  assign draining = continue_op;
+  // the head collector is released at the next edge
+  assign releasing = start_op;
   assign op_sent = start_op;
-  assign head = head_q;
+
+  // oldest collector still reading: once the head's group 0 has left, the head may already hold a new op
+  assign head = continue_op ? INDEX_BITS'((32'(head_q) + 1) % NUM_COLLECTORS) : head_q;
 
 endmodule

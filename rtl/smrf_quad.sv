@@ -153,7 +153,7 @@ module smrf_quad
   logic [NUM_COLLECTORS-1:0][2:0] collector_src_en;
   logic [NUM_COLLECTORS-1:0][2:0][LANES-1:0][WORD_BITS-1:0] collector_operand;
   logic [COLLECTOR_BITS-1:0] collector_oldest;
-  logic serializer_draining;
+  logic serializer_releasing;
   logic alu_op_sent;
   logic [1:0][LANES-1:0][WORD_BITS-1:0] capture_bus;
 
@@ -219,7 +219,7 @@ module smrf_quad
     .src_en        (collector_src_en),
     .operand       (collector_operand),
     .release_unit  (collector_release),
-    .draining      (serializer_draining),
+    .releasing     (serializer_releasing),
     .op_sent       (alu_op_sent),
     .head          (collector_oldest),
     .alu_opd_valid (alu_opd_valid),
@@ -230,7 +230,7 @@ module smrf_quad
   );
 
   always_comb begin
-    collectors_available = 2'(serializer_draining);
+    collectors_available = 2'(serializer_releasing);
     for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
       collectors_available = collectors_available + 2'(!collector_busy[unit]);
     end
