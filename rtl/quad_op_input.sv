@@ -1,8 +1,8 @@
 // Op input register and the registered op_ready of the quadrant.
 // op_ready for the next edge is high only if an op taken there, of either kind, keeps its bounds: a
-// collector or SFU entry is free when it allocates, no SFU read is still waiting for its bank (an aged SFU
-// read would take a grant edge from the new op), and the staged words do not need the banks for a while.
-// The port's op_valid enters this logic only in its last gates.
+// collector or SFU entry is free when it allocates, the issue slot is not the one that a waiting SFU read
+// needs kept free of ALU reads, no second SFU read joins a waiting one, and the staged words do not need
+// the banks for a while. The port's op_valid enters this logic only in its last gates.
 
 module quad_op_input
   import smrf_pkg::*;
@@ -25,7 +25,9 @@ module quad_op_input
 
   input  logic [1:0] collectors_available,
   input  logic [1:0] sfu_available,
-  input  logic sfu_read_waiting,
+  input  logic sfu_read_pending,
+  input  logic sfu_read_slot_needed,
+  input  logic sfu_reads_pending_two,
   input  logic write_back_busy,
 
   output logic held_valid,
@@ -80,7 +82,8 @@ module quad_op_input
   assign held_sfu = held_valid && held_unit;
   assign held_sfu_read = held_sfu && held_src_en[0];
 
-  assign ready_idle = op_enable && !write_back_busy && !sfu_read_waiting && !held_sfu_read
+  assign ready_idle = op_enable && !write_back_busy && !sfu_read_slot_needed && !sfu_reads_pending_two
+                   && !(held_sfu_read && sfu_read_pending)
                    && collectors_available > 2'(held_alu) && sfu_available > 2'(held_sfu);
   assign ready_after_alu = ready_idle && collectors_available > 2'(held_alu) + 2'd1;
   assign ready_after_sfu = ready_idle && sfu_available > 2'(held_sfu) + 2'd1;
@@ -90,7 +93,7 @@ module quad_op_input
       ready_d = ready_idle;
     end else if (!op_unit) begin
       ready_d = ready_after_alu;
-    end else if (op_src_en[0]) begin
+    end else if (op_src_en[0] && (held_sfu_read || sfu_read_pending)) begin
       ready_d = 1'b0;
     end else begin
       ready_d = ready_after_sfu;

@@ -1,8 +1,10 @@
 // SFU operand sender: reads source 0 of each SFU op into an entry and sends it as four beats.
 // Entries are taken and sent in acceptance order. A read still waiting three edges after allocation is
-// aged and goes ahead of every access but an urgent ALU read; since no ALU op is taken while an SFU read
-// waits, it is sampled by the eighth edge after acceptance. Beats go out only while a FIFO op credit is
-// held, taken at group 0.
+// aged and goes ahead of every access but an urgent ALU read, so it is granted at one of the three edges
+// after that unless an ALU op's urgent reads fill all three, which takes an ALU op accepted exactly three
+// edges after the SFU op; op_ready keeps that one out. Two waiting reads hold op_ready low until one is
+// granted. Each read is then sampled by the eighth edge after acceptance. Beats go out only while a FIFO
+// op credit is held, taken at group 0.
 
 module quad_sfu_sender
   import smrf_pkg::*;
@@ -36,7 +38,9 @@ module quad_sfu_sender
 
   output logic [$clog2(ENTRIES)-1:0] head,
   output logic [1:0] available,
-  output logic read_waiting,
+  output logic read_pending,
+  output logic read_slot_needed,
+  output logic reads_pending_two,
   output logic busy
 );
 
@@ -175,19 +179,24 @@ module quad_sfu_sender
   assign sfu_opd_valid = out_valid_q;
   assign head = head_q;
 
-  // status for op_ready and activity; an entry whose beats have started is free within three edges
+  // Status for op_ready and activity; an entry whose beats have started is free within three edges. A read
+  // in its first cycle of waiting sets op_ready for the edge three after its op was taken, and that edge's
+  // ALU op is kept out because its reads could fill the read's three aged edges.
   always_comb begin
     available = '0;
-    read_waiting = 1'b0;
+    read_slot_needed = 1'b0;
     busy = out_valid_q || credits_q != 5'(SFU_FIFO_OPS);
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (!valid_q[entry] || continue_op && head_q == INDEX_BITS'(entry)) begin
         available = available + 2'd1;
       end
-      read_waiting = read_waiting || pending_q[entry] && !grant[entry];
+      read_slot_needed = read_slot_needed || pending_q[entry] && age_q[entry] == 3'd0;
       busy = busy || valid_q[entry];
     end
   end
+
+  assign read_pending = pending_q != '0;
+  assign reads_pending_two = pending_q == '1;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_deadline
     sfu_read_deadline: assert property (@(posedge clk) disable iff (!rst_n) !pending_q[entry] || age_q[entry] <= 3'd5);

@@ -91,7 +91,9 @@ module smrf_quad
 
   logic [1:0] collectors_available;
   logic [1:0] sfu_available;
-  logic sfu_read_waiting;
+  logic sfu_read_pending;
+  logic sfu_read_slot_needed;
+  logic sfu_reads_pending_two;
   logic write_back_busy;
   logic held_valid;
   logic held_unit;
@@ -119,7 +121,9 @@ module smrf_quad
     .op_mask              (op_mask),
     .collectors_available (collectors_available),
     .sfu_available        (sfu_available),
-    .sfu_read_waiting     (sfu_read_waiting),
+    .sfu_read_pending     (sfu_read_pending),
+    .sfu_read_slot_needed (sfu_read_slot_needed),
+    .sfu_reads_pending_two (sfu_reads_pending_two),
     .write_back_busy      (write_back_busy),
     .held_valid           (held_valid),
     .held_unit            (held_unit),
@@ -275,7 +279,9 @@ module smrf_quad
     .sfu_opd_credit (sfu_opd_credit),
     .head           (sfu_oldest),
     .available      (sfu_available),
-    .read_waiting   (sfu_read_waiting),
+    .read_pending   (sfu_read_pending),
+    .read_slot_needed (sfu_read_slot_needed),
+    .reads_pending_two (sfu_reads_pending_two),
     .busy           (sfu_busy)
   );
 
