@@ -123,7 +123,7 @@ diff -ruN a/rtl/quad_op_input.sv b/rtl/quad_op_input.sv
    input  logic [THREADS-1:0] op_mask,
  
    input  logic [1:0] collectors_available,
-@@ -35,6 +36,7 @@
+@@ -37,6 +38,7 @@
    output logic [REG_BITS-1:0] held_dst,
    output logic [2:0][REG_BITS-1:0] held_src,
    output logic [2:0] held_src_en,
@@ -131,7 +131,7 @@ diff -ruN a/rtl/quad_op_input.sv b/rtl/quad_op_input.sv
    output logic [THREADS-1:0] held_mask
  );
  
-@@ -63,6 +65,7 @@
+@@ -65,6 +67,7 @@
        held_dst <= op_dst;
        held_src <= {op_src2, op_src1, op_src0};
        held_src_en <= op_src_en;
@@ -142,7 +142,7 @@ diff -ruN a/rtl/quad_op_input.sv b/rtl/quad_op_input.sv
 diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
 --- a/rtl/quad_sfu_sender.sv
 +++ b/rtl/quad_sfu_sender.sv
-@@ -18,12 +18,14 @@
+@@ -20,12 +20,14 @@
    input  logic [REG_BITS-1:0] op_dst,
    input  logic [REG_BITS-1:0] op_src,
    input  logic op_src_en,
@@ -157,7 +157,7 @@ diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
    input  logic [ENTRIES-1:0] grant,
    input  logic [ENTRIES-1:0] capture,
    input  logic [1:0][LANES-1:0][WORD_BITS-1:0] capture_data,
-@@ -52,6 +54,7 @@
+@@ -56,6 +58,7 @@
    logic [ENTRIES-1:0][REG_BITS-1:0] src_q;
    logic [ENTRIES-1:0] capture_group_q;
    logic [ENTRIES-1:0] src_en_q;
@@ -165,7 +165,7 @@ diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
    logic [ENTRIES-1:0][THREADS-1:0] mask_q;
    logic [ENTRIES-1:0][LANES-1:0][WORD_BITS-1:0] data_q;
    logic [INDEX_BITS-1:0] tail_q;
-@@ -83,6 +86,7 @@
+@@ -87,6 +90,7 @@
          src_q[entry] <= op_src;
          capture_group_q[entry] <= op_src[0];
          src_en_q[entry] <= op_src_en;
@@ -173,7 +173,7 @@ diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
          mask_q[entry] <= op_mask;
        end
        if (capture[entry]) begin
-@@ -136,6 +140,7 @@
+@@ -140,6 +144,7 @@
        request[entry] = pending_q[entry];
        request_aged[entry] = pending_q[entry] && age_q[entry] >= 3'd3;
        request_tag[entry] = {warp_q[entry], src_q[entry]};
@@ -195,7 +195,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    input  logic [THREADS-1:0] op_mask,
  
    // ALU pipe
-@@ -100,6 +97,7 @@
+@@ -102,6 +99,7 @@
    logic [REG_BITS-1:0] held_dst;
    logic [2:0][REG_BITS-1:0] held_src;
    logic [2:0] held_src_en;
@@ -203,7 +203,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [THREADS-1:0] held_mask;
  
    quad_op_input u_op_input (
-@@ -116,6 +114,7 @@
+@@ -118,6 +116,7 @@
      .op_src1              (op_src1),
      .op_src2              (op_src2),
      .op_src_en            (op_src_en),
@@ -211,7 +211,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .op_mask              (op_mask),
      .collectors_available (collectors_available),
      .sfu_available        (sfu_available),
-@@ -128,6 +127,7 @@
+@@ -132,6 +131,7 @@
      .held_dst             (held_dst),
      .held_src             (held_src),
      .held_src_en          (held_src_en),
@@ -219,7 +219,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .held_mask            (held_mask)
    );
  
-@@ -145,6 +145,7 @@
+@@ -149,6 +149,7 @@
    logic [1:0][NUM_COLLECTORS-1:0] collector_grant;
    logic [NUM_COLLECTORS-1:0][1:0][1:0] collector_source;
    logic [NUM_COLLECTORS-1:0][1:0][8:0] collector_tag;
@@ -227,7 +227,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [NUM_COLLECTORS-1:0][2:0] collector_capture;
    logic [NUM_COLLECTORS-1:0][OPCODE_BITS-1:0] collector_opcode;
    logic [NUM_COLLECTORS-1:0][WARP_BITS-1:0] collector_warp;
-@@ -186,12 +187,14 @@
+@@ -190,12 +191,14 @@
        .op_dst         (held_dst),
        .op_src         (held_src),
        .op_src_en      (held_src_en),
@@ -242,7 +242,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
        .grant          (grant),
        .capture        (collector_capture[unit]),
        .capture_data   (capture_bus),
-@@ -243,6 +246,7 @@
+@@ -247,6 +250,7 @@
    logic [SFU_ENTRIES-1:0] sfu_request;
    logic [SFU_ENTRIES-1:0] sfu_aged;
    logic [SFU_ENTRIES-1:0][8:0] sfu_tag;
@@ -250,7 +250,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [SFU_ENTRIES-1:0] sfu_grant_any;
    logic [SFU_ENTRIES-1:0] sfu_capture;
    logic [1:0][SFU_ENTRIES-1:0] sfu_group_request;
-@@ -262,10 +266,12 @@
+@@ -266,10 +270,12 @@
      .op_dst         (held_dst),
      .op_src         (held_src[0]),
      .op_src_en      (held_src_en[0]),
@@ -263,7 +263,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .grant          (sfu_grant_any),
      .capture        (sfu_capture),
      .capture_data   (capture_bus),
-@@ -739,6 +745,56 @@
+@@ -745,6 +751,56 @@
      end
    end
  
@@ -320,7 +320,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    assign slot_grant_merge = access_merge[0] | access_merge[1];
    assign slot_write_start = access_write_slot[0] | access_write_slot[1];
  
-@@ -747,6 +803,8 @@
+@@ -753,6 +809,8 @@
    //--------------------------------------------------------------------------
  
    logic [1:0] sample_valid_q;
@@ -329,7 +329,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [1:0][8:0] sample_tag_q;
    logic [1:0][NUM_COLLECTORS-1:0][2:0] sample_collector_q;
    logic [1:0][SFU_ENTRIES-1:0] sample_sfu_q;
-@@ -777,6 +835,8 @@
+@@ -783,6 +841,8 @@
    end
  
    always_ff @(posedge clk) begin
@@ -338,7 +338,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      sample_tag_q <= access_tag;
      sample_collector_q <= access_collector;
      sample_sfu_q <= access_sfu;
-@@ -792,6 +852,7 @@
+@@ -798,6 +858,7 @@
    //--------------------------------------------------------------------------
  
    logic [1:0][LANES-1:0][WORD_BITS-1:0] bank_data;
@@ -346,7 +346,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [1:0] bank_ce_q;
-@@ -806,7 +867,7 @@
+@@ -812,7 +873,7 @@
          bank_we_q <= '0;
          write_slot_q <= '0;
        end else begin
@@ -355,7 +355,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
          bank_we_q <= access_write;
          write_slot_q <= access_write_slot;
        end
-@@ -834,6 +895,20 @@
+@@ -840,6 +901,20 @@
        end
      end
  
@@ -376,7 +376,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -863,12 +938,14 @@
+@@ -869,12 +944,14 @@
      ) u_bypass (
        .clk        (clk),
        .sample     (sample_valid_q[group]),
