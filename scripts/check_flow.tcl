@@ -79,12 +79,30 @@ foreach query [lsort -unique $unmatched] {
 }
 
 # Unclocked registers, and endpoints (register and memory inputs, outputs) that no constraint
-# times. An input that reaches no cell is no endpoint, so an unread port does not count.
+# times. An input that reaches no cell is no endpoint, so an unread port does not count, and
+# a pin held by a tie cell, or on no net, has no path to time.
+proc tied {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+        return 1
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$drivers eq ""} {
+        return 0
+    }
+    foreach driver $drivers {
+        if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 fact clocks_clean [check_setup -verbose -no_clock > $::env(FLOW_FACTS).clocks]
 set unconstrained 0
 foreach pin [concat [all_registers -data_pins] [all_outputs]] {
     set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF" || $slack eq "inf"} {
+    if {($slack eq "" || $slack eq "INF" || $slack eq "inf") && ![tied $pin]} {
         incr unconstrained
         if {$unconstrained <= 20} {
             detail unconstrained [get_full_name $pin]
