@@ -9,7 +9,7 @@ outdir=$3
 expect=$4
 shift 4
 
-threads=${RUMUR_THREADS:-4}
+threads=${RUMUR_THREADS:-3}
 limit=${MODEL_TIMEOUT:-300}
 
 mkdir -p "$outdir"

@@ -461,9 +461,6 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
          staging[source_of(start_src(start))][i].phase = ASSEMBLING end)
     & ((start_src(start) = 1 | start_src(start) = 2)
        -> slots_used(source_of(start_src(start))) < SLOTS)
-    -- results to one register from different sources complete at least 4 edges apart
-    & (start != 0 -> !exists s : source_t do exists i : slot_index_t do
-         staging[s][i].phase = ASSEMBLING & staging[s][i].reg = start_reg(start) end end)
   ==>
   var
     source : source_t;
@@ -486,6 +483,7 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
     c_new : collector_index_t;
     found : boolean;
     src : 0..3;
+    s_now : source_t;
     r : reg_t;
     m : mask_t;
     d : 0..1;
@@ -619,11 +617,13 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
       end;
     end;
 
-    -- words whose last beat arrives absorb the older word of their register
-    for s : source_t do
+    -- Words whose last beat arrives absorb the older words of their register. Words of one register
+    -- that complete at the same edge are taken load first and ALU last, so the ALU word is the newest.
+    for n : 0..2 do
+      s_now := source_of(2 - n);
       for i : slot_index_t do
-        if staging[s][i].phase = ASSEMBLING & staging[s][i].beats_left = 1 then
-          alias w : staging[s][i] do
+        if staging[s_now][i].phase = ASSEMBLING & staging[s_now][i].beats_left = 1 then
+          alias w : staging[s_now][i] do
             if !ABSORB_OFF then
               for s2 : source_t do
                 for i2 : slot_index_t do
@@ -646,23 +646,23 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
             end;
             undefine w.beats_left;
           end;
-          if ZERO_MASK_DROPPED & staging[s][i].mask = 0 then
-            free_word(s, i);
-            freed[s] := freed[s] + 1;
+          if ZERO_MASK_DROPPED & staging[s_now][i].mask = 0 then
+            free_word(s_now, i);
+            freed[s_now] := freed[s_now] + 1;
           end;
-        elsif staging[s][i].phase = ASSEMBLING then
-          staging[s][i].beats_left := staging[s][i].beats_left - 1;
-        elsif is_complete(staging[s][i]) then
-          if was_merge_read[s][i] then
-            alias w : staging[s][i] do
+        elsif staging[s_now][i].phase = ASSEMBLING then
+          staging[s_now][i].beats_left := staging[s_now][i].beats_left - 1;
+        elsif is_complete(staging[s_now][i]) then
+          if was_merge_read[s_now][i] then
+            alias w : staging[s_now][i] do
               w.data := merge(w.data, w.mask, w.bank_data);
               w.mask := 3;
               w.phase := WRITE_WAIT;
               undefine w.bank_data;
             end;
           end;
-          assert staging[s][i].age + 1 < STAGE_EDGES "staged word missed its bank";
-          staging[s][i].age := staging[s][i].age + 1;
+          assert staging[s_now][i].age + 1 < STAGE_EDGES "staged word missed its bank";
+          staging[s_now][i].age := staging[s_now][i].age + 1;
         end;
       end;
     end;
