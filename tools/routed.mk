@@ -1,0 +1,29 @@
+#----------------------------------------------------------------------------
+# Equivalence of each partition's last routed netlist with its RTL (eqcheck)
+#   make eq-routed [REVISION=base|final]
+# The netlist is written from the latest routed database of the level. The job
+# is the synthesis one, with the routed netlist in place of synth.v.
+#----------------------------------------------------------------------------
+
+routed_odb = $(firstword $(wildcard $(addprefix $(abspath $(BUILD)/$(REVISION)/$(1))/orfs/results/asap7/$(1)/base/,\
+	6_final.odb 5_2_eco.odb 5_2_route.odb)) no-routed-database-of-$(1))
+
+.PHONY: eq-routed eq-routed-quad eq-routed-sfu
+eq-routed: eq-routed-quad eq-routed-sfu
+
+# $(1) top, $(2) level folder, $(3) design JSON
+define run_eqcheck_routed
+	rm -rf $(2)/routed_eq
+	mkdir -p $(2)/routed_eq
+	test -f $(call routed_odb,$(1))
+	STAGE_ODB=$(call routed_odb,$(1)) NETLIST=$(abspath $(2))/routed_eq/synth.v \
+		$(PNR_SHELL) scripts/routed_netlist.tcl > $(2)/routed_eq/netlist.log 2>&1
+	cp -r $(2)/hints $(2)/routed_eq/hints
+	$(call run_eqcheck,$(1),$(2)/routed_eq,$(3))
+endef
+
+eq-routed-quad:
+	$(call run_eqcheck_routed,smrf_quad,$(BUILD)/$(REVISION)/smrf_quad,designs/smrf_quad.json)
+
+eq-routed-sfu:
+	$(call run_eqcheck_routed,smrf_sfu,$(BUILD)/$(REVISION)/smrf_sfu,designs/smrf_sfu.json)
