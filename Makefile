@@ -10,6 +10,7 @@ help:
 	@echo "targets: bench synth place route signoff model formal ci"
 
 -include tools/tools.mk
+-include tools/routed.mk
 -include tb/bench.mk
 -include flow/flow.mk
 -include protocol/model.mk
