@@ -32,19 +32,23 @@ track_function() {
     step bench_four_state make bench-poppy
 }
 
-# proofs and the checks' bad inputs
+# proofs, the checks' bad inputs, and the final revision synthesized and proved
 track_formal() {
     step formal make formal FORMAL_THREADS=2
     step formal_bad make formal-bad FORMAL_THREADS=2
     step check_floorplan_bad make check_floorplan_bad
     step own_checks_bad make signoff-scripts-bad
+    step synth_final make synth REVISION=final SYNTH_THREADS=4
+    step eq_final make eq-quad eq-sfu REVISION=final SYNTH_THREADS=4
 }
 
-# both revisions synthesized and proved, every level placed and routed at full size
+# the base revision synthesized, proved, and placed and routed at full size at every level
 track_flow() {
     step synth_base make synth SYNTH_THREADS=8
-    step eq_base make eq-quad eq-sfu SYNTH_THREADS=8
+    step eq_base make eq-quad eq-sfu SYNTH_THREADS=2 &
+    local equivalence=$!
     step route_base make route PNR_THREADS=10
+    wait $equivalence
     step check_floorplan make check_floorplan
     step flow_check make flow-check
     step eq_routed make eq-routed SYNTH_THREADS=8
@@ -52,8 +56,6 @@ track_flow() {
         step "early_$level" signoff run "signoff/$level.toml" -j 4 --out "build/ci/early-$level" \
             --early "build/base/$level/place.def"
     done
-    step synth_final make synth REVISION=final SYNTH_THREADS=8
-    step eq_final make eq-quad eq-sfu REVISION=final SYNTH_THREADS=8
 }
 
 tracks=("$@")
