@@ -1,0 +1,319 @@
+Proofs and protocol models
+==========================
+
+The block has two proof obligations from the specification: no bank group is
+accessed twice in a cycle, and no credit counter passes its bounds. We prove
+both with property-directed reachability (``abc pdr``) and keep every invariant
+that the proof needs as an assertion. A second run on another engine
+(``smtbmc`` on z3, k-induction) then rechecks those assertions, so a pass never
+rests on one engine alone. This follows the independent checker of
+Certificate-Aware Property-Directed Reachability (Section I and Section IV-A),
+and the helper assertions are the inductive strengthening described in Large
+Lemma Miners: Can LLMs do Induction Proofs for Hardware? (Section 3). The
+widest sum in any property is 6 bits, so no proof covers a 64-bit sum.
+
+Proofs
+------
+
+Each proof file wraps the RTL modules under test with free inputs and starts
+in reset. Data buses are tied off and the bank macro returns free data, so only
+the control logic is kept. ``rst_n`` stays free after the first cycle, which
+also proves every property across resets in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - RTL under test
+     - what it checks
+     - recheck depth
+   * - ``arbiter_grants``
+     - ``quad_arbiter`` with 2 and with 3 collectors
+     - at most one grant per bank group for any request pattern, and a grant
+       only where there is a request
+     - 2
+   * - ``quad_grants``
+     - the whole ``smrf_quad`` with 2 and with 3 collectors
+     - at most one grant per group, ``access`` exactly when granted, exactly
+       one taker for every read return, no collector operand, SFU entry or
+       staged word fed by both groups in one cycle, no staged word written in
+       both groups, and all eight lanes enabling their banks together on one
+       row
+     - 3
+   * - ``load_credits``
+     - ``top_load_return``, any quadrant that returns a credit only for a
+       word it holds
+     - load credits stay within 0 to 2, a register starts only with a credit,
+       and credits at the top, on the way and held by staged words add up to 2
+     - 4
+   * - ``sfu_result_credits``
+     - ``sfu_result_return``, the same quadrant model
+     - the same for the SFU result credits
+     - 4
+   * - ``sfu_sender_credits``
+     - ``quad_sfu_sender``, any FIFO that returns a credit only for an op it
+       holds
+     - op credits stay within 0 to 16, an op starts only with a credit, and
+       credits add up to 16
+     - 4
+   * - ``fifo_credits``
+     - ``quad_sfu_sender``, ``sfu_fifo_control`` and ``sfu_request_sender``
+       connected, other quadrants competing at random
+     - the same sum through the real FIFO, FIFO slots within 0 to 16, no slot
+       opened when full, no read of an empty FIFO, no op taken before it is
+       whole, and beats written in group order
+     - 4
+   * - ``staging_credits``
+     - ``quad_staging`` (two slots, with credits), any sender that keeps the
+       link's credit rules, the rest of the quadrant free
+     - no first beat without a free slot, owed credits within the slot count,
+       and sender credits, held slots and credits on the way back add up to 2
+     - 4
+
+The sender proofs and the receiver proofs meet at the links. The senders are
+proved against any receiver that returns at most one credit per word it has
+taken, and ``staging_credits`` and ``fifo_credits`` show that the receivers do
+exactly that. The load and SFU staging are the same module, so
+``staging_credits`` covers both. The ALU staging has no credits and is not in
+these proofs.
+
+Two proofs needed invariants beyond the bounds before k-induction would close.
+``fifo_credits`` holds the FIFO's read pointer against the request sender's
+state, the waiting and used op counts against both pointers, and the group of
+the beat on the link against the write pointer. ``staging_credits`` holds the
+open register of the sender against the one slot being assembled. Without them
+``abc pdr`` still proved ``fifo_credits``, in 185 s instead of 21 s.
+
+Results
+-------
+
+Run in a clean clone at commit 6f81f67, 3 threads, ``make formal`` and ``make
+formal REVISION=final``. The final revision is the base RTL with the reuse latch
+patch applied by ``make final-rtl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - base (s)
+     - final (s)
+   * - ``arbiter_grants`` prove, 2 and 3 collectors
+     - 0.8, 7.2
+     - 0.7, 6.8
+   * - ``arbiter_grants`` recheck, 2 and 3 collectors
+     - 0.8, 0.9
+     - 0.7, 1.1
+   * - ``quad_grants`` prove, 2 and 3 collectors
+     - 9.2, 23.0
+     - 8.8, 22.8
+   * - ``quad_grants`` recheck, 2 and 3 collectors
+     - 22.0, 36.2
+     - 19.7, 37.1
+   * - ``load_credits`` prove, recheck
+     - 0.6, 0.5
+     - 0.6, 0.4
+   * - ``sfu_result_credits`` prove, recheck
+     - 0.9, 0.6
+     - 0.8, 0.7
+   * - ``sfu_sender_credits`` prove, recheck
+     - 1.0, 0.6
+     - 1.0, 0.7
+   * - ``fifo_credits`` prove, recheck
+     - 9.5, 1.4
+     - 9.7, 1.2
+   * - ``staging_credits`` prove, recheck
+     - 1.1, 0.7
+     - 1.0, 0.7
+   * - all 18 tasks, wall time
+     - 50.6
+     - 50.7
+
+Every task passed on both revisions. A task passes only when its status is
+PASS. A time-out (``FORMAL_TIMEOUT``, 600 s a task), an error or an undecided
+induction fails the target.
+
+Broken copies
+-------------
+
+``make formal-bad`` copies the RTL, breaks one line with ``sed`` and runs the
+proof on the copy, which must fail. An edit that changes nothing fails the
+target too. At 6f81f67 every copy failed as it must on both revisions (47 s
+base, 49 s final).
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - edit
+     - failing assertion
+   * - ``arbiter_two_grants``
+     - the aged SFU read no longer waits for an urgent ALU read
+     - ``one_access``
+   * - ``quad_write_returns``
+     - a bank write also returns read data
+     - ``one_taker_per_read``
+   * - ``load_ready_high``
+     - ``mem_ld_ready`` ignores the load credits
+     - ``load_credit_taken``
+   * - ``result_ready_high``
+     - ``sfu_rsp_ready`` ignores the result credits
+     - ``result_credit_taken``
+   * - ``sender_no_credit``
+     - an SFU op starts without a FIFO credit
+     - ``op_credit_taken``
+   * - ``staging_drop_no_credit``
+     - a word dropped for an empty mask frees its slot without a credit
+     - ``staging_credit_sum``
+   * - ``fifo_credit_per_beat``
+     - the FIFO returns a credit for every beat read
+     - ``op_credit_sum``
+
+What the proofs leave out
+-------------------------
+
+The proofs cover control only. Read data, write data and the bypass select
+are not checked here. The quadrant proof gives the scheduler and the result
+inputs free values, including traffic the interface does not allow, which only
+widens what is proved. It does not prove the 7-cycle operand bound, the 8-cycle
+bound on a staged word, the range of the quadrant's outstanding ALU result
+count or the clock-gate controllers, which the bench asserts. The assertions
+written inside the RTL modules are removed from these runs. In the final
+revision ``sfu_sender_credits`` leaves the sender's new ``op_reuse`` input
+unconnected (a warning from the reader), which no credit depends on.
+
+Protocol models
+---------------
+
+``make model`` runs two Murphi models with rumur (Debian's package, installed by
+the script if missing) and compiles the generated C with ``-O2 -mcx16``. Idle
+fields are undefined. The runs are listed in ``protocol/model_runs.txt`` and
+each must finish within 300 s.
+
+``credit_links`` models the three credit links as messages between two
+quadrants, the SFU partition, the SFU pipe and the memory pipe. A beat or a
+credit that arrives where its receiver does not expect it is an error. It
+checks that every credit loop is conserved, that every SFU op returns exactly
+once, across core resets that the pipes must drain, and that the block can
+always drain to idle (a liveness property). Deadlock is checked as a state with
+no enabled rule.
+
+``writeback`` models one lane of a quadrant cycle by cycle: both bank groups,
+registers r0 (data tracked) and r1, two collectors, ALU, SFU and load results
+with two staging slots each, the bank priority, absorb-then-merge, bypass and
+the final revision's reuse latch. Each thread is one bit and a register has two
+threads. Every operand is checked against the values that the read-after-write
+and write-after-read windows allow, and every bank write against the newest
+value of its register. The 8-cycle bound on a staged word and the 8-edge bound
+on a read stand in for deadlock, since an edge is always enabled.
+
+Results of ``make model`` at 45947a9, 3 threads, 7 min 45 s in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - result
+     - states
+     - time (s)
+   * - ``credit_links``
+     - as written
+     - pass
+     - 2,285,224
+     - 112
+   * - ``writeback_final``
+     - registers in different groups, reuse latch
+     - pass
+     - 4,794,655
+     - 132
+   * - ``writeback_final_one_group``
+     - both registers in one group
+     - pass
+     - 4,315,815
+     - 113
+   * - ``writeback_base``
+     - no reuse latch
+     - pass
+     - 934,030
+     - 24
+   * - ``credit_pipe_keeps_returns``
+     - SFU returns straddle a core reset
+     - fails: every SFU op returns exactly once
+     - 409
+     - 0
+   * - ``credit_absorb_keeps_credit``
+     - a word taken over by a newer one keeps its credit
+     - fails: load credits conserved
+     - 219
+     - 0
+   * - ``writeback_latch_without_staging``
+     - a latch hit ignores the staged words
+     - fails: operand outside the window
+     - 123,748
+     - 2
+   * - ``writeback_bypass_off``
+     - reads ignore staging
+     - fails: operand outside the window
+     - 938,460
+     - 21
+   * - ``writeback_absorb_off``
+     - a completing word leaves the older word in place
+     - fails: two staged words for one register
+     - 292,813
+     - 6
+   * - ``writeback_one_credit_per_edge``
+     - at most one slot of a source freed per edge
+     - fails
+     - 290,845
+     - 7
+
+The last run is a rule of the first plan, not a fault. The model shows that two
+slots of one source can free in the same edge, for example a partly masked load
+word written in the edge in which a newer load word with an all-zero mask is
+dropped. Credits of one source must therefore queue, as ``owed_q`` in
+``quad_staging`` does. Every failing trace was turned into a bench case.
+
+What the models leave out
+-------------------------
+
+Both models are cut to fit 300 s. The write-back model offers at most three
+ops and two result words in a run. With three words it had explored 11.3
+million states after 300 s and was stopped. The credit model has two quadrants,
+two op credits instead of 16, two pipe ops and two beats on a link, and its
+ready terms are combinational where the RTL registers them.
+
+The write-back model gives every source two staging slots (the RTL's ALU staging
+has three) and has no reset. It follows the specification's absorb rule, in
+which the older word is dropped. The RTL keeps older words behind the newest
+and writes them together, and the model does not check that form.
+
+The model's writer had to fix some values that the specification leaves open:
+
+- A staged word goes ahead of reads once it has waited 4 edges, so that it
+  reaches its bank within 8. An SFU read outranks ALU reads once it has waited
+  5 edges.
+- Words of one register that complete in the same edge are ordered load, SFU,
+  ALU, with the ALU word the newest.
+- A word whose mask is still all zeros after taking over older words is dropped
+  when it completes.
+- ``op_ready`` drops while an SFU op holds a collector, while staged words owe
+  three or more accesses in a group, or while a complete word waits for its
+  grant. With
+  ``op_ready`` following the free collectors alone, the write-back model (as
+  first committed in d0281a5, with results to one register at least 4 edges
+  apart) had reached 10.2 million states without an error after 294 s and was
+  stopped, so that rule is undecided.
+
+In the credit model, ready from the target quadrant's credits alone also passed
+(2,434,149 states, 116 s). The rule that every quadrant must hold a credit is
+there because ``mem_ld_ready`` and ``sfu_rsp_ready`` come from registers and
+cannot see the tag of the beat they accept.
+
+Commands
+--------
+
+.. code-block:: sh
+
+   make formal [REVISION=final]       # 18 tasks, about 1 minute on 3 threads
+   make formal-bad [REVISION=final]   # 7 broken copies, about 1 minute
+   make model                         # 10 runs, about 8 minutes, outside CI
