@@ -6,6 +6,3 @@ BENCH_POPPY = poppy sim --top smrf_tb -I tb --timescale 1ns/1ps --threads 1 --bu
 bench-poppy: $(BENCH_PREPARE)
 	tb/run_bench.sh $(BENCH_BUILD)/logs_poppy_$(BENCH_NAME) $(BENCH_PERIOD_NS) $(BENCH_POPPY) $(BENCH_SOURCES) \
 		-- $(BENCH_RUNS)
-
-# Mutants and their short runs go through Poppy, which compiles the design in under a second.
-MUTANT_SIM = poppy sim --top smrf_tb -I tb --timescale 1ns/1ps --threads 1 --build-threads 1
