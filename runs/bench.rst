@@ -14,8 +14,8 @@ of its results that holds every result landed by ``e - 3`` and none landed after
 with ``BENCH_DUT=model``, which lets us check the bench without the RTL.
 
 All figures below come from a clean export of commit 2b160d8, run in
-``build/tb/export`` with ``make bench``, ``make bench BENCH_DUT=model``,
-``make bench REVISION=final``, ``make mutants`` and ``make coverage``. The same
+``build/tb/export`` with ``make bench``, ``make bench BENCH_DUT=model`` and
+``make bench REVISION=final``. The same
 entries were also run in the team's four-state simulator, through the target
 that ``tools/bench.mk`` adds (``tools/README.rst`` names it).
 
@@ -250,86 +250,27 @@ and later it passes.
        op in flight.
      - ``quad_op_input.sv:123 ... alu_op_spacing`` at 2072.385 ns in ``u_quad0``
 
-Mutants
--------
+Mutants and coverage
+--------------------
 
-``make mutants`` applies each of 26 edits to a copy of ``rtl/`` under
-``build/tb/mutants`` and runs the bench entries on it, in the four-state
-simulator, until one fails. The clean RTL must pass every entry first. The run
-takes 23 s with 4 jobs.
+Mutants and coverage are checks of the sign-off command, and the project keeps
+no machinery of its own for them. We run them with
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: sh
 
-   * - rules broken by the mutants
-     - mutants
-     - caught
-     - caught with the RTL's assertions left out
-   * - bank arbitration, bounds and priorities
-     - 5
-     - 4
-     - 2
-   * - mask merge and write order
-     - 3
-     - 3
-     - 3
-   * - bypass
-     - 2
-     - 2
-     - 2
-   * - credits and admission
-     - 5
-     - 5
-     - 4
-   * - root gating and wakes
-     - 6
-     - 6
-     - 5
-   * - reset
-     - 3
-     - 3
-     - 3
-   * - ring node and registers
-     - 2
-     - 2
-     - 2
-   * - total
-     - 26
-     - 25
-     - 21
+   signoff run signoff/smrf.toml -j 4 --out build/NAME/function --only bench,coverage,mutants
 
-``mutants.csv`` in the build folder gives each mutant's verdict and the run
-that caught it. The one survivor, ``first_tier_words_ignored``, takes away the
-tier in which ALU words go first once three ALU words are staged. No run
-reaches that state, as the admission logic stops new ALU reads well before the
-ALU staging fills. We added bursts of partly masked SFU results and loads into
-a quadrant with busy banks, and ran six more random seeds, and none of them
-caught it. ``aged_rank_never_high`` is caught only by the staged-word bound
-assertion, and only in the latency run at this commit. It survived at 0e15cb3,
-where the latency run took another path, so it is close to the edge of what the
-runs reach.
+The command builds the bench in Verilator without ``--assert``, so the RTL's
+own assertions catch nothing there, and a mutant is caught only when a port
+check of the bench fails or a run hangs. It draws 30 mutants over all modules
+and 20 more in control logic, and asks for 85% and 70% of them caught.
+``mutants/mutants.csv`` in the output folder gives each verdict, and
+``mutants/runs/NUMBER.log.cmd`` repeats the last run of one mutant.
 
-Without the RTL's assertions, ``aged_sfu_read_ignored``,
-``sfu_result_credit_extra`` and ``idle_close_after_one`` survive as well. An
-SFU op with a source holds ``op_ready`` low until its read is granted, so no
-later ALU read can delay it far enough to show at the ports. Note that the
-sign-off command builds the bench without ``--assert``, so there only the
-port checks act.
-
-Earlier survivors gave these checks: an ALU result and a load on one register
-fewer than four cycles apart, the load and SFU result bursts, a local ring
-response within 8 ring cycles, a core reset of 400 cycles during a local
-write, and the reuse sweep. Three mutants were replaced after reading the RTL
-showed that no legal input tells them apart: a collector term that only
-matters for an ALU op within 4 cycles of the last, a wake that another term
-always covers, and a ring status that another path gives a cycle later.
-
-Coverage
---------
-
-``make coverage`` builds the bench with Verilator's line coverage, runs the
-twelve entries and merges them. Over ``rtl/`` it reaches 1,031 of 1,032 lines
-(99.9%) and 851 of 866 branches (98.3%), against a target of 90% each.
+The first run of the check, on the work tree of 7d0561c, caught 22 of 30
+(73.3%) in the draw over all modules and 14 of 20 (70%) in control logic, so
+the check failed. Coverage passed with 1,044 of 1,045 lines (99.9%) and 423
+of 429 branches (98.6%). The lines and branches not reached are these.
 
 .. list-table::
    :header-rows: 1
@@ -340,14 +281,14 @@ twelve entries and merges them. Over ``rtl/`` it reaches 1,031 of 1,032 lines
      - the bench runs in function mode; the scan shift simulation covers it
    * - ``top_registers.sv`` 128, the default read value
      - the ring node answers unknown addresses itself, so the core never reads one
-   * - ``quad_staging.sv`` 170, 171, 286, 287, a complete word whose threads
-       are all taken by a newer word
-     - three loads of one register during a burst did not catch a word waiting
-       for its bank
    * - ``quad_staging.sv`` 314, the saturated rank
      - reached only by a word that has waited longer than its 8-cycle bound
-   * - ``quad_staging.sv`` 357 to 360, credits
-     - the ALU instance has no credits (``CREDITS = 0``)
+
+Before the sign-off command took these checks over, the bench had a mutant
+run of its own, and its survivors gave these checks: an ALU result and a load
+on one register fewer than four cycles apart, the load and SFU result bursts,
+a local ring response within 8 ring cycles, a core reset of 400 cycles during
+a local write, and the reuse sweep. They all stay in the runs.
 
 Sign-off bench check
 --------------------
@@ -370,8 +311,6 @@ Open items
 
 - ``alu_issue_pct`` is 72.6 against the goal of 90. Its row in
   ``signoff/pending`` is ``smrf:goals:bench_alu_issue_pct``.
-- ``first_tier_words_ignored`` survives every run.
-- Four of the 25 caught mutants are caught only by the RTL's assertions, which
-  the sign-off command's build leaves out.
-- Not run here: the sign-off command's coverage, mutant and gate-level checks,
-  and the bench on a netlist.
+- The sign-off mutant check fails with 22 of 30 caught over all modules.
+- Not run here: the sign-off command's gate-level check and the bench on a
+  netlist.

@@ -41,5 +41,4 @@ bench-build: $(BENCH_PREPARE)
 	$(BENCH_VERILATOR) -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_OBJ)/build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_OBJ)/build.log; exit 1; }
 
--include tb/mutants.mk
 -include tools/bench.mk
