@@ -139,9 +139,12 @@ module quad_grants
     end
   end
 
-  // a collector operand, SFU entry or staged word takes data from one group at a time
+  // a collector operand, SFU entry or staged word takes data from one group at a time, and staging
+  // writes only complete words and merges only for a word that asked
   always_comb begin
     if (!first_cycle) begin
+      write_of_complete_word: assert ((u_quad.slot_write_start & ~u_quad.slot_complete) == '0);
+      merge_of_requesting_word: assert ((u_quad.slot_grant_merge & ~u_quad.slot_request_merge) == '0);
       one_group_per_collector: assert (!(u_quad.return_valid_q == 2'b11)
                                        || (u_quad.return_collector_q[0] & u_quad.return_collector_q[1]) == '0);
       one_group_per_sfu_entry: assert (!(u_quad.return_valid_q == 2'b11)
