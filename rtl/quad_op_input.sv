@@ -57,16 +57,16 @@ module quad_op_input
     end
   end
 
+  // The op fields are read only in the cycle after acceptance, so they load at every edge. With no enable
+  // from op_valid they need no clock gate, whose enable could not meet its setup behind the port budget.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      held_unit <= op_unit;
-      held_opcode <= op_opcode;
-      held_warp <= op_warp;
-      held_dst <= op_dst;
-      held_src <= {op_src2, op_src1, op_src0};
-      held_src_en <= op_src_en;
-      held_mask <= op_mask;
-    end
+    held_unit <= op_unit;
+    held_opcode <= op_opcode;
+    held_warp <= op_warp;
+    held_dst <= op_dst;
+    held_src <= {op_src2, op_src1, op_src0};
+    held_src_en <= op_src_en;
+    held_mask <= op_mask;
   end
 
   // admission, first without and then with an op taken at this edge
@@ -88,15 +88,19 @@ module quad_op_input
   assign ready_after_alu = ready_idle && collectors_available > 2'(held_alu) + 2'd1;
   assign ready_after_sfu = ready_idle && sfu_available > 2'(held_sfu) + 2'd1;
 
+  // Every SFU op taken here is counted as one with a read, so that only op_valid and op_unit come from the
+  // port into ready_d.
+  logic ready_after_sfu_read;
+
+  assign ready_after_sfu_read = ready_after_sfu && !held_sfu_read && !sfu_read_pending;
+
   always_comb begin
     if (!accept) begin
       ready_d = ready_idle;
     end else if (!op_unit) begin
       ready_d = ready_after_alu;
-    end else if (op_src_en[0] && (held_sfu_read || sfu_read_pending)) begin
-      ready_d = 1'b0;
     end else begin
-      ready_d = ready_after_sfu;
+      ready_d = ready_after_sfu_read;
     end
   end
 
