@@ -50,7 +50,6 @@ module quad_serializer
   logic [REG_BITS-1:0] head_dst;
   logic [THREADS-1:0] head_mask;
   logic [2:0] head_src_en;
-  logic [2:0][LANES-1:0][WORD_BITS-1:0] head_operand;
 
   always_comb begin
     head_ready = 1'b0;
@@ -59,7 +58,6 @@ module quad_serializer
     head_dst = '0;
     head_mask = '0;
     head_src_en = '0;
-    head_operand = '0;
     for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
       if (head_q == INDEX_BITS'(unit)) begin
         head_ready = ready[unit];
@@ -68,7 +66,6 @@ module quad_serializer
         head_dst = dst[unit];
         head_mask = mask[unit];
         head_src_en = src_en[unit];
-        head_operand = operand[unit];
       end
     end
   end
@@ -78,7 +75,6 @@ module quad_serializer
   logic [WARP_BITS-1:0] sent_warp_q;
   logic [REG_BITS-1:0] sent_dst_q;
   logic [THREADS-1:0] sent_mask_q;
-  logic [2:0] sent_src_en_q;
 
   assign continue_op = out_valid_q && out_group_q != 2'd3;
   assign start_op = !continue_op && head_ready;
@@ -108,47 +104,93 @@ module quad_serializer
       sent_warp_q <= head_warp;
       sent_dst_q <= head_dst;
       sent_mask_q <= head_mask;
-      sent_src_en_q <= head_src_en;
     end
   end
 
-  // ALU output register
+  // ALU output register, control fields
   logic [OPCODE_BITS-1:0] send_opcode;
   logic [WARP_BITS-1:0] send_warp;
   logic [REG_BITS-1:0] send_dst;
   logic [THREADS-1:0] send_mask;
-  logic [2:0] send_src_en;
-  logic [2:0][BEAT_BITS-1:0] beat;
 
   assign send_opcode = continue_op ? sent_opcode_q : head_opcode;
   assign send_warp = continue_op ? sent_warp_q : head_warp;
   assign send_dst = continue_op ? sent_dst_q : head_dst;
   assign send_mask = continue_op ? sent_mask_q : head_mask;
-  assign send_src_en = continue_op ? sent_src_en_q : head_src_en;
 
-  always_comb begin
-    for (int source = 0; source < 3; source++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        beat[source][32*lane +: 32] = send_src_en[source] ? head_operand[source][lane][32*send_group +: 32] : 32'd0;
+  // The control fields are zero whenever no group is sent, so they are known from the second edge of reset
+  // without a reset of their own.
+  always_ff @(posedge clk) begin
+    alu_opd_ctrl <= send ? {send_opcode, send_warp, send_dst, send_group, send_mask[8*send_group +: 8]} : '0;
+  end
+
+  // Each lane's 96 bits are selected and enabled from copies of the sequencing registers of its own, so
+  // that no one flop drives the selects of all 768 bits along the outer edge.
+  logic [LANES-1:0] lane_valid_q;
+  logic [LANES-1:0][1:0] lane_group_q;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_head_q;
+  logic [LANES-1:0][2:0] lane_src_en_q;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        lane_valid_q[lane] <= 1'b0;
+        lane_group_q[lane] <= '0;
+        lane_head_q[lane] <= '0;
+      end else begin
+        lane_valid_q[lane] <= send;
+        if (send) begin
+          lane_group_q[lane] <= send_group;
+        end
+        if (last_beat) begin
+          lane_head_q[lane] <= INDEX_BITS'((32'(head_q) + 1) % NUM_COLLECTORS);
+        end
+      end
+      if (start_op) begin
+        lane_src_en_q[lane] <= head_src_en;
       end
     end
   end
 
-  // The control fields are reset so that the port is never unknown after reset.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      alu_opd_ctrl <= '0;
-    end else if (send) begin
-      alu_opd_ctrl <= {send_opcode, send_warp, send_dst, send_group, send_mask[8*send_group +: 8]};
-    end
-  end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_continue;
+    logic lane_send;
+    logic [1:0] lane_send_group;
+    logic [2:0] lane_src_en;
+    logic [2:0][WORD_BITS-1:0] lane_operand;
+    logic [2:0][31:0] lane_beat;
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      alu_opd_a <= beat[0];
-      alu_opd_b <= beat[1];
-      alu_opd_c <= beat[2];
+    always_comb begin
+      lane_operand = '0;
+      lane_src_en = '0;
+      lane_send = 1'b0;
+      lane_continue = lane_valid_q[lane] && lane_group_q[lane] != 2'd3;
+      for (int unit = 0; unit < NUM_COLLECTORS; unit++) begin
+        if (lane_head_q[lane] == INDEX_BITS'(unit)) begin
+          lane_send = lane_continue || ready[unit];
+          lane_src_en = lane_continue ? lane_src_en_q[lane] : src_en[unit];
+          for (int source = 0; source < 3; source++) begin
+            lane_operand[source] = operand[unit][source][lane];
+          end
+        end
+      end
+      lane_send_group = lane_continue ? lane_group_q[lane] + 2'd1 : 2'd0;
+      for (int source = 0; source < 3; source++) begin
+        lane_beat[source] = lane_src_en[source] ? lane_operand[source][32*lane_send_group +: 32] : 32'd0;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (lane_send) begin
+        alu_opd_a[32*lane +: 32] <= lane_beat[0];
+        alu_opd_b[32*lane +: 32] <= lane_beat[1];
+        alu_opd_c[32*lane +: 32] <= lane_beat[2];
+      end
+    end
+
+    lane_copies_agree: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_valid_q[lane] == out_valid_q && lane_group_q[lane] == out_group_q && lane_head_q[lane] == head_q
+      && lane_send == send);
   end
 
   assign alu_opd_valid = out_valid_q;

@@ -143,37 +143,78 @@ module quad_sfu_sender
     end
   end
 
-  // operand link register
+  // Operand link register. A credit from the link is registered at the edge before it is counted, since
+  // the counter stands far from the credit pin; the sender may then wait one more cycle for a FIFO slot.
+  logic credit_in_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_group_q <= '0;
+      credit_in_q <= 1'b0;
       credits_q <= 5'(SFU_FIFO_OPS);
     end else begin
       out_valid_q <= send;
       if (send) begin
         out_group_q <= send_group;
       end
-      credits_q <= credits_q + 5'(sfu_opd_credit) - 5'(start_op);
+      credit_in_q <= sfu_opd_credit;
+      credits_q <= credits_q + 5'(credit_in_q) - 5'(start_op);
     end
   end
 
-  // The control fields are reset so that the link is never unknown after reset.
+  // The control fields are zero whenever no group is sent, so they are known from the second edge of reset
+  // without a reset of their own.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sfu_opd_ctrl <= '0;
-    end else if (send) begin
-      sfu_opd_ctrl <= {opcode_q[head_q], warp_q[head_q], dst_q[head_q], send_group,
-                       mask_q[head_q][8*send_group +: 8]};
-    end
+    sfu_opd_ctrl <= send ? {opcode_q[head_q], warp_q[head_q], dst_q[head_q], send_group,
+                            mask_q[head_q][8*send_group +: 8]} : '0;
   end
 
+  // Each lane's 32 bits are selected and enabled from copies of the sequencing registers of its own, so that
+  // no one flop drives the selects of all 256 bits.
+  logic [LANES-1:0] lane_valid_q;
+  logic [LANES-1:0][1:0] lane_group_q;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_head_q;
+
   always_ff @(posedge clk) begin
-    if (send) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        sfu_opd_data[32*lane +: 32] <= src_en_q[head_q] ? data_q[head_q][lane][32*send_group +: 32] : 32'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        lane_valid_q[lane] <= 1'b0;
+        lane_group_q[lane] <= '0;
+        lane_head_q[lane] <= '0;
+      end else begin
+        lane_valid_q[lane] <= send;
+        if (send) begin
+          lane_group_q[lane] <= send_group;
+        end
+        if (last_beat) begin
+          lane_head_q[lane] <= INDEX_BITS'((32'(head_q) + 1) % ENTRIES);
+        end
       end
     end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_continue;
+    logic lane_send;
+    logic [1:0] lane_send_group;
+    logic [31:0] lane_word;
+
+    assign lane_continue = lane_valid_q[lane] && lane_group_q[lane] != 2'd3;
+    assign lane_send = lane_continue
+                    || valid_q[lane_head_q[lane]] && arrived_q[lane_head_q[lane]] && credits_q != 5'd0;
+    assign lane_send_group = lane_continue ? lane_group_q[lane] + 2'd1 : 2'd0;
+    assign lane_word = src_en_q[lane_head_q[lane]] ? data_q[lane_head_q[lane]][lane][32*lane_send_group +: 32] : 32'd0;
+
+    always_ff @(posedge clk) begin
+      if (lane_send) begin
+        sfu_opd_data[32*lane +: 32] <= lane_word;
+      end
+    end
+
+    lane_copies_agree: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_valid_q[lane] == out_valid_q && lane_group_q[lane] == out_group_q && lane_head_q[lane] == head_q
+      && lane_send == send);
   end
 
   assign sfu_opd_valid = out_valid_q;
