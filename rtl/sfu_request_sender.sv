@@ -141,22 +141,13 @@ module sfu_request_sender
     end
   end
 
-  // The head's control field is reset so that sfu_req_ctrl is never unknown after reset.
+  // The head loads whenever it is open, from a spare entry or else from the arriving read, which leaves
+  // sfu_req_ready one gate from its enable. Its control field is zero without a beat, so sfu_req_ctrl is known
+  // from the second edge of reset without a reset of its own; the data loaded without a beat is never sent.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_ctrl <= '0;
-    end else if (head_open && spare_any) begin
-      head_ctrl <= spare_ctrl[spare_read];
-    end else if (flight_to_head) begin
-      head_ctrl <= flight_ctrl;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_open && spare_any) begin
-      head_data <= spare_data[spare_read];
-    end else if (flight_to_head) begin
-      head_data <= arrive_data;
+    if (head_open) begin
+      head_ctrl <= spare_any ? spare_ctrl[spare_read] : flight_valid ? flight_ctrl : '0;
+      head_data <= spare_any ? spare_data[spare_read] : arrive_data;
     end
   end
 

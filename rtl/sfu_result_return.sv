@@ -58,11 +58,11 @@ module sfu_result_return
     end
   end
 
+  // The beat is read only at the next edge, so it loads at every edge, with no enable (or clock gate)
+  // behind sfu_rsp_valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_tag <= sfu_rsp_tag[TAG_BITS-3:0];
-      beat_data <= sfu_rsp_data;
-    end
+    beat_tag <= sfu_rsp_tag[TAG_BITS-3:0];
+    beat_data <= sfu_rsp_data;
   end
 
   // The wake leaves one cycle ahead of the link register so that the quadrant's root opens in time.
