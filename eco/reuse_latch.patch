@@ -131,14 +131,14 @@ diff -ruN a/rtl/quad_op_input.sv b/rtl/quad_op_input.sv
    output logic [THREADS-1:0] held_mask
  );
  
-@@ -65,6 +67,7 @@
-       held_dst <= op_dst;
-       held_src <= {op_src2, op_src1, op_src0};
-       held_src_en <= op_src_en;
-+      held_reuse <= op_reuse;
-       held_mask <= op_mask;
-     end
+@@ -66,6 +68,7 @@
+     held_dst <= op_dst;
+     held_src <= {op_src2, op_src1, op_src0};
+     held_src_en <= op_src_en;
++    held_reuse <= op_reuse;
+     held_mask <= op_mask;
    end
+ 
 diff -ruN a/rtl/quad_sfu_sender.sv b/rtl/quad_sfu_sender.sv
 --- a/rtl/quad_sfu_sender.sv
 +++ b/rtl/quad_sfu_sender.sv
