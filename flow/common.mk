@@ -28,6 +28,8 @@ export SCAN_FIRST_STAGE =
 
 # placement: port registers held at their pins, timing-driven, chains stitched by the cells' places once it is done
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_registers.tcl
+export PORT_REGISTERS_MAX = 1
+export PORT_REGISTERS_SKIP =
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

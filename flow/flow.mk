@@ -13,7 +13,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 
 flow_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_dir,$(1))/orfs \
 	PROJECT_DIR=$(CURDIR) FLOORPLAN_DIR=$(FLOORPLAN_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)')
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call level_dir,$(1))/$(3) \
 	$(PNR_SHELL) flow/scripts/export_def.tcl > $(call level_dir,$(1))/$(3)_export.log
@@ -81,7 +81,8 @@ stage_scripts = $(addprefix $(CURDIR)/flow/scripts/,load_stage.tcl $(1))
 $(addprefix cts_,$(FLOW_LEVELS)): cts_%: place_%
 	$(call run_stage,$*,cts,$(call level_inputs,$*) $(call results_dir,$*)/3_place.odb \
 		$(call stage_scripts,cts_post.tcl),$(call results_dir,$*)/4_1_cts.odb) \
-		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-4_1_cts > $(call stage_log,$*,cts) 2>&1"
+		bash -c "$(PNR_FLOW) $(call flow_args,$*) $(if $(PNR_CTS_ARGS),CTS_ARGS='$(PNR_CTS_ARGS)') do-4_1_cts \
+		> $(call stage_log,$*,cts) 2>&1"
 	$(call run_stage,$*,cts_repair,$(call level_inputs,$*) $(call results_dir,$*)/4_1_cts.odb \
 		$(call stage_scripts,cts_repair.tcl clock_report.tcl),$(call results_dir,$*)/4_cts.odb) \
 		bash -c "$(call run_script,$*,cts_repair) > $(call stage_log,$*,cts_repair) 2>&1"
@@ -189,3 +190,16 @@ $(addprefix report_,$(FLOW_LEVELS)): report_%:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LEFS="$(call report_lefs,$*)" \
 		PICTURE_DEF=$(call level_dir,$*)/place.def PICTURE_RESOLUTION=0.25 PICTURE_PNG=$(call level_dir,$*)/place.png \
 		openroad -no_splash -exit flow/scripts/picture.tcl > $(call level_dir,$*)/picture.log
+
+# Pictures for the records and the README, drawn from a stage's DEF into
+# runs/images: make pictures PICTURE_STAGE=place or final
+PICTURE_STAGE ?= final
+picture_resolution = $(if $(filter smrf,$(1)),1.0,0.5)
+.PHONY: pictures $(addprefix picture_,$(FLOW_LEVELS))
+pictures: $(addprefix picture_,$(FLOW_LEVELS))
+$(addprefix picture_,$(FLOW_LEVELS)): picture_%:
+	mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_LEFS="$(call report_lefs,$*)" \
+		PICTURE_DEF=$(call level_dir,$*)/$(PICTURE_STAGE).def PICTURE_RESOLUTION=$(call picture_resolution,$*) \
+		PICTURE_PNG=$(CURDIR)/runs/images/$*_$(PICTURE_STAGE).png \
+		openroad -no_splash -exit flow/scripts/picture.tcl > $(call level_dir,$*)/picture_$(PICTURE_STAGE).log

@@ -40,6 +40,7 @@ if {$routed} {
     set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
     write_spef $spef
     read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }

@@ -10,7 +10,10 @@ estimate_parasitics -placement
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing_helper
+# Every partition input has a hold bound of 0 against the tree's mean arrival,
+# and the clock derates alone take about 40 ps of it, so the SFU column needs
+# more hold buffers than repair allows by default (20% of its cells).
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
 

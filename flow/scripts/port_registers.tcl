@@ -1,6 +1,7 @@
-# Port registers: every register that meets a port through repeaters alone is
-# put beside that port's pin and held there through global placement, so the
-# port's budget is spent at the edge and the long wire lies inside the cycle.
+# Port registers: the registers (up to PORT_REGISTERS_MAX) that meet a port
+# through repeaters alone are put beside that port's pin and held there through
+# global placement, so the port's budget is spent at the edge and the long wire
+# lies inside the cycle.
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -47,6 +48,8 @@ foreach row [$block getRows] {
     lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] $row]
 }
 set rows [lsort -integer -index 0 $rows]
+set ::port_rows $rows
+set ::port_die $die
 set ::port_taken [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
@@ -81,34 +84,14 @@ proc free_x {y_row x_from width direction x_min x_max} {
     return ""
 }
 
-set placed 0
-set skipped 0
-foreach term [$block getBTerms] {
-    set name [$term getName]
-    if {[$term getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk|rst_n|scan_)} $name]} {
-        continue
-    }
-    lassign [$term getFirstPinLocation] found px py
-    if {!$found} {
-        continue
-    }
-    set direction [expr {[$term getIoType] eq "INPUT" ? "load" : "driver"}]
-    set registers [lsort -unique [registers_behind [$term getNet] $direction 0]]
-    if {[llength $registers] != 1} {
-        incr skipped
-        continue
-    }
-    set inst [lindex $registers 0]
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-        continue
-    }
-
-    # nearest row to the pin, then the first free sites inward from the pin's edge
+# nearest row piece to the pin, then the first free sites inward from the pin's edge
+proc place_beside_pin {inst px py} {
+    set die $::port_die
     set width [[$inst getMaster] getWidth]
     # rows are cut by the macros: take the piece nearest the pin, across and along
     set best ""
     set best_cost ""
-    foreach row $rows {
+    foreach row $::port_rows {
         lassign $row y x0 x1 orient
         set gap [expr {$px < $x0 ? $x0 - $px : ($px > $x1 ? $px - $x1 : 0)}]
         set cost [expr {abs($y - $py) + $gap}]
@@ -130,27 +113,75 @@ foreach term [$block getBTerms] {
             set x [free_x $y [expr {$x1 - 4 * 54 - $width}] $width -1 $x0 $x1]
         }
     } else {
-        # north and south pins: rows just inside the edge, near the pin's x
-        foreach row $rows {
+        # North and south pins: the row pieces just inside the edge, nearest
+        # first. A pin above a macro takes the row piece beside that macro.
+        set pieces {}
+        foreach row $::port_rows {
             lassign $row ry rx0 rx1 rorient
             if {abs($ry - $py) < 30 * 270} {
-                set x [free_x $ry [expr {$px - $px % 54}] $width 1 $rx0 $rx1]
-                if {$x ne ""} {
-                    set y $ry
-                    set orient $rorient
-                    break
-                }
+                set gap [expr {$px < $rx0 ? $rx0 - $px : ($px > $rx1 ? $px - $rx1 : 0)}]
+                lappend pieces [list [expr {$gap + abs($ry - $py)}] $row]
+            }
+        }
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign [lindex $piece 1] ry rx0 rx1 rorient
+            if {$px > $rx1 - $width} {
+                set x [free_x $ry [expr {$rx1 - $width - ($rx1 - $width) % 54}] $width -1 $rx0 $rx1]
+            } else {
+                set x [free_x $ry [expr {max($rx0, $px - $px % 54)}] $width 1 $rx0 $rx1]
+            }
+            if {$x ne ""} {
+                set y $ry
+                set orient $rorient
+                break
             }
         }
     }
     if {$x eq ""} {
-        incr skipped
-        continue
+        return 0
     }
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    lappend ::port_registers [$inst getName]
-    incr placed
+    return 1
+}
+
+set placed 0
+set skipped 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk|rst_n|scan_)} $name]} {
+        continue
+    }
+    set skip 0
+    foreach pattern $::env(PORT_REGISTERS_SKIP) {
+        if {[string match $pattern $name]} {
+            set skip 1
+        }
+    }
+    if {$skip} {
+        continue
+    }
+    lassign [$term getFirstPinLocation] found px py
+    if {!$found} {
+        continue
+    }
+    set direction [expr {[$term getIoType] eq "INPUT" ? "load" : "driver"}]
+    set registers [lsort -unique [registers_behind [$term getNet] $direction 0]]
+    if {[llength $registers] == 0 || [llength $registers] > $::env(PORT_REGISTERS_MAX)} {
+        incr skipped
+        continue
+    }
+    foreach inst $registers {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            continue
+        }
+        if {[place_beside_pin $inst $px $py]} {
+            lappend ::port_registers [$inst getName]
+            incr placed
+        } else {
+            incr skipped
+        }
+    }
 }
 puts "port_registers.tcl: $placed registers held beside their pins, $skipped ports without a single register"

@@ -12,4 +12,9 @@ export SCAN_CHAINS = clk {0 1 2 3}
 export CTS_LEAD_MACROS = fakeregfile_64x64
 
 export PLACE_DENSITY = 0.45
+
+# The wakes are decoded from the response tag at the south edge in the cycle it
+# arrives, so their registers stay beside the tag's pins and the 400 um to their
+# own pins on the north edge runs in the output's outside budget.
+export PORT_REGISTERS_SKIP = q*_res_wake
 export MAX_ROUTING_LAYER = M5
