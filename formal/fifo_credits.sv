@@ -25,17 +25,10 @@ module fifo_credits
 
   localparam logic [4:0] FULL_CREDITS = 5'(SFU_FIFO_OPS);
 
-  logic [1:0] request;
-  logic [1:0] request_aged;
-  logic [1:0][8:0] request_tag;
   logic sfu_opd_valid;
   logic [CTRL_BITS-1:0] sfu_opd_ctrl;
   logic [BEAT_BITS-1:0] sfu_opd_data;
   logic sfu_opd_credit;
-  logic head;
-  logic [1:0] available;
-  logic read_waiting;
-  logic busy;
 
   quad_sfu_sender #(
     .ENTRIES (2)
@@ -49,9 +42,6 @@ module fifo_credits
     .op_src         (op_src),
     .op_src_en      (op_src_en),
     .op_mask        (op_mask),
-    .request        (request),
-    .request_aged   (request_aged),
-    .request_tag    (request_tag),
     .grant          (grant),
     .capture        (capture),
     .capture_data   ('0),
@@ -59,9 +49,6 @@ module fifo_credits
     .sfu_opd_ctrl   (sfu_opd_ctrl),
     .sfu_opd_data   (sfu_opd_data),
     .sfu_opd_credit (sfu_opd_credit),
-    .head           (head),
-    .available      (available),
-    .read_waiting   (read_waiting),
     .busy           (busy)
   );
 
@@ -176,9 +163,9 @@ module fifo_credits
       fifo_take_of_whole_op: assert (!(op_taken[0] && !op_waiting[0]));
       fifo_beat_in_order: assert (!u_fifo.in_valid || u_fifo.in_group == u_fifo.write_group);
 
-      // every credit is at the quadrant, on the link, held by a FIFO slot, or on its way back
+      // every credit is at the quadrant, on the link, held by a FIFO slot, or on its way back in two registers
       op_credit_sum: assert (6'(u_sender.credits_q) + 6'(op_on_link) + 6'(op_entering) + 6'(u_fifo.used_slots)
-                             + 6'(sfu_opd_credit) == 6'(FULL_CREDITS));
+                             + 6'(sfu_opd_credit) + 6'(u_sender.credit_in_q) == 6'(FULL_CREDITS));
     end
   end
 

@@ -154,6 +154,16 @@ module quad_grants
     end
   end
 
+  // reached traffic, so that the assertions above are not met by a quadrant that never moves
+  always_comb begin
+    if (!first_cycle && rst_n) begin
+      both_groups_read: cover (u_quad.return_valid_q == 2'b11);
+      merge_read_returned: cover (u_quad.return_valid_q[0] && u_quad.return_merge_q[0] != '0);
+      staged_word_written: cover (u_quad.access_write[1]);
+      collector_read_returned: cover (u_quad.return_valid_q[1] && u_quad.return_collector_q[1] != '0);
+    end
+  end
+
   // all lanes of a group access the same row in the same cycle
   for (genvar lane = 1; lane < LANES; lane++) begin : g_lane
     always_comb begin

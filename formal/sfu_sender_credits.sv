@@ -20,17 +20,10 @@ module sfu_sender_credits
 
   localparam logic [4:0] FULL_CREDITS = 5'(SFU_FIFO_OPS);
 
-  logic [1:0] request;
-  logic [1:0] request_aged;
-  logic [1:0][8:0] request_tag;
   logic sfu_opd_valid;
   logic [CTRL_BITS-1:0] sfu_opd_ctrl;
   logic [BEAT_BITS-1:0] sfu_opd_data;
   logic sfu_opd_credit;
-  logic head;
-  logic [1:0] available;
-  logic read_waiting;
-  logic busy;
 
   quad_sfu_sender #(
     .ENTRIES (2)
@@ -44,9 +37,6 @@ module sfu_sender_credits
     .op_src         (op_src),
     .op_src_en      (op_src_en),
     .op_mask        (op_mask),
-    .request        (request),
-    .request_aged   (request_aged),
-    .request_tag    (request_tag),
     .grant          (grant),
     .capture        (capture),
     .capture_data   (capture_data),
@@ -54,9 +44,6 @@ module sfu_sender_credits
     .sfu_opd_ctrl   (sfu_opd_ctrl),
     .sfu_opd_data   (sfu_opd_data),
     .sfu_opd_credit (sfu_opd_credit),
-    .head           (head),
-    .available      (available),
-    .read_waiting   (read_waiting),
     .busy           (busy)
   );
 
@@ -98,8 +85,9 @@ module sfu_sender_credits
       op_credit_taken: assert (!(u_sender.start_op && u_sender.credits_q == 5'd0));
       fifo_bound: assert (fifo_ops <= FULL_CREDITS);
 
-      // every credit is at the quadrant, on the link, or held by an op in the FIFO
-      op_credit_sum: assert (6'(u_sender.credits_q) + 6'(op_on_link) + 6'(fifo_ops) == 6'(FULL_CREDITS));
+      // every credit is at the quadrant, in its credit input register, on the link, or held by an op in the FIFO
+      op_credit_sum: assert (6'(u_sender.credits_q) + 6'(u_sender.credit_in_q) + 6'(op_on_link) + 6'(fifo_ops)
+                             == 6'(FULL_CREDITS));
     end
   end
 
