@@ -308,3 +308,39 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - base, 038b46f
+     - synthesis
+     - 81,462
+     - 34,660
+     - -120
+     - -16,940
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-sfu
+     - ``smrf_sfu``
+     - base, 038b46f
+     - synthesis
+     - 21,111
+     - 6,879
+     - -38
+     - -2,539
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - final, 2834ae7
+     - synthesis
+     - 84,571
+     - 35,466
+     - -109
+     - -7,363
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement

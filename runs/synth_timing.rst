@@ -173,6 +173,34 @@ fan-out, before any repair.
      - 21,176
      - -42.8 / -3,102
      - -42.8 / -308
+   * - 7d0561c
+     - collector released at group 0
+     - 81,232
+     - -170.3 / -40,854
+     - 21,176
+     - -42.8 / -3,102
+     - -42.8 / -308
+   * - 6886da2
+     - one issue slot kept for a waiting SFU read
+     - 81,167
+     - -80.2 / -5,847
+     - 21,176
+     - -42.8 / -3,102
+     - -42.8 / -308
+   * - 24ae022
+     - op input without enable, per-lane operand selects
+     - 81,462
+     - -119.7 / -16,940
+     - 21,176
+     - -42.8 / -3,102
+     - -42.8 / -308
+   * - 038b46f
+     - SFU result beat without enable, one-term head enable
+     - 81,462
+     - -119.7 / -16,940
+     - 21,111
+     - -38.4 / -2,539
+     - -42.8 / -308
 
 The final revision at ec5f568 (the patch on 1622b9d) synthesizes to 84,023
 quadrant cells with WNS -91.2 ps and TNS -7,024 ps. Its worst endpoints are the
@@ -234,11 +262,68 @@ decode and its fan-out off the staging loop, gave WNS -101, -46, -45 and
 -145 ps at seeds 0 to 3 on bd25477 (TNS -3,734, -3,315, -3,857 and
 -34,024 ps), which is no better than the table above.
 
+Routed paths and issue rate
+---------------------------
+
+The first routed quadrant (RTL at adce3be) ended at -185 ps with propagated clocks,
+where placement had given +12 ps, because its clock tree inserts about 410 ps and
+every long path pays 30 to 110 ps of skew and derate. Its worst RTL paths and what
+we changed for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed path
+     - slack (ps)
+     - change
+   * - port ``op_src_en`` to ``u_op_input.ready_q``
+     - -185
+     - 5be5a17 counts every SFU op taken as one with a read, so only ``op_valid`` and
+       ``op_unit`` enter the ready term
+   * - port ``op_valid`` to a clock gate enable
+     - -155
+     - 5be5a17 loads the op input register at every edge, so it has no enable
+   * - ``u_serializer.out_valid_q`` to ``alu_opd_a/b/c``
+     - -130
+     - 24ae022 gives each lane copies of the sequencing registers (+55 ps in synthesis)
+   * - ``u_sfu_sender.out_valid_q`` to ``sfu_opd_data``
+     - -126
+     - 24ae022, the same for the SFU link (+75 ps in synthesis)
+   * - port ``rst_n`` to ``alu_opd_ctrl``, ``sfu_opd_ctrl``
+     - -112
+     - 24ae022 loads zero into the control fields between beats instead of a reset
+   * - port ``sfu_opd_credit`` to ``credits_q``
+     - -69
+     - 24ae022 registers the credit before the counter
+   * - ports ``sfu_req_ready``, ``sfu_rsp_valid`` to clock gate enables in the SFU column
+     - -38, -26
+     - 038b46f loads the result beat at every edge and enables the sender's head from one
+       term
+
+The staging paths into the lanes' bank registers (-123 and -107 ps from
+``sfu_in_group`` and ``u_stage_alu.state_q``) and the staging state updates (-85 and
+-80 ps) are left as they were. They run from a staged word's state through its write
+request and the arbiter into every lane in one cycle, and a register on the way would
+move the banks' read by a cycle and use up the spare edge of the 7-cycle bound.
+
+Two changes raise the workload's ALU issue at two collectors, measured by the
+testbench's workload run. 7d0561c frees a collector when its group 0 leaves, with the
+serializer keeping the op's header, which took the figure from 72.6% to 78.4%. 6886da2
+keeps out of ALU ops only the one issue slot that a waiting SFU read needs, instead of
+every slot until the read is granted: 85.6%, with SFU issue at 100.0%. A proof of the
+whole quadrant under the scheduler's ALU spacing, with abc pdr, gives every SFU read by
+e+8 and every collector read in its window, and fails on a copy that keeps the slot out
+one edge late. The proof's harness is not in the repository.
+
+At 038b46f the quadrant gives WNS -119.7, -36.8, -122.6 and -50.3 ps at seeds 0 to 3
+(TNS -16,940, -1,767, -21,584 and -4,454 ps), and 81,462 to 83,356 cells.
+
 Still open
 ----------
 
-* Placement of the committed RTL at every level, which is the measure that
-  counts. None of the figures here comes from a placed netlist.
+* Placement and routing of the RTL after adce3be. Apart from the routed paths
+  quoted above, none of the figures here comes from a placed netlist.
+* The workload's ALU issue (85.6% at two collectors) is below the locked goal of 90.
 * Output budgets. The estimate puts ``op_ready`` and ``active`` of the quadrant
   at -14 to -16 ps (1622b9d) and ``sfu_req_ctrl`` at -17 ps (cab17cd), each straight from a
   register to its port, so only the budgets or the clock insertion can move them.
