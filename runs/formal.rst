@@ -37,7 +37,8 @@ also proves every property across resets in mid-traffic.
      - at most one grant per group, ``access`` exactly when granted, exactly
        one taker for every read return, no collector operand, SFU entry or
        staged word fed by both groups in one cycle, no staged word written in
-       both groups, and all eight lanes enabling their banks together on one
+       both groups, writes only of complete words, merge reads only for a word
+       that asked, and all eight lanes enabling their banks together on one
        row
      - 3
    * - ``load_credits``
@@ -54,7 +55,8 @@ also proves every property across resets in mid-traffic.
      - ``quad_sfu_sender``, any FIFO that returns a credit only for an op it
        holds
      - op credits stay within 0 to 16, an op starts only with a credit, and
-       credits add up to 16
+       credits at the sender, in its credit input register, on the link and in
+       the FIFO add up to 16
      - 4
    * - ``fifo_credits``
      - ``quad_sfu_sender``, ``sfu_fifo_control`` and ``sfu_request_sender``
@@ -74,8 +76,18 @@ The sender proofs and the receiver proofs meet at the links. The senders are
 proved against any receiver that returns at most one credit per word it has
 taken, and ``staging_credits`` and ``fifo_credits`` show that the receivers do
 exactly that. The load and SFU staging are the same module, so
-``staging_credits`` covers both. The ALU staging has no credits and is not in
-these proofs.
+``staging_credits`` covers both. It assumes that the quadrant writes only
+complete words and grants a merge read only to a word that asks for one, and
+``quad_grants`` proves both at the whole quadrant. It also assumes that a
+register's four beats arrive in group order without another register between
+them, which is the link's rule and is not proved here. The ALU staging has no
+credits and is not in these proofs.
+
+A cover task (``reach_two``) shows that the quadrant proof is not met by a
+quadrant that never moves: within 7 cycles of reset it reaches reads returned
+in both groups, a collector read, a merge read and a bank write. The inputs are
+free, so these traces use beats out of group order, which the interface does
+not allow.
 
 Two proofs needed invariants beyond the bounds before k-induction would close.
 ``fifo_credits`` holds the FIFO's read pointer against the request sender's
@@ -87,8 +99,8 @@ open register of the sender against the one slot being assembled. Without them
 Results
 -------
 
-Run in a clean clone at commit 6f81f67, 3 threads, ``make formal`` and ``make
-formal REVISION=final``. The final revision is the base RTL with the reuse latch
+Run in a clean clone at commit d48ace6, 3 threads, ``make formal`` and ``make
+formal REVISION=final``, while other jobs shared the machine. The final revision is the base RTL with the reuse latch
 patch applied by ``make final-rtl``.
 
 .. list-table::
@@ -98,35 +110,38 @@ patch applied by ``make final-rtl``.
      - base (s)
      - final (s)
    * - ``arbiter_grants`` prove, 2 and 3 collectors
-     - 0.8, 7.2
-     - 0.7, 6.8
+     - 0.8, 7.8
+     - 1.0, 10.5
    * - ``arbiter_grants`` recheck, 2 and 3 collectors
-     - 0.8, 0.9
-     - 0.7, 1.1
+     - 0.9, 1.0
+     - 1.1, 1.5
    * - ``quad_grants`` prove, 2 and 3 collectors
-     - 9.2, 23.0
-     - 8.8, 22.8
+     - 10.7, 26.3
+     - 14.7, 34.8
    * - ``quad_grants`` recheck, 2 and 3 collectors
-     - 22.0, 36.2
-     - 19.7, 37.1
+     - 26.5, 54.8
+     - 48.6, 64.6
+   * - ``quad_grants`` cover, 2 collectors
+     - 15.2
+     - 19.6
    * - ``load_credits`` prove, recheck
-     - 0.6, 0.5
-     - 0.6, 0.4
+     - 0.7, 0.6
+     - 0.9, 0.7
    * - ``sfu_result_credits`` prove, recheck
-     - 0.9, 0.6
-     - 0.8, 0.7
+     - 0.9, 0.7
+     - 1.2, 0.8
    * - ``sfu_sender_credits`` prove, recheck
-     - 1.0, 0.6
-     - 1.0, 0.7
+     - 1.2, 0.8
+     - 1.0, 0.8
    * - ``fifo_credits`` prove, recheck
-     - 9.5, 1.4
-     - 9.7, 1.2
+     - 24.0, 1.1
+     - 25.6, 1.6
    * - ``staging_credits`` prove, recheck
-     - 1.1, 0.7
-     - 1.0, 0.7
-   * - all 18 tasks, wall time
-     - 50.6
-     - 50.7
+     - 1.0, 0.9
+     - 1.2, 1.0
+   * - all 19 tasks, wall time
+     - 80.6
+     - 92.9
 
 Every task passed on both revisions. A task passes only when its status is
 PASS. A time-out (``FORMAL_TIMEOUT``, 600 s a task), an error or an undecided
@@ -137,8 +152,8 @@ Broken copies
 
 ``make formal-bad`` copies the RTL, breaks one line with ``sed`` and runs the
 proof on the copy, which must fail. An edit that changes nothing fails the
-target too. At 6f81f67 every copy failed as it must on both revisions (47 s
-base, 49 s final).
+target too. At d48ace6 every copy failed as it must on both revisions (69 s
+base, 153 s final, most of it spent writing the quadrant's trace).
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +329,6 @@ Commands
 
 .. code-block:: sh
 
-   make formal [REVISION=final]       # 18 tasks, about 1 minute on 3 threads
-   make formal-bad [REVISION=final]   # 7 broken copies, about 1 minute
+   make formal [REVISION=final]       # 19 tasks, under 2 minutes on 3 threads
+   make formal-bad [REVISION=final]   # 7 broken copies, 1 to 3 minutes
    make model                         # 10 runs, about 8 minutes, outside CI
