@@ -300,7 +300,10 @@ ready terms are combinational where the RTL registers them.
 The write-back model gives every source two staging slots (the RTL's ALU staging
 has three) and has no reset. It follows the specification's absorb rule, in
 which the older word is dropped. The RTL keeps older words behind the newest
-and writes them together, and the model does not check that form.
+and writes them together, and the model does not check that form. The reuse
+latch is cleared when a word of its register is written, and a latch hit takes
+the staged threads over the latch, as in the RTL. The specification's second
+clear, when a word completes in staging, is not modelled.
 
 The model's writer had to fix some values that the specification leaves open:
 
