@@ -6,7 +6,8 @@ here=$(cd "$(dirname "$0")" && pwd)
 out=$1
 
 if ! command -v rumur > /dev/null; then
-  apt-get install -y -qq rumur > /dev/null || { echo "MODEL FAIL rumur is missing and did not install"; exit 1; }
+  { apt-get update -qq && apt-get install -y -qq rumur; } > /dev/null \
+    || { echo "MODEL FAIL rumur is missing and did not install"; exit 1; }
 fi
 command -v gcc > /dev/null || { echo "MODEL FAIL gcc not found"; exit 1; }
 
