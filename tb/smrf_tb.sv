@@ -327,6 +327,7 @@ module smrf_tb;
     gen_full_mask_percent = 100;
     gen_warps = 1;
     gen_three_even_percent = 0;
+    gen_odd_group = 0;
     gen_reuse = 0;
     sched_in_order = 0;
     ring_offering = 0;

@@ -510,8 +510,9 @@
     endcase
   endfunction
 
+  // With gen_odd_group the sources that share a bank group are odd.
   function automatic int random_source(bit even);
-    return even ? 2 * range(0, 15) : range(0, 31);
+    return even ? 2 * range(0, 15) + int'(gen_odd_group) : range(0, 31);
   endfunction
 
   function automatic bit random_op(int quad, longint edge_now, bit unit, output op_t op);

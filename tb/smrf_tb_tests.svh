@@ -59,6 +59,10 @@
             $display("  q%0d: queue %0d offering %0d alu %0d sfu %0d returns %0d loads %0d", q,
                      sched_queue[q].size(), offering[q], alu_expect[q].size(), sfu_expect[q].size(),
                      alu_returns[q].size(), load_queue[q].size());
+          $display("  SFU results waiting %0d, in progress %0d %0d %0d %0d, loads in progress %0d %0d %0d %0d",
+                   sfu_returns.size(), sfu_current_group[0], sfu_current_group[1], sfu_current_group[2],
+                   sfu_current_group[3], load_current_group[0], load_current_group[1], load_current_group[2],
+                   load_current_group[3]);
           return;
         end
         @(engine_done);
@@ -320,6 +324,8 @@
       gen_enable = 0;
     endtask
 
+    // Once the core has drained, every root must be closed while gating is on,
+    // which also shows that no partition holds a word or credit it should not.
     task finish_run();
       gen_enable = 0;
       ring_traffic_on = 0;
@@ -327,6 +333,8 @@
       ring_drain(400);
       check_counters();
       ring_drain(400);
+      if (!ctrl_uncertain)
+        expect_status(ctrl_value[4] ? 5'h00 : 5'h1F);
     endtask
 
     // sustained workload
@@ -517,6 +525,14 @@
       for (int offset = -3; offset <= 3; offset++)
         same_register_pair(offset);
 
+      // a newer result over an older partly masked word that is still staged
+      for (int q = 0; q < 4; q++)
+        for (int older = 0; older < 3; older++)
+          for (int newer = 0; newer < 3; newer++)
+            for (int gap = 4; gap <= 6; gap++)
+              overlapping_pair(q, older, newer, gap);
+      empty_mask_pairs();
+
       // disabled sources read as zero
       for (int en = 0; en < 8; en++) begin
         op = alu_op(OP_FMA, 0, 20, 21, 22, 23, 3'(en), 32'hFFFF_FFFF);
@@ -582,6 +598,131 @@
                          offset, got));
       end
       load_and_wait(1, 0, register, 32'hFFFF_FFFF, random_register());
+    endtask
+
+    // Two results for one register from the given sources, the newer one's
+    // beats starting gap edges after the older one's. The older word is partly
+    // masked, so it waits for a merge read, and the newer one arrives while
+    // it is still staged. The threads that both write must end as the newer.
+    int pair_register;
+
+    task prepare_writer(int quad, int source, int register, logic [31:0] mask, output int id);
+      op_t op;
+      longint accepted;
+      word_t word;
+      id = 0;
+      if (source == SOURCE_LOAD) begin
+        word.quad = quad;
+        word.warp = 0;
+        word.dst = register[4:0];
+        word.mask = mask;
+        word.data = random_register();
+        word.ready_edge = now_edge + 100000;
+        word.tracked = 1;
+        claim_write(SOURCE_LOAD, entry_index(quad, 0, register));
+        load_queue[quad].push_back(word);
+        return;
+      end
+      if (source == SOURCE_ALU)
+        op = alu_op(OP_XOR, 0, register, 1, 2, 0, 3'b011, mask);
+      else
+        op = sfu_op(8'h52, 0, register, 3, mask);
+      id = op.id;
+      issue(quad, op, accepted);
+    endtask
+
+    task release_writer(int quad, int source, int register, int id, longint start);
+      if (source == SOURCE_ALU) begin
+        int first;
+        first = -1;
+        for (int i = 0; i < alu_returns[quad].size(); i++)
+          if (first < 0 && alu_returns[quad][i].due > now_edge + 1000)
+            first = i;
+        for (int i = 0; i < 4; i++)
+          alu_returns[quad][first + i].due = start + i;
+      end else if (source == SOURCE_SFU) begin
+        bit done;
+        done = 0;
+        foreach (sfu_returns[i])
+          if (!done && sfu_returns[i].quad == quad && sfu_returns[i].dst == register[4:0] &&
+              sfu_returns[i].ready_edge > now_edge + 1000) begin
+            word_t word;
+            word = sfu_returns[i];
+            word.ready_edge = start;
+            sfu_returns[i] = word;
+            done = 1;
+          end
+      end else begin
+        bit done;
+        done = 0;
+        foreach (load_queue[quad][i])
+          if (!done && load_queue[quad][i].dst == register[4:0] && load_queue[quad][i].ready_edge > now_edge + 1000) begin
+            word_t word;
+            word = load_queue[quad][i];
+            word.ready_edge = start;
+            load_queue[quad][i] = word;
+            done = 1;
+          end
+      end
+    endtask
+
+    task write_pair(int quad, int register, int older, int newer, int gap, logic [31:0] older_mask,
+                    logic [31:0] newer_mask);
+      int older_id;
+      int newer_id;
+      longint start;
+      int saved_alu;
+      int saved_min;
+      int saved_max;
+      saved_alu = alu_latency;
+      saved_min = sfu_latency_min;
+      saved_max = sfu_latency_max;
+      alu_latency = 100000;
+      sfu_latency_min = 100000;
+      sfu_latency_max = 100000;
+      prepare_writer(quad, older, register, older_mask, older_id);
+      prepare_writer(quad, newer, register, newer_mask, newer_id);
+      if (older_id != 0)
+        wait_finished(older_id);
+      if (newer_id != 0)
+        wait_finished(newer_id);
+      start = now_edge + 4;
+      if (trace_on)
+        $display("TRACE edge %0d q%0d r%0d: source %0d from edge %0d, source %0d from edge %0d", now_edge, quad,
+                 register, older, start, newer, start + gap);
+      release_writer(quad, older, register, older_id, start);
+      release_writer(quad, newer, register, newer_id, start + gap);
+      alu_latency = saved_alu;
+      sfu_latency_min = saved_min;
+      sfu_latency_max = saved_max;
+      drain_core(400);
+    endtask
+
+    task overlapping_pair(int quad, int older, int newer, int gap);
+      int register;
+      register = 24 + pair_register;
+      pair_register = (pair_register + 1) % 8;
+      write_pair(quad, register, older, newer, gap, 32'h7FFF_FFF0, 32'hFFFF_FF00);
+      expect_register(quad, 0, register, newest_value(quad, 0, register),
+                      $sformatf("source %0d over a staged word of source %0d, %0d edges later", newer, older, gap));
+    endtask
+
+    // A result with an empty mask writes nothing, also when it arrives while
+    // an older result for its register is still staged. The older result must
+    // still reach the bank: the roots close once the core is idle, and a core
+    // reset keeps the register.
+    task empty_mask_pairs();
+      for (int q = 0; q < 4; q++)
+        for (int older = 0; older < 3; older++)
+          write_pair(q, 16 + older, older, (older + q) % 3, 4, 32'h0000_FFFF, 32'h0000_0000);
+      idle(32);
+      expect_status(5'h00);
+      core_reset(core_reset_minimum());
+      wait_edges(20);
+      for (int q = 0; q < 4; q++)
+        for (int older = 0; older < 3; older++)
+          expect_register(q, 0, 16 + older, newest_value(q, 0, 16 + older),
+                          "partly masked result followed by an empty mask, after a core reset");
     endtask
 
     // core reset in mid-traffic
@@ -979,6 +1120,21 @@
       wait_accepted(op.id, accepted);
       drain_core(400);
 
+      // An SFU op held at a disabled quadrant keeps that quadrant's root open
+      // and wakes nothing else, since the SFU partition wakes only when an SFU
+      // op is accepted.
+      for (int q = 0; q < 4; q++) begin
+        ring_write(ADDR_CTRL, CTRL_RESET & ~(32'd1 << q));
+        op = sfu_op(8'h27, 0, 14, 15, 32'hFFFF_FFFF);
+        claim_write(SOURCE_SFU, entry_index(q, 0, 14));
+        push_op(q, op);
+        wait_edges(20);
+        expect_status(5'(1 << q));
+        ring_write(ADDR_CTRL, CTRL_RESET);
+        wait_accepted(op.id, accepted);
+        drain_core(400);
+      end
+
       // sparse traffic, so roots close and open all the time
       gen_warps = 1;
       gen_op_percent = '{4, 4, 4, 4};
@@ -1047,6 +1203,40 @@
                        finished[reader.id].accept_edge - landed));
     endtask
 
+    task staging_burst(int quad, int parity);
+      gen_full_mask_percent = 0;
+      gen_odd_group = parity[0];
+      fork
+        traffic(500);
+        begin
+          op_t op;
+          wait_edges(100);
+          sfu_rsp_hold = 1;
+          for (int i = 0; i < 8; i++) begin
+            op = sfu_op(8'h21 + 8'(i), 2, 2 * i + parity, 1 - parity, 32'hF0F0_FF00);
+            claim_write(SOURCE_SFU, entry_index(quad, 2, 2 * i + parity));
+            push_op(quad, op);
+          end
+          wait_edges(80);
+          for (int i = 0; i < 12; i++)
+            load_register(quad, 1, 2 * i + parity, 32'h00FF_FF00, random_register());
+
+          // whole registers that a newer load of the same register replaces while they wait
+          for (int i = 0; i < 3; i++)
+            load_register(quad, 1, 24 + parity, 32'hFFFF_FFFF, random_register());
+          sfu_rsp_hold = 0;
+        end
+      join
+      gen_odd_group = 0;
+      drain_core(4000);
+      for (int i = 0; i < 13; i++)
+        expect_register(quad, 1, 2 * i + parity, newest_value(quad, 1, 2 * i + parity),
+                        "load of a burst into a busy quadrant");
+      for (int i = 0; i < 8; i++)
+        expect_register(quad, 2, 2 * i + parity, newest_value(quad, 2, 2 * i + parity),
+                        "SFU result of a burst into a busy quadrant");
+    endtask
+
     task test_latency();
       alu_latency = 1;
       sfu_latency_min = 1;
@@ -1076,36 +1266,12 @@
       gen_full_mask_percent = 80;
       traffic(800);
 
-      // Bursts of partly masked SFU results and loads into quadrant 0 while
-      // its even banks are busy with reads and partly masked ALU words, so
-      // that every staging unit fills.
-      gen_full_mask_percent = 0;
-      fork
-        traffic(500);
-        begin
-          op_t op;
-          wait_edges(100);
-          sfu_rsp_hold = 1;
-          for (int i = 0; i < 8; i++) begin
-            op = sfu_op(8'h21 + 8'(i), 2, 2 * i, 1, 32'hF0F0_FF00);
-            claim_write(SOURCE_SFU, entry_index(0, 2, 2 * i));
-            push_op(0, op);
-          end
-          wait_edges(80);
-          for (int i = 0; i < 12; i++)
-            load_register(0, 1, 2 * i, 32'h00FF_FF00, random_register());
-
-          // whole registers that a newer load of the same register replaces while they wait
-          for (int i = 0; i < 3; i++)
-            load_register(0, 1, 24, 32'hFFFF_FFFF, random_register());
-          sfu_rsp_hold = 0;
-        end
-      join
+      // Bursts of partly masked SFU results and loads into one quadrant while
+      // the banks of one group are busy with reads and partly masked ALU
+      // words, so that every staging unit fills.
+      staging_burst(0, 0);
+      staging_burst(2, 1);
       finish_run();
-      for (int i = 0; i < 13; i++)
-        expect_register(0, 1, 2 * i, newest_value(0, 1, 2 * i), "load of a burst into a busy quadrant");
-      for (int i = 0; i < 8; i++)
-        expect_register(0, 2, 2 * i, newest_value(0, 2, 2 * i), "SFU result of a burst into a busy quadrant");
     endtask
 
     // findings of the design review
