@@ -28,6 +28,7 @@ module quad_staging
   output logic finish,
   output logic [8:0] finish_tag_next,
   output logic [THREADS-1:0] finish_mask,
+  output logic finish_kept,
   input  logic [THREADS-1:0] yield_mask,
   input  logic yield_lead,
   input  logic finish_covered,
@@ -130,6 +131,7 @@ module quad_staging
 
   assign finish_tag_next = start ? {beat_warp, beat_dst} : assembling_tag_q;
   assign finish_mask = assembling_mask_q | beat_threads;
+  assign finish_kept = assembling_mask_q != '0 || beat_mask != '0;
 
   logic [THREADS-1:0] final_mask;
 

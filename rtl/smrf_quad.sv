@@ -401,6 +401,7 @@ module smrf_quad
   logic [2:0][8:0] finish_tag_next;
   logic [WB_SLOTS-1:0][8:0] slot_tag_next;
   logic [2:0][THREADS-1:0] finish_mask;
+  logic [2:0] finish_kept;
   logic [2:0][THREADS-1:0] yield_mask;
   logic [2:0] yield_lead;
   logic [2:0] finish_covered;
@@ -433,6 +434,7 @@ module smrf_quad
     .finish        (finish[0]),
     .finish_tag_next (finish_tag_next[0]),
     .finish_mask   (finish_mask[0]),
+    .finish_kept   (finish_kept[0]),
     .yield_mask    (yield_mask[0]),
     .yield_lead    (yield_lead[0]),
     .finish_covered (finish_covered[0]),
@@ -479,6 +481,7 @@ module smrf_quad
     .finish        (finish[1]),
     .finish_tag_next (finish_tag_next[1]),
     .finish_mask   (finish_mask[1]),
+    .finish_kept   (finish_kept[1]),
     .yield_mask    (yield_mask[1]),
     .yield_lead    (yield_lead[1]),
     .finish_covered (finish_covered[1]),
@@ -525,6 +528,7 @@ module smrf_quad
     .finish        (finish[2]),
     .finish_tag_next (finish_tag_next[2]),
     .finish_mask   (finish_mask[2]),
+    .finish_kept   (finish_kept[2]),
     .yield_mask    (yield_mask[2]),
     .yield_lead    (yield_lead[2]),
     .finish_covered (finish_covered[2]),
@@ -578,7 +582,9 @@ module smrf_quad
   end
 
   // Words of one register completing at the same edge keep disjoint threads: SFU gives way to ALU, and
-  // load to both, which stands for their order at the block ports. The newest word leads.
+  // load to both, which stands for their order at the block ports. The newest word leads. A word that
+  // completes with an empty thread mask is dropped at once, so it takes the lead from no other word, or
+  // the register would be left with no word to write it.
   always_comb begin
     yield_mask[0] = '0;
     yield_lead[0] = 1'b0;
@@ -586,14 +592,14 @@ module smrf_quad
     yield_lead[1] = 1'b0;
     if (finish[0] && finish_match_q[0][1]) begin
       yield_mask[1] = finish_mask[0];
-      yield_lead[1] = 1'b1;
+      yield_lead[1] = finish_kept[0];
     end
     yield_mask[2] = '0;
     yield_lead[2] = 1'b0;
     for (int source = 0; source < 2; source++) begin
       if (finish[source] && finish_match_q[source][2]) begin
         yield_mask[2] = yield_mask[2] | finish_mask[source];
-        yield_lead[2] = 1'b1;
+        yield_lead[2] = yield_lead[2] || finish_kept[source];
       end
     end
   end
@@ -620,7 +626,7 @@ module smrf_quad
       for (int source = 0; source < 3; source++) begin
         if (slot_complete[slot] && finish[source] && finish_slot_match_q[source][slot]) begin
           slot_taken[slot] = slot_taken[slot] | (finish_mask[source] & ~yield_mask[source]);
-          slot_lead_lost[slot] = 1'b1;
+          slot_lead_lost[slot] = slot_lead_lost[slot] || finish_kept[source];
         end
       end
     end
