@@ -722,7 +722,9 @@ module smrf_quad
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
-      access[group] = collector_grant[group] != '0 || sfu_grant[group] != '0 || wb_grant[group] != '0;
+      // The arbiter grants whenever anyone asks, and an urgent or aged request is always a request too, so
+      // the banks' enables follow the requests without waiting for the priority logic.
+      access[group] = collector_request[group] != '0 || sfu_group_request[group] != '0 || wb_request[group] != '0;
       access_tag[group] = '0;
       access_collector[group] = '0;
       access_write_slot[group] = '0;
@@ -747,7 +749,8 @@ module smrf_quad
       end
       access_sfu[group] = sfu_grant[group];
       access_merge[group] = wb_grant[group] & slot_request_merge;
-      access_write[group] = access_write_slot[group] != '0;
+      // A granted write covers at least its own slot, which is complete and matches its own tag.
+      access_write[group] = (wb_grant[group] & slot_request_write) != '0;
     end
   end
 
@@ -966,6 +969,8 @@ module smrf_quad
 
     bank_group_one_access: assert property (@(posedge clk) disable iff (!rst_n)
       (grants & (grants - 1'b1)) == '0);
+    access_follows_grants: assert property (@(posedge clk) disable iff (!rst_n)
+      access[group] == (grants != '0) && access_write[group] == (access_write_slot[group] != '0));
   end
   alu_outstanding_range: assert property (@(posedge clk) disable iff (!rst_n)
     !(alu_op_sent && alu_outstanding_q == 6'h3f));
