@@ -344,3 +344,27 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - base, 1f3f0ec
+     - synthesis
+     - 80,435
+     - 34,644
+     - -108
+     - -4,528
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement
+   * - synth-quad
+     - ``smrf_quad``
+     - final, 79a5d2c
+     - synthesis
+     - 87,751
+     - 35,544
+     - -163
+     - -28,450
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement

@@ -201,6 +201,13 @@ fan-out, before any repair.
      - 21,111
      - -38.4 / -2,539
      - -42.8 / -308
+   * - 1f3f0ec
+     - empty-mask words take no lead (a19086c), bank enables from the requests
+     - 80,435
+     - -108.4 / -4,528
+     - 21,111
+     - -38.4 / -2,539
+     - -42.8 / -308
 
 The final revision at ec5f568 (the patch on 1622b9d) synthesizes to 84,023
 quadrant cells with WNS -91.2 ps and TNS -7,024 ps. Its worst endpoints are the
@@ -300,9 +307,12 @@ we changed for them:
      - 038b46f loads the result beat at every edge and enables the sender's head from one
        term
 
-The staging paths into the lanes' bank registers (-123 and -107 ps from
-``sfu_in_group`` and ``u_stage_alu.state_q``) and the staging state updates (-85 and
--80 ps) are left as they were. They run from a staged word's state through its write
+In 1f3f0ec the lanes' chip enables follow the requests, since the arbiter grants
+whenever anyone asks, and the write flag follows the granted write itself, so
+``bank_ce_q`` and ``bank_we_q`` no longer wait for the priority logic or the
+expansion over a register's staged words. The row address into
+``g_lane[*].bank_addr_q`` (-123 ps from ``sfu_in_group``) and the staging state
+updates (-85 and -80 ps) are left as they were. They run from a staged word's state through its write
 request and the arbiter into every lane in one cycle, and a register on the way would
 move the banks' read by a cycle and use up the spare edge of the 7-cycle bound.
 
