@@ -334,6 +334,12 @@ Still open
 * Placement and routing of the RTL after adce3be. Apart from the routed paths
   quoted above, none of the figures here comes from a placed netlist.
 * The workload's ALU issue (85.6% at two collectors) is below the locked goal of 90.
+  With ``NUM_COLLECTORS`` at 3 the same RTL (1f3f0ec) gives 90.3% in the workload run
+  of the four-state simulator, and the quadrant synthesizes to 90,484 cells (WNS
+  -136.3 ps, ``make synth-quad-trial NUM_COLLECTORS=3``) against 80,435 at two. The
+  setting stays at 2, as "Sizing of the quadrant" decided. Loosening the write-back
+  terms of ``op_ready`` one at a time gave 85.1% to 86.4% and broke the 8-cycle
+  staged-word assertion each time, so they stay.
 * Output budgets. The estimate puts ``op_ready`` and ``active`` of the quadrant
   at -14 to -16 ps (1622b9d) and ``sfu_req_ctrl`` at -17 ps (cab17cd), each straight from a
   register to its port, so only the budgets or the clock insertion can move them.
