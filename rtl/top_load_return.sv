@@ -52,11 +52,11 @@ module top_load_return
     end
   end
 
+  // The beat is read only at the next edge, so it loads at every edge, with no enable (or clock gate)
+  // behind mem_ld_valid.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      south_tag <= mem_ld_tag[TAG_BITS-3:0];
-      south_data <= mem_ld_data;
-    end
+    south_tag <= mem_ld_tag[TAG_BITS-3:0];
+    south_data <= mem_ld_data;
   end
 
   assign load_wake = south_for_quadrant;
