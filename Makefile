@@ -16,4 +16,5 @@ help:
 -include protocol/model.mk
 -include formal/formal.mk
 -include signoff.mk
+-include handoff.mk
 -include ci.mk
