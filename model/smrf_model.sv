@@ -179,6 +179,7 @@ module smrf (
   int sfu_quad;
   int sfu_group;
   logic [3:0] op_valid_seen;
+  logic [3:0] sfu_accept_seen;
 
   function automatic int index_of(int quad, logic [3:0] warp, logic [4:0] register);
     return quad * 512 + warp * 32 + register;
@@ -223,6 +224,7 @@ module smrf (
       root_open <= 5'h1F;
       reset_hold = 4;
       op_valid_seen <= '0;
+      sfu_accept_seen <= '0;
     end else begin
       // accept ops
       for (int q = 0; q < 4; q++)
@@ -310,14 +312,18 @@ module smrf (
                    mem_ld_tag[7:0], mem_ld_data);
 
       // roots close after four idle cycles
+      // The SFU root wakes on an accepted SFU op, not on one that is only offered.
       op_valid_seen <= op_valid;
+      sfu_accept_seen <= op_valid & op_ready & op_unit;
       for (int p = 0; p < 5; p++) begin
         bit busy;
-  bit hold_full;
-        if (p < 4)
+        if (p < 4) begin
           busy = op_valid_seen[p] || alu_queue[p].size() > 0 || alu_outstanding[p] > 0 || sfu_queue[p].size() > 0;
-        else
-          busy = sfu_busy || sfu_rsp_valid || op_valid_seen != 0;
+        end else begin
+          busy = sfu_busy || sfu_rsp_valid || sfu_accept_seen != 0;
+          for (int q = 0; q < 4; q++)
+            busy = busy || alu_queue[q].size() > 0 || alu_outstanding[q] > 0 || sfu_queue[q].size() > 0;
+        end
         if (busy || !ctrl[4] || reset_hold > 0)
           idle_count[p] = 0;
         else if (idle_count[p] < 8)
