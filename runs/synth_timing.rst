@@ -7,8 +7,9 @@ top, against -36 ps or better that we want from placement. The quadrant's and
 the SFU column's worst paths were in the RTL, so we restructured them. Every
 change keeps the latency contracts of the interface specification (first thread
 group at the ALU port within 7 cycles, a result readable by an op accepted 3
-cycles after its last group, 8 cycles for a staged word) and the behaviour at
-the ports.
+cycles after its last group, 8 cycles for a staged word) and the protocols at the
+ports. Where a change moves when ``op_ready`` is high or when the SFU link sends,
+the record says so.
 
 We measured each change with ``make BUILD=build/rtl synth-quad`` (and
 ``synth-sfu``, ``synth-top``) on the project's synthesis script, and proved every
@@ -286,7 +287,8 @@ we changed for them:
    * - port ``op_src_en`` to ``u_op_input.ready_q``
      - -185
      - 5be5a17 counts every SFU op taken as one with a read, so only ``op_valid`` and
-       ``op_unit`` enter the ready term
+       ``op_unit`` enter the ready term (``op_ready`` may now drop for an SFU op
+       without a source while another SFU read waits)
    * - port ``op_valid`` to a clock gate enable
      - -155
      - 5be5a17 loads the op input register at every edge, so it has no enable
@@ -301,7 +303,8 @@ we changed for them:
      - 24ae022 loads zero into the control fields between beats instead of a reset
    * - port ``sfu_opd_credit`` to ``credits_q``
      - -69
-     - 24ae022 registers the credit before the counter
+     - 24ae022 registers the credit before the counter, so the quadrant may wait one
+       more cycle for a FIFO slot before it sends an SFU op
    * - ports ``sfu_req_ready``, ``sfu_rsp_valid`` to clock gate enables in the SFU column
      - -38, -26
      - 038b46f loads the result beat at every edge and enables the sender's head from one
