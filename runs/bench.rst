@@ -13,11 +13,11 @@ of its results that holds every result landed by ``e - 3`` and none landed after
 ``e + 8``. The behavioural model ``model/smrf_model.sv`` stands in for the RTL
 with ``BENCH_DUT=model``, which lets us check the bench without the RTL.
 
-All figures below come from a clean export of commit 2b160d8, run in
-``build/tb/export`` with ``make bench``, ``make bench BENCH_DUT=model`` and
-``make bench REVISION=final``. The same
-entries were also run in the team's four-state simulator, through the target
-that ``tools/bench.mk`` adds (``tools/README.rst`` names it).
+All figures below come from the work tree at 1f3f0ec, with no uncommitted
+edits under ``rtl/``, ``tb/`` or ``model/``, run in ``build/tb2`` with
+``make bench``, ``make bench BENCH_DUT=model`` and ``make bench REVISION=final``.
+The same entries were also run in the team's four-state simulator, through the
+target that ``tools/bench.mk`` adds (``tools/README.rst`` names it).
 
 Runs
 ----
@@ -35,104 +35,112 @@ Runs
      - sustained issue on all quadrants, one SFU op per 4 cycles, a load every
        24 cycles, one result in eight partly masked; full-load and idle
        windows for power
-     - 5,914
+     - 5,928
      - 1.0
-     - 0.6
+     - 1.2
      - pass
    * - ``test=random,seed=1``
      - random ops, SFU ops, loads and masks with bank conflicts, random reuse
        bits, background ring traffic, ALU latency 2
-     - 7,594
-     - 1.4
-     - 0.7
+     - 7,860
+     - 1.3
+     - 1.3
      - pass
    * - ``test=random,seed=2,backpressure=1``
      - the same with back-pressure on ``sfu_req`` and ``ring_out``, SFU results
        held and returned out of order after up to 120 cycles, ALU latency 9
-     - 6,264
-     - 1.2
-     - 0.5
+     - 6,418
+     - 1.0
+     - 1.0
      - pass
    * - ``test=masks``
      - masked writes from each source (all-zero, full and partial masks), three
        sources in turn on one register, an ALU result and a load on one
-       register 3 to 0 cycles apart, disabled sources
-     - 5,732
-     - 0.8
-     - 0.4
+       register 3 to 0 cycles apart, disabled sources, a newer result 4 to 6
+       cycles after a partly masked one from every pair of sources in every
+       quadrant, and partly masked results followed by empty masks, then a
+       core reset
+     - 10,774
+     - 1.2
+     - 1.2
      - pass
    * - ``test=reset_core``
      - ``rst_n`` at its minimum length three times in mid-traffic, ALU beats
        during and after it, an op, an SFU op and a load in the first cycle
        after it, ring accesses during it
-     - 3,883
+     - 3,813
      - 0.6
-     - 0.5
+     - 0.9
      - pass
    * - ``test=reset_ring``
      - ``ring_rst_n`` at 4 ring cycles in each cycle of a local access, with the
        core running, and a request in the first ring cycle after it
-     - 6,236
-     - 1.1
-     - 0.6
+     - 6,348
+     - 1.2
+     - 1.4
      - pass
    * - ``test=reset_both``
      - both resets at their minimum lengths from a random point in traffic, a
        core reset at each third cycle of a local write crossing into the core,
        a ring reset at each ring cycle of a local write, both during a local
        read, and a core reset of 400 cycles during a local write
-     - 11,684
-     - 1.2
-     - 0.5
+     - 12,034
+     - 1.3
+     - 1.3
      - pass
    * - ``test=ring``
      - every register and unknown addresses, read-only writes, counter wrap at
        2^32, forwarding under back-pressure, back-to-back local requests,
        reads while the core runs
-     - 7,678
-     - 0.5
-     - 0.3
+     - 7,916
+     - 0.6
+     - 0.9
      - pass
    * - ``test=gating``
      - every root closing after 4 idle cycles, work to each closed partition,
        work offered in each cycle around a root's closing, gating off in
-       ``CTRL``, a quadrant disabled while its root is closed
-     - 5,199
-     - 0.5
-     - 0.3
+       ``CTRL``, a quadrant disabled while its root is closed, and an SFU op
+       held at each disabled quadrant
+     - 6,670
+     - 0.6
+     - 0.7
      - pass
    * - ``test=review``
      - the directed cases of the design review (findings 1, 2, 3, 4 and 9)
-     - 4,611
-     - 0.5
-     - 0.3
+     - 4,751
+     - 0.6
+     - 0.6
      - pass
    * - ``test=review2``
      - the second review's cases rv1 to rv5
-     - 2,790
+     - 2,902
      - 0.3
-     - 0.2
+     - 0.7
      - pass
    * - ``test=latency``
      - read after write at every offset from each source, full and partial
        masks, again with the reuse bits set after a read that fills the latch,
        full rate with three even sources, bursts of partly masked SFU results
-       and loads into a quadrant with busy banks
-     - 5,130
-     - 0.6
-     - 0.5
+       and loads into quadrant 0 with busy even banks and into quadrant 2 with
+       busy odd banks
+     - 6,698
+     - 1.1
+     - 1.2
      - pass
 
-The twelve runs take 9.7 s in Verilator, 60 s with the build on 4 jobs, and
-5.7 s in the four-state simulator, compile included. The final
-revision passes all twelve in both, with the same cycle counts. The model
-passes all twelve as well.
+The twelve runs take 10.8 s in Verilator and 12.6 s in the four-state
+simulator, compile included, with one build thread. The final revision passes
+all twelve in both, with the same cycle counts. The model passes all twelve as
+well.
 
 Every run has a watchdog at 24,000 cycles. Each op is checked for the 7-cycle
 operand bound, group order, ``opd_ctrl`` and its operand values, and each SFU
 op for its beats, their order and its source. The ring checks cover every
 forwarded packet, each local response against the registers, and a local
-response within 8 ring cycles when the ring is not held. The RTL's own
+response within 8 ring cycles when the ring is not held. Every run ends by
+draining the core and reading ``STATUS``, which must show every root closed
+(or every root open with gating off in ``CTRL``), so a partition that still
+holds a word, an op or a credit is seen at the ports. The RTL's own
 assertions are active in both simulators (Verilator builds with ``--assert``).
 They check what the ports cannot show, such as the 8-cycle bound on a staged
 word, one access per bank group and cycle, and no data into a partition whose
@@ -158,11 +166,11 @@ Workload figures
      - model
      - goal
    * - ``alu_issue_pct``
-     - 72.6
+     - 85.6
      - 100.0
      - at least 90
    * - ``sfu_issue_pct``
-     - 99.8
+     - 100.0
      - 100.0
      - at least 90
    * - ``load_start_ns`` to ``load_end_ns``
@@ -170,17 +178,16 @@ Workload figures
      - \-
      - \-
    * - ``idle_start_ns`` to ``idle_end_ns``
-     - 3,594.3 to 3,640.0
+     - 3,512.9 to 3,558.6
      - \-
      - \-
 
 The ALU figure is the ops accepted over 1,600 cycles divided by one op per
-quadrant every 4 cycles. It misses the goal, and also the 75% floor that the
-requirements give for two collector units. A trial harness had measured about
-79% for two collector units. The workload was not changed after it was first
-measured. A quarter of its ops read three even registers, which costs a bank
-cycle, and an SFU op with a source holds ``op_ready`` low until its read is
-granted, so each SFU op takes an ALU issue slot in its quadrant.
+quadrant every 4 cycles. At 1f3f0ec it is 85.6 on both revisions, above the
+75% floor that the requirements give for two collector units and below the
+goal of 90. It was 72.6 at 2b160d8, when an SFU op with a source held
+``op_ready`` low until its read was granted. The workload was not changed after
+it was first measured.
 
 Build time
 ----------
@@ -250,6 +257,19 @@ and later it passes.
        op in flight.
      - ``quad_op_input.sv:123 ... alu_op_spacing`` at 2072.385 ns in ``u_quad0``
 
+A third fault was found at 52ea655 and fixed in a19086c ("Let a result that
+completes with an empty thread mask take the lead from no older word of its
+register"). A result with an empty mask that completed while an older word of
+its register was still staged took the lead from that word and was then freed,
+so the older word was never written. Reads still saw it through the bypass,
+but its slot and credit stayed taken. On the RTL of e243b51 the masks run
+failed with ``traffic did not drain in 400 cycles`` (quadrant 2's SFU staging
+full, ``sfu_rsp_ready`` low for good), ``STATUS reads 00000016, expected 00``
+and, after a core reset, ``q1 w0 r18`` reading its value from before the partly
+masked result. The latency run failed with ``STATUS reads 00000014, expected
+00``, from the bench's own register reads, which are ALU ops with an empty
+mask. Both runs pass from a19086c on.
+
 Mutants and coverage
 --------------------
 
@@ -290,6 +310,72 @@ on one register fewer than four cycles apart, the load and SFU result bursts,
 a local ring response within 8 ring cycles, a core reset of 400 cycles during
 a local write, and the reuse sweep. They all stay in the runs.
 
+The survivors of the first sign-off run gave three more. The ``STATUS`` read at
+the end of every run caught an SFU FIFO whose slot count went wrong when a
+slot opened in the cycle another closed, because the SFU root then never
+closed. The SFU op held at a disabled quadrant caught a wake of the SFU root
+taken from an offered op instead of an accepted one. The sweep of newer
+results over staged words and the burst into quadrant 2's odd banks were
+written for survivors in staging that a later draw no longer holds.
+
+Mutant verdicts at 1f3f0ec
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/smrf.toml -j 3 --out build/tb2/function --only
+bench,mutants`` on the work tree at 1f3f0ec (bench of 52ea655) passed the
+bench check (16 of 16 items, 177 s) and failed the mutant check:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 609 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The draw in control logic passed with 18 of 20 (90%). The check needs one more
+catch over all modules. These are the survivors, with what we found when we
+read the RTL around each one. None of them has a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - why no run catches it
+   * - 1 (all)
+     - ``quad_arbiter.sv`` 93, the tier in which ALU words go first, never
+       taken (quadrant 2, odd banks)
+     - It matters only while three ALU words are staged and an SFU or load
+       word of rank 6 or more waits in the same group. A monitor of the
+       arbiter, run outside the bench on the latency run with its odd-bank
+       burst and ALU latencies of 1 to 16, counted no such cycle.
+   * - 11 (all)
+     - ``top_clock_control.sv`` 36, the registered scheduler wake held at 0
+     - The registered wake adds nothing to the port's ``op_valid`` term unless
+       ``op_valid`` falls without a transfer, which the handshake rule forbids.
+   * - 24 (all)
+     - ``quad_sfu_sender.sv`` 125, bit 0 of entry 1's read age flips while
+       the age holds (quadrant 0)
+     - The age holds only while the entry has no read waiting, and it is
+       cleared when the entry is allocated, so no waiting read sees the flip.
+   * - 27 (all)
+     - ``quad_arbiter.sv`` 76, load slot 6 never in the top rank tier
+       (quadrant 2, odd banks)
+     - The word still reaches its bank, later. The ports show that only as a
+       later load credit, which the interface specification does not bound.
+   * - 29 (all)
+     - ``quad_sfu_sender.sv`` 207, one bit of lane 6's word stuck at 1 in
+       lane 7's operand select (quadrant 3)
+     - Lane 7 reads only its own 128 bits of the entry, so the bit is never
+       used.
+   * - 97 (control)
+     - ``quad_staging.sv`` 284, bit 0 of an ALU word's age set when its merge
+       data lands (quadrant 3)
+     - The word ranks one higher and counts as waited one cycle early, which
+       only lowers ``op_ready`` sooner. No check sees the lost issue slot.
+   * - 107 (control)
+     - ``quad_staging.sv`` 285, a load word's age never counts (quadrant 3)
+     - As for 27, the word is written later, with no change at the ports but
+       the timing of its credit.
+
 Sign-off bench check
 --------------------
 
@@ -309,8 +395,13 @@ drains before these checks. At 2b160d8 the run had passed by chance.
 Open items
 ----------
 
-- ``alu_issue_pct`` is 72.6 against the goal of 90. Its row in
+- The sign-off mutant check fails with 25 of 30 caught over all modules
+  (83.3%, at least 85). Survivors 1 and 27 need a case that holds an SFU or
+  load word in quadrant 2's odd banks for 6 cycles while ALU words pile up,
+  and 27 shows only in credit timing. Survivors 11, 24 and 29 change nothing
+  that legal inputs reach, as far as reading the RTL shows, and no proof was
+  run.
+- ``alu_issue_pct`` is 85.6 against the goal of 90. Its row in
   ``signoff/pending`` is ``smrf:goals:bench_alu_issue_pct``.
-- The sign-off mutant check fails with 22 of 30 caught over all modules.
-- Not run here: the sign-off command's gate-level check and the bench on a
-  netlist.
+- Not run here: the sign-off command's coverage and gate-level checks after
+  52ea655, and the bench on a netlist.
