@@ -130,8 +130,10 @@ Runs
 
 The twelve runs take 10.8 s in Verilator and 12.6 s in the four-state
 simulator, compile included, with one build thread. The final revision passes
-all twelve in both, with the same cycle counts. The model passes all twelve as
-well.
+all twelve in both, with the same cycle counts. The model passes all twelve
+from 0254392 on. Before that its SFU root woke on an op that was only offered,
+and the gating run's new case with an SFU op held at a disabled quadrant
+failed on it.
 
 Every run has a watchdog at 24,000 cycles. Each op is checked for the 7-cycle
 operand bound, group order, ``opd_ctrl`` and its operand values, and each SFU
