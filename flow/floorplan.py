@@ -11,6 +11,9 @@ import sys
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 M4_PITCH = 0.048
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+TRACK_GRID_X = 0.144
 HALO = 2.0
 TARGET_UTILIZATION = 0.64
 FINAL_GROWTH = 1.08
@@ -47,6 +50,10 @@ FIFO_MACRO = "fakeregfile_64x64"
 
 def snap(value, grid):
     return round(round(value / grid) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 4)
 
 
 def snap_up(value, grid):
@@ -260,11 +267,18 @@ def derive(quad_area, sfu_area, bank, fifo, outer, inner):
 def die_plan(quadrant, column):
     die_width = snap_up(2 * DIE_MARGIN + 2 * quadrant.width + 2 * CHANNEL + column.width, 2 * SITE_WIDTH)
     die_height = snap_up(2 * DIE_MARGIN + 2 * quadrant.height + CHANNEL, 2.16)
-    west_x = DIE_MARGIN
-    sfu_x = west_x + quadrant.width + CHANNEL
-    east_x = sfu_x + column.width + CHANNEL
-    lower_y = DIE_MARGIN
-    upper_y = lower_y + quadrant.height + CHANNEL
+    # Every partition pin must land on a track of the top: R0 origins on the
+    # 0.144 um grid that M3 and M5 share, mirrored ones where x + width meets
+    # twice the M5 track offset, and every y on the M4 grid. Margins round up
+    # and channels down, so no margin falls under 10 um and no channel over 12.
+    west_x = snap_up(DIE_MARGIN, TRACK_GRID_X)
+    sfu_x = snap_down(west_x + quadrant.width + CHANNEL, TRACK_GRID_X)
+    east_x = snap_down(sfu_x + column.width + CHANNEL, M5_PITCH)
+    while abs((east_x + quadrant.width - 2 * M5_OFFSET) / M5_PITCH
+              - round((east_x + quadrant.width - 2 * M5_OFFSET) / M5_PITCH)) > 1e-6:
+        east_x = round(east_x - 0.001, 4)
+    lower_y = snap_up(DIE_MARGIN, M4_PITCH)
+    upper_y = snap_down(lower_y + quadrant.height + CHANNEL, M4_PITCH)
     west_x, sfu_x, east_x, lower_y, upper_y = (round(v, 4) for v in (west_x, sfu_x, east_x, lower_y, upper_y))
     return {
         "die": [0.0, 0.0, die_width, die_height],

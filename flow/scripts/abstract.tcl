@@ -47,5 +47,32 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # The blockages reach 23 nm past the north and south edges, which shuts in
+    # every pin on those edges at the top, so they are cut back to the outline.
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [[ord::get_db_block] getDieArea]
+    set width [expr {double([$die xMax]) / $units}]
+    set height [expr {double([$die yMax]) / $units}]
+    set file [open $lef]
+    set lines [split [read $file] \n]
+    close $file
+    set inside 0
+    set clipped {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> lead x0 y0 x1 y1]} {
+            set line [format "%s%.3f %.3f %.3f %.3f ;" $lead [expr {max($x0, 0.0)}] [expr {max($y0, 0.0)}] \
+                [expr {min($x1, $width)}] [expr {min($y1, $height)}]]
+        }
+        lappend clipped $line
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $clipped \n]
+    close $file
 }

@@ -19,9 +19,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_pitch
 
-# partitions: their M5 supply pins meet the top's M6 straps
+# Partitions: their M5 supply pins meet the core grid's M6 straps, which run
+# over them. A macro grid of its own laid a second set of M6 and M7 straps off
+# the core's pitch beside each partition, whose V6 arrays broke cut spacing.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {smrf_quad smrf_sfu} -halo {0 0 0 0}
-add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid partitions -layers {M5 M6}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_pitch

@@ -87,6 +87,12 @@ proc place_pin_row {pins edge layer start step} {
     set height [expr {double([[$block getDieArea] yMax]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set position $start
     set placed 0
+
+    # Pins on the north and south edges are 0.24 um deep. At the 84 nm that the
+    # layer allows, the top's wires that end on the lower quadrants' north pins
+    # reached past them into the partition's blockage (10 shorts).
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set size [list [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $units}] 0.24]
     foreach pin $pins {
         if {[$block findBTerm $pin] eq "NULL"} {
             set position [expr {$position + $step}]
@@ -98,7 +104,11 @@ proc place_pin_row {pins edge layer start step} {
             south { set location [list [on_track $layer x $position] 0] }
             north { set location [list [on_track $layer x $position] $height] }
         }
-        place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+        if {$edge in {north south}} {
+            place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary -pin_size $size
+        } else {
+            place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
+        }
         incr placed
         set position [expr {$position + $step}]
     }
