@@ -268,7 +268,12 @@ output, because the SFU partition's output budgets leave 70 to 110 ps after the
 clock edge at the registers. A registered copy of each staged word's complete state, to take the
 decode and its fan-out off the staging loop, gave WNS -101, -46, -45 and
 -145 ps at seeds 0 to 3 on bd25477 (TNS -3,734, -3,315, -3,857 and
--34,024 ps), which is no better than the table above.
+-34,024 ps), which is no better than the table above. At a832792 a register for
+the arbiter's oldest collector, where the worst paths to the lanes' row registers
+started at seeds 2 and 3, gave WNS -79.9, -75.1, -129.2 and -164.1 ps and worst
+row-register slacks of -52.7, -37.3, -89.7 and -88.0 ps at seeds 0 to 3, against
+-108.4, -75.1, -162.3 and -99.3 ps and -30.6, -38.6, -36.3 and -48.0 ps without it,
+so it stays out too.
 
 Routed paths and issue rate
 ---------------------------
