@@ -1,6 +1,33 @@
 # ECO on the routed database: the last setup and hold misses, repaired on extracted wires
 source $::env(FLOW_SCRIPTS)/load_stage.tcl
 load_stage 5_2_route.odb
+extract_routed $::env(RESULTS_DIR)/5_2_eco_start
+
+# Hold buffers put in before routing can stand on paths that later grew slow,
+# and now miss setup while meeting hold with room to spare. Each such buffer
+# comes out, worst setup first, and hold is read again before the next one.
+# It must leave 40 ps of hold at its output, a little over twice its own delay
+# at the slow corner.
+set hold_room 40
+set candidates {}
+foreach inst [get_cells hold*] {
+    set output [get_pins [get_full_name $inst]/Y]
+    set setup [get_property $output slack_max]
+    if {$setup < 0} {
+        lappend candidates [list $setup [get_full_name $inst]]
+    }
+}
+set removed 0
+global_route -start_incremental
+foreach entry [lsort -real -index 0 $candidates] {
+    set name [lindex $entry 1]
+    if {[get_property [get_pins $name/Y] slack_min] > $hold_room} {
+        remove_buffers $name
+        incr removed
+    }
+}
+global_route -end_incremental
+puts "eco.tcl: $removed of [llength $candidates] hold buffers on paths that miss setup taken out"
 
 source $::env(ECO_REPAIR_TCL)
 check_placement -verbose

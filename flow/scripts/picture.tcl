@@ -5,6 +5,6 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros without the supply grid
+# cells, macros and the clock nets, without the supply grid and signal wires
 save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+    -display_option {Nets/Ground false} -display_option {Nets/Signal false} $::env(PICTURE_PNG)
