@@ -21,6 +21,9 @@ const
   READY_RULE : 2;
   -- a word whose mask is all zeros after absorbing is dropped when it completes
   ZERO_MASK_DROPPED : true;
+  -- Older words of a register stay behind the newest, which takes their threads and leads, and all
+  -- are written in one access. False drops the older words into the newest as they complete.
+  KEEP_OLDER : false;
 
   -- deliberate faults and plan-literal rules, all false in the checked model
   LATCH_WITHOUT_STAGING : false;
@@ -59,6 +62,7 @@ type
     beats_left : 0..3;
     age : 0..STAGE_EDGES;
     bank_data : value_t;
+    lead : boolean;
   end;
 
   operand_t : record
@@ -166,6 +170,27 @@ begin
   return w.phase = MERGE_WAIT | w.phase = MERGE_READ | w.phase = WRITE_WAIT;
 end;
 
+function mask_without(a : mask_t; b : mask_t) : mask_t;
+var result : mask_t;
+begin
+  result := 0;
+  for i : 0..1 do
+    if bit_of(a, i) = 1 & bit_of(b, i) = 0 then
+      result := result + pow2(i);
+    end;
+  end;
+  return result;
+end;
+
+-- a word that no longer leads its register asks for nothing and waits to be written with the leader
+function follower(w : word_t) : boolean;
+begin
+  if KEEP_OLDER then
+    return !w.lead;
+  end;
+  return false;
+end;
+
 -- bypass: bank row overlaid by the staged word of the register
 
 function with_staging(r : reg_t; row : value_t) : value_t;
@@ -176,7 +201,7 @@ begin
     for s : source_t do
       for i : slot_index_t do
         if is_complete(staging[s][i]) & staging[s][i].reg = r then
-          result := merge(staging[s][i].data, staging[s][i].mask, row);
+          result := merge(staging[s][i].data, staging[s][i].mask, result);
         end;
       end;
     end;
@@ -202,10 +227,40 @@ begin
     | (s = ALU_SOURCE & slots_used(ALU_SOURCE) = SLOTS);
 end;
 
--- a staged word may use its bank at this edge
+function staged_mask(r : reg_t) : mask_t;
+var m : mask_t;
+begin
+  m := 0;
+  for s : source_t do
+    for i : slot_index_t do
+      if is_complete(staging[s][i]) & staging[s][i].reg = r then
+        m := mask_or(m, staging[s][i].mask);
+      end;
+    end;
+  end;
+  return m;
+end;
+
+function completing(r : reg_t) : boolean;
+begin
+  return exists s : source_t do exists i : slot_index_t do
+    staging[s][i].phase = ASSEMBLING & staging[s][i].beats_left = 1 & staging[s][i].reg = r end end;
+end;
+
+-- A leading word may use its bank at this edge. Its write waits while a newer word of the register
+-- completes, because that word counts on the older words staying behind it.
 function word_eligible(w : word_t) : boolean;
 begin
-  return (w.phase = MERGE_WAIT | w.phase = WRITE_WAIT) & w.age >= 1;
+  if !(w.phase = MERGE_WAIT | w.phase = WRITE_WAIT) then
+    return false;
+  end;
+  if follower(w) then
+    return false;
+  end;
+  if KEEP_OLDER & w.phase = WRITE_WAIT & completing(w.reg) then
+    return false;
+  end;
+  return w.age >= 1;
 end;
 
 function latch_hit(r : reg_t) : boolean;
@@ -249,6 +304,7 @@ begin
   undefine staging[s][i].beats_left;
   undefine staging[s][i].age;
   undefine staging[s][i].bank_data;
+  undefine staging[s][i].lead;
 end;
 
 procedure clear_operand(c : collector_index_t; k : operand_index_t);
@@ -319,6 +375,11 @@ end;
 -- bank accesses a staged word still needs
 function accesses_owed(w : word_t) : 0..2;
 begin
+  if is_complete(w) then
+    if follower(w) then
+      return 0;
+    end;
+  end;
   switch w.phase
     case FREE : return 0;
     case ASSEMBLING, MERGE_WAIT :
@@ -352,8 +413,10 @@ begin
         if staging[s][i].phase != FREE then
           owed[group_of(staging[s][i].reg)] := owed[group_of(staging[s][i].reg)]
             + accesses_owed(staging[s][i]);
-          if is_complete(staging[s][i]) & staging[s][i].age >= 1 then
-            return false;
+          if is_complete(staging[s][i]) then
+            if !follower(staging[s][i]) & staging[s][i].age >= 1 then
+              return false;
+            end;
           end;
         end;
       end;
@@ -484,6 +547,10 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
     found : boolean;
     src : 0..3;
     s_now : source_t;
+    write_reg : reg_t;
+    written : mask_t;
+    gap : mask_t;
+    held : mask_t;
     r : reg_t;
     m : mask_t;
     d : 0..1;
@@ -581,7 +648,29 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
         assert !granted[g] "bank group accessed twice in one edge";
         granted[g] := true;
         alias w : staging[best_source][best_slot] do
-          if w.phase = WRITE_WAIT then
+          if w.phase = WRITE_WAIT & KEEP_OLDER then
+            write_reg := w.reg;
+            written := 0;
+            value := 0;
+            for s2 : source_t do
+              for i2 : slot_index_t do
+                if is_complete(staging[s2][i2]) & staging[s2][i2].reg = write_reg then
+                  value := merge(staging[s2][i2].data, staging[s2][i2].mask, value);
+                  written := mask_or(written, staging[s2][i2].mask);
+                  free_word(s2, i2);
+                  freed[s2] := freed[s2] + 1;
+                end;
+              end;
+            end;
+            assert written = 3 "partial word written";
+            assert value = ref[write_reg] "bank write out of order";
+            bank[write_reg] := value;
+            if latch[g].valid & latch[g].reg = write_reg then
+              latch[g].valid := false;
+              undefine latch[g].reg;
+              undefine latch[g].data;
+            end;
+          elsif w.phase = WRITE_WAIT then
             assert w.mask = 3 "partial word written";
             assert w.data = ref[w.reg] "bank write out of order";
             bank[w.reg] := w.data;
@@ -617,6 +706,33 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
       end;
     end;
 
+    -- Merge data lands in the threads that no staged word of the register holds, in a word that may
+    -- have lost the lead, and then covers the register for its leading word.
+    if KEEP_OLDER then
+      for s : source_t do
+        for i : slot_index_t do
+          if was_merge_read[s][i] & staging[s][i].phase = MERGE_READ then
+            alias w : staging[s][i] do
+              gap := mask_without(3, staged_mask(w.reg));
+              w.data := merge(w.bank_data, gap, w.data);
+              w.mask := mask_or(w.mask, gap);
+              w.phase := WRITE_WAIT;
+              undefine w.bank_data;
+            end;
+          end;
+        end;
+      end;
+      for s : source_t do
+        for i : slot_index_t do
+          if staging[s][i].phase = MERGE_WAIT then
+            if staged_mask(staging[s][i].reg) = 3 then
+              staging[s][i].phase := WRITE_WAIT;
+            end;
+          end;
+        end;
+      end;
+    end;
+
     -- Words whose last beat arrives absorb the older words of their register. Words of one register
     -- that complete at the same edge are taken load first and ALU last, so the ALU word is the newest.
     for n : 0..2 do
@@ -624,7 +740,24 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
       for i : slot_index_t do
         if staging[s_now][i].phase = ASSEMBLING & staging[s_now][i].beats_left = 1 then
           alias w : staging[s_now][i] do
-            if !ABSORB_OFF then
+            if KEEP_OLDER then
+              if w.mask != 0 then
+                for s2 : source_t do
+                  for i2 : slot_index_t do
+                    if is_complete(staging[s2][i2]) & staging[s2][i2].reg = w.reg then
+                      staging[s2][i2].mask := mask_without(staging[s2][i2].mask, w.mask);
+                      staging[s2][i2].lead := false;
+                      undefine staging[s2][i2].age;
+                      if staging[s2][i2].mask = 0 then
+                        free_word(s2, i2);
+                        freed[s2] := freed[s2] + 1;
+                      end;
+                    end;
+                  end;
+                end;
+              end;
+              w.lead := true;
+            elsif !ABSORB_OFF then
               for s2 : source_t do
                 for i2 : slot_index_t do
                   if is_complete(staging[s2][i2]) & staging[s2][i2].reg = w.reg then
@@ -639,7 +772,7 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
             completed[w.reg] := true;
             new_value[w.reg] := merge(w.data, w.mask, ref[w.reg]);
             w.age := 0;
-            if w.mask = 3 then
+            if w.mask = 3 | (KEEP_OLDER & mask_or(w.mask, staged_mask(w.reg)) = 3) then
               w.phase := WRITE_WAIT;
             else
               w.phase := MERGE_WAIT;
@@ -653,7 +786,7 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
         elsif staging[s_now][i].phase = ASSEMBLING then
           staging[s_now][i].beats_left := staging[s_now][i].beats_left - 1;
         elsif is_complete(staging[s_now][i]) then
-          if was_merge_read[s_now][i] then
+          if was_merge_read[s_now][i] & !KEEP_OLDER then
             alias w : staging[s_now][i] do
               w.data := merge(w.data, w.mask, w.bank_data);
               w.mask := 3;
@@ -661,8 +794,10 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
               undefine w.bank_data;
             end;
           end;
-          assert staging[s_now][i].age + 1 < STAGE_EDGES "staged word missed its bank";
-          staging[s_now][i].age := staging[s_now][i].age + 1;
+          if !follower(staging[s_now][i]) then
+            assert staging[s_now][i].age + 1 < STAGE_EDGES "staged word missed its bank";
+            staging[s_now][i].age := staging[s_now][i].age + 1;
+          end;
         end;
       end;
     end;
@@ -675,11 +810,17 @@ ruleset op : 0..OPS; reuse : boolean; start : 0..STARTS do
     -- at most one staged word per register
     for rr : reg_t do
       found := false;
+      held := 0;
       for s : source_t do
         for i : slot_index_t do
           if is_complete(staging[s][i]) & staging[s][i].reg = rr then
-            assert !found "two staged words for one register";
-            found := true;
+            if !follower(staging[s][i]) then
+              assert !found "two staged words for one register";
+              found := true;
+            end;
+            assert mask_without(staging[s][i].mask, held) = staging[s][i].mask
+              "two staged words hold one thread";
+            held := mask_or(held, staging[s][i].mask);
           end;
         end;
       end;
