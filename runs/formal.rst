@@ -215,13 +215,19 @@ no enabled rule.
 ``writeback`` models one lane of a quadrant cycle by cycle: both bank groups,
 registers r0 (data tracked) and r1, two collectors, ALU, SFU and load results
 with two staging slots each, the bank priority, absorb-then-merge, bypass and
-the final revision's reuse latch. Each thread is one bit and a register has two
+the final revision's reuse latch. Absorb-then-merge comes in two forms. In the
+specification's form a completing word copies the older word's threads and the
+older word is dropped. In the RTL's form (``KEEP_OLDER``) the older words stay
+behind the newest, give up the threads it brings and lose the lead, merge data
+lands in the threads that no staged word holds, and the leading word's write
+takes every staged word of the register in one access. Each thread is one bit and a register has two
 threads. Every operand is checked against the values that the read-after-write
 and write-after-read windows allow, and every bank write against the newest
 value of its register. The 8-cycle bound on a staged word and the 8-edge bound
 on a read stand in for deadlock, since an edge is always enabled.
 
-Results of ``make model`` at 45947a9, 3 threads, 7 min 45 s in all:
+Results of ``make model`` at 5ff2f84, 3 threads, 12 min 1 s in all on a
+shared machine (load average about 20):
 
 .. list-table::
    :header-rows: 1
@@ -235,58 +241,74 @@ Results of ``make model`` at 45947a9, 3 threads, 7 min 45 s in all:
      - as written
      - pass
      - 2,285,224
-     - 112
+     - 121
    * - ``writeback_final``
      - registers in different groups, reuse latch
      - pass
      - 4,794,655
-     - 132
+     - 146
    * - ``writeback_final_one_group``
      - both registers in one group
      - pass
      - 4,315,815
-     - 113
+     - 138
    * - ``writeback_base``
      - no reuse latch
      - pass
      - 934,030
-     - 24
+     - 29
+   * - ``writeback_final_keep_older``
+     - the RTL's form of absorb-then-merge
+     - pass
+     - 4,814,104
+     - 159
    * - ``credit_pipe_keeps_returns``
      - SFU returns straddle a core reset
      - fails: every SFU op returns exactly once
-     - 409
+     - 206
      - 0
    * - ``credit_absorb_keeps_credit``
      - a word taken over by a newer one keeps its credit
      - fails: load credits conserved
-     - 219
+     - 246
      - 0
    * - ``writeback_latch_without_staging``
      - a latch hit ignores the staged words
      - fails: operand outside the window
-     - 123,748
-     - 2
+     - 424,325
+     - 11
+   * - ``writeback_keep_older_latch_without_staging``
+     - the same in the RTL's form
+     - fails: operand outside the window
+     - 427,627
+     - 11
    * - ``writeback_bypass_off``
      - reads ignore staging
      - fails: operand outside the window
-     - 938,460
-     - 21
+     - 509,957
+     - 13
    * - ``writeback_absorb_off``
      - a completing word leaves the older word in place
      - fails: two staged words for one register
-     - 292,813
-     - 6
+     - 20,332
+     - 1
    * - ``writeback_one_credit_per_edge``
      - at most one slot of a source freed per edge
      - fails
-     - 290,845
-     - 7
+     - 83,442
+     - 1
 
 The last run is a rule of the first plan, not a fault. The model shows that two
 slots of one source can free in the same edge, for example a partly masked load
 word written in the edge in which a newer load word with an all-zero mask is
 dropped. Credits of one source must therefore queue, as ``owed_q`` in
 ``quad_staging`` does. Every failing trace was turned into a bench case.
+
+The first run of the RTL's form failed, and the fault was in the model. Its
+bypass laid only the last matching staged word over the bank row, which was
+enough while a register had one staged word. With two, a read of r0 took the
+load word's thread and lost the SFU word's. The bypass now lays every staged
+word of the register over the row, as ``quad_bypass`` does.
 
 What the models leave out
 -------------------------
@@ -298,9 +320,11 @@ two op credits instead of 16, two pipe ops and two beats on a link, and its
 ready terms are combinational where the RTL registers them.
 
 The write-back model gives every source two staging slots (the RTL's ALU staging
-has three) and has no reset. It follows the specification's absorb rule, in
-which the older word is dropped. The RTL keeps older words behind the newest
-and writes them together, and the model does not check that form. The reuse
+has three) and has no reset. In the RTL's form the model also holds a
+register's write while a newer word of it completes, as the RTL does. Without
+that rule the model still passed (4,814,811 states), because the model's
+completion sees a write of the same edge, which the RTL's registered tag
+matches do not. The reuse
 latch is cleared when a word of its register is written, and a latch hit takes
 the staged threads over the latch, as in the RTL. The specification's second
 clear, when a word completes in staging, is not modelled.
