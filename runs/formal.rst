@@ -358,4 +358,4 @@ Commands
 
    make formal [REVISION=final]       # 19 tasks, under 2 minutes on 3 threads
    make formal-bad [REVISION=final]   # 7 broken copies, 1 to 3 minutes
-   make model                         # 10 runs, about 8 minutes, outside CI
+   make model                         # 12 runs, 8 to 12 minutes, outside CI
