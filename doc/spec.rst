@@ -114,8 +114,8 @@ Units
    * - unit
      - function
    * - op input register
-     - captures the scheduler op, with a skid buffer so that ``op_ready`` can come from a
-       register
+     - captures the scheduler op. ``op_ready`` comes from a register that is set for the
+       next edge only if an op of either kind taken there keeps its bounds
    * - collector allocator
      - gives each accepted op a free collector and enters its read requests
    * - bank arbiter
@@ -127,8 +127,9 @@ Units
      - a 12:1 select per lane and operand bit (three collectors, four groups) in each
        lane's channel, so only 96 bits a lane travel to the outer edge
    * - write-back staging
-     - per lane and per source (ALU, SFU, load): one word being assembled and one
-       complete word waiting for its bank
+     - per lane and per source: three word slots for ALU results and two each for SFU
+       results and loads, each holding a word being assembled or a complete word waiting
+       for its bank
    * - SFU operand sender
      - sends the four beats of an SFU op on the SFU operand link under FIFO credits
    * - activity tracking
@@ -180,7 +181,8 @@ and two bring the floor down to 75%.
 SFU op path
 ~~~~~~~~~~~
 
-An SFU op reads its one source like any op, but at the lowest bank priority. Once the
+An SFU op reads its one source like any op, at the lowest bank priority until it has
+waited 3 cycles (see Bank priority). Once the
 word is in its collector, the SFU operand sender sends it as four beats of 256 bits,
 groups 0 to 3 on consecutive cycles, and only while it holds a FIFO credit (taken at
 group 0). The scheduler may interleave ALU and SFU ops, and one of each can be in flight.
@@ -193,19 +195,31 @@ Bank priority
 
 Each bank group grants one access per cycle, in this order:
 
-1. a write-back word that has waited 8 cycles, or whose buffer would otherwise overflow
-2. an SFU read that has reached its age limit
-3. ALU collector reads, oldest op first
-4. other write-back words
-5. SFU reads
+1. an ALU collector read whose op has no spare grant edge left in that group
+2. an SFU read that has waited 3 cycles
+3. staged words, ALU words first while three ALU words are staged
+4. other ALU collector reads, oldest op first
+5. other SFU reads, oldest op first
+
+From allocation an ALU op has three grant edges in each bank group for its reads. The
+collector asks for one source per group at a time, and marks its request urgent once the
+reads it still needs fill the edges it has left, so an urgent read always meets the 7-cycle
+operand bound. Staged words go by rank, which is their wait in cycles with a head start of
+3 for ALU words (ALU results have no back-pressure). Ranks of 6 and more go first, then
+ranks of 3 and more, then the rest, and the lowest slot first within a tier.
 
 SFU ops carry no operand latency bound, so their reads normally take only slots that no
 ALU read or write needs. A flood of ALU traffic could then starve an SFU read, and the
 read would return a value written long after the op was accepted. We bound it. Each
 source of an op accepted at edge ``e`` is sampled from its bank, or taken from staging,
-no later than edge ``e + 8``. An SFU read that reaches its age limit outranks ALU reads,
-and the quadrant drops ``op_ready`` in advance so that the ALU bound still holds. The
-testbench asserts both bounds on all ops.
+no later than edge ``e + 8``. An SFU read that has waited 3 cycles outranks all but urgent
+ALU reads. The testbench asserts both bounds on all ops.
+
+The quadrant holds ``op_ready`` low for an issue slot when the staged words of a group
+still owe three or more bank accesses (one for a word whose mask is full, two for one that
+needs a merge read), when a complete word has waited a cycle for its grant, or when ALU
+words pile up in staging. New ALU reads then leave the banks to the staged words, so that
+every staged word is written within 8 cycles of completing.
 
 Write-back
 ~~~~~~~~~~
@@ -216,19 +230,24 @@ merged with the old row before it is written.
 
 Staging follows the absorb-then-merge rule. When a staged word completes, it first
 absorbs any older staged word for the same register, from any of the three sources. It
-copies the threads that its mask leaves out and ORs the masks, and the older word is
-dropped. Only then, if its mask is still not all ones, it reads the bank row in a free
-slot of its group and merges over it. A merge is therefore always over the newest older
-value, and staging never holds two candidates for one register. A partly masked word
-costs one extra bank read.
+takes the lead for that register, and the older words stay behind it, so that the
+threads that its mask leaves out come from the newest older word that holds them. Only
+then, if the masks of all the register's staged words together are still not all ones,
+the lead reads the bank row in a free slot of its group and merges over it. All staged
+words of the register are then written together in one access. A merge is therefore
+always over the newest older value, and a partly masked word costs one extra bank read.
+A word that completes with an all-zero mask writes nothing and takes the lead from no
+older word.
 
 For example, take a load to r4 with mask 0x0000FFFF completing at edge 10, and an ALU
 result to r4 with mask 0xFFFF0000 completing at edge 14 before the load word has reached
-its bank. The ALU word takes threads 0 to 15 from the load word, its mask becomes all
-ones, and it is written without a merge read. The load word is dropped.
+its bank. The ALU word takes the lead. Together the two words hold all 32 threads, so
+there is no merge read, and both are written in one access, threads 0 to 15 from the
+load word and 16 to 31 from the ALU word.
 
 Writes to one register take effect in the order in which they complete in staging, and
-two words that complete at the same edge are ordered by a fixed source priority. Load
+two words that complete at the same edge are ordered load, then SFU, then ALU, so the
+ALU word is the newest. Load
 and SFU result beats reach staging two edges later than an ALU beat that arrives at its
 port in the same cycle, because they pass two registers on the way (the south-edge and hop
 registers for loads, the south-end and link registers in ``u_sfu`` for SFU results).
@@ -242,9 +261,8 @@ arrives at edge ``t`` is read by all ops accepted at ``t + 3`` or later. An op a
 earlier reads, for the whole register, either the old or the new value, and the reference
 model accepts both.
 
-A complete word gets its bank slot (and its merge read) within 8 cycles. After 8 cycles
-it goes ahead of reads, and ``op_ready`` drops for an issue slot so that the 7-cycle
-operand bound holds. Because of this bound, ``mem_ld_ready`` and ``sfu_rsp_ready`` wait
+A complete word gets its bank slot (and its merge read) within 8 cycles, by the priority
+and the admission rule in Bank priority. Because of this bound, ``mem_ld_ready`` and ``sfu_rsp_ready`` wait
 at most a few cycles for a free staging slot.
 
 Reuse latch
@@ -252,10 +270,10 @@ Reuse latch
 
 The final revision adds one latch per lane and bank. It holds the last word read from the
 bank, its row and a valid bit. A source with its reuse bit set skips the bank read when
-the latch holds its row. Staging ranks above the latch. A result word invalidates the
-latch of its register when it completes in staging and again when it is written to the
-bank, so a latch loaded in between is cleared too. The latch therefore cannot supply a
-value older than the read-after-write rule allows. The latch changes only how often the banks
+the latch holds its row. A write of the register to its bank invalidates the latch, and
+until then the staged threads of that register are laid over the latch's word exactly as
+over a bank read. The latch therefore cannot supply a value older than the
+read-after-write rule allows. The latch changes only how often the banks
 are read. It lands on the collector input select and on the arbiter's request terms.
 
 SFU partition
