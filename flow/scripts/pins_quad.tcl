@@ -12,10 +12,20 @@ set north_end [expr {($::floorplan(band_bottom) + $::floorplan(band_top)) / 2 + 
 set north_end [expr {min($north_end, $height - 1.0)}]
 place_pin_row $alu west M4 $north_end -$step
 
-# scheduler, centred on the north edge
+# Scheduler, on the north edge over the lane channel nearest the middle. The
+# middle itself lies over two back-to-back banks, where an input's first buffer
+# stood 40 um from its pin behind 43 fF of wire.
+set middle [expr {$width / 2}]
+set centre ""
+foreach lane {0 1 2 3} {
+    set channel_centre [expr {[lindex $::floorplan(bank,$lane,1) 0] - $::floorplan(channel) / 2}]
+    if {$centre eq "" || abs($channel_centre - $middle) < abs($centre - $middle)} {
+        set centre $channel_centre
+    }
+}
 set scheduler [concat [scheduler_order ""] op_enable]
 set step $::pin_step(M5)
-place_pin_row $scheduler north M5 [expr {($width - [llength $scheduler] * $step) / 2}] $step
+place_pin_row $scheduler north M5 [expr {$centre - [llength $scheduler] * $step / 2}] $step
 
 # inner edge: SFU links between link_bottom and link_top, facing the SFU column
 set links [link_order sfu_opd_ sfu_res_]
