@@ -345,6 +345,27 @@ some prefix of its results in order, containing every result whose last beat arr
 by edge ``e - 3`` and none whose last beat arrived after edge ``e + 8``. The same holds
 for each source of one op separately.
 
+Slot return. Each quadrant has room for two registers of loads and two of SFU
+results. A register takes a place with its group 0 beat and frees it once it has
+been written to its bank. If its last beat is taken at edge ``t``, the place counts
+as free again for ``mem_ld_ready`` (or ``sfu_rsp_ready``) from the edge given below,
+so the ready is high after that edge if every quadrant then has a free place.
+``sfu_rsp_ready`` can still be low while the SFU partition's clock is stopped, until
+the cycle after a beat is offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - place free by edge
+   * - mask all ones
+     - ``t + 14``
+   * - any other mask
+     - ``t + 24``
+   * - a newer result for the same register, from any source, arrives at edge
+       ``t2`` before that edge
+     - ``t2 + 24``, as the older word is written together with the newer one
+
 Reuse bit
 ---------
 
