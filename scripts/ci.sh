@@ -50,7 +50,7 @@ track_flow() {
     step route_base make route PNR_THREADS=10
     wait $equivalence
     step check_floorplan make check_floorplan
-    step flow_check make flow-check
+    step flow_check make -k flow-check
     step eq_routed make eq-routed SYNTH_THREADS=8
     for level in smrf_quad smrf_sfu smrf; do
         step "early_$level" signoff run "signoff/$level.toml" -j 4 --out "build/ci/early-$level" \
