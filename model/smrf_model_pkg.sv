@@ -11,6 +11,12 @@ package smrf_model_pkg;
   localparam int RAW_EDGES = 3;
   localparam int WAR_EDGES = 8;
 
+  // A load or SFU result whose last beat arrives at edge t frees its staging
+  // slot for the ready outputs by t + SLOT_EDGES, or by t + SLOT_MERGE_EDGES
+  // when its mask is not all ones.
+  localparam int SLOT_EDGES = 14;
+  localparam int SLOT_MERGE_EDGES = 24;
+
   // ring registers and status codes
   localparam logic [5:0] ADDR_ID = 6'h00;
   localparam logic [5:0] ADDR_CTRL = 6'h01;

@@ -308,6 +308,8 @@ module smrf_tb;
     sfu_req_offered_last = 0;
     sfu_sending = 0;
     sfu_taken_last = 0;
+    sfu_offered_last = 0;
+    slot_late_reported = '0;
     load_sending = 0;
     load_taken_last = 0;
     sfu_started = 0;

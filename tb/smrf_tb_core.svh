@@ -27,12 +27,71 @@
         (mask & last_landing_mask[index]) != '0)
       history.add_unknown(quad, warp, register, edge_now, mask & last_landing_mask[index]);
     history.fold_before(index, fold_limit);
+
+    // an older staged word of the register is written together with this one
+    for (int kind = 0; kind < 2; kind++)
+      for (int i = 0; i < held_slots[kind][quad].size(); i++)
+        if (held_slots[kind][quad][i].index == index && held_slots[kind][quad][i].free_edge != SLOT_OPEN &&
+            held_slots[kind][quad][i].free_edge >= edge_now &&
+            held_slots[kind][quad][i].free_edge < edge_now + SLOT_MERGE_EDGES)
+          held_slots[kind][quad][i].free_edge = edge_now + SLOT_MERGE_EDGES;
     if (pending_writes[source][index] > 0)
       pending_writes[source][index]--;
     last_landing[index] = edge_now;
     last_landing_source[index] = source;
     last_landing_mask[index] = mask;
     last_write_edge = edge_now;
+  endfunction
+
+  // staging slot return
+
+  function automatic void take_slot(int kind, int quad, int index);
+    held_slot_t slot;
+    slot.index = index;
+    slot.free_edge = SLOT_OPEN;
+    held_slots[kind][quad].push_back(slot);
+  endfunction
+
+  function automatic void complete_slot(int kind, int quad, logic [31:0] mask, longint edge_now);
+    for (int i = 0; i < held_slots[kind][quad].size(); i++)
+      if (held_slots[kind][quad][i].free_edge == SLOT_OPEN) begin
+        held_slots[kind][quad][i].free_edge = edge_now + (mask == '1 ? SLOT_EDGES : SLOT_MERGE_EDGES);
+        return;
+      end
+  endfunction
+
+  // The readies seen here were registered at the previous edge, so a slot
+  // free by edge E counts from the pass before edge E + 1. sfu_rsp_ready is
+  // judged only while a beat is offered, as the SFU partition's root may be
+  // closed otherwise.
+  function automatic void check_slot_returns(longint edge_now);
+    bit [1:0] room;
+    bit [1:0] judged;
+    string name [2];
+    name = '{"mem_ld_ready", "sfu_rsp_ready"};
+    room = 2'b11;
+    for (int kind = 0; kind < 2; kind++)
+      for (int q = 0; q < 4; q++) begin
+        for (int i = held_slots[kind][q].size() - 1; i >= 0; i--)
+          if (held_slots[kind][q][i].free_edge < edge_now)
+            held_slots[kind][q].delete(i);
+        if (held_slots[kind][q].size() >= 2)
+          room[kind] = 0;
+      end
+    if (rst_n !== 1'b1 || !reset_acted || edge_now - reset_ended_edge <= 16)
+      return;
+    judged = {sfu_offered_last, 1'b1};
+    for (int kind = 0; kind < 2; kind++) begin
+      bit ready;
+      ready = (kind == SLOT_LOAD) ? mem_ld_ready === 1'b1 : sfu_rsp_ready === 1'b1;
+      if (ready || !room[kind] || !judged[kind]) begin
+        slot_late_reported[kind] = 0;
+      end else if (!slot_late_reported[kind]) begin
+        fail($sformatf("%s low after edge %0d, when every quadrant has a slot free by the slot return bound",
+                       name[kind], edge_now - 1));
+        slot_late_reported[kind] = 1;
+      end
+    end
   endfunction
 
   // core reset
@@ -52,6 +111,9 @@
       last_alu_accept[q] = -100;
     end
     sfu_returns.delete();
+    for (int kind = 0; kind < 2; kind++)
+      for (int q = 0; q < 4; q++)
+        held_slots[kind][q].delete();
     sfu_req_busy = 0;
     sfu_req_offered_last = 0;
     sfu_sending = 0;
@@ -318,6 +380,7 @@
       sfu_sending = 0;
       sfu_rsp_valid = 0;
       sfu_taken_last = 0;
+      sfu_offered_last = 0;
       return;
     end
     if (!(sfu_sending && !sfu_taken_last)) begin
@@ -360,14 +423,18 @@
     end
     taken = sfu_sending && sfu_rsp_ready === 1'b1;
     sfu_taken_last = taken;
+    sfu_offered_last = sfu_sending;
     if (taken) begin
       q = sfu_sending_quad;
+      if (sfu_current_group[q] == 0)
+        take_slot(SLOT_SFU, q, entry_index(q, sfu_current[q].warp, sfu_current[q].dst));
       sfu_current_group[q]++;
       if (sfu_current_group[q] == 4) begin
         sfu_current_group[q] = -1;
         if (sfu_current[q].tracked)
           land_write(SOURCE_SFU, q, sfu_current[q].warp, sfu_current[q].dst, edge_now, sfu_current[q].mask,
                      sfu_current[q].data);
+        complete_slot(SLOT_SFU, q, sfu_current[q].mask, edge_now);
       end
     end
   endfunction
@@ -415,11 +482,14 @@
     load_taken_last = taken;
     if (taken) begin
       q = load_sending_quad;
+      if (load_current_group[q] == 0)
+        take_slot(SLOT_LOAD, q, entry_index(q, load_current[q].warp, load_current[q].dst));
       load_current_group[q]++;
       if (load_current_group[q] == 4) begin
         load_current_group[q] = -1;
         land_write(SOURCE_LOAD, q, load_current[q].warp, load_current[q].dst, edge_now, load_current[q].mask,
                    load_current[q].data);
+        complete_slot(SLOT_LOAD, q, load_current[q].mask, edge_now);
       end
     end
   endfunction
@@ -622,6 +692,7 @@
     now_edge = edge_now;
     apply_core_reset(edge_now);
     check_reset_outputs(edge_now);
+    check_slot_returns(edge_now);
     update_fold_limit(edge_now);
     observe_alu(edge_now);
     observe_sfu_req(edge_now);

@@ -227,6 +227,22 @@
   bit load_sending;
   int load_sending_quad;
 
+  // Staging slots that loads and SFU results hold, per quadrant, with the
+  // edge by which each counts as free again. A slot stays open-ended until
+  // the last beat of its register.
+  typedef struct {
+    int index;
+    longint free_edge;
+  } held_slot_t;
+
+  localparam int SLOT_LOAD = 0;
+  localparam int SLOT_SFU = 1;
+  localparam longint SLOT_OPEN = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  held_slot_t held_slots [2][4][$];
+  bit sfu_offered_last;
+  bit [1:0] slot_late_reported;
+
   // registers that each source may write, to keep results of two sources
   // for one register at least four edges apart
   int pending_writes [3][NUM_ENTRIES];
