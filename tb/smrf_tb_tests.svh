@@ -1237,6 +1237,45 @@
                         "SFU result of a burst into a busy quadrant");
     endtask
 
+    // Two partly masked loads for odd registers of one quadrant, the second of
+    // which takes the second load slot, while ALU ops with three odd sources
+    // and partly masked odd results issue every four edges. Urgent reads and
+    // ALU words hold the odd banks until the second load word has waited six
+    // edges and outranks the ALU words. The loads are released load_offset
+    // edges after the first op may issue.
+    task read_squeeze(int quad, int load_offset, int latency);
+      op_t op;
+      longint start;
+      int saved_alu;
+      saved_alu = alu_latency;
+      alu_latency = latency;
+      start = now_edge + 4;
+      for (int i = 0; i < 2; i++) begin
+        word_t word;
+        word.quad = quad;
+        word.warp = 1;
+        word.dst = 5'(25 + 2 * i);
+        word.mask = 32'h0FF0_F00F;
+        word.data = random_register();
+        word.ready_edge = start + load_offset;
+        word.tracked = 1;
+        claim_write(SOURCE_LOAD, entry_index(quad, 1, 25 + 2 * i));
+        load_queue[quad].push_back(word);
+      end
+      for (int i = 0; i < 6; i++) begin
+        op = alu_op(OP_FMA, 0, 1 + 2 * i, 13 + 2 * (i % 3), 19, 21 + 2 * (i % 2), 3'b111, 32'hFFFF_00FF);
+        op.earliest = start + 4 * i;
+        claim_write(SOURCE_ALU, entry_index(quad, 0, op.dst));
+        push_op(quad, op);
+      end
+      drain_core(1000);
+      alu_latency = saved_alu;
+      for (int i = 0; i < 2; i++)
+        expect_register(quad, 1, 25 + 2 * i, newest_value(quad, 1, 25 + 2 * i), "load squeezed by urgent reads");
+      for (int i = 0; i < 6; i++)
+        expect_register(quad, 0, 1 + 2 * i, newest_value(quad, 0, 1 + 2 * i), "ALU result beside squeezed loads");
+    endtask
+
     task test_latency();
       alu_latency = 1;
       sfu_latency_min = 1;
@@ -1271,6 +1310,11 @@
       // words, so that every staging unit fills.
       staging_burst(0, 0);
       staging_burst(2, 1);
+
+      // the second load slot of quadrant 2 waiting behind urgent odd reads
+      for (int latency = 6; latency <= 9; latency += 3)
+        for (int offset = 0; offset <= 8; offset++)
+          read_squeeze(2, offset, latency);
       finish_run();
     endtask
 
