@@ -35,7 +35,9 @@ if {![design_is_routed]} {
     error "eco.tcl: nets are left unrouted"
 }
 
-# the routed database that the checks and the finish read
+# The repairs' new cells get their supply pins, and the routed database that
+# the checks and the finish read is written.
+global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
