@@ -11,8 +11,8 @@ import sys
 from netlist import NetlistError, read_netlists
 
 SCAN_FLOP = re.compile(r"^SDF(H|L)x\d+_ASAP7")
-REPEATER = re.compile(r"^(BUF|HB)\w*_ASAP7")
-INVERTER = re.compile(r"^INV\w*_ASAP7")
+REPEATER = re.compile(r"^(BUF|HB|CKBUF)\w*_ASAP7")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7")
 CLOCKS = ("clk", "ring_clk")
 HELD = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "ring_rst_n": 1}
 PERIOD_NS = 10
