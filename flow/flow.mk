@@ -194,7 +194,7 @@ $(addprefix report_,$(FLOW_LEVELS)): report_%:
 # Pictures for the records and the README, drawn from a stage's DEF into
 # runs/images: make pictures PICTURE_STAGE=place or final
 PICTURE_STAGE ?= final
-picture_resolution = $(if $(filter smrf,$(1)),1.0,0.4)
+picture_resolution = $(if $(filter smrf,$(1)),0.6,0.4)
 .PHONY: pictures $(addprefix picture_,$(FLOW_LEVELS))
 pictures: $(addprefix picture_,$(FLOW_LEVELS))
 $(addprefix picture_,$(FLOW_LEVELS)): picture_%:

@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The macros' supply bars run along M4, so M5 straps cross them at the same pitch.
+# The macros' supply bars run along M4, and the core grid's M5 straps run on
+# over the macros and cross them. The macros' own grid only joins the two. With
+# straps of its own, it left every macro's bars an island, since its straps
+# ended inside the macro's halo where no row and no rail reaches.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -21,6 +24,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
-    -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+    -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
