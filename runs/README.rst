@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Synthesis rows give the slack of
 the netlist with ideal clocks and wires by fan-out, before any repair. A dash
-means that the run does not reach the stage that gives the figure.
+means that the run does not reach the stage that gives the figure. Routing rows
+give the slack after the routed ECO, at the worst corner on extracted wires.
+Their cells leave out fillers and decaps, and at the top the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +370,123 @@ means that the run does not reach the stage that gives the figure.
      - \-
      - \-
      - RTL timing before the next placement
+   * - route-quad, run Q3
+     - ``smrf_quad``
+     - base, f91b9ac
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -124
+     - -8,352
+     - +8
+     - 2,254
+     - 10
+     - Routing of every level
+   * - route-quad, run Q8
+     - ``smrf_quad``
+     - base, adce3be
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -170
+     - -11,480
+     - +2
+     - 3,107
+     - 8
+     - Routing of every level
+   * - route-quad, run Q9
+     - ``smrf_quad``
+     - base, 160b292
+     - GDS, supply open
+     - 121,210
+     - 39,755
+     - +8
+     - 0
+     - +5
+     - 1,063
+     - 0
+     - Routing of every level
+   * - route-sfu, run S2
+     - ``smrf_sfu``
+     - base, f91b9ac
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -99
+     - -26,772
+     - +7
+     - 3,004
+     - 12
+     - Routing of every level
+   * - route-sfu, run S7
+     - ``smrf_sfu``
+     - base, 160b292
+     - GDS, supply open
+     - 46,543
+     - 9,339
+     - -20
+     - -74
+     - -6
+     - 730
+     - 1
+     - Routing of every level
+   * - route-top, run P4
+     - ``smrf``
+     - base, adce3be
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -173
+     - -19,011
+     - +1
+     - 3
+     - 0
+     - Routing of every level
+   * - route-top, run P6
+     - ``smrf``
+     - base, 160b292
+     - GDS
+     - 44,767
+     - 3,324
+     - -128
+     - -11,668
+     - +10
+     - 0
+     - 0
+     - Routing of every level
+   * - route-quad, run Q10
+     - ``smrf_quad``
+     - base, 160b292
+     - GDS
+     - 121,617
+     - 39,761
+     - +3
+     - 0
+     - +7
+     - 2,447
+     - 0
+     - Routing of every level
+   * - route-sfu, run S8
+     - ``smrf_sfu``
+     - base, 160b292
+     - GDS
+     - 45,900
+     - 9,287
+     - -27
+     - -105
+     - +2
+     - 382
+     - 1
+     - Routing of every level
+   * - route-top, run P7
+     - ``smrf``
+     - base, 160b292
+     - GDS
+     - 44,910
+     - 3,291
+     - -155
+     - -14,731
+     - +1
+     - 1
+     - 0
+     - Routing of every level
