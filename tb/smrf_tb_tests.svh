@@ -1318,6 +1318,96 @@
       finish_run();
     endtask
 
+    // Six partly masked ALU results for odd registers of quadrant 2 arrive
+    // back to back while two loads and an SFU result for odd registers wait,
+    // and two ALU ops with three odd sources and an SFU op with an odd source
+    // are offered from op_offset edges after the first result. The ops are
+    // taken in the cycles where a new result starts, and their urgent and
+    // aged reads hold the odd banks while the ALU words wait.
+    task alu_staging_fill(int op_offset);
+      op_t op;
+      longint accepted;
+      longint start;
+      int ids [$];
+      int first;
+      alu_latency = 100000;
+      sfu_latency_min = 100000;
+      sfu_latency_max = 100000;
+      drain_core(400);
+      for (int i = 0; i < 6; i++) begin
+        op = alu_op(OP_XOR, 0, 1 + 2 * i, 2, 4, 0, 3'b011, 32'hFFFF_00FF);
+        issue(2, op, accepted);
+        ids.push_back(op.id);
+      end
+      op = sfu_op(8'h61, 2, 3, 2, 32'h00FF_FF00);
+      issue(2, op, accepted);
+      ids.push_back(op.id);
+      foreach (ids[i])
+        wait_finished(ids[i]);
+      start = now_edge + 8;
+
+      for (int i = 0; i < 2; i++) begin
+        word_t word;
+        word.quad = 2;
+        word.warp = 1;
+        word.dst = 5'(5 + 2 * i);
+        word.mask = 32'h0FF0_F00F;
+        word.data = random_register();
+        word.ready_edge = start - 6;
+        word.tracked = 1;
+        claim_write(SOURCE_LOAD, entry_index(2, 1, 5 + 2 * i));
+        load_queue[2].push_back(word);
+      end
+      foreach (sfu_returns[i])
+        if (sfu_returns[i].quad == 2 && sfu_returns[i].ready_edge > now_edge + 1000) begin
+          word_t word;
+          word = sfu_returns[i];
+          word.ready_edge = start - 6;
+          sfu_returns[i] = word;
+        end
+      first = -1;
+      for (int i = 0; i < alu_returns[2].size(); i++)
+        if (first < 0 && alu_returns[2][i].due > now_edge + 1000)
+          first = i;
+      for (int i = first; i < alu_returns[2].size(); i++)
+        alu_returns[2][i].due = start + i - first;
+
+      alu_latency = 30;
+      sfu_latency_min = 4;
+      sfu_latency_max = 8;
+      for (int i = 0; i < 2; i++) begin
+        op = alu_op(OP_FMA, 1, 21 + 2 * i, 13, 15, 17, 3'b111, 32'hFFFF_FFFF);
+        op.earliest = start + op_offset + 4 * i;
+        claim_write(SOURCE_ALU, entry_index(2, 1, op.dst));
+        push_op(2, op);
+      end
+      op = sfu_op(8'h62, 1, 25, 19, 32'hFFFF_FFFF);
+      op.earliest = start + op_offset + 1;
+      claim_write(SOURCE_SFU, entry_index(2, 1, 25));
+      push_op(2, op);
+      drain_core(1000);
+
+      for (int i = 0; i < 6; i++)
+        expect_register(2, 0, 1 + 2 * i, newest_value(2, 0, 1 + 2 * i), "ALU result behind urgent reads");
+      for (int i = 0; i < 2; i++)
+        expect_register(2, 1, 21 + 2 * i, newest_value(2, 1, 21 + 2 * i), "three-source result");
+    endtask
+
+    // ALU staging of quadrant 2 filled by results that wait behind the reads
+    // of ops taken while the results arrive. Not among the twelve runs, as it
+    // fails on the RTL: a result finds no free ALU slot and is lost.
+    task test_alu_staging();
+      alu_latency = 1;
+      sfu_latency_min = 1;
+      sfu_latency_max = 3;
+      gen_warps = 1;
+      preload(2);
+      for (int offset = 1; offset <= 6; offset++)
+        alu_staging_fill(offset);
+      alu_latency = 1;
+      finish_run();
+    endtask
+
     // findings of the design review
 
     task case_dr1();
@@ -1695,6 +1785,7 @@
         "review": test_review();
         "review2": test_review2();
         "latency": test_latency();
+        "alu_staging": test_alu_staging();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask
