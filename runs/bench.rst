@@ -138,6 +138,16 @@ passes all twelve in 0.3 s. The model passes all twelve from 0254392 on. Before 
 and the gating run's new case with an SFU op held at a disabled quadrant
 failed on it.
 
+The bench has one more run, ``test=alu_staging``, which is not among the
+twelve because it fails on the RTL (see RTL faults found). It fills quadrant
+2's ALU staging with results that wait behind the urgent reads of ops taken
+while the results arrive. On the RTL, unchanged since a832792, it stops on
+the ``staging_overflow`` assertion at 1,430 ns in Verilator. The four-state
+simulator reports the same assertion and runs on to ``q2 w0 r9`` reading its
+older value at edge 2085. The model passes it in 2,762 cycles. With this run
+added to the bench source, the twelve runs still pass in both simulators
+(11.6 s and 8.6 s). Run it with ``make bench BENCH_RUNS=test=alu_staging``.
+
 Every run has a watchdog at 24,000 cycles. Each op is checked for the 7-cycle
 operand bound, group order, ``opd_ctrl`` and its operand values, and each SFU
 op for its beats, their order and its source. The ring checks cover every
@@ -322,6 +332,33 @@ and, after a core reset, ``q1 w0 r18`` reading its value from before the partly
 masked result. The latency run failed with ``STATUS reads 00000014, expected
 00``, from the bench's own register reads, which are ALU ops with an empty
 mask. Both runs pass from a19086c on.
+
+Three more were found while we looked at the mutant survivors, and are
+reported to the RTL owner. None is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - seen as
+   * - A quadrant takes an ALU op with three sources in one bank group in the
+       cycle where a new ALU result starts, because ``op_ready`` is registered
+       from the cycle before (seen in quadrant 2's odd banks). Its urgent reads, and an SFU op's aged read, hold the
+       odd banks until the next result finds no free ALU slot, and the result
+       is lost.
+     - ``test=alu_staging``: ``staging_overflow`` at 1,430 ns in
+       ``u_quad2.u_stage_alu``. Without assertions a later read returns the
+       register's older value (``q2 w0 r9``).
+   * - A partly masked staged word can take up to 11 edges from completing to
+       its write, where the specification says 8, because the RTL bounds each
+       access (merge read, then write) and not the word.
+     - a probe of the staging slots in ``test=latency``, and the slot return
+       check failing there when set to 14 edges for every mask
+   * - Under random traffic on quadrant 2's odd banks alone, load and SFU
+       words pass ``staged_word_bound`` (8 edges for one access) in 5 of 144
+       runs of a probe copy of the bench. These runs pass at the ports.
+     - ``u_quad2.u_stage_load.g_bound[1].staged_word_bound`` at 2,705 ns and
+       four more, in ``build/tb3/explore`` (not committed)
 
 Mutants and coverage
 --------------------
@@ -514,12 +551,12 @@ Open items
   port effect that the RTL does not share. None of them has a proof, since
   the command's own analysis gives up on a design of this size. The check
   stays failed until a test or a proof settles one of them.
-- A probe of quadrant 2 with heavy odd-bank traffic (outside the project,
-  in ``build/tb3/explore``) found an ALU staging overflow that loses a result
-  and words past their 8-edge access bound, in 6 of 144 runs. They are
-  reported to the RTL owner. The case is not in the committed runs, which
-  must pass for the mutant check. With the assertions off, only the overflow
-  shows at the ports.
+- ``test=alu_staging`` fails on the RTL (ALU staging overflow, a result
+  lost). It is kept out of the twelve runs, which must pass for the sign-off
+  bench and mutant checks, until the RTL owner has decided on a fix. Load and
+  SFU words past ``staged_word_bound`` under random odd-bank traffic on
+  quadrant 2 were seen only in a probe copy of the bench and pass at the
+  ports.
 - The specification says that every staged word is written within 8 cycles
   of completing. The RTL bounds each access instead, and words were seen
   written 9 to 11 edges after completing. The interface's slot return bound
