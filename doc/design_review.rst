@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan of the block was reviewed before any design work by reviewers who had no part
-in it. They worked concrete cases through the plan, recomputed its budgets and reported
-only the faults that they could show, each with its failing case. Every fix below is in
+The plan of the block was reviewed before any design work. The review worked concrete
+cases through the plan, recomputed its budgets and reported only the faults that it
+could show, each with its failing case. Every fix below is in
 the specification. The "covered by" column names the bench case (printed as
 ``CASE <name> PASS``), the bench run, the script or the run record that checks the fix,
 and the status column says whether that check exists and what it has shown so far.
@@ -32,7 +32,7 @@ and the status column says whether that check exists and what it has shown so fa
      - ``dr1_load_to_closed_quadrant``, ``dr1_sfu_result_to_closed_quadrant``,
        ``dr1_sfu_operands_to_closed_sfu``, ``dr1_credit_return_to_closed_partition``
        in ``+test=review``, the closed-root assertion in every run, and ``+test=gating``
-     - to be written
+     - passes: every case, the assertion and the gating run, in the bench record at 485dca7
    * - 2
      - Staged words can wait without limit and lose write order. With three even sources
        and an even destination at full rate, a completed load word for r4 never gets a
@@ -45,7 +45,7 @@ and the status column says whether that check exists and what it has shown so fa
        7-cycle bound holds.
      - ``dr2_load_then_dependent_add`` in ``+test=review``, and the 8-cycle assertion
        in every run
-     - to be written
+     - passes in the bench record at 485dca7. A denser odd-bank sweep (run ``alu_staging``, outside the twelve) overflows the ALU staging of quadrant 2 and is a listed miss
    * - 3
      - An SFU read takes the only free slot of an ALU write, which is then forced into
        the next ALU op's reads. With ALU op A (r2, r4, r7) at edge 0, SFU op S (r6) at 3,
@@ -58,7 +58,7 @@ and the status column says whether that check exists and what it has shown so fa
        bound.
      - ``dr3_sfu_read_against_alu_write`` in ``+test=review`` under the 7-cycle
        assertion, and the issue figures of ``+test=workload``
-     - to be written
+     - passes in the bench record at 485dca7; the workload's ALU issue is 85.6% against 90% (listed miss)
    * - 4
      - A predicated three-source op (``@P0 FFMA r2, r4, r6, r8`` with P0 false for
        threads 0 to 7) cannot read its destination as a fourth source, and the bank has
@@ -72,7 +72,7 @@ and the status column says whether that check exists and what it has shown so fa
        results in ``+test=random +seed=1`` and ``+test=random +seed=2
        +backpressure=1``, and one result in eight partly masked in ``+test=workload``,
        all against the reference model
-     - to be written
+     - passes in the bench record at 485dca7
    * - 5
      - East-west buses cannot cross the bank rows. The banks obstruct M1 to M4 over their
        whole footprint and the partition ends at M5, which is vertical. Two 84 um rows in
@@ -84,7 +84,7 @@ and the status column says whether that check exists and what it has shown so fa
        lane cross the band.
      - the first quadrant placement record in runs/ (placement and global route with the
        congestion map, no overflow in the band or the channels)
-     - not run yet
+     - the quadrant routes with no router marker and +3 ps of setup after its ECO (run Q10 in the routing record at a35207a)
    * - 6
      - The 64% sizing left out the macros' 2 um row halos. ``u_sfu`` at 40 x 260 um
        would start at 96% row density, and the quadrant at 79%.
@@ -94,7 +94,7 @@ and the status column says whether that check exists and what it has shown so fa
        revision.
      - ``scripts/check_floorplan.py`` (row utilization of each partition at placement,
        both revisions)
-     - to be written
+     - fails: rows start at 28.0% in the quadrant and 27.1% in the SFU column against 59.3% for the base revision (routing record, runs Q9 and S7), listed in ``signoff/pending``
    * - 7
      - ``u_sfu`` faced the upper quadrants over only 42 to 52 um. About 546 link pins did
        not fit that stretch of ``u_quad0``'s inner edge, its four FIFO macros could not
@@ -103,7 +103,7 @@ and the status column says whether that check exists and what it has shown so fa
      - ``u_sfu`` overlaps each quadrant row by at least 100 um, the quadrant's link pins
        sit 20 to 130 um above its south edge, and the ``sfu_`` pins go on M3 and M5.
      - ``scripts/check_floorplan.py`` (pin sides, layers and the overlap)
-     - to be written
+     - passes: ``make check_floorplan`` on every level of the routing record
    * - 8
      - Idle power missed 15%. Roots closed only after 16 idle cycles, so each quadrant's
        flops were clocked for a quarter of the 64-cycle idle window. With the clock at
@@ -112,9 +112,9 @@ and the status column says whether that check exists and what it has shown so fa
      - Roots close after 4 idle cycles, and synthesis clock-gates the wide held
        registers (collectors, staging, reuse latches) instead of holding them with muxes.
        The idle window is defined in the specification.
-     - ``scripts/idle_power.py`` on the workload's full-load and idle windows, for each
+     - ``make power`` and ``scripts/check_targets.py`` on the workload's full-load and idle windows, for each
        revision
-     - to be written
+     - estimate only: 7.5% of full load on the synthesized netlists, without clock tree or wires (first sign-off record); not measured on a layout
    * - 9
      - Ports without a ready took transfers while the logic behind them was in reset. A
        ring read during ``rst_n`` waits for an acknowledge that never comes. A ring word
@@ -128,7 +128,7 @@ and the status column says whether that check exists and what it has shown so fa
      - ``dr9_ring_during_core_reset``, ``dr9_ring_after_ring_reset``,
        ``dr9_alu_results_across_core_reset`` in ``+test=review``, with
        ``+test=reset_core``, ``+test=reset_ring`` and ``+test=ring``
-     - to be written
+     - passes in the bench record at 485dca7
    * - 10
      - Scan shift could reset the partitions. The reset fan-out registers sit on a top
        chain, so shifting a 0 through one drives that partition's reset low in mid-shift,
@@ -139,7 +139,7 @@ and the status column says whether that check exists and what it has shown so fa
        partition's reset from the port.
      - ``scripts/scan_shift.py`` through all chains, with patterns that load 0 and 1
        into the reset fan-out registers
-     - to be written
+     - both partitions shift through every chain on their own netlists (first sign-off record); the run at the top, with the reset fan-out patterns, has not run yet
 
 A second review of the plan found five more cases. The fixes are decisions that bind
 all levels, the specification and the bench, and each case has a directed bench case in
@@ -162,7 +162,7 @@ all levels, the specification and the bench, and each case has a directed bench 
        with the bank row if its mask is still not full. A merge is always over the
        newest older value.
      - ``rv1_two_masked_writes_one_register``
-     - to be written
+     - passes in ``+test=review2`` in the bench record at 485dca7
    * - rv2
      - An SFU source read can starve behind ALU traffic and then return a value written
        by a later op.
@@ -170,24 +170,24 @@ all levels, the specification and the bench, and each case has a directed bench 
        reads get an age limit after which they outrank ALU reads, and ``op_ready`` drops
        in advance so that the ALU bound still holds.
      - ``rv2_sfu_read_starvation``
-     - to be written
+     - passes in ``+test=review2`` in the bench record at 485dca7
    * - rv3
      - A closed clock root keeps the synchronous reset from its partition.
      - Every root is forced open while its partition's reset is asserted and for 4
        cycles after its release.
      - ``rv3_reset_with_roots_closed``
-     - to be written
+     - passes in ``+test=review2`` in the bench record at 485dca7
    * - rv4
      - Load and SFU returns that straddle a core reset are undefined.
      - The ALU, SFU and memory pipes are reset with ``rst_n`` and discard all
        outstanding returns before its release. The bench resets between the beats of
        each kind of return.
      - ``rv4_reset_between_return_beats``
-     - to be written
+     - passes in ``+test=review2`` in the bench record at 485dca7
    * - rv5
      - An op accepted just before ``t + 3`` may read its source after the result has
        landed, so it does not always see the old value as the plan said.
      - Such an op reads either the whole old or the whole new register, and the
        reference model accepts both.
      - ``rv5_read_before_t3_old_or_new``
-     - to be written
+     - passes in ``+test=review2`` in the bench record at 485dca7
