@@ -480,8 +480,10 @@ bench,mutants`` on the work tree at 485dca7, with no uncommitted edits under
            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
            note: survivors were not tried for differences that no output uses: the design is too large
 
-The draw is the same as at 1f3f0ec. The control draw now passes with 19 of
-20 (95%): survivor 107 is caught by the latency run, whose slot return check
+The same command on the work tree at d28005d, whose bench source also holds
+the ``alu_staging`` run, gave the same verdicts in 7 min 59 s (output in
+``build/tb3/function2``). The draw is the same as at 1f3f0ec. The control
+draw now passes with 19 of 20 (95%): survivor 107 is caught by the latency run, whose slot return check
 reports ``mem_ld_ready low after edge 2435``. The draw over all modules still
 misses one catch. Survivor 27 is not what we took it for at 1f3f0ec, and we
 found no port effect of survivor 1 that the RTL does not share.
