@@ -937,7 +937,15 @@ module smrf_quad
   end
 
   assign write_waiting = (slot_lead & slot_waited) != '0;
-  assign write_back_busy = owed_three != '0 || write_waiting || alu_staged_two;
+  // op_ready is registered, so it acts one edge after the state it was worked out from. An ALU word whose
+  // group 0 beat is in the input register now is staged at the next edge, so it counts already, or an op
+  // taken there could hold the banks with urgent reads while the ALU staging fills.
+  logic alu_starting;
+  logic alu_words_two;
+
+  assign alu_starting = alu_take && alu_in_group == 2'd0;
+  assign alu_words_two = alu_staged_two || alu_starting && alu_staged != '0;
+  assign write_back_busy = owed_three != '0 || write_waiting || alu_words_two;
 
   //--------------------------------------------------------------------------
   // activity for the clock root
