@@ -219,7 +219,8 @@ The quadrant holds ``op_ready`` low for an issue slot when the staged words of a
 still owe three or more bank accesses (one for a word whose mask is full, two for one that
 needs a merge read), when a complete word has waited a cycle for its grant, or when ALU
 words pile up in staging. New ALU reads then leave the banks to the staged words, so that
-every staged word is written within 8 cycles of completing.
+each bank access of a staged word (its merge read, then its write) is granted within 8
+cycles of its request.
 
 Write-back
 ~~~~~~~~~~
@@ -261,8 +262,11 @@ arrives at edge ``t`` is read by all ops accepted at ``t + 3`` or later. An op a
 earlier reads, for the whole register, either the old or the new value, and the reference
 model accepts both.
 
-A complete word gets its bank slot (and its merge read) within 8 cycles, by the priority
-and the admission rule in Bank priority. Because of this bound, ``mem_ld_ready`` and ``sfu_rsp_ready`` wait
+A complete word's merge read is granted within 8 cycles of its request, and its write
+within 8 cycles of the write request that follows the merge data, by the priority and
+the admission rule in Bank priority. A partly masked word can therefore take up to
+about 16 cycles from completing to its write. The interface gives the bound that this
+sets on a load or SFU result slot's return. Because of this bound, ``mem_ld_ready`` and ``sfu_rsp_ready`` wait
 at most a few cycles for a free staging slot.
 
 Reuse latch
@@ -1067,8 +1071,8 @@ Checks carried by the design
    * - a result whose last beat arrives at ``t`` is read by ops accepted at ``t + 3`` or
        later
      - bench assertion and reference model
-   * - a complete staged word reaches its bank within 8 cycles
-     - bench assertion
+   * - each bank access of a staged word is granted within 8 cycles of its request
+     - RTL assertion, and the slot return bound at the ports in the bench
    * - no partition input register receives data while its root is closed
      - bench assertion
    * - no bank group is accessed twice in one cycle
