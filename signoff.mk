@@ -8,13 +8,34 @@ SIGNOFF_RUNS = $(BUILD)/signoff-runs
 CELL_MODELS = $(SIGNOFF_OWN)/cells/cells.v
 OWN_DIR = $(abspath $(SIGNOFF_OWN)/$(REVISION))
 
+# The layouts are read from the flow's build folder, or from a still copy of it that
+# make signoff-snapshot takes (LAYOUT_ROOT=build/signoff-own/snapshot/REVISION), since the
+# flow can rewrite a level while a long check reads it.
+LAYOUT_ROOT ?= $(abspath $(BUILD)/$(REVISION))
+SIGNOFF_ABSTRACTS = $(LAYOUT_ROOT)/abstract
+SNAPSHOT_DIR = $(abspath $(SIGNOFF_OWN))/snapshot/$(REVISION)
+
+.PHONY: signoff-snapshot
+signoff-snapshot:
+	rm -rf $(SNAPSHOT_DIR).new
+	mkdir -p $(SNAPSHOT_DIR).new/abstract
+	cp -p $(abspath $(BUILD)/$(REVISION))/abstract/*.lef $(abspath $(BUILD)/$(REVISION))/abstract/*.lib $(SNAPSHOT_DIR).new/abstract/
+	for level in smrf_quad smrf_sfu smrf; do \
+		mkdir -p $(SNAPSHOT_DIR).new/$$level && \
+		cp -p $(addprefix $(abspath $(BUILD)/$(REVISION))/$$level/,synth.v floorplan.def place.def final.def final.gds final.v final.sdc \
+			final_slow.spef final_fast.spef) $(SNAPSHOT_DIR).new/$$level/ || exit 1; \
+	done
+	rm -rf $(SNAPSHOT_DIR)
+	mv $(SNAPSHOT_DIR).new $(SNAPSHOT_DIR)
+	ls -l --time-style=+%H:%M $(SNAPSHOT_DIR)/*/final.gds
+
 # The checks read the placed databases, with our own netlists and estimated parasitics, until
 # the levels are routed; then (CHECK_STAGE=6_final) the flow's final netlists and extracted parasitics.
 CHECK_STAGE ?= 3_place
 placed = $(filter 3_place,$(CHECK_STAGE))
 stage_odb = $(abspath $(BUILD)/$(REVISION)/$(1))/orfs/results/asap7/$(1)/base/$(CHECK_STAGE).odb
-stage_netlist = $(if $(placed),$(OWN_DIR)/$(1)/$(CHECK_STAGE).v,$(abspath $(BUILD)/$(REVISION)/$(1))/final.v)
-stage_spef = $(if $(placed),$(OWN_DIR)/$(1)/$(CHECK_STAGE).spef,$(abspath $(BUILD)/$(REVISION)/$(1))/final_$(2).spef)
+stage_netlist = $(if $(placed),$(OWN_DIR)/$(1)/$(CHECK_STAGE).v,$(LAYOUT_ROOT)/$(1)/final.v)
+stage_spef = $(if $(placed),$(OWN_DIR)/$(1)/$(CHECK_STAGE).spef,$(LAYOUT_ROOT)/$(1)/final_$(2).spef)
 
 .PHONY: cell-models own-netlists scan-shift scan-shift-bad
 .PHONY: $(addprefix own-netlist-,smrf_quad smrf_sfu smrf) $(addprefix scan-shift-,smrf_quad smrf_sfu smrf)
@@ -29,7 +50,7 @@ corner_libs = $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.
 	$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)) \
 	$(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 ASAP7_SS_LIBS = $(call corner_libs,SS)
-level_libs = $(ASAP7_SS_LIBS) $(if $(filter smrf,$(1)),$(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib)
+level_libs = $(ASAP7_SS_LIBS) $(if $(filter smrf,$(1)),$(SIGNOFF_ABSTRACTS)/smrf_quad_slow.lib $(SIGNOFF_ABSTRACTS)/smrf_sfu_slow.lib)
 
 own-netlists: $(if $(placed),$(addprefix own-netlist-,smrf_quad smrf_sfu smrf))
 $(addprefix own-netlist-,smrf_quad smrf_sfu smrf): own-netlist-%:
@@ -118,7 +139,7 @@ corner_code_slow = SS
 corner_code_fast = FF
 TIMING_PROPAGATED = $(if $(placed),0,1)
 timing_libs = $(call corner_libs,$(corner_code_$(2))) \
-	$(if $(filter smrf,$(1)),$(ABSTRACT_DIR)/smrf_quad_$(2).lib $(ABSTRACT_DIR)/smrf_sfu_$(2).lib)
+	$(if $(filter smrf,$(1)),$(SIGNOFF_ABSTRACTS)/smrf_quad_$(2).lib $(SIGNOFF_ABSTRACTS)/smrf_sfu_$(2).lib)
 FLAT_NETLISTS = $(call stage_netlist,smrf) $(call stage_netlist,smrf_quad) $(call stage_netlist,smrf_sfu)
 flat_spef = - $(call stage_spef,smrf,$(1)) $(foreach quad,u_quad0 u_quad1 u_quad2 u_quad3,$(quad) $(call stage_spef,smrf_quad,$(1))) \
 	u_sfu $(call stage_spef,smrf_sfu,$(1))
@@ -204,15 +225,15 @@ power: power-workload
 	grep -h -e '^POWER' -e 'total_mw' $(POWER_DIR)/load.txt $(POWER_DIR)/idle.txt
 
 # Targets that the sign-off command does not measure, from the stage's DEFs and the runs above
-stage_def = $(abspath $(BUILD)/$(REVISION)/$(1))/$(if $(filter 3_place,$(CHECK_STAGE)),place,final).def
+stage_def = $(LAYOUT_ROOT)/$(1)/$(if $(filter 3_place,$(CHECK_STAGE)),place,final).def
 TARGETS_BAD = tests/cases/targets_bad
 
 .PHONY: own-targets targets-bad
 own-targets:
 	python3 scripts/check_targets.py --revision $(REVISION) \
 		$(foreach level,smrf_quad smrf_sfu smrf,--def $(level)=$(call stage_def,$(level))) \
-		$(foreach level,smrf_quad smrf_sfu,--start-def $(level)=$(abspath $(BUILD)/$(REVISION)/$(level))/floorplan.def) \
-		--lef $(ABSTRACT_DIR)/smrf_quad.lef --lef $(ABSTRACT_DIR)/smrf_sfu.lef \
+		$(foreach level,smrf_quad smrf_sfu,--start-def $(level)=$(LAYOUT_ROOT)/$(level)/floorplan.def) \
+		--lef $(SIGNOFF_ABSTRACTS)/smrf_quad.lef --lef $(SIGNOFF_ABSTRACTS)/smrf_sfu.lef \
 		$(foreach level,smrf_quad smrf_sfu smrf flat,--clocks $(level)=$(OWN_DIR)/timing/$(level)_func_slow.txt) \
 		--power-load $(POWER_DIR)/load.txt --power-idle $(POWER_DIR)/idle.txt \
 		$(foreach sdc,$(wildcard constraints/*.sdc),--sdc $(sdc))
@@ -254,7 +275,7 @@ signoff-build:
 
 signoff-levels:
 	for level in smrf_quad smrf_sfu smrf; do \
-		$(call signoff_step,sign-off $$level $(REVISION),signoff run signoff/$$level.toml -D variant=$(REVISION) \
+		$(call signoff_step,sign-off $$level $(REVISION),signoff run signoff/$$level.toml -D variant=$(REVISION) -D layout=$(LAYOUT_ROOT) \
 			-j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level-$(REVISION) > $(SIGNOFF_RUNS)/$$level-$(REVISION).log 2>&1); \
 		tail -n 1 $(SIGNOFF_RUNS)/$$level-$(REVISION).log; \
 	done

@@ -8,25 +8,26 @@ patience = 2                        # the partitions' memories and the top's wid
 [vars]
 variant = "base"
 stage = "final"                     # "place" reads the placed DEF while the level is not routed
+layout = "build/$variant"           # or a still copy of the layouts, which the flow cannot rewrite in mid-run
 
 [files]
-synth = "build/$variant/smrf/synth.v"
-def = "build/$variant/smrf/$stage.def"
-gds = "build/$variant/smrf/final.gds"
+synth = "$layout/smrf/synth.v"
+def = "$layout/smrf/$stage.def"
+gds = "$layout/smrf/final.gds"
 
 # Hardened partitions and the memories inside them
 [[macro]]
 name = "smrf_quad"
-lef = "build/$variant/abstract/smrf_quad.lef"
-gds = "build/$variant/smrf_quad/final.gds"
-lib = { slow = "build/$variant/abstract/smrf_quad_slow.lib", typical = "build/$variant/abstract/smrf_quad_typical.lib", fast = "build/$variant/abstract/smrf_quad_fast.lib" }
+lef = "$layout/abstract/smrf_quad.lef"
+gds = "$layout/smrf_quad/final.gds"
+lib = { slow = "$layout/abstract/smrf_quad_slow.lib", typical = "$layout/abstract/smrf_quad_typical.lib", fast = "$layout/abstract/smrf_quad_fast.lib" }
 report = "build/signoff-runs/smrf_quad-$variant/report.json"
 
 [[macro]]
 name = "smrf_sfu"
-lef = "build/$variant/abstract/smrf_sfu.lef"
-gds = "build/$variant/smrf_sfu/final.gds"
-lib = { slow = "build/$variant/abstract/smrf_sfu_slow.lib", typical = "build/$variant/abstract/smrf_sfu_typical.lib", fast = "build/$variant/abstract/smrf_sfu_fast.lib" }
+lef = "$layout/abstract/smrf_sfu.lef"
+gds = "$layout/smrf_sfu/final.gds"
+lib = { slow = "$layout/abstract/smrf_sfu_slow.lib", typical = "$layout/abstract/smrf_sfu_typical.lib", fast = "$layout/abstract/smrf_sfu_fast.lib" }
 report = "build/signoff-runs/smrf_sfu-$variant/report.json"
 
 [[macro]]

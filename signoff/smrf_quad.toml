@@ -7,11 +7,12 @@ patience = 2                        # some 130,000 placed cells, beyond the size
 [vars]
 variant = "base"
 stage = "final"                     # "place" reads the placed DEF while the level is not routed
+layout = "build/$variant"           # or a still copy of the layouts, which the flow cannot rewrite in mid-run
 
 [files]
-synth = "build/$variant/smrf_quad/synth.v"
-def = "build/$variant/smrf_quad/$stage.def"
-gds = "build/$variant/smrf_quad/final.gds"
+synth = "$layout/smrf_quad/synth.v"
+def = "$layout/smrf_quad/$stage.def"
+gds = "$layout/smrf_quad/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -6,11 +6,12 @@ design = "designs/smrf_sfu.json"
 [vars]
 variant = "base"
 stage = "final"                     # "place" reads the placed DEF while the level is not routed
+layout = "build/$variant"           # or a still copy of the layouts, which the flow cannot rewrite in mid-run
 
 [files]
-synth = "build/$variant/smrf_sfu/synth.v"
-def = "build/$variant/smrf_sfu/$stage.def"
-gds = "build/$variant/smrf_sfu/final.gds"
+synth = "$layout/smrf_sfu/synth.v"
+def = "$layout/smrf_sfu/$stage.def"
+gds = "$layout/smrf_sfu/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
