@@ -490,3 +490,15 @@ Their cells leave out fillers and decaps, and at the top the partitions.
      - 1
      - 0
      - Routing of every level
+   * - synth-quad
+     - ``smrf_quad``
+     - base, 2073b45
+     - synthesis
+     - 82,210
+     - 34,701
+     - -254
+     - -426,281
+     - \-
+     - \-
+     - \-
+     - RTL timing before the next placement

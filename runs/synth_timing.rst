@@ -209,6 +209,13 @@ fan-out, before any repair.
      - 21,111
      - -38.4 / -2,539
      - -42.8 / -308
+   * - 2073b45
+     - starting ALU word counted in admission (after a832792, top load beat without enable)
+     - 82,210
+     - -253.5 / -426,281
+     - 21,111
+     - -38.4 / -2,539
+     - -37.6 / -165
 
 The final revision at ec5f568 (the patch on 1622b9d) synthesizes to 84,023
 quadrant cells with WNS -91.2 ps and TNS -7,024 ps. Its worst endpoints are the
@@ -341,7 +348,11 @@ Still open
 
 * Placement and routing of the RTL after adce3be. Apart from the routed paths
   quoted above, none of the figures here comes from a placed netlist.
-* The workload's ALU issue (85.6% at two collectors) is below the locked goal of 90.
+* The workload's ALU issue (83.1% at two collectors since 2073b45, which closed an ALU
+  staging overflow at the cost of 2.5 points) is below the locked goal of 90.
+* 2073b45 synthesizes at the default seed to -253.5 ps on the staging loop, a bad
+  draw (-47.0 and -103.7 ps at seeds 1 and 2); the next layout will take the default
+  seed's netlist.
   With ``NUM_COLLECTORS`` at 3 the same RTL (1f3f0ec) gives 90.3% in the workload run
   of the four-state simulator, and the quadrant synthesizes to 90,484 cells (WNS
   -136.3 ps, ``make synth-quad-trial NUM_COLLECTORS=3``) against 80,435 at two. The
