@@ -26,8 +26,45 @@ foreach entry [lsort -real -index 0 $candidates] {
         incr removed
     }
 }
+
+# Every output port keeps a buffer of its own. Timing repair may take out the
+# one that the placement put there, and the scan outputs of the stitched chains
+# never had one, so the last flop drove the pin.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "OUTPUT" || [$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$term getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$buffered]
+    set port_net [odb::dbNet_create $block port_net_$buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $term disconnect
+    $term connect $port_net
+    lassign [$term getFirstPinLocation] found px py
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr buffered
+}
+detailed_placement
 global_route -end_incremental
 puts "eco.tcl: $removed of [llength $candidates] hold buffers on paths that miss setup taken out"
+puts "eco.tcl: $buffered output ports given a buffer of their own"
 
 source $::env(ECO_REPAIR_TCL)
 check_placement -verbose
