@@ -502,3 +502,39 @@ Their cells leave out fillers and decaps, and at the top the partitions.
      - \-
      - \-
      - RTL timing before the next placement
+   * - route-quad, run Q11
+     - ``smrf_quad``
+     - base, 160b292
+     - GDS
+     - 121,623
+     - 39,762
+     - +3
+     - 0
+     - +7
+     - 2,447
+     - 0
+     - Routing of every level
+   * - route-sfu, run S9
+     - ``smrf_sfu``
+     - base, 160b292
+     - GDS
+     - 45,903
+     - 9,287
+     - -27
+     - -94
+     - +2
+     - 382
+     - 1
+     - Routing of every level
+   * - route-top, run P8
+     - ``smrf``
+     - base, 160b292
+     - GDS
+     - 44,911
+     - 3,288
+     - -155
+     - -15,110
+     - +1
+     - 1
+     - 0
+     - Routing of every level

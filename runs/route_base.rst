@@ -8,12 +8,13 @@ extracted from the routed database, with propagated clocks and the 5% derates,
 in the flow's constraints. The netlists come from ``make synth-quad synth-sfu
 synth-top`` of a clean export of the RTL: at f91b9ac for Q1 to Q3 and S1 to S3,
 at adce3be for Q4 to Q8, S4 to S6 and the tops P1 to P5, and at 160b292 for
-Q9, S7 and P6 and the final runs Q10, S8 and P7. The RTL of adce3be registers the quadrant's tag
+Q9, S7 and P6, Q10, S8 and P7, and the final runs Q11, S9 and P8. The RTL of adce3be registers the quadrant's tag
 compares and capture enables and keeps each SFU FIFO's head in registers. That
 of 160b292 takes ``op_src_en`` out of the ready term, loads the op input
 register at every edge, and gives each lane's operand bits sequencing
-registers of its own. Q9 to Q10, S7 to S8 and P6 to P7 are each one ``make
-gds PNR_THREADS=10``, the second at commit a35207a. Earlier runs ran on four
+registers of its own. Q9 to Q11, S7 to S9 and P6 to P8 are each one ``make
+gds PNR_THREADS=10``, at commits 5c3cc4e, a35207a and a8c9c73. The last
+changed only the ECO stage, so it reran from there. Earlier runs ran on four
 or six threads, often beside each other.
 
 Clock tree
@@ -64,7 +65,7 @@ T5 took the tree from 2,413 buffers to 467, its insertion at the build from
 9,731. The plan's 200 ps is not reached. The trunk from the clock pin on the
 inner edge to the outer lanes runs 300 to 450 um on M4 and M5, and the builder
 joins far cells in twos to fours so that paths share more of the tree. The
-insertion of the final runs is 386 ps (SFU column) and 434 ps (quadrant), mean
+insertion of the final runs is 390 ps (SFU column) and 414 ps (quadrant), mean
 arrival at the slow corner.
 
 Quadrant
@@ -147,6 +148,14 @@ Quadrant
      - 0
    * - Q10
      - partition grid joins the memories' supply bars to the core straps
+     - +44
+     - +3 / +6
+     - 2,447
+     - +3 / 0 / +4
+     - +3 / 0 / +7
+     - 0
+   * - Q11
+     - ECO gives each output port a buffer of its own (6 scan outputs)
      - +44
      - +3 / +6
      - 2,447
@@ -257,6 +266,12 @@ SFU column
      - -28 / -8
      - -27 / -0.11 ns / +2
      - 1
+   * - S9
+     - output port buffers (2 scan outputs)
+     - 382
+     - -28 / -8
+     - -27 / -0.09 ns / +2
+     - 1
 
 In S1 the 287 request pins on M3 stood under the macro column, where the
 macros block M3 from 13 um up, so every request wire turned sideways in that
@@ -354,6 +369,12 @@ to it. Ten shorts were left where the top's wires ended on the lower quadrants'
      - -155 / -10
      - -155 / -14.7 ns / +1
      - 0
+   * - P8, views of Q11 and S9, output port buffers (1 scan output)
+     - -219
+     - 1
+     - -155 / -10
+     - -155 / -15.1 ns / +1
+     - 0
 
 P6 was timed by the views of Q9 and S7. Its worst ends::
 
@@ -378,9 +399,10 @@ period cannot carry in the 120 ps that the plan gives the top.
 Run times
 ---------
 
-The final runs came from one ``make gds PNR_THREADS=10`` on an otherwise busy
-machine (load average 14 to 20 on 15 cores), from the synthesized netlists to
-the GDS of every level, in 11 min 42 s of wall time with a peak of 4.6 GB.
+Runs Q10, S8 and P7 came from one ``make gds PNR_THREADS=10`` on an otherwise
+busy machine (load average 14 to 20 on 15 cores), from the synthesized
+netlists to the GDS of every level, in 11 min 42 s of wall time with a peak of
+4.6 GB. Q11, S9 and P8 reran from the ECO stage on, in 4 min 38 s.
 ``make route``, which continuous integration runs, is that command without the
 fill, final views and GDS of each level, 9 min 37 s of it. Each stage,
 from ``stages.tsv``:
@@ -435,7 +457,7 @@ Pictures
 
 ``make pictures`` draws each level from its final DEF, with the cells, the
 macros and the clock nets, into ``runs/images``; ``make picture_smrf
-PICTURE_STAGE=place`` draws the placed top. The quadrant of Q10 shows its tree:
+PICTURE_STAGE=place`` draws the placed top. The quadrant of Q11 shows its tree:
 a cluster of copied clock gates in each lane channel and the band, fed from the
 clock pin on the inner (east) edge.
 
@@ -450,6 +472,19 @@ clock pin on the inner (east) edge.
 
 Checks
 ------
+
+``signoff run signoff/smrf_quad.toml --only slack,electrical`` on Q10 passed
+slack (36 of 36 items) and failed electrical on one item, which Q11 mends::
+
+    PASS  slack        36 of 36 items passed, 1386 s
+    FAIL  electrical   12 of 13 items passed, 1383 s
+            fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_out[0], ...
+    figures: period_ns=0.714 setup_slack_ns=0.004527 hold_slack_ns=0.008006
+
+Sign-off's own extraction and timing thus read the quadrant within 1.3 ps of
+the flow on setup (+4.5 against +3.3 ps) and 1.5 ps on hold (+8.0 against
++6.6 ps). The same run on Q11 was started at the end of this work, and its
+verdict is not recorded here.
 
 ``make check_floorplan`` passed on every level of Q9, S7 and P6 (rows start at
 28.0% in the quadrant and 27.1% in the SFU column, 29.5% and 30.5% placed).
