@@ -174,9 +174,11 @@ reads r4 and r9 at edge 3 and r6 at edge 4, and its group 0 is loaded at edge 6.
 5, and loads group 0 at edge 7. The bound holds for all accepted ops, because the
 quadrant drops ``op_ready`` for an issue slot in which it could not keep it.
 
-A collector is busy from edge 1 until its group 3 leaves the serializer at edge 9. With
-one ALU op every four cycles and an SFU op in flight, three collectors keep the issue rate,
-and two bring the floor down to 75%.
+A collector is busy from edge 1 until the serializer loads its group 0 at edge 6. The
+serializer keeps the op's header for groups 1 to 3, so the collector can take the next op
+from edge 7. With one ALU op every four cycles, an op that loses a bank cycle to a third
+read in one group or to a write keeps its collector to edge 7, and the next op can find
+both collectors busy. The requirements accept a floor of 75% at two collectors.
 
 SFU op path
 ~~~~~~~~~~~
@@ -215,10 +217,15 @@ source of an op accepted at edge ``e`` is sampled from its bank, or taken from s
 no later than edge ``e + 8``. An SFU read that has waited 3 cycles outranks all but urgent
 ALU reads. The testbench asserts both bounds on all ops.
 
-The quadrant holds ``op_ready`` low for an issue slot when the staged words of a group
+An SFU op with a read keeps out only the one ALU issue slot that its read may need.
+``op_ready`` is low for the issue slot three edges after such an op is accepted, and while
+two SFU reads wait, or one waits and another SFU op with a read is held. The SFU op credit
+from ``u_sfu`` is counted one edge after it arrives.
+
+The quadrant also holds ``op_ready`` low for an issue slot when the staged words of a group
 still owe three or more bank accesses (one for a word whose mask is full, two for one that
-needs a merge read), when a complete word has waited a cycle for its grant, or when ALU
-words pile up in staging. New ALU reads then leave the banks to the staged words, so that
+needs a merge read), when a complete word has waited a cycle for its grant, or when two
+ALU words are staged, counting a word whose group 0 has just arrived. New ALU reads then leave the banks to the staged words, so that
 each bank access of a staged word (its merge read, then its write) is granted within 8
 cycles of its request.
 
@@ -889,6 +896,65 @@ start well below 64%, the channels and the band are narrowed where the congestio
 allows, or the bank arrangement is redesigned, and such a change goes through the design
 review. The die area becomes a locked goal at RTL freeze.
 
+Final sizes at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 2073b45. The outlines below come from the floorplan
+generator on the synthesized netlists of both revisions, and the same outline serves
+both. The estimate above set the band at its 45 um minimum, which the first placement
+showed to be too narrow (the flow's notes, Sizes). The band is now sized from its wire
+count instead: 2,056 wires crossed the worst cut of the first placement, and M2 and M4
+give the global router 26.7 tracks a micron, so the band is 2,056 / (26.7 x 0.9) =
+86.9 um. Everything else follows from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - size (um)
+   * - quadrant height
+     - 2 x 84 (banks) + 86.9 (band)
+     - 254.88
+   * - die height
+     - 2 x 254.88 + 12 (channel) + 2 x 10 (margins)
+     - 542.16
+   * - die width
+     - 1.3 x 542.16
+     - 704.376 (1.299:1)
+   * - quadrant width
+     - (704.376 - 2 x 10 - 2 x 12 - 48.816) / 2
+     - 305.748
+   * - lane channel
+     - (305.748 - 2 x 16 - 8 x 16.72) / 4
+     - 35.0
+   * - ``u_sfu``
+     - 2 x (8.36 + 16) wide, from the south margin to the top of the upper FIFO stacks
+     - 48.816 x 403.92
+   * - channels between partitions
+     - margins round up and channels down to the top's tracks
+     - 11.9 to 12
+
+.. list-table:: Row utilization at RTL freeze (placement rows, taps included)
+   :header-rows: 1
+
+   * - partition
+     - rows (um2)
+     - base revision
+     - final revision
+   * - ``smrf_quad``
+     - 51,442
+     - 28.0% (routing run Q9)
+     - 33.2% (generator, final netlist)
+   * - ``smrf_sfu``
+     - 14,448
+     - 27.1% (routing run S7)
+     - 26.0% (generator)
+
+Both partitions start far below the 64% that the requirements set, because the macros,
+the band and the link pins fix the outlines, not the logic. At 64% the band overflowed in
+the first placement. The miss is listed in ``signoff/pending``.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1085,27 +1151,33 @@ Checks carried by the design
 Figures from runs
 -----------------
 
+Synthesis figures are from the synthesis records at the RTL freeze (2073b45 for the
+quadrant, a832792 for the SFU column and the top, whose RTL did not change after it).
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - base
      - final
-   * - quadrant cells, area and row utilization
-     - to fill from runs/ (first synthesis)
-     - to fill from runs/ (first synthesis)
-   * - ``u_sfu`` cells, area and row utilization
-     - to fill from runs/ (first synthesis)
-     - to fill from runs/ (first synthesis)
+   * - quadrant cells, cell area
+     - 82,210, 34,701 um2
+     - 86,782, 35,534 um2
+   * - ``u_sfu`` cells, cell area
+     - 21,111, 6,879 um2
+     - same as base
    * - top cells
-     - to fill from runs/ (first top-level synthesis)
-     - to fill from runs/
-   * - SLVT share at each level and over the block
-     - to fill from runs/
-     - to fill from runs/
+     - 4,862
+     - 4,862
+   * - block cells (four quadrants, ``u_sfu``, top)
+     - 354,813
+     - 373,101
+   * - SLVT share at synthesis (quadrant, ``u_sfu``, top)
+     - 3.4%, 2.8%, 2.2%
+     - 4.8%, 2.8%, 2.2%
    * - idle power ratio
-     - to fill from runs/ (idle-power script on the workload run)
-     - to fill from runs/
+     - 7.5% on the synthesized netlists, without clock tree or wires (an estimate)
+     - not measured
    * - ``alu_issue_pct``, ``sfu_issue_pct``
-     - to fill from runs/ (``+test=workload``)
-     - to fill from runs/
+     - 83.1, 100.0 (``+test=workload`` at 2073b45)
+     - not measured at 2073b45
