@@ -538,3 +538,39 @@ Their cells leave out fillers and decaps, and at the top the partitions.
      - 1
      - 0
      - Routing of every level
+   * - route-quad, final
+     - ``smrf_quad``
+     - final, 160b292
+     - GDS
+     - 133,585
+     - 41,382
+     - -8.6
+     - -10
+     - +2
+     - 4,778
+     - 0
+     - Routing of every level, final revision
+   * - route-sfu, final
+     - ``smrf_sfu``
+     - final, 160b292
+     - GDS
+     - 45,903
+     - 9,287
+     - -27
+     - -94
+     - +2
+     - 382
+     - 1
+     - Routing of every level, final revision
+   * - route-top, final
+     - ``smrf``
+     - final, 160b292
+     - GDS
+     - 41,819
+     - 3,080
+     - -127
+     - -8,768
+     - +1
+     - 1
+     - 0
+     - Routing of every level, final revision
