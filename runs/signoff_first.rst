@@ -1,180 +1,165 @@
 First sign-off runs and the project's own checks
 ================================================
 
-These runs set up the sign-off configurations and brought up the project's own
-checks on the first layouts of the base revision. No level reached GDS while
-they ran, so no whole sign-off run was made. The own checks ran on the placed
-databases of the two partitions (the build of the layout flow at 12:36 to
-12:50), the quadrant's first detailed route, and the synthesized netlists.
-Everything below was run with ``make`` targets of ``signoff.mk`` or with
-``signoff run`` on three cores.
+These runs brought up the sign-off configurations and the project's own checks
+on the first layouts of the base revision. The layout flow rebuilt every level
+several times while they ran, so each result below names the layout it read.
+The own checks were first run on the placed partitions, then on the routed
+levels, and last on a still copy of the routed levels finished at 15:16 (the
+partitions) and 15:17 (the top), taken with ``make signoff-snapshot``. Every
+run used three cores or fewer.
 
-Own checks on the placed partitions
------------------------------------
+Whole sign-off runs
+-------------------
 
-The placed netlists were written from each level's ``3_place.odb`` with
-parasitics estimated from the placement (``make own-netlists``).
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout read
+     - time
+     - verdict
+     - failing checks
+   * - ``smrf_sfu``
+     - finished 13:40, netlist of 13:23
+     - 34 min
+     - SIGNOFF FAIL
+     - grid, macros, lvs, ir, electrical, slack, rtl, gatesim, record
+   * - ``smrf_quad``
+     - finished 14:26, rewritten by the flow at 15:16 in mid-run
+     - stopped at 84 min
+     - none
+     - grid, macros, ir, electrical, slack, rtl, equiv, by then
+   * - ``smrf``
+     - the copy of 15:17
+     - see below
+     - see below
+     - see below
+
+Excerpts of each report are in ``runs/signoff/``, and every failing item
+stands in ``signoff/pending`` with its figure.
+
+The fault that the runs share is the memories' supply. In both partitions no
+strap of the grid connects to the M4 supply pins of the banks and FIFO
+memories, so VDD and VSS are each in several pieces, ``macros`` lists 32
+unconnected supply pins at each level, and ``ir`` cannot run. The SFU
+partition's LVS also shows VDD and VSS open at those pins::
+
+    fail supply/fakeregfile_64x64: 32 faults: g_quad[0].g_slice[0].u_ram.u_macro/VSS does not reach the grid of VSS, ...
+    fail connected/VDD: 1016 pins and shapes are cut off: g_lane[4].u_bank_even.u_macro/VDD, ...
+
+Slack misses at SS in func::
+
+    smrf_sfu   -33.6 ps  sfu_req_ready to u_sender.head_data[196]          307 endpoints
+    smrf_quad -174.2 ps  op_valid to clone_5_clockgate__17/ENA             390 endpoints
+    smrf      -188.8 ps  sched1_op_mask[24] to u_quad1/op_mask[24]         333 endpoints
+
+The quadrant also misses at TT (-83.7 ps) and FF (-37.1 ps) on the same clock
+gate enable. The ``rtl`` and ``equiv`` failures of both partitions come from
+layouts older than the RTL or than ``synth.v``: the SFU layout was synthesized
+at 13:23 and its result and request RTL changed at 13:41, and the quadrant's
+``synth.v`` was rewritten at 14:32 while the run read the layout of 14:26. The
+SFU partition's gate-level runs all stop at the assertion in
+``top_load_return.sv`` line 131, with the RTL of the top around an older
+netlist, so we take them as the same cause until a run on a current layout
+says otherwise.
+
+The quadrant's run was stopped by hand after 84 minutes, before gatesim,
+mutants, drc, routing and the SDC checks had reported, to leave time for the
+top's run on a still copy. Because the flow rewrote the quadrant's files at
+15:16, checks that read them after that saw a later layout than the first ones.
+
+Own checks on the routed levels
+-------------------------------
+
+These ran on the copy of 15:16 and 15:17 with ``make ... CHECK_STAGE=6_final
+LAYOUT_ROOT=build/signoff-own/snapshot/base``. The netlists and the slow and
+fast parasitics are the flow's own ``final.v`` and ``final_*.spef``.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - ``smrf_quad``
-     - ``smrf_sfu``
-   * - scan shift (``make scan-shift-LEVEL``)
-     - pass: 8 chains of 2,368 to 2,369 flops, 18,945 of 18,945 scan flops,
-       9,508 cycles without a miss
-     - pass: 4 chains of 1,660 to 1,661 flops, 6,642 of 6,642 scan flops,
-       6,676 cycles without a miss
-   * - four-state reset (``make xcheck-LEVEL``)
-     - pass: 6 control outputs, all unknown before the first edge and known
-       from 10 cycles before the end of reset
-     - pass: 15 control outputs, the same
-   * - func setup at SS, ideal clocks (``make timing-LEVEL``)
-     - -33.9 ps
-     - +13.9 ps
-   * - func hold at FF, ideal clocks
-     - +0.4 ps
-     - +0.4 ps
-
-The scan simulation loads three patterns and flushes them, and compares every
-``scan_out`` bit in every cycle with the bit that entered its chain as many
-edges before. The chain lengths and the inversions on the way come from a trace
-of the netlist, so a chain that skips or repeats a flop shows as a miss. At the
-top the same run also loads 0 and then 1 into the reset fan-out registers and
-requires every partition's reset pin to stay high, the case of a 0 shifted
-through a fan-out register that the design review raised. That run waits for a
-placed top.
-
-Flow check
-----------
-
-``make flow-check FLOW_CHECK_STAGE=3_place`` on the placed partitions, and
-``make flow-check-smrf_quad`` on the quadrant's first detailed route
-(``5_2_route.odb``), gave::
-
-    check_flow: smrf_quad: 125224 nets routed, 0 unrouted
-    check_flow: smrf_quad: router markers 10
-    check_flow: smrf_quad: setup worst slack -197.9 ps over the slow and fast corners
-    check_flow: smrf_quad: MISS supply net VDD is not in one piece, or some supply pins do not reach it
-    check_flow: smrf_quad: MISS 10 router markers, not listed in signoff/pending
-
-All ten markers sit at the north edge (y = 254.8 um), where the scheduler pins
-``op_opcode[4:6]`` and ``op_mask[25:26]`` land on the odd bank of lane 1 (cut
-spacing on V4, shorts on M4). The supply fault is the same at both partitions
-and at placement. The sign-off command agrees (``--only macros,grid`` on the
-SFU partition's placed DEF)::
-
-    fail connected/VSS: 344 pins and shapes are cut off: g_quad[1].g_slice[0].u_ram.u_macro/VSS, ...
-    fail supply/fakeregfile_64x64: 32 faults: g_quad[0].g_slice[0].u_ram.u_macro/VSS does not reach the grid of VSS, ...
-
-The worst setup path of the quadrant ends at ``u_op_input.ready_q``, in the
-flow's own mode with ``scan_en`` free.
-
-Sign-off command, partial runs
-------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - level, input
-     - checks
      - result
-   * - every level
-     - lock, design
-     - pass
-   * - ``smrf``, ``synth.v`` (``--early``)
-     - lock, sdc, constrained, exceptions
-     - pass (partitions' paths not judged: no views yet)
-   * - ``smrf_sfu``, placed DEF
-     - size, equiv, crossings, placement
-     - pass; 20,659 logic cells against 44,000 planned
-   * - ``smrf_sfu``, placed DEF
-     - structure
-     - failed on 8 unread inputs ``q<q>_opd_ctrl[9:8]``, then passed once
-       they were listed
-   * - ``smrf_sfu``, placed DEF
-     - rtl
-     - fail: 188 registers differ, because the placement is older than the
-       RTL that resets the output control fields
-   * - ``smrf_quad``, placed DEF
-     - size, equiv, crossings, placement
-     - pass; 80,514 logic cells against 150,000 planned
-   * - ``smrf_quad``, placed DEF
-     - structure
-     - failed on the unread ``op_reuse[2:0]``, then passed once they were
-       listed
+   * - scan shift, each level
+     - pass: quadrant 8 chains of 2,424 to 2,425 flops, SFU partition 4 of
+       1,711; at the top 40 chains and 86,193 flops, 9,732 cycles without a
+       miss
+   * - scan shift, reset fan-out
+     - pass: ``u_reset.quad_reset_q[3:0]`` and ``u_reset.sfu_reset_q`` (chain
+       37) held 0 after the first load and 1 after the second, and no
+       partition reset pin left 1 in any cycle
+   * - four-state reset, each level
+     - pass: 6, 15 and 13 control outputs, all unknown before the first edge,
+       all known from 10 cycles before the end of reset
+   * - flat timing, func
+     - fail: setup -147.0 ps at SS (TNS -13.4 ns), +38.5 ps at FF; hold +7.0
+       and +1.1 ps
+   * - flat timing, shift
+     - pass: setup +4,171 ps at SS, hold +1.1 ps at FF
+   * - SLVT share
+     - pass: 13.4% quadrant, 12.8% SFU partition, 7.5% top, 13.1% block
+   * - idle power
+     - pass: 5.1% of full load for the block (12.3 of 240.9 mW of standard
+       cells); 4.0% quadrants, 7.9% SFU partition, 18.7% top
+   * - rows at the floorplan
+     - fail: 28.0% quadrant and 27.1% SFU partition, against 59.3% for the base
+   * - die and channels
+     - pass: 704.376 x 542.160 um (1.2992:1), channels 11.92 to 12.00 um
+   * - pins
+     - pass: every level's pins on their sides and layers
+   * - clock insertion at SS
+     - fail: 413.6 ps quadrant, 390.4 ps SFU partition, against 200 ps
+   * - balance, flat
+     - pass: top's registers 631.4 ps, partitions' registers 615.5 ps
+   * - banks' lead over lane registers
+     - pass: 23.5 ps (0 to 50)
+   * - clock slew
+     - not limited by any SDC, so not measured
+   * - flow check
+     - fail: memory supply pins off the grid at both partitions
 
-The group field of an SFU operand beat is only compared with the FIFO's write
-pointer by an assertion, and the base revision ignores the reuse bits, as the
-requirements say. Both are listed under ``[[allow]]`` with that reason. The
-reuse bits are read in the final revision, so that entry must be checked again
-on the final netlist.
+Read flat, the worst setup path ends at
+``u_quad1/u_op_input.held_mask[23]`` (-147.0 ps). The partitions'
+trees take about twice the 200 ps that the port budgets assume, and the top
+delays its own registers to match, so the budgets of the partition ports rest
+on a figure that the layouts do not meet. Read flat, the clock reaches the
+flops between 579.0 and 649.1 ps (70.1 ps of skew), and the memories from
+564.3 ps.
 
-Idle power, first estimate
---------------------------
+Idle power comes from three runs of the workload on the routed netlists in two
+states from a random start: one to find its windows, then one up to the end of
+each window with the activity of that window (full load 1,428.0 to 2,570.4 ns,
+idle 3,512.9 to 3,558.6 ns). Every cell pin takes the activity of its net, the
+slow corner's wires and the tree are included, and power is read at TT. An
+earlier try on the synthesized netlists, with propagated clocks on nets that
+had no tree, gave 7.5%. That figure overstated the flops' clock power and is
+not used.
 
-``make power`` ran on the synthesized netlists of all three levels (no scan,
-no clock tree, no wire parasitics), so the figures are an estimate of the
-method, not of the layout. The workload ran three times in two states from a
-random start: once whole to find its windows (full load 1,428.0 to 2,570.4 ns,
-idle 3,582.1 to 3,627.8 ns), then once up to the end of each window with the
-activity of the window. Every cell pin took the activity of its net, and power
-was read at TT.
+What the checks found beyond the layouts
+----------------------------------------
 
-.. list-table:: Standard-cell power (mW), synthesized netlists
-   :header-rows: 1
+The workload failed on the placed and the routed netlists in two-state runs
+from a random start, and on the synthesized netlists from a start at zeros. One
+run on the synthesized netlists from a random start passed, and the RTL, which
+starts at 0, passes::
 
-   * - level
-     - full load
-     - idle
-     - share
-   * - ``smrf_quad``, four copies
-     - 474.4
-     - 25.6
-     - 5.4%
-   * - ``smrf_sfu``
-     - 59.2
-     - 12.9
-     - 21.8%
-   * - ``smrf``
-     - 7.5
-     - 1.9
-     - 25.3%
-   * - block
-     - 541.2
-     - 40.4
-     - 7.5%
+    ERROR t=11.301 ns edge 16: ring_out_valid 1 or ring_in_ready 1 during ring_rst_n
 
-Three quadrants fall to 0.17 mW in the idle window, but ``u_quad0`` stays at
-25.1 mW. Its ``active`` and that of ``u_sfu`` are high for the first 7.5 ns of
-the window (about 10 cycles), so ``u_quad0``'s clock pin sees 15 of the 64
-cycles. We have not traced what is still outstanding then. The clock tree, which
-runs in the idle window up to the roots, is missing here, and the share will
-rise on the layout.
-
-Bench on a netlist
-------------------
-
-The workload passed on the synthesized netlists in the two-state run above. A
-first try in Verilator with every register starting at 0 failed at 11.3 ns::
-
-    ERROR t=11.300 ns edge 16: ring_out_valid 1 or ring_in_ready 0 during ring_rst_n
-
-The kit's flops hold their inverted output, so a start at 0 leaves Q at 1, and
-by our reading the ring node's outputs clear only once the ring reset has
+By our reading the ring node's outputs clear only once the ring reset has
 passed its synchronizer and the next ``ring_clk`` edge, which is later than the
-bench judges them.
-The RTL passes only because its registers start at 0. Sign-off's gate-level
-runs start from random states and from all ones, so this is expected to show
-there.
+bench judges them. The sign-off command's gate-level runs start from random
+states and from all ones, so the top's run is expected to show it too.
+
+The scan trace first stopped on the routed quadrant, where repair had put a
+``CKINVDCx20`` in a chain. The script now follows clock inverters and buffers
+as repeaters. The floorplan check traces chains with the same list of
+repeaters, which placement alone does not break.
 
 Not run
 -------
 
-No whole sign-off run: no level had a GDS. Nothing was run at the top beyond
-the early check of its synthesized netlist, because the top was not placed in
-this build: the scan shift and four-state runs of the top, flat timing, the
-targets check and the idle share on a layout wait for it. No clock figure
-(insertion, balance, bank lead) was measured, because no database had a tree
-when the checks ran. The final revision was not run.
+The final revision was not run. The quadrant's whole run did not finish, and
+no level has a row in ``runs/signoff.csv`` yet. The SFU partition's whole run
+read a layout that the flow has since replaced. Clock figures at placement were
+not measured, because no placed database has a tree.
