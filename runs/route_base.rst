@@ -483,8 +483,12 @@ slack (36 of 36 items) and failed electrical on one item, which Q11 mends::
 
 Sign-off's own extraction and timing thus read the quadrant within 1.3 ps of
 the flow on setup (+4.5 against +3.3 ps) and 1.5 ps on hold (+8.0 against
-+6.6 ps). The same run on Q11 was started at the end of this work, and its
-verdict is not recorded here.
++6.6 ps). The same run on Q11 passed both::
+
+    PASS  electrical   13 of 13 items passed, 1540 s
+    PASS  slack        36 of 36 items passed, 1542 s
+    figures: period_ns=0.714 setup_slack_ns=0.005352 hold_slack_ns=0.008006
+    SIGNOFF PARTIAL smrf_quad-base (not signed off): 2 passed; not run: lock, ...
 
 ``make check_floorplan`` passed on every level of Q9, S7 and P6 (rows start at
 28.0% in the quadrant and 27.1% in the SFU column, 29.5% and 30.5% placed).
