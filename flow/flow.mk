@@ -88,7 +88,8 @@ $(addprefix cts_,$(FLOW_LEVELS)): cts_%: place_%
 		bash -c "$(call run_script,$*,cts_repair) > $(call stage_log,$*,cts_repair) 2>&1"
 
 $(addprefix grt_,$(FLOW_LEVELS)): grt_%: cts_%
-	$(call run_stage,$*,grt,$(call level_inputs,$*) $(call results_dir,$*)/4_cts.odb,$(call results_dir,$*)/5_1_grt.odb) \
+	$(call run_stage,$*,grt,$(call level_inputs,$*) $(call results_dir,$*)/4_cts.odb \
+		$(if $(filter smrf,$*),$(CURDIR)/flow/scripts/top_wide_nets.tcl),$(call results_dir,$*)/5_1_grt.odb) \
 		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-5_1_grt > $(call stage_log,$*,grt) 2>&1"
 	$(call run_stage,$*,antenna,$(call level_inputs,$*) $(call results_dir,$*)/5_1_grt.odb \
 		$(call stage_scripts,antenna.tcl),$(call results_dir,$*)/5_1_antenna.odb) \

@@ -574,3 +574,15 @@ Their cells leave out fillers and decaps, and at the top the partitions.
      - 1
      - 0
      - Routing of every level, final revision
+   * - route-top, run P9
+     - ``smrf``
+     - base, 160b292
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -133
+     - -11,013
+     - +1
+     - 1
+     - 0
+     - Routing of every level

@@ -375,6 +375,12 @@ to it. Ten shorts were left where the top's wires ended on the lower quadrants'
      - -155 / -10
      - -155 / -15.1 ns / +1
      - 0
+   * - P9, lower quadrants' scheduler nets twice as wide and apart on M6 and M7
+     - -219
+     - 1
+     - -133 / -3
+     - -133 / -11.0 ns / +1
+     - 0
 
 P6 was timed by the views of Q9 and S7. Its worst ends::
 
@@ -391,7 +397,21 @@ arrive at 522 ps on average, the partitions' clock pins at 155 to 191 ps, and
 the quadrant's view puts its registers 309 to 408 ps behind the pin, about
 565 ps in all. The top's registers run some 40 ps early, which every partition
 output to a block port pays. P7, on the final views, ends at -155 ps with the
-same groups of paths, and its registers arrive at 586 ps. The scheduler nets of the lower quadrants cross the
+same groups of paths, and its registers arrive at 586 ps, within about 10 ps of
+the partitions' registers.
+
+The lower quadrants' scheduler nets run 255 um over the upper quadrant with no
+row to hold a repeater, and took about 263 ps from port to pin in P6, against
+the 100 ps that the plan gives the top. P9 gives those 148 nets a rule of twice
+the width and spacing on M6 and M7 (``top_wide_nets.tcl``), which took 30 to 40
+ps off them and the top's WNS from -155 to -133 ps, with no router markers. Its
+worst ends::
+
+    -132.6  u_quad0/scan_out -> scan_out, 468 um
+    -124.6  mem_ld_tag -> u_load_return.mem_ld_ready, 193 ps of logic
+    -123.7  sched3_op_mask -> u_quad3/op_mask, 279 um, 185 ps of buffers
+    -111.1  scan_in -> u_quad0/scan_in, 464 um
+     -99.1  sfu_req_ready -> u_registers.counters, 404 um The scheduler nets of the lower quadrants cross the
 upper ones (290 um) and carry hold buffers, and the scan ports of the upper
 quadrants lie 465 um from their pins on the south edge, which the functional
 period cannot carry in the 120 ps that the plan gives the top.

@@ -19,5 +19,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pre_place.tcl
 export CLOCK_ROOT_PATTERN = u_clock_root_*
 
+# routing: the lower quadrants' scheduler nets are widened over the upper ones
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_wide_nets.tcl
+
 # the partitions' finished layouts go into the merged GDS
 export ADDITIONAL_GDS = $(ABSTRACT_DIR)/../smrf_quad/final.gds $(ABSTRACT_DIR)/../smrf_sfu/final.gds
