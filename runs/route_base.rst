@@ -411,10 +411,11 @@ worst ends::
     -124.6  mem_ld_tag -> u_load_return.mem_ld_ready, 193 ps of logic
     -123.7  sched3_op_mask -> u_quad3/op_mask, 279 um, 185 ps of buffers
     -111.1  scan_in -> u_quad0/scan_in, 464 um
-     -99.1  sfu_req_ready -> u_registers.counters, 404 um The scheduler nets of the lower quadrants cross the
-upper ones (290 um) and carry hold buffers, and the scan ports of the upper
-quadrants lie 465 um from their pins on the south edge, which the functional
-period cannot carry in the 120 ps that the plan gives the top.
+     -99.1  sfu_req_ready -> u_registers.counters, 404 um
+
+The upper quadrants' scan ports lie 465 um from their pins on the south edge,
+which the functional period cannot carry in the 120 ps that the plan gives the
+top.
 
 Run times
 ---------
