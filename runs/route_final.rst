@@ -61,7 +61,8 @@ the base's S9 to the picosecond although this run took six threads and S9 ten.
 The top, timed by the final quadrant's views, ends at -127 ps, 28 ps better
 than the base's P8, with the same groups of paths: the lower quadrants'
 scheduler nets across the upper ones, the upper quadrants' scan ports, and the
-SFU column's request outputs.
+SFU column's request outputs. The wide scheduler nets of the base's P9 came
+after this run.
 
 Not run here: sign-off on any level of the final revision, and a comparison of
 its layout against the base's beyond the outline that both share.
