@@ -114,7 +114,7 @@ and the status column says whether that check exists and what it has shown so fa
        The idle window is defined in the specification.
      - ``make power`` and ``scripts/check_targets.py`` on the workload's full-load and idle windows, for each
        revision
-     - estimate only: 7.5% of full load on the synthesized netlists, without clock tree or wires (first sign-off record); not measured on a layout
+     - passes for the base revision: 5.1% of full load on the routed levels of 15:16 (first sign-off record); the final revision not measured
    * - 9
      - Ports without a ready took transfers while the logic behind them was in reset. A
        ring read during ``rst_n`` waits for an acknowledge that never comes. A ring word
@@ -139,7 +139,7 @@ and the status column says whether that check exists and what it has shown so fa
        partition's reset from the port.
      - ``scripts/scan_shift.py`` through all chains, with patterns that load 0 and 1
        into the reset fan-out registers
-     - both partitions shift through every chain on their own netlists (first sign-off record); the run at the top, with the reset fan-out patterns, has not run yet
+     - passes: 40 chains at the top with the reset fan-out registers loaded with 0 and 1, no partition reset falling (first sign-off record, routed levels of 15:16)
 
 A second review of the plan found five more cases. The fixes are decisions that bind
 all levels, the specification and the bench, and each case has a directed bench case in

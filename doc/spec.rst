@@ -1175,8 +1175,11 @@ quadrant, a832792 for the SFU column and the top, whose RTL did not change after
    * - SLVT share at synthesis (quadrant, ``u_sfu``, top)
      - 3.4%, 2.8%, 2.2%
      - 4.8%, 2.8%, 2.2%
+   * - SLVT share on the routed levels (quadrant, ``u_sfu``, top, block)
+     - 13.4%, 12.8%, 7.5%, 13.1% (first sign-off record, layouts of 15:16)
+     - not measured
    * - idle power ratio
-     - 7.5% on the synthesized netlists, without clock tree or wires (an estimate)
+     - 5.1% of full load on the routed levels (first sign-off record, layouts of 15:16)
      - not measured
    * - ``alu_issue_pct``, ``sfu_issue_pct``
      - 83.1, 100.0 (``+test=workload`` at 2073b45)
