@@ -32,9 +32,9 @@ Whole sign-off runs
      - grid, macros, ir, electrical, slack, rtl, equiv, by then
    * - ``smrf``
      - the copy of 15:17
-     - see below
-     - see below
-     - see below
+     - stopped at 65 min, in drc
+     - none
+     - electrical, crossings, slack, gatesim, mutants, power, ir
 
 Excerpts of each report are in ``runs/signoff/``, and every failing item
 stands in ``signoff/pending`` with its figure.
@@ -64,6 +64,18 @@ SFU partition's gate-level runs all stop at the assertion in
 netlist, so we take them as the same cause until a run on a current layout
 says otherwise.
 
+The top's run read the still copy, with the partitions as their abstracts. Its
+own grid, macros, routing, LVS, rtl, equiv and the SDC checks pass. It was
+stopped after 65 minutes, while DRC ran, to leave time for this record, so
+levels and record did not report. Beyond slack it
+fails on the raw ``ring_rst_n`` reaching the ring node's registers in func
+(``crossings``), on six repeater inputs over the 0.32 ns slew limit and
+``scan_out[38]`` without a port buffer (``electrical``), and on mutants (25 of
+30 caught, 83.3%). Its gate-level runs all stop, from the third random start
+and from all ones, at the used-slot bound asserted in ``sfu_fifo_control.sv``
+line 232. Power and IR drop need the quadrant's own report, which the stopped
+run did not write.
+
 The quadrant's run was stopped by hand after 84 minutes, before gatesim,
 mutants, drc, routing and the SDC checks had reported, to leave time for the
 top's run on a still copy. Because the flow rewrote the quadrant's files at
@@ -74,7 +86,12 @@ Own checks on the routed levels
 
 These ran on the copy of 15:16 and 15:17 with ``make ... CHECK_STAGE=6_final
 LAYOUT_ROOT=build/signoff-own/snapshot/base``. The netlists and the slow and
-fast parasitics are the flow's own ``final.v`` and ``final_*.spef``.
+fast parasitics are the flow's own ``final.v`` and ``final_*.spef``. They ran
+again on a copy of the layouts finished at 15:48, in which the memories' supply
+pins are joined to the grid, with the same results but for flat setup at SS
+(-148.3 ps). ``make flow-check`` passes on those layouts with the rows of
+``signoff/pending``, which list their slack misses and the SFU partition's one
+router marker.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +177,7 @@ Not run
 -------
 
 The final revision was not run. The quadrant's whole run did not finish, and
-no level has a row in ``runs/signoff.csv`` yet. The SFU partition's whole run
-read a layout that the flow has since replaced. Clock figures at placement were
+no level has a row in ``runs/signoff.csv`` yet. No whole run read the layouts of
+15:48, which mend the memories' supply, so the grid, macros, LVS and IR misses
+of both partitions are those of earlier layouts. Clock figures at placement were
 not measured, because no placed database has a tree.
