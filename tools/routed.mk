@@ -5,8 +5,8 @@
 # is the synthesis one, with the routed netlist in place of synth.v.
 #----------------------------------------------------------------------------
 
-routed_odb = $(firstword $(wildcard $(addprefix $(abspath $(BUILD)/$(REVISION)/$(1))/orfs/results/asap7/$(1)/base/,\
-	6_final.odb 5_2_eco.odb 5_2_route.odb)) no-routed-database-of-$(1))
+# the latest routed database, from the list that the flow check reads (signoff.mk)
+routed_odb = $(firstword $(wildcard $(call routed_odbs,$(1))) no-routed-database-of-$(1))
 
 .PHONY: eq-routed eq-routed-quad eq-routed-sfu
 eq-routed: eq-routed-quad eq-routed-sfu
