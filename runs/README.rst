@@ -586,3 +586,39 @@ Their cells leave out fillers and decaps, and at the top the partitions.
      - 1
      - 0
      - Routing of every level
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, layout of 13:40
+     - sign-off, SIGNOFF FAIL
+     - 21,160 synthesized
+     - \-
+     - -34
+     - -4,434
+     - +9
+     - \-
+     - \-
+     - First sign-off runs and the project's own checks
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - base, layout of 14:26
+     - sign-off, stopped at 84 min, no verdict
+     - \-
+     - \-
+     - -174
+     - -8,974
+     - \-
+     - \-
+     - \-
+     - First sign-off runs and the project's own checks
+   * - signoff-top, whole run
+     - ``smrf``
+     - base, still copy of 15:17
+     - sign-off, stopped at 65 min in DRC, no verdict
+     - \-
+     - \-
+     - -189
+     - -20,100
+     - \-
+     - \-
+     - \-
+     - First sign-off runs and the project's own checks
