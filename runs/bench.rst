@@ -147,6 +147,9 @@ simulator reports the same assertion and runs on to ``q2 w0 r9`` reading its
 older value at edge 2085. The model passes it in 2,762 cycles. With this run
 added to the bench source, the twelve runs still pass in both simulators
 (11.6 s and 8.6 s). Run it with ``make bench BENCH_RUNS=test=alu_staging``.
+The RTL of 2073b45 counts an ALU word whose group 0 has just arrived in the
+admission term, and the run passes there: at 926f651, in Verilator, in 4,233
+cycles. It is still outside the twelve runs.
 
 Every run has a watchdog at 24,000 cycles. Each op is checked for the 7-cycle
 operand bound, group order, ``opd_ctrl`` and its operand values, and each SFU
@@ -553,9 +556,9 @@ Open items
   port effect that the RTL does not share. None of them has a proof, since
   the command's own analysis gives up on a design of this size. The check
   stays failed until a test or a proof settles one of them.
-- ``test=alu_staging`` fails on the RTL (ALU staging overflow, a result
-  lost). It is kept out of the twelve runs, which must pass for the sign-off
-  bench and mutant checks, until the RTL owner has decided on a fix. Load and
+- ``test=alu_staging`` failed on the RTL up to a832792 (ALU staging
+  overflow, a result lost) and passes from 2073b45 on. It is still outside
+  the twelve runs, so neither the sign-off bench nor CI runs it. Load and
   SFU words past ``staged_word_bound`` under random odd-bank traffic on
   quadrant 2 were seen only in a probe copy of the bench and pass at the
   ports.
