@@ -546,6 +546,35 @@ after the resets, and the value expected was taken before a write that landed
 while the check read the register. Since 9e2c610 the run stops traffic and
 drains before these checks. At 2b160d8 the run had passed by chance.
 
+Random start state
+------------------
+
+``make bench-xinit`` builds the same bench with every register and memory of
+the RTL starting from a random value (Verilator's ``--x-assign unique
+--x-initial unique``) and runs the twelve runs four times: with
+``+verilator+rand+reset+2`` and seeds 1, 2 and 3, and with
+``+verilator+rand+reset+1``, where every bit starts at 1. Its object folder is
+``obj_rtl_xinit`` (``obj_rtl_final_xinit`` with ``REVISION=final``). The plain
+bench starts every register at 0, which hides a register that the reset does
+not reach in time. The netlists start at random in sign-off's gate-level runs
+and in our own runs on the routed netlists.
+
+On the RTL at 65dd00a all 48 runs fail (``0 passed, 48 failed``, 14 s after a
+65 s build). Each start state fails the same way in all twelve runs:
+
+.. code-block:: text
+
+   seed 1   ERROR t=11.301 ns edge 16: ring_out_valid 1 or ring_in_ready 1 during ring_rst_n
+   seed 2   [0] %Error: quad_staging.sv:376: Assertion failed in smrf_tb.dut.u_quad3.u_stage_alu.merge_only_when_complete
+   seed 3   [0] %Error: sfu_fifo_control.sv:232: Assertion failed in smrf_tb.dut.u_sfu.g_quad[3].u_control
+   ones     [0] %Error: sfu_fifo_control.sv:232: Assertion failed in smrf_tb.dut.u_sfu.g_quad[0].u_control
+
+These are the two faults seen on the netlists. Sign-off's gate-level runs of
+the top fail at the first edge on ``used_slots <= ENTRIES`` in
+``sfu_fifo_control.sv`` and on ``staging_credit_range`` in
+``quad_staging.sv``, and our workload run on the routed top fails at 11.3 ns
+on the ring outputs.
+
 Open items
 ----------
 

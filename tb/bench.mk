@@ -41,4 +41,22 @@ bench-build: $(BENCH_PREPARE)
 	$(BENCH_VERILATOR) -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_OBJ)/build.log 2>&1 \
 		|| { tail -n 30 $(BENCH_OBJ)/build.log; exit 1; }
 
+# The same runs from a random start state (three seeds) and from all ones, as the gate-level
+# netlists start. Verilator otherwise starts every register at 0, which hides missing resets.
+BENCH_XINIT_OBJ = $(BENCH_BUILD)/obj_$(BENCH_NAME)_xinit
+BENCH_XINIT_STARTS ?= verilator+rand+reset+2,verilator+seed+1 verilator+rand+reset+2,verilator+seed+2 \
+	verilator+rand+reset+2,verilator+seed+3 verilator+rand+reset+1
+bench_comma := ,
+BENCH_XINIT_RUNS = $(foreach start,$(BENCH_XINIT_STARTS),$(addsuffix $(bench_comma)$(start),$(BENCH_RUNS)))
+
+.PHONY: bench-xinit bench-xinit-build
+bench-xinit: bench-xinit-build
+	tb/run_bench.sh $(BENCH_BUILD)/logs_$(BENCH_NAME)_xinit $(BENCH_PERIOD_NS) $(BENCH_XINIT_OBJ)/Vsmrf_tb \
+		-- $(BENCH_XINIT_RUNS)
+
+bench-xinit-build: $(BENCH_PREPARE)
+	mkdir -p $(BENCH_XINIT_OBJ)
+	$(BENCH_VERILATOR) --x-assign unique --x-initial unique -Mdir $(BENCH_XINIT_OBJ) $(BENCH_SOURCES) \
+		> $(BENCH_XINIT_OBJ)/build.log 2>&1 || { tail -n 30 $(BENCH_XINIT_OBJ)/build.log; exit 1; }
+
 -include tools/bench.mk
