@@ -51,6 +51,8 @@ FLOORPLAN_SCRIPTS = macros.tcl pin_plan.tcl pins_quad.tcl pins_sfu.tcl pins_top.
 	scan_swap.tcl parasitics.tcl
 PLACE_SCRIPTS = port_registers.tcl top_pre_place.tcl post_global_place.tcl scan_stitch.tcl \
 	release_port_registers.tcl parasitics.tcl
+PLACE_SCRIPTS_smrf_sfu = sfu_pre_place.tcl
+PLACE_SCRIPTS_smrf = top_post_global_place.tcl top_crossing_nets.tcl
 
 $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
 	mkdir -p $(call results_dir,$*) $(call level_dir,$*)/logs
@@ -66,7 +68,7 @@ $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
 # placement ends with setup repair on the placed cells, which the later stages start from
 $(addprefix place_,$(FLOW_LEVELS)): place_%: floorplan_%
 	$(call run_stage,$*,place,$(call level_inputs,$*) $(call results_dir,$*)/2_floorplan.odb \
-		$(addprefix $(CURDIR)/flow/scripts/,$(PLACE_SCRIPTS)),$(call results_dir,$*)/3_place.odb) \
+		$(addprefix $(CURDIR)/flow/scripts/,$(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$*)),$(call results_dir,$*)/3_place.odb) \
 		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-place do-3_6_place_repair_timing > $(call stage_log,$*,place) 2>&1 && \
 		cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb"
 	$(call export_stage,$*,3_place,place)

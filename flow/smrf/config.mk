@@ -19,6 +19,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pre_place.tcl
 export CLOCK_ROOT_PATTERN = u_clock_root_*
 
+# after global placement: the lower quadrants' scheduler nets are kept from buffering
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
+
 # routing: the lower quadrants' scheduler nets are widened over the upper ones
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_wide_nets.tcl
 

@@ -18,3 +18,6 @@ export PLACE_DENSITY = 0.45
 # own pins on the north edge runs in the output's outside budget.
 export PORT_REGISTERS_SKIP = q*_res_wake
 export MAX_ROUTING_LAYER = M5
+
+# before global placement: port registers, and the result credits at the south end
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sfu_pre_place.tcl
