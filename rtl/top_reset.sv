@@ -40,11 +40,15 @@ module top_reset (
     top_reset_q <= core_reset_n;
   end
 
+  // Every reset asserts at once with rst_n and releases with its fan-out register, which starts at
+  // random. The partition pins take the port itself, whose path is bounded by the port's maximum
+  // delay, because a clocked path from the synchronizer would reach them with almost no slack. The
+  // top's registers take the synchronizer's output, since the raw port may reach only synchronizers.
   // In test mode the resets come straight from the ports, so that shifting through the fan-out
   // registers never resets a partition.
-  assign quad_rst_n = test_mode ? {4{rst_n}} : quad_reset_q;
-  assign sfu_rst_n = test_mode ? rst_n : sfu_reset_q;
-  assign top_rst_n = test_mode ? rst_n : top_reset_q;
+  assign quad_rst_n = test_mode ? {4{rst_n}} : quad_reset_q & {4{rst_n}};
+  assign sfu_rst_n = test_mode ? rst_n : sfu_reset_q & rst_n;
+  assign top_rst_n = test_mode ? rst_n : top_reset_q & core_reset_n;
   assign ring_node_rst_n = test_mode ? ring_rst_n : ring_reset_n;
 
 endmodule
