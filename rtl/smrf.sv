@@ -154,6 +154,7 @@ module smrf
   logic [3:0] quad_rst_n;
   logic sfu_rst_n;
   logic top_rst_n;
+  logic ring_reset_n;
   logic ring_node_rst_n;
 
   top_reset u_reset (
@@ -166,6 +167,7 @@ module smrf
     .quad_rst_n(quad_rst_n),
     .sfu_rst_n(sfu_rst_n),
     .top_rst_n(top_rst_n),
+    .ring_reset_n(ring_reset_n),
     .ring_node_rst_n(ring_node_rst_n)
   );
 
@@ -574,14 +576,16 @@ module smrf
   logic [31:0] ring_request_data;
   logic core_acknowledge;
   logic [31:0] core_read_data;
+  logic ring_node_in_ready;
+  logic ring_node_out_valid;
 
   top_ring_node u_ring_node (
     .ring_clk(ring_clk),
     .rst_n(ring_node_rst_n),
     .ring_in_valid(ring_in_valid),
-    .ring_in_ready(ring_in_ready),
+    .ring_in_ready(ring_node_in_ready),
     .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
+    .ring_out_valid(ring_node_out_valid),
     .ring_out_ready(ring_out_ready),
     .ring_out_data(ring_out_data),
     .core_reset_n(core_reset_n),
@@ -592,6 +596,12 @@ module smrf
     .acknowledge(core_acknowledge),
     .read_data(core_read_data)
   );
+
+  // The node's registers clear only at the next ring_clk edge, so its handshake outputs are held low
+  // by the synchronizer's output from the moment it asserts. The test-mode bypass is kept off these
+  // outputs because test_mode is timed as a core-clock input and would meet the ring ports' budget.
+  assign ring_in_ready = ring_node_in_ready && ring_reset_n;
+  assign ring_out_valid = ring_node_out_valid && ring_reset_n;
 
   logic sfu_op_sent;
 

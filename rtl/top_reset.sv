@@ -11,6 +11,7 @@ module top_reset (
   output logic [3:0] quad_rst_n,
   output logic sfu_rst_n,
   output logic top_rst_n,
+  output logic ring_reset_n,
   output logic ring_node_rst_n
 );
 
@@ -20,8 +21,6 @@ module top_reset (
     .rst_n_in(rst_n),
     .rst_n_out(core_reset_n)
   );
-
-  logic ring_reset_n;
 
   reset_synchronizer u_ring_reset_sync (
     .clk(ring_clk),
