@@ -14,8 +14,10 @@ module smrf_tb;
   real ring_phase_ns;
   logic clk;
   logic ring_clk;
-  logic rst_n;
-  logic ring_rst_n;
+  // Both resets start high and fall at time zero. The falling edge clears the reset synchronizers at
+  // power-on, as their asynchronous clear does in silicon, where the RTL would wait for a clock edge.
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic scan_en;
   logic test_mode;
   logic [39:0] scan_in;
