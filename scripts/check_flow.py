@@ -2,7 +2,6 @@
 """Judge one level's flow run from the facts of its database and its router report."""
 
 import argparse
-import fnmatch
 import sys
 
 
@@ -29,18 +28,10 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, level, revision, check, item):
-    """Whether a pending row covers LEVEL:CHECK:ITEM, as the sign-off command reads its keys."""
+def listed(keys, level, revision):
+    """The project's own row that lists this level's flow misses: flow-LEVEL or flow-LEVEL-REVISION."""
     for key in keys:
-        parts = key.split(":")
-        if len(parts) < 2:
-            continue
-        names = (level, "%s-%s" % (level, revision))
-        if not any(fnmatch.fnmatchcase(name, parts[0]) for name in names):
-            continue
-        if parts[1] != check:
-            continue
-        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]) or fnmatch.fnmatchcase(item.split("/")[0], parts[2]):
+        if key in ("flow-%s" % level, "flow-%s-%s" % (level, revision)):
             return key
     return None
 
@@ -109,7 +100,7 @@ def main():
             markers = router_markers(args.drc)
             lines.append("router markers %d" % markers)
             if markers:
-                key = listed(keys, args.level, args.revision, "routing", "rules/*")
+                key = listed(keys, args.level, args.revision)
                 if key:
                     lines.append("router markers listed under %s" % key)
                 else:
@@ -119,7 +110,7 @@ def main():
             value = float(facts["%s_ws_ps" % kind])
             lines.append("%s worst slack %.1f ps over the slow and fast corners" % (kind, value))
             if value < 0:
-                key = listed(keys, args.level, args.revision, "slack", "%s/func/slow" % kind)
+                key = listed(keys, args.level, args.revision)
                 if key:
                     lines.append("%s slack listed under %s" % (kind, key))
                 else:
