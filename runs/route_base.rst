@@ -528,3 +528,81 @@ ECO stage now connects (5c3cc4e). The SFU column's S5 figures came from four
 threads and a run on three threads gave -32 ps instead of -25 ps, so the
 thread count is part of every stage's command, and a change of it reruns the
 stage.
+
+After RTL freeze
+----------------
+
+Q12, S10 and P10 are the layouts of the frozen RTL (2073b45), from one ``make
+gds PNR_THREADS=10`` at 032190b. Q12 is the quadrant that CI builds, unchanged
+since the freeze. S10 and P10 add two placement hooks.
+
+In S9 the upper quadrants' result credit counters (``u_return.credits``) stood
+200 um up the SFU column, between the response tag at the south edge and the
+credit returned at the quadrant's link. The tag's path to them missed by 27.5
+ps after the ECO, and three rounds of the routed repair gained nothing, since
+the wire, not the logic, was long. S10 holds the eight counter registers beside
+``sfu_rsp_valid`` through global placement (``sfu_pre_place.tcl``), as the
+port registers are. The returned credit comes from a register at the link, so
+its path takes the whole cycle.
+
+In P9 the lower quadrants' scheduler nets still took 185 to 203 ps of
+repeaters: timing-driven placement strung them in the top region, 180 um east
+of the nets' straight line. P10 takes those repeaters out after global
+placement and holds the nets from the port to its buffer and on to the
+quadrant pin (``top_crossing_nets.tcl``), so repair sizes the port buffer
+instead. At global route ``sched1_op_mask[25]`` went from -222.7 ps to -49.6
+ps, with one BUFx16f and 35 ps of wire over the upper quadrant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - WNS after the ECO (ps)
+     - TNS (ps)
+     - hold (ps)
+     - router markers
+   * - S9
+     - ``smrf_sfu``
+     - -27.5
+     - -94.9
+     - +1.8
+     - 1
+   * - S10
+     - ``smrf_sfu``
+     - -0.5
+     - -0.8
+     - +4.8
+     - 1
+   * - P9
+     - ``smrf``
+     - -133
+     - -11,013
+     - +1
+     - 0
+   * - P10
+     - ``smrf``
+     - -134.5
+     - -7,066
+     - +0.8
+     - 0
+
+Sign-off's slack check on S10 (``--only slack,electrical``) passed, with +4.0
+ps of setup and +1.1 ps of hold, and its electrical check passed too. The one
+router marker of S9 stays in S10 (M3 spacing between the ``sfu_req_ctrl[0]``
+pin and a supply via at the south-west corner).
+
+P10's worst ends after the ECO, by group::
+
+    -134.5  scan_in -> u_quad0/scan_in and u_quad2/scan_in, 7 repeaters up the channel
+    -115.3  u_quad0/scan_out -> scan_out
+     -96.1  mem_ld_tag -> u_load_return.mem_ld_ready, 8 gates
+     -86.2  sfu_req_ready -> u_registers.counters, a 53-way enable
+     -17.2  sched3_op_valid -> u_quad3/op_valid
+      +9.7  sched1_op_mask -> u_quad1/op_mask
+
+The scan inputs of the upper quadrants now bind. The top gives them 355 ps at
+the south-edge port and the quadrant asks for them 475 ps after its clock, which
+leaves the top about 95 ps for 465 um. The two register ends are clocked 76
+and 88 ps ahead of the top's mean arrival, against which the port budgets
+count. Neither is mended here.
