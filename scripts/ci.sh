@@ -25,11 +25,12 @@ step() {
 }
 
 # function: sign-off's design, bench, coverage and mutant checks, then the
-# simulator's four-state run of the same bench
+# simulator's four-state run of the same bench and the runs from random start states
 track_function() {
     step signoff_function signoff run signoff/smrf.toml -j 3 --out build/ci/signoff-function \
         --only lock,design,bench,coverage,mutants
     step bench_four_state make bench-poppy
+    step bench_random_start make bench-xinit
 }
 
 # proofs, the checks' bad inputs, and the final revision synthesized and proved
