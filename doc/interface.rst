@@ -488,13 +488,14 @@ state and in the middle of any transfer.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring node drops the packet that it holds; ``ring_in_ready`` and
-       ``ring_out_valid`` are low; a local write whose handshake has started may or
-       may not take effect
+       ``ring_out_valid`` are low from the moment ``ring_rst_n`` falls; a local write
+       whose handshake has started may or may not take effect
 
 The ALU, SFU and memory pipes are reset with ``rst_n``: a pipe discards every
-outstanding result before ``rst_n`` is released. ``rst_n`` reaches the logic through a
-synchronizer and a registered fan-out, so the readies and ``sfu_req_valid`` fall by the
-second ``clk`` edge after ``rst_n`` falls. A transfer taken at those two edges is dropped
+outstanding result before ``rst_n`` is released. ``rst_n`` puts the logic in reset as
+soon as it falls, and its release passes through a synchronizer and a registered
+fan-out. The registers take the reset at the following ``clk`` edges, so the readies and
+``sfu_req_valid`` fall by the second ``clk`` edge after ``rst_n`` falls, also at power-on. A transfer taken at those two edges is dropped
 with everything else in flight. From then until release the block drives ``op_ready``,
 ``sfu_rsp_ready`` and ``mem_ld_ready`` low, drops ALU result beats, and sends nothing on
 ``opd_valid`` and ``sfu_req_valid``. The ready outputs rise within 16

@@ -502,9 +502,14 @@ Resets
 Each clock domain has a reset synchronizer that asserts at once and releases on the
 second clock edge. These two are the only flops with an asynchronous reset. ``rst_n`` is
 then registered once per partition, and the fan-out registers release on the same edge
-for all partitions. In test mode a mux after the fan-out registers takes each partition's
-reset straight from the port. Every other flop resets synchronously, because the kit's
-scan flops have no reset pin, so scan shift cannot disturb a chain.
+for all partitions. Each partition reset is the AND of its fan-out register and the
+``rst_n`` port, and the top's own reset is the AND of its register and the core
+synchronizer's output, so every reset asserts at once while the release stays
+registered. The fan-out registers start at random, and without the AND a partition
+would leave reset for its first cycle. In test mode a mux after the fan-out registers
+takes each partition's reset straight from the port. Every other flop resets
+synchronously, because the kit's scan flops have no reset pin, so scan shift cannot
+disturb a chain.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -521,7 +526,9 @@ Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 ``ring_rst_n`` clears the ring node and the ring side of the handshake. The packet held
-in the node is dropped, and ``ring_in_ready`` and ``ring_out_valid`` are low. If a
+in the node is dropped, and ``ring_in_ready`` and ``ring_out_valid`` are low. The node's
+registers clear at the first ``ring_clk`` edge, and until then the two outputs are held low
+by the ring synchronizer's output, which falls with ``ring_rst_n``. If a
 handshake was in progress, the core side sees the request drop and returns to idle, so a
 local write whose handshake had started may or may not take effect. The core keeps
 working.
@@ -540,10 +547,10 @@ Minimum lengths
      - 4 ``ring_clk`` cycles
 
 The core reset must clear all core registers and tell the ring side. In core clock
-cycles, the synchronizer asserts at once, the fan-out register follows at the next edge,
-``root_open`` is forced at the edge after and the ICG passes the third edge. A partition
+cycles, the synchronizer and the reset of every partition assert at once, ``root_open`` is
+forced at the next edge and the ICG passes the second edge. A partition
 that distributes its reset through up to two more register stages has all flops in
-reset by the sixth edge. The ring side learns of the core reset through a two-flop
+reset by the fifth edge. The ring side learns of the core reset through a two-flop
 synchronizer on ``ring_clk``, which takes up to three ``ring_clk`` edges, and acts on the
 fourth. At 1.40 GHz, 4 ``ring_clk`` cycles are 56 ``clk`` cycles, so 64 ``clk`` cycles
 cover both with margin. The second condition binds when the clock ratio is lower, as in
@@ -954,6 +961,14 @@ give the global router 26.7 tracks a micron, so the band is 2,056 / (26.7 x 0.9)
 Both partitions start far below the 64% that the requirements set, because the macros,
 the band and the link pins fix the outlines, not the logic. At 64% the band overflowed in
 the first placement. The miss is listed in ``signoff/pending``.
+
+After the freeze, the top's reset logic changed twice, and no partition's RTL changed.
+In 50decc3 every partition reset and the top's own reset assert as soon as ``rst_n``
+falls, because the fan-out registers start at random and sign-off's gate-level runs of
+the top failed partition assertions at the first edge. In 0359ad0 ``ring_in_ready`` and
+``ring_out_valid`` are held low by the ring synchronizer's output, because our workload
+run on the routed top saw them high during ``ring_rst_n`` at 11.3 ns. The top must be
+synthesized and laid out again, and the partitions' layouts stand.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

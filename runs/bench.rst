@@ -575,6 +575,61 @@ the top fail at the first edge on ``used_slots <= ENTRIES`` in
 ``quad_staging.sv``, and our workload run on the routed top fails at 11.3 ns
 on the ring outputs.
 
+The partition failures come from the reset fan-out registers. They start at
+random, and a partition whose register starts at 1 leaves reset for its first
+cycle and runs on its random state with its assertions enabled. From 50decc3
+each partition reset is also ANDed with the ``rst_n`` port, and the top's own
+reset with the core synchronizer's output, so every reset asserts at once. The
+ring failure comes from the ring node, whose registers clear only at the first
+``ring_clk`` edge that sees the synchronized reset. From 0359ad0
+``ring_in_ready`` and ``ring_out_valid`` are ANDed with the ring synchronizer's
+output.
+
+The bench needed one change of its own (4a1e53c). A synchronizer of the RTL
+clears on the falling edge of its reset, and a reset that is low from time
+zero gives none, so from a random start it kept its state until the first
+clock edge. Silicon clears on the level, and sign-off's gate-level runs clear
+every asynchronous flop at power-on. The bench now starts both resets high and
+drops them at time zero. Without that, the fixed RTL still failed from seed 3
+at the first edge (``top_load_return.sv:131``, 12 of 48 runs). With it, and on
+the frozen RTL, seed 1 passes and seeds 2, 3 and all ones still fail on the
+partitions, as in sign-off's gate-level runs (workload run only, in a copy of
+the bench under ``build/rtlfix/probe``).
+
+.. list-table:: ``make bench-xinit``, 48 runs in Verilator
+   :header-rows: 1
+
+   * - RTL and bench
+     - seed 1
+     - seed 2
+     - seed 3
+     - all ones
+   * - 65dd00a (frozen RTL)
+     - 12 fail (ring)
+     - 12 fail
+     - 12 fail
+     - 12 fail
+   * - 50decc3 and 0359ad0, bench of 65dd00a
+     - 12 pass
+     - 12 pass
+     - 12 fail
+     - 12 pass
+   * - 4a1e53c
+     - 12 pass
+     - 12 pass
+     - 12 pass
+     - 12 pass
+
+At 4a1e53c, in ``build/rtlfix``, ``make bench`` and ``make bench REVISION=final``
+pass the twelve runs with the same cycle counts as before the fix (5,998 for
+the workload), ``make bench-poppy`` passes the twelve, and ``make bench-xinit``
+passes all 48 runs on both revisions (100 s on the base and 94 s on the final
+revision, builds included, of which the runs take about 14 s). ``make formal``
+passes its 19 tasks, none of which reads the changed files. The target runs in
+CI's function track.
+Not run here: sign-off's gate-level check and our own runs on the netlists,
+because the top has not been laid out again.
+
 Open items
 ----------
 
