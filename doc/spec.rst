@@ -962,13 +962,21 @@ Both partitions start far below the 64% that the requirements set, because the m
 the band and the link pins fix the outlines, not the logic. At 64% the band overflowed in
 the first placement. The miss is listed in ``signoff/pending``.
 
-After the freeze, the top's reset logic changed twice, and no partition's RTL changed.
+After the freeze, the top's reset logic changed three times, and no partition's RTL changed.
 In 50decc3 every partition reset and the top's own reset assert as soon as ``rst_n``
 falls, because the fan-out registers start at random and sign-off's gate-level runs of
 the top failed partition assertions at the first edge. In 0359ad0 ``ring_in_ready`` and
 ``ring_out_valid`` are held low by the ring synchronizer's output, because our workload
-run on the routed top saw them high during ``ring_rst_n`` at 11.3 ns. The top must be
-synthesized and laid out again, and the partitions' layouts stand.
+run on the routed top saw them high during ``ring_rst_n`` at 11.3 ns. The ring node's
+reset had been a mux of the synchronizer's output and, in test mode, the port. Synthesis
+built it with a term of the port and the synchronizer alone, so sign-off's crossings check
+found the raw ``ring_rst_n`` at 54 of the node's registers in func. The node now takes the
+synchronizer's output ANDed with the port or ``!test_mode``, so in test mode it leaves
+reset two ``ring_clk`` edges after the port. For the same check, the partition resets of
+50decc3, which ANDed the fan-out registers with the ``rst_n`` port, now AND them with the
+core synchronizer's output instead, and take the port in test mode by the same form. The
+crossings and electrical checks of the top then pass (sign-off ``--only``, base layout of
+19:00). The top was synthesized and laid out again for these changes.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -39,15 +39,23 @@ module top_reset (
     top_reset_q <= core_reset_n;
   end
 
-  // Every reset asserts at once with rst_n and releases with its fan-out register, which starts at
-  // random. The partition pins take the port itself, whose path is bounded by the port's maximum
-  // delay, because a clocked path from the synchronizer would reach them with almost no slack. The
-  // top's registers take the synchronizer's output, since the raw port may reach only synchronizers.
-  // In test mode the resets come straight from the ports, so that shifting through the fan-out
-  // registers never resets a partition.
-  assign quad_rst_n = test_mode ? {4{rst_n}} : quad_reset_q & {4{rst_n}};
-  assign sfu_rst_n = test_mode ? rst_n : sfu_reset_q & rst_n;
-  assign top_rst_n = test_mode ? rst_n : top_reset_q & core_reset_n;
-  assign ring_node_rst_n = test_mode ? ring_rst_n : ring_reset_n;
+  // Every reset asserts at once with rst_n, through the core synchronizer's output, and releases
+  // with its fan-out register, which starts at random. The raw port may reach only the
+  // synchronizers in func. In test mode the resets follow the port instead, so that shifting
+  // through the fan-out registers never resets a partition. Written as a mux of the two, synthesis
+  // adds a term that keeps the port on the func path, so the test leg is an AND with the port or
+  // !test_mode.
+  logic test_leg;
+
+  assign test_leg = rst_n | !test_mode;
+  assign quad_rst_n = (quad_reset_q | {4{test_mode}}) & {4{core_reset_n & test_leg}};
+  assign sfu_rst_n = (sfu_reset_q | test_mode) & core_reset_n & test_leg;
+  assign top_rst_n = (top_reset_q | test_mode) & core_reset_n & test_leg;
+
+  // The ring node takes the synchronizer's output, and in test mode the port as well. Written as a
+  // mux, synthesis added a term of ring_rst_n and the synchronizer alone, which no case analysis of
+  // test_mode removes, so the raw port reached the node's registers in func. In test mode the node
+  // now leaves reset two ring_clk edges after the port, as in func.
+  assign ring_node_rst_n = ring_reset_n & (ring_rst_n | !test_mode);
 
 endmodule
