@@ -84,9 +84,13 @@ module top_registers (
     end
   end
 
-  // ISSUE0 to ISSUE3 and SFU_ISSUE; a write in the same cycle as an event sets the count
+  // ISSUE0 to ISSUE3 and SFU_ISSUE
   logic [4:0][31:0] counters;
+  logic [4:0][31:0] count_value;
+  logic [4:0][31:0] counters_next;
   logic [4:0] count_event;
+  logic [4:0] count_event_q;
+  logic [4:0] count_event_next;
   logic [4:0] count_write;
 
   assign count_event = {sfu_op_sent, op_issued};
@@ -98,17 +102,24 @@ module top_registers (
     count_write[4] = write_access && (request_address == ADDRESS_SFU_ISSUE);
   end
 
+  // The events arrive late in the cycle from the ports, so they are registered once and added a
+  // cycle later. A counter's value is counters + count_event_q, and a write drops the event of its
+  // own cycle, so the ring reads exactly what it read with the events added at once.
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      count_value[c] = counters[c] + 32'(count_event_q[c]);
+      counters_next[c] = count_write[c] ? request_data : count_value[c];
+    end
+    count_event_next = count_event & ~count_write;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counters <= '0;
+      count_event_q <= '0;
     end else begin
-      for (int c = 0; c < 5; c++) begin
-        if (count_write[c]) begin
-          counters[c] <= request_data;
-        end else if (count_event[c]) begin
-          counters[c] <= counters[c] + 32'd1;
-        end
-      end
+      counters <= counters_next;
+      count_event_q <= count_event_next;
     end
   end
 
@@ -120,11 +131,11 @@ module top_registers (
       ADDRESS_ID: read_value = {BLOCK_CODE, REVISION};
       ADDRESS_CTRL: read_value = {27'd0, control};
       ADDRESS_STATUS: read_value = {27'd0, root_open};
-      6'h04: read_value = counters[0];
-      6'h05: read_value = counters[1];
-      6'h06: read_value = counters[2];
-      6'h07: read_value = counters[3];
-      ADDRESS_SFU_ISSUE: read_value = counters[4];
+      6'h04: read_value = count_value[0];
+      6'h05: read_value = count_value[1];
+      6'h06: read_value = count_value[2];
+      6'h07: read_value = count_value[3];
+      ADDRESS_SFU_ISSUE: read_value = count_value[4];
       default: read_value = 32'd0;
     endcase
   end
@@ -135,6 +146,13 @@ module top_registers (
     end else if (access) begin
       read_data <= read_value;
     end
+  end
+
+  // counts step as if each event were added at once, and a write wins
+  for (genvar c = 0; c < 5; c++) begin : g_count_check
+    count_step: assert property (@(posedge clk) disable iff (!rst_n)
+      counters_next[c] + 32'(count_event_next[c])
+        == (count_write[c] ? request_data : count_value[c] + 32'(count_event[c])));
   end
 
 endmodule
