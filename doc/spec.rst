@@ -978,6 +978,17 @@ core synchronizer's output instead, and take the port in test mode by the same f
 crossings and electrical checks of the top then pass (sign-off ``--only``, base layout of
 19:00). The top was synthesized and laid out again for these changes.
 
+In 8b7ab73 the issue counters were changed, because sign-off's slack check on the routed
+base top failed at SS by -124.9 ps (60 endpoints, -4.65 ns in all) and at TT by -24.4 ps,
+from ``sfu_req_ready`` to ``u_registers.counters``. The port arrives 355 ps into the
+cycle, and the event then crosses 400 um and a 53-way enable into the counter's next
+state. ``sched<q>_op_valid`` reaches ``ISSUE0`` to ``ISSUE3`` in the same way. The
+events are now registered in ``count_event_q`` and added to ``counters`` one cycle later,
+and a read returns ``counters + count_event_q``, so every count that the ring reads is
+exactly what the old RTL returned. A write clears the event of its own cycle, so the
+write still wins, and reset clears ``count_event_q``. An assertion in ``top_registers``
+checks that each count steps as if its event were added at once.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
