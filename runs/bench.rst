@@ -630,6 +630,48 @@ CI's function track.
 Not run here: sign-off's gate-level check and our own runs on the netlists,
 because the top has not been laid out again.
 
+Issue counters one cycle late
+-----------------------------
+
+In 8b7ab73 the counters' events from ``sfu_req_ready`` and ``sched<q>_op_valid`` are
+registered in ``count_event_q`` and added a cycle later, and a read returns
+``counters + count_event_q``. The ring must read the same values as before, so the runs
+below are expected to match the earlier ones cycle for cycle, and they do. The runs were
+made in ``build/ctr`` on the work tree of 8b7ab73, and the earlier figures are those of
+4a1e53c in ``build/rtlfix``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 4a1e53c
+     - 8b7ab73
+   * - ``make bench``
+     - 12 pass, 5,998 cycles in the workload
+     - 12 pass, every run with the same cycle count
+   * - ``make bench REVISION=final``
+     - 12 pass
+     - 12 pass
+   * - ``make bench-xinit``
+     - 48 pass
+     - 48 pass
+   * - ``make bench-poppy``
+     - 12 pass
+     - 12 pass
+   * - synthesis of the top, worst slack
+     - -81.4 ps, ``sfu_req_ready`` to ``u_registers.counters``
+     - +1.4 ps, ``u_registers.counters`` to ``u_registers.read_data``
+
+The model needs no change, because it counts at once and the ring sees the same values.
+The new assertion ``count_step`` fires on a copy whose write no longer clears the pending
+event, in a proof of ``top_registers`` alone, but no bench run makes that copy fail,
+because no run writes a counter in the same cycle as an event of that counter. A copy
+whose ``ISSUE0`` read skips ``count_event_q`` also passes all twelve runs, because the
+bench accepts a count in a range while ops are in flight and reads it exactly only once
+the core is quiet. Both stay open until a run writes and reads a counter under traffic
+with an exact expected value. Not run here: the sign-off command's bench, coverage and
+mutant checks, and the proofs of ``make formal``, none of which reads the changed file.
+
 Open items
 ----------
 
