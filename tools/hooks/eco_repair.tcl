@@ -1,5 +1,19 @@
 # Routed ECO with laypnr: repair on extracted wires, reroute and extract again, keep only rounds that gain
-repair_routed_timing -rounds 3 -hold_margin 5 \
+set eco_rounds 3
+set eco_options {}
+
+# The SFU column ends within a few ps of sign-off, which reads its setup about
+# 4 ps worse and its hold about 2 ps worse than this repair's extraction. It
+# aims 6 ps past both, at high effort, with area priced low (its rows start
+# at 27%), and takes small gains.
+if {$::env(DESIGN_NAME) eq "smrf_sfu"} {
+    set_opt_config -area_per_period 20
+    set_effort high
+    set eco_rounds 5
+    set eco_options {-more_rounds -all_gains -setup_margin 6}
+}
+
+repair_routed_timing -rounds $eco_rounds -hold_margin [expr {$::env(DESIGN_NAME) eq "smrf_sfu" ? 6 : 5}] {*}$eco_options \
     -extract_args [list -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)] \
     -route_args [list -droute_end_iter 64]
 
