@@ -532,9 +532,11 @@ stage.
 After RTL freeze
 ----------------
 
-Q12, S10 and P10 are the layouts of the frozen RTL (2073b45), from one ``make
-gds PNR_THREADS=10`` at 032190b. Q12 is the quadrant that CI builds, unchanged
-since the freeze. S10 and P10 add two placement hooks.
+S10 and P10 come from one ``make gds PNR_THREADS=10`` at 032190b, which adds
+two placement hooks. The quadrant that they were built beside was still the
+layout of a netlist synthesized at 14:32, before the last RTL change (2073b45);
+sign-off's rtl check found two registers of the op input stage that differ.
+Q12, S11 and P11 below are the layouts of the frozen RTL.
 
 In S9 the upper quadrants' result credit counters (``u_return.credits``) stood
 200 um up the SFU column, between the response tag at the south edge and the
@@ -606,3 +608,44 @@ the south-edge port and the quadrant asks for them 475 ps after its clock, which
 leaves the top about 95 ps for 465 um. The two register ends are clocked 76
 and 88 ps ahead of the top's mean arrival, against which the port budgets
 count. Neither is mended here.
+
+Q12 is the quadrant synthesized from the frozen RTL, routed at 9694fd9. S11 starts
+the SFU column's rows two rows above its south edge (9694fd9), where the pins
+had left the two south rails without vias, and its routed ECO runs at high
+effort with 6 ps of margin (b081e5c). P11 is the top of the reset changes
+(1c17cb0) and the registered counter events (8b7ab73), placed and routed
+against Q12 and S11, from ``make gds PNR_THREADS=10`` at b081e5c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - WNS after the ECO (ps)
+     - TNS (ps)
+     - hold (ps)
+     - router markers
+   * - Q12
+     - ``smrf_quad``
+     - -5.1
+     - -13.8
+     - -1.1
+     - 0
+   * - S11
+     - ``smrf_sfu``
+     - -0.9
+     - -0.9
+     - +6.3
+     - 0
+   * - P11
+     - ``smrf``
+     - -186.7
+     - -7,095
+     - +0.8
+     - 0
+
+Q12's last misses are scan inputs to the first flops of their chains, where
+the 475 ps input budget and the 0 ps minimum leave a narrow window, and the
+repair that mends setup there breaks hold. P11's worst ends are the upper
+quadrants' scan outputs to the south edge (-186.7 ps), the same budget story
+as P10's scan inputs seen from the other side.
