@@ -409,10 +409,10 @@ def main():
             name, x, y, orientation = line.split()
             out.write("set ::floorplan(place,%s) {%s %s %s}\n" % (name, x, y, orientation))
 
-    # The SFU column's south-edge pins on M3 and M5 leave no room for the grid's
-    # vias to the two south rails, which sign-off then read with 19% of IR drop,
-    # so its rows start two rows up.
-    core_bottom = {"smrf_quad": 0, "smrf_sfu": 2 * ROW_HEIGHT, "smrf": 0}
+    # The south-edge pins of the SFU column and of the top leave no room for the
+    # grid's vias to the two south rails, which sign-off then read with 19% and
+    # 6.4% of IR drop, so their rows start two rows up.
+    core_bottom = {"smrf_quad": 0, "smrf_sfu": 2 * ROW_HEIGHT, "smrf": 2 * ROW_HEIGHT}
     for level, (width, height) in (("smrf_quad", (quadrant.width, quadrant.height)),
                                    ("smrf_sfu", (column.width, column.height)),
                                    ("smrf", (die["die"][2], die["die"][3]))):
