@@ -7,6 +7,9 @@ means that the run does not reach the stage that gives the figure. Routing rows
 give the slack after the routed ECO, at the worst corner on extracted wires.
 Their cells leave out fillers and decaps, and at the top the partitions.
 
+``signoff.csv`` holds the main figures of each level's last whole sign-off run.
+The sign-off command writes it with ``--record``, and it is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -622,3 +625,111 @@ Their cells leave out fillers and decaps, and at the top the partitions.
      - \-
      - \-
      - First sign-off runs and the project's own checks
+   * - route-sfu, run S10
+     - ``smrf_sfu``
+     - base, 032190b
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -0.5
+     - -0.8
+     - +4.8
+     - \-
+     - 1
+     - Routing of every level, After RTL freeze
+   * - route-top, run P10
+     - ``smrf``
+     - base, 032190b
+     - routed ECO
+     - not recorded
+     - not recorded
+     - -134.5
+     - -7,066
+     - +0.8
+     - \-
+     - 0
+     - Routing of every level, After RTL freeze
+   * - route-quad, run Q12
+     - ``smrf_quad``
+     - base, RTL 2073b45, 1c17cb0
+     - GDS
+     - 82,194 synthesized
+     - 17,351
+     - -5.1
+     - -13.8
+     - -1.1
+     - \-
+     - 0
+     - Routing of every level, After RTL freeze
+   * - route-sfu, run S11
+     - ``smrf_sfu``
+     - base, b081e5c
+     - GDS
+     - not recorded
+     - not recorded
+     - -0.9
+     - -0.9
+     - +6.3
+     - \-
+     - 0
+     - Routing of every level, After RTL freeze
+   * - route-top, run P11
+     - ``smrf``
+     - base, b081e5c
+     - GDS
+     - not recorded
+     - not recorded
+     - -186.7
+     - -7,095
+     - +0.8
+     - \-
+     - 0
+     - Routing of every level, After RTL freeze
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S10, 1c17cb0
+     - sign-off, SIGNOFF FAIL (ir)
+     - 21,095 synthesized
+     - 5,458
+     - +4.0
+     - \-
+     - +1.1
+     - \-
+     - \-
+     - Sign-off runs after RTL freeze
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - base, Q12, 4d8ed14
+     - sign-off, SIGNOFF FAIL (slack, mutants)
+     - 82,194 synthesized
+     - 17,351
+     - +0.8
+     - \-
+     - -6.0
+     - \-
+     - \-
+     - Sign-off runs after RTL freeze
+   * - route-top, run P12
+     - ``smrf``
+     - base, 6cf331d
+     - GDS
+     - not recorded
+     - not recorded
+     - -181.8
+     - -6,038
+     - +5.4
+     - \-
+     - 0
+     - Routing of every level, After RTL freeze
+   * - signoff-top, whole run
+     - ``smrf``
+     - base, P11, b081e5c
+     - sign-off, stopped at 75 min in drc, no verdict
+     - \-
+     - \-
+     - -134
+     - -8,667
+     - +9.7
+     - \-
+     - \-
+     - Sign-off runs after RTL freeze

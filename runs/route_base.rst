@@ -649,3 +649,8 @@ the 475 ps input budget and the 0 ps minimum leave a narrow window, and the
 repair that mends setup there breaks hold. P11's worst ends are the upper
 quadrants' scan outputs to the south edge (-186.7 ps), the same budget story
 as P10's scan inputs seen from the other side.
+
+P12 is P11 with the top's rows two rows above the die's south edge (6cf331d),
+after the whole sign-off run of P11 read 6.4% of IR drop on the south VSS
+rail. After the routed ECO it reads -181.8 ps of setup (TNS -6,038 ps) and +5.4
+ps of hold, with no router marker.
