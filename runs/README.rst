@@ -721,6 +721,18 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - Routing of every level, After RTL freeze
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S11, 6cf331d
+     - sign-off, SIGNOFF PASS
+     - 21,095 synthesized
+     - not recorded
+     - +1.1
+     - \-
+     - +4.4
+     - \-
+     - \-
+     - Sign-off runs after RTL freeze
    * - signoff-top, whole run
      - ``smrf``
      - base, P11, b081e5c

@@ -26,6 +26,12 @@ Whole runs
      - 18 min
      - SIGNOFF FAIL
      - ir (19.0% on VDD, 6.0% on VSS, against 2%)
+   * - ``smrf_sfu``
+     - S11
+     - 6cf331d
+     - 17 min
+     - **SIGNOFF PASS**
+     - none
    * - ``smrf_quad``
      - Q12
      - 4d8ed14
@@ -39,7 +45,7 @@ Whole runs
      - no verdict: drc had read 195 of 781 windows
      - ir (6.4% on VSS, against 1%); slack (-133.9 ps) and mutants (24 of 30) open
 
-Excerpts are in ``runs/signoff/``, and the figures of each run are in
+Excerpts are in ``runs/signoff/`` (``smrf_sfu_s10.txt`` for the run on S10), and the figures of each run are in
 ``runs/signoff.csv``, which the sign-off command writes with ``--record``.
 Every failing item now stands in ``signoff/pending`` with its figure.
 
