@@ -1,5 +1,6 @@
 # Routed ECO with laypnr: repair on extracted wires, reroute and extract again, keep only rounds that gain
 set eco_rounds 3
+set eco_hold_margin 5
 set eco_options {}
 
 # The SFU column ends within a few ps of sign-off, which reads its setup about
@@ -10,10 +11,11 @@ if {$::env(DESIGN_NAME) eq "smrf_sfu"} {
     set_opt_config -area_per_period 20
     set_effort high
     set eco_rounds 5
+    set eco_hold_margin 6
     set eco_options {-more_rounds -all_gains -setup_margin 6}
 }
 
-repair_routed_timing -rounds $eco_rounds -hold_margin [expr {$::env(DESIGN_NAME) eq "smrf_sfu" ? 6 : 5}] {*}$eco_options \
+repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin {*}$eco_options \
     -extract_args [list -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)] \
     -route_args [list -droute_end_iter 64]
 
