@@ -93,7 +93,7 @@ scan-shift-bad: $(CELL_MODELS)
 
 # every own check must fail on its bad case
 .PHONY: signoff-scripts-bad
-signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad targets-bad flat-slack-bad
+signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad targets-bad flat-slack-bad top-ir-bad
 
 # Flow check for CI, from each level's routed database and router report, timed with the flow's wire values
 # The latest routed database of the level is judged; FLOW_CHECK_STAGE=3_place judges the placement.
@@ -289,6 +289,7 @@ signoff-own: $(CELL_MODELS)
 	$(call signoff_step,flat slack $(REVISION),$(MAKE) --no-print-directory flat-slack)
 	$(call signoff_step,idle power $(REVISION),$(MAKE) --no-print-directory power)
 	$(call signoff_step,targets $(REVISION),$(MAKE) --no-print-directory own-targets)
+	$(call signoff_step,top IR drop $(REVISION),$(MAKE) --no-print-directory top-ir)
 	$(call signoff_step,flow check $(REVISION),$(MAKE) --no-print-directory flow-check)
 	$(call signoff_step,floorplan check $(REVISION),$(MAKE) --no-print-directory check_floorplan)
 
@@ -300,3 +301,36 @@ flat-slack-bad:
 	if python3 scripts/check_slack.py $(wildcard tests/cases/slack_bad/*.txt); then \
 		echo "flat-slack-bad: the slack check passed negative slack"; exit 1; fi
 	@echo "flat-slack-bad: the slack check failed on the bad case, as it must"
+
+# Static IR drop of the top's M5 to M7 grid, each partition's current spread over its own
+# M5 supply pins under the M6 straps. It stands in for the sign-off command's ir check at
+# the top, which puts a partition's whole current on one terminal at its centre.
+IR_TOP_RUN ?= $(SIGNOFF_RUNS)/smrf-$(REVISION)
+IR_KIT = --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	--rc-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --via-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl
+IR_BAD = tests/cases/ir_bad
+
+# $(1) DEF, $(2) report with the partition's power
+ir_bad_run = python3 scripts/ir_top.py --def $(1) --lef $(IR_BAD)/partition.lef $(IR_KIT) \
+	--partition-power partition=$(IR_BAD)/$(2) --cells $(IR_BAD)/instances.tsv \
+	--top-report $(IR_BAD)/top_report.json --limits signoff/smrf.limits.toml
+
+.PHONY: top-ir top-ir-bad
+top-ir:
+	python3 scripts/ir_top.py --def $(call stage_def,smrf) \
+		--lef $(SIGNOFF_ABSTRACTS)/smrf_quad.lef --lef $(SIGNOFF_ABSTRACTS)/smrf_sfu.lef $(IR_KIT) \
+		$(foreach level,smrf_quad smrf_sfu,--partition-power $(level)=$(SIGNOFF_RUNS)/$(level)-$(REVISION)/report.json) \
+		--cells $(IR_TOP_RUN)/power/instances.tsv --top-report $(IR_TOP_RUN)/report.json \
+		--limits signoff/smrf.limits.toml
+
+# The small grid passes as drawn. It must fail with the partition's M5-M6 vias removed,
+# and with ten times the partition's current.
+top-ir-bad:
+	mkdir -p $(SIGNOFF_OWN)/bad/ir
+	$(call ir_bad_run,$(IR_BAD)/grid.def,partition_report.json)
+	sed '/via5_6/d' $(IR_BAD)/grid.def > $(SIGNOFF_OWN)/bad/ir/no_vias.def
+	if $(call ir_bad_run,$(SIGNOFF_OWN)/bad/ir/no_vias.def,partition_report.json); then \
+		echo "top-ir-bad: the IR check passed a partition without vias"; exit 1; fi
+	$(call ir_bad_run,$(IR_BAD)/grid.def,partition_report_x10.json); \
+		if [ $$? -ne 1 ]; then echo "top-ir-bad: the IR check did not fail ten times the current"; exit 1; fi
+	@echo "top-ir-bad: the IR check failed on both bad cases, as it must"
