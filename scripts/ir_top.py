@@ -453,6 +453,7 @@ def solve_net(net, design, macros, partitions, currents, ohms, limit_pct):
 
     # top cells at the nearest M6 strap
     indices, horizontal, center, _, low, high = lookup[STRAP_LAYER]
+    cell_nodes = set()
     for name, current in currents.items():
         if name in partitions:
             continue
@@ -461,6 +462,7 @@ def solve_net(net, design, macros, partitions, currents, ohms, limit_pct):
         best = np.argmin(np.abs(across - center) + np.maximum(0, np.maximum(low - along, along - high)))
         position = min(max(along[best], low[best]), high[best])
         point = (position, center[best]) if horizontal[best] else (center[best], position)
+        cell_nodes.add(node(int(indices[best]), *point))
         sinks[node(int(indices[best]), *point)] += current
 
     # supply pins on M7
@@ -510,12 +512,13 @@ def solve_net(net, design, macros, partitions, currents, ohms, limit_pct):
     pct = 100 * drop[worst] / SUPPLY_V
     by_owner = defaultdict(float)
     for index in reached:
-        place_name = wires[names[index][0]][6] or "top straps"
-        by_owner[place_name] = max(by_owner[place_name], drop[index])
+        group = "top cells" if index in cell_nodes else wires[names[index][0]][6]
+        if group:
+            by_owner[group] = max(by_owner[group], drop[index])
     print("ir_top: %s grid: %s; %d M5 pin shapes; %d M7 pin shapes; %d nodes; %d vias land on no strap"
           % (net, ", ".join("%d %s" % (counts[key], key) for key in WIRE_LAYERS + CUT_LAYERS),
              counts["pins"], len(supply_boxes), len(reached), dangling))
-    print("ir_top: %s %.1f mA in all; worst on %s" % (
+    print("ir_top: %s %.1f mA in all; worst at %s" % (
         net, 1000 * sum(sinks.values()),
         ", ".join("%s %.3f%%" % (name, 100 * by_owner[name] / SUPPLY_V) for name in sorted(by_owner))))
     verdict = "PASS" if pct <= limit_pct else "FAIL"
