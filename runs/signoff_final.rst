@@ -154,9 +154,62 @@ the partitions draw their current through the M5 supply pins under the top's
 M6 and M7 straps. The row ``smrf-final:ir`` therefore starts with ``tool:``.
 The same check on P15 passes, but there the command counted no partition
 power (0.0115 W in all, the top's own cells), so it shows no more than the
-top's own drop. No check of our own with the partitions' current spread over
-their supply pins has been written yet, so the top's drop with the partitions
-loaded is not known.
+top's own drop.
+
+``make top-ir`` (``scripts/ir_top.py``) now stands in for that check at the
+top. It builds the resistor network of each supply net from the routed DEF:
+the top's M5, M6 and M7 straps, the V5 and V6 arrays, and the partitions' M5
+supply pins placed from their abstracts. Each partition's power from its own
+run is spread evenly over the points where its pins cross the top's M6 straps
+(2,679 in a quadrant and 675 in the SFU column, each with a V5 pair). The
+top's own cells draw their power from the nearest M6 strap, and the M7 supply
+pins are held at 0.7 V. Wires take the kit's extraction rules per square and
+cuts the kit's ``setRC.tcl`` per cut, since the technology LEF gives no
+resistance. It ran on the still copies of F4 and P15, with the power of the
+top runs and of the partitions' runs (``build/signoff-runs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - power
+     - VDD, own check
+     - VSS, own check
+     - the command's ir check
+   * - F4
+     - 708.5 mW
+     - 0.563% (3.94 mV)
+     - 0.569% (3.98 mV)
+     - 14.9% and 19.8%
+   * - P15
+     - 683.5 mW (Q12 at 130.0 mW)
+     - 0.563% (3.94 mV)
+     - 0.569% (3.98 mV)
+     - 0.34%, without the partitions
+
+::
+
+    ir_top: VDD 1012.2 mA in all; worst at top cells 0.102%, u_quad0 0.132%, u_quad1 0.131%, u_quad2 0.132%, u_quad3 0.131%, u_sfu 0.563%
+    ir_top: VDD 0.563% (3.94 mV) at M5 (344.436, 147.237) on the pins of u_sfu, at most 1.0%: PASS
+    ir_top: VSS 0.569% (3.98 mV) at M5 (349.644, 146.853) on the pins of u_sfu, at most 1.0%: PASS
+
+The worst point lies on the SFU column's pins in both revisions, which share
+S11 and its 152.1 mW. Its 217 mA reach the top through 9 pins per net, against
+57 in a quadrant, so each crossing carries 0.32 mA and its V5 pair alone drops
+about 1.9 mV. A rough estimate by hand along that path (V5 pair, M6 to the
+next V6 array, the array) gives about 4 mV. Beyond its own current balance,
+the solve has not been compared with another grid solver. With the SFU
+column's 1,350 V5 vias removed from a copy of F4, the check stops with
+``current of u_sfu has no path to a supply pin``, and ``make top-ir-bad`` sees
+it fail on a small grid without vias and on ten times the current.
+
+The check leaves out the top's rails and via stacks below M5, so the drop
+from the M6 straps to the top's cells (10.7 mW on F4) is not counted. It holds
+the whole of each M7 strap at the supply, as the command does, so the chip
+grid above it is not counted either. Inside a partition the current is taken
+as even over its pins, so a hot spot near a few pins would load them more
+than this shows. The row ``smrf-final:ir`` stays open, with the own check's
+figures added.
 
 Own checks
 ----------
