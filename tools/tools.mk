@@ -147,3 +147,8 @@ PNR_EXTRACT_ARGS = -allow_connection_faults
 
 # ECO on the routed database: laypnr's own repair on extracted wires
 PNR_ECO_HOOK = $(CURDIR)/tools/hooks/eco_repair.tcl
+
+# The quadrant's rows start near 30%, so its repairs price area low. At the
+# default price the routed quadrant stopped 62 ps short with 32,000 um2 free
+# (RSZ-9933).
+PNR_ENV_smrf_quad = PNR_AREA_PER_PERIOD=20

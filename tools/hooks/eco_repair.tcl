@@ -15,6 +15,12 @@ if {$::env(DESIGN_NAME) eq "smrf_sfu"} {
     set eco_options {-more_rounds -all_gains -setup_margin 6}
 }
 
+# The quadrant's rows start near 30% as well.
+if {$::env(DESIGN_NAME) eq "smrf_quad"} {
+    set_opt_config -area_per_period 20
+    set_effort high
+}
+
 repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin {*}$eco_options \
     -extract_args [list -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)] \
     -route_args [list -droute_end_iter 64]
