@@ -13,7 +13,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 
 flow_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_dir,$(1))/orfs \
 	PROJECT_DIR=$(CURDIR) FLOORPLAN_DIR=$(FLOORPLAN_DIR) ABSTRACT_DIR=$(ABSTRACT_DIR) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'$(if $(PNR_ENV_$(1)), $(PNR_ENV_$(1)))
 
 export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call level_dir,$(1))/$(3) \
 	$(PNR_SHELL) flow/scripts/export_def.tcl > $(call level_dir,$(1))/$(3)_export.log
