@@ -49,17 +49,19 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-proc port_budget {kind reference delay ports} {
+proc port_budget {kind reference delay ports {earliest 0}} {
     set_${kind}_delay {*}$reference -max $delay $ports
-    set_${kind}_delay {*}$reference -min 0 $ports
+    set_${kind}_delay {*}$reference -min $earliest $ports
 }
 
 if {$mode eq "shift"} {
     port_budget input $core 5000 [all_inputs -no_clocks]
     port_budget output $core 5000 [all_outputs]
 } else {
-    # scheduler, north edge
-    port_budget input $core 420 [get_ports {op_valid op_unit op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}]
+    # scheduler, north edge. Every copy's nets bring at least 50 ps, which the top
+    # adds where its wire is short, so the port registers need no hold buffers.
+    port_budget input $core 460 [get_ports {op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}] 50
+    port_budget input $core 420 [get_ports {op_valid op_unit}] 50
     port_budget output $core 440 [get_ports op_ready]
 
     # ALU pipe, outer edge
@@ -77,8 +79,8 @@ if {$mode eq "shift"} {
 
     # reset and scan
     port_budget input $core 200 [get_ports rst_n]
-    port_budget input $core 475 [get_ports {scan_en scan_in*}]
-    port_budget output $core 475 [get_ports scan_out*]
+    port_budget input $core 540 [get_ports {scan_en scan_in*}] 50
+    port_budget output $core 500 [get_ports scan_out*]
 }
 
 # test inputs in the flow

@@ -41,9 +41,14 @@ reason = "the flow swaps in scan flops and stitches the chains after placement; 
 
 # Port budgets at the partition pins, derived from the top's in Constraints, "Port budgets"
 [[timing.port]]
-name = ["op_valid", "op_unit", "op_opcode*", "op_warp*", "op_dst*", "op_src*", "op_reuse*", "op_mask*"]
+name = ["op_opcode*", "op_warp*", "op_dst*", "op_src*", "op_reuse*", "op_mask*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]             # scheduler, 320 at the top port and 100 to the far copy
+input_ns = [0.050, 0.460]           # scheduler, 320 at the top port and 140 to the far copy; at least 50 ps from the top
+
+[[timing.port]]
+name = ["op_valid", "op_unit"]
+modes = ["func"]
+input_ns = [0.050, 0.420]           # into the ready logic as well
 
 [[timing.port]]
 name = ["op_ready"]
@@ -75,8 +80,8 @@ input_ns = [0.0, 0.200]             # registered fan-out at the top
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.475]             # 355 at the top port and 120 across the top
-output_ns = [0.0, 0.475]
+input_ns = [0.050, 0.540]           # 355 at the top port and 185 across the top; at least 50 ps from the top
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["*"]
