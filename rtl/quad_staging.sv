@@ -302,7 +302,12 @@ module quad_staging
     end
   end
 
-  // requests of the leading word; it asks for its write in the cycle its merge data arrives
+  // requests of the leading word; it asks for its write in the cycle its merge data arrives. A word that
+  // is covered asks for its write at once, also while its own merge read is still in flight: merge data
+  // landing in an older word of its register can cover it in the cycle its own merge read is granted, and
+  // waiting for that read as well kept the register from its write until the next ALU result of the
+  // register took the lead, so the ALU staging filled with words of one register and a result was lost.
+  // The read then lands in no word, since the write clears the pending flag.
   logic [SLOTS-1:0][4:0] rank_sum;
 
   always_comb begin
@@ -311,7 +316,7 @@ module quad_staging
       slot_writing[slot] = state_q[slot] == WRITING;
       slot_lead[slot] = slot_complete[slot] && lead_q[slot];
       request_merge[slot] = slot_lead[slot] && !merge_pending_q[slot] && !merged_q[slot] && !covered_q[slot];
-      request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && (merged_q[slot] || covered_q[slot]) || merge_here[slot]);
+      request_write[slot] = slot_lead[slot] && (!merge_pending_q[slot] && merged_q[slot] || covered_q[slot] || merge_here[slot]);
       rank_sum[slot] = {1'b0, age_q[slot]} + {1'b0, RANK_START};
       request_rank[slot] = rank_sum[slot][4] ? 4'hf : rank_sum[slot][3:0];
       waited[slot] = age_q[slot] != 4'd0;

@@ -1524,7 +1524,79 @@
 
       // an SFU read held off by urgent reads and staged words
       sfu_read_pressure();
+
+      // partly masked ALU results for one register behind urgent and aged reads
+      alu_words_one_register_cases();
       finish_run();
+    endtask
+
+    // Partly masked ALU results for one odd register of quadrant 2, back to
+    // back, each needing a merge read, while two ALU ops with three odd sources
+    // and an SFU op with an odd source are taken as the results arrive. Each
+    // result takes the lead of the register from the older words, and their
+    // urgent and aged reads hold the odd banks, so the ALU staging fills with
+    // words of the one register and a later result finds no free slot unless
+    // the register is written in time.
+    task alu_words_one_register(int results, int op_offset, int sfu_offset);
+      localparam int R = 1;
+      op_t op;
+      longint accepted;
+      longint start;
+      int ids [$];
+      int first;
+      alu_latency = 100000;
+      sfu_latency_min = 100000;
+      sfu_latency_max = 100000;
+      drain_core(400);
+      for (int i = 0; i < results; i++) begin
+        op = alu_op(OP_XOR, 0, R, 2, 4, 0, 3'b011, 32'hFFFF_00FF ^ (32'h0101_0101 << i));
+        issue(2, op, accepted);
+        ids.push_back(op.id);
+      end
+      foreach (ids[i])
+        wait_finished(ids[i]);
+      start = now_edge + 8;
+      first = -1;
+      for (int i = 0; i < alu_returns[2].size(); i++)
+        if (first < 0 && alu_returns[2][i].due > now_edge + 1000)
+          first = i;
+      for (int i = first; i < alu_returns[2].size(); i++)
+        alu_returns[2][i].due = start + i - first;
+      alu_latency = 30;
+      sfu_latency_min = 4;
+      sfu_latency_max = 8;
+      for (int i = 0; i < 2; i++) begin
+        op = alu_op(OP_FMA, 0, 21 + 2 * i, 13, 15, 17, 3'b111, 32'hFFFF_FFFF);
+        op.earliest = start + op_offset + 4 * i;
+        claim_write(SOURCE_ALU, entry_index(2, 0, op.dst));
+        push_op(2, op);
+      end
+      op = sfu_op(8'h63, 0, 27, 19, 32'hFFFF_FFFF);
+      op.earliest = start + sfu_offset;
+      claim_write(SOURCE_SFU, entry_index(2, 0, 27));
+      push_op(2, op);
+      drain_core(1000);
+      expect_register(2, 0, R, newest_value(2, 0, R), "ALU results for one register behind urgent reads");
+      for (int i = 0; i < 2; i++)
+        expect_register(2, 0, 21 + 2 * i, newest_value(2, 0, 21 + 2 * i), "three-source result");
+    endtask
+
+    task alu_words_one_register_cases();
+      int saved_alu;
+      int saved_sfu_min;
+      int saved_sfu_max;
+      saved_alu = alu_latency;
+      saved_sfu_min = sfu_latency_min;
+      saved_sfu_max = sfu_latency_max;
+      case_begin("alu_words_of_one_register_behind_reads");
+      alu_words_one_register(4, 3, 3);
+      alu_words_one_register(6, 1, 6);
+      alu_words_one_register(6, 4, 8);
+      alu_words_one_register(6, 3, 4);
+      case_end();
+      alu_latency = saved_alu;
+      sfu_latency_min = saved_sfu_min;
+      sfu_latency_max = saved_sfu_max;
     endtask
 
     // Six partly masked ALU results for odd registers of quadrant 2 arrive
