@@ -552,6 +552,7 @@
       gen_enable = 0;
       drain_core(4000);
       single_thread_masks();
+      close_pairs();
       finish_run();
     endtask
 
@@ -743,6 +744,23 @@
       write_pair(quad, register, older, newer, gap, 32'h7FFF_FFF0, 32'hFFFF_FF00);
       expect_register(quad, 0, register, newest_value(quad, 0, register),
                       $sformatf("source %0d over a staged word of source %0d, %0d edges later", newer, older, gap));
+    endtask
+
+    // The same pairs from two different sources, the newer one's beats
+    // starting 0 to 3 edges after the older one's, so that the two words
+    // complete in staging at nearly the same edge. A thread that both write
+    // may end as either value (interface, Write-back), and the model leaves it
+    // unjudged. Every other thread must end as the one result that writes it,
+    // or as the old value.
+    task close_pairs();
+      case_begin("close_pairs_from_two_sources");
+      for (int q = 0; q < 4; q++)
+        for (int older = 0; older < 3; older++)
+          for (int newer = 0; newer < 3; newer++)
+            if (newer != older)
+              for (int gap = 0; gap <= 3; gap++)
+                overlapping_pair(q, older, newer, gap);
+      case_end();
     endtask
 
     // A result with an empty mask writes nothing, also when it arrives while
