@@ -1496,6 +1496,100 @@
       drain_core(400);
     endtask
 
+    // op_ready while two staged words owe one bank access each. An SFU
+    // result and a load, both with full masks and for registers of one bank
+    // group, arrive one edge apart in an otherwise idle quadrant, so each is
+    // written as soon as it completes. Two accesses are owed at most, no word
+    // waits for its grant and no ALU word is staged, so none of the reasons
+    // for a low op_ready holds (specification, Bank priority). ALU ops with no
+    // source and an empty mask, which read no bank and stage nothing before
+    // their results return, are offered every four edges across the window,
+    // in each of the four phases. The first one opens the quadrant's root,
+    // and each one after it must be taken at the first edge where it is
+    // offered, its earliest edge or four edges after the op before it.
+    task ready_beside_staged_words();
+      case_begin("op_ready_beside_two_staged_words");
+      for (int q = 0; q < 4; q++)
+        for (int parity = 0; parity < 2; parity++)
+          for (int phase = 0; phase < 4; phase++)
+            ready_beside_staged_one(q, parity, phase);
+      case_end();
+    endtask
+
+    task ready_beside_staged_one(int q, int parity, int phase);
+      op_t s;
+      op_t ops [7];
+      longint accepted;
+      longint previous;
+      longint offered_from;
+      longint plan;
+      word_t word;
+      int saved_alu;
+      int saved_min;
+      int saved_max;
+      bit released;
+      drain_core(400);
+      wait_edges(12);
+
+      // the SFU result, held in the pipe
+      saved_min = sfu_latency_min;
+      saved_max = sfu_latency_max;
+      sfu_latency_min = 100000;
+      sfu_latency_max = 100000;
+      s = sfu_op(8'h5A, 0, 12 + parity, 3, 32'hFFFF_FFFF);
+      issue(q, s, accepted);
+      wait_finished(s.id);
+      sfu_latency_min = saved_min;
+      sfu_latency_max = saved_max;
+      wait_edges(12);
+
+      plan = now_edge + 8;
+      released = 0;
+      foreach (sfu_returns[i])
+        if (!released && sfu_returns[i].quad == q && sfu_returns[i].ready_edge > now_edge + 1000) begin
+          word = sfu_returns[i];
+          word.ready_edge = plan;
+          sfu_returns[i] = word;
+          released = 1;
+        end
+      if (!released) begin
+        fail($sformatf("sfu: the held result of op %0d is not in the return queue", s.id));
+        drain_core(400);
+        return;
+      end
+      word.quad = q;
+      word.warp = 0;
+      word.dst = 5'(14 + parity);
+      word.mask = 32'hFFFF_FFFF;
+      word.data = random_register();
+      word.ready_edge = plan + 1;
+      word.tracked = 1;
+      claim_write(SOURCE_LOAD, entry_index(q, 0, word.dst));
+      load_queue[q].push_back(word);
+
+      // the ALU results return after the window
+      saved_alu = alu_latency;
+      alu_latency = 60;
+      for (int i = 0; i < 7; i++) begin
+        ops[i] = alu_op(OP_MOV, 0, 16 + parity, 0, 0, 0, 3'b000, 32'd0);
+        ops[i].earliest = plan - 8 + phase + 4 * i;
+        claim_write(SOURCE_ALU, entry_index(q, 0, ops[i].dst));
+        push_op(q, ops[i]);
+      end
+      for (int i = 0; i < 7; i++) begin
+        wait_accepted(ops[i].id, accepted);
+        offered_from = (i > 0 && previous + 4 > ops[i].earliest) ? previous + 4 : ops[i].earliest;
+        if (i > 0 && accepted != offered_from) begin
+          fail($sformatf("sched%0d: ALU op %0d with no source, offered from edge %0d beside an SFU result and a load for registers %0d and %0d, was taken at edge %0d",
+                         q, ops[i].id, offered_from, 12 + parity, 14 + parity, accepted));
+          break;
+        end
+        previous = accepted;
+      end
+      alu_latency = saved_alu;
+      drain_core(400);
+    endtask
+
     task test_latency();
       alu_latency = 1;
       sfu_latency_min = 1;
@@ -1545,6 +1639,10 @@
 
       // partly masked ALU results for one register behind urgent and aged reads
       alu_words_one_register_cases();
+
+      // op_ready beside two staged words of one bank group
+      ready_beside_staged_words();
+
       finish_run();
     endtask
 
