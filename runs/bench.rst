@@ -363,14 +363,14 @@ reported to the RTL owner. None is fixed yet.
      - ``u_quad2.u_stage_load.g_bound[1].staged_word_bound`` at 2,705 ns and
        four more, in ``build/tb3/explore`` (not committed)
 
-Status at f2bc504. The first fault's own run, ``test=alu_staging``, passes from 2073b45
+Status at 31b6ebc. The first fault's own run, ``test=alu_staging``, passes from 2073b45
 on, and none of 3,808 variants of its timing in a probe copy of the bench lost a result
 (two stopped on the third fault's assertion). ALU results were still lost where partly
 masked results for one register came back to back behind urgent and aged reads: each
 completing word takes the lead of the register, and a lead that merge data landing in an
 older word had just covered still waited for its own merge read, so the next result of
 the register took the lead before the write and the three ALU slots filled with words of
-the one register (43 of 1,904 variants). From f2bc504 a covered lead asks for its write
+the one register (43 of 1,904 variants). From 31b6ebc a covered lead asks for its write
 at once. The latency run's case ``alu_words_of_one_register_behind_reads`` (four
 timings, quadrant 2's odd banks) fails on the RTL before it, on ``staging_overflow``
 with assertions and with ``q2 w0 r1`` reading its older value without, in both
@@ -379,7 +379,7 @@ simulators, and passes from it on. A bounded search outside the project, on
 sources, still loses an ALU result at depth 23: an ALU op with three sources in the
 register's group is taken at the edge where the register's second result starts, and
 with an earlier op's urgent read and an SFU op's aged read it holds that group for five
-cycles. On the RTL before f2bc504, with every ALU result for a register other than those
+cycles. On the RTL before 31b6ebc, with every ALU result for a register other than those
 of the three results before, it found none to depth 29. The first fault stays open in
 that form. The second is no longer a difference, since the specification bounds each
 access from b9ebc74 on. The third is unchanged: those two variants break
