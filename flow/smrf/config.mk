@@ -22,6 +22,10 @@ export CLOCK_ROOT_PATTERN = u_clock_root_*
 # after global placement: the lower quadrants' scheduler nets are kept from buffering
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
 
+# The lower quadrants' scheduler nets end within a picosecond of the quadrant
+# pins' 320 ps slew limit, so repair keeps 10% below every limit.
+export SLEW_MARGIN = 10
+
 # routing: the lower quadrants' scheduler nets are widened over the upper ones
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_wide_nets.tcl
 
