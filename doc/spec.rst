@@ -962,7 +962,7 @@ Both partitions start far below the 64% that the requirements set, because the m
 the band and the link pins fix the outlines, not the logic. At 64% the band overflowed in
 the first placement. The miss is listed in ``signoff/pending``.
 
-After the freeze, the top's reset logic changed three times, and no partition's RTL changed.
+After the freeze, the top's reset logic changed three times, and the quadrant's RTL once.
 In 50decc3 every partition reset and the top's own reset assert as soon as ``rst_n``
 falls, because the fan-out registers start at random and sign-off's gate-level runs of
 the top failed partition assertions at the first edge. In 0359ad0 ``ring_in_ready`` and
@@ -988,6 +988,17 @@ and a read returns ``counters + count_event_q``, so every count that the ring re
 exactly what the old RTL returned. A write clears the event of its own cycle, so the
 write still wins, and reset clears ``count_event_q``. An assertion in ``top_registers``
 checks that each count steps as if its event were added at once.
+
+In 31b6ebc the quadrant's staging lets a covered leading word ask for its write while
+its own merge read is still in flight. A bench case (ALU results for one register back to
+back behind urgent reads and an SFU op's aged read, in quadrant 2's odd banks) lost an ALU
+result: merge data landing in the older word covered the register in the cycle in which
+the new lead's own read was granted, the lead waited two more edges for that read, the
+next result took the lead, and three words of one register filled the ALU staging. The
+change moves one term of the write request and adds no logic depth. Heavier traffic in
+one bank group (two ops with three sources there, two SFU reads and load words) can still
+lose an ALU result in a bounded search outside the bench, which is listed as an open
+fault in ``runs/bench.rst``.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
