@@ -57,6 +57,9 @@ proc port_budget {kind reference delay ports {earliest 0}} {
 if {$mode eq "shift"} {
     port_budget input $core 5000 [all_inputs -no_clocks]
     port_budget output $core 5000 [all_outputs]
+
+    # the same top wires carry the chains in shift
+    port_budget input $core 5000 [get_ports scan_in*] 50
 } else {
     # scheduler, north edge. Every copy's nets bring at least 50 ps, which the top
     # adds where its wire is short, so the port registers need no hold buffers.

@@ -86,8 +86,17 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]               # tester, half the shift period
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]              # tester, half the shift period
+
+[[timing.port]]
+name = ["op_*", "alu_*", "sfu_*", "ld_*", "rst_n", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.050, 5.0]             # at least 50 ps from the top, as in func
 
 [[timing.port]]
 name = ["*"]
