@@ -634,6 +634,236 @@ on a staged word (``quad_staging.sv`` line 383) in quadrant 2's load slot 0,
 while every port check passes. It ran in a scratch copy of the bench with
 ``--assert`` and is not one of the twelve runs; the RTL fault is open.
 
+Mutant verdicts of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision's draws are the ones that count now. They hold the changes of
+the base revision's draws under other numbers, and the top's draw also holds a
+change in the bypass, whose reuse path is new in that revision. With the bench as it
+stood at 44fabdd, the top's final draw catches 24 of 30 (``--out
+build/mut-top0``), one fewer than the base draw, because the bypass mutant
+survives. The quadrant's final draw was not run with that bench. Its whole run at
+86492cc, with the bench from before dafa3ed, caught 23 of 30 and 12 of 20, and
+the three mutants that dafa3ed's checks catch in the base draw (7, 17 and 91) are
+the same changes in the final draw.
+
+Two cases went in, each at the end of an existing run and after its random
+traffic, so the random stream of the rest of the run does not change.
+
+- ``close_pairs_from_two_sources`` (masks run, df2051c) writes one register with
+  results from two different sources, the newer one's beats starting 0 to 3
+  edges after the older one's, for every ordered pair of sources in every
+  quadrant. The older word (mask ``0x7FFFFFF0``) is partly masked and the newer
+  one (``0xFFFFFF00``) overlaps it. A thread that both write may end as either
+  value (interface, Write-back), and the model leaves it unjudged. Every other
+  thread must end as the one result that writes it, or keep its old value. The
+  run already had gaps of 4 to 6 edges.
+- ``op_ready_beside_two_staged_words`` (latency run, 077a0da) releases an SFU
+  result and a load, both with full masks and for registers of one bank group,
+  one edge apart into an otherwise idle quadrant, in every quadrant and for both
+  groups. Each word is written as soon as it completes, so at most two accesses
+  are owed, no word waits for its grant and no ALU word is staged, and none of
+  the reasons for a low ``op_ready`` in the specification's Bank priority holds.
+  ALU ops with no source and an empty mask, which read no bank, are offered every
+  four edges across the window in each of the four phases, and each must be
+  taken at the first edge where it is offered.
+
+The masks run grows from 10,774 to 18,029 cycles and the latency run from 11,502
+to 15,844. At 077a0da the twelve runs pass in Verilator on both revisions (11.7 s
+and 13.3 s as ``tb/run_bench.sh`` times them), in the four-state simulator
+(8.5 s) and on the model.
+
+Each case was seen to fail on a mutant of the sign-off's draw. We built the
+sign-off's mutated quadrant netlist (from the whole run at 86492cc, whose RTL is
+the present one) with the new bench in a scratch folder and selected one
+mutant at a time. With mutant 101, which keeps an SFU word in slot 0 leading,
+with all its threads, when a newer word of its register completes, an SFU
+result followed 3 edges later by a load reads zeros. With mutant 21, which counts
+ALU slot 1 of the odd group as owing two accesses at all times, ``op_ready``
+falls for one issue slot beside the odd registers' SFU result and load:
+
+.. code-block:: text
+
+   ERROR t=10233.762 ns edge 14334: alu0 op 1735 source 0: q0 w0 r27 group 0 accepted at edge 14326:
+     read 0000000000000000000000000000000000000000000000000000000000000000; after 26 results ...
+   ERROR t=8252.412 ns edge 11559: sched0: ALU op 2041 with no source, offered from edge 11558 beside
+     an SFU result and a load for registers 13 and 15, was taken at edge 11559
+
+Before that, the first version of the op_ready case failed on the RTL itself,
+because the first op found the quadrant's root closed and was taken an edge
+late. The case now lets its first op open the root and judges the ops after it.
+
+The sign-off commands ran one after the other on the work tree at 077a0da, with
+no uncommitted edits under ``rtl/``, ``tb/`` or ``model/``, and took 12 and 10
+minutes:
+
+.. code-block:: text
+
+   signoff run signoff/smrf_quad.toml -D variant=final -j 3 --only bench,mutants --out build/mut-quad
+   PASS  bench        15 of 15 items passed, 124 s
+   FAIL  mutants      2 of 3 items passed, 735 s
+           fail pending/*: nothing fails under the pending row smrf_quad:mutants: remove the row
+
+   signoff run signoff/smrf.toml -D variant=final -j 3 --only bench,mutants --out build/mut-top
+   PASS  bench        16 of 16 items passed, 153 s
+   OPEN  mutants      1 of 2 items passed, 600 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Both draws of the quadrant now pass (``mutants_percent`` 86.7 and
+``control_mutants_percent`` 70.0 in its ``report.json``). The quadrant's check
+fails only because its pending row no longer covers a miss (see below). The top's draw over all
+modules still misses two catches, and we found no port effect in any of its six
+survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final draw
+     - bench of 44fabdd
+     - bench of 077a0da
+     - bar
+   * - quadrant, all modules
+     - not run (23 of 30 at 86492cc)
+     - 26 of 30 (86.7%)
+     - 85%
+   * - quadrant, control
+     - not run (12 of 20 at 86492cc)
+     - 14 of 20 (70%), 3 more proved equivalent
+     - 70%
+   * - top, all modules
+     - 24 of 30 (80%)
+     - 24 of 30 (80%)
+     - 85%
+   * - top, control
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 70%
+
+Newly caught in the quadrant's draws: 21 by the latency run and 101 by the masks
+run, as in the scratch builds, and 7, 17 and 91 by the checks of dafa3ed. Every
+other verdict is that of the whole run at 86492cc. The top's verdicts are those
+of the bench of 44fabdd, mutant by mutant.
+
+The survivors of the final draws are listed below, with what we found when we
+read the RTL around each one. Line numbers are those of the final revision's
+RTL. None of them has a proof. Those marked
+equivalent change nothing that any legal input sequence shows at the ports, by
+that reading. The others change op acceptance or grant order within the rules
+of the interface, and no run shows a port difference. In the scratch
+build of the mutated quadrant netlist with the bench of df2051c, mutants 3, 11
+and 14 also pass ``test=random`` with seeds 3 to 8, with and without
+back-pressure, as the unmutated netlist does. In a scratch build of the top's
+mutated netlist, with a copy of ``test=alu_staging`` that also sweeps the release
+edges of its loads and SFU result (2 edges after to 10 edges before the ALU
+burst) and op offsets 0 to 6, mutants 2 and 90 pass, as the unmutated netlist
+does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - why no run catches it
+   * - quadrant 3 (all)
+     - ``quad_collector.sv`` 125, collector 1: bit 0 of ``edges_left_q`` at 0
+       in ``urgent_if_grant``
+     - With three grant edges left, a group whose two reads are still pending
+       turns urgent after its first grant, one edge early. With one edge left
+       the term is never urgent, but two reads pending then would already have
+       missed the op's window. Grant order only: the op's second read moves ahead
+       of an aged SFU read or a staged word by one edge, inside its own three
+       edges, and an aged SFU read can only lose all three of its edges to an op
+       taken three edges after it, which ``op_ready`` keeps out.
+   * - quadrant 11 (all)
+     - ``smrf_quad.sv`` 989: one term of the three-word count in ``owing_words``
+       (two leading words and one nearly complete word of a group) at 0
+     - ``op_ready`` can stay high in a slot that the admission rule of the
+       specification (Bank priority) closes, and a staged word may then wait
+       longer. No run reaches a port difference. A check would need the
+       admission rule's count of nearly complete words, which the
+       specification does not give, so the bench does not model it.
+   * - quadrant 12 and 97 (all, control)
+     - ``quad_serializer.sv`` 184: lanes 2 and 6 load ``alu_opd_c`` and
+       ``alu_opd_b`` at every edge
+     - Equivalent. The lane registers change only while ``opd_valid`` is low,
+       when the interface gives the operand buses no value.
+   * - quadrant 14 (all)
+     - ``quad_staging.sv`` 234, load staging: bit 23 of an assembling word's
+       mask set from its group 1 beat on
+     - The complete word takes its mask from ``assembling_mask_q``, so what is
+       written does not change. Only the admission count of a load word whose
+       groups 0 to 2 hold every thread but 23 drops from two accesses to one,
+       for the cycle or two before it completes. As for 11.
+   * - quadrant 93 (control)
+     - ``quad_staging.sv`` 124, SFU staging: ``assembling_tag_q`` loads at
+       every edge
+     - Equivalent. The SFU link register loads only with a valid beat, and the
+       beats of one result for a quadrant come without another result of that
+       quadrant between them, so the tag loaded is always the assembling
+       word's.
+   * - quadrant 100 (control)
+     - ``quad_sfu_sender.sv`` 208: lane 0 always continues
+     - Equivalent. Lane 0's first beat takes group ``lane_group_q + 1``, which
+       wraps from the last op's group 3 to 0, and its data changes otherwise
+       only while the operand link's valid is low.
+   * - quadrant 107 (control)
+     - ``quad_sfu_sender.sv`` 244: ``read_pending`` at 0
+     - Equivalent. Both terms of ``op_ready`` that read it are already closed by
+       the SFU entry count: an entry with a waiting read is not free, and with
+       two entries no second SFU op can be held or taken beside it.
+   * - quadrant 109 (control)
+     - ``quad_collector.sv`` 108, collector 0: the count of grant edges left
+       goes from 0 to 2 instead of staying at 0
+     - Equivalent. The count is read only while a read is pending, and every
+       read is granted within its op's three grant edges (the collector's own
+       assertion ``collector_read_window``), before the count reaches 0.
+   * - quadrant 110 (control)
+     - ``quad_sfu_sender.sv`` 210: lane 1 loads its operand register whenever
+       a FIFO credit is held
+     - Equivalent. The register changes only while the operand link's valid is
+       low.
+   * - top 1 (all)
+     - ``quad_bypass.sv`` 61, quadrant 3, even group: bit 6 of the value
+       before slot 1's OR at 0, for lane 7 and thread group 0
+     - Equivalent. Slot 1's OR is used only for a thread that slot 1 holds.
+       The value before it then holds the latch's word only for threads that no
+       slot holds, and slot 0's word only for threads of slot 0, and staged
+       words of one register hold disjoint threads, so that value is 0 already.
+   * - top 2 (all)
+     - ``quad_arbiter.sv`` 93, quadrant 2, odd group: the tier in which ALU
+       words go first never taken
+     - As survivor 1 at 485dca7: the state is reached under random traffic on
+       quadrant 2's odd banks, and no run shows a port difference that the RTL
+       does not share.
+   * - top 11 (all)
+     - ``top_clock_control.sv`` 36: the registered scheduler wake held at 0
+       outside reset
+     - Equivalent, as at 1f3f0ec.
+   * - top 24 (all)
+     - ``quad_sfu_sender.sv`` 129, quadrant 0: bit 0 of entry 1's read age
+       flips while the age holds
+     - Equivalent, as at 1f3f0ec.
+   * - top 27 (all)
+     - ``quad_arbiter.sv`` 76, quadrant 2, odd group: bit 6 of the high-rank
+       pick at 0 in the ALU-first tier, where it is always 0
+     - Equivalent, as at 485dca7.
+   * - top 29 (all)
+     - ``quad_sfu_sender.sv`` 212, quadrant 3: a bit of lane 6's word at 1 in
+       lane 7's select
+     - Equivalent, as at 1f3f0ec.
+   * - top 90 and 98 (control)
+     - quadrant 2's ``alu_words_two`` at 0; bit 0 of an ALU word's age set
+       when its merge data lands (quadrant 3)
+     - The control draw passes. ``test=alu_staging``, which is not among the
+       twelve runs, passes on both.
+
+The quadrant's base draw, with the same bench (``signoff run
+signoff/smrf_quad.toml -j 3 --only bench,mutants --out build/mut-quad-base``),
+also catches 26 of 30 and 14 of 20, with the survivors of the final draw under
+their base numbers, so the pending row ``smrf_quad:mutants`` goes. The top's
+base draw (``--out build/mut-top-base``) still catches 25 of 30 and 18 of 20,
+with the survivors of 485dca7 and the two of its control draw (90 and 98).
+
 Sign-off bench check
 --------------------
 
@@ -779,13 +1009,13 @@ mutant checks, and the proofs of ``make formal``, none of which reads the change
 Open items
 ----------
 
-- The sign-off mutant check fails with 25 of 30 caught over all modules
-  (83.3%, at least 85) at 485dca7. Survivor 27 is equivalent by reading the
-  netlist, and 11, 24 and 29 change nothing that legal inputs reach, as far
-  as reading the RTL shows. Survivor 1 reaches its state, but no run shows a
-  port effect that the RTL does not share. None of them has a proof, since
-  the command's own analysis gives up on a design of this size. The check
-  stays failed until a test or a proof settles one of them.
+- In the final revision's draws at 077a0da the quadrant passes (26 of 30 and
+  14 of 20) and the top catches 24 of 30 over all modules (80%, at least 85).
+  Five of the top's six survivors are equivalent by reading the RTL (1, 11,
+  24, 27 and 29), and survivor 2 reaches its state with no port effect found.
+  None has a proof, since the command's own analysis gives up on a design of
+  this size. The top's check stays open until a test or a proof settles two
+  of them.
 - ``test=alu_staging`` failed on the RTL up to a832792 (ALU staging
   overflow, a result lost) and passes from 2073b45 on. It is still outside
   the twelve runs, so neither the sign-off bench nor CI runs it. Load and
