@@ -21,7 +21,9 @@ export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call lev
 # A stage runs again only when the content of its inputs or its command changes.
 # $(1) level, $(2) stage, $(3) inputs, $(4) outputs, then the command
 run_stage = python3 flow/stage.py --dir $(call level_dir,$(1)) --stage $(2) --inputs $(3) --outputs $(4) --
-level_inputs = $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/common.mk $(CURDIR)/constraints/$(1).sdc
+# the top's stages time the partitions by their views, so a new view redoes them
+level_inputs = $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/common.mk $(CURDIR)/constraints/$(1).sdc \
+	$(if $(filter smrf,$(1)),$(wildcard $(ABSTRACT_DIR)/*.lib))
 stage_log = $(call level_dir,$(1))/logs/$(2).log
 
 .PHONY: floorplan place route eco finish gds sizes check_floorplan check_floorplan_bad abstracts
