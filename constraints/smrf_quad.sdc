@@ -58,7 +58,8 @@ if {$mode eq "shift"} {
     port_budget input $core 5000 [all_inputs -no_clocks]
     port_budget output $core 5000 [all_outputs]
 
-    # the same top wires carry the chains in shift
+    # the same top wires carry the scheduler nets and the chains in shift
+    port_budget input $core 5000 [get_ports {op_valid op_unit op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}] 50
     port_budget input $core 5000 [get_ports scan_in*] 50
 } else {
     # scheduler, north edge. Every copy's nets bring at least 50 ps, which the top

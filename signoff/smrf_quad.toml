@@ -89,12 +89,12 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]              # tester, half the shift period
 
 [[timing.port]]
-name = ["op_*", "alu_*", "sfu_*", "ld_*", "rst_n", "scan_en"]
+name = ["op_enable", "alu_*", "sfu_*", "ld_*", "rst_n", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["op_valid", "op_unit", "op_opcode*", "op_warp*", "op_dst*", "op_src*", "op_reuse*", "op_mask*", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.050, 5.0]             # at least 50 ps from the top, as in func
 
