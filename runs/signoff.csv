@@ -45,18 +45,18 @@ smrf_quad-final,bench_idle_start_ns,3563.57
 smrf_quad-final,bench_load_end_ns,2570.4
 smrf_quad-final,bench_load_start_ns,1428
 smrf_quad-final,bench_sfu_issue_pct,100.2
-smrf_quad-final,cell_area_um2,18708.9
+smrf_quad-final,cell_area_um2,18582.7
 smrf_quad-final,core_area_um2,77929.1
 smrf_quad-final,die_area_um2,77929.1
 smrf_quad-final,excepted_endpoints,0
 smrf_quad-final,exceptions,2
-smrf_quad-final,hold_slack_ns,0.000559
+smrf_quad-final,hold_slack_ns,0.006249
 smrf_quad-final,period_ns,0.714
-smrf_quad-final,power_mw,136.428
-smrf_quad-final,setup_slack_ns,0.000509
-smrf_quad-final,synth_cells,86766
-smrf_quad-final,timed_endpoints,96550
-smrf_quad-final,wire_length_um,1.58169e+06
+smrf_quad-final,power_mw,135.171
+smrf_quad-final,setup_slack_ns,0.006325
+smrf_quad-final,synth_cells,87042
+smrf_quad-final,timed_endpoints,95082
+smrf_quad-final,wire_length_um,1.51572e+06
 smrf_sfu-base,bench_alu_issue_pct,83.1
 smrf_sfu-base,bench_cycles,5998
 smrf_sfu-base,bench_idle_end_ns,3609.27
