@@ -817,3 +817,87 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - Sign-off runs of the final revision
+   * - route-quad, run Q13
+     - ``smrf_quad``
+     - base, 03d4872 (RTL 31b6ebc)
+     - GDS
+     - 79,347 synthesized
+     - not recorded
+     - +1.9
+     - 0
+     - +9.5
+     - \-
+     - 0
+     - Port budgets, a staging fix and the third pass
+   * - route-quad, run Q13
+     - ``smrf_quad``
+     - final, 03d4872 (RTL 31b6ebc)
+     - GDS
+     - 87,058 synthesized
+     - not recorded
+     - +0.8
+     - 0
+     - +5.3
+     - \-
+     - 0
+     - Port budgets, a staging fix and the third pass
+   * - route-top, run P16
+     - ``smrf``
+     - base, 03d4872
+     - GDS
+     - not recorded
+     - not recorded
+     - -192.7
+     - -10,526
+     - +6.8
+     - \-
+     - 0
+     - Port budgets, a staging fix and the third pass
+   * - route-top, run F5
+     - ``smrf``
+     - final, 03d4872
+     - GDS
+     - not recorded
+     - not recorded
+     - -141.8
+     - -2,517
+     - +1.6
+     - \-
+     - 0
+     - Port budgets, a staging fix and the third pass
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - final, Q13, 03d4872
+     - sign-off, SIGNOFF PASS
+     - 87,042 synthesized
+     - 18,583
+     - +6.3
+     - \-
+     - +6.2
+     - \-
+     - \-
+     - Port budgets, a staging fix and the third pass
+   * - signoff-top, whole run
+     - ``smrf``
+     - final, F5, 36b25dc
+     - sign-off, SIGNOFF FAIL (levels; slack, ir, mutants, goals open)
+     - 4,715 synthesized
+     - 2,565
+     - -69.1
+     - -10,220
+     - +7.7
+     - \-
+     - \-
+     - Port budgets, a staging fix and the third pass
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - final, S11, 36b25dc
+     - sign-off, SIGNOFF PASS
+     - 21,095 synthesized
+     - not recorded
+     - +1.1
+     - \-
+     - +4.4
+     - \-
+     - \-
+     - Port budgets, a staging fix and the third pass
