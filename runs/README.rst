@@ -865,6 +865,30 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - Port budgets, a staging fix and the third pass
+   * - route-quad, trial budgets 540 and 520 (not kept)
+     - ``smrf_quad``
+     - base and final, work tree before 7cb4bf7
+     - GDS
+     - not recorded
+     - not recorded
+     - -35 (base), -67 (final), at 520
+     - not recorded
+     - not recorded
+     - \-
+     - 0
+     - Port budgets, a staging fix and the third pass
+   * - signoff-quad, whole runs stopped after slack
+     - ``smrf_quad``
+     - final, Q13, 1a3c9ae and the SDC before it
+     - sign-off, stopped: hold in shift -43 ps (76 scan-input ends), then -20 ps (68 op-input ends)
+     - \-
+     - \-
+     - passes
+     - \-
+     - -43, -20
+     - \-
+     - \-
+     - Port budgets, a staging fix and the third pass
    * - signoff-quad, whole run
      - ``smrf_quad``
      - final, Q13, 03d4872
