@@ -21,9 +21,11 @@ export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call lev
 # A stage runs again only when the content of its inputs or its command changes.
 # $(1) level, $(2) stage, $(3) inputs, $(4) outputs, then the command
 run_stage = python3 flow/stage.py --dir $(call level_dir,$(1)) --stage $(2) --inputs $(3) --outputs $(4) --
-# the top's stages time the partitions by their views, so a new view redoes them
+# the top's stages time the partitions by their views, so a new view redoes them; the
+# views are named, not found, so that a clean tree records them before they are made
 level_inputs = $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/common.mk $(CURDIR)/constraints/$(1).sdc \
-	$(if $(filter smrf,$(1)),$(wildcard $(ABSTRACT_DIR)/*.lib))
+	$(if $(filter smrf,$(1)),$(partition_views))
+partition_views = $(foreach partition,$(FLOW_PARTITIONS),$(call abstract_views,$(partition)))
 stage_log = $(call level_dir,$(1))/logs/$(2).log
 
 .PHONY: floorplan place route eco finish gds sizes check_floorplan check_floorplan_bad abstracts
@@ -60,7 +62,7 @@ $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
 	mkdir -p $(call results_dir,$*) $(call level_dir,$*)/logs
 	$(call run_stage,$*,floorplan,$(call level_inputs,$*) $(abspath $(BUILD)/$(REVISION)/$*/synth.v) \
 		$(wildcard $(FLOORPLAN_DIR)/$*.*) $(addprefix $(CURDIR)/flow/scripts/,$(FLOORPLAN_SCRIPTS)) \
-		$(if $(filter smrf,$*),$(wildcard $(ABSTRACT_DIR)/*.lef $(ABSTRACT_DIR)/*.lib)),\
+		$(if $(filter smrf,$*),$(addprefix $(ABSTRACT_DIR)/,$(addsuffix .lef,$(FLOW_PARTITIONS)))),\
 		$(call results_dir,$*)/2_floorplan.odb) \
 		bash -c "cp $(BUILD)/$(REVISION)/$*/synth.v $(call results_dir,$*)/1_2_yosys.v && \
 		cp constraints/$*.sdc $(call results_dir,$*)/1_2_yosys.sdc && \
