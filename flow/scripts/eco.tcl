@@ -2,13 +2,14 @@
 source $::env(FLOW_SCRIPTS)/load_stage.tcl
 load_stage 5_2_route.odb
 extract_routed $::env(RESULTS_DIR)/5_2_eco_start
+read_sdc_on_wires $::env(RESULTS_DIR)/5_2_eco_start
 
 # Hold buffers put in before routing can stand on paths that later grew slow,
 # and now miss setup while meeting hold with room to spare. Each such buffer
 # comes out, worst setup first, and hold is read again before the next one.
 # It must leave 40 ps of hold at its output, a little over twice its own delay
-# at the slow corner.
-set hold_room 40
+# at the slow corner, or ECO_HOLD_ROOM.
+set hold_room [expr {[env_var_exists_and_non_empty ECO_HOLD_ROOM] ? $::env(ECO_HOLD_ROOM) : 40}]
 set candidates {}
 foreach inst [get_cells hold*] {
     set output [get_pins [get_full_name $inst]/Y]

@@ -23,3 +23,21 @@ proc extract_routed {prefix} {
         read_spef -corner $corner $prefix.spef
     }
 }
+
+# The port budgets count from the register whose clock arrives nearest the mean,
+# and read_sdc picks that register with the wires known at the time. load_stage
+# reads the SDC before extraction, where the top's pick fell 20 to 30 ps early
+# against the pick on extracted wires, which is the one that sign-off makes.
+# With SDC_AFTER_EXTRACTION = 1 the SDC is read again on the extracted wires,
+# and the parasitics after it, since a load set after them is timed wrongly.
+proc read_sdc_on_wires {prefix} {
+    if {![env_var_equals SDC_AFTER_EXTRACTION 1]} {
+        return
+    }
+    read_sdc $::env(LEVEL_SDC)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $prefix.spef
+    }
+    puts "load_stage.tcl: the SDC read again on extracted wires"
+}

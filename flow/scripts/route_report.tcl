@@ -4,6 +4,7 @@ load_stage $::env(REPORT_STAGE).odb
 
 set out $::env(REPORT_PREFIX)
 extract_routed $out
+read_sdc_on_wires $out
 
 report_worst_slack -max
 report_worst_slack -min

@@ -26,6 +26,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
 # pins' 320 ps slew limit, so repair keeps 10% below every limit.
 export SLEW_MARGIN = 10
 
+# The top has few registers, in two groups about 40 ps apart, so the register
+# nearest the mean arrival, from which the port budgets count, moves with the
+# wires: the routed ECO reads the SDC again once they are extracted.
+export SDC_AFTER_EXTRACTION = 1
+# Hold repair before routing counted from the earlier pick and padded the
+# inputs for it; a hold buffer whose output keeps 20 ps of hold (about twice
+# its delay at FF) comes out in the ECO where its path misses setup.
+export ECO_HOLD_ROOM = 20
+
 # routing: the lower quadrants' scheduler nets are widened over the upper ones
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_wide_nets.tcl
 
