@@ -66,6 +66,52 @@ foreach {inst pins} $crossing_pins {
         }
     }
 }
+# A net that also feeds top logic (op_valid feeds the idle count) was left to
+# repair, which strung ten repeaters through the top region and lost 150 ps on
+# u_quad1/op_valid. Such a pin gets a buffer of its own at the port, which its
+# net then holds like the others.
+proc port_net_before {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+set split 0
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+foreach {inst pins} $crossing_pins {
+    foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {![string match $pins [[$iterm getMTerm] getName]] || $net eq "NULL" || ![$iterm isInputSignal]
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+            continue
+        }
+        set port_net [port_net_before $net]
+        if {$port_net eq ""} {
+            continue
+        }
+        set name [[$iterm getMTerm] getName]
+        set buffer [odb::dbInst_create [ord::get_db_block] $buffer_master crossing_split_${inst}_$name]
+        set own [odb::dbNet_create [ord::get_db_block] crossing_split_net_${inst}_$name]
+        [$buffer findITerm A] connect $port_net
+        $iterm disconnect
+        $iterm connect $own
+        [$buffer findITerm Y] connect $own
+        lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found px py
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+}
+
 foreach {inst pins} $crossing_pins {
     foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
         set net [$iterm getNet]
@@ -81,4 +127,4 @@ foreach {inst pins} $crossing_pins {
         }
     }
 }
-puts "top_crossing_nets.tcl: $removed repeaters taken out; $held scheduler nets kept from buffering ($::port_side with their port nets), $shared with more sinks left to repair"
+puts "top_crossing_nets.tcl: $removed repeaters taken out; $split shared nets given a buffer of their own at the port; $held scheduler nets kept from buffering ($::port_side with their port nets), $shared with more sinks left to repair"
