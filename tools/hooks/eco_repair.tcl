@@ -21,6 +21,14 @@ if {$::env(DESIGN_NAME) eq "smrf_quad"} {
     set_effort high
 }
 
+# The top's worst ends are crossings that no repair on the routed top mends, and
+# the repair stops at once while they miss; it takes every gain on the others.
+if {$::env(DESIGN_NAME) eq "smrf"} {
+    set_effort high
+    set eco_rounds 5
+    set eco_options {-more_rounds -all_gains}
+}
+
 repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin {*}$eco_options \
     -extract_args [list -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)] \
     -route_args [list -droute_end_iter 64]
