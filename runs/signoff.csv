@@ -1,4 +1,24 @@
 name,figure,value
+smrf-base,bench_alu_issue_pct,83.1
+smrf-base,bench_cycles,5998
+smrf-base,bench_idle_end_ns,3609.27
+smrf-base,bench_idle_start_ns,3563.57
+smrf-base,bench_load_end_ns,2570.4
+smrf-base,bench_load_start_ns,1428
+smrf-base,bench_sfu_issue_pct,100.2
+smrf-base,cell_area_um2,2735.46
+smrf-base,core_area_um2,381504
+smrf-base,die_area_um2,381884
+smrf-base,excepted_endpoints,1874
+smrf-base,exceptions,12
+smrf-base,hold_slack_ns,0.00407
+smrf-base,max_delays_ns,10.714
+smrf-base,period_ns,0.714
+smrf-base,power_mw,679.913
+smrf-base,setup_slack_ns,-0.086412
+smrf-base,synth_cells,4703
+smrf-base,timed_endpoints,24458
+smrf-base,wire_length_um,367789
 smrf-final,bench_alu_issue_pct,83.1
 smrf-final,bench_cycles,5998
 smrf-final,bench_idle_end_ns,3609.27
