@@ -925,3 +925,87 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - Port budgets, a staging fix and the third pass
+   * - route-top, run P17
+     - ``smrf``
+     - base, 15d28c6
+     - GDS
+     - not recorded
+     - not recorded
+     - -71.7
+     - -2,092
+     - +2.4
+     - \-
+     - 0
+     - The top's timing reference and crossing nets, and the fourth pass
+   * - route-top, run F6
+     - ``smrf``
+     - final, 15d28c6
+     - GDS
+     - not recorded
+     - not recorded
+     - -101.0
+     - -3,068
+     - +0.6
+     - \-
+     - 0
+     - The top's timing reference and crossing nets, and the fourth pass
+   * - route-quad, tree and scan budget trials (not kept)
+     - ``smrf_quad``
+     - final, a copy of 15d28c6 with the tree builder's options and scan budgets changed
+     - GDS
+     - not recorded
+     - not recorded
+     - -49.8 (640 and 580 ps), -22.3 (590 and 560 ps)
+     - -448, -177
+     - +5.3, +3.0
+     - \-
+     - not recorded
+     - The top's timing reference and crossing nets, and the fourth pass
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - base, Q13, 8779bc1
+     - sign-off, SIGNOFF OPEN (slack, under its row)
+     - 79,331 synthesized
+     - 16,884
+     - -1.0
+     - -1.2
+     - +8.5
+     - \-
+     - \-
+     - The top's timing reference and crossing nets, and the fourth pass
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S11, 71eef8d
+     - sign-off, SIGNOFF PASS
+     - 21,095 synthesized
+     - 5,419
+     - +1.1
+     - \-
+     - +4.4
+     - \-
+     - \-
+     - The top's timing reference and crossing nets, and the fourth pass
+   * - signoff-top, whole run
+     - ``smrf``
+     - base, P17, 2429c03
+     - sign-off, SIGNOFF FAIL (ir; slack, mutants, levels, goals open)
+     - 4,703 synthesized
+     - 2,735
+     - -86.4
+     - -2,271
+     - +4.1
+     - \-
+     - \-
+     - The top's timing reference and crossing nets, and the fourth pass
+   * - signoff-top, whole run
+     - ``smrf``
+     - final, F6, a5b2bc5
+     - sign-off, SIGNOFF OPEN (slack, mutants, ir, goals under their rows)
+     - 4,715 synthesized
+     - 2,753
+     - -93.8
+     - -2,692
+     - +6.2
+     - \-
+     - \-
+     - The top's timing reference and crossing nets, and the fourth pass

@@ -26,19 +26,19 @@ smrf-final,bench_idle_start_ns,3563.57
 smrf-final,bench_load_end_ns,2570.4
 smrf-final,bench_load_start_ns,1428
 smrf-final,bench_sfu_issue_pct,100.2
-smrf-final,cell_area_um2,2564.87
+smrf-final,cell_area_um2,2753.08
 smrf-final,core_area_um2,381504
 smrf-final,die_area_um2,381884
 smrf-final,excepted_endpoints,1874
 smrf-final,exceptions,12
-smrf-final,hold_slack_ns,0.007685
+smrf-final,hold_slack_ns,0.006153
 smrf-final,max_delays_ns,10.714
 smrf-final,period_ns,0.714
-smrf-final,power_mw,703.233
-smrf-final,setup_slack_ns,-0.069127
+smrf-final,power_mw,704.479
+smrf-final,setup_slack_ns,-0.093754
 smrf-final,synth_cells,4715
-smrf-final,timed_endpoints,24476
-smrf-final,wire_length_um,379722
+smrf-final,timed_endpoints,24500
+smrf-final,wire_length_um,379774
 smrf_quad-base,bench_alu_issue_pct,83.1
 smrf_quad-base,bench_cycles,5998
 smrf_quad-base,bench_idle_end_ns,3609.27
