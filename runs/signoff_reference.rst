@@ -55,7 +55,8 @@ BUFx12f through the top region (250 ps from port to pin, -186 ps at SS). The
 lower quadrants' scheduler pins whose net feeds top logic now get a BUFx12f of
 their own at the port after global placement, which the net then holds. Hold
 repair had also sized some held nets' drivers down to BUFx3 for the 50 ps
-minimum at FF (``sched3_op_valid``: 96 ps on 255 um of wire at SS); every
+minimum at FF (``sched3_op_valid``, in a run of this pass: 96 ps on 255 um
+of wire at SS); every
 single-sink net into those pins now keeps a BUFx12f driver, and hold is padded
 on the port nets at the north edge. The top's routed ECO runs at high effort
 for five rounds and takes every gain, where it had stopped at once (RCX-0970).
