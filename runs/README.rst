@@ -925,6 +925,18 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - Port budgets, a staging fix and the third pass
+   * - signoff-top, ``--only slack,electrical`` on the steps of this pass (not kept)
+     - ``smrf``
+     - final and base, work tree between 8779bc1 and 15d28c6
+     - sign-off, slack and electrical only
+     - \-
+     - \-
+     - final -44.4 and -40.9; base -186.1 and -101.9
+     - final -710 and -600; base -8,100 and -2,280
+     - +7.5, +8.1; +8.5, +4.1
+     - \-
+     - \-
+     - The top's timing reference and crossing nets, and the fourth pass
    * - route-top, run P17
      - ``smrf``
      - base, 15d28c6
