@@ -1,6 +1,6 @@
 # Top level of the SM register file: four quadrant partitions, the SFU partition,
 # the load return, the register ring and the clock-gate roots
-include = "signoff/smrf.limits.toml"
+include = ["signoff/smrf.limits.toml", "signoff/smrf-$variant.toml"]
 name = "smrf-$variant"
 design = "designs/$variant/smrf.json"
 patience = 2                        # the partitions' memories and the top's wide buses make long runs

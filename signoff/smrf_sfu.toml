@@ -1,5 +1,5 @@
 # SFU partition, hardened once as u_sfu
-include = "signoff/smrf_sfu.limits.toml"
+include = ["signoff/smrf_sfu.limits.toml", "signoff/smrf_sfu-$variant.toml"]
 name = "smrf_sfu-$variant"
 design = "designs/$variant/smrf_sfu.json"
 

@@ -1,0 +1,2 @@
+# Top, base revision: what differs from the final revision
+# Nothing yet.
