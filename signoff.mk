@@ -93,7 +93,7 @@ scan-shift-bad: $(CELL_MODELS)
 
 # every own check must fail on its bad case
 .PHONY: signoff-scripts-bad
-signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad targets-bad flat-slack-bad top-ir-bad
+signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad targets-bad flat-slack-bad top-ir-bad macro-placement-bad
 
 # Flow check for CI, from each level's routed database and router report, timed with the flow's wire values
 # The latest routed database of the level is judged; FLOW_CHECK_STAGE=3_place judges the placement.
@@ -276,6 +276,7 @@ signoff-build:
 signoff-levels:
 	for level in smrf_quad smrf_sfu smrf; do \
 		$(call signoff_step,sign-off $$level $(REVISION),signoff run signoff/$$level.toml -D variant=$(REVISION) -D layout=$(LAYOUT_ROOT) \
+			$(if $(filter final,$(REVISION)),-D start_layout=$(BASE_LAYOUT_ROOT)) \
 			-j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level-$(REVISION) > $(SIGNOFF_RUNS)/$$level-$(REVISION).log 2>&1); \
 		tail -n 1 $(SIGNOFF_RUNS)/$$level-$(REVISION).log; \
 	done
@@ -292,6 +293,7 @@ signoff-own: $(CELL_MODELS)
 	$(call signoff_step,top IR drop $(REVISION),$(MAKE) --no-print-directory top-ir)
 	$(call signoff_step,flow check $(REVISION),$(MAKE) --no-print-directory flow-check)
 	$(call signoff_step,floorplan check $(REVISION),$(MAKE) --no-print-directory check_floorplan)
+	$(if $(filter final,$(REVISION)),$(call signoff_step,macro placement against the base $(REVISION),$(MAKE) --no-print-directory macro-placement))
 
 # flat slack: negative setup, negative hold and a missing mode must each fail
 .PHONY: flat-slack flat-slack-bad
@@ -334,3 +336,30 @@ top-ir-bad:
 	$(call ir_bad_run,$(IR_BAD)/grid.def,partition_report_x10.json); \
 		if [ $$? -ne 1 ]; then echo "top-ir-bad: the IR check did not fail ten times the current"; exit 1; fi
 	@echo "top-ir-bad: the IR check failed on both bad cases, as it must"
+
+# Macro placement of the final revision against the base revision, level by level: every
+# bank, FIFO macro and partition keeps its name, place and orientation. The sign-off
+# command's frozen check keeps the pins and the outline, but its placement kind also
+# covers the standard cells, which the reuse latch moves. make signoff runs it with the
+# final revision, after the base revision is laid out.
+BASE_LAYOUT_ROOT ?= $(abspath $(BUILD)/base)
+macro_cells_smrf_quad = fakeram_256x128
+macro_cells_smrf_sfu = fakeregfile_64x64
+macro_cells_smrf = smrf_quad smrf_sfu
+macro_def = $(1)/$(2)/$(if $(placed),place,final).def
+MACROS_BAD = tests/cases/macros_bad
+
+.PHONY: macro-placement macro-placement-bad $(addprefix macro-placement-,smrf_quad smrf_sfu smrf)
+macro-placement: $(addprefix macro-placement-,smrf_quad smrf_sfu smrf)
+$(addprefix macro-placement-,smrf_quad smrf_sfu smrf): macro-placement-%:
+	python3 scripts/check_macros.py --level $* --base $(call macro_def,$(BASE_LAYOUT_ROOT),$*) \
+		--final $(call macro_def,$(LAYOUT_ROOT),$*) $(addprefix --macro ,$(macro_cells_$*))
+
+# standard cells that move must pass, and one bank moved by a single site must fail
+macro-placement-bad:
+	python3 scripts/check_macros.py --level macros_bad --base $(MACROS_BAD)/base.def \
+		--final $(MACROS_BAD)/cells_moved.def --macro fakeram_256x128
+	if python3 scripts/check_macros.py --level macros_bad --base $(MACROS_BAD)/base.def \
+		--final $(MACROS_BAD)/bank_moved.def --macro fakeram_256x128; then \
+		echo "macro-placement-bad: the macro check passed a moved bank"; exit 1; fi
+	@echo "macro-placement-bad: the macro check failed on the bad case, as it must"

@@ -1,0 +1,17 @@
+# Four banks of a quadrant row and two cells, as the base revision places them
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN smrf_quad ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+COMPONENTS 6 ;
+    - g_lane\[0\].u_bank_even.u_macro fakeram_256x128 + FIXED ( 16000 170880 ) FN ;
+    - g_lane\[0\].u_bank_odd.u_macro fakeram_256x128 + FIXED ( 67714 170880 ) N ;
+    - g_lane\[1\].u_bank_even.u_macro fakeram_256x128 + FIXED ( 84434 170880 ) FN ;
+    - g_lane\[1\].u_bank_odd.u_macro fakeram_256x128 + FIXED ( 136148 170880 ) N ;
+    - u_issue.valid_q_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 40000 10000 ) N ;
+    - u_issue.ready_buffer BUFx2_ASAP7_75t_L
+      + SOURCE TIMING + PLACED ( 41000 10270 ) FS ;
+END COMPONENTS
+END DESIGN
