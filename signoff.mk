@@ -347,19 +347,27 @@ macro_cells_smrf_quad = fakeram_256x128
 macro_cells_smrf_sfu = fakeregfile_64x64
 macro_cells_smrf = smrf_quad smrf_sfu
 macro_def = $(1)/$(2)/$(if $(placed),place,final).def
+# The SFU column's final layout is the base one byte for byte, which the frozen check
+# refuses as its own start (a tool: row), so this step compares its outline, rows and
+# pins as well.
+macro_boundary_smrf_sfu = --boundary
 MACROS_BAD = tests/cases/macros_bad
 
 .PHONY: macro-placement macro-placement-bad $(addprefix macro-placement-,smrf_quad smrf_sfu smrf)
 macro-placement: $(addprefix macro-placement-,smrf_quad smrf_sfu smrf)
 $(addprefix macro-placement-,smrf_quad smrf_sfu smrf): macro-placement-%:
 	python3 scripts/check_macros.py --level $* --base $(call macro_def,$(BASE_LAYOUT_ROOT),$*) \
-		--final $(call macro_def,$(LAYOUT_ROOT),$*) $(addprefix --macro ,$(macro_cells_$*))
+		--final $(call macro_def,$(LAYOUT_ROOT),$*) $(addprefix --macro ,$(macro_cells_$*)) $(macro_boundary_$*)
 
-# standard cells that move must pass, and one bank moved by a single site must fail
+# standard cells that move must pass, and one bank moved by a single site or one pin moved
+# by a track must fail
 macro-placement-bad:
 	python3 scripts/check_macros.py --level macros_bad --base $(MACROS_BAD)/base.def \
-		--final $(MACROS_BAD)/cells_moved.def --macro fakeram_256x128
+		--final $(MACROS_BAD)/cells_moved.def --macro fakeram_256x128 --boundary
 	if python3 scripts/check_macros.py --level macros_bad --base $(MACROS_BAD)/base.def \
 		--final $(MACROS_BAD)/bank_moved.def --macro fakeram_256x128; then \
 		echo "macro-placement-bad: the macro check passed a moved bank"; exit 1; fi
-	@echo "macro-placement-bad: the macro check failed on the bad case, as it must"
+	if python3 scripts/check_macros.py --level macros_bad --base $(MACROS_BAD)/base.def \
+		--final $(MACROS_BAD)/pin_moved.def --macro fakeram_256x128 --boundary; then \
+		echo "macro-placement-bad: the boundary check passed a moved pin"; exit 1; fi
+	@echo "macro-placement-bad: the macro check failed on both bad cases, as it must"

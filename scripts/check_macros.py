@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Macro placement of a level's final layout against its base layout, from the two DEFs."""
+"""Macro placement of a level's final layout against its base layout, from the two DEFs, and on request its boundary."""
 
 import argparse
 import fnmatch
@@ -46,12 +46,50 @@ def read_macros(path, patterns):
     return units, macros
 
 
+def read_boundary(path):
+    """DIEAREA, the rows and each pin's whole entry (direction, shapes, layer and place)."""
+    text = open(path).read()
+    die = re.search(r"^DIEAREA .*;$", text, re.M)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not (die and section):
+        raise ValueError("%s: no DIEAREA or no PINS section" % path)
+    rows = re.findall(r"^ROW .*;$", text, re.M)
+    pins = {}
+    for entry in re.split(r"\n\s*- ", section.group(1))[1:]:
+        words = entry.split()
+        pins[words[0]] = " ".join(words[1:])
+    return die.group(0), rows, pins
+
+
+def compare_boundary(base_path, final_path):
+    base_die, base_rows, base_pins = read_boundary(base_path)
+    final_die, final_rows, final_pins = read_boundary(final_path)
+    problems = []
+    if base_die != final_die:
+        problems.append("outline: %s in the base layout, %s in the final" % (base_die, final_die))
+    if base_rows != final_rows:
+        problems.append("rows: %d in the base layout, %d in the final, not the same" % (len(base_rows), len(final_rows)))
+    for name in sorted(set(base_pins) - set(final_pins)):
+        problems.append("pin %s: in the base layout only" % name)
+    for name in sorted(set(final_pins) - set(base_pins)):
+        problems.append("pin %s: in the final layout only" % name)
+    for name in sorted(set(base_pins) & set(final_pins)):
+        if base_pins[name] != final_pins[name]:
+            problems.append("pin %s: %s in the base layout, %s in the final"
+                            % (name, base_pins[name][:160], final_pins[name][:160]))
+    if not base_pins:
+        problems.append("no pin in the base layout")
+    return len(base_pins), problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--base", required=True, help="DEF of the base revision")
     parser.add_argument("--final", required=True, help="DEF of the final revision")
     parser.add_argument("--macro", action="append", required=True, help="macro cell name or pattern")
+    parser.add_argument("--boundary", action="store_true",
+                        help="also the outline, rows and every pin, where the sign-off command's frozen check cannot run")
     args = parser.parse_args()
 
     try:
@@ -77,11 +115,21 @@ def main():
                             % (name, was[0], was[1] / base_units, was[2] / base_units, was[3],
                                now[0], now[1] / final_units, now[2] / final_units, now[3]))
 
+    pin_count = None
+    if args.boundary:
+        try:
+            pin_count, boundary_problems = compare_boundary(args.base, args.final)
+        except (OSError, ValueError) as error:
+            print("MACROS FAIL %s: %s" % (args.level, error))
+            return 1
+        problems += boundary_problems
+
     for problem in problems:
         print("  " + problem)
     verdict = "FAIL" if problems else "PASS"
-    print("MACROS %s %s: %d macros in the base layout, %d in the final, %d differences"
-          % (verdict, args.level, len(base), len(final), len(problems)))
+    pins = "" if pin_count is None else ", outline, rows and %d pins compared" % pin_count
+    print("MACROS %s %s: %d macros in the base layout, %d in the final%s, %d differences"
+          % (verdict, args.level, len(base), len(final), pins, len(problems)))
     return 1 if problems else 0
 
 
