@@ -53,11 +53,14 @@ def main():
     edge_order = {"south": 0, "east": 1, "north": 2, "west": 3}
     rows.sort(key=lambda row: (edge_order[row[0]], row[1] if row[0] in ("south", "east") else -row[1]))
 
+    # order counts from 1 on each edge, in the direction above
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["pin", "direction", "side", "layer", "offset_um", "x_um", "y_um"])
+        writer.writerow(["pin", "direction", "side", "order", "layer", "offset_um", "x_um", "y_um"])
+        counts = {}
         for side, offset, name, direction, layer, x, y in rows:
-            writer.writerow([name, direction, side, layer, "%.3f" % (offset / units),
+            counts[side] = counts.get(side, 0) + 1
+            writer.writerow([name, direction, side, counts[side], layer, "%.3f" % (offset / units),
                              "%.3f" % (x / units), "%.3f" % (y / units)])
     print("pin_order: %d pins of %s" % (len(rows), args.def_path))
     return 0

@@ -1,4 +1,4 @@
-# Abstract of a placed partition: LEF, and the timing view of one corner
+# Abstract of a placed partition or of the routed top: LEF, and the timing view of one corner
 
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -12,8 +12,21 @@ foreach flavour {LVT SLVT} {
 foreach macro $::env(VIEW_MACROS) {
     read_liberty $lib_dir/$macro.lib
 }
-read_db $::env(STAGE_ODB)
-set routed [expr {[file rootname [file tail $::env(STAGE_ODB)]] ne "3_place"}]
+
+# The top's views come from its final DEF, with the partitions' own views as its macros.
+if {[info exists ::env(STAGE_DEF)]} {
+    foreach lib $::env(VIEW_LIBS) {
+        read_liberty $lib
+    }
+    foreach lef $::env(VIEW_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(STAGE_DEF)
+    set routed 1
+} else {
+    read_db $::env(STAGE_ODB)
+    set routed [expr {[file rootname [file tail $::env(STAGE_ODB)]] ne "3_place"}]
+}
 if {$routed} {
     set ::clock_tree_built 1
 }
