@@ -93,3 +93,12 @@ handoff-views: abstract_top mode-sdcs
 	{ echo "level,mode,corner,clock,period_ps,mean_arrival_ps"; cat $(MODE_SDC_DIR)/*_*_*.csv; } > $(HANDOFF_DIR)/sdc/clock_arrival.csv
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $(REVISION) views in $(HANDOFF_DIR)"
+
+# Layout tables of the integration notes, from both revisions' hand-off views. Name the
+# layout runs that the views hold, since the tables quote them.
+INTEGRATION_RUNS ?=
+.PHONY: integration-tables
+integration-tables:
+	$(if $(INTEGRATION_RUNS),,$(error integration-tables: name the layout runs, INTEGRATION_RUNS="..."))
+	python3 scripts/integration_tables.py --base $(BUILD)/handoff/base --final $(BUILD)/handoff/final \
+		--runs "$(INTEGRATION_RUNS)" --out doc/integration_layout.rst

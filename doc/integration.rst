@@ -3,86 +3,100 @@ Integration notes
 
 The SM register file ``smrf`` is a hardened block with four quadrant partitions and one
 SFU partition, built on ASAP7 for 1.40 GHz and placed once in each of the 48 SMs. It
-routes on M1 to M7, and its supply pins are the M7 straps that cover it. Its ports,
-protocols and registers are specified in the *Interface of the SM register file*, and its
-design in the block specification. These notes give what the SM integration needs on top
-of that.
+routes on M1 to M7 (the partitions on M1 to M5), and its supply pins are the M7 straps
+that cover it. Its ports, protocols and registers are specified in the *Interface of the
+SM register file*, and its design in *SM register file and operand collector*. These notes
+give what the SM integration needs on top of that: where the block's pins are, what it
+expects of its neighbours, and which views are handed over.
 
 Revisions
 ---------
 
 Two revisions are handed over. The base revision ignores ``op_reuse``, and the final
-revision adds the operand reuse latch. The final revision keeps the base's outline,
-partition shapes, macro placement and every pin, so it drops into the same place in the
-SM without changes around it. ``ID`` reads revision 1 for the base and 2 for the final
-revision.
-
-Hand-off views
---------------
-
-Each revision is handed over as the set below, built by the block's Makefile from a clean
-checkout.
+revision adds the operand reuse latch. ``ID`` reads revision 1 for the base and 2 for the
+final revision. The final revision keeps the base revision's outline, partition shapes,
+macro placement and every pin, so it drops into the same place in the SM without changes
+around it. This is checked at every level against the base revision's routed layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - content
-     - location
-   * - GDS
-     - the merged layout, partitions and macros included
-     - to fill (hand-off target of the Makefile)
-   * - LEF
-     - the abstract with the outline, the pins and their layers, the M7 supply pins and
-       the obstructions
-     - to fill
-   * - Liberty
-     - one timing view per corner (slow at SS, 0.63 V and 100 C, fast at FF, and typical), each
-       written in a session with only that corner loaded
-     - to fill
-   * - netlist
-     - the top's Verilog netlist and each partition's, after routing
-     - to fill
-   * - SPEF
-     - the extracted parasitics of the top and of each partition
-     - to fill
-   * - SDC
-     - the top's constraints for the functional and scan shift modes
-     - to fill
-   * - pin order
-     - the order, edge, layer and position of every pin
-     - to fill
+   * - level
+     - ports, pin shapes, pin order and outline
+     - macros (name, place, orientation)
+   * - ``smrf``
+     - kept: sign-off frozen check, F6 against P17 (4 of 4 kinds)
+     - 5 of 5 partitions kept (``make macro-placement``, F6 against P17)
+   * - ``smrf_quad``
+     - kept: sign-off frozen check, final Q13 against base Q13 (4 of 4 kinds;
+       32,034 cells added and 20,239 removed, as the reuse latch brings)
+     - 16 of 16 banks kept (final Q13 against base Q13)
+   * - ``smrf_sfu``
+     - open in a ``tool:`` row: the final SFU column's DEF is the base one byte for
+       byte (S11), which the frozen check refuses as its own start; the own check
+       finds the outline, rows and all 2,832 pins equal
+     - 16 of 16 FIFO macros kept (S11 in both revisions)
 
-The timing views describe the block as seen from its pins. Paths inside the partitions
-are in the views only through their boundary arcs, so the SM's timing should be run
-with the views rather than flat, unless the SPEF of each level is read.
+Placing the block
+-----------------
 
-Outline and supply
-------------------
+The tables below are generated from the hand-off views by ``make integration-tables``
+(after ``make handoff`` for both revisions), so that they follow the layout. The outline
+is expected to shrink, and every figure in them is then refreshed in the same way. The
+pin files in the hand-off views list every signal pin with its edge, its order on that
+edge (counted from the south-west corner, counter-clockwise), its layer and its centre,
+and they are what the SM floorplan places against.
+
+.. include:: integration_layout.rst
+
+Port budgets count from the mean arrival of ``clk`` at the block's registers. The clock
+arrival table gives that mean for each level, counted from its own clock pin. Inputs are timed with a ``BUFx2_ASAP7_75t_L`` driver and
+outputs with a 5 fF load, and every port has a 0 ps minimum delay. Every port has a buffer
+inside the block. ``scan_in[39]`` and ``scan_out[39]`` belong to the ring-clock chain and
+are timed against ``ring_clk``.
+
+Power and IR drop
+-----------------
+
+The chip grid lands on the M7 straps listed above. The supply pins also have M1, M2 and
+M6 shapes along the west and east die edges, where the block's own rails and M6 straps
+end, and the power grid plan connects nothing to them. The static IR drop limit inside the block is 3% of the supply per rail,
+counted from the M7 pins: 1.0% in the top's grid and 2.0% in each partition (*SM
+register file and operand collector*, Power grid and IR drop). Whatever drop the chip
+allows from its bumps to a cell, the SM's grid down to the M7 straps must fit in the
+rest. If the chip allows 5% in all, that rest is 2% (14 mV of the 0.7 V typical supply).
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - outline
-     - 1.3:1 rectangle, about 598 x 460 um from our pre-synthesis estimate, to fill
-       from runs/ at RTL freeze
-   * - routing layers
-     - M1 to M7, partitions M1 to M5
-   * - supply pins
-     - VDD and VSS straps on M7 over the whole block, pitch and width to fill from the
-       top's power grid
-   * - static IR drop inside the block
-     - at most 3% per rail from the M7 pins (1.0% in the top's grid, 2.0% in each
-       partition)
-   * - macro power (for the SM's grid)
-     - 64 banks at 1.1 mW and 16 FIFO macros at 0.5 mW, 78.4 mW in all
-   * - standard-cell power at full load and idle
-     - to fill from runs/ (workload run)
+   * - figure
+     - base
+     - final
+     - run
+   * - block power at the typical corner, sustained workload
+     - 679.9 mW
+     - 704.5 mW
+     - whole sign-off runs of P17 and F6
+   * - power of one partition (quadrant, SFU column)
+     - 129.0 mW, 152.1 mW
+     - 135.2 mW, 152.1 mW
+     - whole sign-off runs of Q13 and S11
+   * - standard-cell power at full load, idle share
+     - 223.7 mW, 4.0%
+     - 247.8 mW, 3.8%
+     - own power check on P17 and F6 with their partitions
+   * - static IR drop in a partition, worst rail
+     - 0.59% (quadrant), 1.10% (SFU column)
+     - 0.59% (quadrant), 1.10% (SFU column)
+     - whole sign-off runs of Q13 and S11
+   * - static IR drop in the top's grid, worst rail
+     - 0.569%
+     - 0.569%
+     - own check ``make top-ir`` on P17 and F6
 
-The chip grid lands on the M7 straps. The 3% is measured from those straps, so the drop in
-the SM's grid down to M7 comes on top of it.
+The sign-off command's own IR check at the top stays open in a ``tool:`` row, because
+it feeds each partition's power into one terminal at its centre. The own check spreads
+each partition's current over its M5 supply pins instead.
 
 Clocks and resets
 -----------------
@@ -97,83 +111,180 @@ Clocks and resets
    * - ``clk``
      - 714 ps (1.40 GHz)
      - 10 ns
-     - enters at the north edge, centre
+     - enters at the north edge (pin table above)
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - asynchronous to ``clk``
+     - asynchronous to ``clk``, with its own small tree at the north edge
    * - ``rst_n``
-     - at least 64 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - at least 64 ``clk`` cycles and at least 4 ``ring_clk`` cycles
      - held high
-     - asserted asynchronously, synchronized inside
+     - asserted asynchronously, released through a synchronizer
    * - ``ring_rst_n``
      - at least 4 ``ring_clk`` cycles
      - held high
-     - asserted asynchronously, synchronized inside
-   * - ``scan_en``, ``test_mode``
-     - 0
-     - 1
-     - in test mode each partition takes its reset straight from ``rst_n``
+     - asserted asynchronously, released through a synchronizer
 
-The two resets may be asserted alone or together, in any state. Port budgets count from
-the mean arrival of ``clk`` at the block's registers. The timing views carry the block's
-insertion delay in their arcs, so the SM's clock tree can balance the block against its
-neighbours from them. The insertion delay itself is to fill from runs/ (routed top at
-each corner).
+The two resets may be asserted alone or together, in any state. The ALU, SFU and memory
+pipes are reset with ``rst_n`` and must discard their outstanding returns within its 64
+cycles. The readies fall by the second ``clk`` edge after ``rst_n`` falls and rise within
+16 cycles of its release. The lengths are derived in *SM register file and operand
+collector*, Minimum lengths.
 
-Ports by edge
--------------
+Each partition's tree sits behind its clock pin, and the top balances its own registers
+to the partitions'. The SM's tree should therefore balance the block against its
+neighbours by the mean arrival in the clock arrival table, or by the arcs of the timing
+views, which carry the same insertion.
 
-Every port has a buffer inside the block. The budgets below are the time outside the
-block, counted from the mean clock arrival at the block's registers. Inputs are timed
-with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a 5 fF load, and all ports have a
-0 ps minimum delay.
+Idle clock gating
+-----------------
+
+Each partition has a clock-gate root at the die centre. A root closes after 4 consecutive
+idle cycles of its partition and opens again when work arrives at the block's ports, so
+nothing of it is seen outside except through ``op_ready``, ``sfu_rsp_ready`` and
+``STATUS``. The roots are held open while a partition is in reset and for 4 cycles after,
+and at all times while ``CTRL`` bit 4 is 0. The SM needs no gating of its own around the
+block, and the idle share of standard-cell power above is measured with the roots working.
+
+Scan and test modes
+-------------------
+
+The block is full scan, with 40 chains whose bits and lengths are in the scan chain table
+above. Every chain is shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and
+chain 39 shifts on ``ring_clk``, the others on ``clk``. A chain may invert its data, since
+the kit's scan flop has only an inverted output. In test mode every partition takes its
+reset straight from ``rst_n``, and with ``scan_en`` at 1 every clock gate is open
+through its test enable.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - edge
-     - place on the edge
-     - budget outside
-   * - ``sched0_`` to ``sched3_``
-     - north
-     - to fill from the pin order file
-     - 320 ps
-   * - ``ring_``, ``ring_clk``, ``ring_rst_n``
-     - north
-     - to fill from the pin order file
-     - 5 ns
-   * - ``clk``, ``rst_n``
-     - north
-     - centre
-     - \-
-   * - ``alu0_``, ``alu1_``
-     - west
-     - beside quadrants 0 (upper) and 1 (lower)
-     - 285 ps
-   * - ``alu2_``, ``alu3_``
-     - east
-     - beside quadrants 2 (upper) and 3 (lower)
-     - 285 ps
-   * - ``sfu_``
-     - south
-     - to fill from the pin order file
-     - 355 ps
-   * - ``mem_``
-     - south
-     - to fill from the pin order file
-     - 355 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - south
-     - to fill from the pin order file
-     - 355 ps in function, 5 ns in shift
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - timed at
+   * - function
+     - 0
+     - 0
+     - 714 ps, with the budgets above
+   * - scan shift
+     - 1
+     - 1
+     - 10 ns, with 5 ns outside at every port
 
-Inside the block, a quadrant's ALU pins run from north to south as lanes 0 to 3, the
-control group, then lanes 4 to 7, and lane ``l`` carries bits ``32l`` to ``32l+31`` of
-``opd_a``, ``opd_b``, ``opd_c`` and ``res_data`` side by side. An ALU pipe that keeps its
-lanes in the same order meets short, parallel wires. The pin order file gives the exact
-order of the block's ports on each edge.
+These two modes are the ones that sign-off times and that the SDC views describe. A
+capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1 is not timed as a mode of its
+own.
+
+Hand-off views
+--------------
+
+``make handoff REVISION=base`` and ``REVISION=final`` write each revision's views to
+``build/handoff/<revision>``, with ``SHA256SUMS`` over every file. In a clean checkout
+they follow ``make synth`` for the revision, and run the layout targets (``make gds``)
+first, which redo only the stages whose inputs changed. With ``HANDOFF_LAYOUT=<folder>``
+the same target reads a still copy of the layouts instead and builds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - content
+   * - GDS
+     - ``gds/<level>.gds``
+     - the merged layout of each level; the top's includes the partitions
+   * - netlist
+     - ``netlist/<level>.v``
+     - the routed Verilog netlist of each level
+   * - DEF
+     - ``def/<level>.def``
+     - the routed layout of each level
+   * - SPEF
+     - ``spef/<level>_slow.spef``, ``_fast.spef``
+     - extracted parasitics of each level; the kit has one set of wire values, so both
+       files are the same extraction, and the flow writes no typical one
+   * - LEF
+     - ``lef/<level>.lef``
+     - the abstract of each level, with its pins, the M7 supply pins (top) and
+       obstructions
+   * - Liberty
+     - ``lib/<level>_<corner>.lib``
+     - a timing view of each level at ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT,
+       0.7 V, 25 C) and ``fast`` (FF, 0.77 V, 0 C), each written in a session with only
+       that corner loaded
+   * - SDC
+     - ``sdc/<level>_<mode>_<corner>.sdc``
+     - the constraints of each level in the ``func`` and ``shift`` modes, resolved on
+       the routed level
+   * - clock arrival
+     - ``sdc/clock_arrival.csv``
+     - the mean clock arrival at each level's registers, by mode and corner
+   * - pin order
+     - ``pins/<level>.csv``
+     - the edge, order, layer and place of every signal pin
+
+The SDC files are written from the block's own constraints after the routed netlist and
+its wires are loaded, so the port delays name the register nearest the mean clock arrival
+as their reference pin, as sign-off does. That register differs between corners, which is
+why each mode has one file a corner. Read into a fresh session on the same netlist and
+wires, the written files give the same worst setup and hold slack and the same total
+negative slack as the source constraints (F6 with Q13 and S11, both modes, slow corner).
+
+The timing views describe each level as seen from its pins. Paths inside the partitions
+appear only through their boundary arcs, and the view writer leaves out path exceptions
+with ``-through`` or ``-to``, which can make a view slightly pessimistic. The SM's timing
+should be run with the views, or flat with each level's netlist and SPEF.
+
+Estimates from the bank model
+-----------------------------
+
+The kit's bank and FIFO macros have a single typical timing and power view, which sign-off
+uses at every corner with a 10% derate on its cell delays. Figures that rest on it are
+estimates until real memory views replace it:
+
+* every path into or out of a bank or FIFO macro at the slow and fast corners, and so the
+  slack figures below and the partitions' Liberty arcs that pass through a macro;
+* the banks' hold at their inputs, which the quadrant meets mostly by clocking the banks
+  up to 50 ps early and leaves the rest to hold repair;
+* the macro power (1.1 mW a bank, 0.5 mW a FIFO macro) inside the block and partition
+  power figures above, and the IR drop figures, which follow from them.
+
+Figures by revision
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+     - run
+   * - worst setup slack at the block's ports, slow corner
+     - -86.4 ps (inputs, ``scan_in[6]``), -21.4 ps (outputs)
+     - -93.8 ps (inputs, ``scan_in[5]``), -48.9 ps (outputs)
+     - whole sign-off runs of P17 and F6
+   * - worst hold slack, fast corner
+     - +4.1 ps
+     - +6.2 ps
+     - whole sign-off runs of P17 and F6
+   * - sign-off verdict, ``smrf_quad``
+     - SIGNOFF OPEN (setup -1.0 ps on two scan-input ends, under its row)
+     - SIGNOFF PASS
+     - whole runs of Q13
+   * - sign-off verdict, ``smrf_sfu``
+     - SIGNOFF PASS
+     - SIGNOFF PASS (before its frozen check was added; that check is now an open
+       ``tool:`` row)
+     - whole runs of S11
+   * - sign-off verdict, ``smrf``
+     - SIGNOFF FAIL (ir, a ``tool:`` row since; slack, mutants, levels and goals open)
+     - SIGNOFF OPEN (slack, ir, mutants and goals under their rows)
+     - whole runs of P17 and F6
+
+The block is not signed off. The misses at the top's ports are crossings between the
+partitions and the ports that the quadrant's budgets leave too little time for, and each
+stands in the pending list with its figure.
 
 Rules the neighbours keep
 -------------------------
@@ -196,38 +307,3 @@ the block relies on them and does not check them at its ports.
 * Ring packets follow the format of the *Interface of the SM register file*, section
   Register ring. The block forwards packets that are not for it after one ``ring_clk``
   cycle.
-
-Scan
-----
-
-The block has 40 scan chains, all shifted at 100 MHz with ``scan_en`` and ``test_mode``
-at 1. Bits 0 to 31 of ``scan_in`` and ``scan_out`` are the chains of quadrants 0 to 3
-(eight each), bits 32 to 35 those of the SFU partition, bits 36 to 38 the top's
-core-clock chains and bit 39 the top's ring-clock chain, which shifts on ``ring_clk``.
-A chain may invert its data, and the chain lengths are to fill from runs/ (scan
-stitching of each level).
-
-Figures to fill
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - base
-     - final
-   * - outline and pin positions
-     - to fill from runs/
-     - must equal the base, to fill from the comparison run in runs/
-   * - clock insertion delay at each corner
-     - to fill from runs/
-     - to fill from runs/
-   * - worst setup and hold slack at the ports
-     - to fill from runs/
-     - to fill from runs/
-   * - standard-cell power at full load and idle
-     - to fill from runs/
-     - to fill from runs/
-   * - sign-off verdict of each level
-     - to fill from runs/
-     - to fill from runs/
