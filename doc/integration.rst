@@ -50,21 +50,22 @@ and they are what the SM floorplan places against.
 .. include:: integration_layout.rst
 
 Port budgets count from the mean arrival of ``clk`` at the block's registers. The clock
-arrival table gives that mean for each level, counted from its own clock pin. Inputs are timed with a ``BUFx2_ASAP7_75t_L`` driver and
-outputs with a 5 fF load, and every port has a 0 ps minimum delay. Every port has a buffer
-inside the block. ``scan_in[39]`` and ``scan_out[39]`` belong to the ring-clock chain and
-are timed against ``ring_clk``.
+arrival table gives that mean for each level, counted from its own clock pin. Inputs are
+timed with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a 5 fF load, and every port
+has a 0 ps minimum delay. Every port has a buffer inside the block. ``scan_in[39]`` and
+``scan_out[39]`` belong to the ring-clock chain and are timed against ``ring_clk``.
 
 Power and IR drop
 -----------------
 
 The chip grid lands on the M7 straps listed above. The supply pins also have M1, M2 and
 M6 shapes along the west and east die edges, where the block's own rails and M6 straps
-end, and the power grid plan connects nothing to them. The static IR drop limit inside the block is 3% of the supply per rail,
-counted from the M7 pins: 1.0% in the top's grid and 2.0% in each partition (*SM
-register file and operand collector*, Power grid and IR drop). Whatever drop the chip
-allows from its bumps to a cell, the SM's grid down to the M7 straps must fit in the
-rest. If the chip allows 5% in all, that rest is 2% (14 mV of the 0.7 V typical supply).
+end, and the power grid plan connects nothing to them. The static IR drop limit inside
+the block is 3% of the supply per rail, counted from the M7 pins: 1.0% in the top's grid
+and 2.0% in each partition (*SM register file and operand collector*, Power grid and IR
+drop). Whatever drop the chip allows from its bumps to a cell, the SM's grid down to the
+M7 straps must fit in the rest. If the chip allows 5% in all, that rest is 2% (14 mV of
+the 0.7 V typical supply).
 
 .. list-table::
    :header-rows: 1
