@@ -35,7 +35,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
-# clock tree: memories lifted a level once it is built, then the SDC is read again and timing repaired in a stage of its own
+# clock tree: sinks counted before it, memories lifted a level once it is built, then the SDC is read again and timing repaired in a stage of its own
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_sinks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_LEAD_MACROS =
