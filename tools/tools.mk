@@ -135,6 +135,15 @@ PNR_SHELL = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
 # leaves at 50 ps of slew at the slow corner, which keeps the typical corner
 # well inside sign-off's 60 ps.
 PNR_CTS_ARGS = -clone_clock_gates -max_slew 50
+# The partitions' leaves take a clock gate's 64 registers at once, within 80
+# um, and their trees are built of the three largest SLVT buffers. The builder
+# joins its upper levels in twos, so what a level costs sets the insertion:
+# this took the placed final quadrant from 423-448 to 328-362 ps at SS and the
+# SFU column from 355-395 to 316-344 ps.
+PNR_CTS_ARGS_PARTITION = $(PNR_CTS_ARGS) -sink_clustering_size 64 -sink_clustering_max_diameter 80 \
+	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+PNR_CTS_ARGS_smrf_quad = $(PNR_CTS_ARGS_PARTITION)
+PNR_CTS_ARGS_smrf_sfu = $(PNR_CTS_ARGS_PARTITION)
 # The top's tree is built by the partitions' insertion delays alone: timed, the
 # builder read the top's inputs against the ideal clock, since their budgets follow
 # the tree only after it, and spent 110 to 170 ps of skew delaying the top's
