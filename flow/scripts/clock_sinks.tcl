@@ -137,6 +137,7 @@ foreach memory [lsort -index 0 $::memories] {
     set gate_count [expr {[info exists group_gates($group)] ? $group_gates($group) : 0}]
     set centre "-"
     set centre_distance 0.0
+    set far [expr {[info exists group_far($group)] ? $group_far($group) : 0.0}]
     if {$registers > 0} {
         lassign $group_sum($group) sx sy sn
         set cx [expr {$sx / $sn}]
@@ -146,7 +147,7 @@ foreach memory [lsort -index 0 $::memories] {
     }
     puts [format "clock_sinks: %s pin %.1f %.1f (%.1f um), %d registers around %s (%.1f um), %d gates, farthest sink %.1f um" \
         $group $mx $my [expr {abs($mx - $pin_x) + abs($my - $pin_y)}] $registers $centre $centre_distance \
-        $gate_count $group_far($group)]
+        $gate_count $far]
 }
 set register_distances [lsort -real $register_distances]
 set last [expr {[llength $register_distances] - 1}]
