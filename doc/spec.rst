@@ -480,6 +480,56 @@ inputs of a quadrant, would cost about 800 um2 per quadrant.
 ``ring_clk`` has a small tree of its own at the north edge and is not balanced to
 ``core_clk``. Both clocks run at 100 MHz in scan shift.
 
+Partition trees
+~~~~~~~~~~~~~~~
+
+A partition's insertion cannot be less than the way from its clock pin to its
+farthest register at the speed of a repeated wire, plus the last stages that
+fan the clock out to the registers. At SS the kit's figures give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay
+   * - M5 wire with a BUFx12f or BUFx16f every 100 to 120 um (47 to 58 ps a stage)
+     - 0.47 ps/um (LVT), 0.41 ps/um (SLVT)
+   * - a branch into a lane: BUFx16f into four leaf drivers over 80 um (36 fF)
+     - 41 ps (LVT), 35 ps (SLVT)
+   * - a leaf: ICGx8DC into about 40 registers and their wire (30 fF)
+     - 39 ps
+
+The quadrant has 21,539 registers, 19,334 of them behind 311 clock gates of 29
+to 64 registers, and 16 bank clock pins. Its clock pin is on the inner edge,
+and the farthest registers (the ALU port registers on the outer edge and the
+south row of lane 4) lie 462 um from it. A root buffer at the pin, a trunk
+along the band to the outer lane column and a branch down into the lane take
+the clock 405 um, then a branch stage and the leaf, which gives 0.47 x 405 +
+41 + 39 = 270 ps with LVT buffers and 240 ps with SLVT. That path has six
+stages, about what 9.9 pF of clock pins and some 10 pF of clock wire (the
+builder lays 60,000 um) need from the pin's 2.3 fF at a fan-out of four. The
+SFU column is a straight run, with its farthest registers 427 um from the pin
+and the trunk 400 um down the column, which gives the same 270 and 240 ps.
+With the pin's input edge we take 280 ps (LVT) and 250 ps (SLVT) as what trees
+of these shapes reach.
+
+The partitions' trees use SLVT buffers, so each partition's tree targets 250
+ps. The plan's 200 ps would need the farthest register within about 280 um of
+the clock pin, which the present outlines do not give. Registers are held
+within 30 ps of the mean arrival, inside sign-off's window for port registers.
+
+Top tree
+~~~~~~~~
+
+The top's tree has to bring the five partition clock pins within 10 ps of one
+another, and its own registers to the pins' arrival plus the quadrant's
+insertion as its timing view gives it, within 15 ps. The tree builder balances
+by the clock tree delays in the views, so the offset moves with every view and
+with the builder's coarse balancing (35 to 70 ps ahead in one run, within 15
+ps in the next). To hold it, the top's tree stage must measure the offset once
+the tree stands and delay the early side: the partition branches at their
+clock pins, or the top's own leaves.
+
 .. list-table:: Clock figures
    :header-rows: 1
 
@@ -487,14 +537,24 @@ inputs of a quadrant, would cost about 800 um2 per quadrant.
      - target
      - measured
    * - partition insertion at SS
-     - 200 ps
-     - to fill from runs/ (first clock tree of each partition)
+     - 200 ps (plan), 250 ps (tree of either partition)
+     - quadrant 328 to 362 ps after the tree and 354 to 402 ps at global route
+       (run CQ2), SFU column 316 to 344 ps and 364 to 411 ps (run CS2)
+   * - skew at the registers, SS
+     - within 30 ps of the mean
+     - quadrant -16 to +17 ps after the tree and -23 to +25 ps at global route
+       (CQ2), SFU column -13 to +14 ps and -21 to +26 ps (CS2)
    * - top's registers against the partitions' registers
-     - balanced to the same mean arrival
-     - to fill from runs/ (first top-level clock tree)
+     - balanced to the same mean arrival, within 15 ps
+     - within 15 ps in F6, 35 to 70 ps ahead in the run before it ("The top's
+       timing reference and crossing nets, and the fourth pass", "Crossing nets
+       of the lower quadrants"); on the views of CQ2 and CS2 without
+       wires, from 21 ps ahead to 29 ps behind
    * - bank clock lead over lane registers
      - 0 to 50 ps
-     - to fill from runs/ (first clock tree of the quadrant)
+     - 13 to 44 ps after the tree and 18 to 49 ps at global route (CQ2)
+
+The runs are recorded in "Clock trees of the partitions, final revision".
 
 Resets
 ------
