@@ -88,7 +88,7 @@ stage_scripts = $(addprefix $(CURDIR)/flow/scripts/,load_stage.tcl $(1))
 
 $(addprefix cts_,$(FLOW_LEVELS)): cts_%: place_%
 	$(call run_stage,$*,cts,$(call level_inputs,$*) $(call results_dir,$*)/3_place.odb \
-		$(call stage_scripts,clock_sinks.tcl cts_post.tcl),$(call results_dir,$*)/4_1_cts.odb) \
+		$(call stage_scripts,clock_sinks.tcl cts_post.tcl cts_offset.tcl),$(call results_dir,$*)/4_1_cts.odb) \
 		bash -c "$(PNR_FLOW) $(call flow_args,$*) $(if $(call cts_args,$*),CTS_ARGS='$(call cts_args,$*)') do-4_1_cts \
 		> $(call stage_log,$*,cts) 2>&1"
 	$(call run_stage,$*,cts_repair,$(call level_inputs,$*) $(call results_dir,$*)/4_1_cts.odb \

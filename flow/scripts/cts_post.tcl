@@ -55,3 +55,8 @@ puts "cts_post.tcl: $moved memory leaves moved up a level, [llength $kept] kept"
 foreach name $kept {
     puts "cts_post.tcl: kept $name"
 }
+
+# at the top, the partitions' registers brought to the top's own
+if {[env_var_exists_and_non_empty CTS_OFFSET_VIEWS]} {
+    source $::env(FLOW_SCRIPTS)/cts_offset.tcl
+}

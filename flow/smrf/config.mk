@@ -19,6 +19,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_pre_place.tcl
 export CLOCK_ROOT_PATTERN = u_clock_root_*
 
+# clock tree: after it, delay cells bring each partition's registers, by its
+# view's clock tree delay, and the top's own registers to the later of the two
+export CTS_OFFSET_VIEWS = $(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib
+export CTS_OFFSET_CELL = BUFx3_ASAP7_75t_L
+export CTS_OFFSET_STEP = 25
+
 # after global placement: the lower quadrants' scheduler nets are kept from buffering
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
 
