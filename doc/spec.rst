@@ -521,14 +521,16 @@ within 30 ps of the mean arrival, inside sign-off's window for port registers.
 Top tree
 ~~~~~~~~
 
-The top's tree has to bring the five partition clock pins within 10 ps of one
-another, and its own registers to the pins' arrival plus the quadrant's
-insertion as its timing view gives it, within 15 ps. The tree builder balances
+The top's tree has to bring each partition's registers, that is the partition's
+clock pin arrival plus the insertion that its timing view gives, within 15 ps
+of the mean arrival at the top's own registers. The tree builder balances
 by the clock tree delays in the views, so the offset moves with every view and
 with the builder's coarse balancing (35 to 70 ps ahead in one run, within 15
-ps in the next). To hold it, the top's tree stage must measure the offset once
-the tree stands and delay the early side: the partition branches at their
-clock pins, or the top's own leaves.
+ps in the next). To hold it, the top's tree stage measures the offset once the
+tree stands, each partition's pin arrival plus its view's clock tree delay
+against the mean of the top's core-clock registers, and delays the early side
+with buffers: the partitions' clock pins, or the branches that feed only top
+registers.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -549,7 +551,8 @@ clock pins, or the top's own leaves.
      - within 15 ps in F6, 35 to 70 ps ahead in the run before it ("The top's
        timing reference and crossing nets, and the fourth pass", "Crossing nets
        of the lower quadrants"); on the views of CQ2 and CS2 without
-       wires, from 21 ps ahead to 29 ps behind
+       wires, partitions 6 to 22 ps early before the offset step and 3 to 9 ps
+       after it (top run T2)
    * - bank clock lead over lane registers
      - 0 to 50 ps
      - 13 to 44 ps after the tree and 18 to 49 ps at global route (CQ2)

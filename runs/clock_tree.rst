@@ -290,21 +290,22 @@ The top's stages need the partitions' views, and the views' clock tree delays
 come from a partition's tree. Two looks were taken with ``make place`` and
 ``make cts_smrf`` on the partitions of CQ2 and CS2:
 
-- With views of the placed partitions (``ABSTRACT_STAGE=3_place``, the way
-  ``make place`` makes them) the views carry no clock tree delay. The top's
+- Run T1, with views of the placed partitions (``ABSTRACT_STAGE=3_place``,
+  the way ``make place`` makes them): the views carry no clock tree delay. The top's
   tree then came out at 794 to 819 ps over 25 levels, with edges of 1.5 ns at
   some registers by the builder's report, and hold repair after it stopped at
   its buffer limit with 14,306 buffers in.
-- With views of the partitions after the tree (``ABSTRACT_STAGE=4_cts``) the
-  views carry the trees' cell delays but no wires, since nothing is routed:
+- Run T2, with views of the partitions after the tree
+  (``ABSTRACT_STAGE=4_cts``): the views carry the trees' cell delays but no
+  wires, since nothing is routed:
   208 to 228 ps (quadrant) and 184 to 216 ps (SFU column) at SS, against 344
   and 329 ps on placed wires. The top's tree put the partition clock pins at
   260 to 266 ps (quadrants) and 300 ps (SFU column), and the top's registers
   near them at 455 to 499 ps. Taking the views' delays at a sharp edge (210
-  and 190 ps), the partitions' registers came 21 ps after the top's nearby
-  registers at ``u_quad0`` and 9 to 29 ps before them at the others.
+  and 190 ps), the partitions' registers came 21 ps after the top's
+  registers near ``u_quad0`` and 9 to 29 ps before those near the others.
 
-``clock_report.tcl`` at the top::
+``clock_report.tcl`` at the top of T2, before the offset step::
 
     clock_report: u_quad0/clk arrival 265.8, 819 registers near it at 455.0, lead 189.2
     clock_report: u_quad1/clk arrival 260.1, 575 registers near it at 499.2, lead 239.1
@@ -318,11 +319,26 @@ CQ2's tree a routed view would carry about 380 ps, and the top's registers
 would sit near 600 ps at SS.
 
 To hold the offset, the clocking plan now asks the top's tree stage to bring
-the partition pins within 10 ps of one another and its registers to the pins'
-arrival plus the quadrant view's insertion within 15 ps, delaying whichever
-side comes early once the tree stands. The builder ignores
-``set_clock_latency`` on pins, so that step has to add cells: buffers on the
-partitions' clock branches, or on the top's own leaves. It is not written yet.
+each partition's registers within 15 ps of the top's own. The builder ignores ``set_clock_latency`` on
+pins, so ``cts_offset.tcl`` adds cells after the tree: it takes each
+partition's pin arrival plus its view's clock tree delay at the pin's slew,
+compares it with the mean arrival of the top's core-clock registers, and puts
+delay cells (BUFx3, about 18 ps each here) at the clock pins of the early
+partitions, or at the heads of the branches that feed only top registers where
+the top is early, in two rounds. On the views after the trees (run T2 of the
+top, ``make cts_smrf ABSTRACT_STAGE=4_cts``)::
+
+    cts_offset.tcl: round 1, u_quad1: pin 260.1 + view 217.1 against the top's registers at 499.2: -22.1 ps
+    cts_offset.tcl: round 1, u_sfu: pin 300.5 + view 192.5 against the top's registers at 499.2: -6.3 ps
+    cts_offset.tcl: after, u_quad1: pin 277.5 + view 212.4 against the top's registers at 499.2: -9.3 ps
+    cts_offset.tcl: after, u_quad0: pin 283.9 + view 212.4 against the top's registers at 499.2: -2.9 ps
+    cts_offset.tcl: 4 delay cells
+
+The offsets went from -6 to -22 ps to -3 to -9 ps with four cells, one at each
+quadrant's pin. The hold buffers of the top's tree stage fell from 5,263 to
+3,465, and its worst setup after repair moved from -135.2 to -149.4 ps on the
+same scan input into ``u_quad0``. Both are on views without wires, so they
+show the step working, not the top's timing.
 
 What is open
 ------------
@@ -339,6 +355,7 @@ What is open
   these runs did not time.
 - The flow check cannot judge a global-routed stage (see above), so the
   global-route figures here come from a session of our own, not from a check.
-- Neither the detailed route nor sign-off ran on CQ2 or CS2, the top was
-  taken only to its tree on views without wires, and the top's offset step of
-  the clocking plan is not written.
+- Neither the detailed route nor sign-off ran on CQ2 or CS2, and the top was
+  taken only to its tree on views without wires. The offset step has not met
+  routed views, and its cells sit after the top's tree, which a later repair of
+  the tree could undo.
