@@ -6,6 +6,7 @@ set db [ord::get_db]
 set clock_port [expr {[info exists ::env(CLOCK_PORT)] ? $::env(CLOCK_PORT) : "clk"}]
 set ::pad_master [$db findMaster $::env(CTS_OFFSET_CELL)]
 set ::pad_count 0
+set ::pad_index 0
 
 # Clock tree delay of a view, read from its Liberty at the clock pin's slew
 proc view_insertion {cell slew} {
@@ -103,7 +104,10 @@ proc pad {iterm cells} {
     set net [$iterm getNet]
     $iterm disconnect
     for {set cell 0} {$cell < $cells} {incr cell} {
-        set name "clkoffset_$::pad_count"
+        while {[$::block findInst "clkoffset_$::pad_index"] ne "NULL"} {
+            incr ::pad_index
+        }
+        set name "clkoffset_$::pad_index"
         incr ::pad_count
         set inst [odb::dbInst_create $::block $::pad_master $name]
         $inst setLocation [expr {$x - [$::pad_master getWidth] / 2}] $y
