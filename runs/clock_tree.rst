@@ -335,7 +335,10 @@ top, ``make cts_smrf ABSTRACT_STAGE=4_cts``)::
     cts_offset.tcl: 4 delay cells
 
 The offsets went from -6 to -22 ps to -3 to -9 ps with four cells, one at each
-quadrant's pin. The hold buffers of the top's tree stage fell from 5,263 to
+quadrant's pin. The other side was tried in a session of its own on T2's tree,
+with copies of the views that add 60 ps to their clock tree delays: the step
+put three cells at the head of the one branch that feeds only top registers,
+and took the offsets from +51 to +57 ps to +1 to +8 ps. The hold buffers of the top's tree stage fell from 5,263 to
 3,465, and its worst setup after repair moved from -135.2 to -149.4 ps on the
 same scan input into ``u_quad0``. Both are on views without wires, so they
 show the step working, not the top's timing.
