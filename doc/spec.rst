@@ -517,6 +517,10 @@ The partitions' trees use SLVT buffers, so each partition's tree targets 250
 ps. The plan's 200 ps would need the farthest register within about 280 um of
 the clock pin, which the present outlines do not give. Registers are held
 within 30 ps of the mean arrival, inside sign-off's window for port registers.
+Note that a shallower tree leaves two far registers less common clock path,
+so a long path inside the partition gets less credit against the derates: in
+the quadrant each 50 ps taken off the insertion cost 20 to 35 ps of setup on
+the paths to the edge registers at global route (runs CQ1 to CQ3).
 
 Top tree
 ~~~~~~~~

@@ -173,8 +173,8 @@ Flow runs
 ---------
 
 Options E went into the flow for both partitions (``PNR_CTS_ARGS_PARTITION``
-in ``tools/tools.mk``). ``make grt_smrf_quad`` ran with A's options (run CQ1)
-and with E's (run CQ2), and ``make grt_smrf_sfu`` likewise (runs CS1 and CS2).
+in ``tools/tools.mk``). ``make grt_smrf_quad`` ran with A's options (run CQ1),
+with E's (run CQ2) and with D's (run CQ3), and ``make grt_smrf_sfu`` likewise (runs CS1 and CS2).
 The global-route figures come from a session on ``5_1_grt.odb`` that reads the
 SDC again, estimates the wires from the global route and sources
 ``clock_report.tcl``. The flow check (``make flow-check-LEVEL
@@ -210,6 +210,14 @@ unconstrained.
      - 354.2 / 377.2 / 402.4
      - -106.9 / -9,322
      - +2.9 (3,138 more buffers)
+   * - CQ3
+     - quadrant, D
+     - 363.6 / 383.0 / 405.6
+     - 14,298
+     - +10.2 / +3.1
+     - 399.4 / 427.1 / 468.4
+     - -71.2 / -4,047
+     - +7.8 (3,298 more buffers)
    * - CS1
      - SFU column, A
      - 354.9 / 373.5 / 395.1
@@ -233,9 +241,17 @@ tree and a narrower spread at global route (48 ps against 70). Its setup at
 global route is worse, though: the worst ends are the ALU and SFU operand
 registers at the edges (``u_serializer.alu_opd_*``, ``u_sfu_sender.sfu_opd_data*``),
 whose data paths run across the lanes through long, slow nets (127 ps of
-slew on a ``load_slew`` buffer of the worst path), and whose capture clock
-comes about 40 ps before their group's mean. The clock report of CQ2 at the
-tree::
+slew on a ``load_slew`` buffer of the worst path), and the worst end's
+capture clock comes about 40 ps before its group's mean. Run CQ3 (options D, LVT buffers, ``make grt_smrf_quad`` with
+``PNR_CTS_ARGS_smrf_quad`` set on the command line) lies between the two, with
+the same ends worst: setup at global route falls as the insertion falls
+(-50.9, -71.2 and -106.9 ps at 480, 427 and 377 ps of mean arrival). The
+likely cause is the derates: a deep tree that joins far cells in twos gives
+two far registers more common path, and so more credit against the 5%
+derates, and CQ2's worst path got only 16 ps of it. So the lower insertion
+that every crossing gains is paid for on the quadrant's long internal paths,
+and CQ2 stays in the flow on the strength of the crossings, with this loss
+open. The clock report of CQ2 at the tree::
 
     clock_report: 21539 register clock pins, arrival mean 344.2 min 328.0 max 361.5
     clock_report: 410 buffers and 1216 clock gates in the tree, levels 9 to 12 (9: 123, 10: 6011, 11: 15116, 12: 289)
@@ -349,8 +365,10 @@ What is open
 - Neither partition reaches the plan's 200 ps, nor the 250 ps that the
   clocking plan derives for SLVT trees of their shapes. The builder's levels in
   twos stay the limit.
-- CQ2 loses 56 ps of setup at global route against CQ1. Whether the routed
-  ECO wins it back, and what it costs at sign-off, was not run.
+- CQ2 loses 56 ps of setup at global route against CQ1 (TNS -9.3 ns against
+  -1.5 ns), most likely to the derates on clock paths that far registers no
+  longer share. Whether the routed ECO wins it back, and what the crossings
+  gain at the top against it, was not run.
 - The clock gates' clock pins reach 70 to 81 ps of slew at SS (CQ2 70.2 ps
   after the tree and 75.0 ps at global route, CS2 72.2 and 80.7 ps, where CQ1
   had 85.8 and 86.0 ps), and the registers' 49 to 53 ps after the tree and 57
