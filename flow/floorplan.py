@@ -44,6 +44,9 @@ CHANNEL_MIN = 14.0 + 2 * HALO
 TAP_DISTANCE = 25.0
 TAP_AREA = 0.108 * ROW_HEIGHT
 
+# bank row inset from the north and south edges, um, by arrangement
+ARRANGEMENTS = {"flush": 0.0, "inset": 15.12}
+
 BANK_MACRO = "fakeram_256x128"
 FIFO_MACRO = "fakeregfile_64x64"
 
@@ -143,17 +146,21 @@ def row_area(core, blocks):
 
 
 class Quadrant:
-    """Two rows of four lane columns around a macro-free band."""
+    """Two rows of four lane columns around a macro-free band.
 
-    def __init__(self, bank, band, channel, outer, inner):
+    With an inset, each bank row stands that far in from its edge, and the strip
+    of rows between them carries part of the east-west wires."""
+
+    def __init__(self, bank, band, channel, outer, inner, inset=0.0):
         self.bank_width, self.bank_height = bank
         self.band = band
         self.channel = channel
         self.outer = outer
         self.inner = inner
+        self.inset = inset
         self.lane_pitch = 2 * self.bank_width + channel
         self.width = snap_up(outer + inner + 4 * self.lane_pitch, 2 * SITE_WIDTH)
-        self.height = snap_up(2 * self.bank_height + band, 2.16)
+        self.height = snap_up(2 * self.bank_height + band + 2 * inset, 2.16)
 
     def banks(self):
         """(lane, bank, x, y, orientation): lanes 0-3 in the north row, 4-7 in the south row."""
@@ -161,7 +168,7 @@ class Quadrant:
         for lane in range(8):
             column = lane % 4
             north = lane < 4
-            y = self.height - self.bank_height if north else 0.0
+            y = self.height - self.inset - self.bank_height if north else self.inset
             x_even = self.outer + column * self.lane_pitch
             x_odd = x_even + self.bank_width + self.channel
             placed.append((lane, 0, x_even, y, "MY"))
@@ -217,7 +224,7 @@ def solve(low, high, function, target, steps=60):
     return (low + high) / 2
 
 
-def derive(quad_area, sfu_area, bank, fifo, outer, inner):
+def derive(quad_area, sfu_area, bank, fifo, outer, inner, inset=0.0, die_area=None, min_band=MIN_BAND):
     # the SFU column must reach past the upper quadrant's link pins
     def sfu_for(quadrant):
         # the top FIFO of the upper stack is flush with the north edge
@@ -240,22 +247,40 @@ def derive(quad_area, sfu_area, bank, fifo, outer, inner):
 
     # the die aspect fixes the quadrant width for each band; the band is then set for 64% rows
     def quadrant_for(band):
-        quadrant = Quadrant(bank, band, 0.0, outer, inner)
+        quadrant = Quadrant(bank, band, 0.0, outer, inner, inset)
         for _ in range(4):
             column = sfu_for(quadrant)
             die_height = 2 * DIE_MARGIN + 2 * quadrant.height + CHANNEL
             width = (DIE_ASPECT * die_height - 2 * DIE_MARGIN - 2 * CHANNEL - column.width) / 2
             channel = (width - outer - inner - 8 * bank[0]) / 4
-            quadrant = Quadrant(bank, band, channel, outer, inner)
+            quadrant = Quadrant(bank, band, channel, outer, inner, inset)
         return quadrant
+
+    # Against a die-area goal the height comes first: the tallest quadrant, on
+    # the 2.16 um grid, whose die stays within the goal. The band and the lane
+    # channels are what is left, and the wires are then only reported.
+    if die_area:
+        best = None
+        for rows in range(int(2 * bank[1] / 2.16), int(600 / 2.16)):
+            band = round(rows * 2.16 - 2 * bank[1] - 2 * inset, 4)
+            if band <= 0:
+                continue
+            quadrant = quadrant_for(band)
+            plan = die_plan(quadrant, sfu_for(quadrant))
+            if plan["die"][2] * plan["die"][3] > die_area:
+                break
+            best = quadrant
+        if best is None or best.channel < CHANNEL_MIN:
+            sys.exit("floorplan.py: no outline within %.0f um2 keeps a lane channel of %.0f um" % (die_area, CHANNEL_MIN))
+        return best, sfu_for(best)
 
     def utilization(band):
         rows, taps = quadrant_for(band).rows()
         return (quad_area + taps) / rows
 
-    least = MIN_BAND
+    least = min_band
     if quadrant_for(least).channel < CHANNEL_MIN:
-        least = solve(MIN_BAND, 200.0, lambda b: quadrant_for(b).channel, CHANNEL_MIN)
+        least = solve(min_band, 200.0, lambda b: quadrant_for(b).channel, CHANNEL_MIN)
     band = least
     if utilization(least) > TARGET_UTILIZATION:
         band = solve(least, 200.0, lambda b: -utilization(b), -TARGET_UTILIZATION)
@@ -327,7 +352,20 @@ def main():
     parser.add_argument("--out", required=True, help="folder for floorplan.json and the per-level Tcl and make files")
     parser.add_argument("--estimate", action="append", default=[], metavar="LEVEL=UM2",
                         help="first cut before synthesis: standard-cell area of a level, final revision")
+    parser.add_argument("--arrangement", choices=sorted(ARRANGEMENTS), default="flush",
+                        help="flush: bank rows on the north and south edges; inset: bank rows set in by --inset")
+    parser.add_argument("--inset", type=float, default=None,
+                        help="rows between each bank row and its edge, um (inset arrangement)")
+    parser.add_argument("--die-area", type=float, default=None, metavar="UM2",
+                        help="largest die within this area; the band follows from the height")
+    parser.add_argument("--band-wires", type=int, default=BAND_WIRES,
+                        help="wires across the worst cut of the band, from a placed quadrant")
     args = parser.parse_args()
+    inset = ARRANGEMENTS[args.arrangement] if args.inset is None else args.inset
+    if args.arrangement == "flush" and inset:
+        sys.exit("floorplan.py: the flush arrangement has no inset")
+    inset = snap_up(inset, 2.16)
+    min_band = max(45.0, args.band_wires / (BAND_TRACKS_PER_UM * BAND_USAGE))
 
     lef = os.path.join(args.platform, "lef")
     sizes = lef_sizes([os.path.join(lef, name) for name in (
@@ -350,7 +388,12 @@ def main():
     # strips at the outer and inner edge: the ALU pins spread over the whole edge
     outer = STRIP_MIN
     inner = STRIP_MIN
-    quadrant, column = derive(quad["sized_area"], sfu["sized_area"], bank, fifo, outer, inner)
+    quadrant, column = derive(quad["sized_area"], sfu["sized_area"], bank, fifo, outer, inner,
+                              inset, args.die_area, min_band)
+    band_bottom = round(inset + quadrant.bank_height, 4)
+    band_top = round(quadrant.height - inset - quadrant.bank_height, 4)
+    # east-west tracks at a cut through a bank column: the band and both strips
+    tracks = BAND_TRACKS_PER_UM * (band_top - band_bottom + 2 * inset)
     quad_rows, quad_taps = quadrant.rows()
     sfu_rows, sfu_taps = column.rows()
     die = die_plan(quadrant, column)
@@ -359,7 +402,9 @@ def main():
         "inputs": {"smrf_quad": quad, "smrf_sfu": sfu, "target_utilization": TARGET_UTILIZATION,
                    "halo": HALO, "channel": CHANNEL, "die_margin": DIE_MARGIN},
         "smrf_quad": {
-            "size": [quadrant.width, quadrant.height], "band": [quadrant.bank_height, quadrant.height - quadrant.bank_height],
+            "arrangement": args.arrangement, "inset": inset,
+            "size": [quadrant.width, quadrant.height], "band": [band_bottom, band_top],
+            "cut_tracks": round(tracks), "cut_wires": args.band_wires,
             "lane_channel": round(quadrant.channel, 3), "outer_strip": outer, "inner_strip": inner,
             "rows_um2": round(quad_rows, 1), "taps_um2": round(quad_taps, 1),
             "utilization": round((quad["sized_area"] + quad_taps) / quad_rows, 4),
@@ -379,9 +424,11 @@ def main():
     with open(os.path.join(args.out, "floorplan.json"), "w") as out:
         json.dump(plan, out, indent=1)
 
+    # the flush arrangement writes the same files as before there was a choice
+    shape = {"arrangement": args.arrangement, "inset": inset} if inset else {}
     write_tcl(os.path.join(args.out, "smrf_quad.tcl"), {
-        "width": quadrant.width, "height": quadrant.height,
-        "band_bottom": quadrant.bank_height, "band_top": quadrant.height - quadrant.bank_height,
+        "width": quadrant.width, "height": quadrant.height, **shape,
+        "band_bottom": band_bottom, "band_top": band_top,
         "outer_strip": outer, "inner_strip": inner, "lane_pitch": round(quadrant.lane_pitch, 4),
         "channel": round(quadrant.channel, 4), "link_bottom": LINK_BOTTOM, "link_top": LINK_TOP,
     })
@@ -421,12 +468,17 @@ def main():
             out.write("export DIE_AREA = 0 0 %s %s\n" % (width, height))
             out.write("export CORE_AREA = 0 %s %s %s\n" % (core_bottom[level], width, height))
 
-    print("smrf_quad  %.3f x %.3f um, band %.1f um, lane channel %.2f um, rows %.0f um2, utilization %.1f%%"
-          % (quadrant.width, quadrant.height, quadrant.height - 2 * quadrant.bank_height, quadrant.channel,
-             quad_rows, 100 * plan["smrf_quad"]["utilization"]))
+    print("smrf_quad  %.3f x %.3f um, %s, band %.2f um, lane channel %.2f um, rows %.0f um2, utilization %.1f%%"
+          % (quadrant.width, quadrant.height, args.arrangement if not inset else "inset %.2f um" % inset,
+             band_top - band_bottom, quadrant.channel, quad_rows, 100 * plan["smrf_quad"]["utilization"]))
+    print("smrf_quad  %d east-west tracks at a bank column for %d wires (%.0f%%)"
+          % (tracks, args.band_wires, 100 * args.band_wires / tracks))
+    if plan["smrf_quad"]["utilization"] > TARGET_UTILIZATION:
+        print("smrf_quad  rows start above %.0f%%" % (100 * TARGET_UTILIZATION))
     print("smrf_sfu   %.3f x %.3f um, rows %.0f um2, utilization %.1f%%"
           % (column.width, column.height, sfu_rows, 100 * plan["smrf_sfu"]["utilization"]))
-    print("smrf       %.3f x %.3f um, aspect %.3f" % (die["die"][2], die["die"][3], plan["smrf"]["aspect"]))
+    print("smrf       %.3f x %.3f um, aspect %.3f, %.0f um2"
+          % (die["die"][2], die["die"][3], plan["smrf"]["aspect"], die["die"][2] * die["die"][3]))
     print("sized from %s (x%.2f) and %s (x%.2f)" % (quad["netlist"], quad["growth"], sfu["netlist"], sfu["growth"]))
 
 
