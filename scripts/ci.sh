@@ -38,6 +38,7 @@ track_formal() {
     step formal make formal FORMAL_THREADS=2
     step formal_bad make formal-bad FORMAL_THREADS=2
     step check_floorplan_bad make check_floorplan_bad
+    step cut_count_self_check python3 scripts/cut_count.py --self-check
     step own_checks_bad make signoff-scripts-bad
     step designs make designs-check designs-check-bad
     step synth_final make synth REVISION=final SYNTH_THREADS=4
