@@ -48,8 +48,9 @@ gds: route
 	$(MAKE) gds_smrf_quad gds_smrf_sfu
 	$(MAKE) gds_smrf
 
+# FLOORPLAN_ARGS picks another arrangement or outline (flow/floorplan.py --help)
 sizes:
-	python3 flow/floorplan.py --build $(BUILD) --out $(FLOORPLAN_DIR)
+	python3 flow/floorplan.py --build $(BUILD) --out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
 
 FLOORPLAN_SCRIPTS = macros.tcl pin_plan.tcl pins_quad.tcl pins_sfu.tcl pins_top.tcl pdn_partition.tcl pdn_top.tcl \
 	scan_swap.tcl parasitics.tcl
@@ -72,7 +73,9 @@ $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
 # placement ends with setup repair on the placed cells, which the later stages start from
 $(addprefix place_,$(FLOW_LEVELS)): place_%: floorplan_%
 	$(call run_stage,$*,place,$(call level_inputs,$*) $(call results_dir,$*)/2_floorplan.odb \
-		$(addprefix $(CURDIR)/flow/scripts/,$(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$*)),$(call results_dir,$*)/3_place.odb) \
+		$(addprefix $(CURDIR)/flow/scripts/,$(PLACE_SCRIPTS) $(PLACE_SCRIPTS_$*)) \
+		$(if $(and $(filter smrf_quad,$*),$(LANE_REGIONS)),$(CURDIR)/flow/scripts/lane_regions.tcl $(LANE_REGIONS)),\
+		$(call results_dir,$*)/3_place.odb) \
 		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-place do-3_6_place_repair_timing > $(call stage_log,$*,place) 2>&1 && \
 		cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb"
 	$(call export_stage,$*,3_place,place)

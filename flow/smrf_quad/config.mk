@@ -13,3 +13,9 @@ export CTS_LEAD_MACROS = fakeram_256x128
 
 export PLACE_DENSITY = 0.70
 export MAX_ROUTING_LAYER = M5
+
+# Lane regions: LANE_REGIONS names a file of cells and their lanes (scripts/cut_count.py --labels)
+ifneq ($(LANE_REGIONS),)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_regions.tcl
+export LANE_REGION_SHARE ?= 20
+endif
