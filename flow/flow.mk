@@ -106,6 +106,11 @@ $(addprefix grt_,$(FLOW_LEVELS)): grt_%: cts_%
 		$(call stage_scripts,antenna.tcl),$(call results_dir,$*)/5_1_antenna.odb) \
 		bash -c "$(call run_script,$*,antenna) > $(call stage_log,$*,antenna) 2>&1"
 
+# setup and hold on the global route's wire estimates, for trials judged there
+.PHONY: $(addprefix grt_report_,$(FLOW_LEVELS))
+$(addprefix grt_report_,$(FLOW_LEVELS)): grt_report_%:
+	$(call run_script,$*,grt_report) > $(call level_dir,$*)/grt_report.log 2>&1
+
 $(addprefix droute_,$(FLOW_LEVELS)): droute_%: grt_%
 	$(call run_stage,$*,droute,$(call level_inputs,$*) $(call results_dir,$*)/5_1_antenna.odb \
 		$(call stage_scripts,droute.tcl),$(call results_dir,$*)/5_2_route.odb) \
