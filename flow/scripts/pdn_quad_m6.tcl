@@ -1,5 +1,27 @@
-# Quadrant grid for routing on M6: the partition grid, and M6 straps where the top lays its own
-source $::env(FLOW_SCRIPTS)/pdn_partition.tcl
+# Quadrant grid for routing on M6: the partition grid with M6 straps where the top lays its own, supply pins on M6
 
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rows
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+# macros: the core grid's M5 straps cross their M4 supply bars, as in the partition grid
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+    -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
