@@ -16,7 +16,7 @@ and taps). Each run had a build folder of its own and ran ``make
 place_smrf_quad cts_smrf_quad grt_smrf_quad REVISION=final PNR_THREADS=2`` with
 the settings in the table below, two runs side by side, then ``make
 grt_report_smrf_quad`` for setup and hold on the router's estimates. The
-scripts are those of 27d2e56. The cut count is ``scripts/cut_count.py`` on the
+scripts are those of 27d2e56, and for O3P those committed with its record. The cut count is ``scripts/cut_count.py`` on the
 placed DEF: a net crosses the cut at a bank column's centre when its pins lie
 on both sides, and a net that reaches over only through a scan input counts as
 scan. Its tracks are 26.7 a micron of M2 and M4 after the router's reserve
@@ -46,7 +46,10 @@ the overflow, and the totals below come from the router's own table.
      - as O2, ``LANE_REGIONS=lanes.txt LANE_REGION_SHARE=7``
    * - O3
      - 3, routing on M6
-     - as O1, ``MAX_ROUTING_LAYER=M6 PDN_TCL=$PWD/flow/scripts/pdn_quad_m6.tcl``
+     - as O1, ``MAX_ROUTING_LAYER=M6 PDN_TCL=$PWD/flow/scripts/pdn_quad_m6.tcl`` (the grid of 27d2e56)
+   * - O3P
+     - 3, routing on M6, supply pins on M6
+     - as O3, with the grid of ``pdn_quad_m6.tcl`` as committed; the top with ``PDN_TCL=$PWD/flow/scripts/pdn_top_m6.tcl``
 
 ``lanes.txt`` is ``scripts/cut_count.py --def build/final/smrf_quad/floorplan.def
 --labels lanes.txt`` on the floorplan of the same netlist.
@@ -216,9 +219,27 @@ floorplan stops in the grid::
     [WARNING PDN-0232] The grid "partitions - u_quad0" (Instance) does not contain any shapes or vias.
     [ERROR PDN-0233] Failed to generate full power grid.
 
-The quadrant's M6 straps would have to become its supply pins, the top's grid
-would join them from M7 and leave M6 to the partitions, and the scheduler nets
-would take M7 alone over the upper quadrants. None of that was tried.
+O3P makes the quadrant's M6 straps its supply pins (``pdn_quad_m6.tcl`` as
+committed now), and the top's grid for it (``flow/scripts/pdn_top_m6.tcl``)
+joins them from its M7 straps with the same V6 cut pitch, while the SFU column
+keeps its M5 pins under the top's M6 straps. The top's M6 straps stop at the
+quadrants, whose abstracts block M6. O3P placed and routed like O3, though not
+to the picosecond, since the changed pins gave another placement: 3,093 tracks of
+overflow at the first route, all into the reserve, setup -8.9 ps and hold
++9.9 ps at global route, and no violations with setup -17.5 ps (TNS -48.5 ps)
+and hold +8.5 ps once routed, before the routed ECO. The top's floorplan then
+built its grid, with no top M6 over the quadrants and every supply shape
+connected::
+
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+The top placed in O3P's folder too, and ``make check_floorplan`` passed on the
+SFU column and the top there. The top's clock tree stage stopped in hold
+repair on the views of the placed partitions (RSZ-0060, 12,985 hold buffers
+for -165.5 ps at ``u_quad1/alu_res_data[182]``), because those views carry no
+clock tree. The lower quadrants' scheduler nets, which today take M6 and M7
+over the upper quadrants, would have M7 alone.
 
 SFU column and top
 ------------------
@@ -279,6 +300,13 @@ Results
      - 2,139
      - 55.8%
      - +14.7 / +9.9; routed +26.4 / +8.8
+   * - O3P
+     - 45.84 and M6
+     - 16,238, 59.2%
+     - 2,327 / about 3,400
+     - 3,093
+     - 54.8%
+     - -8.9 / +9.9; routed -17.5 / +8.5
 
 .. list-table:: Nets across each run's worst cut (placed), by group
    :header-rows: 1
@@ -349,13 +377,25 @@ Results
      - 8
      - 49
      - 2,376
+   * - O3P
+     - 172.9
+     - 360
+     - 505
+     - 274
+     - 132
+     - 936
+     - 39
+     - 10
+     - 71
+     - 2,327
 
 Rows are those that the floorplan check counts (27,443 um2 for the flush
 runs, 26,778 um2 for the inset ones).
 
 Of these, only the flush arrangement on M5 meets the floorplan rules, and it
-does not route. The default stays as it is. O3 is the one that reaches the die
-goal, at the cost of the layer rule and a new top grid.
+does not route. The default stays as it is. Attempt 3 is the one that reaches
+the die goal, at the cost of the rules that the partitions end at M5 with
+their supply pins there, and of a top grid of its own.
 
 Pictures
 --------
@@ -373,7 +413,9 @@ banks, yellow where an edge is a little over its tracks and red at twice them.
 .. image:: images/outline-inset-regions_place.png
 .. image:: images/outline-m6_place.png
 .. image:: images/outline-m6_congestion.png
+.. image:: images/outline-m6-pins_place.png
+.. image:: images/outline-m6-pins_congestion.png
 
 Not run here: a detailed route of O1 and O2, the SFU column's and the top's
-routes at the goal outline, the top's floorplan with a grid made for O3, the
-base revision, and sign-off on any of these layouts.
+routes at the goal outline, the routed ECO of O3 and O3P, the base revision,
+and sign-off on any of these layouts.
