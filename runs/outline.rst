@@ -227,7 +227,7 @@ quadrants, whose abstracts block M6. O3P placed and routed like O3, though not
 to the picosecond, since the changed pins gave another placement: 3,093 tracks of
 overflow at the first route, all into the reserve, setup -8.9 ps and hold
 +9.9 ps at global route, and no violations with setup -17.5 ps (TNS -48.5 ps)
-and hold +8.5 ps once routed, before the routed ECO. The top's floorplan then
+and hold +8.5 ps once routed, +2.5 ps and +8.5 ps after the routed ECO. The top's floorplan then
 built its grid, with no top M6 over the quadrants and every supply shape
 connected::
 
@@ -235,11 +235,42 @@ connected::
     [INFO PSM-0040] All shapes on net VSS are connected.
 
 The top placed in O3P's folder too, and ``make check_floorplan`` passed on the
-SFU column and the top there. The top's clock tree stage stopped in hold
-repair on the views of the placed partitions (RSZ-0060, 12,985 hold buffers
-for -165.5 ps at ``u_quad1/alu_res_data[182]``), because those views carry no
-clock tree. The lower quadrants' scheduler nets, which today take M6 and M7
-over the upper quadrants, would have M7 alone.
+SFU column and the top there. On the views of the placed partitions the top's
+clock tree stage stopped in hold repair (RSZ-0060, 12,985 hold buffers for
+-165.5 ps at ``u_quad1/alu_res_data[182]``), because those views carry no
+clock tree. So both partitions were taken through the routed ECO (``make
+eco_smrf_quad``, ``make eco_smrf_sfu``) and the top to global route on their
+finished views (``make abstracts``, ``make grt_smrf``).
+
+.. list-table:: O3P's levels at the goal outline
+   :header-rows: 1
+
+   * - level
+     - stage
+     - overflow, first route
+     - setup / hold (ps)
+     - router's markers
+   * - ``smrf_quad``
+     - routed ECO, extracted
+     - 3,093 (reserve only)
+     - +2.5 / +8.5
+     - 0
+   * - ``smrf_sfu``, 48.816 x 362.88 um
+     - routed ECO, extracted
+     - 1,342 at 52.2%
+     - +5.1 / +8.8
+     - 0
+   * - ``smrf``
+     - global route, estimates
+     - 0 at 6.6%
+     - -121.9 / -12.4
+     - \-
+
+The top's misses are the ones that its pending rows already list on today's
+outline: its repair at global route ended at ``u_quad0/scan_in[4]``, an upper
+quadrant's scan input, and the flow check read -120.4 ps at the same stage on
+the base top P17. The lower quadrants' scheduler nets, which today take M6
+and M7 over the upper quadrants, had M7 alone here.
 
 SFU column and top
 ------------------
@@ -306,7 +337,7 @@ Results
      - 2,327 / about 3,400
      - 3,093
      - 54.8%
-     - -8.9 / +9.9; routed -17.5 / +8.5
+     - -8.9 / +9.9; routed -17.5 / +8.5, after the ECO +2.5 / +8.5
 
 .. list-table:: Nets across each run's worst cut (placed), by group
    :header-rows: 1
@@ -416,6 +447,6 @@ banks, yellow where an edge is a little over its tracks and red at twice them.
 .. image:: images/outline-m6-pins_place.png
 .. image:: images/outline-m6-pins_congestion.png
 
-Not run here: a detailed route of O1 and O2, the SFU column's and the top's
-routes at the goal outline, the routed ECO of O3 and O3P, the base revision,
-and sign-off on any of these layouts.
+Not run here: a detailed route of O1 and O2, the routed ECO of O3, the top's
+detailed route at the goal outline, the base revision, and sign-off on any of
+these layouts.
