@@ -17,8 +17,8 @@ place_smrf_quad cts_smrf_quad grt_smrf_quad REVISION=final PNR_THREADS=2`` with
 the settings in the table below, two runs side by side, then ``make
 grt_report_smrf_quad`` for setup and hold on the router's estimates. The
 scripts are those of 27d2e56, and for O3P those committed with its record.
-The cut count is ``scripts/cut_count.py`` on the placed DEF: a net crosses the cut at a bank column's centre when its pins lie
-on both sides, and a net that reaches over only through a scan input counts as
+The cut count is ``scripts/cut_count.py`` on the placed DEF: a net crosses
+the cut at a bank column's centre when its pins lie on both sides, and a net that reaches over only through a scan input counts as
 scan. Its tracks are 26.7 a micron of M2 and M4 after the router's reserve
 (runs, "Placement of every level", run D), so the 45.84 um band offers 1,224.
 Congestion pictures draw the first global route's report with
