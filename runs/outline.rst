@@ -10,21 +10,22 @@ column is 48.816 x 362.88 um and the top region above it 48.816 x 65.17 um.
 These runs tried three ways of living in that outline with the final
 revision, and judged each at placement and global route.
 
-The netlists came from ``make synth REVISION=final SYNTH_THREADS=4`` at
-7a6ed76 (quadrant 87,058 cells, 21,539 registers, 15,338 um2 with scan flops
-and taps). Each run had a build folder of its own and ran ``make
-place_smrf_quad cts_smrf_quad grt_smrf_quad REVISION=final PNR_THREADS=2`` with
-the settings in the table below, two runs side by side, then ``make
-grt_report_smrf_quad`` for setup and hold on the router's estimates. The
-scripts are those of 27d2e56, and for O3P those committed with its record.
-The cut count is ``scripts/cut_count.py`` on the placed DEF: a net crosses
-the cut at a bank column's centre when its pins lie on both sides, and a net that reaches over only through a scan input counts as
-scan. Its tracks are 26.7 a micron of M2 and M4 after the router's reserve
-(runs, "Placement of every level", run D), so the 45.84 um band offers 1,224.
-Congestion pictures draw the first global route's report with
-``scripts/congestion_map.py``. The router lists at most 20,000 gcell edges in
-it, so for the crowded runs the picture and the sums by area show a part of
-the overflow, and the totals below come from the router's own table.
+The netlists came from ``make synth REVISION=final SYNTH_THREADS=4`` at 7a6ed76
+(quadrant 87,058 cells, 21,539 registers, 15,338 um2 with scan flops and taps).
+Each run had a build folder of its own and ran ``make place_smrf_quad
+cts_smrf_quad grt_smrf_quad REVISION=final PNR_THREADS=2`` with the settings in
+the table below, two runs side by side, then ``make grt_report_smrf_quad`` for
+setup and hold on the router's estimates. The scripts are those of 27d2e56, and
+for O3P those committed with its record. The cut count is
+``scripts/cut_count.py`` on the placed DEF: a net crosses the cut at a bank
+column's centre when its pins lie on both sides, and a net that reaches over
+only through a scan input counts as scan. Its tracks are 26.7 a micron of M2
+and M4 after the router's reserve (runs, "Placement of every level", run D), so
+the 45.84 um band offers 1,224. Congestion pictures draw the first global
+route's report with ``scripts/congestion_map.py``. The router lists at most
+20,000 gcell edges in it, so for the crowded runs the picture and the sums by
+area show a part of the overflow, and the totals below come from the router's
+own table.
 
 .. list-table:: Settings of each run
    :header-rows: 1
@@ -51,8 +52,9 @@ the overflow, and the totals below come from the router's own table.
      - 3, routing on M6, supply pins on M6
      - as O3, with the grid of ``pdn_quad_m6.tcl`` as committed; the top with ``PDN_TCL=$PWD/flow/scripts/pdn_top_m6.tcl``
 
-``lanes.txt`` is ``scripts/cut_count.py --def build/final/smrf_quad/floorplan.def
---labels lanes.txt`` on the floorplan of the same netlist.
+``lanes.txt`` is ``scripts/cut_count.py --def
+build/final/smrf_quad/floorplan.def --labels lanes.txt`` on the floorplan of
+the same netlist.
 
 Attempt 1: flush rows at the goal
 ---------------------------------
@@ -130,19 +132,20 @@ controls (88 to 302), scan (16 to 53), clock (up to 92) and clock-gate enables
      - 2,041
      - 2,073
 
-O1R then held each lane's cells to its lane column (``flow/scripts/lane_regions.tcl``).
-The labels take the lane from the collectors', staging and SFU sender's data
-registers and the banks, and spread it three nets out where the neighbours
-agree: 76,915 of 95,815 cells, about 1,700 um2 a lane, with 401 nets joining
-two lanes. A lane's region is its column from bank edge to bank edge, over its
-bank row and 20 um of the band. That made everything worse. A lane needs about
-1,700 um2 of rows and its channel has 1,483 um2, so every lane fills its share
-of the band, and its own wires then run east-west there, across the cuts through
-its own banks. The shared logic was left 5.84 um of band and the edge strips,
-and the ALU and SFU paths from the far lanes grew repeaters. The worst cut rose
-to 4,199 nets (1,994 ALU), the route to 1,799,523 of overflow at 126.7% of the
-tracks, and setup repair at global route started at -2,255 ps on 22,355 ends.
-That repair was stopped, so O1R has no setup and hold at global route.
+O1R then held each lane's cells to its lane column
+(``flow/scripts/lane_regions.tcl``). The labels take the lane from the
+collectors', staging and SFU sender's data registers and the banks, and spread
+it three nets out where the neighbours agree: 76,915 of 95,815 cells, about
+1,700 um2 a lane, with 401 nets joining two lanes. A lane's region is its
+column from bank edge to bank edge, over its bank row and 20 um of the band.
+That made everything worse. A lane needs about 1,700 um2 of rows and its
+channel has 1,483 um2, so every lane fills its share of the band, and its own
+wires then run east-west there, across the cuts through its own banks. The
+shared logic was left 5.84 um of band and the edge strips, and the ALU and SFU
+paths from the far lanes grew repeaters. The worst cut rose to 4,199 nets
+(1,994 ALU), the route to 1,799,523 of overflow at 126.7% of the tracks, and
+setup repair at global route started at -2,255 ps on 22,355 ends. That repair
+was stopped, so O1R has no setup and hold at global route.
 
 No control copied or registered per bank row can close O1. Controls are 94 to
 302 of the nets at a cut, and the buses that the interfaces fix already take
@@ -205,8 +208,8 @@ by 26.4 ps and hold by 8.8 ps at the two corners (``route.setup.txt``)::
     worst slack min 8.78
 
 The routed cells take 18,548 um2, 67.6% of the rows, after the tree and the
-repairs. The stages from floorplan to the routed report took under ten minutes on two
-threads.
+repairs. The stages from floorplan to the routed report took under ten minutes
+on two threads.
 
 O3 breaks two rules of the specification, so it can only be kept once these
 change: the partition ends at M5, and its supply pins are on M5. ``make
@@ -224,12 +227,12 @@ committed now), and the top's grid for it (``flow/scripts/pdn_top_m6.tcl``)
 joins them from its M7 straps with the same V6 cut pitch, while the SFU column
 keeps its M5 pins under the top's M6 straps. The top's M6 straps stop at the
 quadrants, whose abstracts block M6. O3P placed and routed like O3, though not
-to the picosecond, since the changed pins gave another placement: 3,093 tracks of
-overflow at the first route, all into the reserve, setup -8.9 ps and hold
+to the picosecond, since the changed pins gave another placement: 3,093 tracks
+of overflow at the first route, all into the reserve, setup -8.9 ps and hold
 +9.9 ps at global route, and no violations with setup -17.5 ps (TNS -48.5 ps)
-and hold +8.5 ps once routed, +2.5 ps and +8.5 ps after the routed ECO. The top's floorplan then
-built its grid, with no top M6 over the quadrants and every supply shape
-connected::
+and hold +8.5 ps once routed, +2.5 ps and +8.5 ps after the routed ECO. The
+top's floorplan then built its grid, with no top M6 over the quadrants and
+every supply shape connected::
 
     [INFO PSM-0040] All shapes on net VDD are connected.
     [INFO PSM-0040] All shapes on net VSS are connected.
