@@ -123,13 +123,17 @@ eq-sfu:
 #----------------------------------------------------------------------------
 # Place and route (laypnr)
 #   PNR_FLOW runs a stage of the stock flow; PNR_SHELL runs one of the flow's
-#   own scripts. Both are pinned to PNR_THREADS so that runs repeat.
+#   own scripts. Both run on PNR_THREADS threads. PNR_FLOW_THREADS and
+#   PNR_SHELL_THREADS are the words that carry the count, which the stage
+#   keys leave out.
 #----------------------------------------------------------------------------
 
 LAYPNR ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 4
-PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS)
-PNR_SHELL = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit
+PNR_FLOW_THREADS = NUM_CORES=$(PNR_THREADS)
+PNR_SHELL_THREADS = -threads $(PNR_THREADS)
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(LAYPNR) $(PNR_FLOW_THREADS)
+PNR_SHELL = $(LAYPNR) $(PNR_SHELL_THREADS) -no_splash -exit
 
 # Clock tree: laypnr copies clock gates next to their registers and aims its
 # leaves at 50 ps of slew at the slow corner, which keeps the typical corner
