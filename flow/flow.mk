@@ -19,8 +19,11 @@ export_stage = STAGE_ODB=$(call results_dir,$(1))/$(2).odb OUT_PREFIX=$(call lev
 	$(PNR_SHELL) flow/scripts/export_def.tcl > $(call level_dir,$(1))/$(3)_export.log
 
 # A stage runs again only when the content of its inputs or its command changes.
+# The thread count stays out of the key, because every stage gives the same result on
+# any count (Physical flow, "Repeatable layouts").
 # $(1) level, $(2) stage, $(3) inputs, $(4) outputs, then the command
-run_stage = python3 flow/stage.py --dir $(call level_dir,$(1)) --stage $(2) --inputs $(3) --outputs $(4) --
+run_stage = python3 flow/stage.py --dir $(call level_dir,$(1)) --stage $(2) \
+	'--untracked=$(PNR_FLOW_THREADS)' '--untracked=$(PNR_SHELL_THREADS)' --inputs $(3) --outputs $(4) --
 # the top's stages time the partitions by their views, so a new view redoes them; the
 # views are named, not found, so that a clean tree records them before they are made
 level_inputs = $(CURDIR)/flow/$(1)/config.mk $(CURDIR)/flow/common.mk $(CURDIR)/constraints/$(1).sdc \

@@ -4,15 +4,24 @@
 import argparse
 import hashlib
 import os
+import re
 import resource
 import subprocess
 import sys
 import time
 
 
+def key_command(command, untracked):
+    """The command as the key sees it, without the words that cannot change the outputs."""
+    words = " ".join(command)
+    for phrase in untracked:
+        words = re.sub(r"(?<!\S)" + re.escape(phrase) + r"(?!\S)", "", words)
+    return words
+
+
 def digest(paths, command):
     total = hashlib.sha256()
-    total.update(" ".join(command).encode())
+    total.update(command.encode())
     for path in paths:
         total.update(path.encode())
         if not os.path.exists(path):
@@ -30,6 +39,8 @@ def main():
     parser.add_argument("--stage", required=True)
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
+    parser.add_argument("--untracked", action="append", default=[], metavar="WORDS",
+                        help="words of the command left out of the key, such as a thread count")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -38,7 +49,7 @@ def main():
 
     os.makedirs(args.dir, exist_ok=True)
     stamp = os.path.join(args.dir, f"{args.stage}.stamp")
-    key = digest(sorted(args.inputs), command)
+    key = digest(sorted(args.inputs), key_command(command, args.untracked))
 
     done = os.path.exists(stamp) and open(stamp).read().strip() == key
     if done and all(os.path.exists(path) for path in args.outputs):
