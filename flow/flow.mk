@@ -139,11 +139,15 @@ $(addprefix finish_,$(FLOW_LEVELS)): finish_%: eco_%
 	for kind in odb def v sdc; do cp $(call results_dir,$*)/6_final.$$kind $(call level_dir,$*)/final.$$kind; done
 	for corner in $(CORNERS_ALL); do cp $(call results_dir,$*)/6_final_$$corner.spef $(call level_dir,$*)/final_$$corner.spef; done
 
+# The merge stamps the library and every structure with the time it ran, so the stamps
+# are set to a fixed time after it, and a GDS made again from the same layout is the same
+# file, byte for byte.
 $(addprefix gds_,$(FLOW_LEVELS)): gds_%: finish_%
-	$(call run_stage,$*,gds,$(call results_dir,$*)/6_final.def $(call level_inputs,$*) \
+	$(call run_stage,$*,gds,$(call results_dir,$*)/6_final.def $(call level_inputs,$*) $(CURDIR)/flow/gds_stamps.py \
 		$(if $(filter smrf,$*),$(call level_dir,smrf_quad)/final.gds $(call level_dir,smrf_sfu)/final.gds),\
 		$(call results_dir,$*)/6_final.gds) \
-		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-gds > $(call stage_log,$*,gds) 2>&1"
+		bash -c "$(PNR_FLOW) $(call flow_args,$*) do-gds > $(call stage_log,$*,gds) 2>&1 && \
+		python3 flow/gds_stamps.py $(call results_dir,$*)/6_final.gds >> $(call stage_log,$*,gds) 2>&1"
 	cp $(call results_dir,$*)/6_final.gds $(call level_dir,$*)/final.gds
 
 CORNERS_ALL = slow fast
