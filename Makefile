@@ -7,7 +7,11 @@ REVISION ?= base
 all: help
 
 help:
-	@echo "targets: bench synth place route signoff model formal ci"
+	@echo "targets: bench synth place route gds signoff model formal ci"
+	@echo "  make gds PNR_THREADS=N: layouts on N threads; the count does not change a layout, so it redoes no stage"
+	@echo "  make signoff: both revisions to GDS, the levels' whole sign-off runs side by side, then the own checks"
+	@echo "  SIGNOFF_JOBS_smrf_quad, SIGNOFF_JOBS_smrf_sfu, SIGNOFF_JOBS_smrf: cores of each whole run"
+	@echo "  make signoff-levels-side SIGNOFF_ONLY=lock: the runs' schedule with a quick check in place of each run"
 
 -include tools/tools.mk
 -include tools/routed.mk

@@ -251,20 +251,48 @@ targets-bad:
 	@echo "targets-bad: the targets check failed on the bad case, as it must"
 
 # make signoff: both revisions from their sources to GDS, the sign-off command at every level
-# (partitions first, one whole run at a time), then the project's own checks on the routed
-# databases. A failing step does not stop the others; the summary lists each step's verdict.
+# of both revisions, then the project's own checks on the routed databases. A failing step
+# does not stop the others; the summary lists each step's verdict.
 SIGNOFF_REVISIONS ?= base final
 SIGNOFF_JOBS ?= 3
 SIGNOFF_SUMMARY = $(SIGNOFF_RUNS)/summary.txt
-signoff_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(SIGNOFF_SUMMARY); \
-	else echo "FAIL $(1)" >> $(SIGNOFF_SUMMARY); fi; }
+signoff_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(or $(3),$(SIGNOFF_SUMMARY)); \
+	else echo "FAIL $(1)" >> $(or $(3),$(SIGNOFF_SUMMARY)); fi; }
 
-.PHONY: signoff signoff-build signoff-levels signoff-own
+# The whole runs go side by side, the four partitions first and then both tops, each at
+# its own core count. The top's levels check reads the partitions' reports, so the tops
+# wait for them. The counts keep the runs' estimated peak memory under the machine's
+# 47 GB (Physical flow, "Whole sign-off runs").
+SIGNOFF_JOBS_smrf_quad ?= 3
+SIGNOFF_JOBS_smrf_sfu ?= 2
+SIGNOFF_JOBS_smrf ?= 7
+# the layouts are built on more threads than a working build, since no run is beside them
+SIGNOFF_BUILD_THREADS ?= 12
+# SIGNOFF_ONLY=lock runs a few quick checks in place of the whole runs, to try the schedule
+SIGNOFF_ONLY ?=
+# layouts of each revision, or still copies of them (LAYOUT_ROOT_base=..., LAYOUT_ROOT_final=...)
+layout_root = $(or $(LAYOUT_ROOT_$(1)),$(abspath $(BUILD)/$(1)))
+
+# $(1) level, $(2) revision, $(3) layouts, $(4) cores
+signoff_level_run = signoff run signoff/$(1).toml -D variant=$(2) -D layout=$(3) -j $(4) \
+	$(if $(filter final,$(2)),-D start_layout=$(BASE_LAYOUT_ROOT)) \
+	$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_RUNS)/$(1)-$(2) > $(SIGNOFF_RUNS)/$(1)-$(2).log 2>&1
+
+SIGNOFF_PARTITION_RUNS = $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,smrf_quad smrf_sfu,$(level)-$(revision)))
+SIGNOFF_TOP_RUNS = $(foreach revision,$(SIGNOFF_REVISIONS),smrf-$(revision))
+SIGNOFF_LEVEL_RUNS = $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS)
+
+.PHONY: signoff signoff-build signoff-levels signoff-levels-side signoff-own $(addprefix signoff-run-,$(SIGNOFF_LEVEL_RUNS))
 signoff:
 	mkdir -p $(SIGNOFF_RUNS)
 	: > $(SIGNOFF_SUMMARY)
 	for revision in $(SIGNOFF_REVISIONS); do \
-		$(MAKE) --no-print-directory signoff-build signoff-levels signoff-own REVISION=$$revision CHECK_STAGE=6_final; \
+		$(MAKE) --no-print-directory signoff-build REVISION=$$revision \
+			PNR_THREADS=$(SIGNOFF_BUILD_THREADS) SYNTH_THREADS=$(SIGNOFF_BUILD_THREADS); \
+	done
+	$(MAKE) --no-print-directory signoff-levels-side
+	for revision in $(SIGNOFF_REVISIONS); do \
+		$(MAKE) --no-print-directory signoff-own REVISION=$$revision CHECK_STAGE=6_final; \
 	done
 	cat $(SIGNOFF_SUMMARY)
 	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
@@ -273,13 +301,32 @@ signoff-build:
 	$(call signoff_step,synthesis $(REVISION),$(MAKE) --no-print-directory synth)
 	$(call signoff_step,layout to GDS $(REVISION),$(MAKE) --no-print-directory gds)
 
+# one revision, one level at a time
 signoff-levels:
+	mkdir -p $(SIGNOFF_RUNS)
 	for level in smrf_quad smrf_sfu smrf; do \
-		$(call signoff_step,sign-off $$level $(REVISION),signoff run signoff/$$level.toml -D variant=$(REVISION) -D layout=$(LAYOUT_ROOT) \
-			$(if $(filter final,$(REVISION)),-D start_layout=$(BASE_LAYOUT_ROOT)) \
-			-j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$$level-$(REVISION) > $(SIGNOFF_RUNS)/$$level-$(REVISION).log 2>&1); \
+		$(call signoff_step,sign-off $$level $(REVISION),$(call signoff_level_run,$$level,$(REVISION),$(LAYOUT_ROOT),$(SIGNOFF_JOBS))); \
 		tail -n 1 $(SIGNOFF_RUNS)/$$level-$(REVISION).log; \
 	done
+
+# Every revision's levels side by side. Each run writes its verdict to a file of its own,
+# and the summary takes them in a fixed order; a run that left none counts as failed.
+signoff-levels-side:
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(foreach run,$(SIGNOFF_LEVEL_RUNS),$(SIGNOFF_RUNS)/$(run).verdict)
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTITION_RUNS)) -O $(addprefix signoff-run-,$(SIGNOFF_PARTITION_RUNS))
+	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_TOP_RUNS)) -O $(addprefix signoff-run-,$(SIGNOFF_TOP_RUNS))
+	for run in $(SIGNOFF_LEVEL_RUNS); do \
+		cat $(SIGNOFF_RUNS)/$$run.verdict 2>/dev/null || echo "FAIL sign-off $$run, no verdict"; \
+	done >> $(SIGNOFF_SUMMARY)
+
+run_level = $(firstword $(subst -, ,$(1)))
+run_revision = $(lastword $(subst -, ,$(1)))
+$(addprefix signoff-run-,$(SIGNOFF_LEVEL_RUNS)): signoff-run-%:
+	@date '+%F %T $* started'
+	$(call signoff_step,sign-off $(call run_level,$*) $(call run_revision,$*),$(call signoff_level_run,$(call run_level,$*),$(call run_revision,$*),$(call layout_root,$(call run_revision,$*)),$(SIGNOFF_JOBS_$(call run_level,$*))),$(SIGNOFF_RUNS)/$*.verdict)
+	tail -n 1 $(SIGNOFF_RUNS)/$*.log
+	@date '+%F %T $* ended'
 
 signoff-own: $(CELL_MODELS)
 	$(call signoff_step,netlists $(REVISION),$(MAKE) --no-print-directory own-netlists)
