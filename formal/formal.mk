@@ -1,6 +1,7 @@
 # Proofs, included by the top Makefile
 #   make formal [REVISION=base|final]       prove, then recheck every kept invariant by induction
 #   make formal-bad [REVISION=base|final]   each property file against a broken copy, which must fail
+# Both also run the proofs of the top's surviving mutants (formal/mutants/), on both revisions.
 
 FORMAL_THREADS ?= 3
 FORMAL_TIMEOUT ?= 600
@@ -13,11 +14,17 @@ FORMAL_RTL := rtl
 FORMAL_PREREQ :=
 endif
 
+MUTANT_PROOFS = FORMAL_THREADS=$(FORMAL_THREADS) FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) formal/mutants/run_mutant_proofs.sh
+
 .PHONY: formal formal-bad
-formal: $(FORMAL_PREREQ)
+formal: $(FORMAL_PREREQ) final-rtl
 	FORMAL_THREADS=$(FORMAL_THREADS) FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) \
 		formal/run_proofs.sh $(FORMAL_RTL) $(BUILD)/formal/$(REVISION) prove
+	$(MUTANT_PROOFS) rtl $(BUILD)/formal/mutants_base base prove
+	$(MUTANT_PROOFS) $(BUILD)/final/rtl $(BUILD)/formal/mutants_final final prove
 
-formal-bad: $(FORMAL_PREREQ)
+formal-bad: $(FORMAL_PREREQ) final-rtl
 	FORMAL_THREADS=$(FORMAL_THREADS) FORMAL_TIMEOUT=$(FORMAL_TIMEOUT) \
 		formal/run_proofs.sh $(FORMAL_RTL) $(BUILD)/formal/bad_$(REVISION) bad
+	$(MUTANT_PROOFS) rtl $(BUILD)/formal/mutants_bad_base base bad
+	$(MUTANT_PROOFS) $(BUILD)/final/rtl $(BUILD)/formal/mutants_bad_final final bad
