@@ -146,7 +146,10 @@ PNR_CTS_ARGS = -clone_clock_gates -max_slew 50
 # SFU column from 355-395 to 316-344 ps.
 PNR_CTS_ARGS_PARTITION = $(PNR_CTS_ARGS) -sink_clustering_size 64 -sink_clustering_max_diameter 80 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-PNR_CTS_ARGS_smrf_quad = $(PNR_CTS_ARGS_PARTITION)
+# The quadrant keeps the builder's own leaves: with the partition options its
+# paths to the edge registers lost 56 ps of setup at global route (runs CQ1 and
+# CQ2), more than its crossings gain from the shorter tree.
+PNR_CTS_ARGS_smrf_quad = $(PNR_CTS_ARGS)
 PNR_CTS_ARGS_smrf_sfu = $(PNR_CTS_ARGS_PARTITION)
 # The top's tree is built by the partitions' insertion delays alone: timed, the
 # builder read the top's inputs against the ideal clock, since their budgets follow
