@@ -513,8 +513,11 @@ and the trunk 400 um down the column, which gives the same 270 and 240 ps.
 With the pin's input edge we take 280 ps (LVT) and 250 ps (SLVT) as what trees
 of these shapes reach.
 
-The partitions' trees use SLVT buffers, so each partition's tree targets 250
-ps. The plan's 200 ps would need the farthest register within about 280 um of
+Each partition's tree targets 250 ps, which needs SLVT buffers. The SFU
+column's tree is built that way. The quadrant's tree keeps the builder's own
+leaves for now, because its paths to the edge registers lost 56 ps of setup at
+global route with the SLVT leaves of 64 (run CQ2 against CQ1), so it misses
+the target (423 to 449 ps after the tree, CQ1). The plan's 200 ps would need the farthest register within about 280 um of
 the clock pin, which the present outlines do not give. Registers are held
 within 30 ps of the mean arrival, inside sign-off's window for port registers.
 Note that a shallower tree leaves two far registers less common clock path,
@@ -544,8 +547,10 @@ registers.
      - measured
    * - partition insertion at SS
      - 200 ps (plan), 250 ps (tree of either partition)
-     - quadrant 328 to 362 ps after the tree and 354 to 402 ps at global route
-       (run CQ2), SFU column 316 to 344 ps and 364 to 411 ps (run CS2)
+     - quadrant 423 to 449 ps after the tree and 449 to 519 ps at global route
+       with the builder's own leaves (run CQ1), 328 to 362 ps and 354 to 402 ps
+       with SLVT leaves of 64 (CQ2); SFU column 316 to 344 ps and 364 to 411 ps
+       (run CS2)
    * - skew at the registers, SS
      - within 30 ps of the mean
      - quadrant -16 to +17 ps after the tree and -23 to +25 ps at global route
