@@ -249,9 +249,10 @@ the same ends worst: setup at global route falls as the insertion falls
 likely cause is the derates: a deep tree that joins far cells in twos gives
 two far registers more common path, and so more credit against the 5%
 derates, and CQ2's worst path got only 16 ps of it. So the lower insertion
-that every crossing gains is paid for on the quadrant's long internal paths,
-and CQ2 stays in the flow on the strength of the crossings, with this loss
-open. The clock report of CQ2 at the tree::
+that every crossing gains is paid for on the quadrant's long internal paths.
+Since a quadrant that misses its own paths by 50 ps more is a worse trade than
+the 9 or so ps that each crossing gains, the flow builds the quadrant's tree
+as in CQ1 and keeps the SLVT leaves of 64 for the SFU column alone (ae36485). The clock report of CQ2 at the tree::
 
     clock_report: 21539 register clock pins, arrival mean 344.2 min 328.0 max 361.5
     clock_report: 410 buffers and 1216 clock gates in the tree, levels 9 to 12 (9: 123, 10: 6011, 11: 15116, 12: 289)
