@@ -1021,3 +1021,135 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - The top's timing reference and crossing nets, and the fourth pass
+   * - outline O1, flush rows at the goal
+     - ``smrf_quad``
+     - final, 27d2e56
+     - global route
+     - \-
+     - 16,307
+     - -249.2
+     - \-
+     - -6.3
+     - 240,669
+     - \-
+     - Quadrant outline at the die-area goal
+   * - outline O1R, lane regions
+     - ``smrf_quad``
+     - final, 27d2e56
+     - global route (repair stopped)
+     - \-
+     - 16,975
+     - \-
+     - \-
+     - \-
+     - 1,799,523
+     - \-
+     - Quadrant outline at the die-area goal
+   * - outline O2, inset rows
+     - ``smrf_quad``
+     - final, 27d2e56
+     - global route
+     - \-
+     - 16,358
+     - -508.0
+     - \-
+     - -138.4
+     - 251,119
+     - \-
+     - Quadrant outline at the die-area goal
+   * - outline O2R, inset rows, lane regions
+     - ``smrf_quad``
+     - final, 27d2e56
+     - placement (stopped)
+     - \-
+     - 18,183
+     - -1,847
+     - \-
+     - \-
+     - \-
+     - \-
+     - Quadrant outline at the die-area goal
+   * - outline O3, routing on M6
+     - ``smrf_quad``
+     - final, 27d2e56
+     - detailed route
+     - \-
+     - 16,281
+     - +26.4
+     - \-
+     - +8.8
+     - 2,139 (reserve only)
+     - 0
+     - Quadrant outline at the die-area goal
+   * - outline O3P, M6 with supply pins on M6
+     - ``smrf_quad``
+     - final, 382455b
+     - routed ECO
+     - \-
+     - 16,238
+     - +2.5
+     - \-
+     - +8.5
+     - 3,093 (reserve only)
+     - 0
+     - Quadrant outline at the die-area goal
+   * - clock CQ1, builder's leaves
+     - ``smrf_quad``
+     - final, b5927a7
+     - global route
+     - \-
+     - \-
+     - -50.9
+     - -1,491
+     - +3.6
+     - \-
+     - \-
+     - Clock trees of the partitions, final revision
+   * - clock CQ2, SLVT leaves of 64
+     - ``smrf_quad``
+     - final, b5927a7
+     - global route
+     - \-
+     - \-
+     - -106.9
+     - -9,322
+     - +2.9
+     - \-
+     - \-
+     - Clock trees of the partitions, final revision
+   * - clock CQ3, LVT leaves of 64
+     - ``smrf_quad``
+     - final, b5927a7
+     - global route
+     - \-
+     - \-
+     - -71.2
+     - -4,047
+     - +7.8
+     - \-
+     - \-
+     - Clock trees of the partitions, final revision
+   * - clock CS1, builder's leaves
+     - ``smrf_sfu``
+     - final, b5927a7
+     - global route
+     - \-
+     - \-
+     - -30.0
+     - -309
+     - -9.5
+     - \-
+     - \-
+     - Clock trees of the partitions, final revision
+   * - clock CS2, SLVT leaves of 64
+     - ``smrf_sfu``
+     - final, b5927a7
+     - global route
+     - \-
+     - \-
+     - -27.6
+     - -133
+     - +0.5
+     - \-
+     - \-
+     - Clock trees of the partitions, final revision
