@@ -1153,3 +1153,39 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - Clock trees of the partitions, final revision
+   * - outline, turned banks (pin access)
+     - ``smrf_quad``
+     - final, 321b4ae
+     - pin access test
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Quadrant outline at the die goal: turned banks and routing over the banks
+   * - outline, over-banks
+     - ``smrf_quad``
+     - final, 2b2e7e1
+     - detailed route
+     - \-
+     - \-
+     - -17.5
+     - \-
+     - +8.5
+     - 3,093 (reserve only)
+     - 0
+     - Quadrant outline at the die goal: turned banks and routing over the banks
+   * - outline, over-banks, ALU pins on M6 (A2)
+     - ``smrf_quad``
+     - final, bda7738
+     - routed ECO
+     - \-
+     - \-
+     - +1.4
+     - 0
+     - +6.7
+     - 3,959 (reserve only)
+     - 0
+     - Quadrant outline at the die goal: turned banks and routing over the banks
