@@ -1155,7 +1155,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Clock trees of the partitions, final revision
    * - outline, turned banks (pin access)
      - ``smrf_quad``
-     - final, 321b4ae
+     - final, work copy of 7a6ed76
      - pin access test
      - \-
      - \-
@@ -1167,7 +1167,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die goal: turned banks and routing over the banks
    * - outline, over-banks
      - ``smrf_quad``
-     - final, 2b2e7e1
+     - final, work copy of 7a6ed76
      - detailed route
      - \-
      - \-
@@ -1179,7 +1179,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die goal: turned banks and routing over the banks
    * - outline, over-banks, ALU pins on M6 (A2)
      - ``smrf_quad``
-     - final, bda7738
+     - final, work copy of 7a6ed76
      - routed ECO
      - \-
      - \-
