@@ -1023,7 +1023,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - The top's timing reference and crossing nets, and the fourth pass
    * - outline O1, flush rows at the goal
      - ``smrf_quad``
-     - final, 27d2e56
+     - final, 4126031
      - global route
      - \-
      - 16,307
@@ -1035,7 +1035,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die-area goal
    * - outline O1R, lane regions
      - ``smrf_quad``
-     - final, 27d2e56
+     - final, 4126031
      - global route (repair stopped)
      - \-
      - 16,975
@@ -1047,7 +1047,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die-area goal
    * - outline O2, inset rows
      - ``smrf_quad``
-     - final, 27d2e56
+     - final, 4126031
      - global route
      - \-
      - 16,358
@@ -1059,7 +1059,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die-area goal
    * - outline O2R, inset rows, lane regions
      - ``smrf_quad``
-     - final, 27d2e56
+     - final, 4126031
      - placement (stopped)
      - \-
      - 18,183
@@ -1071,7 +1071,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die-area goal
    * - outline O3, routing on M6
      - ``smrf_quad``
-     - final, 27d2e56
+     - final, 4126031
      - detailed route
      - \-
      - 16,281
@@ -1083,7 +1083,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die-area goal
    * - outline O3P, M6 with supply pins on M6
      - ``smrf_quad``
-     - final, 382455b
+     - final, 7d923e7
      - routed ECO
      - \-
      - 16,238
@@ -1095,7 +1095,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Quadrant outline at the die-area goal
    * - clock CQ1, builder's leaves
      - ``smrf_quad``
-     - final, b5927a7
+     - final, 7d4b3c0
      - global route
      - \-
      - \-
@@ -1107,7 +1107,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Clock trees of the partitions, final revision
    * - clock CQ2, SLVT leaves of 64
      - ``smrf_quad``
-     - final, b5927a7
+     - final, 7d4b3c0
      - global route
      - \-
      - \-
@@ -1119,7 +1119,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Clock trees of the partitions, final revision
    * - clock CQ3, LVT leaves of 64
      - ``smrf_quad``
-     - final, b5927a7
+     - final, 7d4b3c0
      - global route
      - \-
      - \-
@@ -1131,7 +1131,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Clock trees of the partitions, final revision
    * - clock CS1, builder's leaves
      - ``smrf_sfu``
-     - final, b5927a7
+     - final, 7d4b3c0
      - global route
      - \-
      - \-
@@ -1143,7 +1143,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - Clock trees of the partitions, final revision
    * - clock CS2, SLVT leaves of 64
      - ``smrf_sfu``
-     - final, b5927a7
+     - final, 7d4b3c0
      - global route
      - \-
      - \-

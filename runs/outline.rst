@@ -15,7 +15,7 @@ The netlists came from ``make synth REVISION=final SYNTH_THREADS=4`` at 7a6ed76
 Each run had a build folder of its own and ran ``make place_smrf_quad
 cts_smrf_quad grt_smrf_quad REVISION=final PNR_THREADS=2`` with the settings in
 the table below, two runs side by side, then ``make grt_report_smrf_quad`` for
-setup and hold on the router's estimates. The scripts are those of 27d2e56, and
+setup and hold on the router's estimates. The scripts are those of 4126031, and
 for O3P those committed with its record. The cut count is
 ``scripts/cut_count.py`` on the placed DEF: a net crosses the cut at a bank
 column's centre when its pins lie on both sides, and a net that reaches over
@@ -47,7 +47,7 @@ own table.
      - as O2, ``LANE_REGIONS=lanes.txt LANE_REGION_SHARE=7``
    * - O3
      - 3, routing on M6
-     - as O1, ``MAX_ROUTING_LAYER=M6 PDN_TCL=$PWD/flow/scripts/pdn_quad_m6.tcl`` (the grid of 27d2e56)
+     - as O1, ``MAX_ROUTING_LAYER=M6 PDN_TCL=$PWD/flow/scripts/pdn_quad_m6.tcl`` (the grid of 4126031)
    * - O3P
      - 3, routing on M6, supply pins on M6
      - as O3, with the grid of ``pdn_quad_m6.tcl`` as committed; the top with ``PDN_TCL=$PWD/flow/scripts/pdn_top_m6.tcl``
