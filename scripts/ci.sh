@@ -24,11 +24,13 @@ step() {
     [ "$verdict" = PASS ]
 }
 
-# function: sign-off's design, bench, coverage and mutant checks, then the
+# function: sign-off's design, bench, coverage and mutant checks of both revisions, then the
 # simulator's four-state run of the same bench and the runs from random start states
 track_function() {
     step signoff_function signoff run signoff/smrf.toml -j 3 --out build/ci/signoff-function \
         --only lock,design,bench,coverage,mutants
+    step signoff_function_final signoff run signoff/smrf.toml -D variant=final -j 3 --out build/ci/signoff-function-final \
+        --only design,bench,coverage,mutants
     step bench_four_state make bench-poppy
     step bench_random_start make bench-xinit
 }
