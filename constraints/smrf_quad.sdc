@@ -54,17 +54,21 @@ proc port_budget {kind reference delay ports {earliest 0}} {
     set_${kind}_delay {*}$reference -min $earliest $ports
 }
 
+set scheduler_inputs [get_ports {op_valid op_unit op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}]
+
 if {$mode eq "shift"} {
+    # tester, half of the 10 ns shift period at every port
     port_budget input $core 5000 [all_inputs -no_clocks]
     port_budget output $core 5000 [all_outputs]
 
     # the same top wires carry the scheduler nets and the chains in shift
-    port_budget input $core 5000 [get_ports {op_valid op_unit op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}] 50
+    port_budget input $core 5000 $scheduler_inputs 50
     port_budget input $core 5000 [get_ports scan_in*] 50
 } else {
     # scheduler, north edge. Every copy's nets bring at least 50 ps, which the top
     # adds where its wire is short, so the port registers need no hold buffers.
-    port_budget input $core 460 [get_ports {op_opcode* op_warp* op_dst* op_src* op_reuse* op_mask*}] 50
+    port_budget input $core 460 $scheduler_inputs 50
+    # op_valid and op_unit also feed the ready logic, so they take 420 over the line above
     port_budget input $core 420 [get_ports {op_valid op_unit}] 50
     port_budget output $core 440 [get_ports op_ready]
 
