@@ -108,12 +108,26 @@ if {$mode eq "shift"} {
     port_budget output $ring 5000 $ring_outputs
 }
 
-# test inputs in the flow
-if {$mode eq "flow"} {
-    # scan_en and test_mode are held at 0 in func and switch only in shift, where the period is
-    # 10 ns and the port has 5 ns. The flow times one mode, so these paths get the
-    # shift bound instead of the functional period, and keep their hold check.
-    set_max_delay 5000 -from [get_ports {scan_en test_mode}]
+# test ports outside shift
+# A scan flop takes its scan input only while scan_en is 1, which is shift alone,
+# at 10 ns with 5 ns at the port. In func scan_en and test_mode are held at 0, so a
+# setup check of a scan port at 714 ps times a path that carries no data there, and
+# we make it false. The partitions' chains run straight from these ports to their
+# scan pins and back, so the same lines keep every partition scan pin out of setup.
+# The flow times one mode with scan_en and test_mode free, so it gives them and the
+# core chains' ports the shift bound instead, which keeps repair off them. Chain 39
+# is timed on ring_clk at the shift period in every mode already. Hold stays in
+# every mode.
+if {$mode eq "func"} {
+    # scan inputs and the partition scan_in pins they feed: no setup check in func
+    set_false_path -setup -from [get_ports scan_in*]
+    # scan outputs and the partition scan_out pins behind them: no setup check in func
+    set_false_path -setup -to [get_ports scan_out*]
+} elseif {$mode eq "flow"} {
+    # scan_en, test_mode and core scan inputs: shift bound in the flow
+    set_max_delay 5000 -from $test_inputs
+    # core scan outputs: shift bound in the flow
+    set_max_delay 5000 -to $test_outputs
 }
 
 # ring node crossings

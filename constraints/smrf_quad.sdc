@@ -91,10 +91,21 @@ if {$mode eq "shift"} {
     port_budget output $core 500 [get_ports scan_out*]
 }
 
-# test inputs in the flow
-if {$mode eq "flow"} {
-    # scan_en is held at 0 in func and switches only in shift, where the period is
-    # 10 ns and the port has 5 ns. The flow times one mode, so these paths get the
-    # shift bound instead of the functional period, and keep their hold check.
-    set_max_delay 5000 -from [get_ports scan_en]
+# scan ports outside shift
+# A scan flop takes its scan input only while scan_en is 1, which is shift alone,
+# at 10 ns with 5 ns at the port. In func scan_en is held at 0, so a setup check of
+# scan_in or scan_out at 714 ps times a path that carries no data there, and we make
+# it false. The flow times one mode with scan_en free, so it gives scan_en and the
+# scan ports the shift bound instead, which keeps repair off them. Hold stays in
+# every mode.
+if {$mode eq "func"} {
+    # scan inputs: no setup check in func
+    set_false_path -setup -from [get_ports scan_in*]
+    # scan outputs: no setup check in func
+    set_false_path -setup -to [get_ports scan_out*]
+} elseif {$mode eq "flow"} {
+    # scan_en and scan inputs: shift bound in the flow
+    set_max_delay 5000 -from [get_ports {scan_en scan_in*}]
+    # scan outputs: shift bound in the flow
+    set_max_delay 5000 -to [get_ports scan_out*]
 }

@@ -1196,7 +1196,9 @@ The top's shares are estimates until the first top-level route. The quadrant's b
 use the lower quadrants' longer scheduler route (about 240 um over the upper quadrant on
 M6 and M7), because one hardened block serves all four copies, and ``op_ready`` adds the
 AND with ``root_open``. The constraints carry these figures, and the partitions' sign-off
-configurations hold each SDC to them. In scan shift every port has 5 ns.
+configurations hold each SDC to them. The scan row binds only hold in ``func``.
+Because ``scan_en`` is 0 there, no flop captures a scan input, so the setup of the scan
+ports is timed in scan shift alone, where every port has 5 ns.
 
 Vt
 ~~
