@@ -199,6 +199,7 @@ module smrf_tb;
   `include "smrf_tb_core.svh"
   `include "smrf_tb_ring.svh"
   `include "smrf_tb_tests.svh"
+  `include "smrf_tb_scan.svh"
 
   // start-up
 
