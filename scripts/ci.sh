@@ -31,7 +31,7 @@ track_function() {
         --only lock,design,bench,coverage,mutants
     step signoff_function_final signoff run signoff/smrf.toml -D variant=final -j 3 --out build/ci/signoff-function-final \
         --only design,bench,coverage,mutants
-    step bench_four_state make bench-poppy
+    step bench_four_state make bench-four-state
     step bench_random_start make bench-xinit
 }
 
