@@ -191,3 +191,37 @@ all levels, the specification and the bench, and each case has a directed bench 
        reference model accepts both.
      - ``rv5_read_before_t3_old_or_new``
      - passes in ``+test=review2`` in the bench record at 485dca7
+
+Sign-off of the routed layouts found one more case, in the constraints. The RTL has no
+scan muxes, because the flow swaps in scan flops and stitches the chains, so the random
+scan inputs of the bench reach a scan flop only in sign-off's gate-level runs on the
+final netlists.
+
+.. list-table:: Sign-off finding
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - sc1
+     - In ``func`` the scan ports were timed for setup at the full 714 ps, although
+       ``scan_en`` is held at 0 there and no flop captures its scan input. They made the
+       base top's worst setup (-86.4 ps, ``scan_in[6]`` to ``u_quad0/scan_in[6]``) and
+       all seven output setup misses, the base quadrant's only failing row (-1.0 ps from
+       ``scan_in[0]``) and the flat timing's worst path (``scan_out[5]``).
+     - Each level takes the setup checks from its ``scan_in`` ports and to its
+       ``scan_out`` ports out of ``func``, which at the top also covers every partition
+       scan pin. Hold stays, shift keeps 5 ns at every port, and the flow gives the scan
+       ports the shift bound of 5 ns.
+     - ``signoff run --only slack`` on P17 and Q13 before and after the change, and
+       random scan inputs at every cycle in every testbench run, compared with the
+       reference model
+     - fixed at 0e2ec25. The top loses 40 scan ends from setup and 40 from output
+       setup in ``func``, and its worst setup is then -64.7 ps on ``mem_ld_tag[9]``.
+       The quadrant loses 8 and 8 and meets setup with +28.0 ps at SS. Hold and
+       ``shift`` are unchanged at both. A scratch RTL copy with a scan input leaking
+       into one quadrant register fails the random runs. The flat timing and the
+       gate-level runs have not been made again
