@@ -85,7 +85,8 @@ if {$mode eq "shift"} {
     port_budget output $core 357 [get_ports ld_credit]
     port_budget output $core 400 [get_ports active]
 
-    # reset and scan
+    # reset and scan. The scan maxima time no setup in func, where the exceptions
+    # below remove it, and only the 50 ps minimum binds, for hold.
     port_budget input $core 200 [get_ports rst_n]
     port_budget input $core 540 [get_ports {scan_en scan_in*}] 50
     port_budget output $core 500 [get_ports scan_out*]
