@@ -1,10 +1,12 @@
 # Proofs, included by the top Makefile
-#   make formal [REVISION=base|final]       prove, then recheck every kept invariant by induction
+#   make formal [REVISION=base|final]       prove, then recheck every kept invariant by induction, and
+#                                           search the staging bounds to a fixed depth (staging_bounds)
 #   make formal-bad [REVISION=base|final]   each property file against a broken copy, which must fail
 # Both also run the proofs of the top's surviving mutants (formal/mutants/), on both revisions.
 
 FORMAL_THREADS ?= 3
-FORMAL_TIMEOUT ?= 600
+# the staging searches take several minutes each on a shared machine
+FORMAL_TIMEOUT ?= 1200
 
 ifeq ($(REVISION),final)
 FORMAL_RTL := $(BUILD)/final/rtl

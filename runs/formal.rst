@@ -183,6 +183,86 @@ base, 153 s final, most of it spent writing the quadrant's trace).
      - the FIFO returns a credit for every beat read
      - ``op_credit_sum``
 
+Staging searches
+----------------
+
+``staging_bounds`` searches the whole ``smrf_quad`` (two collectors) for the
+two write-back faults that only heavy traffic in one bank group shows. It is a
+bounded search from reset (``abc bmc3``), not a proof. Data are tied off as in
+``quad_grants``, and the traffic keeps the interface rules, written as
+assumptions:
+
+- reset in the first cycle only, and ALU ops at least four edges apart
+- the ALU pipe returns one result for each op sent, its group 0 beat at least
+  one cycle after the op's group 0 left, and the four beats of a result back to
+  back in group order
+- an SFU op credit returns only for an op in the FIFO, and an SFU result comes
+  only for an op that has left the FIFO
+- SFU results and loads come in group order, gaps allowed, and a new register
+  starts only with a credit of its link
+- loads write r24 to r31, SFU results r16 to r23 and ALU results r0 to r15, in
+  any warp, so no register is written from two sources
+
+The links are held to their credit rule alone. The top's ``mem_ld_ready`` and
+``sfu_rsp_ready`` are stricter, since they also stop a register's later beats
+while a quadrant has no free slot, so the search also covers link traffic that
+this top does not send. The scheduler's sources, masks and the result masks are
+free. The two tasks
+check the quadrant from outside, since the assertions inside the RTL are
+removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - assertion
+   * - ``loss``
+     - every ALU beat is taken, and an ALU word finds a free slot when its
+       group 0 beat arrives
+   * - ``bound``
+     - every access that a staged word asks for is granted before its wait
+       (``age_q``) reaches 8, which is the 8-cycle bound of the specification
+
+Both fail on the RTL of 7a6ed76, at the same step in both revisions. Run by
+``make formal`` and ``make formal REVISION=final`` (``FORMAL_THREADS=1``) in a
+clean export of 7a6ed76 with these tasks added, at the depths of their first
+commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - depth
+     - base
+     - final
+   * - ``loss``
+     - 25
+     - FAIL at step 24, 33.2 s
+     - FAIL at step 24, 40.3 s
+   * - ``bound``
+     - 19
+     - FAIL at step 18, 20.5 s
+     - FAIL at step 18, 17.6 s
+
+In the loss trace three partly masked ALU results for one even register come
+back to back while an earlier op still reads and two loads for one even
+register wait. The quadrant takes an ALU op with three even sources in the
+cycle where the first word is still assembling, because ``op_ready`` comes from
+the cycle before and counted that word as owing one access. Its urgent reads
+and an SFU op's aged read hold the even banks for four cycles, a load word that
+has waited 6 cycles then outranks the second word, which has just taken the
+lead of the register with a wait of 0, and the register's write comes one cycle
+after the fourth result needed the first word's slot. In the bound trace a
+load word whose first three beats were full owes one access by the admission
+count, ends with a partial mask and needs a merge read, and an op taken in the
+cycle where its request starts holds the group with three urgent reads. Behind
+them, an aged SFU read, the older load word and an ALU word of a lower slot
+take the next cycles, and the load word reaches a wait of 8.
+
+The traces are in ``build/formal/<revision>/formal/staging_bounds_loss/engine_0``
+and ``staging_bounds_bound/engine_0`` (``trace.vcd``), and the two faults are
+listed in ``signoff/pending``. Every other task passed in both runs.
+
 What the proofs leave out
 -------------------------
 
