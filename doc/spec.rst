@@ -199,7 +199,8 @@ Each bank group grants one access per cycle, in this order:
 
 1. an ALU collector read whose op has no spare grant edge left in that group
 2. an SFU read that has waited 3 cycles
-3. staged words, ALU words first while three ALU words are staged
+3. staged words: first a word that has waited 7 cycles, then ALU words while three ALU
+   words are staged, then the rest by rank
 4. other ALU collector reads, oldest op first
 5. other SFU reads, oldest op first
 
@@ -208,7 +209,9 @@ collector asks for one source per group at a time, and marks its request urgent 
 reads it still needs fill the edges it has left, so an urgent read always meets the 7-cycle
 operand bound. Staged words go by rank, which is their wait in cycles with a head start of
 3 for ALU words (ALU results have no back-pressure). Ranks of 6 and more go first, then
-ranks of 3 and more, then the rest, and the lowest slot first within a tier.
+ranks of 3 and more, then the rest, and the lowest slot first within a tier. A word that
+has waited 7 cycles goes ahead of every other staged word of its group, because a younger
+word of a lower slot could otherwise take the last cycle of its bound.
 
 SFU ops carry no operand latency bound, so their reads normally take only slots that no
 ALU read or write needs. A flood of ALU traffic could then starve an SFU read, and the
@@ -225,9 +228,19 @@ from ``u_sfu`` is counted one edge after it arrives.
 The quadrant also holds ``op_ready`` low for an issue slot when the staged words of a group
 still owe three or more bank accesses (one for a word whose mask is full, two for one that
 needs a merge read), when a complete word has waited a cycle for its grant, or when two
-ALU words are staged, counting a word whose group 0 has just arrived. New ALU reads then leave the banks to the staged words, so that
-each bank access of a staged word (its merge read, then its write) is granted within 8
-cycles of its request.
+ALU words are staged, counting a word whose group 0 has just arrived. A word still being
+assembled counts from its group 0 beat on, with one access, or with two once a beat of it,
+taken or in the input register, leaves out a thread. New ALU reads then leave the banks to
+the staged words, so that each bank access of a staged word (its merge read, then its
+write) is granted within 8 cycles of its request.
+
+ALU results have no back-pressure, so an ALU word has a stricter rule. A partly masked ALU
+word needs a merge read and a write, two edges apart, within eight edges of completing, or
+the next-but-one ALU result finds no free slot. ``op_ready`` is therefore also low while
+such a word leads its register, and while it is assembled, from the cycle in which its
+first partly masked beat is in the input register. ``op_ready`` comes from a register, and
+an op taken at the next edge would hold the word's group with urgent reads two to four
+edges later.
 
 Write-back
 ~~~~~~~~~~
@@ -1068,9 +1081,12 @@ result: merge data landing in the older word covered the register in the cycle i
 the new lead's own read was granted, the lead waited two more edges for that read, the
 next result took the lead, and three words of one register filled the ALU staging. The
 change moves one term of the write request and adds no logic depth. Heavier traffic in
-one bank group (two ops with three sources there, two SFU reads and load words) can still
-lose an ALU result in a bounded search outside the bench, which is listed as an open
-fault in ``runs/bench.rst``.
+one bank group (two ops with three sources there, two SFU reads and load words) could
+still lose an ALU result, and break the 8-cycle bound on a staged word, in bounded
+searches that are now among the proofs. The admission rule and the staged-word order in
+Bank priority close the bound and the first traces of the loss. A narrower loss, an ALU
+word whose only partial beat is its last, is still open (Proofs and protocol models,
+Staging searches).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1257,7 +1273,8 @@ Checks carried by the design
        later
      - bench assertion and reference model
    * - each bank access of a staged word is granted within 8 cycles of its request
-     - RTL assertion, and the slot return bound at the ports in the bench
+     - RTL assertion, the slot return bound at the ports in the bench, and a bounded
+       search of the quadrant to depth 25
    * - no partition input register receives data while its root is closed
      - bench assertion
    * - no bank group is accessed twice in one cycle

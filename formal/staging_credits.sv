@@ -68,7 +68,7 @@ module staging_credits
   logic [1:0] request_merge;
   logic [1:0][3:0] request_rank;
   logic [1:0] waited;
-  logic [1:0][1:0] late_accesses;
+  logic [1:0][1:0] assembling_accesses;
   logic assembling;
   logic busy;
 
@@ -111,7 +111,7 @@ module staging_credits
     .write_start     (write_start),
     .merge_load      (merge_load),
     .merge_data      ('0),
-    .late_accesses   (late_accesses),
+    .assembling_accesses (assembling_accesses),
     .assembling      (assembling),
     .credit          (credit),
     .busy            (busy)

@@ -17,8 +17,9 @@ const
 
   -- op_ready: 0 a collector is free, 1 also no SFU read waits and staging is
   -- empty, 2 also no SFU read waits and the staged words owe fewer than three
-  -- accesses in each group and none waits for a grant
-  READY_RULE : 2;
+  -- accesses in each group and none waits for a grant, 3 as 2 and also no partly
+  -- masked ALU word leads or is being assembled
+  READY_RULE : 3;
   -- a word whose mask is all zeros after absorbing is dropped when it completes
   ZERO_MASK_DROPPED : true;
   -- Older words of a register stay behind the newest, which takes their threads and leads, and all
@@ -404,7 +405,7 @@ begin
       return false;
     end;
   end;
-  if READY_RULE = 2 then
+  if READY_RULE >= 2 then
     for g : group_t do
       owed[g] := 0;
     end;
@@ -415,6 +416,14 @@ begin
             + accesses_owed(staging[s][i]);
           if is_complete(staging[s][i]) then
             if !follower(staging[s][i]) & staging[s][i].age >= 1 then
+              return false;
+            end;
+          end;
+          if READY_RULE = 3 & s = ALU_SOURCE & staging[s][i].mask != 3 then
+            if is_complete(staging[s][i]) & !follower(staging[s][i]) then
+              return false;
+            end;
+            if staging[s][i].phase = ASSEMBLING then
               return false;
             end;
           end;

@@ -1,7 +1,8 @@
 // Bank arbiter: one access per bank group per cycle, chosen by priority.
 // Highest first: an ALU read whose op has no spare grant edge left, an aged SFU read, a staged word, other
 // ALU reads, other SFU reads. Older ops go first among ALU and SFU reads. Staged words go by rank (their
-// wait, with a head start for ALU words) in three tiers, and ALU words go first when ALU staging fills.
+// wait, with a head start for ALU words) in three tiers, after the words that the quadrant puts first (a
+// word in the last cycle of its bound, or ALU words when ALU staging fills).
 
 module quad_arbiter
   import smrf_pkg::*;

@@ -58,7 +58,7 @@ module quad_staging
   input  logic [SLOTS-1:0] merge_load,
   input  logic [1:0][LANES-1:0][WORD_BITS-1:0] merge_data,
 
-  output logic [1:0][1:0] late_accesses,
+  output logic [1:0][1:0] assembling_accesses,
   output logic assembling,
   output logic credit,
   output logic busy
@@ -80,7 +80,6 @@ module quad_staging
   logic [SLOTS-1:0][THREADS-1:0] mask_q;
   logic [SLOTS-1:0][LANES-1:0][WORD_BITS-1:0] data_q;
   logic [SLOTS-1:0] assembling_q;
-  logic late_q;
 
   function automatic logic [LANES-1:0][WORD_BITS-1:0] thread_bits(input logic [THREADS-1:0] mask);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -254,7 +253,6 @@ module quad_staging
       covered_q <= '0;
       age_q <= '0;
       assembling_q <= '0;
-      late_q <= 1'b0;
     end else begin
       merge_pending_q <= merge_pending_next;
       merge_armed_q <= merge_pending_next;
@@ -293,11 +291,8 @@ module quad_staging
 
       if (start) begin
         assembling_q <= free_slot;
-        late_q <= 1'b0;
       end else if (finish) begin
         assembling_q <= '0;
-      end else if (next_beat && beat_group == 2'd2) begin
-        late_q <= 1'b1;
       end
     end
   end
@@ -323,12 +318,26 @@ module quad_staging
     end
   end
 
-  // a word with three groups in completes within a cycle or two
+  // A word being assembled owes its write, and a merge read as well once a beat of it, taken or in the
+  // input register now, leaves out a thread.
+  logic assembling_partial_q;
+  logic assembling_partial;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      assembling_partial_q <= beat_mask != '1;
+    end else if (next_beat) begin
+      assembling_partial_q <= assembling_partial_q || beat_mask != '1;
+    end
+  end
+
+  assign assembling_partial = assembling_partial_q || next_beat && beat_mask != '1;
+
   always_comb begin
-    late_accesses = '0;
+    assembling_accesses = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (assembling_q[slot] && late_q) begin
-        late_accesses[tag_q[slot][0]] = mask_q[slot][23:0] == '1 ? 2'd1 : 2'd2;
+      if (assembling_q[slot]) begin
+        assembling_accesses[tag_q[slot][0]] = assembling_partial ? 2'd2 : 2'd1;
       end
     end
   end

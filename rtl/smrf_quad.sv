@@ -406,7 +406,7 @@ module smrf_quad
   logic [2:0] yield_lead;
   logic [2:0] finish_covered;
   logic [2:0] stage_busy;
-  logic [2:0][1:0][1:0] late_accesses;
+  logic [2:0][1:0][1:0] assembling_accesses;
   // only the ALU unit's is read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2:0] stage_assembling;
@@ -459,7 +459,7 @@ module smrf_quad
     .write_start   (slot_write_start[ALU_SLOTS-1:0]),
     .merge_load    (slot_merge_load[ALU_SLOTS-1:0]),
     .merge_data    (capture_bus),
-    .late_accesses (late_accesses[0]),
+    .assembling_accesses (assembling_accesses[0]),
     .assembling    (stage_assembling[0]),
     .credit        (alu_credit),
     .busy          (stage_busy[0])
@@ -506,7 +506,7 @@ module smrf_quad
     .write_start   (slot_write_start[LOAD_BASE-1:SFU_BASE]),
     .merge_load    (slot_merge_load[LOAD_BASE-1:SFU_BASE]),
     .merge_data    (capture_bus),
-    .late_accesses (late_accesses[1]),
+    .assembling_accesses (assembling_accesses[1]),
     .assembling    (stage_assembling[1]),
     .credit        (sfu_res_credit),
     .busy          (stage_busy[1])
@@ -553,7 +553,7 @@ module smrf_quad
     .write_start   (slot_write_start[WB_SLOTS-1:LOAD_BASE]),
     .merge_load    (slot_merge_load[WB_SLOTS-1:LOAD_BASE]),
     .merge_data    (capture_bus),
-    .late_accesses (late_accesses[2]),
+    .assembling_accesses (assembling_accesses[2]),
     .assembling    (stage_assembling[2]),
     .credit        (ld_credit),
     .busy          (stage_busy[2])
@@ -671,7 +671,7 @@ module smrf_quad
   logic [ALU_SLOTS:0] alu_staged;
   logic alu_staged_two;
   logic alu_staged_three;
-  logic [WB_SLOTS-1:0] alu_first;
+  logic [WB_SLOTS-1:0] staged_first;
 
   assign alu_staged = {stage_assembling[0], slot_complete[ALU_SLOTS-1:0]};
 
@@ -686,8 +686,25 @@ module smrf_quad
         end
       end
     end
-    alu_first = '0;
-    alu_first[ALU_SLOTS-1:0] = {ALU_SLOTS{alu_staged_three}};
+  end
+
+  // A staged word that has waited 7 cycles is granted ahead of every other staged word of its group, or it
+  // would break its 8-cycle bound behind younger words of a higher tier or a lower slot. The rank holds the
+  // ALU head start of 3, so both thresholds are a wait of 7 cycles.
+  logic [WB_SLOTS-1:0] slot_last;
+  logic [1:0] last_in_group;
+
+  always_comb begin
+    last_in_group = '0;
+    for (int slot = 0; slot < WB_SLOTS; slot++) begin
+      slot_last[slot] = (slot_request_merge[slot] || slot_request_write[slot])
+                     && slot_rank[slot] >= (slot < ALU_SLOTS ? 4'd10 : 4'd7);
+      last_in_group[slot_tag[slot][0]] = last_in_group[slot_tag[slot][0]] || slot_last[slot];
+    end
+    for (int slot = 0; slot < WB_SLOTS; slot++) begin
+      staged_first[slot] = slot_last[slot]
+                        || slot < ALU_SLOTS && alu_staged_three && !last_in_group[slot_tag[slot][0]];
+    end
   end
 
   logic [1:0][WB_SLOTS-1:0] wb_grant;
@@ -705,7 +722,7 @@ module smrf_quad
     .sfu_oldest        (sfu_oldest),
     .wb_request        (wb_request),
     .wb_rank           (slot_rank),
-    .wb_first          (alu_first),
+    .wb_first          (staged_first),
     .collector_grant   (collector_grant),
     .sfu_grant         (sfu_grant),
     .wb_grant          (wb_grant)
@@ -892,12 +909,18 @@ module smrf_quad
   // write-back pressure on admission
   //--------------------------------------------------------------------------
 
-  // Accesses still owed by leading and nearly complete words of each group: one for a word whose own
-  // mask is full, two otherwise (older words of the register may fill the gaps, which is not looked at).
-  // Three or more, a word that waits a cycle for its grant, or ALU words piling up hold op_ready low, so
-  // that new ALU reads leave the banks to the staged words. An ALU word must be written within eight
-  // edges of completing or the next-but-one ALU result finds no slot. Only registered state enters here,
-  // which keeps this off the arbiter's path.
+  // Accesses still owed by leading words and words being assembled in each group: one for a word whose
+  // own mask is full, two otherwise (older words of the register may fill the gaps, which is not looked
+  // at). A word being assembled counts from its group 0 beat, because an op taken at the next edge reads
+  // its group two to four edges later, when the word may already ask for the bank. Three or more, a word
+  // that waits a cycle for its grant, or ALU words piling up hold op_ready low, so that new ALU reads leave
+  // the banks to the staged words. Only registered state enters here, which keeps this off the arbiter's
+  // path.
+  //
+  // An ALU word must be written within eight edges of completing or the next-but-one ALU result finds no
+  // slot. A partly masked ALU word needs its merge read as well, and urgent reads of an op taken as it
+  // completes can hold its group for most of that time, so such a word holds op_ready from its first
+  // partly masked beat until it loses the lead or is written.
   //
   // Each word owes one or two accesses, so three are owed when three words owe any or two do and one of
   // them owes two. We count words with small threshold terms instead of adding, to keep this shallow.
@@ -920,12 +943,16 @@ module smrf_quad
   logic [1:0][2:0] owing_words;
   logic [1:0] owed_three;
   logic write_waiting;
+  logic alu_merge_lead;
+  logic alu_merge_early;
+  logic alu_starting;
+  logic alu_words_two;
 
   always_comb begin
     for (int group = 0; group < 2; group++) begin
       for (int source = 0; source < 3; source++) begin
-        owing_one[group][WB_SLOTS + source] = late_accesses[source][group] != 2'd0;
-        owing_two[group][WB_SLOTS + source] = late_accesses[source][group][1];
+        owing_one[group][WB_SLOTS + source] = assembling_accesses[source][group] != 2'd0;
+        owing_two[group][WB_SLOTS + source] = assembling_accesses[source][group][1];
       end
       for (int slot = 0; slot < WB_SLOTS; slot++) begin
         owing_one[group][slot] = slot_lead[slot] && slot_tag[slot][0] == 1'(group);
@@ -936,16 +963,15 @@ module smrf_quad
     end
   end
 
-  assign write_waiting = (slot_lead & slot_waited) != '0;
   // op_ready is registered, so it acts one edge after the state it was worked out from. An ALU word whose
   // group 0 beat is in the input register now is staged at the next edge, so it counts already, or an op
   // taken there could hold the banks with urgent reads while the ALU staging fills.
-  logic alu_starting;
-  logic alu_words_two;
-
+  assign write_waiting = (slot_lead & slot_waited) != '0;
+  assign alu_merge_lead = (owing_two[0][ALU_SLOTS-1:0] | owing_two[1][ALU_SLOTS-1:0]) != '0;
+  assign alu_merge_early = assembling_accesses[0][0][1] || assembling_accesses[0][1][1];
   assign alu_starting = alu_take && alu_in_group == 2'd0;
   assign alu_words_two = alu_staged_two || alu_starting && alu_staged != '0;
-  assign write_back_busy = owed_three != '0 || write_waiting || alu_words_two;
+  assign write_back_busy = owed_three != '0 || write_waiting || alu_merge_lead || alu_merge_early || alu_words_two;
 
   //--------------------------------------------------------------------------
   // activity for the clock root

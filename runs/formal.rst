@@ -182,6 +182,16 @@ base, 153 s final, most of it spent writing the quadrant's trace).
    * - ``fifo_credit_per_beat``
      - the FIFO returns a credit for every beat read
      - ``op_credit_sum``
+   * - ``assembling_not_counted``
+     - words being assembled no longer count against admission
+     - ``staged_access_bound``
+   * - ``last_cycle_tier_off``
+     - a staged word in the last cycle of its bound no longer goes first
+     - ``staged_access_bound``
+
+The two staging rows break the ``bound`` task, which passes on the unbroken
+RTL. The ``loss`` task has no broken copy, since it fails on the unbroken RTL
+too.
 
 Staging searches
 ----------------
@@ -263,6 +273,102 @@ The traces are in ``build/formal/<revision>/formal/staging_bounds_loss/engine_0`
 and ``staging_bounds_bound/engine_0`` (``trace.vcd``), and the two faults are
 listed in ``signoff/pending``. Every other task passed in both runs.
 
+Staging rule
+~~~~~~~~~~~~
+
+The cause of both traces is the admission rule. ``op_ready`` comes from a
+register, so an op taken at the next edge has not seen the words that are about
+to ask for a bank, and its urgent reads hold their group two to four edges
+later. Three changes came out of the searches (Bank priority in the
+specification):
+
+- a word being assembled counts against admission from its group 0 beat, with
+  one access, or two once a beat of it (taken, or in the input register) leaves
+  out a thread; before, it counted only from its third beat and by the mask of
+  its first three groups
+- a partly masked ALU word holds ``op_ready`` from its first partly masked beat
+  while it is assembled and while it leads its register
+- a staged word that has waited 7 cycles goes ahead of every other staged word
+  of its group
+
+Runs of both tasks on the changed RTL (``make formal``, ``FORMAL_THREADS=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - depth
+     - base
+     - final
+   * - ``loss``
+     - 30
+     - FAIL at step 24, 39.1 s
+     - FAIL at step 24, 43.0 s
+   * - ``bound``
+     - 25
+     - PASS, 176.4 s
+     - PASS, 178.9 s
+
+The bound holds to depth 25. The loss search still fails at step 24, now on a
+narrower case. The first ALU word's only partial beat is its last, so nothing
+marks it before an ALU op with three sources in its group is taken at the edge
+where that beat arrives. The op's urgent reads and the aged reads of two SFU ops
+hold the group for five cycles, the second word of the register takes the lead,
+and its write is held one cycle while the third word of the register completes.
+The fourth result then finds no slot. This row stays open in
+``signoff/pending``.
+
+Other rules were run against both tasks (scratch copies, depths 30 and 25) and
+the workload's ALU issue (``test=workload``, 83.1% on the RTL before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - loss
+     - bound
+     - ALU issue
+   * - the three changes above
+     - fails at step 24
+     - passes
+     - 74.5%
+   * - the same, with every complete leading word holding ``op_ready``
+     - passes
+     - passes
+     - 65.5%
+   * - words being assembled counted from their group 1 beat
+     - not run
+     - fails at step 23
+     - 75.2%
+   * - ALU words counted from their group 1 beat, the others from group 0
+     - fails at step 24
+     - fails at step 23
+     - not run
+   * - the old count of words being assembled, by the whole mask once the group 3
+       beat is in the input register
+     - fails at step 24
+     - fails at step 22
+     - not run
+
+The rule that passes both tasks loses a sixth of the ALU issue and falls below
+the requirements' floor of 75%, so it was not taken. The rule taken also costs
+ALU issue. ``make bench`` gives ``alu_issue_pct`` 74.5% in both revisions
+(83.1% before), half a point under the floor of 75%, and all twelve runs pass,
+as they do in the four-state simulator (``make bench-poppy``).
+
+The bound trace is a bench case, ``dr11_staged_word_in_a_busy_even_group`` in
+``+test=review``: four partly masked ALU results held in the pipe and released
+back to back into quadrant 0's even banks, two ALU ops with three even sources,
+an SFU op with an even source and a partly masked load replaced by a whole one
+while it waits, at 20 timings. On the RTL before the change the run stops on
+``staged_word_bound`` in ``u_quad0.u_stage_load`` at 2,744 ns in Verilator, and
+the four-state simulator reports that assertion at 10 of the timings. After the
+change it passes in both. The loss traces have no bench case. The first needs
+load beats that the top never sends (a register's later beats while the
+quadrant has no free slot), and 135 timings at the top of the fixed-latency
+trace that the search gave with the pipe's latency held constant passed on the
+RTL before the change (scratch copies, not committed).
+
 What the proofs leave out
 -------------------------
 
@@ -270,8 +376,9 @@ The proofs cover control only. Read data, write data and the bypass select
 are not checked here. The quadrant proof gives the scheduler and the result
 inputs free values, including traffic the interface does not allow, which only
 widens what is proved. It does not prove the 7-cycle operand bound, the 8-cycle
-bound on a staged word, the range of the quadrant's outstanding ALU result
-count or the clock-gate controllers, which the bench asserts. The assertions
+bound on a staged word (searched to depth 25 only), the range of the quadrant's
+outstanding ALU result count or the clock-gate controllers, which the bench
+asserts. The assertions
 written inside the RTL modules are removed from these runs. In the final
 revision ``sfu_sender_credits`` leaves the sender's new ``op_reuse`` input
 unconnected (a warning from the reader), which no credit depends on.
