@@ -2037,6 +2037,7 @@
       case_dr3();
       case_dr4();
       case_dr9();
+      case_dr11();
       finish_run();
     endtask
 
@@ -2165,6 +2166,8 @@
       case_rv5();
       finish_run();
     endtask
+
+    `include "smrf_tb_staging.svh"
 
     task run(string name, int seed, bit backpressure);
       wait_until_edge(110);
