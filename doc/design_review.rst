@@ -140,6 +140,26 @@ and the status column says whether that check exists and what it has shown so fa
      - ``scripts/scan_shift.py`` through all chains, with patterns that load 0 and 1
        into the reset fan-out registers
      - passes: 40 chains at the top with the reset fan-out registers loaded with 0 and 1, no partition reset falling (first sign-off record, routed levels of 15:16)
+   * - 11
+     - Staging lost an ALU result, and a staged word waited past its 8-cycle bound,
+       under heavy traffic in one bank group: ALU ops with three sources there, SFU
+       reads and load words, found by bounded searches of the quadrant. ``op_ready``
+       comes from a register, and admission counted a word being assembled only from its
+       third beat, by the mask of its first three groups, so an op taken at the next
+       edge held the group with urgent reads just as the word asked for the bank. A word
+       in the last cycle of its bound could also lose to a younger word of a lower slot.
+     - high
+     - A word being assembled counts from its group 0 beat, with two accesses once a
+       beat leaves out a thread. A partly masked ALU word holds ``op_ready`` while it is
+       assembled and while it leads. A staged word that has waited 7 cycles goes ahead of
+       the other staged words of its group.
+     - ``staging_bounds`` (``bound`` to depth 25, ``loss`` to depth 30) in ``make
+       formal``, both revisions, and ``dr11_staged_word_in_a_busy_even_group`` in
+       ``+test=review``
+     - bound: passes to depth 25 in both revisions, and the bench case stops on
+       ``staged_word_bound`` before the change and passes after it (proof record,
+       Staging searches). Loss: open, the search still fails at step 24 on a narrower
+       case (``signoff/pending``). The workload's ALU issue fell to 74.5%
 
 A second review of the plan found five more cases. The fixes are decisions that bind
 all levels, the specification and the bench, and each case has a directed bench case in
