@@ -191,7 +191,8 @@ base, 153 s final, most of it spent writing the quadrant's trace).
 
 The two staging rows break the ``bound`` task, which passes on the unbroken
 RTL. The ``loss`` task has no broken copy, since it fails on the unbroken RTL
-too.
+too. With these rows ``make formal-bad`` passed 9 of 9 on both revisions at the
+staging change (each staging row fails within 27 s and 52 s).
 
 Staging searches
 ----------------
@@ -355,6 +356,17 @@ the requirements' floor of 75%, so it was not taken. The rule taken also costs
 ALU issue. ``make bench`` gives ``alu_issue_pct`` 74.5% in both revisions
 (83.1% before), half a point under the floor of 75%, and all twelve runs pass,
 as they do in the four-state simulator (``make bench-poppy``).
+
+Synthesis of the base quadrant (``make synth-quad``, ``SYNTH_THREADS=3``) gives
+81,563 cells and 34,666.5 um2 after the change, against 79,347 cells and
+34,640.5 um2 at 7a6ed76, with the same 19,394 registers.
+
+The quadrant's sign-off with ``--only design,bench,coverage,mutants`` (``-j 3``,
+``build/so-quad-base``) ends SIGNOFF PARTIAL with all four checks passing on
+the base revision: mutants 27 of 30 and 14 of 20. One survivor lies in the
+admission count (``smrf_quad.sv`` 935, a pair term of ``at_least`` stuck at 0)
+and has no better test yet. The final revision (``build/so-quad-final``) gives the
+same: all four checks pass, mutants 27 of 30 and 14 of 20, with the same survivor.
 
 The bound trace is a bench case, ``dr11_staged_word_in_a_busy_even_group`` in
 ``+test=review``: four partly masked ALU results held in the pipe and released
@@ -527,7 +539,11 @@ The model's writer had to fix some values that the specification leaves open:
   when it completes.
 - ``op_ready`` drops while an SFU op holds a collector, while staged words owe
   three or more accesses in a group, or while a complete word waits for its
-  grant. With
+  grant. From the staging change (``READY_RULE`` 3) it also drops while a partly
+  masked ALU word leads or is being assembled. With that rule
+  ``writeback_final`` passed (4,171,791 states, 183 s on 2 threads) and
+  ``writeback_base`` passed (827,634 states, 34 s). The other runs of
+  ``make model`` were not repeated. With
   ``op_ready`` following the free collectors alone, the write-back model (as
   first committed in d0281a5, with results to one register at least 4 edges
   apart) had reached 10.2 million states without an error after 294 s and was
@@ -543,6 +559,6 @@ Commands
 
 .. code-block:: sh
 
-   make formal [REVISION=final]       # 19 tasks, under 2 minutes on 3 threads
-   make formal-bad [REVISION=final]   # 7 broken copies, 1 to 3 minutes
+   make formal [REVISION=final]       # 21 tasks, 4 to 8 minutes on 3 threads
+   make formal-bad [REVISION=final]   # 9 broken copies, about 5 minutes
    make model                         # 12 runs, 8 to 12 minutes, outside CI
