@@ -333,7 +333,8 @@ the workload's ALU issue (``test=workload``, 83.1% on the RTL before):
      - fails at step 24
      - passes
      - 74.5%
-   * - the same, with every complete leading word holding ``op_ready``
+   * - every word being assembled counted as two accesses, and every complete
+       leading word holding ``op_ready``
      - passes
      - passes
      - 65.5%
