@@ -229,18 +229,21 @@ The quadrant also holds ``op_ready`` low for an issue slot when the staged words
 still owe three or more bank accesses (one for a word whose mask is full, two for one that
 needs a merge read), when a complete word has waited a cycle for its grant, or when two
 ALU words are staged, counting a word whose group 0 has just arrived. A word still being
-assembled counts from its group 0 beat on, with one access, or with two once a beat of it,
-taken or in the input register, leaves out a thread. New ALU reads then leave the banks to
-the staged words, so that each bank access of a staged word (its merge read, then its
-write) is granted within 8 cycles of its request.
+assembled counts from the cycle in which its group 0 beat is in the quadrant's input
+register, with one access, or with two once a beat of it, taken or in the input register,
+leaves out a thread. New ALU reads then leave the banks to the staged words, so that each
+bank access of a staged word (its merge read, then its write) is granted within 8 cycles
+of its request.
 
 ALU results have no back-pressure, so an ALU word has a stricter rule. A partly masked ALU
 word needs a merge read and a write, two edges apart, within eight edges of completing, or
 the next-but-one ALU result finds no free slot. ``op_ready`` is therefore also low while
 such a word leads its register, and while it is assembled, from the cycle in which its
-first partly masked beat is in the input register. ``op_ready`` comes from a register, and
-an op taken at the next edge would hold the word's group with urgent reads two to four
-edges later.
+first partly masked beat is on ``alu_res_*``, one cycle before it reaches the input
+register. ``op_ready`` comes from a register, and an op taken at the next edge would hold
+the word's group with urgent reads two to four edges later. For example, a result whose
+only partly masked beat is group 3 holds ``op_ready`` from the cycle in which that beat is
+on the port, so no op is taken at the edge where it enters the input register.
 
 Write-back
 ~~~~~~~~~~
@@ -1084,9 +1087,9 @@ change moves one term of the write request and adds no logic depth. Heavier traf
 one bank group (two ops with three sources there, two SFU reads and load words) could
 still lose an ALU result, and break the 8-cycle bound on a staged word, in bounded
 searches that are now among the proofs. The admission rule and the staged-word order in
-Bank priority close the bound and the first traces of the loss. A narrower loss, an ALU
-word whose only partial beat is its last, is still open (Proofs and protocol models,
-Staging searches).
+Bank priority close both. The loss took two terms of its own: a partly masked ALU beat
+counts while it is still on the port, and a group 0 beat counts while it is in the input
+register (Proofs and protocol models, Admission rule for the loss).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1275,6 +1278,8 @@ Checks carried by the design
    * - each bank access of a staged word is granted within 8 cycles of its request
      - RTL assertion, the slot return bound at the ports in the bench, and a bounded
        search of the quadrant to depth 25
+   * - every ALU result finds a free staging slot at its group 0 beat
+     - RTL assertion and a bounded search of the quadrant to depth 30
    * - no partition input register receives data while its root is closed
      - bench assertion
    * - no bank group is accessed twice in one cycle

@@ -911,20 +911,22 @@ module smrf_quad
 
   // Accesses still owed by leading words and words being assembled in each group: one for a word whose
   // own mask is full, two otherwise (older words of the register may fill the gaps, which is not looked
-  // at). A word being assembled counts from its group 0 beat, because an op taken at the next edge reads
-  // its group two to four edges later, when the word may already ask for the bank. Three or more, a word
-  // that waits a cycle for its grant, or ALU words piling up hold op_ready low, so that new ALU reads leave
-  // the banks to the staged words. Only registered state enters here, which keeps this off the arbiter's
-  // path.
+  // at). A word counts from the cycle its group 0 beat is in the input register, because an op taken at
+  // the next edge reads its group two to four edges later, when the word may already ask for the bank.
+  // Three or more, a word that waits a cycle for its grant, or ALU words piling up hold op_ready low, so
+  // that new ALU reads leave the banks to the staged words. Only registered state enters the count, which
+  // keeps it off the arbiter's path.
   //
   // An ALU word must be written within eight edges of completing or the next-but-one ALU result finds no
   // slot. A partly masked ALU word needs its merge read as well, and urgent reads of an op taken as it
   // completes can hold its group for most of that time, so such a word holds op_ready from its first
-  // partly masked beat until it loses the lead or is written.
+  // partly masked beat until it loses the lead or is written. That beat counts while it is still at the
+  // ALU result port: an op taken at the edge where a partly masked group 3 beat enters the input register
+  // was enough to lose a result. The port term enters write_back_busy in its last gate only.
   //
   // Each word owes one or two accesses, so three are owed when three words owe any or two do and one of
   // them owes two. We count words with small threshold terms instead of adding, to keep this shallow.
-  localparam int OWING = WB_SLOTS + 3;
+  localparam int OWING = WB_SLOTS + 6;
 
   function automatic logic [2:0] at_least(input logic [OWING-1:0] owing);
     at_least = {1'b0, 1'b0, owing != '0};
@@ -954,6 +956,13 @@ module smrf_quad
         owing_one[group][WB_SLOTS + source] = assembling_accesses[source][group] != 2'd0;
         owing_two[group][WB_SLOTS + source] = assembling_accesses[source][group][1];
       end
+      // group 0 beats in the input registers
+      owing_one[group][WB_SLOTS + 3] = alu_take && alu_in_group == 2'd0 && alu_in_dst[0] == 1'(group);
+      owing_two[group][WB_SLOTS + 3] = owing_one[group][WB_SLOTS + 3] && alu_in_mask != '1;
+      owing_one[group][WB_SLOTS + 4] = sfu_in_valid && sfu_in_group == 2'd0 && sfu_in_dst[0] == 1'(group);
+      owing_two[group][WB_SLOTS + 4] = owing_one[group][WB_SLOTS + 4] && sfu_in_mask != '1;
+      owing_one[group][WB_SLOTS + 5] = ld_in_valid && ld_in_group == 2'd0 && ld_in_dst[0] == 1'(group);
+      owing_two[group][WB_SLOTS + 5] = owing_one[group][WB_SLOTS + 5] && ld_in_mask != '1;
       for (int slot = 0; slot < WB_SLOTS; slot++) begin
         owing_one[group][slot] = slot_lead[slot] && slot_tag[slot][0] == 1'(group);
         owing_two[group][slot] = owing_one[group][slot] && slot_mask[slot] != '1;
@@ -968,7 +977,8 @@ module smrf_quad
   // taken there could hold the banks with urgent reads while the ALU staging fills.
   assign write_waiting = (slot_lead & slot_waited) != '0;
   assign alu_merge_lead = (owing_two[0][ALU_SLOTS-1:0] | owing_two[1][ALU_SLOTS-1:0]) != '0;
-  assign alu_merge_early = assembling_accesses[0][0][1] || assembling_accesses[0][1][1];
+  assign alu_merge_early = assembling_accesses[0][0][1] || assembling_accesses[0][1][1]
+                        || alu_take && alu_in_mask != '1 || alu_res_valid && alu_res_mask != '1;
   assign alu_starting = alu_take && alu_in_group == 2'd0;
   assign alu_words_two = alu_staged_two || alu_starting && alu_staged != '0;
   assign write_back_busy = owed_three != '0 || write_waiting || alu_merge_lead || alu_merge_early || alu_words_two;
