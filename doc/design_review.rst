@@ -149,17 +149,18 @@ and the status column says whether that check exists and what it has shown so fa
        edge held the group with urgent reads just as the word asked for the bank. A word
        in the last cycle of its bound could also lose to a younger word of a lower slot.
      - high
-     - A word being assembled counts from its group 0 beat, with two accesses once a
-       beat leaves out a thread. A partly masked ALU word holds ``op_ready`` while it is
-       assembled and while it leads. A staged word that has waited 7 cycles goes ahead of
-       the other staged words of its group.
+     - A word counts against admission from the cycle its group 0 beat is in the input
+       register, with two accesses once a beat leaves out a thread. A partly masked ALU
+       word holds ``op_ready`` from the cycle its first partly masked beat is on the
+       port, while it is assembled and while it leads. A staged word that has waited 7
+       cycles goes ahead of the other staged words of its group.
      - ``staging_bounds`` (``bound`` to depth 25, ``loss`` to depth 30) in ``make
        formal``, both revisions, and ``dr11_staged_word_in_a_busy_even_group`` in
        ``+test=review``
-     - bound: passes to depth 25 in both revisions, and the bench case stops on
-       ``staged_word_bound`` before the change and passes after it (proof record,
-       Staging searches). Loss: open, the search still fails at step 24 on a narrower
-       case (``signoff/pending``). The workload's ALU issue fell to 74.5%
+     - passes: ``bound`` to depth 25 and ``loss`` to depth 30 in both revisions, and
+       the bench case stops on ``staged_word_bound`` before the change and passes
+       after it (proof record, Staging searches and Admission rule for the loss). The
+       workload's ALU issue fell to 71.6%, under the floor of 75% (``signoff/pending``)
 
 A second review of the plan found five more cases. The fixes are decisions that bind
 all levels, the specification and the bench, and each case has a directed bench case in

@@ -188,11 +188,16 @@ base, 153 s final, most of it spent writing the quadrant's trace).
    * - ``last_cycle_tier_off``
      - a staged word in the last cycle of its bound no longer goes first
      - ``staged_access_bound``
+   * - ``alu_port_beat_not_counted``
+     - a partly masked ALU beat on the port no longer holds ``op_ready``
+     - ``alu_slot_on_start``
 
 The two staging rows break the ``bound`` task, which passes on the unbroken
-RTL. The ``loss`` task has no broken copy, since it fails on the unbroken RTL
-too. With these rows ``make formal-bad`` passed 9 of 9 on both revisions at the
-staging change (each staging row fails within 27 s and 52 s).
+RTL. With them ``make formal-bad`` passed 9 of 9 on both revisions at the
+staging change (each staging row fails within 27 s and 52 s). The last row
+breaks the ``loss`` task, which passes since the admission rule for the loss.
+``make formal-bad`` passed 10 of 10 on the base revision after it
+(``alu_port_beat_not_counted`` fails at ``alu_slot_on_start`` in 42.9 s).
 
 Staging searches
 ----------------
@@ -316,8 +321,8 @@ marks it before an ALU op with three sources in its group is taken at the edge
 where that beat arrives. The op's urgent reads and the aged reads of two SFU ops
 hold the group for five cycles, the second word of the register takes the lead,
 and its write is held one cycle while the third word of the register completes.
-The fourth result then finds no slot. This row stays open in
-``signoff/pending``.
+The fourth result then finds no slot (closed in Admission rule for the
+loss).
 
 Other rules were run against both tasks (scratch copies, depths 30 and 25) and
 the workload's ALU issue (``test=workload``, 83.1% on the RTL before):
@@ -380,7 +385,126 @@ change it passes in both. The loss traces have no bench case. The first needs
 load beats that the top never sends (a register's later beats while the
 quadrant has no free slot), and 135 timings at the top of the fixed-latency
 trace that the search gave with the pipe's latency held constant passed on the
-RTL before the change (scratch copies, not committed).
+RTL before the change (scratch copies, not committed). The step 24 trace was
+tried at the top as well: three results for one odd register of quadrant 0,
+each partly masked in group 3 only, released back to back with a fourth behind
+them, an ALU op with three odd sources and two SFU ops with odd sources, at 28
+timings. It passed on the RTL of 3c650af too, so it shows nothing and was not
+committed.
+
+Admission rule for the loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ALU result can't be held back by the ALU pipe, so the admission rule has to
+leave room for it before the op that makes it is taken. In the step 24 trace
+the partly masked beat that marks the first word reached the input register at
+the same edge as the op with three sources, so ``op_ready`` could not have
+dropped in time. Two terms were added to the rule of Staging rule:
+
+- a partly masked ALU beat holds ``op_ready`` while it is still on
+  ``alu_res_*``, one cycle before it enters the input register
+- a group 0 beat in the input register of any source counts against its group
+  as a word owing one access, or two if it leaves out a thread, one cycle
+  before its word starts to be assembled
+
+With the first term alone the loss search failed at step 28 in a scratch run.
+An ALU op with three odd sources was taken at the edge where the first ALU
+word's group 2 beat arrived. ``op_ready`` for that edge came from the cycle in
+which the word's group 0 beat was in the input register, when an SFU word and
+a load word led in the odd group, so the count saw two words there, not three.
+The op's urgent reads, an aged SFU read and the staged SFU and load words then
+held the group while the ALU words waited, and the fourth ALU result found no
+slot. The second term closes that case.
+
+Runs of both tasks on the changed RTL (``make formal``, ``FORMAL_THREADS=2``,
+``FORMAL_TIMEOUT=2400``, in ``build/formal/<revision>``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - depth
+     - base
+     - final
+   * - ``loss``
+     - 30
+     - PASS, 728.4 s
+     - PASS, 708.1 s
+   * - ``bound``
+     - 25
+     - PASS, 205.6 s
+     - PASS, 205.5 s
+
+Every other task passed as well (``FORMAL PASS 21 tasks`` in 847 s and 816 s).
+The loss row is off ``signoff/pending``. ``make formal-bad`` has a broken copy
+for the loss task, ``alu_port_beat_not_counted``, which takes the port term
+out again.
+
+The rules tried, in scratch copies of the quadrant (the base revision for the
+searches, depths 30 and 25, and ``test=workload`` of the bench for the issue
+figures, 83.1% for ALU ops before the first change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - loss
+     - bound
+     - ALU issue
+     - SFU issue
+   * - the first change (Staging rule)
+     - fails at step 24
+     - passes
+     - 74.5%
+     - 99.5%
+   * - reservation, in place of the first change's ALU terms
+     - passes, 47 s
+     - passes, 262 s
+     - 55.5%
+     - 100.2%
+   * - the first change, and a partly masked ALU beat counted on the port
+     - fails at step 28
+     - passes, 194 s
+     - 73.2%
+     - 100.0%
+   * - the same, and a group 0 beat in an input register counted (taken)
+     - passes, 685 s
+     - passes, 175 s
+     - 71.6%
+     - 99.8%
+   * - the rule taken, and ALU words ahead of a word in the last cycle of its
+       bound while three ALU words are staged
+     - stopped after step 28 with no fault, to free the machine
+     - passes, 325 s
+     - not run
+     - not run
+   * - every word being assembled counted as two accesses, and every complete
+       leading word holding ``op_ready`` (Staging rule)
+     - passes
+     - passes
+     - 65.5%
+     - not recorded
+
+The reservation is the rule that follows straight from the cause. It counts
+the ALU ops taken whose results have not yet completed in staging and the
+complete ALU words, and takes no op while these fill the three ALU slots. It
+needs none of the first change's ALU terms and passes both searches quickly,
+but each op holds its entry from admission to its write, about 18 cycles at
+the workload's ALU latency of 6, so three entries allow at most one op in six
+cycles a quadrant (67%), and the workload gives 55.5%. A count from a later
+point is not safe, because the search lets the ALU pipe hold results and
+return them back to back. The priority rule was not run. An op with three
+sources in one group has no spare grant edge, so a staged word granted ahead
+of its urgent reads breaks the 7-cycle operand bound, and ``op_ready`` would
+have to drop about five edges before the ALU staging comes within one entry of
+full, which with the pipe's timing free is again the reservation count.
+
+The rule taken holds ``op_ready`` for one or two more cycles around each
+result word than the first change, and the workload's ALU issue falls from
+74.5% to 71.6% (``make bench`` in both revisions and ``make bench-poppy``, all
+twelve runs passing, SFU issue 99.8%), under the requirements' floor of 75%.
+No rule tried closes both searches at 75% or more, so the floor stays an open
+row in ``signoff/pending``.
 
 What the proofs leave out
 -------------------------
