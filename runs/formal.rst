@@ -196,8 +196,9 @@ The two staging rows break the ``bound`` task, which passes on the unbroken
 RTL. With them ``make formal-bad`` passed 9 of 9 on both revisions at the
 staging change (each staging row fails within 27 s and 52 s). The last row
 breaks the ``loss`` task, which passes since the admission rule for the loss.
-``make formal-bad`` passed 10 of 10 on the base revision after it
-(``alu_port_beat_not_counted`` fails at ``alu_slot_on_start`` in 42.9 s).
+``make formal-bad`` passed 10 of 10 in both revisions after it
+(``alu_port_beat_not_counted`` fails at ``alu_slot_on_start`` in 42.9 s base
+and 56.8 s final).
 
 Staging searches
 ----------------
@@ -505,6 +506,18 @@ result word than the first change, and the workload's ALU issue falls from
 twelve runs passing, SFU issue 99.8%), under the requirements' floor of 75%.
 No rule tried closes both searches at 75% or more, so the floor stays an open
 row in ``signoff/pending``.
+
+The write-back model in ``protocol/`` was not changed and not rerun. It has no
+input register and no result port, and its ``op_ready`` already sees a word's
+whole mask from its first beat, so neither new term has a place in it.
+
+The quadrant's sign-off with ``--only design,bench,coverage,mutants`` (``-j 3``,
+``build/so-quad-final2``, final revision) ends SIGNOFF PARTIAL with all four
+checks passing: mutants 26 of 30 (2 more proved equivalent) and 14 of 20 (3
+more), ``bench_alu_issue_pct`` 71.6 and ``bench_sfu_issue_pct`` 99.8. Two
+survivors lie in the admission count, both in the pair terms of ``at_least``
+(``smrf_quad.sv`` 1012: the ALU word being assembled in the odd group stuck
+at 1, and a pair term stuck at 0). They have no better test yet.
 
 What the proofs leave out
 -------------------------
