@@ -240,7 +240,7 @@ final netlists.
      - ``signoff run --only slack`` on P17 and Q13 before and after the change, and
        random scan inputs at every cycle in every testbench run, compared with the
        reference model
-     - fixed at 0e2ec25. The top loses 40 scan ends from setup and 40 from output
+     - fixed at fb81756. The top loses 40 scan ends from setup and 40 from output
        setup in ``func``, and its worst setup is then -64.7 ps on ``mem_ld_tag[9]``.
        The quadrant loses 8 and 8 and meets setup with +28.0 ps at SS. Hold and
        ``shift`` are unchanged at both. A scratch RTL copy with a scan input leaking

@@ -390,7 +390,7 @@ RTL before the change (scratch copies, not committed). The step 24 trace was
 tried at the top as well: three results for one odd register of quadrant 0,
 each partly masked in group 3 only, released back to back with a fourth behind
 them, an ALU op with three odd sources and two SFU ops with odd sources, at 28
-timings. It passed on the RTL of 3c650af too, so it shows nothing and was not
+timings. It passed on the RTL of 2255959 too, so it shows nothing and was not
 committed.
 
 Admission rule for the loss
