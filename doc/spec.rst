@@ -199,8 +199,8 @@ Each bank group grants one access per cycle, in this order:
 
 1. an ALU collector read whose op has no spare grant edge left in that group
 2. an SFU read that has waited 3 cycles
-3. staged words: first a word that has waited 7 cycles, then ALU words while three ALU
-   words are staged, then the rest by rank
+3. staged words: first a word that has waited 7 cycles or more, then ALU words while three
+   ALU words are staged, then the rest by rank
 4. other ALU collector reads, oldest op first
 5. other SFU reads, oldest op first
 
@@ -209,9 +209,19 @@ collector asks for one source per group at a time, and marks its request urgent 
 reads it still needs fill the edges it has left, so an urgent read always meets the 7-cycle
 operand bound. Staged words go by rank, which is their wait in cycles with a head start of
 3 for ALU words (ALU results have no back-pressure). Ranks of 6 and more go first, then
-ranks of 3 and more, then the rest, and the lowest slot first within a tier. A word that
-has waited 7 cycles goes ahead of every other staged word of its group, because a younger
-word of a lower slot could otherwise take the last cycle of its bound.
+ranks of 3 and more, then the rest, and the lowest slot first within a tier. The slots are
+numbered ALU (0 to 2), SFU (3 and 4), then load (5 and 6), so at equal tier an SFU word goes
+ahead of a load word. The wait counts the cycles in which a leading word asks for the bank
+and is not granted, and it restarts at 0 when its merge read is granted.
+
+A word whose wait is 7 or more (rank 10 or more for an ALU word) goes ahead of every other
+staged word of its group, because a younger word of a lower slot could otherwise take the
+last cycle of its bound. The test is 7 or more, not exactly 7, so a word that misses that
+cycle stays first. Two such words of one group are taken lowest slot first, and the ALU-first
+rule is off in a group while it has one. The second of two words that reach a wait of 7 in
+the same cycle is granted at 8 at the earliest, past its bound, so the admission rule below
+has to keep two words of a group from waiting that long together. The bound search of the
+staging (depth 25) found no such case.
 
 SFU ops carry no operand latency bound, so their reads normally take only slots that no
 ALU read or write needs. A flood of ALU traffic could then starve an SFU read, and the
@@ -235,15 +245,47 @@ leaves out a thread. New ALU reads then leave the banks to the staged words, so 
 bank access of a staged word (its merge read, then its write) is granted within 8 cycles
 of its request.
 
-ALU results have no back-pressure, so an ALU word has a stricter rule. A partly masked ALU
-word needs a merge read and a write, two edges apart, within eight edges of completing, or
-the next-but-one ALU result finds no free slot. ``op_ready`` is therefore also low while
-such a word leads its register, and while it is assembled, from the cycle in which its
-first partly masked beat is on ``alu_res_*``, one cycle before it reaches the input
-register. ``op_ready`` comes from a register, and an op taken at the next edge would hold
-the word's group with urgent reads two to four edges later. For example, a result whose
-only partly masked beat is group 3 holds ``op_ready`` from the cycle in which that beat is
-on the port, so no op is taken at the edge where it enters the input register.
+ALU results have no back-pressure, so an ALU word has a stricter rule. There are three ALU
+slots and results come at least four edges apart. If word W completes at edge ``c``, the
+next two results (X at ``c + 4`` and Y at ``c + 8``) take the other two slots, and the
+next-but-two result Z has its group 0 beat taken at ``c + 9``. W's write must therefore be
+granted by the cycle that ends at edge ``c + 8``, since a slot is free from the edge after
+its write grant. A partly masked ALU word needs a merge read and a write, two edges apart,
+within these eight edges.
+
+``op_ready`` is therefore also low while such a word leads its register, and while it is
+assembled, from the cycle in which its first partly masked beat is on ``alu_res_*``. Take
+that beat entering the input register at edge ``E``. The port term enters ``op_ready``'s
+register at ``E``, so the first op it refuses is the one at ``E + 1``. The op at ``E`` was
+admitted on the state of the cycle before ``E - 1``, before the ALU drives the beat, and
+ALU results have no early wake. Its urgent reads come two to four edges later. It is
+covered by the count of owed accesses in that earlier cycle:
+
+- if the partly masked beat is group 3, the word has been assembled since ``E - 2`` and
+  counts as owing one access
+- if it is group 2, the word's group 0 beat is in the input register in that cycle, and a
+  group 0 beat in an input register counts as a word owing one access (the term that
+  closed the loss search, "Proofs and protocol models", "Admission rule for the loss")
+- if it is group 1 or 0, the word completes at ``E + 3`` or ``E + 4``, at the end of the
+  op's reads or after them
+
+The op at ``E`` is then refused only if its group already owes three accesses. The loss
+search of the staging passes with this rule to depth 30 in both revisions ("Proofs and
+protocol models", "Admission rule for the loss").
+
+Each partly masked ALU word keeps ``op_ready`` low from ``E + 1`` until its write is
+granted. With its merge read granted in the cycle after it completes and its write two
+cycles later, that is eight edges for a word partly masked in group 0 and five for one
+partly masked in group 3 alone, so one word can take two ALU issue slots. With this rule
+the workload's ALU issue is 71.6% in the bench run of the same section, under the floor
+of 75%, which is an open item.
+
+The ALU terms follow ALU words only. An ALU word that is absorbed by a newer load or SFU
+word of its register loses the lead and keeps its slot until the newer word's write, and
+that word has no head start, no place in the ALU-first rule and no ``op_ready`` term. Its
+merge read and write get 8 cycles each, so the ALU slot can be held past the eight edges
+above. The loss search with registers shared between the sources finds this case
+("Proofs and protocol models", "Staging search with shared registers"), and it is open.
 
 Write-back
 ~~~~~~~~~~
@@ -481,9 +523,10 @@ Clocks and latency plan
 -----------------------
 
 ``core_clk`` enters on the north edge and is distributed by the top to the five roots
-and to the top's registers. Each partition's tree targets 200 ps of insertion at SS
-behind its clock pin. The top balances its registers to the partitions' registers,
-so the mean clock arrival that the port budgets count from also describes the
+and to the top's registers. The plan gives each partition's tree 200 ps of insertion at
+SS behind its clock pin. Partition trees shows that the present outlines cannot reach
+it, and no tree built so far reaches it. The top balances its registers to the
+partitions' registers, so the mean clock arrival that the port budgets count from also describes the
 partitions' port registers. Without this, each input with a 0 ps minimum delay would
 need about 200 ps of hold buffering.
 
@@ -513,10 +556,13 @@ fan the clock out to the registers. At SS the kit's figures give:
    * - a branch into a lane: BUFx16f into four leaf drivers over 80 um (36 fF)
      - 41 ps (LVT), 35 ps (SLVT)
    * - a leaf: ICGx8DC into about 40 registers and their wire (30 fF)
-     - 39 ps
+     - 39 ps (for 40 registers)
 
 The quadrant has 21,539 registers, 19,334 of them behind 311 clock gates of 29
-to 64 registers, and 16 bank clock pins. Its clock pin is on the inner edge,
+to 64 registers (62 a gate on average, median 64), and 16 bank clock pins. The SFU
+column has 59 a gate (5,755 behind 97). The leaf row above is priced for 40, so the
+real leaf stage is slower than 39 ps, and the figures below are a floor with no margin.
+The quadrant's clock pin is on the inner edge,
 and the farthest registers (the ALU port registers on the outer edge and the
 south row of lane 4) lie 462 um from it. A root buffer at the pin, a trunk
 along the band to the outer lane column and a branch down into the lane take
@@ -526,20 +572,29 @@ stages, about what 9.9 pF of clock pins and some 10 pF of clock wire (the
 builder lays 60,000 um) need from the pin's 2.3 fF at a fan-out of four. The
 SFU column is a straight run, with its farthest registers 427 um from the pin
 and the trunk 400 um down the column, which gives the same 270 and 240 ps.
-With the pin's input edge we take 280 ps (LVT) and 250 ps (SLVT) as what trees
-of these shapes reach.
+With the pin's input edge we take 280 ps (LVT) and 250 ps (SLVT) as the least
+that trees of these shapes can reach. The plan's 200 ps would need the farthest
+register within about 280 um of the clock pin, which the present outlines do not
+give.
 
-Each partition's tree targets 250 ps, which needs SLVT buffers. The SFU
-column's tree is built that way. The quadrant's tree keeps the builder's own
-leaves for now, because its paths to the edge registers lost 56 ps of setup at
-global route with the SLVT leaves of 64 (run CQ2 against CQ1), so it misses
-the target (423 to 449 ps after the tree, CQ1). The plan's 200 ps would need the farthest register within about 280 um of
-the clock pin, which the present outlines do not give. Registers are held
-within 30 ps of the mean arrival, inside sign-off's window for port registers.
-Note that a shallower tree leaves two far registers less common clock path,
-so a long path inside the partition gets less credit against the derates: in
-the quadrant each 50 ps taken off the insertion cost 20 to 35 ps of setup on
-the paths to the edge registers at global route (runs CQ1 to CQ3).
+No tree built so far reaches 250 ps. The SFU column's tree uses SLVT buffers and
+leaves of 64 (run CS2) and gives 316 to 344 ps after the tree and 364 to 411 ps
+at global route. The quadrant's tree keeps the builder's own leaves (run CQ1),
+423 to 449 ps after the tree and 449 to 519 ps at global route, because with the
+SLVT leaves of 64 (run CQ2, 328 to 402 ps) its paths to the edge registers lost
+56 ps of setup at global route. That loss comes with skew at the edge registers:
+the worst end's capture clock came about 40 ps before the mean of its group. It
+is not lost common clock path, since for CQ2 the 5% derates on the launch and
+capture clocks together come to at most 0.1 x 402 = 40 ps even with no common
+path at all. In the quadrant
+each 50 ps taken off the insertion cost 20 to 35 ps of setup on the paths to the
+edge registers at global route (runs CQ1 to CQ3), which is measured and not yet
+explained further.
+
+Registers must lie within 30 ps of the mean arrival, inside sign-off's window for
+port registers. The SFU column (CS2) and CQ2 meet this, but the kept quadrant tree
+does not: CQ1 is -11 to +14 ps after the tree and -31 to +39 ps at global route, a
+spread of 70 ps, which is open.
 
 Top tree
 ~~~~~~~~
@@ -553,7 +608,59 @@ ps in the next). To hold it, the top's tree stage measures the offset once the
 tree stands, each partition's pin arrival plus its view's clock tree delay
 against the mean of the top's core-clock registers, and delays the early side
 with buffers: the partitions' clock pins, or the branches that feed only top
+registers. The root controllers are top core-clock registers, so they count in
+that mean and are moved with it. They are not clocked ahead of the partitions'
 registers.
+
+At the measured insertion some of the budgets that rest on these rules go
+negative. The figures below are ps at SS, for the kept trees (CQ1 for the quadrant, CS2 for the SFU
+column) after the tree and at global route, with the 15 ps tolerance taken
+against the port. A negative figure is open.
+
+- ``active`` and ``q<q>_res_wake`` have 400 ps outside on the assumption that the
+  controllers run about 200 ps ahead. With the controllers ahead by the
+  partition's insertion ``I``, that leaves ``714 - 21 - 293 - 15 - I`` for the
+  wire and the controller's setup. With
+  the controllers in the top's mean instead, the capture is no longer early, and
+  the insertion is paid on the controller's path into the root's clock gate,
+  which sits ahead of the partition's tree.
+- A link between partitions keeps 336 ps inside at each end and 21 ps for the
+  channel. A quadrant 15 ps late against ``u_sfu`` 15 ps early takes 30 ps of
+  that, and the budget has no term for it. The 15 ps rule names no corner, and
+  hold is signed off at FF, where the offsets were not measured.
+
+.. list-table:: Budgets against the measured insertion
+   :header-rows: 1
+
+   * - path
+     - figure
+     - after the tree
+     - at global route
+   * - quadrant ``active``, controllers ahead by ``I`` (385 - ``I``)
+     - wire and setup
+     - -38 to -64
+     - -64 to -134
+   * - ``u_sfu`` ``q<q>_res_wake``, ``active``, controllers ahead by ``I``
+     - wire and setup
+     - +69 to +41
+     - +21 to -26
+   * - ``active``, ``q<q>_res_wake``, controllers in the top's mean (400 - 15)
+     - wire and setup
+     - +385
+     - +385
+   * - ``root_open`` of a quadrant into its root, controllers in the top's mean
+       (714 - 21 - 15 - ``I``)
+     - clock-to-output, wire and gate setup
+     - +255 to +230
+     - +229 to +159
+   * - ``root_open`` of ``u_sfu`` into its root, the same
+     - clock-to-output, wire and gate setup
+     - +362 to +334
+     - +314 to +267
+   * - links, quadrant to ``u_sfu`` or back (21 - 30)
+     - channel
+     - -9
+     - -9
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -562,22 +669,27 @@ registers.
      - target
      - measured
    * - partition insertion at SS
-     - 200 ps (plan), 250 ps (tree of either partition)
-     - quadrant 423 to 449 ps after the tree and 449 to 519 ps at global route
-       with the builder's own leaves (run CQ1), 328 to 362 ps and 354 to 402 ps
-       with SLVT leaves of 64 (CQ2); SFU column 316 to 344 ps and 364 to 411 ps
-       (run CS2)
+     - 200 ps (plan); about 250 ps is the least these outlines allow
+     - missed by every tree. Kept trees: quadrant 423 to 449 ps after the tree
+       and 449 to 519 ps at global route with the builder's own leaves (run
+       CQ1), SFU column 316 to 344 ps and 364 to 411 ps with SLVT leaves of 64
+       (run CS2). Not kept: quadrant 328 to 362 ps and 354 to 402 ps with SLVT
+       leaves of 64 (CQ2)
    * - skew at the registers, SS
      - within 30 ps of the mean
-     - quadrant -16 to +17 ps after the tree and -23 to +25 ps at global route
-       (CQ2), SFU column -13 to +14 ps and -21 to +26 ps (CS2)
+     - quadrant -11 to +14 ps after the tree and -31 to +39 ps at global route
+       (CQ1), which misses the window (open); SFU column -13 to +14 ps and -21 to
+       +26 ps (CS2)
    * - top's registers against the partitions' registers
      - balanced to the same mean arrival, within 15 ps
      - within 15 ps in F6, 35 to 70 ps ahead in the run before it ("The top's
        timing reference and crossing nets, and the fourth pass", "Crossing nets
-       of the lower quadrants"); on the views of CQ2 and CS2 without
-       wires, partitions 6 to 22 ps early before the offset step and 3 to 9 ps
-       after it (top run T2)
+       of the lower quadrants"). The offset step was run once, in top run T2, on
+       views of CQ2 and CS2 after the tree and without wires: partitions 6 to 22
+       ps early before it and 3 to 9 ps after it. Neither the kept quadrant tree
+       nor routed views have met the step, and the insertion grows from the tree
+       to global route by about 45 ps (CQ1) and 55 ps (CS2), so T2's offsets do
+       not describe a routed top (open)
    * - bank clock lead over lane registers
      - 0 to 50 ps
      - 13 to 44 ps after the tree and 18 to 49 ps at global route (CQ2)

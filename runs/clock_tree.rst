@@ -245,14 +245,23 @@ slew on a ``load_slew`` buffer of the worst path), and the worst end's
 capture clock comes about 40 ps before its group's mean. Run CQ3 (options D, LVT buffers, ``make grt_smrf_quad`` with
 ``PNR_CTS_ARGS_smrf_quad`` set on the command line) lies between the two, with
 the same ends worst: setup at global route falls as the insertion falls
-(-50.9, -71.2 and -106.9 ps at 480, 427 and 377 ps of mean arrival). The
-likely cause is the derates: a deep tree that joins far cells in twos gives
-two far registers more common path, and so more credit against the 5%
-derates, and CQ2's worst path got only 16 ps of it. So the lower insertion
-that every crossing gains is paid for on the quadrant's long internal paths.
+(-50.9, -71.2 and -106.9 ps at 480, 427 and 377 ps of mean arrival).
+
+The early capture clock at the worst end is skew at the edge registers, and it
+is the cause we can see in these reports. Lost common path can't explain the
+loss: with 5% derates the penalty is at most 5% of the launch and capture
+clock paths together, about 0.1 x 402 = 40 ps for CQ2 even with no common path
+at all, and CQ2's worst path got 16 ps of credit. An earlier version of this
+record named the derates as the likely cause. That was wrong, and it does not
+carry the choice below, which rests on the measured setup alone.
+
 Since a quadrant that misses its own paths by 50 ps more is a worse trade than
 the 9 or so ps that each crossing gains, the flow builds the quadrant's tree
-as in CQ1 and keeps the SLVT leaves of 64 for the SFU column alone (ae36485). The clock report of CQ2 at the tree::
+as in CQ1 and keeps the SLVT leaves of 64 for the SFU column alone (ae36485).
+The kept quadrant tree has a 70 ps spread at global route (448.7 to 518.8 ps,
+-31 to +39 ps about its mean), which misses the specification's window of 30 ps
+about the mean. Whether CQ2's edge skew can be taken out with its insertion kept
+was not tried. The clock report of CQ2 at the tree::
 
     clock_report: 21539 register clock pins, arrival mean 344.2 min 328.0 max 361.5
     clock_report: 410 buffers and 1216 clock gates in the tree, levels 9 to 12 (9: 123, 10: 6011, 11: 15116, 12: 289)
@@ -364,12 +373,21 @@ What is open
 ------------
 
 - Neither partition reaches the plan's 200 ps, nor the 250 ps that the
-  clocking plan derives for SLVT trees of their shapes. The builder's levels in
-  twos stay the limit.
+  clocking plan derives for SLVT trees of their shapes: CQ1, CQ2, CQ3, CS1 and
+  CS2 all miss it, after the tree and at global route. The builder's levels in
+  twos stay the limit. The 250 ps prices a leaf of 40 registers, where the
+  quadrant's clock gates drive 62 on average (median 64) and the SFU column's 59,
+  so it is a floor with no margin.
+- The kept quadrant tree (CQ1) spreads its registers over 70 ps at global
+  route, outside the window of 30 ps about the mean.
 - CQ2 loses 56 ps of setup at global route against CQ1 (TNS -9.3 ns against
-  -1.5 ns), most likely to the derates on clock paths that far registers no
-  longer share. Whether the routed ECO wins it back, and what the crossings
-  gain at the top against it, was not run.
+  -1.5 ns), with the worst end's capture clock about 40 ps before its group's
+  mean. Whether the routed ECO wins it back, and what the crossings gain at the
+  top against it, was not run.
+- Top run T2 used the views of CQ2 and CS2 after the tree, without wires, and
+  neither is the kept quadrant tree. From the tree to global route the mean
+  insertion grows by 45 ps (CQ1), 33 ps (CQ2) and 55 ps (CS2), so T2's offsets
+  of 3 to 9 ps do not describe routed views.
 - The clock gates' clock pins reach 70 to 81 ps of slew at SS (CQ2 70.2 ps
   after the tree and 75.0 ps at global route, CS2 72.2 and 80.7 ps, where CQ1
   had 85.8 and 86.0 ps), and the registers' 49 to 53 ps after the tree and 57
