@@ -608,22 +608,23 @@ ps in the next). To hold it, the top's tree stage measures the offset once the
 tree stands, each partition's pin arrival plus its view's clock tree delay
 against the mean of the top's core-clock registers, and delays the early side
 with buffers: the partitions' clock pins, or the branches that feed only top
-registers. The root controllers are top core-clock registers, so they count in
-that mean and are moved with it. They are not clocked ahead of the partitions'
-registers.
+registers. The root controllers are top core-clock registers, so the step as
+written counts them in that mean and moves them with it, and they are not
+clocked ahead of the partitions' registers. Partition port budgets assumes
+the opposite, and which of the two the top keeps is open.
 
 At the measured insertion some of the budgets that rest on these rules go
-negative. The figures below are ps at SS, for the kept trees (CQ1 for the quadrant, CS2 for the SFU
-column) after the tree and at global route, with the 15 ps tolerance taken
-against the port. A negative figure is open.
+negative. The figures below are ps at SS, for the kept trees (CQ1 for the
+quadrant, CS2 for the SFU column) after the tree and at global route, with the
+15 ps tolerance taken against the port. A negative figure is open.
 
 - ``active`` and ``q<q>_res_wake`` have 400 ps outside on the assumption that the
   controllers run about 200 ps ahead. With the controllers ahead by the
   partition's insertion ``I``, that leaves ``714 - 21 - 293 - 15 - I`` for the
-  wire and the controller's setup. With
-  the controllers in the top's mean instead, the capture is no longer early, and
-  the insertion is paid on the controller's path into the root's clock gate,
-  which sits ahead of the partition's tree.
+  wire and the controller's setup. With the controllers in the top's mean
+  instead, the capture is no longer early, and the insertion is paid on the
+  controller's path into the root's clock gate, which sits ahead of the
+  partition's tree.
 - A link between partitions keeps 336 ps inside at each end and 21 ps for the
   channel. A quadrant 15 ps late against ``u_sfu`` 15 ps early takes 30 ps of
   that, and the budget has no term for it. The 15 ps rule names no corner, and
