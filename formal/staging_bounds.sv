@@ -5,7 +5,9 @@ module staging_bounds
 #(
   parameter int NUM_COLLECTORS = 2,
   parameter bit CHECK_LOSS = 1'b1,
-  parameter bit CHECK_BOUND = 1'b1
+  parameter bit CHECK_BOUND = 1'b1,
+  parameter bit SHARED_REGISTERS = 1'b0,
+  parameter bit LAST_BEATS_APART = 1'b1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -230,12 +232,65 @@ module staging_bounds
     end
   end
 
-  // No register is written from two sources: loads write r24 to r31, SFU results r16 to r23 and ALU
-  // results r0 to r15, in any warp.
-  always_comb begin
-    assume (!ld_valid || ld_dst[4:3] == 2'b11);
-    assume (!sfu_res_valid || sfu_res_dst[4:3] == 2'b10);
-    assume (!alu_res_valid || !alu_res_dst[4]);
+  // Without SHARED_REGISTERS no register is written from two sources: loads write r24 to r31, SFU results
+  // r16 to r23 and ALU results r0 to r15, in any warp.
+  if (!SHARED_REGISTERS) begin : g_own_registers
+    always_comb begin
+      assume (!ld_valid || ld_dst[4:3] == 2'b11);
+      assume (!sfu_res_valid || sfu_res_dst[4:3] == 2'b10);
+      assume (!alu_res_valid || !alu_res_dst[4]);
+    end
+  end else if (LAST_BEATS_APART) begin : g_last_beats_apart
+    // Any register from any source, but the last beats of two results for one register from different
+    // sources reach the block's ports at least four cycles apart, as the scheduler keeps them. Loads and SFU
+    // results pass two registers in the top and u_sfu before the quadrant, so here a load or SFU last beat
+    // must follow an ALU last beat of its register by six cycles or more, or lead it by two or more.
+    localparam int HISTORY = 5;
+
+    logic [2:0][8:0] word_tag_q;
+    logic [2:0] last_beat;
+    logic [2:0][HISTORY-1:0] recent_q;
+    logic [2:0][HISTORY-1:0][8:0] recent_tag_q;
+
+    assign last_beat = {ld_valid && ld_group == 2'd3, sfu_res_valid && sfu_res_group == 2'd3,
+                        alu_res_valid && alu_res_group == 2'd3};
+
+    always_ff @(posedge clk) begin
+      if (alu_res_valid && alu_res_group == 2'd0) word_tag_q[0] <= {alu_res_warp, alu_res_dst};
+      if (sfu_res_valid && sfu_res_group == 2'd0) word_tag_q[1] <= {sfu_res_warp, sfu_res_dst};
+      if (ld_valid && ld_group == 2'd0) word_tag_q[2] <= {ld_warp, ld_dst};
+      if (!rst_n) begin
+        recent_q <= '0;
+      end else begin
+        for (int source = 0; source < 3; source++) begin
+          recent_q[source] <= {recent_q[source][HISTORY-2:0], last_beat[source]};
+          recent_tag_q[source] <= {recent_tag_q[source][HISTORY-2:0], word_tag_q[source]};
+        end
+      end
+    end
+
+    // cycles back, 1 to 5, in which the other source's last beat of the same register is not allowed
+    function automatic int window(input int source, input int other);
+      if (source == 0) return 1;
+      if (other == 0) return 5;
+      return 3;
+    endfunction
+
+    always_comb begin
+      for (int source = 0; source < 3; source++) begin
+        for (int other = 0; other < 3; other++) begin
+          if (other != source) begin
+            assume (!(last_beat[source] && last_beat[other] && word_tag_q[source] == word_tag_q[other]));
+            for (int back = 0; back < HISTORY; back++) begin
+              if (back < window(source, other)) begin
+                assume (!(last_beat[source] && recent_q[other][back]
+                          && recent_tag_q[other][back] == word_tag_q[source]));
+              end
+            end
+          end
+        end
+      end
+    end
   end
 
   // every ALU beat is taken, and a new ALU word finds a free slot

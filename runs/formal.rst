@@ -218,7 +218,8 @@ assumptions:
 - SFU results and loads come in group order, gaps allowed, and a new register
   starts only with a credit of its link
 - loads write r24 to r31, SFU results r16 to r23 and ALU results r0 to r15, in
-  any warp, so no register is written from two sources
+  any warp, so no register is written from two sources (the shared-register
+  tasks drop this, see Staging search with shared registers)
 
 The links are held to their credit rule alone. The top's ``mem_ld_ready`` and
 ``sfu_rsp_ready`` are stricter, since they also stop a register's later beats
@@ -518,6 +519,69 @@ more), ``bench_alu_issue_pct`` 71.6 and ``bench_sfu_issue_pct`` 99.8. Two
 survivors lie in the admission count, both in the pair terms of ``at_least``
 (``smrf_quad.sv`` 1012: the ALU word being assembled in the odd group stuck
 at 1, and a pair term stuck at 0). They have no better test yet.
+
+Staging search with shared registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The searches above keep the three sources on registers of their own, so no
+word is ever absorbed by a word of another source. The interface lets a load, an
+SFU result and an ALU result write one register, and orders them once their last
+beats reach the block's ports four or more cycles apart, which the scheduler
+keeps. Two tasks were added to ``staging_bounds`` for that traffic
+(``SHARED_REGISTERS``): any source may write any register, and the last beats
+of one register's results from two sources come at least four cycles apart at
+the block's ports. Loads and SFU results pass two registers before the quadrant,
+so at the quadrant a load or SFU last beat follows an ALU last beat of its
+register by six cycles or more, or leads it by two or more. The tasks
+``loss_shared`` and ``bound_shared`` run to depths 30 and 25, as ``loss`` and
+``bound`` do, whose assumptions are unchanged.
+
+Runs (``sby`` on single tasks, ``abc bmc3``, one thread each, three side by side;
+the base ``bound_shared`` run and the row without the four-cycle rule are
+scratch copies with the same assumptions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - base
+     - final
+   * - ``loss_shared``
+     - FAIL at step 24, 152 s
+     - FAIL at step 24, 175 s
+   * - ``bound_shared``
+     - PASS, 317 s
+     - PASS, 305 s
+   * - ``loss_shared`` without the four-cycle rule
+     - FAIL at step 24, 87 s
+     - FAIL at step 24, 85 s
+
+In the base trace, an ALU result for r11 of warp 6 (odd group, full mask)
+completes at step 16 and asks for its write. Urgent reads of an ALU op hold the
+odd banks for three cycles and aged reads of two SFU ops for three more, so the
+word waits. A partly masked load for the same register, whose last beat
+reached the block's ports four cycles after the ALU word's, completes at step 22
+with the ALU word at a wait of 5. The load word takes the lead and the ALU word
+stays behind it in its slot. The load word has no ALU head start, no place in
+the ALU-first rule and no ``op_ready`` term, and the two staged SFU words of the
+odd group are granted ahead of its merge read. Two
+more ALU results for one register complete at steps 20 and 24, and the fourth
+ALU result's group 0 finds all three ALU slots taken at step 24. The final
+trace is the same case with a partly masked ALU word whose merge read was
+already granted when the load word completed.
+
+``bound_shared`` passes, so every access that a staged word asks for still
+comes within 8 cycles. What breaks is the ALU slot's deadline, because the
+absorbed word's slot waits for the newer word's merge read and write, up to 16
+cycles.
+
+``bound`` ran again on the changed file with the same single-task runs and
+passes to depth 25 in both revisions (222 s base, 210 s final).
+
+This is a fault of the RTL, listed as ``formal:staging_absorbed_alu`` in
+``signoff/pending``. The RTL was not changed. ``make formal`` now runs both tasks
+and fails on ``loss_shared`` until it is fixed. The traces are in
+``build/formal/shared_<revision>/formal/staging_bounds_loss_shared/engine_0``.
 
 What the proofs leave out
 -------------------------
