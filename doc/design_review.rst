@@ -246,3 +246,112 @@ final netlists.
        ``shift`` are unchanged at both. A scratch RTL copy with a scan input leaking
        into one quadrant register fails the random runs. The flat timing and the
        gate-level runs have not been made again
+
+Review of the write-back admission and the clock trees
+------------------------------------------------------
+
+The parts that changed in the last pass were reviewed once more by one reviewer who read
+only the requirements and the specification, not the RTL or the run records. The review
+worked concrete cases cycle by cycle through the admission rule, the bank priority and
+the slot arithmetic, and recomputed the clock tree figures and the port budgets from the
+numbers that the specification quotes. Each finding was then checked against the RTL and
+the runs, and decided as a fault of the text or of the design.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 5 30 35 20 10
+
+   * - case
+     - finding
+     - fix or open item
+     - covered by
+     - status
+   * - rw1
+     - The ALU port term cannot refuse the op taken at the edge ``E`` where a partly
+       masked beat enters the input register, as the text said, because ``op_ready``
+       comes from a register.
+     - Text. The RTL registers the port term at ``E``, so the first op refused is at
+       ``E + 1``. Bank priority now says so and shows how the op at ``E`` is covered: by
+       the assembling count (partly masked group 3), by the term for a group 0 beat in
+       an input register (group 2), or by the word completing at the end of the op's
+       reads or later (groups 1 and 0).
+     - ``loss`` of ``staging_bounds`` to depth 30, both revisions, on the rule as built
+     - fixed in the text
+   * - rw2
+     - An ALU word absorbed by a newer load word loses the ALU rules, so its slot can be
+       held past its eight edges.
+     - Design fault, open. With registers shared between the sources and last beats
+       four cycles apart at the block's ports (new tasks ``loss_shared`` and
+       ``bound_shared``), a load word absorbs an ALU word that waits behind urgent and
+       aged reads, and the fourth ALU result finds no slot at step 24 in both revisions.
+       Every staged access still keeps its 8 cycles. The RTL is not changed, and the row
+       ``formal:staging_absorbed_alu`` in ``signoff/pending`` points to the traces.
+     - ``loss_shared`` (fails) and ``bound_shared`` (passes) in ``make formal``
+       ("Proofs and protocol models", "Staging search with shared registers")
+     - open
+   * - rw3
+     - "A word that has waited 7 cycles" can be built as a wait of exactly 7 or of 7 or
+       more, and the order of two such words is not given.
+     - Text. The RTL tests 7 or more (rank 10 or more for ALU words) and takes the lowest
+       slot first, ALU slots, then SFU, then load. Bank priority says so, also that the
+       ALU-first rule is off in a group with such a word, and that the SFU slots come
+       before the load slots at equal tier.
+     - ``bound`` of ``staging_bounds`` to depth 25 found no two words of one group at a
+       wait of 7 together
+     - fixed in the text. Two such words in one cycle would break the bound for one of
+       them, which the search excludes only to depth 25
+   * - rw4
+     - "next-but-one" ALU result does not fit "eight edges". With three slots the result
+       that needs the word's slot is the next-but-two, whose group 0 is taken at ``c + 9``.
+     - Text. Bank priority now works the case (W at ``c``, X at ``c + 4``, Y at ``c + 8``,
+       Z at ``c + 9``). The same slip in a comment of the quadrant's RTL is left as it is.
+     - the slot check of ``loss``
+     - fixed in the text
+   * - rw5
+     - A partly masked ALU word holds ``op_ready`` for about eight edges and can take two
+       ALU issue slots, which the text did not say.
+     - Text. Bank priority gives eight edges for a word partly masked in group 0 and five
+       for one partly masked in group 3 alone, and the workload's 71.6%.
+     - the workload run of the bench record (71.6%)
+     - open: the issue floor of 75% stays unmet
+   * - rw6
+     - The skew row and top run T2 quote CQ2, which is not the kept quadrant tree. The kept
+       tree CQ1 spreads 70 ps at global route, against a window of 30 ps about the mean.
+     - Text. The skew row now quotes CQ1 (-31 to +39 ps at global route) and lists it as
+       open. The T2 row says it ran on CQ2 and CS2 views without wires, and that the
+       insertion grows by 33 to 55 ps from the tree to global route.
+     - runs CQ1, CQ2, CS2 and T2 of the clock tree record
+     - open: CQ1 misses the window, and the offset step has not met routed views
+   * - rw7
+     - Lost common path cannot cause the 56 ps setup loss of CQ2, since the derates come
+       to at most about 40 ps with no common path at all.
+     - Text. The specification and the clock tree record now give the skew at the edge
+       registers (the worst end's capture clock about 40 ps before its group's mean) and
+       say that the choice of CQ1 rests on the measured setup alone.
+     - runs CQ1 to CQ3 of the clock tree record
+     - fixed in the text
+   * - rw8
+     - The leaf is priced for 40 registers, but the quadrant's gates drive 62 on average.
+       The 250 ps floor has no margin, every tree misses it, and the plan still says 200 ps.
+     - Text. Partition trees gives the registers per gate of both partitions, calls the
+       derived figure a floor, and lists every tree as missing it. The plan keeps 200 ps
+       as its target and says that no tree reaches it.
+     - runs CQ1 to CQ3, CS1 and CS2 of the clock tree record
+     - open: no tree reaches 250 ps or 200 ps
+   * - rw9
+     - The 400 ps outside budget of ``active`` and ``q<q>_res_wake`` assumes controllers
+       200 ps ahead, and the top's tree rule does not say where the controllers sit.
+     - Text. The controllers are top core-clock registers, so the offset step counts them
+       in its mean. Top tree now gives the budgets both ways at the measured insertion:
+       with the controllers ahead, -38 to -134 ps for the quadrant and +69 to -26 ps for
+       ``u_sfu``; in the mean, 385 ps, with the insertion paid on the path from
+       ``root_open`` into the root's clock gate instead (+159 ps at the least).
+     - recomputed from runs CQ1 and CS2, not timed
+     - open: no routed top has timed either path
+   * - rw10
+     - Partitions within 15 ps of the top's mean can be 30 ps apart, which takes the
+       link's channel allowance to -9 ps, and the rule names no corner.
+     - Text. Top tree lists the link at -9 ps and says that the offsets were measured at
+       SS only, while hold is signed off at FF.
+     - recomputed, not timed
+     - open: the link budget has no term for the offset
