@@ -575,8 +575,10 @@ comes within 8 cycles. What breaks is the ALU slot's deadline, because the
 absorbed word's slot waits for the newer word's merge read and write, up to 16
 cycles.
 
-``bound`` ran again on the changed file with the same single-task runs and
-passes to depth 25 in both revisions (222 s base, 210 s final).
+``loss`` and ``bound`` ran again on the changed file with the same single-task
+runs. ``loss`` passes to depth 30 in both revisions (1,052 s base, 974 s final,
+three searches side by side, against 728 s and 708 s in Admission rule for the
+loss), and ``bound`` to depth 25 (222 s base, 210 s final).
 
 This is a fault of the RTL, listed as ``formal:staging_absorbed_alu`` in
 ``signoff/pending``. The RTL was not changed. ``make formal`` now runs both tasks
