@@ -536,9 +536,8 @@ register by six cycles or more, or leads it by two or more. The tasks
 ``loss_shared`` and ``bound_shared`` run to depths 30 and 25, as ``loss`` and
 ``bound`` do, whose assumptions are unchanged.
 
-Runs (``sby`` on single tasks, ``abc bmc3``, one thread each, three side by side;
-the base ``bound_shared`` run and the row without the four-cycle rule are
-scratch copies with the same assumptions):
+Runs (``sby`` on single tasks, ``abc bmc3``, one thread each, up to three side by
+side; the row without the four-cycle rule is a scratch copy):
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +549,7 @@ scratch copies with the same assumptions):
      - FAIL at step 24, 152 s
      - FAIL at step 24, 175 s
    * - ``bound_shared``
-     - PASS, 317 s
+     - PASS, 226 s
      - PASS, 305 s
    * - ``loss_shared`` without the four-cycle rule
      - FAIL at step 24, 87 s
