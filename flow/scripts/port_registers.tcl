@@ -15,20 +15,29 @@ proc is_register {inst} {
     return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# follow a net through repeaters to the registers that it reaches
-proc registers_behind {net direction depth} {
+# follow a net through repeaters to the registers that it reaches, or through
+# any gate where logic is 1
+proc registers_behind {net direction depth {logic 0}} {
     set found {}
-    if {$net eq "NULL" || $depth > 4} {
+    if {$net eq "NULL" || $depth > ($logic ? 6 : 4)} {
         return $found
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$direction eq "load" && [$iterm isInputSignal]} {
-            if {[is_register $inst] && $pin eq "D"} {
-                lappend found $inst
+            if {[is_register $inst]} {
+                if {$pin eq "D"} {
+                    lappend found $inst
+                }
             } elseif {[is_repeater $inst]} {
-                set found [concat $found [registers_behind [[$inst findITerm Y] getNet] load [expr {$depth + 1}]]]
+                set found [concat $found [registers_behind [[$inst findITerm Y] getNet] load [expr {$depth + 1}] $logic]]
+            } elseif {$logic && ![[$inst getMaster] isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set found [concat $found [registers_behind [$output getNet] load [expr {$depth + 1}] $logic]]
+                    }
+                }
             }
         } elseif {$direction eq "driver" && [$iterm isOutputSignal]} {
             if {[is_register $inst]} {
@@ -146,9 +155,37 @@ proc place_beside_pin {inst px py} {
     return 1
 }
 
+# Inputs named in PORT_REGISTERS_LOGIC also hold the registers that they reach
+# through a few gates (at most PORT_REGISTERS_LOGIC_MAX), so that a control
+# input's last gates lie between its pin and those registers. They go first, so
+# that their registers take the row pieces nearest the pins.
+set ::port_logic [expr {[info exists ::env(PORT_REGISTERS_LOGIC)] ? $::env(PORT_REGISTERS_LOGIC) : {}}]
+
+proc is_logic_port {term} {
+    if {[$term getIoType] ne "INPUT"} {
+        return 0
+    }
+    foreach pattern $::port_logic {
+        if {[string match $pattern [$term getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set terms {}
+set others {}
+foreach term [$block getBTerms] {
+    if {[is_logic_port $term]} {
+        lappend terms $term
+    } else {
+        lappend others $term
+    }
+}
+
 set placed 0
 set skipped 0
-foreach term [$block getBTerms] {
+foreach term [concat $terms $others] {
     set name [$term getName]
     if {[$term getSigType] in {POWER GROUND CLOCK} || [regexp {^(clk|rst_n|scan_)} $name]} {
         continue
@@ -167,10 +204,15 @@ foreach term [$block getBTerms] {
         continue
     }
     set direction [expr {[$term getIoType] eq "INPUT" ? "load" : "driver"}]
-    set registers [lsort -unique [registers_behind [$term getNet] $direction 0]]
-    if {[llength $registers] == 0 || [llength $registers] > $::env(PORT_REGISTERS_MAX)} {
+    set logic [is_logic_port $term]
+    set limit [expr {$logic ? $::env(PORT_REGISTERS_LOGIC_MAX) : $::env(PORT_REGISTERS_MAX)}]
+    set registers [lsort -unique [registers_behind [$term getNet] $direction 0 $logic]]
+    if {[llength $registers] == 0 || [llength $registers] > $limit} {
         incr skipped
         continue
+    }
+    if {$logic} {
+        puts "port_registers.tcl: $name holds [lmap inst $registers {$inst getName}]"
     }
     foreach inst $registers {
         if {[$inst getPlacementStatus] eq "FIRM"} {

@@ -12,6 +12,12 @@ export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7}
 export CTS_LEAD_MACROS = fakeram_256x128
 
 export PLACE_DENSITY = 0.70
+
+# The ready registers behind op_valid and op_unit are held at the scheduler pins
+# with the port registers, since the quadrant keeps little of the cycle for them.
+export PORT_REGISTERS_LOGIC = op_valid op_unit
+export PORT_REGISTERS_LOGIC_MAX = 6
+
 export MAX_ROUTING_LAYER = M5
 
 # Lane regions: LANE_REGIONS names a file of cells and their lanes (scripts/cut_count.py --labels)
