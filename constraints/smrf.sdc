@@ -87,7 +87,8 @@ if {$mode eq "shift"} {
     port_budget input $ring 5000 $ring_inputs
     port_budget output $ring 5000 $ring_outputs
 } else {
-    # schedulers, north edge
+    # schedulers, north edge. The quadrant's budgets leave the lower quadrants'
+    # nets 190 ps (op fields) and 130 ps (op_valid, op_unit) to their pins.
     port_budget input $core 320 $sched_inputs
     port_budget output $core 320 $sched_outputs
 

@@ -67,9 +67,12 @@ if {$mode eq "shift"} {
 } else {
     # scheduler, north edge. Every copy's nets bring at least 50 ps, which the top
     # adds where its wire is short, so the port registers need no hold buffers.
-    port_budget input $core 460 $scheduler_inputs 50
-    # op_valid and op_unit also feed the ready logic, so they take 420 over the line above
-    port_budget input $core 420 [get_ports {op_valid op_unit}] 50
+    # The lower copies' nets cross an upper quadrant with no repeater and need
+    # 190 ps after the top's 320. The op fields meet that at their port registers.
+    # op_valid and op_unit pass the last gates of the ready logic, which the flow
+    # holds at the pins, and keep 60 ps more, about what the routed quadrants need.
+    port_budget input $core 510 $scheduler_inputs 50
+    port_budget input $core 450 [get_ports {op_valid op_unit}] 50
     port_budget output $core 440 [get_ports op_ready]
 
     # ALU pipe, outer edge

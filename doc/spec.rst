@@ -1278,11 +1278,16 @@ of the cycle inside.
      - top's share
      - outside
      - inside
-   * - quadrant ``op_*`` in (not ``op_enable``)
+   * - quadrant op fields in (``op_opcode`` to ``op_mask``)
      - 320
-     - 100
-     - 420
-     - 273
+     - 190
+     - 510
+     - 183
+   * - quadrant ``op_valid``, ``op_unit`` in
+     - 320
+     - 130
+     - 450
+     - 243
    * - quadrant ``op_ready`` out
      - 320
      - 120
@@ -1324,13 +1329,39 @@ of the cycle inside.
      - 475
      - 218
 
-The top's shares are estimates until the first top-level route. The quadrant's budgets
-use the lower quadrants' longer scheduler route (about 240 um over the upper quadrant on
-M6 and M7), because one hardened block serves all four copies, and ``op_ready`` adds the
-AND with ``root_open``. The constraints carry these figures, and the partitions' sign-off
-configurations hold each SDC to them. The scan row binds only hold in ``func``.
-Because ``scan_en`` is 0 there, no flop captures a scan input, so the setup of the scan
-ports is timed in scan shift alone, where every port has 5 ns.
+The top's shares are estimates until the first top-level route. One hardened block
+serves all four copies, so the quadrant's budgets follow the longest route, and
+``op_ready`` adds the AND with ``root_open``. The constraints carry these figures, and
+the partitions' sign-off configurations hold each SDC to them. The scan row binds only
+hold in ``func``. Because ``scan_en`` is 0 there, no flop captures a scan input, so the
+setup of the scan ports is timed in scan shift alone, where every port has 5 ns.
+
+The scheduler inputs of ``u_quad1`` and ``u_quad3`` set the quadrant's input budgets.
+Their nets run 255 um over the upper quadrant on M6 and M7, where no row can hold a
+repeater. On the routed final top F6 at SS, by sign-off's extraction, the port buffer
+takes 22 ps, the BUFx12f that drives the crossing 18 ps and the wire 73 ps, and the edge
+reaches the pin with a 222 ps transition. That edge costs the quadrant's input buffer
+about 25 ps more than the BUFx2 drive that its constraints assume. The top's clock path
+to the partition's clock pin, about 210 ps, pays the 5% derates on both edges, and the
+top's reference register sits up to 20 ps after the partitions' registers. Together the
+far copy needs about 190 ps after the block budget, so the op fields get 510 ps outside.
+Their port registers stand at the pins, and every routed quadrant of the crossing runs
+met that with 14 ps or more to spare.
+
+A buffered route through the 12 um channel beside ``u_sfu`` is no better. From the port
+to the channel, down it and back under the upper quadrant to the pin is about 540 um,
+twice the direct way, and the top's repeated routes take about 54 ps per 100 um (the
+upper quadrants' scan inputs on F6), which gives some 290 ps against 113 ps.
+
+``op_valid`` and ``op_unit`` pass the last gates of the ready logic into the ready
+registers, which the flow holds beside the pins with the port registers. Those registers
+are clocked 50 to 60 ps before the reference register at SS (the derates, and the clock
+gates ahead of most of the quadrant's registers), so with the setup time and the
+uncertainty about 100 ps of the cycle are gone before the data moves. The gates then took
+113 to 175 ps from the pin in the routed quadrants, so these two inputs keep 60 ps more
+than the fields and get 450 ps outside. The far copies' ``op_valid`` and ``op_unit``
+therefore have 130 ps of the 190 ps that their route needs, and they meet at the top only
+where the quadrant's ready path comes out faster than its budget.
 
 Vt
 ~~
