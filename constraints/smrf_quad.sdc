@@ -65,14 +65,15 @@ if {$mode eq "shift"} {
     port_budget input $core 5000 $scheduler_inputs 50
     port_budget input $core 5000 [get_ports scan_in*] 50
 } else {
-    # scheduler, north edge. Every copy's nets bring at least 50 ps, which the top
-    # adds where its wire is short, so the port registers need no hold buffers.
+    # scheduler, north edge. Every copy's nets bring at least 25 ps, which the top
+    # adds where its wire is short. With 50 ps the top padded the upper copies'
+    # nets with up to 145 ps of hold buffers at SS, against a few inside here.
     # The lower copies' nets cross an upper quadrant with no repeater and need
     # 190 ps after the top's 320. The op fields meet that at their port registers.
     # op_valid and op_unit pass the last gates of the ready logic, which the flow
     # holds at the pins, and keep 60 ps more, about what the routed quadrants need.
-    port_budget input $core 510 $scheduler_inputs 50
-    port_budget input $core 450 [get_ports {op_valid op_unit}] 50
+    port_budget input $core 510 $scheduler_inputs 25
+    port_budget input $core 450 [get_ports {op_valid op_unit}] 25
     port_budget output $core 440 [get_ports op_ready]
 
     # ALU pipe, outer edge

@@ -1346,7 +1346,7 @@ to the partition's clock pin, about 210 ps, pays the 5% derates on both edges, a
 top's reference register sits up to 20 ps after the partitions' registers. Together the
 far copy needs about 190 ps after the block budget, so the op fields get 510 ps outside.
 Their port registers stand at the pins, and every routed quadrant of the crossing runs
-met that with 14 ps or more to spare.
+met that.
 
 A buffered route through the 12 um channel beside ``u_sfu`` is no better. From the port
 to the channel, down it and back under the upper quadrant to the pin is about 540 um,
