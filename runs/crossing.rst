@@ -76,7 +76,9 @@ quadrant names ``op_valid`` and ``op_unit``, whose registers are
     port_registers.tcl: 1982 registers held beside their pins, 5 ports without a single register
 
 The op fields take 510 ps outside (190 ps for the top) and ``op_valid`` and
-``op_unit`` 450 ps (130 ps). The top's SDC keeps 320 ps at its ports.
+``op_unit`` 450 ps (130 ps). In func the scheduler inputs take a minimum of
+25 ps instead of 50 (shift keeps 50). The top's SDC keeps 320 ps at its
+ports.
 
 Runs
 ----
@@ -85,7 +87,8 @@ C0 is the flow of 790fe8c, before any change. C1 takes every op input to
 510 ps. C2 adds the held ready registers to C1 on C1's netlist. C3 takes
 ``op_valid`` and ``op_unit`` to 480 ps and synthesizes again. C4 places the
 held ready registers before the port registers. C5 takes ``op_valid`` and
-``op_unit`` to 450 ps and is the committed state. The quadrant's figures are
+``op_unit`` to 450 ps. C6 lowers the scheduler inputs' minimum from 50 to
+25 ps in func and is the committed state. The quadrant's figures are
 after its routed ECO, at SS against its own budgets. The top's are its
 scheduler ends at SS on the global route and after the routed ECO, worst of
 ``u_quad1`` and ``u_quad3``, then worst of ``u_quad0`` and ``u_quad2``, all
@@ -143,6 +146,13 @@ on the flow's extraction.
      - +19.6, -4.2
      - -35.0
      - -105.8
+   * - C6
+     - +13.9, +1.9
+     - +0.4
+     - -9.6, -20.0
+     - -20.6, -26.1
+     - -10.9
+     - -66.4
 
 The budget alone (C1) did not move the ready logic. ``ready_q`` and
 ``held_valid`` stayed 121 and 135 um from the pin, and the quadrant missed its
@@ -167,17 +177,24 @@ budget after its ECO (setup +3.8 ps, hold +7.7 ps; ``op_valid`` +26.0 ps,
     worst slack min 7.69
     tns max 0.00
 
-Sign-off on C5
---------------
+Sign-off on C5 and C6
+---------------------
 
-``make finish_smrf REVISION=final PNR_THREADS=4`` wrote the top's final views
-of C5, and ``signoff run signoff/smrf.toml -D variant=final --only
-slack,electrical -j 4 --out build/so-top-after`` judged them (SIGNOFF PARTIAL,
-slack open under its pending row, electrical 13 of 13)::
+``make finish_smrf REVISION=final PNR_THREADS=4`` wrote the top's final views,
+and ``signoff run signoff/smrf.toml -D variant=final --only slack,electrical
+-j 4`` judged them, C5 into ``build/so-top-after`` and C6 into
+``build/so-top-min25``. Both end SIGNOFF PARTIAL, with slack open under its
+pending row and electrical at 13 of 13. On C5::
 
     fail setup/func/SS: -0.074444 ns (at least 0), sfu_rsp_tag[9] to u_sfu/sfu_rsp_tag[9]; 175 of 8687 endpoints miss, by 1.98 ns in all
     fail output_setup/func/SS: -0.03779 ns (at least 0), u_quad0/scan_out[3] to scan_out[3]; 13 of 3566 endpoints miss, by 0.3212 ns in all
     PASS  electrical   13 of 13 items passed, 123 s
+
+On C6::
+
+    fail setup/func/SS: -0.05075 ns (at least 0), scan_in[5] to u_quad0/scan_in[5]; 29 of 8691 endpoints miss, by 0.6225 ns in all
+    fail output_setup/func/SS: -0.031106 ns (at least 0), u_quad0/scan_out[1] to scan_out[1]; 13 of 3566 endpoints miss, by 0.2558 ns in all
+    PASS  electrical   13 of 13 items passed, 106 s
 
 .. list-table:: Sign-off's setup slack at SS on the scheduler ends (ps)
    :header-rows: 1
@@ -185,24 +202,31 @@ slack open under its pending row, electrical 13 of 13)::
    * - ends
      - F6
      - C5
+     - C6
    * - ``u_quad1``, ``u_quad3``: ``op_valid``
      - -69.8, -43.4
      - -4.3, -16.7
+     - +8.4, -22.2
    * - ``u_quad1``, ``u_quad3``: ``op_unit``
      - -47.3, -60.0
      - -31.2, -31.7
+     - -33.0, -33.2
    * - ``u_quad1``, ``u_quad3``: worst op field
      - +12.5, +3.2
      - -14.3, -28.9
+     - -2.7, +5.2
    * - ``u_quad0``, ``u_quad2``: ``op_valid``
      - -4.2, -3.1
      - -38.8, -35.0
+     - +12.4, +9.7
    * - ``u_quad0``, ``u_quad2``: ``op_unit``
      - -19.5, -14.3
      - -51.1, -50.4
+     - +15.3, +8.2
    * - whole top: setup, failing ends, output setup, hold
      - -93.8, 235, -48.9, +6.2
      - -74.4, 175, -37.8, +2.2
+     - -50.8, 29, -31.1, +1.9
 
 The lower quadrants' ``op_valid`` and ``op_unit`` gained 16 to 65 ps. What
 they lose at sign-off against the flow (C5's ECO read +19.6 and -4.2 ps) is
@@ -216,10 +240,15 @@ on the upper quadrants' ``op_unit`` after the top's ECO. We have no sign-off run
 C0, whose layout the later runs replaced, so F6 is the only sign-off figure
 before the change.
 
-The quadrant's constraints with the new budgets pass sign-off's early checks
-on C5's placed quadrant (``signoff run signoff/smrf_quad.toml -D
+In C6 the upper quadrants' scheduler ends pass at sign-off, and the failing
+ends of the top fall from 175 to 29. The lower quadrants' ``op_unit`` stays
+33 ps short, and their ``op_valid`` is 22 ps short on ``u_quad3``.
+
+The quadrant's constraints pass sign-off's early checks on the placed
+quadrant, of C5 and again of C6 (``signoff run signoff/smrf_quad.toml -D
 variant=final --early build/final/smrf_quad/place.def``: sdc 20 of 20,
-constrained 19 of 19, exceptions 3 of 3, placement and lock, SIGNOFF PARTIAL).
+constrained 19 of 19, exceptions 3 of 3, placement and lock, SIGNOFF
+PARTIAL).
 
 Open and unchecked
 ------------------
@@ -235,12 +264,13 @@ Open and unchecked
 - With the ready registers at the pins, the top also put hold buffers on the
   port nets of the lower quadrants' ``op_valid`` and ``op_unit`` (one BUFx2,
   about 27 ps at SS, each in C5).
-- The top's hold buffers on the scheduler nets (up to nine, 130 to 200 ps at
-  SS, on the upper quadrants' nets in C1 and C5) cost the upper quadrants'
-  inputs and some lower op fields their setup at the top. The quadrant's
-  hold slack on these pins was 22 to 31 ps in C5 with the 50 ps minimum, so a
-  smaller minimum is the next step. It was not tried, and why C5's padding
-  grew was not traced.
+- With the 50 ps minimum the top's hold buffers on the scheduler nets (up to
+  nine, 130 to 200 ps at SS, on the upper quadrants' nets in C1 and C5) cost
+  the upper quadrants' inputs and some lower op fields their setup. The
+  quadrant's hold slack on these pins was 22 to 31 ps in C5, so C6 takes
+  25 ps. The quadrant then adds its own hold buffers, and its op fields keep
+  only +0.4 to +3.2 ps at 510 ps. Why the padding at the top grew from C0 to
+  C5 was not traced.
 - The top's worst ends after its ECO read 20 to 35 ps worse in C1 to C5 than
   in C0 (-82.7 ps, the upper quadrants' scan outputs). Between C0 and C1 the
   top's reference register moved 25 ps later against the quadrants' clock
