@@ -146,11 +146,13 @@ PNR_CTS_ARGS = -clone_clock_gates -max_slew 50
 # SFU column from 355-395 to 316-344 ps.
 PNR_CTS_ARGS_PARTITION = $(PNR_CTS_ARGS) -sink_clustering_size 64 -sink_clustering_max_diameter 80 \
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-# The quadrant keeps the builder's own leaves: with the partition options its
-# paths to the edge registers lost 56 ps of setup at global route (runs CQ1 and
-# CQ2), more than its crossings gain from the shorter tree.
-PNR_CTS_ARGS_smrf_quad = $(PNR_CTS_ARGS)
-PNR_CTS_ARGS_smrf_sfu = $(PNR_CTS_ARGS_PARTITION)
+# The quadrant's paths to its edge registers lose about 56 ps at global route
+# with these options (runs CQ1 and CQ2), but the routed quadrant meets timing
+# after its ECO (crossing runs C5 and C6). The SFU column keeps the builder's own
+# leaves: with these options one of its credit inputs missed hold by 4.2 ps at
+# sign-off, where the builder's own tree had passed.
+PNR_CTS_ARGS_smrf_quad = $(PNR_CTS_ARGS_PARTITION)
+PNR_CTS_ARGS_smrf_sfu = $(PNR_CTS_ARGS)
 # The top's tree is built by the partitions' insertion delays alone: timed, the
 # builder read the top's inputs against the ideal clock, since their budgets follow
 # the tree only after it, and spent 110 to 170 ps of skew delaying the top's
