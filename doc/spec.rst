@@ -577,24 +577,22 @@ that trees of these shapes can reach. The plan's 200 ps would need the farthest
 register within about 280 um of the clock pin, which the present outlines do not
 give.
 
-No tree built so far reaches 250 ps. The SFU column's tree uses SLVT buffers and
-leaves of 64 (run CS2) and gives 316 to 344 ps after the tree and 364 to 411 ps
-at global route. The quadrant's tree keeps the builder's own leaves (run CQ1),
-423 to 449 ps after the tree and 449 to 519 ps at global route, because with the
-SLVT leaves of 64 (run CQ2, 328 to 402 ps) its paths to the edge registers lost
-56 ps of setup at global route. That loss comes with skew at the edge registers:
-the worst end's capture clock came about 40 ps before the mean of its group. It
-is not lost common clock path, since for CQ2 the 5% derates on the launch and
-capture clocks together come to at most 0.1 x 402 = 40 ps even with no common
-path at all. In the quadrant
-each 50 ps taken off the insertion cost 20 to 35 ps of setup on the paths to the
-edge registers at global route (runs CQ1 to CQ3), which is measured and not yet
-explained further.
+No tree built so far reaches 250 ps. The quadrant's tree uses SLVT buffers and
+leaves of 64 (run CQ2) and gives 328 to 362 ps after the tree and 354 to 402 ps at
+global route. At global route its paths to the edge registers read 56 ps worse than
+with the builder's own leaves (run CQ1, 423 to 449 ps and 449 to 519 ps), with the
+worst end's capture clock about 40 ps before the mean of its group. That loss is
+skew at the edge registers, not lost common clock path, since for CQ2 the 5% derates
+on the launch and capture clocks together come to at most 0.1 x 402 = 40 ps even
+with no common path at all. The routed quadrant recovers it in its ECO (crossing
+runs C5 and C6: +3.8 and +0.4 ps). The SFU column keeps the builder's own leaves
+(run CS1, 355 to 395 ps after the tree), because with SLVT leaves of 64 (run CS2)
+one of its credit inputs missed hold by 4.2 ps at sign-off.
 
 Registers must lie within 30 ps of the mean arrival, inside sign-off's window for
-port registers. The SFU column (CS2) and CQ2 meet this, but the kept quadrant tree
-does not: CQ1 is -11 to +14 ps after the tree and -31 to +39 ps at global route, a
-spread of 70 ps, which is open.
+port registers. CQ2 meets this (-16 to +17 ps after the tree, -23 to +25 ps at
+global route). CS1 spreads its registers over 47 ps at global route (421 to 468
+ps), within the window about its mean.
 
 Top tree
 ~~~~~~~~
@@ -671,26 +669,25 @@ quadrant, CS2 for the SFU column) after the tree and at global route, with the
      - measured
    * - partition insertion at SS
      - 200 ps (plan); about 250 ps is the least these outlines allow
-     - missed by every tree. Kept trees: quadrant 423 to 449 ps after the tree
-       and 449 to 519 ps at global route with the builder's own leaves (run
-       CQ1), SFU column 316 to 344 ps and 364 to 411 ps with SLVT leaves of 64
-       (run CS2). Not kept: quadrant 328 to 362 ps and 354 to 402 ps with SLVT
-       leaves of 64 (CQ2)
+     - missed by every tree. Kept trees: quadrant 328 to 362 ps after the tree
+       and 354 to 402 ps at global route with SLVT leaves of 64 (run CQ2), SFU
+       column 355 to 395 ps and 421 to 468 ps with the builder's own leaves (run
+       CS1). Not kept: quadrant 423 to 449 ps and 449 to 519 ps (CQ1), SFU
+       column 316 to 344 ps and 364 to 411 ps (CS2)
    * - skew at the registers, SS
      - within 30 ps of the mean
-     - quadrant -11 to +14 ps after the tree and -31 to +39 ps at global route
-       (CQ1), which misses the window (open); SFU column -13 to +14 ps and -21 to
-       +26 ps (CS2)
+     - quadrant -16 to +17 ps after the tree and -23 to +25 ps at global route
+       (CQ2); SFU column 421 to 468 ps at global route (CS1)
    * - top's registers against the partitions' registers
      - balanced to the same mean arrival, within 15 ps
      - within 15 ps in F6, 35 to 70 ps ahead in the run before it ("The top's
        timing reference and crossing nets, and the fourth pass", "Crossing nets
        of the lower quadrants"). The offset step was run once, in top run T2, on
        views of CQ2 and CS2 after the tree and without wires: partitions 6 to 22
-       ps early before it and 3 to 9 ps after it. Neither the kept quadrant tree
-       nor routed views have met the step, and the insertion grows from the tree
-       to global route by about 45 ps (CQ1) and 55 ps (CS2), so T2's offsets do
-       not describe a routed top (open)
+       ps early before it and 3 to 9 ps after it. Routed views have not been read
+       by the step in a recorded run, and the insertion grows from the tree to
+       global route by about 33 ps (CQ2) and 66 ps (CS1), so T2's offsets do not
+       describe a routed top (open)
    * - bank clock lead over lane registers
      - 0 to 50 ps
      - 13 to 44 ps after the tree and 18 to 49 ps at global route (CQ2)

@@ -255,13 +255,13 @@ at all, and CQ2's worst path got 16 ps of credit. An earlier version of this
 record named the derates as the likely cause. That was wrong, and it does not
 carry the choice below, which rests on the measured setup alone.
 
-Since a quadrant that misses its own paths by 50 ps more is a worse trade than
-the 9 or so ps that each crossing gains, the flow builds the quadrant's tree
-as in CQ1 and keeps the SLVT leaves of 64 for the SFU column alone (ae36485).
-The kept quadrant tree has a 70 ps spread at global route (448.7 to 518.8 ps,
--31 to +39 ps about its mean), which misses the specification's window of 30 ps
-about the mean. Whether CQ2's edge skew can be taken out with its insertion kept
-was not tried. The clock report of CQ2 at the tree::
+The flow first built the quadrant's tree as in CQ1 (ae36485), on the setup at
+global route. The routed final quadrant with CQ2's options then met timing after
+its ECO in the runs of the crossing record (C5 +3.8 ps, C6 +0.4 ps), while the SFU
+column with CS2's options missed hold by 4.2 ps at sign-off on one credit input
+(``q1_res_credit``), where S11, built as CS1, had passed. The flow therefore builds
+the quadrant as in CQ2 and the SFU column as in CS1. The clock report of CQ2 at
+the tree::
 
     clock_report: 21539 register clock pins, arrival mean 344.2 min 328.0 max 361.5
     clock_report: 410 buffers and 1216 clock gates in the tree, levels 9 to 12 (9: 123, 10: 6011, 11: 15116, 12: 289)
