@@ -1189,3 +1189,75 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - 3,959 (reserve only)
      - 0
      - Quadrant outline at the die goal: turned banks and routing over the banks
+   * - crossing C5, scheduler budgets 510/450 ps, ready registers at the pins
+     - ``smrf``
+     - final, work copy of 790fe8c with ffb363e
+     - sign-off --only slack,electrical
+     - \-
+     - \-
+     - -74.4
+     - \-
+     - +2.2
+     - \-
+     - \-
+     - The lower quadrants' scheduler inputs at the top
+   * - crossing C6, as C5 with a 25 ps minimum
+     - ``smrf``
+     - final, work copy of 790fe8c with 0138ec5
+     - sign-off --only slack,electrical
+     - \-
+     - \-
+     - -50.8
+     - \-
+     - +1.9
+     - \-
+     - \-
+     - The lower quadrants' scheduler inputs at the top
+   * - crossing C6, quadrant
+     - ``smrf_quad``
+     - final, as above
+     - routed ECO
+     - \-
+     - \-
+     - +0.4
+     - \-
+     - +6.8
+     - \-
+     - 0
+     - The lower quadrants' scheduler inputs at the top
+   * - P18, HEAD layouts before the crossing budgets
+     - ``smrf``
+     - base, 094d571
+     - sign-off --only slack,electrical (electrical fails: slew 0.408 ns on lower quadrants' scheduler nets)
+     - \-
+     - \-
+     - -92.2
+     - -3,566
+     - +1.9
+     - \-
+     - \-
+     - this table
+   * - F7, HEAD layouts before the crossing budgets
+     - ``smrf``
+     - final, 094d571
+     - sign-off --only slack,electrical
+     - \-
+     - \-
+     - -29.6
+     - -2,929
+     - -15.9
+     - \-
+     - \-
+     - this table
+   * - S12, SLVT leaves of 64
+     - ``smrf_sfu``
+     - both, 094d571
+     - sign-off --only slack,electrical (hold fails on q1_res_credit, 3 ends)
+     - \-
+     - \-
+     - +13.1
+     - 0
+     - -4.2
+     - \-
+     - \-
+     - Clock trees of the partitions, final revision
