@@ -148,11 +148,11 @@ PNR_CTS_ARGS_PARTITION = $(PNR_CTS_ARGS) -sink_clustering_size 64 -sink_clusteri
 	-buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # The quadrant's paths to its edge registers lose about 56 ps at global route
 # with these options (runs CQ1 and CQ2), but the routed quadrant meets timing
-# after its ECO (crossing runs C5 and C6). The SFU column keeps the builder's own
-# leaves: with these options one of its credit inputs missed hold by 4.2 ps at
-# sign-off, where the builder's own tree had passed.
+# after its ECO (crossing runs C5 and C6). The SFU column's credit inputs miss
+# hold by 4.2 ps at sign-off with them (S12), and by 16.4 ps in the flow with the
+# builder's own leaves on the same constraints (S13).
 PNR_CTS_ARGS_smrf_quad = $(PNR_CTS_ARGS_PARTITION)
-PNR_CTS_ARGS_smrf_sfu = $(PNR_CTS_ARGS)
+PNR_CTS_ARGS_smrf_sfu = $(PNR_CTS_ARGS_PARTITION)
 # The top's tree is built by the partitions' insertion delays alone: timed, the
 # builder read the top's inputs against the ideal clock, since their budgets follow
 # the tree only after it, and spent 110 to 170 ps of skew delaying the top's
