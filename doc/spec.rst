@@ -585,14 +585,15 @@ worst end's capture clock about 40 ps before the mean of its group. That loss is
 skew at the edge registers, not lost common clock path, since for CQ2 the 5% derates
 on the launch and capture clocks together come to at most 0.1 x 402 = 40 ps even
 with no common path at all. The routed quadrant recovers it in its ECO (crossing
-runs C5 and C6: +3.8 and +0.4 ps). The SFU column keeps the builder's own leaves
-(run CS1, 355 to 395 ps after the tree), because with SLVT leaves of 64 (run CS2)
-one of its credit inputs missed hold by 4.2 ps at sign-off.
+runs C5 and C6: +3.8 and +0.4 ps). The SFU column's tree is built the same way
+(run CS2, 316 to 344 ps after the tree and 364 to 411 ps at global route). Its
+credit inputs then miss hold by 4.2 ps at sign-off (S12), but with the builder's
+own leaves (run CS1) they missed hold by 16.4 ps and setup by 12.7 ps in the flow
+on the same constraints (S13), so that is open with the SLVT tree.
 
 Registers must lie within 30 ps of the mean arrival, inside sign-off's window for
 port registers. CQ2 meets this (-16 to +17 ps after the tree, -23 to +25 ps at
-global route). CS1 spreads its registers over 47 ps at global route (421 to 468
-ps), within the window about its mean.
+global route), and so does CS2 (-13 to +14 ps and -21 to +26 ps).
 
 Top tree
 ~~~~~~~~
@@ -669,15 +670,15 @@ quadrant, CS2 for the SFU column) after the tree and at global route, with the
      - measured
    * - partition insertion at SS
      - 200 ps (plan); about 250 ps is the least these outlines allow
-     - missed by every tree. Kept trees: quadrant 328 to 362 ps after the tree
-       and 354 to 402 ps at global route with SLVT leaves of 64 (run CQ2), SFU
-       column 355 to 395 ps and 421 to 468 ps with the builder's own leaves (run
-       CS1). Not kept: quadrant 423 to 449 ps and 449 to 519 ps (CQ1), SFU
-       column 316 to 344 ps and 364 to 411 ps (CS2)
+     - missed by every tree. Kept trees, SLVT leaves of 64: quadrant 328 to 362
+       ps after the tree and 354 to 402 ps at global route (run CQ2), SFU column
+       316 to 344 ps and 364 to 411 ps (run CS2). Not kept, the builder's own
+       leaves: quadrant 423 to 449 ps and 449 to 519 ps (CQ1), SFU column 355 to
+       395 ps and 421 to 468 ps (CS1)
    * - skew at the registers, SS
      - within 30 ps of the mean
      - quadrant -16 to +17 ps after the tree and -23 to +25 ps at global route
-       (CQ2); SFU column 421 to 468 ps at global route (CS1)
+       (CQ2); SFU column -13 to +14 ps and -21 to +26 ps (CS2)
    * - top's registers against the partitions' registers
      - balanced to the same mean arrival, within 15 ps
      - within 15 ps in F6, 35 to 70 ps ahead in the run before it ("The top's
@@ -686,7 +687,7 @@ quadrant, CS2 for the SFU column) after the tree and at global route, with the
        views of CQ2 and CS2 after the tree and without wires: partitions 6 to 22
        ps early before it and 3 to 9 ps after it. Routed views have not been read
        by the step in a recorded run, and the insertion grows from the tree to
-       global route by about 33 ps (CQ2) and 66 ps (CS1), so T2's offsets do not
+       global route by about 33 ps (CQ2) and 55 ps (CS2), so T2's offsets do not
        describe a routed top (open)
    * - bank clock lead over lane registers
      - 0 to 50 ps

@@ -259,8 +259,11 @@ The flow first built the quadrant's tree as in CQ1 (ae36485), on the setup at
 global route. The routed final quadrant with CQ2's options then met timing after
 its ECO in the runs of the crossing record (C5 +3.8 ps, C6 +0.4 ps), while the SFU
 column with CS2's options missed hold by 4.2 ps at sign-off on one credit input
-(``q1_res_credit``), where S11, built as CS1, had passed. The flow therefore builds
-the quadrant as in CQ2 and the SFU column as in CS1. The clock report of CQ2 at
+(``q1_res_credit``, S12), where S11, built as CS1 on the constraints of before
+this pass, had passed. Built as CS1 on the present constraints, the column then
+missed hold by 16.4 ps and setup by 12.7 ps on its credit inputs in the flow
+(S13). The flow therefore builds both partitions as in CQ2 and CS2, and the SFU
+column's hold on its credit inputs is open. The clock report of CQ2 at
 the tree::
 
     clock_report: 21539 register clock pins, arrival mean 344.2 min 328.0 max 361.5
