@@ -286,8 +286,11 @@ the runs, and decided as a fault of the text or of the design.
        aged reads, and the fourth ALU result finds no slot at step 24 in both revisions.
        Every staged access still keeps its 8 cycles. The RTL is not changed, and the row
        ``formal:staging_absorbed_alu`` in ``signoff/pending`` points to the traces.
+       Giving the leading word the ALU rules while an ALU word of its register is staged
+       behind it clears step 24 in a scratch copy, but that search did not reach depth 30.
      - ``loss_shared`` (fails) and ``bound_shared`` (passes) in ``make formal``
-       ("Proofs and protocol models", "Staging search with shared registers")
+       ("Proofs and protocol models", "Staging search with shared registers", "ALU rules
+       for a word that absorbs an ALU word (trial)")
      - open
    * - rw3
      - "A word that has waited 7 cycles" can be built as a wait of exactly 7 or of 7 or

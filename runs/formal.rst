@@ -584,6 +584,63 @@ This is a fault of the RTL, listed as ``formal:staging_absorbed_alu`` in
 and fails on ``loss_shared`` until it is fixed. The traces are in
 ``build/formal/shared_<revision>/formal/staging_bounds_loss_shared/engine_0``.
 
+ALU rules for a word that absorbs an ALU word (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The smallest fix for the shared-register trace gives the ALU rules to the word
+that carries the absorbed ALU word's deadline. In a scratch copy of the
+quadrant, a load or SFU slot whose register has a complete ALU word staged
+behind it gets the head start of 3 in the rank that the arbiter sees (and so
+the last-cycle test at rank 10), a place in the ALU-first tier while three ALU
+words are staged, and the ``op_ready`` term of a leading partly masked ALU
+word (``alu_merge_lead``). The staging module, the 3-cycle and 7-cycle
+latencies and every other rule are unchanged.
+
+Single-task runs of ``staging_bounds`` on the copy (``sby``, ``abc bmc3``, one
+thread each, five side by side, the final revision from ``make final-rtl`` of
+the copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - depth
+     - base
+     - final
+   * - ``loss_shared``
+     - 30
+     - steps 0 to 24 clear, step 25 undecided at the 1,500 s limit
+     - steps 0 to 24 clear, step 25 undecided at the 1,500 s limit
+   * - ``bound_shared``
+     - 25
+     - PASS, 298 s
+     - PASS, 336 s
+   * - ``loss``
+     - 30
+     - steps 0 to 28 clear, step 29 undecided at the 1,500 s limit
+     - steps 0 to 28 clear, step 29 undecided at the 1,500 s limit
+   * - ``bound``
+     - 25
+     - PASS, 380 s
+     - PASS, 386 s
+
+The step 24 trace is gone. ``loss_shared`` found no loss up to step 24 in
+either revision (step 24 alone took about 610 s in each, against 152 s and
+175 s for the whole counterexample search before), but neither search reached
+depth 30, and ``loss`` stopped one step short of it. The runs were ended by
+the time limit of the scratch script (1,500 s a task), which was set too low
+for this RTL, where ``loss`` took 1,052 s before. An undecided search is not a
+pass, so the RTL was not changed, ``formal:staging_absorbed_alu`` stays open,
+and no broken copy was added for the new term. The later steps may still hold a
+case that the fix does not cover: with the load word's wait restarting at 0 on
+completion, an SFU word at a wait of 7 in the same group still goes ahead of
+it, and the ALU-first tier is off in that group while it does.
+
+``make bench`` on the copy passed 12 of 12 in both revisions, with
+``alu_issue_pct`` at 71.6% in each, unchanged (``BENCH_THREADS=1``).
+``make designs-check`` passed, and the reuse latch patch applies to the copy
+(``make final-rtl``, the quadrant's later hunks offset by 39 lines, no fuzz).
+
 What the proofs leave out
 -------------------------
 
