@@ -285,7 +285,7 @@ the runs, and decided as a fault of the text or of the design.
        ``bound_shared``), a load word absorbs an ALU word that waits behind urgent and
        aged reads, and the fourth ALU result finds no slot at step 24 in both revisions.
        Every staged access still keeps its 8 cycles. The RTL is not changed, and the row
-       ``formal:staging_absorbed_alu`` in ``signoff/pending`` points to the traces.
+       ``formal:staging_bounds.loss_shared`` in ``signoff/pending`` points to the traces.
        Giving the leading word the ALU rules while an ALU word of its register is staged
        behind it clears step 24 in a scratch copy, but that search did not reach depth 30.
      - ``loss_shared`` (fails) and ``bound_shared`` (passes) in ``make formal``

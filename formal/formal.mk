@@ -5,8 +5,8 @@
 # Both also run the proofs of the top's surviving mutants (formal/mutants/), on both revisions.
 
 FORMAL_THREADS ?= 3
-# the staging searches take several minutes each on a shared machine
-FORMAL_TIMEOUT ?= 1200
+# the staging searches take up to about 18 minutes each on a shared machine
+FORMAL_TIMEOUT ?= 2400
 
 ifeq ($(REVISION),final)
 FORMAL_RTL := $(BUILD)/final/rtl

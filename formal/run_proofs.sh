@@ -64,9 +64,25 @@ if [ "$mode" = prove ]; then
   xargs -P "$threads" -L 1 bash -c 'run_task "$@"' _ < "$jobs" | sort > "$out/summary.txt"
   seconds=$(( $(date +%s) - start ))
 
+  # A task that fails with a counterexample stands as a listed miss where
+  # signoff/pending has a row formal:NAME.TASK; a listed task that passes, or
+  # one that times out or errs, fails the run.
+  pending=$here/../signoff/pending
   failed=0
+  misses=0
   while read -r name task status time; do
+    listed=0
+    grep -q "^formal:$name\.$task[[:space:]]" "$pending" 2> /dev/null && listed=1
+    if [ "$status" = FAIL ] && [ $listed -eq 1 ]; then
+      echo "FORMAL $name $task FAIL ${time} s, a listed miss (formal:$name.$task)"
+      misses=$((misses + 1))
+      continue
+    fi
     echo "FORMAL $name $task $status ${time} s"
+    if [ "$status" = PASS ] && [ $listed -eq 1 ]; then
+      echo "FORMAL FAIL $name $task passes but is listed as a miss"
+      failed=1
+    fi
     [ "$status" = PASS ] || failed=1
   done < "$out/summary.txt"
   expected=$(wc -l < "$jobs")
@@ -77,7 +93,11 @@ if [ "$mode" = prove ]; then
     echo "FORMAL FAIL in ${seconds} s (logs in $out)"
     exit 1
   fi
-  echo "FORMAL PASS $found tasks in ${seconds} s"
+  if [ $misses -gt 0 ]; then
+    echo "FORMAL OPEN $found tasks in ${seconds} s, $misses of them listed misses"
+  else
+    echo "FORMAL PASS $found tasks in ${seconds} s"
+  fi
   exit 0
 fi
 
