@@ -1236,7 +1236,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - +1.9
      - \-
      - \-
-     - this table
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
    * - F7, HEAD layouts before the crossing budgets
      - ``smrf``
      - final, 094d571
@@ -1248,7 +1248,7 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - -15.9
      - \-
      - \-
-     - this table
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
    * - S12, SLVT leaves of 64
      - ``smrf_sfu``
      - both, 094d571
@@ -1261,3 +1261,75 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - Clock trees of the partitions, final revision
+   * - S13, builder's own leaves
+     - ``smrf_sfu``
+     - both, ae36485 with the SFU column on PNR_CTS_ARGS
+     - routed ECO
+     - 21,107 synthesized
+     - 6,876
+     - -12.7
+     - -122
+     - -16.4
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - S14 (= S12)
+     - ``smrf_sfu``
+     - both, 45773b4
+     - sign-off --only slack,electrical
+     - 21,107 synthesized
+     - 6,876
+     - +13.1
+     - 0
+     - -4.2
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - P19
+     - ``smrf``
+     - base, 45773b4
+     - sign-off --only slack,electrical
+     - 4,725 synthesized
+     - 734
+     - -84.9
+     - -901
+     - -3.8
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - F8
+     - ``smrf``
+     - final, 45773b4
+     - sign-off --only slack,electrical
+     - 4,728 synthesized
+     - 734
+     - -41.3
+     - -624
+     - -1.3
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - Q15
+     - ``smrf_quad``
+     - base, 45773b4
+     - sign-off --only slack,electrical (electrical fails: port_buffers on scan_in[7])
+     - 82,333 synthesized
+     - 34,737
+     - +0.8
+     - 0
+     - +6.6
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - Q15
+     - ``smrf_quad``
+     - final, 45773b4
+     - sign-off --only slack,electrical (electrical fails: port_buffers on scan_in[2])
+     - 88,595 synthesized
+     - 35,574
+     - +0.3
+     - 0
+     - +5.1
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
