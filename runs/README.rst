@@ -1333,3 +1333,27 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S14, d5f3010
+     - sign-off, SIGNOFF OPEN (slack under its row)
+     - 21,091 synthesized
+     - 5,216
+     - +13.1
+     - 0
+     - -4.2
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - final, S14, d5f3010
+     - sign-off, SIGNOFF OPEN (slack and frozen under their rows)
+     - 21,091 synthesized
+     - 5,216
+     - +13.1
+     - 0
+     - -4.2
+     - \-
+     - 0
+     - The fifth pass: staging rule, scan ports, scheduler budgets and trees

@@ -115,10 +115,20 @@ builder's own leaves (S13) the flow's routed ECO ended at -12.7 ps of setup on
 and -1.2 ps with the SLVT leaves (S12), so the SLVT leaves stay and the hold of
 the credit inputs is open.
 
+Whole runs of the SFU column
+----------------------------
+
+S14 had its whole runs at the end of the pass (at d5f3010, both revisions side by
+side at ``-j 4``, ``--record``, about 27 minutes): base SIGNOFF OPEN on its slack
+row alone, final SIGNOFF OPEN on the slack row and the frozen ``tool:`` row.
+Every other check passes or is N/A, drc, lvs, gate-level simulation, mutants and
+ir included (``runs/signoff/smrf_sfu_s14.txt``).
+
 Not run
 -------
 
-No whole sign-off run, no drc, lvs or gate-level simulation on these layouts.
+No whole sign-off run of the quadrants or the tops, and no drc, lvs or
+gate-level simulation on their layouts.
 The project's own checks (flat timing, scan shift, four-state reset, idle
 power, targets, top IR) were not rerun on them; their figures in the README
 are those of P17 and F6.
