@@ -388,9 +388,9 @@ top-ir-bad:
 # bank, FIFO macro and partition keeps its name, place and orientation. The sign-off
 # command's frozen check keeps the pins and the outline, but its placement kind also
 # covers the standard cells, which the reuse latch moves. make signoff runs it with the
-# final revision, after the base revision is laid out. BASE_LAYOUT_ROOT may name a still
+# final revision, after the base revision is laid out. LAYOUT_ROOT_base, or BASE_LAYOUT_ROOT, may name a still
 # copy of the base layouts, as LAYOUT_ROOT does for the final ones.
-BASE_LAYOUT_ROOT ?= $(abspath $(BUILD)/base)
+BASE_LAYOUT_ROOT ?= $(call layout_root,base)
 macro_cells_smrf_quad = fakeram_256x128
 macro_cells_smrf_sfu = fakeregfile_64x64
 macro_cells_smrf = smrf_quad smrf_sfu
