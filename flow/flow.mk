@@ -58,9 +58,9 @@ sizes:
 FLOORPLAN_SCRIPTS = macros.tcl pin_plan.tcl pins_quad.tcl pins_sfu.tcl pins_top.tcl pdn_partition.tcl pdn_top.tcl \
 	scan_swap.tcl parasitics.tcl
 PLACE_SCRIPTS = port_registers.tcl top_pre_place.tcl post_global_place.tcl scan_stitch.tcl \
-	release_port_registers.tcl parasitics.tcl
+	release_port_registers.tcl port_buffers.tcl parasitics.tcl
 PLACE_SCRIPTS_smrf_sfu = sfu_pre_place.tcl
-PLACE_SCRIPTS_smrf = top_post_global_place.tcl top_crossing_nets.tcl top_port_buffers.tcl
+PLACE_SCRIPTS_smrf = top_post_global_place.tcl top_crossing_nets.tcl
 
 $(addprefix floorplan_,$(FLOW_LEVELS)): floorplan_%: sizes
 	mkdir -p $(call results_dir,$*) $(call level_dir,$*)/logs

@@ -18,6 +18,10 @@ export PLACE_DENSITY = 0.70
 export PORT_REGISTERS_LOGIC = op_valid op_unit
 export PORT_REGISTERS_LOGIC_MAX = 6
 
+# The chains are stitched to the scan inputs after port buffering, and in Q15
+# one scan input of each revision reached its first scan flop unbuffered.
+export PORT_BUFFERS_AFTER_STITCH = 1
+
 export MAX_ROUTING_LAYER = M5
 
 # Lane regions: LANE_REGIONS names a file of cells and their lanes (scripts/cut_count.py --labels)

@@ -1,8 +1,9 @@
 # Input ports without a buffer get one
 
-# Port buffering left 24 ring_in_data inputs of the final revision's top
-# driving logic directly, and sign-off's port_buffers check fails on any such
-# port, so each input that does not drive a single buffer gets one here.
+# Sign-off's port_buffers check fails on an input that drives logic directly.
+# Port buffering left 24 ring_in_data inputs of the final revision's top so,
+# and a partition's scan inputs have no loads until the chains are stitched
+# after it, so each input that does not drive a single buffer gets one here.
 set clock_ports {clk ring_clk}
 set added 0
 foreach term [[ord::get_db_block] getBTerms] {
@@ -20,4 +21,4 @@ foreach term [[ord::get_db_block] getBTerms] {
     insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_input
     incr added
 }
-puts "top_port_buffers.tcl: $added input ports given a buffer"
+puts "port_buffers.tcl: $added input ports given a buffer"
