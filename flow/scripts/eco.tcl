@@ -62,10 +62,62 @@ foreach term [$block getBTerms] {
     }
     incr buffered
 }
+# Hold misses that repair leaves get delay cells on their own branch.
+# Hold repair buffers the register's D pin, and where that pin also ends a
+# path that misses setup it gives up (RSZ-0064): the SFU column's credit
+# registers take the response tag and the quadrants' credits, which are short,
+# and sfu_rsp_valid, which is not. Along the worst hold path to each such end,
+# the first cell input whose setup slack covers the cells' slow delay (about
+# 25 ps each) and ECO_HOLD_SETUP gets them in front of it alone.
+set hold_target [expr {[env_var_exists_and_non_empty ECO_HOLD_TARGET] ? $::env(ECO_HOLD_TARGET) : 10}]
+set hold_setup [expr {[env_var_exists_and_non_empty ECO_HOLD_SETUP] ? $::env(ECO_HOLD_SETUP) : 15}]
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_fast 11.0
+set delay_slow 25.0
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+}
+set delayed 0
+foreach end $ends {
+    set path [find_timing_paths -path_delay min -to [get_pins $end]]
+    set slack [get_property $path slack]
+    if {$slack >= $hold_target} {
+        continue
+    }
+    set cells [expr {int(ceil(($hold_target - $slack) / $delay_fast))}]
+    set chosen ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        if {[get_property $pin slack_max] >= $cells * $delay_slow + $hold_setup} {
+            set chosen $pin
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts "eco.tcl: $end hold [format %.1f $slack], no pin on its path with setup for $cells delay cells"
+        continue
+    }
+    set net [[sta::sta_to_db_pin $chosen] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -load_pins [get_full_name $chosen] -buffer_cell $delay_cell \
+            -buffer_name hold_path -net_name hold_path_net
+        incr delayed
+    }
+    puts "eco.tcl: $end hold [format %.1f $slack], $cells delay cells before [get_full_name $chosen]"
+}
+
 detailed_placement
 global_route -end_incremental
 puts "eco.tcl: $removed of [llength $candidates] hold buffers on paths that miss setup taken out"
 puts "eco.tcl: $buffered output ports given a buffer of their own"
+puts "eco.tcl: $delayed delay cells on hold paths"
 
 source $::env(ECO_REPAIR_TCL)
 check_placement -verbose
