@@ -49,17 +49,23 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-proc port_budget {kind reference delay ports} {
+proc port_budget {kind reference delay ports {earliest 0}} {
     set_${kind}_delay {*}$reference -max $delay $ports
-    set_${kind}_delay {*}$reference -min 0 $ports
+    set_${kind}_delay {*}$reference -min $earliest $ports
 }
+
+# The quadrant links come from a quadrant register across one channel, which
+# brings at least 25 ps, in shift as well. With 0 ps the credit registers, clocked
+# 30 to 60 ps after the reference register at FF, missed hold on q1_res_credit.
+set link_inputs [get_ports {q*_opd_valid q*_opd_ctrl* q*_opd_data* q*_res_credit}]
 
 if {$mode eq "shift"} {
     port_budget input $core 5000 [all_inputs -no_clocks]
     port_budget output $core 5000 [all_outputs]
+    port_budget input $core 5000 $link_inputs 25
 } else {
     # quadrant links, both inner edges
-    port_budget input $core 357 [get_ports {q*_opd_valid q*_opd_ctrl* q*_opd_data* q*_res_credit}]
+    port_budget input $core 357 $link_inputs 25
     port_budget output $core 357 [get_ports {q*_opd_credit q*_res_valid q*_res_warp* q*_res_dst* q*_res_group* q*_res_mask* q*_res_data*}]
     port_budget output $core 400 [get_ports {q*_res_wake active}]
 

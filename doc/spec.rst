@@ -1263,9 +1263,13 @@ the latency plan makes equal to the top's. Where a partition port continues to a
 port, its outside delay is the block budget plus the top's share, the port buffer and the
 wire between the partition pin and the die edge. Links inside the block, from register to
 register across one channel, split the cycle in half. Each end sees 357 ps outside and
-keeps 336 ps inside, and 21 ps remain for the channel. The root controllers sit about
-200 ps of tree ahead of the partition registers, so ``active`` and ``q<q>_res_wake`` get
-400 ps outside. A partition spreads its reset over all its flops, so ``rst_n`` gets most
+keeps 336 ps inside, and 21 ps remain for the channel. A link input can count on at
+least 25 ps, since the kit's scan flop alone takes 27 ps from clock to output at FF.
+The SFU column's link inputs take that minimum in both modes, because its credit
+registers are clocked 30 to 60 ps after its reference register at FF, and with 0 ps they
+missed hold on ``q1_res_credit``. The quadrant's link inputs keep 0 ps, which they meet.
+The root controllers sit about 200 ps of tree ahead of the partition registers, so
+``active`` and ``q<q>_res_wake`` get 400 ps outside. A partition spreads its reset over all its flops, so ``rst_n`` gets most
 of the cycle inside.
 
 .. list-table:: Partition budgets in ``func``, ps at the partition pin

@@ -49,7 +49,7 @@ reason = "group field of the operand ctrl (bits 9:8), checked against the FIFO's
 [[timing.port]]
 name = ["q*_opd_valid", "q*_opd_ctrl*", "q*_opd_data*", "q*_res_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.357]             # link from a quadrant, register to register
+input_ns = [0.025, 0.357]           # link from a quadrant, register to register; at least 25 ps from the register
 
 [[timing.port]]
 name = ["q*_opd_credit", "q*_res_valid", "q*_res_warp*", "q*_res_dst*", "q*_res_group*", "q*_res_mask*", "q*_res_data*"]
@@ -82,6 +82,11 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.475]             # 355 at the top port and 120 across the top
 output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = ["q*_opd_valid", "q*_opd_ctrl*", "q*_opd_data*", "q*_res_credit"]
+modes = ["shift"]
+input_ns = [0.025, 5.0]             # at least 25 ps from the quadrant's register, as in func
 
 [[timing.port]]
 name = ["*"]
