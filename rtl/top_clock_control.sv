@@ -58,15 +58,21 @@ module top_clock_control (
   // The port's op_valid holds a root open as well as waking it. An open root that counted only the
   // registered wake could close at the very edge that takes the op, and the op would lose cycles of its
   // latency bound.
+  //
+  // sfu_rsp_valid comes from the south edge, about 500 um away, so it enters the last gate of the SFU
+  // root's terms. The other terms are kept as one net to hold synthesis to that order.
   logic [PARTITIONS-1:0] busy;
+  (* keep *) logic sfu_busy_near;
   logic [2:0] release_count;
+
+  assign sfu_busy_near = sfu_active || sfu_op_accepted || (|quad_sfu_opd_valid) || (|quad_active);
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       busy[q] = quad_active[q] || sched_op_valid[q] || sched_wake[q] || load_wake[q] || sfu_result_wake[q]
              || enable_wake[q];
     end
-    busy[4] = sfu_active || sfu_op_accepted || sfu_rsp_valid || (|quad_sfu_opd_valid) || (|quad_active);
+    busy[4] = sfu_busy_near || sfu_rsp_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -97,14 +97,18 @@ module top_load_return
   end
 
   // load credits
-  // Whether a quadrant runs out is worked out from the count and the credit pulse for both outcomes of the
-  // incoming tag, so the tag only selects between two ready terms on its way to mem_ld_ready.
+  // Whether a quadrant runs out is worked out from the count and the credit pulse for every outcome of the
+  // incoming tag, so the tag only selects among the ready terms on its way to mem_ld_ready. The terms are
+  // kept as nets so that synthesis leaves the select last: the tag arrives from the south edge with most
+  // of the cycle gone.
   logic [3:0][1:0] credits;
   logic [3:0][1:0] credits_next;
   logic [3:0] take;
   logic [3:0] empty_if_take;
   logic [3:0] empty_if_not;
-  logic [3:0] space_next;
+  (* keep *) logic [3:0] ready_if_take;
+  (* keep *) logic ready_if_none;
+  logic take_any;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -112,9 +116,19 @@ module top_load_return
       credits_next[q] = credits[q] - 2'(take[q]) + 2'(ld_credit[q]);
       empty_if_take[q] = ld_credit[q] ? credits[q] == 2'd0 : credits[q] == 2'd1;
       empty_if_not[q] = ld_credit[q] ? credits[q] == 2'd3 : credits[q] == 2'd0;
-      space_next[q] = take[q] ? !empty_if_take[q] : !empty_if_not[q];
+    end
+    ready_if_none = !(|empty_if_not);
+    for (int q = 0; q < 4; q++) begin
+      ready_if_take[q] = !empty_if_take[q];
+      for (int other = 0; other < 4; other++) begin
+        if (other != q) begin
+          ready_if_take[q] = ready_if_take[q] && !empty_if_not[other];
+        end
+      end
     end
   end
+
+  assign take_any = accept && (tag_group == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +136,7 @@ module top_load_return
       mem_ld_ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      mem_ld_ready <= &space_next;
+      mem_ld_ready <= take_any ? ready_if_take[tag_quadrant] : ready_if_none;
     end
   end
 
