@@ -9,12 +9,15 @@ read_sdc_on_wires $::env(RESULTS_DIR)/5_2_eco_start
 # comes out, worst setup first, and hold is read again before the next one.
 # It must leave 40 ps of hold at its output, a little over twice its own delay
 # at the slow corner, or ECO_HOLD_ROOM.
+# A level whose sign-off reads setup a few ps worse than this extraction takes
+# them out below ECO_SETUP_ROOM instead of 0.
 set hold_room [expr {[env_var_exists_and_non_empty ECO_HOLD_ROOM] ? $::env(ECO_HOLD_ROOM) : 40}]
+set setup_room [expr {[env_var_exists_and_non_empty ECO_SETUP_ROOM] ? $::env(ECO_SETUP_ROOM) : 0}]
 set candidates {}
 foreach inst [get_cells hold*] {
     set output [get_pins [get_full_name $inst]/Y]
     set setup [get_property $output slack_max]
-    if {$setup < 0} {
+    if {$setup < $setup_room} {
         lappend candidates [list $setup [get_full_name $inst]]
     }
 }
@@ -90,6 +93,10 @@ foreach end $ends {
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} {
             continue
         }
         if {[get_property $pin slack_max] >= $cells * $delay_slow + $hold_setup} {

@@ -19,5 +19,11 @@ export PLACE_DENSITY = 0.45
 export PORT_REGISTERS_SKIP = q*_res_wake
 export MAX_ROUTING_LAYER = M5
 
+# Sign-off reads the column's setup about 3 ps worse than the routed ECO's
+# extraction, and S15 missed by 0.1 ps through three hold buffers on the
+# response tag, so hold buffers on paths within 6 ps of setup come out where
+# their hold keeps 40 ps without them.
+export ECO_SETUP_ROOM = 6
+
 # before global placement: port registers, and the result credits at the south end
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/sfu_pre_place.tcl
