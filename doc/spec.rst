@@ -212,7 +212,9 @@ operand bound. Staged words go by rank, which is their wait in cycles with a hea
 ranks of 3 and more, then the rest, and the lowest slot first within a tier. The slots are
 numbered ALU (0 to 2), SFU (3 and 4), then load (5 and 6), so at equal tier an SFU word goes
 ahead of a load word. The wait counts the cycles in which a leading word asks for the bank
-and is not granted, and it restarts at 0 when its merge read is granted.
+and is not granted, and it restarts at 0 when its merge read is granted. A word that takes
+the lead of a register with an ALU word staged starts from the wait of the word it takes the
+lead from (see the end of this section).
 
 A word whose wait is 7 or more (rank 10 or more for an ALU word) goes ahead of every other
 staged word of its group, because a younger word of a lower slot could otherwise take the
@@ -280,12 +282,32 @@ partly masked in group 3 alone, so one word can take two ALU issue slots. With t
 the workload's ALU issue is 71.6% in the bench run of the same section, under the floor
 of 75%, which is an open item.
 
-The ALU terms follow ALU words only. An ALU word that is absorbed by a newer load or SFU
-word of its register loses the lead and keeps its slot until the newer word's write, and
-that word has no head start, no place in the ALU-first rule and no ``op_ready`` term. Its
-merge read and write get 8 cycles each, so the ALU slot can be held past the eight edges
-above. The loss search with registers shared between the sources finds this case
-("Proofs and protocol models", "Staging search with shared registers"), and it is open.
+An ALU word can also lose the lead to a newer word of its register, which absorbs it. The
+ALU word then keeps its slot until the newer word's write, so the newer word carries the
+ALU word's deadline of eight edges and takes the ALU rules with it:
+
+- its wait continues from the wait of the word whose lead it takes, instead of restarting
+  at 0, while an ALU word of the register stays staged behind it
+- a load or SFU word in that place also takes the head start of 3 in its rank (and so the
+  last-cycle test at rank 10), a place in the ALU-first rule, and the ``op_ready`` term of a
+  leading partly masked ALU word
+
+A newer word that takes every thread of the ALU word frees the ALU slot at once and starts
+its wait at 0, as any other word does. The wait still restarts at 0 at the newer word's
+merge grant, after which the ``op_ready`` term covers its write, as it does for a partly
+masked ALU word. The 8-cycle bound of the newer word's access counts from the request of
+the word whose lead it took, which is stricter than from its own.
+
+Take an ALU word for r11 that completes at edge ``c`` and waits behind urgent and aged reads
+of its group, and a partly masked load for r11 whose last beat reached the block's ports
+four cycles after the ALU word's, so that it completes at ``c + 6``. Without these rules the
+load word led r11 with a wait of 0 and a rank of 0, two staged SFU words of the group went
+ahead of it, and the fourth ALU result found no free slot. That is the case that the
+loss search with registers shared between the sources found ("Proofs and protocol models",
+"Staging search with shared registers"). With them the load word leads with the ALU word's
+wait of 6 and a rank of 9, which is the first tier, and it reaches rank 10 in the cycle in
+which the ALU word itself would have. The same holds for an ALU word that absorbs an older
+ALU word of its register.
 
 Write-back
 ~~~~~~~~~~

@@ -263,7 +263,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      .grant          (sfu_grant_any),
      .capture        (sfu_capture),
      .capture_data   (capture_bus),
-@@ -754,6 +760,56 @@
+@@ -821,6 +827,56 @@
      end
    end
  
@@ -320,7 +320,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    assign slot_grant_merge = access_merge[0] | access_merge[1];
    assign slot_write_start = access_write_slot[0] | access_write_slot[1];
  
-@@ -762,6 +818,8 @@
+@@ -829,6 +885,8 @@
    //--------------------------------------------------------------------------
  
    logic [1:0] sample_valid_q;
@@ -329,7 +329,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
    logic [1:0][8:0] sample_tag_q;
    logic [1:0][NUM_COLLECTORS-1:0][2:0] sample_collector_q;
    logic [1:0][SFU_ENTRIES-1:0] sample_sfu_q;
-@@ -792,6 +850,8 @@
+@@ -859,6 +917,8 @@
    end
  
    always_ff @(posedge clk) begin
@@ -338,7 +338,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      sample_tag_q <= access_tag;
      sample_collector_q <= access_collector;
      sample_sfu_q <= access_sfu;
-@@ -807,6 +867,7 @@
+@@ -874,6 +934,7 @@
    //--------------------------------------------------------------------------
  
    logic [1:0][LANES-1:0][WORD_BITS-1:0] bank_data;
@@ -346,7 +346,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      logic [1:0] bank_ce_q;
-@@ -821,7 +882,7 @@
+@@ -888,7 +949,7 @@
          bank_we_q <= '0;
          write_slot_q <= '0;
        end else begin
@@ -355,7 +355,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
          bank_we_q <= access_write;
          write_slot_q <= access_write_slot;
        end
-@@ -849,6 +910,20 @@
+@@ -916,6 +977,20 @@
        end
      end
  
@@ -376,7 +376,7 @@ diff -ruN a/rtl/smrf_quad.sv b/rtl/smrf_quad.sv
      rf_bank u_bank_even (
        .clk   (clk),
        .ce    (bank_ce_q[0]),
-@@ -878,12 +953,14 @@
+@@ -945,12 +1020,14 @@
      ) u_bypass (
        .clk        (clk),
        .sample     (sample_valid_q[group]),

@@ -4,7 +4,8 @@
 // it and are written together with it in one bank access, so the bank always gets the newest value of each
 // thread. The newest word leads its register: unless the staged words cover every thread when it completes,
 // it reads the bank row once and fills the threads that none holds, then asks for the write. Slots are
-// free one edge after the write.
+// free one edge after the write. A completing word starts its wait at finish_wait, which the quadrant
+// sets where the word takes over an ALU word's slot deadline.
 
 module quad_staging
   import smrf_pkg::*;
@@ -32,6 +33,7 @@ module quad_staging
   input  logic [THREADS-1:0] yield_mask,
   input  logic yield_lead,
   input  logic finish_covered,
+  input  logic [3:0] finish_wait,
   input  logic [SLOTS-1:0][THREADS-1:0] taken_mask,
   input  logic [SLOTS-1:0] lead_lost,
   input  logic [SLOTS-1:0] covered_now,
@@ -53,6 +55,7 @@ module quad_staging
   output logic [SLOTS-1:0] request_merge,
   output logic [SLOTS-1:0][3:0] request_rank,
   output logic [SLOTS-1:0] waited,
+  output logic [SLOTS-1:0][3:0] wait_next,
   input  logic [SLOTS-1:0] grant_merge,
   input  logic [SLOTS-1:0] write_start,
   input  logic [SLOTS-1:0] merge_load,
@@ -264,7 +267,7 @@ module quad_staging
           lead_q[slot] <= !yield_lead;
           merged_q[slot] <= 1'b0;
           covered_q[slot] <= finish_covered;
-          age_q[slot] <= '0;
+          age_q[slot] <= finish_wait;
         end else if (write_start[slot]) begin
           state_q[slot] <= WRITING;
         end else if (state_q[slot] == WRITING) begin
@@ -276,12 +279,9 @@ module quad_staging
           if (covered_now[slot]) begin
             covered_q[slot] <= 1'b1;
           end
-          if (grant_merge[slot]) begin
-            age_q[slot] <= '0;
-          end else if (merge_here[slot]) begin
+          age_q[slot] <= wait_next[slot];
+          if (merge_here[slot] && !grant_merge[slot]) begin
             merged_q[slot] <= 1'b1;
-          end else if ((request_merge[slot] || request_write[slot]) && age_q[slot] != 4'hf) begin
-            age_q[slot] <= age_q[slot] + 4'd1;
           end
           if (kept_mask[slot] == '0) begin
             state_q[slot] <= EMPTY;
@@ -315,6 +315,18 @@ module quad_staging
       rank_sum[slot] = {1'b0, age_q[slot]} + {1'b0, RANK_START};
       request_rank[slot] = rank_sum[slot][4] ? 4'hf : rank_sum[slot][3:0];
       waited[slot] = age_q[slot] != 4'd0;
+    end
+  end
+
+  // wait of a complete word at the next edge, restarting at its merge grant
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      wait_next[slot] = age_q[slot];
+      if (grant_merge[slot]) begin
+        wait_next[slot] = '0;
+      end else if (!merge_here[slot] && (request_merge[slot] || request_write[slot]) && age_q[slot] != 4'hf) begin
+        wait_next[slot] = age_q[slot] + 4'd1;
+      end
     end
   end
 

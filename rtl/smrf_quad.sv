@@ -395,6 +395,7 @@ module smrf_quad
   logic [WB_SLOTS-1:0] slot_write_start;
   logic [WB_SLOTS-1:0] slot_merge_load;
   logic [WB_SLOTS-1:0] slot_waited;
+  logic [WB_SLOTS-1:0][3:0] slot_wait_next;
 
   // one entry per source: 0 ALU, 1 SFU, 2 load
   logic [2:0] finish;
@@ -405,6 +406,7 @@ module smrf_quad
   logic [2:0][THREADS-1:0] yield_mask;
   logic [2:0] yield_lead;
   logic [2:0] finish_covered;
+  logic [2:0][3:0] finish_wait;
   logic [2:0] stage_busy;
   logic [2:0][1:0][1:0] assembling_accesses;
   // only the ALU unit's is read
@@ -438,6 +440,7 @@ module smrf_quad
     .yield_mask    (yield_mask[0]),
     .yield_lead    (yield_lead[0]),
     .finish_covered (finish_covered[0]),
+    .finish_wait   (finish_wait[0]),
     .taken_mask    (slot_taken[ALU_SLOTS-1:0]),
     .lead_lost     (slot_lead_lost[ALU_SLOTS-1:0]),
     .covered_now   (slot_covered_now[ALU_SLOTS-1:0]),
@@ -455,6 +458,7 @@ module smrf_quad
     .request_merge (slot_request_merge[ALU_SLOTS-1:0]),
     .request_rank  (slot_rank[ALU_SLOTS-1:0]),
     .waited        (slot_waited[ALU_SLOTS-1:0]),
+    .wait_next     (slot_wait_next[ALU_SLOTS-1:0]),
     .grant_merge   (slot_grant_merge[ALU_SLOTS-1:0]),
     .write_start   (slot_write_start[ALU_SLOTS-1:0]),
     .merge_load    (slot_merge_load[ALU_SLOTS-1:0]),
@@ -485,6 +489,7 @@ module smrf_quad
     .yield_mask    (yield_mask[1]),
     .yield_lead    (yield_lead[1]),
     .finish_covered (finish_covered[1]),
+    .finish_wait   (finish_wait[1]),
     .taken_mask    (slot_taken[LOAD_BASE-1:SFU_BASE]),
     .lead_lost     (slot_lead_lost[LOAD_BASE-1:SFU_BASE]),
     .covered_now   (slot_covered_now[LOAD_BASE-1:SFU_BASE]),
@@ -502,6 +507,7 @@ module smrf_quad
     .request_merge (slot_request_merge[LOAD_BASE-1:SFU_BASE]),
     .request_rank  (slot_rank[LOAD_BASE-1:SFU_BASE]),
     .waited        (slot_waited[LOAD_BASE-1:SFU_BASE]),
+    .wait_next     (slot_wait_next[LOAD_BASE-1:SFU_BASE]),
     .grant_merge   (slot_grant_merge[LOAD_BASE-1:SFU_BASE]),
     .write_start   (slot_write_start[LOAD_BASE-1:SFU_BASE]),
     .merge_load    (slot_merge_load[LOAD_BASE-1:SFU_BASE]),
@@ -532,6 +538,7 @@ module smrf_quad
     .yield_mask    (yield_mask[2]),
     .yield_lead    (yield_lead[2]),
     .finish_covered (finish_covered[2]),
+    .finish_wait   (finish_wait[2]),
     .taken_mask    (slot_taken[WB_SLOTS-1:LOAD_BASE]),
     .lead_lost     (slot_lead_lost[WB_SLOTS-1:LOAD_BASE]),
     .covered_now   (slot_covered_now[WB_SLOTS-1:LOAD_BASE]),
@@ -549,6 +556,7 @@ module smrf_quad
     .request_merge (slot_request_merge[WB_SLOTS-1:LOAD_BASE]),
     .request_rank  (slot_rank[WB_SLOTS-1:LOAD_BASE]),
     .waited        (slot_waited[WB_SLOTS-1:LOAD_BASE]),
+    .wait_next     (slot_wait_next[WB_SLOTS-1:LOAD_BASE]),
     .grant_merge   (slot_grant_merge[WB_SLOTS-1:LOAD_BASE]),
     .write_start   (slot_write_start[WB_SLOTS-1:LOAD_BASE]),
     .merge_load    (slot_merge_load[WB_SLOTS-1:LOAD_BASE]),
@@ -650,6 +658,48 @@ module smrf_quad
     end
   end
 
+  // A word that takes the lead while an ALU word of its register stays staged behind it carries that ALU
+  // word's slot deadline: its wait continues from the wait of the word it takes the lead from, instead of
+  // restarting at 0, and a load or SFU word gets the ALU rules as well (head start, ALU-first tier and the
+  // op_ready term). Otherwise the ALU slot could be held for the newer word's whole merge and write.
+  logic [2:0] finish_carries;
+  logic [WB_SLOTS-1:0] alu_absorbed;
+  logic [WB_SLOTS-1:0] alu_rules;
+  logic [WB_SLOTS-1:0][3:0] wb_rank;
+
+  always_comb begin
+    for (int source = 0; source < 3; source++) begin
+      finish_carries[source] = 1'b0;
+      finish_wait[source] = '0;
+      for (int slot = 0; slot < ALU_SLOTS; slot++) begin
+        finish_carries[source] = finish_carries[source]
+          || slot_complete[slot] && finish_slot_match_q[source][slot]
+             && ((slot_mask[slot] | (slot_merging[slot] ? slot_gap[slot] : '0)) & ~slot_taken[slot]) != '0;
+      end
+      for (int slot = 0; slot < WB_SLOTS; slot++) begin
+        if (finish_carries[source] && slot_lead[slot] && finish_slot_match_q[source][slot]) begin
+          finish_wait[source] = slot_wait_next[slot];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < WB_SLOTS; slot++) begin
+      alu_absorbed[slot] = 1'b0;
+      if (slot >= ALU_SLOTS) begin
+        for (int other = 0; other < ALU_SLOTS; other++) begin
+          alu_absorbed[slot] = alu_absorbed[slot] || same_register[slot][other];
+        end
+      end
+      alu_rules[slot] = slot < ALU_SLOTS || alu_absorbed[slot];
+      wb_rank[slot] = slot_rank[slot];
+      if (alu_absorbed[slot]) begin
+        wb_rank[slot] = slot_rank[slot] > 4'd12 ? 4'hf : slot_rank[slot] + 4'd3;
+      end
+    end
+  end
+
   //--------------------------------------------------------------------------
   // bank arbiter
   //--------------------------------------------------------------------------
@@ -698,12 +748,12 @@ module smrf_quad
     last_in_group = '0;
     for (int slot = 0; slot < WB_SLOTS; slot++) begin
       slot_last[slot] = (slot_request_merge[slot] || slot_request_write[slot])
-                     && slot_rank[slot] >= (slot < ALU_SLOTS ? 4'd10 : 4'd7);
+                     && wb_rank[slot] >= (alu_rules[slot] ? 4'd10 : 4'd7);
       last_in_group[slot_tag[slot][0]] = last_in_group[slot_tag[slot][0]] || slot_last[slot];
     end
     for (int slot = 0; slot < WB_SLOTS; slot++) begin
       staged_first[slot] = slot_last[slot]
-                        || slot < ALU_SLOTS && alu_staged_three && !last_in_group[slot_tag[slot][0]];
+                        || alu_rules[slot] && alu_staged_three && !last_in_group[slot_tag[slot][0]];
     end
   end
 
@@ -721,7 +771,7 @@ module smrf_quad
     .sfu_aged          (sfu_group_aged),
     .sfu_oldest        (sfu_oldest),
     .wb_request        (wb_request),
-    .wb_rank           (slot_rank),
+    .wb_rank           (wb_rank),
     .wb_first          (staged_first),
     .collector_grant   (collector_grant),
     .sfu_grant         (sfu_grant),
@@ -976,7 +1026,7 @@ module smrf_quad
   // group 0 beat is in the input register now is staged at the next edge, so it counts already, or an op
   // taken there could hold the banks with urgent reads while the ALU staging fills.
   assign write_waiting = (slot_lead & slot_waited) != '0;
-  assign alu_merge_lead = (owing_two[0][ALU_SLOTS-1:0] | owing_two[1][ALU_SLOTS-1:0]) != '0;
+  assign alu_merge_lead = ((owing_two[0][WB_SLOTS-1:0] | owing_two[1][WB_SLOTS-1:0]) & alu_rules) != '0;
   assign alu_merge_early = assembling_accesses[0][0][1] || assembling_accesses[0][1][1]
                         || alu_take && alu_in_mask != '1 || alu_res_valid && alu_res_mask != '1;
   assign alu_starting = alu_take && alu_in_group == 2'd0;
