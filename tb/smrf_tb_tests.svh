@@ -2038,6 +2038,7 @@
       case_dr4();
       case_dr9();
       case_dr11();
+      case_rw2();
       finish_run();
     endtask
 
