@@ -659,9 +659,9 @@ module smrf_quad
   end
 
   // A word that takes the lead while an ALU word of its register stays staged behind it carries that ALU
-  // word's slot deadline: its wait continues from the wait of the word it takes the lead from, instead of
-  // restarting at 0, and a load or SFU word gets the ALU rules as well (head start, ALU-first tier and the
-  // op_ready term). Otherwise the ALU slot could be held for the newer word's whole merge and write.
+  // word's slot deadline. Its wait continues from the wait of the word it takes the lead from instead of
+  // restarting at 0, and a load or SFU word also gets the ALU head start, the ALU-first tier and the
+  // op_ready term. Otherwise the ALU slot could be held through the newer word's whole merge and write.
   logic [2:0] finish_carries;
   logic [WB_SLOTS-1:0] alu_absorbed;
   logic [WB_SLOTS-1:0] alu_rules;
