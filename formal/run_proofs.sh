@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Run the proofs on one RTL tree: run_proofs.sh RTL_DIR OUT_DIR [prove|bad]
+# Run the proofs on one RTL tree: run_proofs.sh RTL_DIR OUT_DIR [prove|deep|bad]
+# prove runs the default tasks of each .sby file, deep the others (the long searches, outside CI).
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -49,16 +50,23 @@ run_task() {
 export -f run_task
 export limit
 
-if [ "$mode" = prove ]; then
+if [ "$mode" = prove ] || [ "$mode" = deep ]; then
   stage "$out"
   jobs=$out/jobs.txt
   : > "$jobs"
   for sby_file in "$here"/*.sby; do
     name=$(basename "$sby_file" .sby)
+    defaults=$(cd "$here" && sby --dumpdefaults "$name.sby")
     for task in $(cd "$here" && sby --dumptasks "$name.sby"); do
+      if echo "$defaults" | grep -qx "$task"; then
+        [ "$mode" = prove ] || continue
+      else
+        [ "$mode" = deep ] || continue
+      fi
       echo "$out $name $task $out/$name.$task.log" >> "$jobs"
     done
   done
+  [ -s "$jobs" ] || { echo "FORMAL FAIL no $mode tasks found"; exit 1; }
 
   start=$(date +%s)
   xargs -P "$threads" -L 1 bash -c 'run_task "$@"' _ < "$jobs" | sort > "$out/summary.txt"
