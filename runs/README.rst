@@ -1357,3 +1357,147 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The fifth pass: staging rule, scan ports, scheduler budgets and trees
+   * - S15
+     - ``smrf_sfu``
+     - base, 23f2c62
+     - sign-off --only slack,electrical (slack only judged)
+     - 21,107 synthesized
+     - 6,876
+     - -0.1
+     - -0.1
+     - +9.2
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - Q16
+     - ``smrf_quad``
+     - base, 5ac9d50
+     - sign-off --only slack,electrical
+     - 82,333 synthesized
+     - 34,737
+     - +1.1
+     - 0
+     - +9.6
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - Q16
+     - ``smrf_quad``
+     - final, 5ac9d50
+     - sign-off --only slack,electrical
+     - 88,595 synthesized
+     - 35,574
+     - +0.7
+     - 0
+     - +9.0
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - S16
+     - ``smrf_sfu``
+     - base, 5ac9d50
+     - sign-off --only slack,electrical
+     - 21,107 synthesized
+     - 6,876
+     - +4.7
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - P20
+     - ``smrf``
+     - base, 5ac9d50
+     - sign-off --only slack,electrical
+     - 4,713 synthesized
+     - 734
+     - -40.8
+     - -511
+     - -4.5
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - F9
+     - ``smrf``
+     - final, 5ac9d50
+     - sign-off --only slack,electrical
+     - 4,718 synthesized
+     - 734
+     - -84.5
+     - -1,613
+     - +5.2
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S16, 5ac9d50
+     - sign-off, SIGNOFF PASS
+     - 21,091 (the command's count)
+     - 5,066 placed
+     - +4.7
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - final, S16, 5ac9d50
+     - sign-off, SIGNOFF OPEN (frozen under its tool: row)
+     - 21,091 (the command's count)
+     - 5,066 placed
+     - +4.7
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - Q17
+     - ``smrf_quad``
+     - base, 5ac9d50 with 9bb7406
+     - sign-off --only slack,electrical
+     - 82,039 synthesized
+     - 34,785
+     - -0.3
+     - -0.3
+     - +9.5
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - Q17
+     - ``smrf_quad``
+     - final, 5ac9d50 with 9bb7406
+     - sign-off --only slack,electrical (electrical fails: port_buffers on op_enable and scan_in[0])
+     - 89,317 synthesized
+     - 35,613
+     - +4.5
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - P21
+     - ``smrf``
+     - base, 5ac9d50 with 9bb7406
+     - sign-off --only slack,electrical
+     - 4,713 synthesized
+     - 734
+     - -45.6
+     - -1,513
+     - +3.0
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - F10
+     - ``smrf``
+     - final, 5ac9d50 with 9bb7406
+     - sign-off --only slack,electrical
+     - 4,718 synthesized
+     - 734
+     - -47.5
+     - -718
+     - -11.5
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs

@@ -48,6 +48,11 @@ Layouts
    * - P20, F9
      - 5ac9d50
      - the tops on Q16 and S16 with the top RTL of d6e58b3
+   * - Q17, P21, F10
+     - 5ac9d50 with the quadrant RTL of 9bb7406 (the absorbing word's ALU
+       deadline, "ALU deadline carried by the absorbing word" in the proof
+       record), which HEAD builds
+     - the quadrants and the tops again; S16 unchanged
 
 Results
 -------
@@ -85,6 +90,25 @@ Results
        outputs -34.4 (``root_open[4]`` to ``sfu_rsp_ready``)
      - +5.2
      - passes
+   * - quadrant, base, Q17
+     - -0.3 (``op_src0[0]`` into its port register), 1 end
+     - +9.5
+     - passes
+   * - quadrant, final, Q17
+     - +4.5
+     - +8.1
+     - fails on port_buffers: ``op_enable`` and ``scan_in[0]`` lost their buffers to later repairs
+   * - top, base, P21
+     - -45.6 (``sched3_op_unit`` and the other scheduler fields of ``u_quad3``
+       and ``u_quad1``), 249 ends, -1.51 ns in all; ``sfu_rsp_valid`` into
+       ``idle_count`` -24.6
+     - +3.0
+     - passes
+   * - top, final, F10
+     - -47.5 (``sfu_rsp_valid`` into ``idle_count``), 31 ends, -0.72 ns in all;
+       ``sched3_op_mask`` -46.3, ``sched1_op_valid`` -44.7
+     - -11.5 (``sfu_rsp_tag[19]`` into ``u_sfu``, 25 ends)
+     - passes
 
 The routed ECO's own extraction read -2.5 ps and +10.1 ps in the base quadrant,
 +0.9 ps and +10.0 ps in the final one, +7.1 ps and +7.4 ps in the SFU column,
@@ -110,6 +134,17 @@ early one, with no common-path credit between an input delay's reference pin
 and the capture clock. The wire from the south edge to the clock controller
 takes 209 ps on P20. The top's placement of these cells moves from run to run,
 so the same RTL gave -28.2 ps on P20 and -66.1 ps on F9.
+
+The staging change of 9bb7406 came after Q16, and HEAD's quadrant RTL lays out
+to Q17. On it the base quadrant misses setup by 0.3 ps on one scheduler field
+into its port register (the ECO's extraction read +0.6 ps), and the final one
+meets timing but fails the electrical check: ``op_enable`` and ``scan_in[0]``
+had port buffers after placement, and later repairs remapped the first into a
+gate and took out the second. The routed ECO gives every output a buffer back
+but not the inputs; doing the same for inputs after the repair is the mend, and
+it was not made in this pass. The tops on Q17 (P21, F10) came to -45.6 ps and
+-47.5 ps, both on the same two classes of ends as before, and F10 misses hold by
+11.5 ps on the response tag into ``u_sfu``, whose setup is also tight at the top.
 
 Whole runs
 ----------
