@@ -280,18 +280,21 @@ the runs, and decided as a fault of the text or of the design.
    * - rw2
      - An ALU word absorbed by a newer load word loses the ALU rules, so its slot can be
        held past its eight edges.
-     - Design fault, open. With registers shared between the sources and last beats
-       four cycles apart at the block's ports (new tasks ``loss_shared`` and
-       ``bound_shared``), a load word absorbs an ALU word that waits behind urgent and
-       aged reads, and the fourth ALU result finds no slot at step 24 in both revisions.
-       Every staged access still keeps its 8 cycles. The RTL is not changed, and the row
-       ``formal:staging_bounds.loss_shared`` in ``signoff/pending`` points to the traces.
-       Giving the leading word the ALU rules while an ALU word of its register is staged
-       behind it clears step 24 in a scratch copy, but that search did not reach depth 30.
-     - ``loss_shared`` (fails) and ``bound_shared`` (passes) in ``make formal``
-       ("Proofs and protocol models", "Staging search with shared registers", "ALU rules
-       for a word that absorbs an ALU word (trial)")
-     - open
+     - Design. With registers shared between the sources and last beats four cycles
+       apart at the block's ports (tasks ``loss_shared`` and ``bound_shared``), a load
+       word absorbed an ALU word that waited behind urgent and aged reads, led with a
+       wait of 0, and the fourth ALU result found no slot at step 24 in both revisions.
+       A word that takes the lead while an ALU word of its register stays staged now
+       continues the wait of the word it takes the lead from, and a load or SFU word
+       there takes the head start, the ALU-first rule and the ``op_ready`` term (Bank
+       priority).
+     - ``loss_shared`` and ``bound_shared`` in ``make formal`` (depths 25 and 23) and
+       ``make formal-deep`` (30 and 25), the broken copy ``absorbed_word_rules_off``
+       ("Proofs and protocol models", "ALU deadline carried by the absorbing word");
+       bench case ``rw2_absorbed_alu_word_in_a_busy_odd_group``, which reaches the
+       absorption but also passes on the RTL before the fix
+     - fixed in the RTL; the full-depth searches are undecided (``loss_shared`` clear
+       to step 25 of 30, ``bound_shared`` to step 23 of 25), which stays open
    * - rw3
      - "A word that has waited 7 cycles" can be built as a wait of exactly 7 or of 7 or
        more, and the order of two such words is not given.

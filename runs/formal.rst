@@ -191,6 +191,10 @@ base, 153 s final, most of it spent writing the quadrant's trace).
    * - ``alu_port_beat_not_counted``
      - a partly masked ALU beat on the port no longer holds ``op_ready``
      - ``alu_slot_on_start``
+   * - ``absorbed_word_rules_off``
+     - a word that absorbs a waiting ALU word starts its wait at 0 and has none
+       of the ALU rules
+     - ``alu_slot_on_start`` (``loss_shared``)
 
 The two staging rows break the ``bound`` task, which passes on the unbroken
 RTL. With them ``make formal-bad`` passed 9 of 9 on both revisions at the
@@ -579,9 +583,9 @@ runs. ``loss`` passes to depth 30 in both revisions (1,052 s base, 974 s final,
 three searches side by side, against 728 s and 708 s in Admission rule for the
 loss), and ``bound`` to depth 25 (222 s base, 210 s final).
 
-This is a fault of the RTL, listed as ``formal:staging_bounds.loss_shared`` in
-``signoff/pending``. The RTL was not changed. ``make formal`` now runs both tasks
-and fails on ``loss_shared`` until it is fixed. The traces are in
+This was a fault of the RTL, listed as ``formal:staging_bounds.loss_shared`` in
+``signoff/pending`` until the rule of ALU deadline carried by the absorbing word
+(below) removed it. The traces were in
 ``build/formal/shared_<revision>/formal/staging_bounds_loss_shared/engine_0``.
 
 ALU rules for a word that absorbs an ALU word (trial)
@@ -630,16 +634,215 @@ either revision (step 24 alone took about 610 s in each, against 152 s and
 depth 30, and ``loss`` stopped one step short of it. The runs were ended by
 the time limit of the scratch script (1,500 s a task), which was set too low
 for this RTL, where ``loss`` took 1,052 s before. An undecided search is not a
-pass, so the RTL was not changed, ``formal:staging_bounds.loss_shared`` stays open,
-and no broken copy was added for the new term. The later steps may still hold a
-case that the fix does not cover: with the load word's wait restarting at 0 on
-completion, an SFU word at a wait of 7 in the same group still goes ahead of
-it, and the ALU-first tier is off in that group while it does.
+pass, so the trial was not taken. It also left a case open: with the load word's
+wait restarting at 0 on completion, an SFU word at a wait of 7 in the same group
+still goes ahead of it, and the ALU-first tier is off in that group while it
+does. The rule taken is in the next section.
 
 ``make bench`` on the copy passed 12 of 12 in both revisions, with
 ``alu_issue_pct`` at 71.6% in each, unchanged (``BENCH_THREADS=1``).
 ``make designs-check`` passed, and the reuse latch patch applies to the copy
 (``make final-rtl``, the quadrant's later hunks offset by 39 lines, no fuzz).
+
+ALU deadline carried by the absorbing word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the step 24 trace of ``loss_shared`` (base) against Bank priority in the
+specification. The ALU word for r11 completes at step 17 and asks for its write
+with a rank of 3. The urgent reads of an op with three odd sources hold the odd
+banks at steps 17 to 19 and the aged reads of two SFU ops at steps 20 and 21.
+At step 22 the load word's last beat is in the input register, which holds the
+register's write for that cycle, and from step 23 the load word leads with a
+wait of 0. The ALU word had a wait of 5 at step 22 and would have reached rank
+10, the last-cycle tier, at step 24, the last edge at which its slot could still
+be freed for the fourth ALU result. The load word instead ranks 0 behind two
+staged SFU words, which take steps 23 and 24. The trial's head start and the
+ALU-first tier put it first at step 23, but with its wait restarting at 0 it
+reaches rank 10 four cycles after the ALU word would have. The deadline belongs
+to the slot that the leading word holds, so the leading word has to carry the
+wait as well.
+
+The rule taken, in the specification's Bank priority:
+
+- a word that takes the lead of a register while an ALU word of the register
+  stays staged behind it continues the wait of the word whose lead it takes,
+  from that word's next value, instead of starting at 0
+- a load or SFU word in that place also takes the head start of 3 (and the
+  last-cycle test at rank 10), the ALU-first tier and the ``op_ready`` term of a
+  leading partly masked ALU word (``alu_merge_lead``), as in the trial
+
+A newer word that takes every thread of the ALU word frees the ALU slot at once
+and starts at 0. The first point also covers an ALU word that absorbs an older
+ALU word. In the RTL, ``quad_staging`` takes the starting wait of a completing
+word on ``finish_wait`` and gives each slot's next wait on ``wait_next``, and
+``smrf_quad`` picks the leading word's next wait where a complete ALU word of
+the register keeps a thread. The 3-cycle and 7-cycle latencies, the admission
+count and every other rule are unchanged. The 8-cycle bound that ``bound`` and
+``bound_shared`` check counts the carried wait, which is the stricter reading.
+
+Engines
+^^^^^^^
+
+The searches are slow because of the shared registers. Any source may write any
+register, so every result beat brings a free 9-bit tag whose equality with every
+staged word and every read decides absorption, merges and bypass, and the
+solver has to rule out every interleaving of three result streams and the
+scheduler over 25 to 30 cycles of the whole quadrant (939 registers and 28,295
+AND nodes after folding the 31 assumptions). ``loss`` keeps the sources apart
+and is decided far sooner. We tried the engines that ``sby`` offers on
+``loss_shared`` (base), one thread each, side by side with up to five other
+searches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - RTL before the change (fails at step 24)
+     - changed RTL
+   * - ``abc bmc3`` (its own solver)
+     - 126 s
+     - step 24 cleared at 921 s, step 25 undecided after 42 minutes (stopped)
+   * - ``abc bmc3 -c`` (CaDiCaL)
+     - 79 s
+     - step 24 cleared at 325 s, step 25 at about 26 minutes
+   * - ``abc bmc3 -g`` (Glucose)
+     - 104 s
+     - faster to step 23, step 24 not cleared after 6 minutes (stopped)
+   * - ``smtbmc yices``
+     - not run
+     - step 24 undecided after 8 minutes (stopped)
+   * - ``abc pdr``
+     - not run
+     - no proof after 38 minutes (frames 15 to 17, several thousand clauses a
+       frame), stopped; the same on ``loss``
+   * - ``abc int`` (interpolation, by hand after ``dc2``)
+     - not run
+     - no answer in 15 minutes
+
+CaDiCaL decides the same steps about three times sooner, and ``loss`` goes from
+1,870 s to 465 s with it, so every ``staging_bounds`` task now runs on
+``abc bmc3 -c``. No unbounded engine closed any of the searches.
+
+Runs
+^^^^
+
+Single ``sby`` tasks on the committed RTL (``abc bmc3 -c``, one thread each, four
+to six side by side, the final revision from ``make final-rtl``). The
+shared-register rows are the full depths, now the tasks ``loss_shared_deep`` and
+``bound_shared_deep``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - depth
+     - base
+     - final
+   * - ``loss``
+     - 30
+     - PASS, 465 s
+     - PASS, 531 s
+   * - ``bound``
+     - 25
+     - PASS, 315 s
+     - PASS, 253 s
+   * - ``loss_shared``
+     - 30
+     - steps 0 to 25 clear (25 at 31 minutes), step 26 undecided after 54 more
+       minutes (ended by the memory shortage)
+     - steps 0 to 25 clear (25 at 26 minutes), step 26 undecided (stopped to
+       free threads)
+   * - ``bound_shared``
+     - 25
+     - steps 0 to 23 clear (23 at 47 minutes), step 24 undecided after 36 more
+       minutes (ended by the memory shortage); run again, step 23 at 47 minutes, step 24
+       undecided when this record was written
+     - steps 0 to 23 clear (23 at 47 minutes), step 24 undecided after 36 more
+       minutes (ended by the memory shortage); run again, stopped in step 23
+       to free threads
+
+``loss`` also passed to depth 30 on the old engine (``abc bmc3``), 1,870 s base
+and 3,787 s final (of which 38 minutes stopped to free threads).
+
+No search found a fault, and neither full-depth shared-register search was
+decided. ``loss_shared`` cleared steps 0 to 25 of 30 in both revisions and
+``bound_shared`` steps 0 to 23 of 25. Each step takes several times as long as
+the one before it (``loss_shared``: step 24 about 4.5 minutes, step 25 about 20
+to 24, step 26 more than 54), so depth 30 is out of reach of these engines here.
+The change made the shared-register searches slower: before it ``bound_shared``
+passed to depth 25 in 226 s and 305 s on the old engine. The three runs that
+ended on the memory shortage were killed by the kernel, which takes our long
+runs first (their OOM score is raised).
+
+The step 24 trace is gone in both revisions. A broken copy,
+``absorbed_word_rules_off``, takes both points of the rule out again (the wait
+starts at 0 and no load or SFU word gets the ALU rules), and ``loss_shared`` then
+fails at step 24 at ``alu_slot_on_start`` in 151 s, as on the RTL before.
+
+What runs where
+^^^^^^^^^^^^^^^
+
+``make formal``, which CI runs, searches ``loss`` to depth 30, ``bound`` to depth
+25, ``loss_shared`` to depth 25 and ``bound_shared`` to depth 23, all on
+``abc bmc3 -c``. In ``make formal`` on the base revision here (``FORMAL_THREADS=2``,
+the machine shared) they took 501 s, 284 s, 427 s and 1,495 s, inside
+``FORMAL_TIMEOUT`` (now 3,600 s), and the run ended ``FORMAL PASS 23 tasks in
+2164 s``. ``make formal-bad`` then passed 11 of 11 broken copies and the mutant
+proofs of both revisions. The whole CI run was not timed. The four staging tasks now
+take 2,707 s of task time, against about 1,350 s before on the old engine, and
+the longest one, ``bound_shared``, sets the formal track's wall time. ``loss_shared`` at depth 25 covers
+the step of the old trace. The full depths, ``loss_shared`` to 30 and
+``bound_shared`` to 25, are the tasks ``loss_shared_deep`` and
+``bound_shared_deep``, which only ``make formal-deep`` runs (``FORMAL_DEEP_TIMEOUT``,
+4 hours a task). They were run here only, with the results above. The row
+``formal:staging_bounds.loss_shared`` in ``signoff/pending`` is now
+``formal:staging_bounds.loss_shared_deep``, with the steps reached, until both
+searches are decided. ``make formal-deep`` fails until then, since an undecided
+search is not a pass.
+
+The bench case ``rw2_absorbed_alu_word_in_a_busy_odd_group`` (``+test=review``)
+drives the trace's shape at the top: a full or group-3-partial ALU result for
+odd register r11 of quadrant 0 held in the pipe, three more ALU results released
+back to back behind it (the middle two partly masked, for one register), a
+partly masked load for r11 whose last beat comes four or six cycles after the
+ALU word's, two ALU ops with three odd sources, two SFU ops with odd sources and
+two partly masked SFU results for odd registers, at 48 timings. In 8 of them the
+load word absorbs the waiting ALU word. It passes on the changed RTL in both
+revisions and in the four-state simulator, but it also passes on the RTL
+before the change, so it does not show the fault. We also ran 15,000 random
+timings of the same traffic in a scratch copy of the bench on the RTL before the
+change (five seeds, 311 of them with the absorption), and none failed. In the
+timings we traced, the top's ``sfu_rsp_ready`` held the second SFU word after its
+first beat until the first word's slot was free, and the admission count dropped
+``op_ready`` before the second SFU op of the trace could be taken, so the odd
+banks were never busy for long enough. The step 24 trace needs traffic that this
+top does not send, as the first loss trace did.
+
+Checks on the committed RTL: ``make bench`` passed 12 of 12 in both revisions
+with ``alu_issue_pct`` 71.6 and ``sfu_issue_pct`` 99.8, unchanged, ``make
+bench-four-state`` passed 12 of 12, ``make designs-check`` passed (the reuse
+latch patch is regenerated for the moved lines, offsets only, and the final
+design files do not change).
+
+The quadrant's sign-off with ``--only design,bench,coverage,mutants`` (``-j 3``)
+ends SIGNOFF FAIL in both revisions (``build/so-quad-base``,
+``build/so-quad-final``, the same figures in each): design, bench
+and coverage pass, with ``bench_alu_issue_pct`` 71.6 and ``bench_sfu_issue_pct``
+99.8, and the mutants check fails, 24 of 30 caught in the all-modules draw (80%
+against at least 85, 2 more proved equivalent) and 14 of 20 in the control
+draw. Two of the six survivors of the first draw are in the new logic: bit 25 of
+the kept-thread term of ``finish_carries`` inverted (``smrf_quad.sv`` 677 in the
+base RTL), and the condition that picks the leading word's wait stuck at 1 in
+the load staging (681), which starts every load word at the wait of load slot 6. Both change only
+the order of staged accesses. A scratch copy of the quadrant with the second
+mutant passed ``test=review`` (with the new case), ``review2``, ``workload``,
+``masks``, ``latency`` and two random runs, so no bench run sees either at the
+ports, for the reason given for the bench case. The other four lie in the
+collector's grant-edge count (``quad_collector.sv`` 120), the serializer's lane
+send (``quad_serializer.sv`` 184) and the pair terms of ``at_least`` in the
+admission count (985, as before). No test catches them yet, and the check stays
+failed. The first final run was killed by the kernel on the memory shortage and
+was run again.
 
 What the proofs leave out
 -------------------------
@@ -819,8 +1022,9 @@ Commands
 
 .. code-block:: sh
 
-   make formal [REVISION=final]       # 21 tasks, 4 to 8 minutes on 3 threads
-   make formal-bad [REVISION=final]   # 9 broken copies, about 5 minutes
+   make formal [REVISION=final]       # 23 tasks, about 36 minutes on 2 threads
+   make formal-deep [REVISION=final]  # the two full-depth shared-register searches, hours each
+   make formal-bad [REVISION=final]   # 11 broken copies
    make model                         # 12 runs, 8 to 12 minutes, outside CI
 
 Listed misses in the proof runs
@@ -833,6 +1037,9 @@ listed task that passes fails the run, so that its row is removed, and a listed
 task that times out or errs fails as any other. The rule was tried with a
 stand-in for the prover that reports a fixed status: a failing task with its row
 gave ``FORMAL OPEN`` and exit 0, the same task without the row ``FORMAL FAIL``
-and exit 1, and a passing task with a row ``FORMAL FAIL`` and exit 1. The one
-listed miss is ``staging_bounds.loss_shared`` ("Staging search with shared
-registers").
+and exit 1, and a passing task with a row ``FORMAL FAIL`` and exit 1. The
+listed miss ``staging_bounds.loss_shared`` is gone with the rule of ALU deadline
+carried by the absorbing word, so a counterexample on that task fails the run
+again (the same stand-in, reporting a failure for it, gives ``FORMAL FAIL`` and
+exit 1 without the row). ``make formal`` runs the default tasks of each file
+(``sby --dumpdefaults``), ``make formal-deep`` the others.
