@@ -844,6 +844,45 @@ admission count (985, as before). No test catches them yet, and the check stays
 failed. The first final run was killed by the kernel on the memory shortage and
 was run again.
 
+Terms that hold ALU issue
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+To see where the workload's ALU issue goes (71.6% since the admission rules of
+47fa54d, 83.1% before them), a scratch copy of the bench counted, on the
+committed RTL, the cycles in which quadrant 0's scheduler offered an ALU op and
+``op_ready`` was low, with the ``op_ready`` terms of the cycle before
+(``test=workload``, 424 such cycles; a cycle can have several terms):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+     - cycles as the only term
+   * - three accesses owed in a group (``owed_three``)
+     - 247
+     - 40
+   * - partly masked ALU beat at the port or being assembled (``alu_merge_early``)
+     - 154
+     - 66
+   * - two ALU words staged (``alu_words_two``)
+     - 152
+     - 7
+   * - leading partly masked ALU word (``alu_merge_lead``)
+     - 129
+     - 13
+   * - a leading word has waited (``write_waiting``)
+     - 57
+     - 14
+   * - SFU read slot (``sfu_read_slot_needed``)
+     - 44
+     - 32
+
+The owed-access count and the partly masked ALU terms hold ALU issue most, and
+most refused cycles have more than one term, so no single term's removal gives
+back the 11.5 points. No new rule was tried against the searches in this pass,
+so the floor of 75% stays an open row.
+
 What the proofs leave out
 -------------------------
 
