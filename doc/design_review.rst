@@ -293,8 +293,8 @@ the runs, and decided as a fault of the text or of the design.
        ("Proofs and protocol models", "ALU deadline carried by the absorbing word");
        bench case ``rw2_absorbed_alu_word_in_a_busy_odd_group``, which reaches the
        absorption but also passes on the RTL before the fix
-     - fixed in the RTL; the full-depth searches are undecided (``loss_shared`` clear
-       to step 25 of 30, ``bound_shared`` to step 23 of 25), which stays open
+     - fixed in the RTL; the full-depth searches are not all decided (``loss_shared`` clear
+       to step 25 of 30, ``bound_shared`` passes to 25 in the base revision and is clear to step 23 of 25 in the final), which stays open
    * - rw3
      - "A word that has waited 7 cycles" can be built as a wait of exactly 7 or of 7 or
        more, and the order of two such words is not given.

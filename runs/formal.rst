@@ -755,8 +755,8 @@ shared-register rows are the full depths, now the tasks ``loss_shared_deep`` and
    * - ``bound_shared``
      - 25
      - steps 0 to 23 clear (23 at 47 minutes), step 24 undecided after 36 more
-       minutes (ended by the memory shortage); run again, step 23 at 47 minutes, step 24
-       undecided when this record was written
+       minutes (ended by the memory shortage); run again: PASS, 5,966 s (step 24
+       alone about 53 minutes)
      - steps 0 to 23 clear (23 at 47 minutes), step 24 undecided after 36 more
        minutes (ended by the memory shortage); run again, stopped in step 23
        to free threads
@@ -764,9 +764,10 @@ shared-register rows are the full depths, now the tasks ``loss_shared_deep`` and
 ``loss`` also passed to depth 30 on the old engine (``abc bmc3``), 1,870 s base
 and 3,787 s final (of which 38 minutes stopped to free threads).
 
-No search found a fault, and neither full-depth shared-register search was
-decided. ``loss_shared`` cleared steps 0 to 25 of 30 in both revisions and
-``bound_shared`` steps 0 to 23 of 25. Each step takes several times as long as
+No search found a fault, and only one full-depth shared-register search was
+decided. ``loss_shared`` cleared steps 0 to 25 of 30 in both revisions.
+``bound_shared`` passed to depth 25 in the base revision on its second run and
+cleared steps 0 to 23 of 25 in the final revision. Each step takes several times as long as
 the one before it (``loss_shared``: step 24 about 4.5 minutes, step 25 about 20
 to 24, step 26 more than 54), so depth 30 is out of reach of these engines here.
 The change made the shared-register searches slower: before it ``bound_shared``
