@@ -110,22 +110,22 @@ Results
      - -11.5 (``sfu_rsp_tag[19]`` into ``u_sfu``, 25 ends)
      - passes
 
-The routed ECO's own extraction read -2.5 ps and +10.1 ps in the base quadrant,
+On Q16, S16, P20 and F9 the routed ECO's own extraction read -2.5 ps and +10.1 ps in the base quadrant,
 +0.9 ps and +10.0 ps in the final one, +7.1 ps and +7.4 ps in the SFU column,
 -15.1 ps and -7.8 ps at the base top and -61.3 ps and +0.6 ps at the final top.
-The hold step put 88 and 72 delay cells into the quadrants (most in front of
-scan inputs of flops within 10 ps of hold), 24 into the SFU column, 1,164 into
-the base top and 140 into the final top. At the tops it found no pin with
-enough setup on 79 (base) and 288 (final) ends, most of them the ALU pipe's
-mask inputs of ``u_quad1``, whose pins also miss setup.
+The hold step put 88 and 72 delay cells into Q16 (most in front of scan inputs
+of flops within 10 ps of hold), 24 into the SFU column, 1,164 into P20 and 140
+into F9. On Q17 it put 61 and 71, on P21 41 and on F10 278. At P21 and F10 it
+found no pin with enough setup on 23 and 21 ends, the ALU pipe's mask inputs of
+the quadrants and the SFU column's response tag, whose pins also miss setup.
 
-Both partitions pass sign-off's slack and electrical checks in both revisions.
+Q16 and S16 pass sign-off's slack and electrical checks in both revisions.
 The tops still miss. In the base top ``sfu_rsp_valid`` into ``idle_count``
 went from -84.9 ps to -28.2 ps, ``mem_ld_ready`` (-56.3 ps on P19) is not among
 the paths that the report lists, and the worst ends are again the lower
 quadrants' scheduler inputs (-40.8 ps), as in F8. The final top F9, with the
-same clock controller and load return as P20, came out worse than F8: ``sched3_op_valid`` -84.5 ps, ``sfu_rsp_valid`` into
-``idle_count`` -66.1 ps, ``mem_ld_tag[20]`` into ``mem_ld_ready`` -62.1 ps. In
+same clock controller and load return as P20, came out worse than F8:
+``sched3_op_valid`` -84.5 ps, ``sfu_rsp_valid`` into ``idle_count`` -66.1 ps, ``mem_ld_tag[20]`` into ``mem_ld_ready`` -62.1 ps. In
 F9 the last select of ``mem_ld_ready`` stands far from its register and drives
 it over a BUFx12f (62 ps), and every south-edge input pays about 80 ps of clock
 before its data moves: the budget counts from a register clocked at 541 ps on
