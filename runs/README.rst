@@ -1501,3 +1501,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - final, Q16, 5ac9d50
+     - sign-off, SIGNOFF PASS
+     - 88,579 (the command's count)
+     - 18,480 placed
+     - +0.7
+     - 0
+     - +9.0
+     - \-
+     - 0
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs

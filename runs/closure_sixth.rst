@@ -171,11 +171,26 @@ side at ``-j 3``, beside the base quadrant's run (``runs/signoff/smrf_sfu_s16.tx
      - SIGNOFF OPEN on the frozen ``tool:`` row alone (the command refuses a
        start equal to the final layout, tried again under 1.6d); every other
        check passes
+   * - quadrant, final, Q16
+     - 5ac9d50
+     - 173 min at ``-j 4``
+     - **SIGNOFF PASS**, 28 checks pass, frozen against the base Q16 included,
+       setup +0.7 ps, hold +9.0 ps, 130.6 mW (``runs/signoff/smrf_quad_q16.txt``)
+   * - quadrant, base, Q16
+     - 5ac9d50
+     - \-
+     - no verdict: the kernel's out-of-memory handler ended the run at 65
+       minutes, after its rtl check, while five runs and the own checks' power
+       simulation went side by side; it was not run again, since HEAD's
+       quadrant RTL had moved on to Q17
 
 Not run
 -------
 
-No whole sign-off run of the tops was made on P20 or F9, so their drc, lvs, ir,
-mutants and levels checks were not run on them. The project's own checks (flat
+No whole sign-off run of the tops was made on P20, F9, P21 or F10, so their
+drc, lvs, ir, mutants and levels checks were not run on them, and none of Q17.
+The final quadrant's whole run read its RTL when it started (5ac9d50); the
+staging change was merged while it ran, and its mutant notes name the lines of
+the earlier RTL. The project's own checks (flat
 timing, scan shift, four-state reset, idle power, targets, top IR) were not
 rerun on these layouts.

@@ -58,25 +58,25 @@ smrf_quad-base,setup_slack_ns,-0.001024
 smrf_quad-base,synth_cells,79331
 smrf_quad-base,timed_endpoints,86258
 smrf_quad-base,wire_length_um,1.41744e+06
-smrf_quad-final,bench_alu_issue_pct,83.1
-smrf_quad-final,bench_cycles,5998
-smrf_quad-final,bench_idle_end_ns,3609.27
-smrf_quad-final,bench_idle_start_ns,3563.57
+smrf_quad-final,bench_alu_issue_pct,71.6
+smrf_quad-final,bench_cycles,6068
+smrf_quad-final,bench_idle_end_ns,3651.4
+smrf_quad-final,bench_idle_start_ns,3605.7
 smrf_quad-final,bench_load_end_ns,2570.4
 smrf_quad-final,bench_load_start_ns,1428
-smrf_quad-final,bench_sfu_issue_pct,100.2
-smrf_quad-final,cell_area_um2,18582.7
+smrf_quad-final,bench_sfu_issue_pct,99.8
+smrf_quad-final,cell_area_um2,18480.2
 smrf_quad-final,core_area_um2,77929.1
 smrf_quad-final,die_area_um2,77929.1
-smrf_quad-final,excepted_endpoints,0
-smrf_quad-final,exceptions,2
-smrf_quad-final,hold_slack_ns,0.006249
+smrf_quad-final,excepted_endpoints,16
+smrf_quad-final,exceptions,4
+smrf_quad-final,hold_slack_ns,0.008951
 smrf_quad-final,period_ns,0.714
-smrf_quad-final,power_mw,135.171
-smrf_quad-final,setup_slack_ns,0.006325
-smrf_quad-final,synth_cells,87042
-smrf_quad-final,timed_endpoints,95082
-smrf_quad-final,wire_length_um,1.51572e+06
+smrf_quad-final,power_mw,130.632
+smrf_quad-final,setup_slack_ns,0.000711
+smrf_quad-final,synth_cells,88579
+smrf_quad-final,timed_endpoints,95052
+smrf_quad-final,wire_length_um,1.51912e+06
 smrf_sfu-base,bench_alu_issue_pct,71.6
 smrf_sfu-base,bench_cycles,6068
 smrf_sfu-base,bench_idle_end_ns,3651.4
