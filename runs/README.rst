@@ -1513,3 +1513,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - base, Q16, 5ac9d50
+     - sign-off, no verdict: ended by the kernel's out-of-memory handler after its rtl check (65 min)
+     - 82,333 synthesized
+     - 34,737
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
