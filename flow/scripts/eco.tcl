@@ -65,6 +65,27 @@ foreach term [$block getBTerms] {
     }
     incr buffered
 }
+# Every input port keeps a buffer of its own as well. Repairs after placement
+# may remap or take out the one that the flow put there (op_enable and
+# scan_in[0] of the final quadrant Q17), so each input that no longer drives a
+# single buffer gets one back, by the rule of the placement's port buffers.
+array unset port_input_before
+foreach inst [$block getInsts] {
+    set port_input_before([$inst getName]) 1
+}
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+foreach inst [$block getInsts] {
+    if {[regexp {^port_input} [$inst getName]] && ![info exists port_input_before([$inst getName])]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+array unset port_input_before
+
 # Hold misses that repair leaves get delay cells on their own branch.
 # Hold repair buffers the register's D pin, and where that pin also ends a
 # path that misses setup it gives up (RSZ-0064): the SFU column's credit
@@ -77,13 +98,15 @@ set hold_setup [expr {[env_var_exists_and_non_empty ECO_HOLD_SETUP] ? $::env(ECO
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_fast 11.0
 set delay_slow 25.0
+# The ends are kept as objects, since an end may be an output port as well as a pin.
 set ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend ends [get_full_name [get_property $path endpoint]]
+    lappend ends [get_property $path endpoint]
 }
 set delayed 0
-foreach end $ends {
-    set path [find_timing_paths -path_delay min -to [get_pins $end]]
+foreach end_object $ends {
+    set end [get_full_name $end_object]
+    set path [find_timing_paths -path_delay min -to $end_object]
     set slack [get_property $path slack]
     if {$slack >= $hold_target} {
         continue
@@ -126,7 +149,28 @@ puts "eco.tcl: $removed of [llength $candidates] hold buffers on paths that miss
 puts "eco.tcl: $buffered output ports given a buffer of their own"
 puts "eco.tcl: $delayed delay cells on hold paths"
 
+# The repair keeps each input's single buffer, which it could otherwise
+# remap or take out again; its size stays as it is now.
+set held_port_buffers {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$term getIoType] ne "INPUT" || [$term getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        set inst [[lindex $iterms 0] getInst]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_port_buffers $inst
+        }
+    }
+}
+puts "eco.tcl: [llength $held_port_buffers] input port buffers held through the repair"
 source $::env(ECO_REPAIR_TCL)
+foreach inst $held_port_buffers {
+    $inst setDoNotTouch 0
+}
 check_placement -verbose
 if {![design_is_routed]} {
     error "eco.tcl: nets are left unrouted"
