@@ -15,10 +15,13 @@ if {$::env(DESIGN_NAME) eq "smrf_sfu"} {
     set eco_options {-more_rounds -all_gains -setup_margin 6}
 }
 
-# The quadrant's rows start near 30% as well.
+# The quadrant's rows start near 30% as well. Sign-off has read its setup up
+# to 1 ps worse than this repair's extraction (Q17 base: +0.6 here, -0.3 there),
+# so it aims 3 ps past setup.
 if {$::env(DESIGN_NAME) eq "smrf_quad"} {
     set_opt_config -area_per_period 20
     set_effort high
+    set eco_options {-setup_margin 3}
 }
 
 # The top's worst ends are crossings that no repair on the routed top mends, and
