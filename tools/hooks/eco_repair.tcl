@@ -17,11 +17,13 @@ if {$::env(DESIGN_NAME) eq "smrf_sfu"} {
 
 # The quadrant's rows start near 30% as well. Sign-off has read its setup up
 # to 1 ps worse than this repair's extraction (Q17 base: +0.6 here, -0.3 there),
-# so it aims 3 ps past setup.
+# so it aims 3 ps past setup. Its second round gained too little to be kept on
+# Q18 (base +0.2 ps, final -0.7 ps after the first), so it takes small gains.
 if {$::env(DESIGN_NAME) eq "smrf_quad"} {
     set_opt_config -area_per_period 20
     set_effort high
-    set eco_options {-setup_margin 3}
+    set eco_rounds 5
+    set eco_options {-more_rounds -all_gains -setup_margin 3}
 }
 
 # The top's worst ends are crossings that no repair on the routed top mends, and
