@@ -161,13 +161,26 @@ proc report_offsets {clock_net when} {
 set clock_net [[$::block findBTerm $clock_port] getNet]
 set step $::env(CTS_OFFSET_STEP)
 
+# CTS_OFFSET_LATER lists partitions (instance, ps) whose registers are aimed
+# that much after the others: useful skew where a partition's inputs miss
+# setup at the top and its outputs and input hold have the room.
+array set ::offset_later {}
+if {[env_var_exists_and_non_empty CTS_OFFSET_LATER]} {
+    array set ::offset_later $::env(CTS_OFFSET_LATER)
+}
+proc later_of {iterm} {
+    set name [[$iterm getInst] getName]
+    return [expr {[info exists ::offset_later($name)] ? $::offset_later($name) : 0.0}]
+}
+
 # The latest side sets the aim: early partitions get cells at their clock
 # pins, and early top registers at the heads of their own branches.
 foreach round {1 2} {
     lassign [report_offsets $clock_net "round $round"] top result
-    set latest [tcl::mathfunc::max 0.0 {*}[lmap entry $result {lindex $entry 1}]]
+    set latest [tcl::mathfunc::max 0.0 {*}[lmap entry $result {expr {[lindex $entry 1] - [later_of [lindex $entry 0]]}}]]
     foreach entry $result {
-        set cells [expr {int(($latest - [lindex $entry 1]) / $step + 0.5)}]
+        set aim [expr {$latest + [later_of [lindex $entry 0]]}]
+        set cells [expr {int(($aim - [lindex $entry 1]) / $step + 0.5)}]
         if {$cells > 0} {
             pad [lindex $entry 0] $cells
         }
