@@ -24,6 +24,13 @@ export PORT_BUFFERS_AFTER_STITCH = 1
 
 export MAX_ROUTING_LAYER = M5
 
+# Hold repair before routing left four hold buffers on op_src0[0] (Q18, base),
+# whose hold at FF keeps 27 ps, while the path missed setup by 1.5 ps. In the
+# routed ECO a hold buffer on a path within 3 ps of setup comes out where its
+# output keeps 25 ps of hold, about two of its own delays at FF.
+export ECO_SETUP_ROOM = 3
+export ECO_HOLD_ROOM = 25
+
 # Lane regions: LANE_REGIONS names a file of cells and their lanes (scripts/cut_count.py --labels)
 ifneq ($(LANE_REGIONS),)
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/lane_regions.tcl
