@@ -194,25 +194,5 @@ foreach round {1 2} {
     detailed_placement
     estimate_parasitics -placement
 }
-# CTS_OFFSET_REGISTERS_LATER lists top registers (name pattern, ps) that are
-# clocked that much later than the others, by cells at their own clock pins:
-# the few that capture top inputs late and drive paths with room to spare.
-if {[env_var_exists_and_non_empty CTS_OFFSET_REGISTERS_LATER]} {
-    foreach {pattern later} $::env(CTS_OFFSET_REGISTERS_LATER) {
-        set cells [expr {int($later / $step + 0.5)}]
-        set padded 0
-        foreach inst [$::block getInsts] {
-            if {![string match $pattern [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            pad [$inst findITerm CLK] $cells
-            incr padded
-        }
-        puts "cts_offset.tcl: $padded registers matching $pattern get $cells delay cells each"
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-
 report_offsets $clock_net "after"
 puts "cts_offset.tcl: $::pad_count delay cells"
