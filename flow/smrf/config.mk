@@ -24,6 +24,13 @@ export CLOCK_ROOT_PATTERN = u_clock_root_*
 export CTS_OFFSET_VIEWS = $(ABSTRACT_DIR)/smrf_quad_slow.lib $(ABSTRACT_DIR)/smrf_sfu_slow.lib
 export CTS_OFFSET_CELL = BUFx3_ASAP7_75t_L
 export CTS_OFFSET_STEP = 25
+# On P21 every partition's inputs missed setup at the top (the lower quadrants'
+# scheduler fields by up to 46 ps, the south-edge responses into u_sfu by 19)
+# while their outputs kept 87 ps or more and their inputs' hold at FF 15 ps or
+# more, which a clock cell gives back at under half its SS delay. Their
+# registers are therefore clocked later than the top's: the lower quadrants
+# by two cells, the others by one.
+export CTS_OFFSET_LATER = u_quad0 25 u_quad2 25 u_quad1 50 u_quad3 50 u_sfu 25
 
 # after global placement: the lower quadrants' scheduler nets are kept from buffering
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_global_place.tcl
