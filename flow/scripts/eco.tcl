@@ -150,9 +150,11 @@ puts "eco.tcl: $buffered output ports given a buffer of their own"
 puts "eco.tcl: $delayed delay cells on hold paths"
 
 # The repair keeps each input's single buffer, which it could otherwise
-# remap or take out again; its size stays as it is now.
+# remap or take out again; its size stays as it is now. A level whose inputs
+# need their buffers resized sets ECO_HOLD_PORT_BUFFERS to 0.
 set held_port_buffers {}
-foreach term [$block getBTerms] {
+set hold_port_buffers [expr {[env_var_exists_and_non_empty ECO_HOLD_PORT_BUFFERS] ? $::env(ECO_HOLD_PORT_BUFFERS) : 1}]
+foreach term [expr {$hold_port_buffers ? [$block getBTerms] : {}}] {
     set net [$term getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$term getIoType] ne "INPUT" || [$term getName] in $clock_ports} {
         continue

@@ -47,6 +47,9 @@ export SDC_AFTER_EXTRACTION = 1
 # inputs for it; a hold buffer whose output keeps 20 ps of hold (about twice
 # its delay at FF) comes out in the ECO where its path misses setup.
 export ECO_HOLD_ROOM = 20
+# The top's worst ends start at its input ports, whose buffers the routed
+# repair may resize, and no repair has taken one out here.
+export ECO_HOLD_PORT_BUFFERS = 0
 
 # routing: the lower quadrants' scheduler nets are widened over the upper ones
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_wide_nets.tcl
