@@ -84,18 +84,18 @@ smrf_sfu-base,bench_idle_start_ns,3605.7
 smrf_sfu-base,bench_load_end_ns,2570.4
 smrf_sfu-base,bench_load_start_ns,1428
 smrf_sfu-base,bench_sfu_issue_pct,99.8
-smrf_sfu-base,cell_area_um2,5065.7
+smrf_sfu-base,cell_area_um2,5065.88
 smrf_sfu-base,core_area_um2,19691.4
 smrf_sfu-base,die_area_um2,19717.8
 smrf_sfu-base,excepted_endpoints,8
 smrf_sfu-base,exceptions,4
-smrf_sfu-base,hold_slack_ns,0.009181
+smrf_sfu-base,hold_slack_ns,0.008859
 smrf_sfu-base,period_ns,0.714
-smrf_sfu-base,power_mw,151.638
-smrf_sfu-base,setup_slack_ns,0.004658
+smrf_sfu-base,power_mw,151.639
+smrf_sfu-base,setup_slack_ns,0.004375
 smrf_sfu-base,synth_cells,21091
 smrf_sfu-base,timed_endpoints,33144
-smrf_sfu-base,wire_length_um,504730
+smrf_sfu-base,wire_length_um,504727
 smrf_sfu-final,bench_alu_issue_pct,71.6
 smrf_sfu-final,bench_cycles,6068
 smrf_sfu-final,bench_idle_end_ns,3651.4
@@ -103,15 +103,15 @@ smrf_sfu-final,bench_idle_start_ns,3605.7
 smrf_sfu-final,bench_load_end_ns,2570.4
 smrf_sfu-final,bench_load_start_ns,1428
 smrf_sfu-final,bench_sfu_issue_pct,99.8
-smrf_sfu-final,cell_area_um2,5065.7
+smrf_sfu-final,cell_area_um2,5065.88
 smrf_sfu-final,core_area_um2,19691.4
 smrf_sfu-final,die_area_um2,19717.8
 smrf_sfu-final,excepted_endpoints,8
 smrf_sfu-final,exceptions,4
-smrf_sfu-final,hold_slack_ns,0.009181
+smrf_sfu-final,hold_slack_ns,0.008859
 smrf_sfu-final,period_ns,0.714
-smrf_sfu-final,power_mw,151.638
-smrf_sfu-final,setup_slack_ns,0.004658
+smrf_sfu-final,power_mw,151.639
+smrf_sfu-final,setup_slack_ns,0.004375
 smrf_sfu-final,synth_cells,21091
 smrf_sfu-final,timed_endpoints,33144
-smrf_sfu-final,wire_length_um,504730
+smrf_sfu-final,wire_length_um,504727
