@@ -634,6 +634,25 @@ written counts them in that mean and moves them with it, and they are not
 clocked ahead of the partitions' registers. Partition port budgets assumes
 the opposite, and which of the two the top keeps is open.
 
+The aim is not the mean itself. On the routed base top P21, balanced to it,
+every partition's inputs missed setup (the lower quadrants' scheduler fields by
+up to 46 ps, the upper ones' by 10 ps, the south-edge responses into ``u_sfu``
+by 19 ps), while every partition output kept 87 ps or more of setup and the
+partitions' inputs kept 15 ps or more of hold at FF. A clock buffer gives back
+at FF less than half of what it adds at SS, so the partitions' registers are
+aimed after the top's: 50 ps for ``u_quad1`` and ``u_quad3``, 25 ps for
+``u_quad0``, ``u_quad2`` and ``u_sfu`` (``CTS_OFFSET_LATER``), each within
+half a buffer step of its aim. The link between a lower quadrant and
+``u_sfu`` then carries a 25 ps offset, against over 180 ps of setup at the
+SFU column's link inputs. On the routed tops this took the base top from
+-45.6 ps on 249 ends (P21) to -28.1 ps on 74 ends (P23) and the final top's
+hold from -11.5 ps (F10) to +1.5 ps (F13), while the lower quadrants'
+``op_ready`` output to the scheduler lost 10.3 ps of setup in F13. Clocking the
+four groups of top registers that capture late south-edge inputs 50 ps later as
+well made the final top worse (F12), since their D pins then took hold buffers
+that the late inputs share. Without the SFU column's offset the base top's hold
+passed but setup got worse on both tops (P24, F14).
+
 At the measured insertion some of the budgets that rest on these rules go
 negative. The figures below are ps at SS, for the kept trees (CQ1 for the
 quadrant, CS2 for the SFU column) after the tree and at global route, with the
