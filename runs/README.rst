@@ -1525,3 +1525,159 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - The sixth pass: port buffers, hold paths, link minimum and the south-edge inputs
+   * - Q18
+     - ``smrf_quad``
+     - base, d1421f0 with 90ace53
+     - sign-off --only slack,electrical
+     - 82,039 synthesized
+     - 34,785
+     - -1.5
+     - -3.6
+     - +9.5
+     - \-
+     - \-
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - Q18 (= Q19 final)
+     - ``smrf_quad``
+     - final, d1421f0 with 90ace53
+     - sign-off --only slack,electrical
+     - 89,317 synthesized
+     - 35,613
+     - +2.3
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - Q19
+     - ``smrf_quad``
+     - base, 2e0baf0
+     - sign-off --only slack,electrical
+     - 82,039 synthesized
+     - 34,785
+     - +1.2
+     - 0
+     - +9.5
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - S17
+     - ``smrf_sfu``
+     - base, d1421f0
+     - sign-off --only slack,electrical
+     - 21,107 synthesized
+     - 6,876
+     - +4.4
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S17, 90ace53
+     - sign-off, SIGNOFF PASS
+     - 21,091 (the command's count)
+     - 5,066 placed
+     - +4.4
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - final, S17, 90ace53
+     - sign-off, SIGNOFF OPEN (frozen under its tool: row)
+     - 21,091 (the command's count)
+     - 5,066 placed
+     - +4.4
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - P22
+     - ``smrf``
+     - base, 78ba963 with input buffers held
+     - sign-off --only slack,electrical
+     - 4,713 synthesized
+     - 734
+     - -27.5
+     - -277
+     - -8.0
+     - \-
+     - \-
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - F11
+     - ``smrf``
+     - final, 78ba963 with input buffers held
+     - sign-off --only slack,electrical
+     - 4,718 synthesized
+     - 734
+     - -50.1
+     - -950
+     - +1.5
+     - \-
+     - \-
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - F12
+     - ``smrf``
+     - final, F11 with four register groups 50 ps later (trial)
+     - sign-off --only slack,electrical
+     - 4,718 synthesized
+     - 734
+     - -56.6
+     - -2,153
+     - +4.6
+     - \-
+     - \-
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - F13
+     - ``smrf``
+     - final, 7a623c6
+     - sign-off --only slack,electrical
+     - 4,718 synthesized
+     - 734
+     - -47.3
+     - -772
+     - +1.5
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - P23
+     - ``smrf``
+     - base, 7a623c6
+     - sign-off --only slack,electrical
+     - 4,713 synthesized
+     - 734
+     - -28.1
+     - -338
+     - -7.9
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - P24
+     - ``smrf``
+     - base, 7a623c6 without the SFU column's offset (trial)
+     - sign-off --only slack,electrical
+     - 4,713 synthesized
+     - 734
+     - -34.7
+     - -564
+     - +2.0
+     - \-
+     - \-
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - F14
+     - ``smrf``
+     - final, 7a623c6 without the SFU column's offset (trial)
+     - sign-off --only slack,electrical
+     - 4,718 synthesized
+     - 734
+     - -69.2
+     - -1,013
+     - -5.5
+     - \-
+     - \-
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
