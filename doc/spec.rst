@@ -653,6 +653,17 @@ well made the final top worse (F12), since their D pins then took hold buffers
 that the late inputs share. Without the SFU column's offset the base top's hold
 passed but setup got worse on both tops (P24, F14).
 
+The gain rests on where the port budgets count from. Sign-off times the top
+with the partitions' views, so its reference is the top register nearest the
+mean arrival of the top's own 1,637 core-clock registers, and the hand-off SDC
+names the same kind of register. Read flat, with every partition register in
+the mean, the reference moves about 35 ps later with the partitions, and the
+offset then gives the partitions' inputs nothing while the top's registers
+lose it: on P23 with Q19 and S17 the flat check reads -46.4 ps of setup (TNS
+-17.1 ns, mostly the SFU column's response registers) against -15.4 ps on P20.
+Which reference the SM's clock tree is built to decides which reading holds,
+and that is open.
+
 At the measured insertion some of the budgets that rest on these rules go
 negative. The figures below are ps at SS, for the kept trees (CQ1 for the
 quadrant, CS2 for the SFU column) after the tree and at global route, with the
