@@ -228,7 +228,11 @@ the same target reads a still copy of the layouts instead and builds nothing.
 The SDC files are written from the block's own constraints after the routed netlist and
 its wires are loaded, so the port delays name the register nearest the mean clock arrival
 as their reference pin, as sign-off does. That register differs between corners, which is
-why each mode has one file a corner. Read into a fresh session on the same netlist and
+why each mode has one file a corner. At the top it is one of the top's own registers, and
+the partitions' registers are clocked 25 to 50 ps after the top's (specification, "Top
+tree"). The SM's clock must therefore be balanced to the named reference register. Balanced
+to the mean of every register in the block instead, the budgets count from about 35 ps later,
+and the block's timing read flat is then worse than its sign-off figures. Read into a fresh session on the same netlist and
 wires, the written files give the same worst setup and hold slack and the same total
 negative slack as the source constraints (F6 with Q13 and S11, both modes, slow corner).
 
