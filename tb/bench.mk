@@ -20,8 +20,10 @@ BENCH_NAME = $(BENCH_DUT)
 endif
 
 BENCH_TB := model/smrf_model_pkg.sv tb/smrf_tb.sv
+# The model has no admission rule, so checks that an op is refused are left out for it.
 ifeq ($(BENCH_DUT),model)
 BENCH_DESIGN := rtl/smrf_pkg.sv model/smrf_model.sv
+BENCH_DEFINES := -DBENCH_MODEL
 else
 BENCH_DESIGN = $(BENCH_RTL)/smrf_pkg.sv $(filter-out %/smrf_pkg.sv,$(sort $(wildcard $(BENCH_RTL)/*.sv))) \
 	$(sort $(wildcard model/macros/*.v)) tb/cell_models.v
@@ -29,7 +31,7 @@ endif
 BENCH_SOURCES = $(BENCH_DESIGN) $(BENCH_TB)
 BENCH_OBJ = $(BENCH_BUILD)/obj_$(BENCH_NAME)
 BENCH_VERILATOR = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	--output-split 4000 --output-split-cfuncs 200 -CFLAGS -O1 --top-module smrf_tb -Itb \
+	--output-split 4000 --output-split-cfuncs 200 -CFLAGS -O1 --top-module smrf_tb -Itb $(BENCH_DEFINES) \
 	-j $(BENCH_THREADS) --build-jobs $(BENCH_THREADS)
 
 .PHONY: bench bench-build

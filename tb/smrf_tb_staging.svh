@@ -1,4 +1,5 @@
-// Staging under heavy traffic in one bank group: the cases of the staging proofs
+// Staging cases: heavy traffic in one bank group (the cases of the staging proofs), and what a completing
+// word takes over from the older words of its register
 
     // Three partly masked ALU results for one even register of quadrant 0 come
     // back to back and a fourth follows, while two ALU ops with three even
@@ -191,4 +192,315 @@
       alu_latency = saved_alu;
       sfu_latency_min = saved_sfu_min;
       sfu_latency_max = saved_sfu_max;
+    endtask
+
+    // A load that takes every thread of an ALU word frees the ALU slot and
+    // starts its wait at 0 (specification, Bank priority). In quadrant q, a
+    // full SFU result for odd register r9 completes, then an ALU word of r9
+    // that leaves out thread 25, in ALU slot 1 behind an ALU word of r11. The
+    // ALU word takes the SFU word's threads but thread 25 and asks for its
+    // write at once, and in that cycle a load of r9 with the ALU word's mask
+    // completes and takes over. The load leads with the register covered and
+    // is written at once, so op_ready is high again from the edge after it
+    // leads. ALU ops with no source and an empty mask are offered every four
+    // edges in the given phase. From that edge on no op waits: one offered
+    // before it is taken there, and one offered later at the first edge where
+    // it is offered. Offsets are edges from the first ALU beat at its port.
+    localparam int ABSORB_SFU_RELEASE = 1;
+    localparam int ABSORB_LOAD_RELEASE = 3;
+    localparam int ABSORB_READY = 11;
+
+    task load_over_alu_word_one(int q, int phase);
+      localparam int R = 9;
+      localparam logic [31:0] MASK = 32'hFDFF_FFFF;
+      op_t op;
+      op_t ops [7];
+      longint accepted;
+      longint previous;
+      longint offered_from;
+      longint due;
+      longint start;
+      int ids [$];
+      int first;
+      int saved_alu;
+      int saved_min;
+      int saved_max;
+      bit released;
+      word_t word;
+      drain_core(400);
+      wait_edges(12);
+
+      // the ALU results and the SFU result, held in the pipes
+      saved_alu = alu_latency;
+      saved_min = sfu_latency_min;
+      saved_max = sfu_latency_max;
+      alu_latency = 100000;
+      sfu_latency_min = 100000;
+      sfu_latency_max = 100000;
+      op = sfu_op(8'h5A, 0, R, 3, 32'hFFFF_FFFF);
+      issue(q, op, accepted);
+      ids.push_back(op.id);
+      for (int i = 0; i < 2; i++) begin
+        op = alu_op(OP_XOR, 0, (i == 0) ? R + 2 : R, 2, 4, 0, 3'b011, (i == 0) ? 32'hFFFF_FFFF : MASK);
+        issue(q, op, accepted);
+        ids.push_back(op.id);
+      end
+      foreach (ids[i])
+        wait_finished(ids[i]);
+      sfu_latency_min = saved_min;
+      sfu_latency_max = saved_max;
+      wait_edges(12);
+      start = now_edge + 8;
+      first = -1;
+      for (int i = 0; i < alu_returns[q].size(); i++)
+        if (first < 0 && alu_returns[q][i].due > now_edge + 1000)
+          first = i;
+      released = 0;
+      foreach (sfu_returns[i])
+        if (!released && sfu_returns[i].quad == q && sfu_returns[i].ready_edge > now_edge + 1000) begin
+          sfu_returns[i].ready_edge = start + ABSORB_SFU_RELEASE;
+          released = 1;
+        end
+      if (first < 0 || first + 8 > alu_returns[q].size() || !released) begin
+        fail($sformatf("quadrant %0d: the held results of ops %0d to %0d are not in the return queues", q, ids[0],
+                       ids[2]));
+        alu_latency = saved_alu;
+        drain_core(400);
+        return;
+      end
+      for (int i = 0; i < 8; i++)
+        alu_returns[q][first + i].due = start + i;
+
+      word.quad = q;
+      word.warp = 0;
+      word.dst = 5'(R);
+      word.mask = MASK;
+      word.data = random_register();
+      word.ready_edge = start + ABSORB_LOAD_RELEASE;
+      word.tracked = 1;
+      claim_write(SOURCE_LOAD, entry_index(q, 0, R));
+      load_queue[q].push_back(word);
+
+      // the check ops' results return after the window
+      alu_latency = 60;
+      for (int i = 0; i < 7; i++) begin
+        ops[i] = alu_op(OP_MOV, 0, 16, 0, 0, 0, 3'b000, 32'd0);
+        ops[i].earliest = start - 4 + phase + 4 * i;
+        claim_write(SOURCE_ALU, entry_index(q, 0, ops[i].dst));
+        push_op(q, ops[i]);
+      end
+      for (int i = 0; i < 7; i++) begin
+        wait_accepted(ops[i].id, accepted);
+        offered_from = (i > 0 && previous + 4 > ops[i].earliest) ? previous + 4 : ops[i].earliest;
+        due = (offered_from > start + ABSORB_READY) ? offered_from : start + ABSORB_READY;
+        if (i > 0 && accepted >= start + ABSORB_READY && accepted != due) begin
+          fail($sformatf("sched%0d: ALU op %0d with no source, offered from edge %0d after a load took every thread of an ALU word of r%0d, was taken at edge %0d, not %0d",
+                         q, ops[i].id, offered_from, R, accepted, due));
+          break;
+        end
+        previous = accepted;
+      end
+      alu_latency = saved_alu;
+      drain_core(400);
+    endtask
+
+    task case_load_over_alu_word();
+      case_begin("load_taking_every_thread_of_an_alu_word");
+      for (int q = 0; q < 4; q++)
+        for (int phase = 0; phase < 4; phase += 2)
+          load_over_alu_word_one(q, phase);
+      case_end();
+    endtask
+
+    // A load that completes with no ALU word of its register staged starts its
+    // wait at 0, whatever wait the other load slot last had. Two full loads for
+    // odd registers r13 and r15 of quadrant q come back to back, so the second
+    // takes load slot 1, and it completes together with a full ALU word for
+    // r17, which goes first by rank, so the second load is written a cycle
+    // late. Then a lone full load for r19 comes into load slot 0 of the idle
+    // quadrant, once for each phase of ALU ops with no source offered every
+    // four edges. Nothing holds op_ready beside it, so each op after the first
+    // must be taken at the first edge where it is offered.
+    localparam int LOAD_SLOT_WAIT_ALU = 12;
+
+    task load_slot_wait_one(int q);
+      op_t op;
+      op_t ops [6];
+      longint accepted;
+      longint previous;
+      longint offered_from;
+      longint start;
+      int first;
+      int saved_alu;
+      word_t word;
+      drain_core(400);
+      wait_edges(12);
+
+      // the ALU result, held in the pipe
+      saved_alu = alu_latency;
+      alu_latency = 100000;
+      op = alu_op(OP_XOR, 0, 17, 2, 4, 0, 3'b011, 32'hFFFF_FFFF);
+      issue(q, op, accepted);
+      wait_finished(op.id);
+      alu_latency = saved_alu;
+      wait_edges(12);
+      start = now_edge + 8;
+      first = -1;
+      for (int i = 0; i < alu_returns[q].size(); i++)
+        if (first < 0 && alu_returns[q][i].due > now_edge + 1000)
+          first = i;
+      if (first < 0 || first + 4 > alu_returns[q].size()) begin
+        fail($sformatf("alu%0d: the 4 held result beats of op %0d are not in the return queue", q, op.id));
+        drain_core(400);
+        return;
+      end
+      for (int i = 0; i < 4; i++)
+        alu_returns[q][first + i].due = start + LOAD_SLOT_WAIT_ALU + i;
+      for (int i = 0; i < 2; i++) begin
+        word.quad = q;
+        word.warp = 0;
+        word.dst = 5'(13 + 2 * i);
+        word.mask = 32'hFFFF_FFFF;
+        word.data = random_register();
+        word.ready_edge = start;
+        word.tracked = 1;
+        claim_write(SOURCE_LOAD, entry_index(q, 0, word.dst));
+        load_queue[q].push_back(word);
+      end
+      drain_core(400);
+
+      // the lone load, in each phase
+      alu_latency = 60;
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_edges(12);
+        start = now_edge + 8;
+        word.dst = 5'd19;
+        word.data = random_register();
+        word.ready_edge = start;
+        claim_write(SOURCE_LOAD, entry_index(q, 0, word.dst));
+        load_queue[q].push_back(word);
+        for (int i = 0; i < 6; i++) begin
+          ops[i] = alu_op(OP_MOV, 0, 16, 0, 0, 0, 3'b000, 32'd0);
+          ops[i].earliest = start - 4 + phase + 4 * i;
+          claim_write(SOURCE_ALU, entry_index(q, 0, ops[i].dst));
+          push_op(q, ops[i]);
+        end
+        for (int i = 0; i < 6; i++) begin
+          wait_accepted(ops[i].id, accepted);
+          offered_from = (i > 0 && previous + 4 > ops[i].earliest) ? previous + 4 : ops[i].earliest;
+          if (i > 0 && accepted != offered_from) begin
+            fail($sformatf("sched%0d: ALU op %0d with no source, offered from edge %0d beside a lone load for r19, was taken at edge %0d",
+                           q, ops[i].id, offered_from, accepted));
+            break;
+          end
+          previous = accepted;
+        end
+        drain_core(400);
+      end
+      alu_latency = saved_alu;
+    endtask
+
+    task case_load_slot_wait();
+      case_begin("lone_load_after_a_wait_in_the_other_load_slot");
+      for (int q = 0; q < 4; q++)
+        load_slot_wait_one(q);
+      case_end();
+    endtask
+
+    // A partly masked load that absorbs an ALU word takes the op_ready term of
+    // a leading partly masked ALU word until its write is granted
+    // (specification, Bank priority). In quadrant q, an ALU word of odd
+    // register r21 with threads 8 to 31 completes, and a load of r21 with
+    // threads 0 to 15 completes while the ALU word waits for its write, in
+    // load slot 1 behind a full load of r23. The ALU word keeps threads 16 to
+    // 31 behind the load. op_ready is low from the edge after the ALU word's
+    // first beat, which leaves out threads, until the load's write is granted,
+    // and high at the next edge. ALU ops with no source and an empty mask are
+    // offered every four edges in the given phase. None may be taken in that
+    // window, and the one waiting at its end is taken at the next edge. Edges
+    // are counted from the ALU word's first beat at its port.
+    localparam int ABSORBED_FIRST_LOAD = -9;
+    localparam int ABSORBED_HELD = 9;
+
+    task absorbed_alu_word_one(int q, int phase);
+      localparam int R = 21;
+      op_t op;
+      op_t ops [7];
+      longint accepted;
+      longint previous;
+      longint offered_from;
+      longint start;
+      int first;
+      int saved_alu;
+      word_t word;
+      drain_core(400);
+      wait_edges(12);
+
+      // the ALU result, held in the pipe
+      saved_alu = alu_latency;
+      alu_latency = 100000;
+      op = alu_op(OP_XOR, 0, R, 2, 4, 0, 3'b011, 32'hFFFF_FF00);
+      issue(q, op, accepted);
+      wait_finished(op.id);
+      wait_edges(12);
+      start = now_edge + 16;
+      first = -1;
+      for (int i = 0; i < alu_returns[q].size(); i++)
+        if (first < 0 && alu_returns[q][i].due > now_edge + 1000)
+          first = i;
+      if (first < 0 || first + 4 > alu_returns[q].size()) begin
+        fail($sformatf("alu%0d: the 4 held result beats of op %0d are not in the return queue", q, op.id));
+        alu_latency = saved_alu;
+        drain_core(400);
+        return;
+      end
+      for (int i = 0; i < 4; i++)
+        alu_returns[q][first + i].due = start + i;
+      for (int i = 0; i < 2; i++) begin
+        word.quad = q;
+        word.warp = 0;
+        word.dst = 5'((i == 0) ? R + 2 : R);
+        word.mask = (i == 0) ? 32'hFFFF_FFFF : 32'h0000_FFFF;
+        word.data = random_register();
+        word.ready_edge = start + ABSORBED_FIRST_LOAD;
+        word.tracked = 1;
+        claim_write(SOURCE_LOAD, entry_index(q, 0, word.dst));
+        load_queue[q].push_back(word);
+      end
+
+      // the check ops' results return after the window
+      alu_latency = 60;
+      for (int i = 0; i < 7; i++) begin
+        ops[i] = alu_op(OP_MOV, 0, 16, 0, 0, 0, 3'b000, 32'd0);
+        ops[i].earliest = start - 12 + phase + 4 * i;
+        claim_write(SOURCE_ALU, entry_index(q, 0, ops[i].dst));
+        push_op(q, ops[i]);
+      end
+      for (int i = 0; i < 7; i++) begin
+        wait_accepted(ops[i].id, accepted);
+        offered_from = (i > 0 && previous + 4 > ops[i].earliest) ? previous + 4 : ops[i].earliest;
+`ifndef BENCH_MODEL
+        if (accepted > start && accepted <= start + ABSORBED_HELD) begin
+          fail($sformatf("sched%0d: ALU op %0d was taken at edge %0d, while an ALU word of r%0d or the load that absorbs it holds op_ready low (edges %0d to %0d)",
+                         q, ops[i].id, accepted, R, start + 1, start + ABSORBED_HELD));
+          break;
+        end
+`endif
+        if (offered_from <= start + ABSORBED_HELD && accepted > start + ABSORBED_HELD + 1) begin
+          fail($sformatf("sched%0d: ALU op %0d, offered from edge %0d, was taken at edge %0d, after the load's write freed op_ready at edge %0d",
+                         q, ops[i].id, offered_from, accepted, start + ABSORBED_HELD + 1));
+          break;
+        end
+        previous = accepted;
+      end
+      alu_latency = saved_alu;
+      drain_core(400);
+    endtask
+
+    task case_absorbed_alu_word();
+      case_begin("partly_masked_load_absorbing_an_alu_word");
+      for (int q = 0; q < 4; q++)
+        for (int phase = 0; phase < 4; phase += 2)
+          absorbed_alu_word_one(q, phase);
+      case_end();
     endtask

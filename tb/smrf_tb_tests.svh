@@ -1643,6 +1643,9 @@
       // op_ready beside two staged words of one bank group
       ready_beside_staged_words();
 
+      // a lone load after the other load slot was written late
+      case_load_slot_wait();
+
       finish_run();
     endtask
 
@@ -2039,6 +2042,8 @@
       case_dr9();
       case_dr11();
       case_rw2();
+      case_load_over_alu_word();
+      case_absorbed_alu_word();
       finish_run();
     endtask
 
