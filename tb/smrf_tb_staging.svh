@@ -504,3 +504,94 @@
           absorbed_alu_word_one(q, phase);
       case_end();
     endtask
+
+    // An SFU result completes beside a complete ALU word in ALU slot 2, which
+    // is of another register and must be written as usual (specification,
+    // Write-back). In quadrant q, an ALU op with three odd sources holds the
+    // odd banks with urgent reads as a partly masked ALU word of odd register
+    // r7 asks for its merge read, so a second ALU word of r7 completes before
+    // the first is written and keeps it staged behind. The third ALU result,
+    // for r9, then finds ALU slots 0 and 1 taken. A full SFU result for r11
+    // completes sfu_shift edges around the cycle in which the r9 word first
+    // asks for its write, which is granted at once. Offsets are edges from the
+    // first ALU beat at its port.
+    localparam int SLOT2_OP = 2;
+    localparam int SLOT2_SFU_RELEASE = 7;
+
+    task sfu_beside_alu_slot2_one(int q, int sfu_shift);
+      logic [31:0] masks [3] = '{32'h7FFF_FFFF, 32'h7FFF_FFFE, 32'hFFFF_FFFF};
+      int dst [3] = '{7, 7, 9};
+      op_t op;
+      longint accepted;
+      longint start;
+      int ids [$];
+      int first;
+      int saved_alu;
+      int saved_min;
+      int saved_max;
+      bit released;
+      drain_core(400);
+      wait_edges(12);
+
+      // the ALU results and the SFU result, held in the pipes
+      saved_alu = alu_latency;
+      saved_min = sfu_latency_min;
+      saved_max = sfu_latency_max;
+      alu_latency = 100000;
+      sfu_latency_min = 100000;
+      sfu_latency_max = 100000;
+      op = sfu_op(8'h5A, 0, 11, 3, 32'hFFFF_FFFF);
+      issue(q, op, accepted);
+      ids.push_back(op.id);
+      for (int i = 0; i < 3; i++) begin
+        op = alu_op(OP_XOR, 0, dst[i], 2, 4, 0, 3'b011, masks[i]);
+        issue(q, op, accepted);
+        ids.push_back(op.id);
+      end
+      foreach (ids[i])
+        wait_finished(ids[i]);
+      sfu_latency_min = saved_min;
+      sfu_latency_max = saved_max;
+      wait_edges(12);
+      start = now_edge + 8;
+      first = -1;
+      for (int i = 0; i < alu_returns[q].size(); i++)
+        if (first < 0 && alu_returns[q][i].due > now_edge + 1000)
+          first = i;
+      released = 0;
+      foreach (sfu_returns[i])
+        if (!released && sfu_returns[i].quad == q && sfu_returns[i].ready_edge > now_edge + 1000) begin
+          sfu_returns[i].ready_edge = start + SLOT2_SFU_RELEASE + sfu_shift;
+          released = 1;
+        end
+      if (first < 0 || first + 12 > alu_returns[q].size() || !released) begin
+        fail($sformatf("quadrant %0d: the held results of ops %0d to %0d are not in the return queues", q, ids[0],
+                       ids[3]));
+        alu_latency = saved_alu;
+        drain_core(400);
+        return;
+      end
+      for (int i = 0; i < 12; i++)
+        alu_returns[q][first + i].due = start + i;
+
+      // the op whose urgent reads hold the odd banks
+      alu_latency = 60;
+      op = alu_op(OP_FMA, 0, 25, 1, 3, 5, 3'b111, 32'hFFFF_FFFF);
+      op.earliest = start + SLOT2_OP;
+      claim_write(SOURCE_ALU, entry_index(q, 0, op.dst));
+      push_op(q, op);
+      alu_latency = saved_alu;
+      drain_core(400);
+
+      expect_register(q, 0, 9, newest_value(q, 0, 9), "ALU result in ALU slot 2 beside an SFU result");
+      expect_register(q, 0, 7, newest_value(q, 0, 7), "two partly masked ALU results for one register");
+      expect_register(q, 0, 11, newest_value(q, 0, 11), "SFU result beside ALU slot 2");
+    endtask
+
+    task case_sfu_beside_alu_slot2();
+      case_begin("sfu_result_beside_alu_slot_2");
+      for (int q = 0; q < 4; q++)
+        for (int sfu_shift = -1; sfu_shift <= 1; sfu_shift++)
+          sfu_beside_alu_slot2_one(q, sfu_shift);
+      case_end();
+    endtask

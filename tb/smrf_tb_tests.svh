@@ -2170,6 +2170,7 @@
       case_rv3();
       case_rv4();
       case_rv5();
+      case_sfu_beside_alu_slot2();
       finish_run();
     endtask
 
