@@ -543,8 +543,9 @@
       op = sfu_op(8'h5A, 0, 11, 3, 32'hFFFF_FFFF);
       issue(q, op, accepted);
       ids.push_back(op.id);
+      // constants that differ from op to op, so that a lost write shows
       for (int i = 0; i < 3; i++) begin
-        op = alu_op(OP_XOR, 0, dst[i], 2, 4, 0, 3'b011, masks[i]);
+        op = alu_op(OP_CONST | 8'(next_op_id % 128), 0, dst[i], 2, 4, 0, 3'b011, masks[i]);
         issue(q, op, accepted);
         ids.push_back(op.id);
       end
