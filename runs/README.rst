@@ -1681,3 +1681,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - base, Q19, 2e0baf0
+     - sign-off, SIGNOFF OPEN (mutants alone, bench before 475ab1f)
+     - 82,023 (the command's count)
+     - 17,479 placed
+     - +1.2
+     - 0
+     - +9.5
+     - \-
+     - 0
+     - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset

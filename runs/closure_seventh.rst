@@ -182,9 +182,11 @@ with ``--record``.
        to 15 GB in the command's own process)
    * - quadrant, base, Q19
      - 2e0baf0
-     - \-
-     - the first run was ended by the kernel's out-of-memory handler beside the
-       final one; the second is recorded in the README
+     - 112 min at ``-j 4``
+     - SIGNOFF OPEN, 26 checks pass, open only on mutants (24 of 30, with the
+       bench compiled at its start, before 475ab1f), setup +1.2 ps, hold +9.5
+       ps, 127.4 mW (``runs/signoff/seventh_pass.txt``); an earlier run beside
+       the final one was ended by the kernel's out-of-memory handler
 
 Not run
 -------

@@ -39,25 +39,25 @@ smrf-final,setup_slack_ns,-0.093754
 smrf-final,synth_cells,4715
 smrf-final,timed_endpoints,24500
 smrf-final,wire_length_um,379774
-smrf_quad-base,bench_alu_issue_pct,83.1
-smrf_quad-base,bench_cycles,5998
-smrf_quad-base,bench_idle_end_ns,3609.27
-smrf_quad-base,bench_idle_start_ns,3563.57
+smrf_quad-base,bench_alu_issue_pct,71.6
+smrf_quad-base,bench_cycles,6068
+smrf_quad-base,bench_idle_end_ns,3651.4
+smrf_quad-base,bench_idle_start_ns,3605.7
 smrf_quad-base,bench_load_end_ns,2570.4
 smrf_quad-base,bench_load_start_ns,1428
-smrf_quad-base,bench_sfu_issue_pct,100.2
-smrf_quad-base,cell_area_um2,16883.6
+smrf_quad-base,bench_sfu_issue_pct,99.8
+smrf_quad-base,cell_area_um2,17479.1
 smrf_quad-base,core_area_um2,77929.1
 smrf_quad-base,die_area_um2,77929.1
-smrf_quad-base,excepted_endpoints,0
-smrf_quad-base,exceptions,2
-smrf_quad-base,hold_slack_ns,0.008535
+smrf_quad-base,excepted_endpoints,16
+smrf_quad-base,exceptions,4
+smrf_quad-base,hold_slack_ns,0.009522
 smrf_quad-base,period_ns,0.714
-smrf_quad-base,power_mw,128.972
-smrf_quad-base,setup_slack_ns,-0.001024
-smrf_quad-base,synth_cells,79331
-smrf_quad-base,timed_endpoints,86258
-smrf_quad-base,wire_length_um,1.41744e+06
+smrf_quad-base,power_mw,127.356
+smrf_quad-base,setup_slack_ns,0.001196
+smrf_quad-base,synth_cells,82023
+smrf_quad-base,timed_endpoints,86238
+smrf_quad-base,wire_length_um,1.4624e+06
 smrf_quad-final,bench_alu_issue_pct,71.6
 smrf_quad-final,bench_cycles,6068
 smrf_quad-final,bench_idle_end_ns,3651.4
