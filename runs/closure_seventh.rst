@@ -173,9 +173,13 @@ with ``--record``.
      - SIGNOFF OPEN on the frozen ``tool:`` row alone (the command refuses a
        start equal to the final layout, tried again); every other check passes
    * - quadrant, final, Q19
-     - 2e0baf0
+     - e53283f (bench with the new cases)
      - \-
-     - no verdict: the first run's electrical check failed on the pending row
+     - no verdict: started at 09:30, it had passed 21 checks in 101 minutes
+       (frozen against the base Q19, slack, electrical, lvs, equiv, rtl, bench,
+       coverage, power, ir and routing among them) when the session's stop
+       ended it, with exceptions, clocks, constrained, sdc, gatesim, drc and
+       mutants unfinished. Before it, the first run's electrical check failed on the pending row
        for Q17's port buffers, which nothing fails under any more (the row was
        removed minutes later), so the run was stopped; the second was stopped
        to leave the machine's memory to the base run (a quadrant run holds 13
