@@ -134,7 +134,8 @@ if {$mode eq "func"} {
 # ring node crossings
 # The request and acknowledge of the ring node pass through two-flop
 # synchronizers, and the data they qualify is held stable until the handshake
-# ends. These paths get a bound of one core period and no hold check.
+# ends, also through a core or ring reset, since those registers have no reset.
+# These paths get a bound of one core period and no hold check.
 # core to ring: bounded, synchronized handshake
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $core_period
 # core to ring: no hold check, data held stable

@@ -418,6 +418,12 @@ is asserted (as seen in the ring clock), or while the previous handshake is stil
 returning to idle, a local request is answered at once with status 1 (not available)
 and has no effect.
 
+A local access whose handshake is under way when ``rst_n`` falls is answered either
+with status 1 or with status 0 and the value read (for a write, the data written). A
+read answered with status 0 carries the value from before the reset. In both cases the
+reset then returns every register to its reset value, so neither answer leaves an
+effect behind.
+
 .. list-table:: Registers
    :header-rows: 1
 

@@ -807,7 +807,10 @@ fourth. At 1.40 GHz, 4 ``ring_clk`` cycles are 56 ``clk`` cycles, so 64 ``clk`` 
 cover both with margin. The second condition binds when the clock ratio is lower, as in
 scan shift. The same flag covers a pending handshake. The core side drops its
 acknowledge in reset, and the ring side, which sees the flag, answers with status 1
-instead of waiting. The pipes must finish discarding their outstanding returns within the
+instead of waiting. The acknowledge and the flag cross through separate synchronizers,
+so the ring side may see the acknowledge first. It then answers status 0 with the read
+value, which the core still holds, because its read data register has no reset and
+changes only at an access. The pipes must finish discarding their outstanding returns within the
 same 64 cycles.
 
 The ring reset must clear the node and leave the handshake idle. The node's request

@@ -1,7 +1,8 @@
 // Core side of the register ring: the four-phase handshake responder and the ring-accessible registers.
 // A request from the ring node is seen through a two-flop synchronizer; its address and data stay stable
 // in ring-clock registers until the acknowledge has been seen, and the read value waits in read_data
-// for the ring to sample. After a core reset a request is served only once it has been seen low.
+// for the ring to sample, also through a core reset. After a core reset a request is served only once
+// it has been seen low.
 
 module top_registers (
   input  logic clk,
@@ -140,10 +141,10 @@ module top_registers (
     endcase
   end
 
+  // read_data has no reset. The ring may see the acknowledge before it sees a core reset, and then
+  // answers with read_data, so a reset must neither clear it nor change it while the ring samples it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (access) begin
+    if (access) begin
       read_data <= read_value;
     end
   end

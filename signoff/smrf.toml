@@ -75,7 +75,7 @@ reason = "ring request into core_clk, its acknowledge and the core reset flag in
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write$*", "u_ring_node.request_address*", "u_ring_node.request_data*", "u_registers.read_data*"]
-reason = "request fields and read data are held from before the request (or acknowledge) is raised until the other side has seen it through its synchronizer"
+reason = "request fields and read data are loaded before the request (or acknowledge) is raised and held until the other side has seen it through its synchronizer; neither has a reset, so a core or ring reset during a handshake does not change them"
 
 # Power of the sustained workload, over its full-load window
 [power]

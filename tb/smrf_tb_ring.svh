@@ -9,6 +9,7 @@
     int take_epoch;
     longint issue_low [4];
     longint sfu_low;
+    logic [31:0] ctrl_at_take;
     bit forward_checked;
     bit delayed;
     bit done;
@@ -126,7 +127,8 @@
           ctrl_uncertain = 0;
         end else if (!reset_window && packet.data !== ctrl_value)
           fail($sformatf("CTRL reads %h, expected %h", packet.data, ctrl_value));
-        else if (reset_window && packet.data !== ctrl_value && packet.data !== CTRL_RESET)
+        else if (reset_window && packet.data !== ctrl_value && packet.data !== CTRL_RESET &&
+                 packet.data !== item.ctrl_at_take)
           fail($sformatf("CTRL reads %h across a core reset", packet.data));
       end
       ADDR_STATUS: begin
@@ -249,6 +251,7 @@
       for (int q = 0; q < 4; q++)
         ring_offer.issue_low[q] = issue_count[q];
       ring_offer.sfu_low = sfu_finished;
+      ring_offer.ctrl_at_take = ctrl_value;
       if (ring_expect.size() == 0)
         ring_backpressure_since_take = 0;
       if (ring_offer.local_access && ring_offer.sent.write && ring_offer.sent.address == ADDR_CTRL)

@@ -1081,6 +1081,8 @@
         ring_send_queue.push_back(ring_make(1, ring_request(0, 0, ADDR_ID, 32'd0)));
       ring_drain(200);
 
+      case_ring_read_at_reset();
+
       // local reads while the core runs
       preload(1);
       gen_op_percent = '{40, 40, 40, 40};
@@ -1090,6 +1092,60 @@
         ring_access(0, ADDR_ISSUE0 + 6'(i % 5), 32'd0, status, value, lost);
       gen_enable = 0;
       finish_run();
+    endtask
+
+    // A local read whose handshake meets the start of rst_n must answer status 1, or status 0
+    // with the value read before the reset. rst_n falls at the first core edge at or after each
+    // tenth of a ring cycle from the ring edge that takes the request. The request waits four ring
+    // cycles after the access before it, so that it starts a handshake.
+    task case_ring_read_at_reset();
+      ring_item item;
+      logic [5:0] address;
+      logic [31:0] expected;
+      logic [31:0] value;
+      realtime fall_time;
+      longint edges_ahead;
+      case_begin("ring_read_at_reset_start");
+      max_edges = now_edge + 40000;
+      for (int a = 0; a < 2; a++) begin
+        address = a ? ADDR_CTRL : ADDR_ID;
+        expected = 32'h0000_000F;
+        for (int tenth = 0; tenth <= 50; tenth++) begin
+          if (address == ADDR_CTRL)
+            ring_write(ADDR_CTRL, expected);
+          repeat (4) wait_ring_edge();
+          item = ring_make(1, ring_request(0, 0, address, 32'd0));
+          ring_send_queue.push_back(item);
+          while (item.take_edge == 0 && !item.lost)
+            @(engine_done);
+          fall_time = item.take_time + tenth * 1.0;
+          edges_ahead = longint'($ceil((fall_time - $realtime) / period_ns));
+          reset_assert_edge = now_edge + (edges_ahead > 1 ? edges_ahead : 1);
+          reset_release_edge = reset_assert_edge + core_reset_minimum();
+          wait_until_edge(reset_release_edge);
+          while (!item.done && !item.lost)
+            wait_ring_edge();
+          if (item.lost) begin
+            fail($sformatf("ring read of %h with rst_n %0d tenths after its take got no response",
+                           item.sent.address, tenth));
+          end else if (item.status === RING_DONE) begin
+            if (item.sent.address == ADDR_ID ? item.data !== ID_BASE && item.data !== ID_FINAL
+                                             : item.data !== expected)
+              fail($sformatf("ring read of %h with rst_n %0d tenths after its take answered done with %h",
+                             item.sent.address, tenth, item.data));
+          end else if (tenth >= 45) begin
+            fail($sformatf("ring read of %h answered status %0d, with rst_n falling after the response left",
+                           item.sent.address, item.status));
+          end else if (item.status !== RING_NOT_AVAILABLE) begin
+            fail($sformatf("ring read of %h with rst_n %0d tenths after its take answered status %0d",
+                           item.sent.address, tenth, item.status));
+          end
+          wait_edges(24);
+          ring_read(address, value);
+        end
+      end
+      ring_write(ADDR_CTRL, CTRL_RESET);
+      case_end();
     endtask
 
     // clock gating
