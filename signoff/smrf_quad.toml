@@ -43,12 +43,12 @@ reason = "the flow swaps in scan flops and stitches the chains after placement; 
 [[timing.port]]
 name = ["op_opcode*", "op_warp*", "op_dst*", "op_src*", "op_reuse*", "op_mask*"]
 modes = ["func"]
-input_ns = [0.050, 0.460]           # scheduler, 320 at the top port and 140 to the far copy; at least 50 ps from the top
+input_ns = [0.025, 0.510]           # scheduler, 320 at the top port and 190 to the far copy; at least 25 ps from the top
 
 [[timing.port]]
 name = ["op_valid", "op_unit"]
 modes = ["func"]
-input_ns = [0.050, 0.420]           # into the ready logic as well
+input_ns = [0.025, 0.450]           # 60 ps less, for the last gates of the ready logic
 
 [[timing.port]]
 name = ["op_ready"]
@@ -96,7 +96,7 @@ input_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["op_valid", "op_unit", "op_opcode*", "op_warp*", "op_dst*", "op_src*", "op_reuse*", "op_mask*", "scan_in*"]
 modes = ["shift"]
-input_ns = [0.050, 5.0]             # at least 50 ps from the top, as in func
+input_ns = [0.050, 5.0]             # at least 50 ps from the top in shift
 
 [[timing.port]]
 name = ["*"]
