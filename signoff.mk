@@ -97,6 +97,11 @@ signoff-scripts-bad: scan-shift-bad flow-check-bad xcheck-bad targets-bad flat-s
 
 # Flow check for CI, from each level's routed database and router report, timed with the flow's wire values
 # The latest routed database of the level is judged; FLOW_CHECK_STAGE=3_place judges the placement.
+# Negative setup or hold slack passes only under a row flow-LEVEL:setup or flow-LEVEL:hold of
+# signoff/pending (flow-LEVEL-REVISION:setup for one revision) whose reason begins with a worst
+# slack that the level does not fall below ("worst -17.1 ps"), and router markers only under
+# flow-LEVEL:markers with a count at least theirs ("count 12"). A row that can't be read fails,
+# and so does a row with nothing left to cover, so that it goes before it can hide a later miss.
 FLOW_CHECK_STAGE ?= routed
 routed_odbs = $(addprefix $(call orfs_dir,$(1))/results/asap7/$(1)/base/,6_final.odb 5_route.odb 5_3_fillcell.odb 5_2_route.odb)
 flow_check_odb = $(if $(filter routed,$(FLOW_CHECK_STAGE)),$(firstword $(wildcard $(call routed_odbs,$(1))) no-routed-database),$(call orfs_dir,$(1))/results/asap7/$(1)/base/$(FLOW_CHECK_STAGE).odb)

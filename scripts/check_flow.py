@@ -2,6 +2,8 @@
 """Judge one level's flow run from the facts of its database and its router report."""
 
 import argparse
+import math
+import re
 import sys
 
 
@@ -18,21 +20,38 @@ def read_facts(path):
     return facts, details
 
 
-def pending_keys(path):
-    keys = []
+# A row keyed flow-LEVEL:KIND or flow-LEVEL-REVISION:KIND, whose reason starts with its figure
+ROW_KEY = re.compile(r"flow-(?P<name>[^:\s]+):(?P<kind>setup|hold|markers)$")
+SLACK_FIGURE = re.compile(r"worst (?P<figure>[+-]?\d+(\.\d+)?) ps(?=[,;]?(\s|$))")
+COUNT_FIGURE = re.compile(r"count (?P<figure>\d+(,\d{3})*)(?=[,;]?(\s|$))")
+ROW_FIGURE = {"setup": SLACK_FIGURE, "hold": SLACK_FIGURE, "markers": COUNT_FIGURE}
+
+
+def flow_rows(path):
+    rows = {}
     with open(path) as source:
-        for line in source:
-            stripped = line.strip()
-            if stripped and not stripped.startswith("#"):
-                keys.append(stripped.split()[0])
-    return keys
+        for number, line in enumerate(source, 1):
+            words = line.split(None, 1)
+            if not words or not words[0].startswith("flow-"):
+                continue
+            key = ROW_KEY.match(words[0])
+            figure = key and ROW_FIGURE[key.group("kind")].match(words[1] if len(words) > 1 else "")
+            if not figure:
+                raise ValueError("%s line %d: cannot read the row %s (flow-LEVEL:setup or :hold with 'worst -17.1 ps', "
+                                 "flow-LEVEL:markers with 'count 12')" % (path, number, words[0]))
+            if (key.group("name"), key.group("kind")) in rows:
+                raise ValueError("%s line %d: a second row %s" % (path, number, words[0]))
+            value = figure.group("figure").replace(",", "")
+            rows[(key.group("name"), key.group("kind"))] = (words[0], int(value) if key.group("kind") == "markers"
+                                                          else float(value))
+    return rows
 
 
-def listed(keys, level, revision):
-    """The project's own row that lists this level's flow misses: flow-LEVEL or flow-LEVEL-REVISION."""
-    for key in keys:
-        if key in ("flow-%s" % level, "flow-%s-%s" % (level, revision)):
-            return key
+def listed(rows, level, revision, kind):
+    """The row of this revision, else the level's row: (key, figure), or None."""
+    for name in ("%s-%s" % (level, revision), level):
+        if (name, kind) in rows:
+            return rows[(name, kind)]
     return None
 
 
@@ -59,7 +78,7 @@ def main():
     lines = []
     try:
         facts, details = read_facts(args.facts)
-        keys = pending_keys(args.pending)
+        rows = flow_rows(args.pending)
         needed = ["instances", "unmatched", "clocks_clean", "unconstrained", "macros_illegal", "supply_unconnected",
                   "nets_routed", "nets_unrouted", "setup_ws_ps", "hold_ws_ps"]
         absent = [name for name in needed if name not in facts]
@@ -99,22 +118,32 @@ def main():
                 raise ValueError("no router report given")
             markers = router_markers(args.drc)
             lines.append("router markers %d" % markers)
-            if markers:
-                key = listed(keys, args.level, args.revision)
-                if key:
-                    lines.append("router markers listed under %s" % key)
-                else:
+            row = listed(rows, args.level, args.revision, "markers")
+            if row is None:
+                if markers:
                     misses.append("%d router markers, not listed in %s" % (markers, args.pending))
+            elif markers > row[1]:
+                misses.append("%d router markers, more than the %d under %s" % (markers, row[1], row[0]))
+            elif not markers:
+                misses.append("no router markers, so the row %s can be removed" % row[0])
+            else:
+                lines.append("router markers listed under %s (count %d)" % row)
 
         for kind in ("setup", "hold"):
             value = float(facts["%s_ws_ps" % kind])
+            if not math.isfinite(value):
+                raise ValueError("%s worst slack is %s" % (kind, facts["%s_ws_ps" % kind]))
             lines.append("%s worst slack %.1f ps over the slow and fast corners" % (kind, value))
-            if value < 0:
-                key = listed(keys, args.level, args.revision)
-                if key:
-                    lines.append("%s slack listed under %s" % (kind, key))
-                else:
+            row = listed(rows, args.level, args.revision, kind)
+            if row is None:
+                if value < 0:
                     misses.append("%s slack %.1f ps, not listed in %s" % (kind, value, args.pending))
+            elif value < row[1]:
+                misses.append("%s slack %.1f ps, worse than the %.1f ps under %s" % (kind, value, row[1], row[0]))
+            elif value >= 0:
+                misses.append("%s slack %.1f ps is not negative, so the row %s can be removed" % (kind, value, row[0]))
+            else:
+                lines.append("%s slack listed under %s (worst %.1f ps)" % ((kind,) + row))
     except (OSError, ValueError) as error:
         print("check_flow: %s: cannot judge: %s" % (args.level, error))
         return 2
