@@ -121,20 +121,45 @@ $(addprefix flow-check-,smrf_quad smrf_sfu smrf): flow-check-%:
 		--drc $(call orfs_dir,$*)/reports/asap7/$*/base/5_route_drc.rpt \
 		$(if $(filter 3_place,$(FLOW_CHECK_STAGE)),--placed)
 
-# the check must fail on a design with one fault of each kind
+# The check must fail on a design with one fault of each kind, and on each level of
+# pending_rows but the control level (listed), which is clean but for the misses that it lists.
 FLOW_BAD = tests/cases/flow_bad
+FLOW_BAD_OUT = $(SIGNOFF_OWN)/bad/flow
+
+# Facts of a routed level that is clean but for its setup slack $(1) and the markers of its router report
+flow_bad_facts = printf 'FACT %s %s\n' instances 12 macros 0 unmatched 0 clocks_clean 1 unconstrained 0 macros_illegal 0 \
+	supply_unconnected 0 grid_VDD joined grid_VSS joined nets_routed 40 nets_unrouted 0 setup_ws_ps $(1) hold_ws_ps 2.5
+
+# $(1) level, $(2) facts, $(3) router report, $(4) pending list, $(5) the miss that the check must print
+flow_bad_case = python3 scripts/check_flow.py --level $(1) --facts $(FLOW_BAD_OUT)/$(2) --drc $(3) --pending $(4) \
+	> $(FLOW_BAD_OUT)/$(1).log; status=$$?; grep -e MISS -e 'cannot judge' $(FLOW_BAD_OUT)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "flow-check-bad: the flow check passed the case $(1)"; exit 1; fi; \
+	grep -q -e '$(5)' $(FLOW_BAD_OUT)/$(1).log || { echo "flow-check-bad: the case $(1) failed, but not on its fault"; exit 1; }
+
 flow-check-bad:
-	mkdir -p $(SIGNOFF_OWN)/bad/flow
+	mkdir -p $(FLOW_BAD_OUT)
 	FLOW_LIBS="$(ASAP7_SS_LIBS)" FLOW_FAST_LIBS="$(call corner_libs,FF)" FLOW_ROUTED=0 \
 		FLOW_PARASITICS=$(FLOW_PARASITICS) FLOW_SDC=$(FLOW_BAD)/flow_bad.sdc \
-		FLOW_FACTS=$(SIGNOFF_OWN)/bad/flow/flow_facts.txt FLOW_DEF=$(FLOW_BAD)/design.def \
+		FLOW_FACTS=$(FLOW_BAD_OUT)/flow_facts.txt FLOW_DEF=$(FLOW_BAD)/design.def \
 		FLOW_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_*.lef) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
-		$(PNR_SHELL) scripts/check_flow.tcl > $(SIGNOFF_OWN)/bad/flow/flow_check.log 2>&1 \
-		|| { tail -n 5 $(SIGNOFF_OWN)/bad/flow/flow_check.log; exit 1; }
-	if python3 scripts/check_flow.py --level flow_bad --facts $(SIGNOFF_OWN)/bad/flow/flow_facts.txt \
+		$(PNR_SHELL) scripts/check_flow.tcl > $(FLOW_BAD_OUT)/flow_check.log 2>&1 \
+		|| { tail -n 5 $(FLOW_BAD_OUT)/flow_check.log; exit 1; }
+	if python3 scripts/check_flow.py --level flow_bad --facts $(FLOW_BAD_OUT)/flow_facts.txt \
 		--drc $(FLOW_BAD)/route_drc.rpt --pending $(FLOW_BAD)/pending; then \
 		echo "flow-check-bad: the flow check passed a design with faults"; exit 1; fi
-	@echo "flow-check-bad: the flow check failed on the bad case, as it must"
+	$(call flow_bad_facts,-40.0) > $(FLOW_BAD_OUT)/routed_facts.txt
+	$(call flow_bad_facts,-200.0) > $(FLOW_BAD_OUT)/slower_facts.txt
+	: > $(FLOW_BAD_OUT)/clean_drc.rpt
+	printf 'flow-old  setup -51.9 ps in the form of one row a level\n' > $(FLOW_BAD_OUT)/pending_old
+	python3 scripts/check_flow.py --level listed --facts $(FLOW_BAD_OUT)/routed_facts.txt \
+		--drc $(FLOW_BAD)/route_drc.rpt --pending $(FLOW_BAD)/pending_rows \
+		|| { echo "flow-check-bad: the flow check failed a level whose misses are all listed"; exit 1; }
+	@$(call flow_bad_case,unlisted,routed_facts.txt,$(FLOW_BAD)/route_drc.rpt,$(FLOW_BAD)/pending_rows,router markers. not listed)
+	@$(call flow_bad_case,more,routed_facts.txt,$(FLOW_BAD)/route_drc.rpt,$(FLOW_BAD)/pending_rows,more than the 1 under flow-more:markers)
+	@$(call flow_bad_case,slower,slower_facts.txt,$(FLOW_BAD)/route_drc.rpt,$(FLOW_BAD)/pending_rows,worse than the -51.9 ps under flow-slower:setup)
+	@$(call flow_bad_case,stale,routed_facts.txt,$(FLOW_BAD_OUT)/clean_drc.rpt,$(FLOW_BAD)/pending_rows,flow-stale:markers can be removed)
+	@$(call flow_bad_case,old,routed_facts.txt,$(FLOW_BAD)/route_drc.rpt,$(FLOW_BAD_OUT)/pending_old,cannot read the row flow-old)
+	@echo "flow-check-bad: the flow check failed on every bad case, as it must"
 
 # Timing of each level alone and of the block read flat, every mode at SS and FF.
 # A placed stage has no tree, so its clocks stay ideal and no arrivals are measured.
