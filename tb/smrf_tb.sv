@@ -332,6 +332,7 @@ module smrf_tb;
     gen_full_mask_percent = 100;
     gen_warps = 1;
     gen_three_even_percent = 0;
+    gen_three_source_percent = 75;
     gen_odd_group = 0;
     gen_reuse = 0;
     sched_in_order = 0;

@@ -647,7 +647,7 @@
     if (!unit) begin
       src1 = random_source(even);
       src2 = random_source(even);
-      src_en = chance(75) ? 3'b111 : 3'(rnd());
+      src_en = chance(gen_three_source_percent) ? 3'b111 : 3'(rnd());
     end
     mask = random_mask(gen_full_mask_percent);
     if (unit)

@@ -389,6 +389,7 @@
       sfu_latency_max = 24;
       gen_full_mask_percent = 100;
       gen_three_even_percent = 25;
+      gen_three_source_percent = 100;
       gen_warps = 2;
       preload(2);
       workload_on = 1;

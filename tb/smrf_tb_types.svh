@@ -270,6 +270,7 @@
   int gen_full_mask_percent;
   int gen_warps;
   int gen_three_even_percent;
+  int gen_three_source_percent;
   bit gen_odd_group;
   bit gen_reuse;
   bit gen_enable;
