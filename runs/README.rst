@@ -1693,3 +1693,27 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The seventh pass: input port buffers, the quadrant's hold-buffer room and the partitions' clock offset
+   * - P25
+     - ``smrf``
+     - base, d735c24
+     - sign-off --only slack,electrical
+     - 4,687 synthesized
+     - 734
+     - -55.2
+     - -579
+     - +2.1
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``)
+   * - F15
+     - ``smrf``
+     - final, d735c24
+     - sign-off --only slack,electrical
+     - 4,726 synthesized
+     - 735
+     - -45.5
+     - -341
+     - -2.1
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``)
