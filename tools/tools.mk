@@ -67,8 +67,8 @@ synth-quad-trial: $(SYNTH_RTL)
 	$(call run_gatesyn,smrf_quad,$(BUILD)/trial/smrf_quad_nc$(NUM_COLLECTORS),designs/base/smrf_quad.json,parameter=NUM_COLLECTORS=$(NUM_COLLECTORS))
 
 #----------------------------------------------------------------------------
-# Equivalence of the synthesized partitions with their RTL (eqcheck)
-#   make eq-quad eq-sfu [REVISION=base|final]
+# Equivalence of each synthesized level with its RTL (eqcheck)
+#   make eq-quad eq-sfu eq-top [REVISION=base|final]
 # eqcheck refuses links and inputs in its working folder, so it runs in the
 # real build folder with its inputs one level below. Scan outputs are taken off
 # both sides and scan_en is held at 0.
@@ -81,14 +81,27 @@ EQ_LIBS := $(foreach flavour,LVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(flavour)_SS
 	$(ASAP7_LIB)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
 	$(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
 
-.PHONY: eq-quad eq-sfu
+.PHONY: eq-quad eq-sfu eq-top
+
+# clocks of a level, clk unless named
+EQ_CLOCKS = $(or $(EQ_CLOCKS_$(1)),clk)
+
+# The top keeps both partitions as black boxes, compared at their pins. The
+# reference is written with them as boxes, and the netlist reads their
+# instances as cells of ref.v.boxes.
+EQ_REF_ARGS_smrf = --blackbox smrf_quad --blackbox smrf_sfu
+# The top's two clocks (clk and ring_clk) need the control rule off. Pulses on
+# clocks, clears and wired ports, and the crossings between the two clocks, are
+# then not checked by this step.
+EQ_CLOCKS_smrf = clk ring_clk
+EQ_JOB_smrf = 'control_rule: off'
 
 # $(1) top, $(2) synthesis folder, $(3) design JSON
 define run_eqcheck
 	rm -rf $(2)/eq
 	mkdir -p $(2)/eq/in
-	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(realpath $(lib))) --remove-port scan_out \
-		--findings $(2)/eq/in/findings.txt -o $(2)/eq/in/ref.v $(call sources,$(3)) 2>&1 | tee $(2)/eq/ref.log
+	set -o pipefail; $(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(realpath $(lib))) --remove-port scan_out \
+		$(EQ_REF_ARGS_$(1)) --findings $(2)/eq/in/findings.txt -o $(2)/eq/in/ref.v $(call sources,$(3)) 2>&1 | tee $(2)/eq/ref.log
 	python3 tools/remove_ports.py $(1) scan_out < $(2)/synth.v > $(2)/eq/in/net.v
 	cp -r $(2)/hints $(2)/eq/in/hints
 	{ echo "input_paths:"; \
@@ -100,13 +113,14 @@ define run_eqcheck
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/hints']"; \
 	  echo "threads: $(SYNTH_THREADS)"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; \
+	  $(if $(EQ_JOB_$(1)),printf '%s\n' $(EQ_JOB_$(1));) \
 	} > $(2)/eq/job.yaml
 	sed -n 's/^# the job needs //p' $(2)/hints/hints.lec >> $(2)/eq/job.yaml
 	cd "$$(realpath $(2)/eq)" && $(EQCHECK) --config job.yaml
@@ -119,6 +133,30 @@ eq-quad:
 
 eq-sfu:
 	$(call run_eqcheck,smrf_sfu,$(BUILD)/$(REVISION)/smrf_sfu,designs/base/smrf_sfu.json)
+
+eq-top:
+	$(call run_eqcheck,smrf,$(BUILD)/$(REVISION)/smrf,designs/base/smrf.json)
+
+# The top's check must find the difference in a copy of its netlist whose first
+# XOR2x2 is an XNOR2x2. Only exit 1 (not equivalent) counts, since a run without
+# an answer says nothing of the check.
+EQ_BAD = $(BUILD)/$(REVISION)/smrf/eq_bad
+.PHONY: eq-top-bad eq-top-bad-run
+eq-top-bad:
+	rm -rf $(EQ_BAD)
+	mkdir -p $(EQ_BAD)
+	cp -r $(BUILD)/$(REVISION)/smrf/hints $(EQ_BAD)/hints
+	sed -e '0,/^\( *\)XOR2x2_ASAP7_75t_L /s//\1XNOR2x2_ASAP7_75t_L /' $(BUILD)/$(REVISION)/smrf/synth.v > $(EQ_BAD)/synth.v
+	! cmp -s $(BUILD)/$(REVISION)/smrf/synth.v $(EQ_BAD)/synth.v \
+		|| { echo "eq-top-bad: the netlist has no XOR2x2 to invert"; exit 1; }
+	if $(MAKE) --no-print-directory eq-top-bad-run > $(EQ_BAD)/run.log 2>&1; then \
+		echo "eq-top-bad: the check passed a top with an inverted gate"; exit 1; fi
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["exit_code"] != 1)' $(EQ_BAD)/eq/report.json \
+		|| { echo "eq-top-bad: the check ended without finding the difference"; exit 1; }
+	@echo "eq-top-bad: the check failed on the bad case, as it must"
+
+eq-top-bad-run:
+	$(call run_eqcheck,smrf,$(EQ_BAD),designs/base/smrf.json)
 
 #----------------------------------------------------------------------------
 # Place and route (laypnr)
