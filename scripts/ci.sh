@@ -35,7 +35,8 @@ track_function() {
     step bench_random_start make bench-xinit
 }
 
-# proofs, the checks' bad inputs, the final revision's design files, and the final revision synthesized and proved
+# proofs, the checks' bad inputs, the final revision's design files, and the final revision synthesized and
+# proved, with the top's proof seen to fail on a changed netlist
 track_formal() {
     step formal make formal FORMAL_THREADS=2
     step formal_bad make formal-bad FORMAL_THREADS=2
@@ -44,13 +45,14 @@ track_formal() {
     step own_checks_bad make signoff-scripts-bad
     step designs make designs-check designs-check-bad
     step synth_final make synth REVISION=final SYNTH_THREADS=4
-    step eq_final make eq-quad eq-sfu REVISION=final SYNTH_THREADS=4
+    step eq_final make eq-quad eq-sfu eq-top REVISION=final SYNTH_THREADS=4
+    step eq_top_bad make eq-top-bad REVISION=final SYNTH_THREADS=4
 }
 
 # the base revision synthesized, proved, and placed and routed at full size at every level
 track_flow() {
     step synth_base make synth SYNTH_THREADS=8
-    step eq_base make eq-quad eq-sfu SYNTH_THREADS=2 &
+    step eq_base make eq-quad eq-sfu eq-top SYNTH_THREADS=2 &
     local equivalence=$!
     step route_base make route PNR_THREADS=10
     wait $equivalence
