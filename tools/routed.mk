@@ -1,15 +1,16 @@
 #----------------------------------------------------------------------------
-# Equivalence of each partition's last routed netlist with its RTL (eqcheck)
+# Equivalence of each level's last routed netlist with its RTL (eqcheck)
 #   make eq-routed [REVISION=base|final]
 # The netlist is written from the latest routed database of the level. The job
-# is the synthesis one, with the routed netlist in place of synth.v.
+# is the synthesis one, with the routed netlist in place of synth.v. At the top
+# the partitions stay black boxes, compared at their pins.
 #----------------------------------------------------------------------------
 
 # the latest routed database, from the list that the flow check reads (signoff.mk)
 routed_odb = $(firstword $(wildcard $(call routed_odbs,$(1))) no-routed-database-of-$(1))
 
-.PHONY: eq-routed eq-routed-quad eq-routed-sfu
-eq-routed: eq-routed-quad eq-routed-sfu
+.PHONY: eq-routed eq-routed-quad eq-routed-sfu eq-routed-top
+eq-routed: eq-routed-quad eq-routed-sfu eq-routed-top
 
 # $(1) top, $(2) level folder, $(3) design JSON
 define run_eqcheck_routed
@@ -27,3 +28,6 @@ eq-routed-quad:
 
 eq-routed-sfu:
 	$(call run_eqcheck_routed,smrf_sfu,$(BUILD)/$(REVISION)/smrf_sfu,designs/base/smrf_sfu.json)
+
+eq-routed-top:
+	$(call run_eqcheck_routed,smrf,$(BUILD)/$(REVISION)/smrf,designs/base/smrf.json)
