@@ -103,7 +103,7 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
    * - ``op_src_en``
      - in
      - 3
-     - bit i enables source i; an SFU op uses source 0 only
+     - bit i enables source i; an SFU op uses source 0 only and ignores bits 2:1
    * - ``op_reuse``
      - in
      - 3
@@ -179,7 +179,7 @@ All ports except the ring are synchronous to ``clk``. ``<q>`` is the quadrant, 0
    * - ``req_data``
      - out
      - 256
-     - source 0 values
+     - source 0 values, zero when source 0 is disabled
    * - ``rsp_valid``
      - in
      - 1
@@ -261,7 +261,9 @@ top's core-clock chains and 39 for the top's ring-clock chain, which shifts on
 
 Every handshake follows one rule: a transfer happens at a rising edge where valid and
 ready are both high. A valid that is high is held, with its data, until the transfer.
-Ready may be high without valid.
+Ready may be high without valid, but a valid must not wait for its ready. A stopped
+quadrant raises ``op_ready`` only after it has seen ``op_valid``, so a scheduler that
+waits for ready before it offers an op hangs.
 
 Scheduler interface
 -------------------
@@ -284,10 +286,13 @@ The operands of an ALU op leave as four beats on consecutive cycles, groups 0, 1
 and 3, with ``opd_ctrl.mask`` carrying that group's eight bits of ``op_mask``. ALU ops
 of one quadrant leave in the order in which they were accepted.
 
-The ALU pipe returns the four beats of each result in group order, in the order of its
-ops, and never more results than ops sent. It has no ready: the quadrant takes every
-beat. A result beat that arrives while no ALU op of that quadrant is outstanding, or
-while the quadrant is in reset, is dropped.
+The ALU pipe returns the four beats of each result on consecutive cycles, in group
+order, in the order of its ops, and never more results than ops sent. It has no ready:
+the quadrant takes every beat. At most 63 ALU ops of a quadrant may be outstanding
+(operands sent, result not yet returned), which allows about 250 cycles of latency at
+one op every 4 cycles. A 64th fires an assertion in the quadrant. A result beat that
+arrives while no ALU op of that quadrant is outstanding, or while the quadrant is in
+reset, is dropped.
 
 SFU pipe
 --------
@@ -362,8 +367,8 @@ the cycle after a beat is offered.
      - ``t + 14``
    * - any other mask
      - ``t + 24``
-   * - a newer result for the same register, from any source, arrives at edge
-       ``t2`` before that edge
+   * - a newer result for the same register, from any source, whose last beat
+       arrives at edge ``t2`` before that edge
      - ``t2 + 24``, as the older word is written together with the newer one
 
 Reuse bit
@@ -408,15 +413,17 @@ it.
 
 A request with ``hops`` above 0 is forwarded with ``hops`` one lower. A response is
 forwarded unchanged. A request with ``hops`` equal to 0 is answered by this node: the
-packet leaves as a response with the same address, ``status`` set and ``data`` holding
-the read value (for a write, the data written).
+packet leaves as a response with ``hops`` 0, the request's write bit and address,
+``status`` set and ``data`` holding the read value (for a write, the data written).
 
 A local access crosses into the core clock by a request and acknowledge handshake. While
 ``clk`` runs at its functional period, the response leaves within 8 ``ring_clk`` cycles
 of the request's acceptance, and ``ring_in_ready`` is low meanwhile. While ``rst_n``
 is asserted (as seen in the ring clock), or while the previous handshake is still
 returning to idle, a local request is answered at once with status 1 (not available)
-and has no effect.
+and has no effect. At the functional clock a handshake is back at idle two ``ring_clk``
+cycles after its response is loaded, so the local requests taken at the next two ring
+edges are answered with status 1.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -450,12 +457,13 @@ and has no effect.
      - ``SFU_ISSUE``
      - read, write
      - 0
-     - SFU ops sent on ``sfu_req``; a write sets the count
+     - SFU ops sent on ``sfu_req``, counted when group 3 is taken; a write sets the count
 
-Other addresses answer with status 2 and data 0, and a write to a read-only register
-answers with status 2 and has no effect. The register bits not listed read as 0. A
-write takes effect before its response leaves. A quadrant disabled in ``CTRL`` takes
-no new op, and finishes the ops that it already holds.
+Other addresses answer with status 2, and a write to a read-only register answers with
+status 2 and has no effect. A response with status 1 or 2 carries data 0. The register
+bits not listed read as 0. A write takes effect before its response leaves. A quadrant
+disabled in ``CTRL`` takes no new op, finishes the ops that it already holds, and still
+takes loads and SFU results.
 
 Clock gating
 ------------
@@ -463,8 +471,10 @@ Clock gating
 Each partition's clock stops after four idle cycles and starts again when work
 arrives. Nothing of this is seen at the ports except through ``op_ready``,
 ``sfu_rsp_ready`` and ``STATUS``: a transfer offered to a stopped partition waits until
-its clock runs again, and no transfer is lost. ALU result beats are never offered to a
-stopped quadrant, because its clock runs while any of its ALU ops is outstanding. With ``CTRL`` bit 4 at 0 the clocks
+its clock runs again, and no transfer is lost. A stopped quadrant raises ``op_ready`` at
+the first edge at which ``op_valid`` is high, so it takes the op one edge later than a
+running quadrant. ALU result beats are never offered to a stopped quadrant, because its
+clock runs while any of its ALU ops is outstanding. With ``CTRL`` bit 4 at 0 the clocks
 run at all times.
 
 Resets
