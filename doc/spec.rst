@@ -77,7 +77,21 @@ adds about 8% to the quadrant.
      - the final revision adds the operand reuse latch
    * - workload figures
      - ``FIGURE alu_issue_pct``, ``FIGURE sfu_issue_pct``
-     - at least 90 each
+     - at least 75 each, the floor for two collector units
+
+The workload figures come from the testbench run ``+test=workload``, which keeps one ALU
+op waiting at every quadrant's scheduler, offered as soon as the four-edge spacing
+allows, each with all three sources enabled, as the requirements state the issue rate.
+One SFU op with one source is offered every 4 cycles, to the quadrants in turn. The ops
+use warps 0 and 1, and their registers are drawn at random, except that a quarter of the
+ops take all of them from the even bank group, and a destination is taken only while no
+result of another source is in flight to it. One op in eight writes a partly masked
+result. The ALU pipe returns each beat 6 cycles after its operand beat, the SFU pipe
+returns a result 8 to 24 cycles after the op's last beat, and one load of a whole
+register arrives every 24 cycles. ``alu_issue_pct`` counts the ALU ops taken in 1,600
+cycles against one per quadrant every 4 cycles, and ``sfu_issue_pct`` the SFU ops
+against one every 4 cycles. Both revisions give 71.8 and 99.8 (``make bench`` at
+e5b62d1, and the sign-off command's bench check of the top).
 
 Timing is closed at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
 Sign-off has one configuration for each level, each with the two revisions as variants.
@@ -171,8 +185,9 @@ The operand latency limit is edge 7 for group 0, so one edge is spare. It covers
 read in one group or a write that takes a bank cycle. For example ``FFMA r2, r4, r6, r9``
 reads r4 and r9 at edge 3 and r6 at edge 4, and its group 0 is loaded at edge 6.
 ``FFMA r2, r4, r6, r8`` has all three sources in the even group, reads at edges 3, 4 and
-5, and loads group 0 at edge 7. The bound holds for all accepted ops, because the
-quadrant drops ``op_ready`` for an issue slot in which it could not keep it.
+5, and loads group 0 at edge 7. An op with one read in its busiest group loads group 0 at
+edge 5, and an op with no source enabled at edge 2. The bound holds for all accepted ops,
+because the quadrant drops ``op_ready`` for an issue slot in which it could not keep it.
 
 A collector is busy from edge 1 until the serializer loads its group 0 at edge 6. The
 serializer keeps the op's header for groups 1 to 3, so the collector can take the next op
@@ -279,8 +294,8 @@ Each partly masked ALU word keeps ``op_ready`` low from ``E + 1`` until its writ
 granted. With its merge read granted in the cycle after it completes and its write two
 cycles later, that is eight edges for a word partly masked in group 0 and five for one
 partly masked in group 3 alone, so one word can take two ALU issue slots. With this rule
-the workload's ALU issue is 71.6% in the bench run of the same section, under the floor
-of 75%, which is an open item.
+the workload's ALU issue (Levels and names) stays under the floor of 75%, which is an
+open item.
 
 An ALU word can also lose the lead to a newer word of its register, which absorbs it. The
 ALU word then keeps its slot until the newer word's write, so the newer word carries the
@@ -753,14 +768,14 @@ Resets
 Each clock domain has a reset synchronizer that asserts at once and releases on the
 second clock edge. These two are the only flops with an asynchronous reset. ``rst_n`` is
 then registered once per partition, and the fan-out registers release on the same edge
-for all partitions. Each partition reset is the AND of its fan-out register and the
-``rst_n`` port, and the top's own reset is the AND of its register and the core
-synchronizer's output, so every reset asserts at once while the release stays
-registered. The fan-out registers start at random, and without the AND a partition
-would leave reset for its first cycle. In test mode a mux after the fan-out registers
-takes each partition's reset straight from the port. Every other flop resets
-synchronously, because the kit's scan flops have no reset pin, so scan shift cannot
-disturb a chain.
+for all partitions. In function mode each partition reset, and the top's own, is the
+AND of its fan-out register and the core synchronizer's output, so every reset asserts
+at once while the release stays registered. The fan-out registers start at random, and
+without the AND a partition would leave reset for its first cycle. In test mode the
+fan-out registers are bypassed, and each reset is the AND of the ``rst_n`` port and the
+synchronizer's output. The port enters the resets only in test mode. Every other flop
+resets synchronously, because the kit's scan flops have no reset pin, so scan shift
+cannot disturb a chain.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -1520,6 +1535,3 @@ quadrant, a832792 for the SFU column and the top, whose RTL did not change after
    * - idle power ratio
      - 5.1% of full load on the routed levels (first sign-off record, layouts of 15:16)
      - not measured
-   * - ``alu_issue_pct``, ``sfu_issue_pct``
-     - 83.1, 100.0 (``+test=workload`` at 2073b45)
-     - not measured at 2073b45
