@@ -780,7 +780,8 @@ cannot disturb a chain.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` returns all core-clock registers to their reset values. Ops, collectors, staged
+``rst_n`` returns the core-clock registers to their reset values, all but the ring's
+read data register, which keeps the last value read (section Minimum lengths). Ops, collectors, staged
 words, result beats in flight and credits are dropped, and the credit counters return to
 their initial values. ``CTRL`` and the issue counters are reset. The banks keep their
 contents, except that a write in progress may be lost. The roots are forced open. The
@@ -812,7 +813,7 @@ Minimum lengths
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
 
-The core reset must clear all core registers and tell the ring side. In core clock
+The core reset must clear the core registers and tell the ring side. In core clock
 cycles, the synchronizer and the reset of every partition assert at once, ``root_open`` is
 forced at the next edge and the ICG passes the second edge. A partition
 that distributes its reset through up to two more register stages has all flops in
