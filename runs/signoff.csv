@@ -96,10 +96,10 @@ smrf_sfu-base,setup_slack_ns,0.004375
 smrf_sfu-base,synth_cells,21091
 smrf_sfu-base,timed_endpoints,33144
 smrf_sfu-base,wire_length_um,504727
-smrf_sfu-final,bench_alu_issue_pct,71.6
-smrf_sfu-final,bench_cycles,6068
-smrf_sfu-final,bench_idle_end_ns,3651.4
-smrf_sfu-final,bench_idle_start_ns,3605.7
+smrf_sfu-final,bench_alu_issue_pct,71.8
+smrf_sfu-final,bench_cycles,5998
+smrf_sfu-final,bench_idle_end_ns,3608.56
+smrf_sfu-final,bench_idle_start_ns,3562.86
 smrf_sfu-final,bench_load_end_ns,2570.4
 smrf_sfu-final,bench_load_start_ns,1428
 smrf_sfu-final,bench_sfu_issue_pct,99.8
@@ -110,7 +110,7 @@ smrf_sfu-final,excepted_endpoints,8
 smrf_sfu-final,exceptions,4
 smrf_sfu-final,hold_slack_ns,0.008859
 smrf_sfu-final,period_ns,0.714
-smrf_sfu-final,power_mw,151.639
+smrf_sfu-final,power_mw,152.268
 smrf_sfu-final,setup_slack_ns,0.004375
 smrf_sfu-final,synth_cells,21091
 smrf_sfu-final,timed_endpoints,33144
