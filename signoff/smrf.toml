@@ -68,6 +68,13 @@ modes = ["shift"]
 reason = "in test mode the partition resets and the ring node reset come straight from the ports, which the tester holds stable while it shifts"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_quad*.scan_in", "u_sfu.scan_in"]
+modes = ["func"]
+reason = "core scan inputs into the partitions' chains, out of setup in func (see the SDC); scan_en and test_mode are 0 there, so no flop takes its scan input, and every functional bench run drives the scan inputs at random with no result changing"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request$*", "u_registers.acknowledge$*", "u_reset.u_core_reset_sync.rst_n_out$*"]
 reason = "ring request into core_clk, its acknowledge and the core reset flag into ring_clk, each through a two-flop synchronizer"
