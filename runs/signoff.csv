@@ -77,10 +77,10 @@ smrf_quad-final,setup_slack_ns,0.000711
 smrf_quad-final,synth_cells,88579
 smrf_quad-final,timed_endpoints,95052
 smrf_quad-final,wire_length_um,1.51912e+06
-smrf_sfu-base,bench_alu_issue_pct,71.6
-smrf_sfu-base,bench_cycles,6068
-smrf_sfu-base,bench_idle_end_ns,3651.4
-smrf_sfu-base,bench_idle_start_ns,3605.7
+smrf_sfu-base,bench_alu_issue_pct,71.8
+smrf_sfu-base,bench_cycles,5998
+smrf_sfu-base,bench_idle_end_ns,3608.56
+smrf_sfu-base,bench_idle_start_ns,3562.86
 smrf_sfu-base,bench_load_end_ns,2570.4
 smrf_sfu-base,bench_load_start_ns,1428
 smrf_sfu-base,bench_sfu_issue_pct,99.8
@@ -91,7 +91,7 @@ smrf_sfu-base,excepted_endpoints,8
 smrf_sfu-base,exceptions,4
 smrf_sfu-base,hold_slack_ns,0.008859
 smrf_sfu-base,period_ns,0.714
-smrf_sfu-base,power_mw,151.639
+smrf_sfu-base,power_mw,152.268
 smrf_sfu-base,setup_slack_ns,0.004375
 smrf_sfu-base,synth_cells,21091
 smrf_sfu-base,timed_endpoints,33144
