@@ -39,10 +39,10 @@ smrf-final,setup_slack_ns,-0.093754
 smrf-final,synth_cells,4715
 smrf-final,timed_endpoints,24500
 smrf-final,wire_length_um,379774
-smrf_quad-base,bench_alu_issue_pct,71.6
-smrf_quad-base,bench_cycles,6068
-smrf_quad-base,bench_idle_end_ns,3651.4
-smrf_quad-base,bench_idle_start_ns,3605.7
+smrf_quad-base,bench_alu_issue_pct,71.8
+smrf_quad-base,bench_cycles,5998
+smrf_quad-base,bench_idle_end_ns,3608.56
+smrf_quad-base,bench_idle_start_ns,3562.86
 smrf_quad-base,bench_load_end_ns,2570.4
 smrf_quad-base,bench_load_start_ns,1428
 smrf_quad-base,bench_sfu_issue_pct,99.8
@@ -53,7 +53,7 @@ smrf_quad-base,excepted_endpoints,16
 smrf_quad-base,exceptions,4
 smrf_quad-base,hold_slack_ns,0.009522
 smrf_quad-base,period_ns,0.714
-smrf_quad-base,power_mw,127.356
+smrf_quad-base,power_mw,132.329
 smrf_quad-base,setup_slack_ns,0.001196
 smrf_quad-base,synth_cells,82023
 smrf_quad-base,timed_endpoints,86238
