@@ -1717,3 +1717,39 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The ring read at the start of a core reset (``ring_reset.rst``)
+   * - signoff-quad, whole run
+     - ``smrf_quad``
+     - base, Q19, 238da95
+     - sign-off, **SIGNOFF PASS** (27 checks; mutants 27 of 30, control 14 of 20)
+     - 82,023 (the command's count)
+     - 17,479 placed
+     - +1.2
+     - 0
+     - +9.5
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - base, S17, c6299df
+     - sign-off, **SIGNOFF PASS** (27 checks)
+     - 21,091 (the command's count)
+     - 5,066 placed
+     - +4.4
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``
+   * - signoff-sfu, whole run
+     - ``smrf_sfu``
+     - final, S17, c6299df
+     - sign-off, SIGNOFF OPEN (frozen, under its ``tool:`` row; 27 checks pass)
+     - 21,091 (the command's count)
+     - 5,066 placed
+     - +4.4
+     - 0
+     - +8.9
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``
