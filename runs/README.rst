@@ -1753,3 +1753,27 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``
+   * - signoff-top, whole run (stopped)
+     - ``smrf``
+     - base, P25, c16b67c
+     - sign-off, no verdict: stopped after 26 checks, before DRC (slack and ir open under their rows)
+     - 4,687 synthesized
+     - 734
+     - -55.2
+     - -579
+     - +2.1
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``
+   * - signoff-top, whole run (stopped)
+     - ``smrf``
+     - final, F15, 544b38a
+     - sign-off, no verdict: stopped after 28 checks, in DRC (slack, ir and mutants open under their rows)
+     - 4,726 synthesized
+     - 735
+     - -45.5
+     - -341
+     - -2.1
+     - \-
+     - 0
+     - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``

@@ -51,9 +51,9 @@ and the ring run passes from the three random start states and from all ones.
 Layouts
 -------
 
-The partitions do not contain the change and rebuild to Q19 and S17 byte for
-byte (same DEF and GDS in both revisions, and the flow check reads the same
-figures). The top is synthesized and laid out again (P25 base, F15 final):
+The partitions do not contain the change. Rebuilt, they give Q19 and S17 with
+the same figures in the routed ECO and the flow check, and the SFU column's DEF
+is the same file in both revisions. The top is synthesized and laid out again (P25 base, F15 final):
 4,687 and 4,726 cells against 4,713 and 4,718. The new placement moved the
 top's misses between classes, as below (``signoff run signoff/smrf.toml
 --only slack,electrical -j 2``; electrical passes in all four).
@@ -92,3 +92,27 @@ into the top region's registers, the SFU column's response window, and the
 upper quadrants' ``op_ready``. None was worked on under this change. The
 flow check's own timing reads -86.7 ps (P25) and -85.5 ps with hold -10.1 ps
 (F15), now under rows of their own for each revision.
+
+Whole runs
+----------
+
+The partitions' whole runs on this machine, which the tops' levels and ir checks
+read, pass in the base revision (quadrant and SFU column, **SIGNOFF PASS**), and
+the SFU column's final run is open only on its frozen ``tool:`` row. Neither top
+run reached a verdict. The base top's run (P25) was stopped after 26 checks,
+before its DRC check, and the final top's (F15) after 28, with 149 of its 781
+DRC windows done, since that check alone takes about four hours at the five
+cores that the run had. Every check that ended passed or is open under its row
+(slack, ir, and the final draw's mutants), in the final top frozen against P25,
+crossings, LVS, gate-level simulation and equivalence among them
+(``signoff/eighth_pass.txt``).
+
+Two runs were lost on the way. The first final top run failed crossings on the
+36 core scan inputs that reach the partitions' ``scan_in`` pins. The top SDC
+takes the scan ports out of setup in func, so the command reads them as
+asynchronous inputs, and no earlier top run had judged that SDC. A
+``[[crossing]]`` entry (scheme ``other``, func) now lists them, with the bench's
+random scan drive in every functional run as its ground, and the run was
+started again. The out-of-memory handler ended the first SFU base run and the
+first base top run, which had been set to go first, while three sign-off runs
+and CI ran side by side.
