@@ -1777,3 +1777,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - The ring read at the start of a core reset (``ring_reset.rst``), ``signoff/eighth_pass.txt``
+   * - signoff-top, whole run (crossings)
+     - ``smrf``
+     - final, F15, 4f989d4
+     - sign-off, stopped after its crossings check failed on the 36 core scan inputs into the partitions' ``scan_in`` pins, which a ``[[crossing]]`` entry then listed (e393fde)
+     - 4,726 synthesized
+     - 735
+     - -45.5
+     - -341
+     - -2.1
+     - \-
+     - \-
+     - The ring read at the start of a core reset (``ring_reset.rst``, "Whole runs")
