@@ -288,9 +288,10 @@ of one quadrant leave in the order in which they were accepted.
 
 The ALU pipe returns the four beats of each result on consecutive cycles, in group
 order, in the order of its ops, and never more results than ops sent. It has no ready:
-the quadrant takes every beat. At most 63 ALU ops of a quadrant may be outstanding
-(operands sent, result not yet returned), which allows about 250 cycles of latency at
-one op every 4 cycles. A 64th fires an assertion in the quadrant. A result beat that
+the quadrant takes every beat. At most 62 ALU ops of a quadrant may be outstanding,
+each from the edge that loads its group 0 until the edge at which its result's last beat
+arrives, which allows about 245 cycles of latency at one op every 4 cycles. More can fire
+an assertion in the quadrant and lose results. A result beat that
 arrives while no ALU op of that quadrant is outstanding, or while the quadrant is in
 reset, is dropped.
 
