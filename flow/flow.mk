@@ -123,10 +123,14 @@ $(addprefix droute_,$(FLOW_LEVELS)): droute_%: grt_%
 $(addprefix route_,$(FLOW_LEVELS)): route_%: droute_%
 	$(call route_report,$*,5_2_route,route,5_4_route_report)
 
+# A level may name partition input pins that take a hold cell each in the ECO,
+# for one revision (flow/LEVEL/eco_hold_pins_REVISION.txt).
+eco_hold_pins = $(wildcard $(CURDIR)/flow/$(1)/eco_hold_pins_$(REVISION).txt)
 $(addprefix eco_,$(FLOW_LEVELS)): eco_%: route_%
 	$(call run_stage,$*,eco,$(call level_inputs,$*) $(call results_dir,$*)/5_2_route.odb $(PNR_ECO_HOOK) \
-		$(call stage_scripts,eco.tcl),$(call results_dir,$*)/5_route.odb) \
-		bash -c "$(call run_script,$*,eco) > $(call stage_log,$*,eco) 2>&1"
+		$(call stage_scripts,eco.tcl eco_skew.tcl) $(call eco_hold_pins,$*),$(call results_dir,$*)/5_route.odb) \
+		bash -c "$(call run_script,$*,eco) $(if $(call eco_hold_pins,$*),ECO_HOLD_PINS=$(call eco_hold_pins,$*)) \
+		> $(call stage_log,$*,eco) 2>&1"
 	$(call route_report,$*,5_2_eco,eco,5_5_eco_report)
 
 $(addprefix finish_,$(FLOW_LEVELS)): finish_%: eco_%

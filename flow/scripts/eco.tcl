@@ -86,6 +86,16 @@ foreach inst [$block getInsts] {
 }
 array unset port_input_before
 
+# The top's registers that miss setup with room on their outputs are clocked
+# later: the load return's ready and credit registers and the clock
+# controller's idle count capture south-edge inputs on tree branches that
+# arrive 40 to 70 ps before the register from which the input budgets count,
+# while their outputs keep 150 ps or more (eco_skew.tcl). ECO_SKEW = 0 turns
+# it off.
+if {$::env(DESIGN_NAME) eq "smrf" && ![env_var_equals ECO_SKEW 0]} {
+    source $::env(FLOW_SCRIPTS)/eco_skew.tcl
+}
+
 # Hold misses that repair leaves get delay cells on their own branch.
 # Hold repair buffers the register's D pin, and where that pin also ends a
 # path that misses setup it gives up (RSZ-0064): the SFU column's credit
@@ -143,8 +153,71 @@ foreach end_object $ends {
     puts "eco.tcl: $end hold [format %.1f $slack], $cells delay cells before [get_full_name $chosen]"
 }
 
+# Hold at named partition input pins. A partition input whose setup and hold
+# window is narrower than the gap between this session's timing and sign-off's
+# gets no delay cell from the rule above, which needs setup room, and the
+# repair that follows reads its hold about 7 ps better than sign-off and stops
+# at its 5 ps margin. The level's pin list (ECO_HOLD_PINS, one pin a line) gives
+# each such pin ECO_HOLD_PIN_COUNT delay cells of its own right in front of it,
+# held from that repair together with the buffers of its chain back to the
+# port; with one cell the repair left out the hold cell that it adds there
+# itself, so two are needed for one more.
+set pin_count [expr {[env_var_exists_and_non_empty ECO_HOLD_PIN_COUNT] ? $::env(ECO_HOLD_PIN_COUNT) : 2}]
+set pinned 0
+set held_pin_chains {}
+if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
+    set pin_cell [expr {[env_var_exists_and_non_empty ECO_HOLD_PIN_CELL] ? $::env(ECO_HOLD_PIN_CELL) : "BUFx2_ASAP7_75t_SL"}]
+    set file [open $::env(ECO_HOLD_PINS)]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$line eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet $line]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            error "eco.tcl: $line in ECO_HOLD_PINS is no input pin of this level"
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        for {set cell 0} {$cell < $pin_count} {incr cell} {
+            insert_buffer -load_pins $line -buffer_cell $pin_cell -buffer_name hold_pin -net_name hold_pin_net
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        }
+        # The new cell and every buffer of the single-sink chain back to the
+        # port are held through the repair, which would otherwise take the
+        # chain's earlier hold buffers out for the setup that the cell costs.
+        set iterm [sta::sta_to_db_pin $pin]
+        while {1} {
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+                break
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            if {![$driver isDoNotTouch]} {
+                $driver setDoNotTouch 1
+                lappend held_pin_chains $driver
+            }
+            set iterm [$driver findITerm A]
+        }
+        incr pinned
+    }
+}
+
 detailed_placement
 global_route -end_incremental
+puts "eco.tcl: $pinned partition input pins given $pin_count hold cells of their own"
 puts "eco.tcl: $removed of [llength $candidates] hold buffers on paths that miss setup taken out"
 puts "eco.tcl: $buffered output ports given a buffer of their own"
 puts "eco.tcl: $delayed delay cells on hold paths"
@@ -170,7 +243,7 @@ foreach term [expr {$hold_port_buffers ? [$block getBTerms] : {}}] {
 }
 puts "eco.tcl: [llength $held_port_buffers] input port buffers held through the repair"
 source $::env(ECO_REPAIR_TCL)
-foreach inst $held_port_buffers {
+foreach inst [concat $held_port_buffers $held_pin_chains] {
     $inst setDoNotTouch 0
 }
 check_placement -verbose
