@@ -47,6 +47,16 @@ sdc = ["constraints/smrf.sdc"]
 name = "shift"
 sdc = ["constraints/smrf.sdc"]
 
+# Registers clocked apart for pin timing. The routed ECO gives some registers
+# that capture south-edge inputs delay cells on their clock pins, where their
+# outputs have setup to spare (flow/scripts/eco_skew.tcl lists the moved ones in
+# the level's eco_skew.txt): the load return's ready, credit and quadrant-select
+# registers and the clock controller's idle count and root-open registers.
+[[timing.offset]]
+name = ["u_load_return.mem_ld_ready*", "u_load_return.credits*", "u_load_return.south_for_quadrant*",
+        "u_clock_control.idle_count*", "u_clock_control.root_open*"]
+reason = "these registers capture mem_ld_valid, mem_ld_tag and sfu_rsp_valid, whose budgets count from the register nearest the mean arrival, on tree branches that arrive before it; the routed ECO clocks them later by as much as their outputs' setup and their inputs' hold allow"
+
 # Scan is stitched by the flow
 [[inserted]]
 hold = { scan_en = 0 }
