@@ -649,24 +649,26 @@ written counts them in that mean and moves them with it, and they are not
 clocked ahead of the partitions' registers. Partition port budgets assumes
 the opposite, and which of the two the top keeps is open.
 
-The aim is not the mean itself. On the routed base top P21, balanced to it,
-every partition's inputs missed setup (the lower quadrants' scheduler fields by
-up to 46 ps, the upper ones' by 10 ps, the south-edge responses into ``u_sfu``
-by 19 ps), while every partition output kept 87 ps or more of setup and the
-partitions' inputs kept 15 ps or more of hold at FF. A clock buffer gives back
-at FF less than half of what it adds at SS, so the partitions' registers are
-aimed after the top's: 50 ps for ``u_quad1`` and ``u_quad3``, 25 ps for
-``u_quad0``, ``u_quad2`` and ``u_sfu`` (``CTS_OFFSET_LATER``), each within
-half a buffer step of its aim. The link between a lower quadrant and
-``u_sfu`` then carries a 25 ps offset, against over 180 ps of setup at the
-SFU column's link inputs. On the routed tops this took the base top from
--45.6 ps on 249 ends (P21) to -28.1 ps on 74 ends (P23) and the final top's
-hold from -11.5 ps (F10) to +1.5 ps (F13), while the lower quadrants'
-``op_ready`` output to the scheduler lost 10.3 ps of setup in F13. Clocking the
-four groups of top registers that capture late south-edge inputs 50 ps later as
-well made the final top worse (F12), since their D pins then took hold buffers
-that the late inputs share. Without the SFU column's offset the base top's hold
-passed but setup got worse on both tops (P24, F14).
+The aim is not the mean itself. Balanced to it, every partition's inputs miss
+setup at the top (the lower quadrants' scheduler fields the most, then the
+south-edge responses into ``u_sfu``), while every partition output keeps 87 ps
+or more of setup and the partitions' inputs keep 15 ps or more of hold at FF. A
+clock buffer gives back at FF less than half of what it adds at SS, so the
+partitions' registers are aimed after the top's: 50 ps for ``u_quad1`` and
+``u_quad3``, 25 ps for ``u_quad0``, ``u_quad2`` and ``u_sfu``
+(``CTS_OFFSET_LATER``), each within half a buffer step of its aim. The link
+between a lower quadrant and ``u_sfu`` then carries a 25 ps offset, against
+over 180 ps of setup at the SFU column's link inputs, and the lower quadrants'
+``op_ready`` outputs to the scheduler pay the offset.
+
+The top registers that capture south-edge inputs (the load return's ready,
+credit and quadrant-select registers, the clock controller's idle count and
+root-open registers) hang on tree branches that arrive before the register
+from which the input budgets count. The routed ECO clocks each of them that
+misses setup later, a delay cell at a time, as far as its outputs' setup and
+its D input's hold allow (``flow/scripts/eco_skew.tcl``), and the sign-off
+configuration lists them as clock offsets. Moved as groups at the tree instead,
+their D pins take hold buffers that the late inputs share.
 
 The gain rests on where the port budgets count from. Sign-off times the top
 with the partitions' views, so its reference is the top register nearest the
@@ -674,8 +676,9 @@ mean arrival of the top's own 1,637 core-clock registers, and the hand-off SDC
 names the same kind of register. Read flat, with every partition register in
 the mean, the reference moves about 35 ps later with the partitions, and the
 offset then gives the partitions' inputs nothing while the top's registers
-lose it: on P23 with Q19 and S17 the flat check reads -46.4 ps of setup (TNS
--17.1 ns, mostly the SFU column's response registers) against -15.4 ps on P20.
+lose it: the flat check reads -49.0 ps of setup on the base top P26 and
+-100.7 ps on the final top F16, mostly on the SFU column's response registers
+(README, "Own checks").
 Which reference the SM's clock tree is built to decides which reading holds,
 and that is open.
 

@@ -1789,3 +1789,27 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - \-
      - The ring read at the start of a core reset (``ring_reset.rst``, "Whole runs")
+   * - P26
+     - ``smrf``
+     - base, 248f5b8
+     - sign-off --only slack,electrical
+     - 4,687 synthesized
+     - 734
+     - -18.9
+     - -99
+     - +1.0
+     - \-
+     - 0
+     - Tops after the ring change: clock skew and hold cells in the routed ECO (``top_eco.rst``)
+   * - F16
+     - ``smrf``
+     - final, 248f5b8
+     - sign-off --only slack,electrical; outputs -30.4
+     - 4,726 synthesized
+     - 735
+     - -46.3
+     - -381
+     - +1.9
+     - \-
+     - 0
+     - Tops after the ring change: clock skew and hold cells in the routed ECO (``top_eco.rst``)

@@ -1,0 +1,139 @@
+Tops after the ring change: clock skew and hold cells in the routed ECO
+======================================================================
+
+The ring change (``read_data`` without reset, d735c24) laid both tops out again
+as P25 (base) and F15 (final), which timed worse than the tops before it, P23 and
+F13. This pass works on the tops' routed ECO alone. The partitions are Q19 and
+S17 as before, and synthesis of the tops is unchanged.
+
+What the misses were
+--------------------
+
+Read with the sign-off command's parasitics and SDC, one corner a session
+(``signoff run ... --only slack,electrical``, then the same layout in OpenROAD
+for the path details):
+
+- Base P25, -55.2 ps on 28 ends: ``mem_ld_tag`` and ``mem_ld_valid`` into the
+  load return's ready and credit registers (9 ends, to -55.2), ``sfu_rsp_valid``
+  into the clock controller's idle count (to -24.7). The input budgets count
+  from ``u_load_return.ld_data[899]``, the register nearest the mean arrival,
+  whose clock comes through a clock gate at 512 ps at SS; the failing registers
+  hang on ungated branches that arrive at 445 ps. Their data paths take 300 ps of
+  the 355 ps budget, and their outputs keep 149 to 465 ps of setup.
+- Final F15: hold at FF -2.1 ps on the lower quadrants' ALU result masks into
+  ``u_quad1`` and ``u_quad3``, with 8 ps of setup or less at SS on the same pins.
+  The routed ECO's hold step gave them no delay cell, since it needs setup room
+  for one, and its repair read their hold about 7 ps better than sign-off.
+- Final F15 outputs: ``u_quad3/op_ready`` and ``u_quad1/op_ready`` to the scheduler
+  ports, -31.5 and -29.8 ps. The final quadrant's view puts ``op_ready`` 476 to
+  478 ps after its clock pin, against 402 ps in the base quadrant, and the top's
+  route from the pin around the upper quadrant to the north-edge port, through
+  ``root_open``'s AND gate, takes about 200 ps in eight stages.
+- Both tops: the SFU column's response inputs (``sfu_rsp_tag``, ``sfu_rsp_valid``)
+  into ``u_sfu`` miss setup with 1 to 5 ps of hold at FF. At these pins a delay
+  cell costs about twice as much setup at SS as it gains hold at FF, so no top
+  change closes them; F15's path carries three hold cells where P25's carries
+  one, since its SFU clock pin stands 31 ps later against the reference.
+
+Changes
+-------
+
+``flow/scripts/eco_skew.tcl`` (sourced by the top's routed ECO, 248f5b8): every
+top register that misses setup in the ECO's timing gets BUFx3 delay cells in
+front of its clock pin, one at a time and timed again after each, until its
+setup reaches 20 ps, while its outputs keep 30 ps of setup and its D input
+15 ps of hold after one more cell. The scan input's hold is left to the hold
+step after it. The sign-off configuration lists these registers under
+``[[timing.offset]]``; without that, an ``--only clocks`` run on the first trial
+failed port skew on ``mem_ld_ready`` (76.6 ps from the mean, against 35.7).
+
+``flow/smrf/eco_hold_pins_final.txt``: the final top's routed ECO gives each
+lower-quadrant ALU result mask pin two SLVT BUFx2 cells of its own, and holds
+them and the pin's chain back to the port from the repair that follows.
+
+Trials
+------
+
+.. list-table:: Sign-off's slack check (ps; setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - layout
+     - what it carries
+     - base setup, ends, TNS
+     - final setup, ends, TNS
+     - final outputs
+     - hold (base, final)
+   * - P25, F15
+     - HEAD before this pass
+     - -55.2, 28, -0.58 ns
+     - -45.5, 35, -0.34 ns
+     - -31.5
+     - +2.1, -2.1
+   * - trial 1
+     - skew with a fixed 25 ps step a cell, to a 10 ps target
+     - -22.1, 17, -0.20 ns
+     - -47.2, 69, -0.32 ns
+     - -30.3
+     - +1.0, -2.3
+   * - trial 2
+     - skew a cell at a time to a 10 ps target; SLVT to LVT swaps on hold
+       paths with no setup room
+     - -18.9, 13, -0.10 ns
+     - -46.6, 61, -0.46 ns
+     - -30.2
+     - +1.0, -2.4
+   * - trial 3
+     - skew as trial 2, no swaps; one hold cell a named pin
+     - -18.9, 12, -0.10 ns
+     - -46.3, 21, -0.26 ns
+     - -31.4
+     - +1.0, -2.7
+   * - trial 4
+     - skew to a 20 ps target; one hold cell a named pin, its chain held from
+       the repair
+     - -18.9, 13, -0.10 ns
+     - -47.2, 47, -0.37 ns
+     - -30.3
+     - +1.0, -2.5
+   * - **P26, F16**
+     - skew to a 20 ps target; two hold cells a named pin, chain held (248f5b8)
+     - **-18.9, 13, -0.10 ns**
+     - **-46.3, 71, -0.38 ns**
+     - **-30.4**
+     - **+1.0, +1.9**
+
+In trial 2 the swaps slowed the shared ``sfu_rsp_valid`` net, and
+``root_open[4]`` fell from -14.9 to -38.5 ps in the final top; they were taken
+out. In trial 3 the repair left out the hold cell that it had added at the same
+pins before, so one named cell only stood in for it. A trial that moved every
+register under the 20 ps target (155 registers in the final top, 131 of them
+``south_data`` port registers that sign-off did not read as failing) was not
+judged, and the candidates went back to the registers that miss.
+
+Electrical passes on every layout above. The builds repeat: HEAD built P26 and
+F16 again with the same DEFs byte for byte. The flow check's own timing reads
+-66.2 ps with hold +9.4 ps (P26) and -85.0 ps with hold -9.5 ps (F16).
+
+What is left
+------------
+
+- Base P26, -18.9 ps on 13 ends: the SFU column's responses (``sfu_rsp_valid``
+  -18.9, three tags to -10.1), ``sched1_op_unit`` into ``u_quad1`` -13.8, and top
+  registers whose skew stopped at their outputs' setup (``root_open[4]`` -9.6,
+  ``count_event_q[4]`` -9.0) or their inputs' hold (three credits, to -8.0).
+- Final F16, -46.3 ps on 71 ends: the SFU responses (four tags to -46.3,
+  ``sfu_rsp_valid`` -25.6, about 40 data bits to -2.4), the ALU result masks
+  with their hold cells (to -21.0), ``root_open[4]`` -14.8, and the two
+  ``op_ready`` outputs (-30.4, -28.7).
+- The outputs stay short of F13's -10.3 ps. A what-if on F16 in OpenROAD, with
+  the offset cell in front of ``u_quad1/clk`` and ``u_quad3/clk`` timed at no
+  delay (the lower quadrants clocked about 25 ps earlier at SS and 14 ps at FF),
+  gives the outputs -6.0 and -3.0 ps and keeps the worst end at -46.3 ps, but
+  295 ends fail with -2.25 ns in all, against 73 and -0.44 ns, because the
+  same lower quadrants' scheduler and ALU inputs then miss by up to 43 ps. That
+  trade was not made.
+
+Whole runs
+----------
+
+See the runs table (``runs/README.rst``) and ``runs/signoff/ninth_pass.txt``.
