@@ -1813,3 +1813,39 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - Tops after the ring change: clock skew and hold cells in the routed ECO (``top_eco.rst``)
+   * - signoff-quad, whole run (ended)
+     - ``smrf_quad``
+     - final, Q19, 906b33b
+     - sign-off, no verdict: ended by the out-of-memory handler after 1 h 53 min with 20 checks passed (lvs, frozen, bench, slack, power, ir)
+     - 89,317 synthesized
+     - \-
+     - +2.3
+     - 0
+     - +8.1
+     - \-
+     - \-
+     - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/ninth_pass.txt``
+   * - signoff-top, whole run
+     - ``smrf``
+     - base, P26, 150f2be
+     - sign-off, SIGNOFF OPEN (slack, ir and goals under their rows; drc, lvs and levels pass)
+     - 4,687 (the command's count)
+     - 2,394 placed
+     - -18.9
+     - -99
+     - +1.0
+     - \-
+     - 0
+     - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/ninth_pass.txt``
+   * - signoff-top, whole run
+     - ``smrf``
+     - final, F16, 150f2be
+     - sign-off, SIGNOFF FAIL (power errs for want of the final quadrant's report; slack, mutants, ir, levels and goals open; drc, lvs and frozen pass)
+     - 4,726 (the command's count)
+     - 2,658 placed
+     - -46.3
+     - -381
+     - +1.9
+     - \-
+     - 0
+     - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/ninth_pass.txt``

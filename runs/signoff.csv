@@ -1,44 +1,43 @@
 name,figure,value
-smrf-base,bench_alu_issue_pct,83.1
+smrf-base,bench_alu_issue_pct,71.8
 smrf-base,bench_cycles,5998
-smrf-base,bench_idle_end_ns,3609.27
-smrf-base,bench_idle_start_ns,3563.57
+smrf-base,bench_idle_end_ns,3608.56
+smrf-base,bench_idle_start_ns,3562.86
 smrf-base,bench_load_end_ns,2570.4
 smrf-base,bench_load_start_ns,1428
-smrf-base,bench_sfu_issue_pct,100.2
-smrf-base,cell_area_um2,2735.46
+smrf-base,bench_sfu_issue_pct,99.8
+smrf-base,cell_area_um2,2394.02
 smrf-base,core_area_um2,381504
 smrf-base,die_area_um2,381884
-smrf-base,excepted_endpoints,1874
-smrf-base,exceptions,12
-smrf-base,hold_slack_ns,0.00407
+smrf-base,excepted_endpoints,1890
+smrf-base,exceptions,14
+smrf-base,hold_slack_ns,0.000994
 smrf-base,max_delays_ns,10.714
 smrf-base,period_ns,0.714
-smrf-base,power_mw,679.913
-smrf-base,setup_slack_ns,-0.086412
-smrf-base,synth_cells,4703
-smrf-base,timed_endpoints,24458
-smrf-base,wire_length_um,367789
-smrf-final,bench_alu_issue_pct,83.1
+smrf-base,power_mw,692.26
+smrf-base,setup_slack_ns,-0.018888
+smrf-base,synth_cells,4687
+smrf-base,timed_endpoints,24406
+smrf-base,wire_length_um,374079
+smrf-final,bench_alu_issue_pct,71.8
 smrf-final,bench_cycles,5998
-smrf-final,bench_idle_end_ns,3609.27
-smrf-final,bench_idle_start_ns,3563.57
+smrf-final,bench_idle_end_ns,3608.56
+smrf-final,bench_idle_start_ns,3562.86
 smrf-final,bench_load_end_ns,2570.4
 smrf-final,bench_load_start_ns,1428
-smrf-final,bench_sfu_issue_pct,100.2
-smrf-final,cell_area_um2,2753.08
+smrf-final,bench_sfu_issue_pct,99.8
+smrf-final,cell_area_um2,2658.42
 smrf-final,core_area_um2,381504
 smrf-final,die_area_um2,381884
-smrf-final,excepted_endpoints,1874
-smrf-final,exceptions,12
-smrf-final,hold_slack_ns,0.006153
+smrf-final,excepted_endpoints,1890
+smrf-final,exceptions,14
+smrf-final,hold_slack_ns,0.001917
 smrf-final,max_delays_ns,10.714
 smrf-final,period_ns,0.714
-smrf-final,power_mw,704.479
-smrf-final,setup_slack_ns,-0.093754
-smrf-final,synth_cells,4715
-smrf-final,timed_endpoints,24500
-smrf-final,wire_length_um,379774
+smrf-final,setup_slack_ns,-0.046289
+smrf-final,synth_cells,4726
+smrf-final,timed_endpoints,24412
+smrf-final,wire_length_um,382314
 smrf_quad-base,bench_alu_issue_pct,71.8
 smrf_quad-base,bench_cycles,5998
 smrf_quad-base,bench_idle_end_ns,3608.56

@@ -136,4 +136,16 @@ What is left
 Whole runs
 ----------
 
-See the runs table (``runs/README.rst``) and ``runs/signoff/ninth_pass.txt``.
+Excerpts are in ``signoff/ninth_pass.txt``.
+
+- Base top P26 (150f2be, -j 7, 3 h 59 min): **SIGNOFF OPEN**. 26 checks pass,
+  drc (781 windows), lvs, levels, clocks with the ECO's offsets, mutants and
+  power among them; slack, ir (its ``tool:`` row) and goals are open under
+  their rows. The own IR check on it reads 0.564% (VDD) and 0.570% (VSS).
+- Final top F16 (150f2be, -j 8, 3 h 42 min): **SIGNOFF FAIL**. 24 checks pass,
+  drc, lvs and frozen against P26 among them. Power fails, and ir and levels
+  are open, because the final quadrant's whole run left no report: the
+  out-of-memory handler ended it after 1 h 53 min (906b33b, 20 checks passed)
+  while it ran beside the base top's run and the own checks, which needed more
+  than the machine's 47 GB. It was not run again. Slack, mutants (25 of 30) and
+  goals are open under their rows.
