@@ -185,7 +185,6 @@ if {[env_var_exists_and_non_empty ECO_HOLD_PINS]} {
         }
         for {set cell 0} {$cell < $pin_count} {incr cell} {
             insert_buffer -load_pins $line -buffer_cell $pin_cell -buffer_name hold_pin -net_name hold_pin_net
-            set net [[sta::sta_to_db_pin $pin] getNet]
         }
         # The new cell and every buffer of the single-sink chain back to the
         # port are held through the repair, which would otherwise take the

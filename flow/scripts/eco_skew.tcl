@@ -33,7 +33,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoin
     if {[get_property $end is_port]} {
         continue
     }
-    lappend skew_ends [list [get_property $path slack] [get_full_name $end]]
+    lappend skew_ends [get_full_name $end]
 }
 
 proc skew_pin_slack {inst pin property} {
@@ -46,9 +46,7 @@ proc skew_pin_slack {inst pin property} {
 
 set skew_moved {}
 set skew_cells 0
-set skew_block [ord::get_db_block]
-foreach entry $skew_ends {
-    lassign $entry slack end_name
+foreach end_name $skew_ends {
     set end [get_pins $end_name]
     set inst [get_cells -of_objects $end]
     set inst_name [get_full_name $inst]
