@@ -289,13 +289,15 @@ SIGNOFF_SUMMARY = $(SIGNOFF_RUNS)/summary.txt
 signoff_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(or $(3),$(SIGNOFF_SUMMARY)); \
 	else echo "FAIL $(1)" >> $(or $(3),$(SIGNOFF_SUMMARY)); fi; }
 
-# The whole runs go side by side, the four partitions first and then both tops, each at
-# its own core count. The top's levels check reads the partitions' reports, so the tops
-# wait for them. The counts keep the runs' estimated peak memory under the machine's
-# 47 GB (Physical flow, "Whole sign-off runs").
-SIGNOFF_JOBS_smrf_quad ?= 3
-SIGNOFF_JOBS_smrf_sfu ?= 2
-SIGNOFF_JOBS_smrf ?= 7
+# The whole runs go in rounds, each run at its own core count: the SFU column's two runs
+# side by side, then each quadrant run alone, then each top alone. A quadrant's run and a
+# top's each hold one process of 16 to 22 GB while they stream and trace the GDS, so two
+# of them side by side do not fit the machine's 47 GB (Physical flow, "Whole sign-off
+# runs"). The top's levels check reads the partitions' reports, so the tops come last.
+SIGNOFF_JOBS_smrf_quad ?= 8
+SIGNOFF_JOBS_smrf_sfu ?= 4
+SIGNOFF_JOBS_smrf ?= 12
+SIGNOFF_ROUNDS ?= smrf_sfu-base+smrf_sfu-final smrf_quad-base smrf_quad-final smrf-base smrf-final
 # the layouts are built on more threads than a working build, since no run is beside them
 SIGNOFF_BUILD_THREADS ?= 12
 # SIGNOFF_ONLY=lock runs a few quick checks in place of the whole runs, to try the schedule
@@ -303,14 +305,15 @@ SIGNOFF_ONLY ?=
 # layouts of each revision, or still copies of them (LAYOUT_ROOT_base=..., LAYOUT_ROOT_final=...)
 layout_root = $(or $(LAYOUT_ROOT_$(1)),$(abspath $(BUILD)/$(1)))
 
-# $(1) level, $(2) revision, $(3) layouts, $(4) cores
+# $(1) level, $(2) revision, $(3) layouts, $(4) cores; a whole run writes its figures to
+# runs/signoff.csv
 signoff_level_run = signoff run signoff/$(1).toml -D variant=$(2) -D layout=$(3) -j $(4) \
 	$(if $(filter final,$(2)),-D start_layout=$(BASE_LAYOUT_ROOT)) \
-	$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_RUNS)/$(1)-$(2) > $(SIGNOFF_RUNS)/$(1)-$(2).log 2>&1
+	$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY),--record) --out $(SIGNOFF_RUNS)/$(1)-$(2) > $(SIGNOFF_RUNS)/$(1)-$(2).log 2>&1
 
-SIGNOFF_PARTITION_RUNS = $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,smrf_quad smrf_sfu,$(level)-$(revision)))
-SIGNOFF_TOP_RUNS = $(foreach revision,$(SIGNOFF_REVISIONS),smrf-$(revision))
-SIGNOFF_LEVEL_RUNS = $(SIGNOFF_PARTITION_RUNS) $(SIGNOFF_TOP_RUNS)
+# the runs of each round that belong to SIGNOFF_REVISIONS
+round_runs = $(foreach run,$(subst +, ,$(1)),$(if $(filter $(lastword $(subst -, ,$(run))),$(SIGNOFF_REVISIONS)),$(run)))
+SIGNOFF_LEVEL_RUNS = $(foreach round,$(SIGNOFF_ROUNDS),$(call round_runs,$(round)))
 
 .PHONY: signoff signoff-build signoff-levels signoff-levels-side signoff-own $(addprefix signoff-run-,$(SIGNOFF_LEVEL_RUNS))
 signoff:
@@ -339,13 +342,13 @@ signoff-levels:
 		tail -n 1 $(SIGNOFF_RUNS)/$$level-$(REVISION).log; \
 	done
 
-# Every revision's levels side by side. Each run writes its verdict to a file of its own,
+# Every revision's levels in the rounds above. Each run writes its verdict to a file of its own,
 # and the summary takes them in a fixed order; a run that left none counts as failed.
 signoff-levels-side:
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -f $(foreach run,$(SIGNOFF_LEVEL_RUNS),$(SIGNOFF_RUNS)/$(run).verdict)
-	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARTITION_RUNS)) -O $(addprefix signoff-run-,$(SIGNOFF_PARTITION_RUNS))
-	$(MAKE) --no-print-directory -j $(words $(SIGNOFF_TOP_RUNS)) -O $(addprefix signoff-run-,$(SIGNOFF_TOP_RUNS))
+	$(foreach round,$(SIGNOFF_ROUNDS),$(if $(call round_runs,$(round)),\
+		$(MAKE) --no-print-directory -j $(words $(call round_runs,$(round))) -O $(addprefix signoff-run-,$(call round_runs,$(round)));))
 	for run in $(SIGNOFF_LEVEL_RUNS); do \
 		cat $(SIGNOFF_RUNS)/$$run.verdict 2>/dev/null || echo "FAIL sign-off $$run, no verdict"; \
 	done >> $(SIGNOFF_SUMMARY)

@@ -2,7 +2,10 @@
 include = ["signoff/smrf_quad.limits.toml", "signoff/smrf_quad-$variant.toml"]
 name = "smrf_quad-$variant"
 design = "designs/$variant/smrf_quad.json"
-patience = 2                        # some 130,000 placed cells, beyond the size the default time-outs suit
+# some 130,000 placed cells, beyond the size the default time-outs suit: at 2 (120 minutes)
+# the final quadrant's timing audit at SS had written 7.4 of the base's 9.0 MB when it was
+# stopped, in a whole run at -j 8
+patience = 3
 
 [vars]
 variant = "base"
