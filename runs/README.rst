@@ -1849,3 +1849,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/ninth_pass.txt``
+   * - signoff-quad, whole run alone
+     - ``smrf_quad``
+     - final, Q19, 383cafd
+     - sign-off, SIGNOFF FAIL: the timing audit at SS (clocks, sdc, constrained, exceptions) did not end within 120 minutes (patience 2); 24 checks pass, drc and lvs among them
+     - 89,301 (the command's count)
+     - 18,543 placed
+     - +2.3
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/tenth_pass.txt``

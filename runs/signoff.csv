@@ -57,25 +57,22 @@ smrf_quad-base,setup_slack_ns,0.001196
 smrf_quad-base,synth_cells,82023
 smrf_quad-base,timed_endpoints,86238
 smrf_quad-base,wire_length_um,1.4624e+06
-smrf_quad-final,bench_alu_issue_pct,71.6
-smrf_quad-final,bench_cycles,6068
-smrf_quad-final,bench_idle_end_ns,3651.4
-smrf_quad-final,bench_idle_start_ns,3605.7
+smrf_quad-final,bench_alu_issue_pct,71.8
+smrf_quad-final,bench_cycles,5998
+smrf_quad-final,bench_idle_end_ns,3608.56
+smrf_quad-final,bench_idle_start_ns,3562.86
 smrf_quad-final,bench_load_end_ns,2570.4
 smrf_quad-final,bench_load_start_ns,1428
 smrf_quad-final,bench_sfu_issue_pct,99.8
-smrf_quad-final,cell_area_um2,18480.2
+smrf_quad-final,cell_area_um2,18543.3
 smrf_quad-final,core_area_um2,77929.1
 smrf_quad-final,die_area_um2,77929.1
-smrf_quad-final,excepted_endpoints,16
-smrf_quad-final,exceptions,4
-smrf_quad-final,hold_slack_ns,0.008951
+smrf_quad-final,hold_slack_ns,0.008085
 smrf_quad-final,period_ns,0.714
-smrf_quad-final,power_mw,130.632
-smrf_quad-final,setup_slack_ns,0.000711
-smrf_quad-final,synth_cells,88579
-smrf_quad-final,timed_endpoints,95052
-smrf_quad-final,wire_length_um,1.51912e+06
+smrf_quad-final,power_mw,135.829
+smrf_quad-final,setup_slack_ns,0.002284
+smrf_quad-final,synth_cells,89301
+smrf_quad-final,wire_length_um,1.49185e+06
 smrf_sfu-base,bench_alu_issue_pct,71.8
 smrf_sfu-base,bench_cycles,5998
 smrf_sfu-base,bench_idle_end_ns,3608.56
