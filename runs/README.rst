@@ -1861,3 +1861,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/tenth_pass.txt``
+   * - signoff-top, whole run alone
+     - ``smrf``
+     - final, F16, 383cafd
+     - sign-off, SIGNOFF OPEN (slack, mutants, ir, levels and goals under their rows; power, drc, lvs and frozen pass)
+     - 4,726 (the command's count)
+     - 2,658 placed
+     - -46.3
+     - -381
+     - +1.9
+     - \-
+     - 0
+     - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/tenth_pass.txt``

@@ -34,6 +34,7 @@ smrf-final,exceptions,14
 smrf-final,hold_slack_ns,0.001917
 smrf-final,max_delays_ns,10.714
 smrf-final,period_ns,0.714
+smrf-final,power_mw,706.999
 smrf-final,setup_slack_ns,-0.046289
 smrf-final,synth_cells,4726
 smrf-final,timed_endpoints,24412

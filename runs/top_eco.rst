@@ -136,7 +136,7 @@ What is left
 Whole runs
 ----------
 
-Excerpts are in ``signoff/ninth_pass.txt``.
+Excerpts are in ``signoff/ninth_pass.txt`` and ``signoff/tenth_pass.txt``.
 
 - Base top P26 (150f2be, -j 7, 3 h 59 min): **SIGNOFF OPEN**. 26 checks pass,
   drc (781 windows), lvs, levels, clocks with the ECO's offsets, mutants and
@@ -149,3 +149,13 @@ Excerpts are in ``signoff/ninth_pass.txt``.
   while it ran beside the base top's run and the own checks, which needed more
   than the machine's 47 GB. It was not run again. Slack, mutants (25 of 30) and
   goals are open under their rows.
+- Final quadrant Q19 alone (383cafd, -j 8, 2 h 39 min, ``signoff/tenth_pass.txt``):
+  **SIGNOFF FAIL**. 24 checks pass, drc, lvs, slack, gatesim, mutants, power and
+  ir among them; clocks, sdc, constrained and exceptions err, since their timing
+  audit at SS did not end within 120 minutes (patience 2). The quadrant's
+  configuration now gives patience 3.
+- Final top F16 again, alone after it (383cafd, -j 12, 3 h 48 min): **SIGNOFF
+  OPEN**. 25 checks pass, power (707 mW), drc, lvs and frozen against P26 among
+  them; slack, mutants, ir (its ``tool:`` row), levels (the final quadrant's
+  FAIL and the SFU column's OPEN) and goals are open under their rows. The own
+  IR check on it reads 0.564% (VDD) and 0.570% (VSS).
