@@ -1,5 +1,5 @@
 Tops after the ring change: clock skew and hold cells in the routed ECO
-======================================================================
+=======================================================================
 
 The ring change (``read_data`` without reset, d735c24) laid both tops out again
 as P25 (base) and F15 (final), which timed worse than the tops before it, P23 and
