@@ -291,7 +291,7 @@ signoff_step = { echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(or $(3),$(S
 
 # The whole runs go in rounds, each run at its own core count: the SFU column's two runs
 # side by side, then each quadrant run alone, then each top alone. A quadrant's run and a
-# top's each hold one process of 16 to 22 GB while they stream and trace the GDS, so two
+# top's each hold one process of 16 to 24 GB while they stream and trace the GDS, so two
 # of them side by side do not fit the machine's 47 GB (Physical flow, "Whole sign-off
 # runs"). The top's levels check reads the partitions' reports, so the tops come last.
 SIGNOFF_JOBS_smrf_quad ?= 8
@@ -311,8 +311,10 @@ signoff_level_run = signoff run signoff/$(1).toml -D variant=$(2) -D layout=$(3)
 	$(if $(filter final,$(2)),-D start_layout=$(BASE_LAYOUT_ROOT)) \
 	$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY),--record) --out $(SIGNOFF_RUNS)/$(1)-$(2) > $(SIGNOFF_RUNS)/$(1)-$(2).log 2>&1
 
-# the runs of each round that belong to SIGNOFF_REVISIONS
-round_runs = $(foreach run,$(subst +, ,$(1)),$(if $(filter $(lastword $(subst -, ,$(run))),$(SIGNOFF_REVISIONS)),$(run)))
+# a run's level and revision, and the runs of each round that belong to SIGNOFF_REVISIONS
+run_level = $(firstword $(subst -, ,$(1)))
+run_revision = $(lastword $(subst -, ,$(1)))
+round_runs = $(foreach run,$(subst +, ,$(1)),$(if $(filter $(call run_revision,$(run)),$(SIGNOFF_REVISIONS)),$(run)))
 SIGNOFF_LEVEL_RUNS = $(foreach round,$(SIGNOFF_ROUNDS),$(call round_runs,$(round)))
 
 .PHONY: signoff signoff-build signoff-levels signoff-levels-side signoff-own $(addprefix signoff-run-,$(SIGNOFF_LEVEL_RUNS))
@@ -353,8 +355,6 @@ signoff-levels-side:
 		cat $(SIGNOFF_RUNS)/$$run.verdict 2>/dev/null || echo "FAIL sign-off $$run, no verdict"; \
 	done >> $(SIGNOFF_SUMMARY)
 
-run_level = $(firstword $(subst -, ,$(1)))
-run_revision = $(lastword $(subst -, ,$(1)))
 $(addprefix signoff-run-,$(SIGNOFF_LEVEL_RUNS)): signoff-run-%:
 	@date '+%F %T $* started'
 	$(call signoff_step,sign-off $(call run_level,$*) $(call run_revision,$*),$(call signoff_level_run,$(call run_level,$*),$(call run_revision,$*),$(call layout_root,$(call run_revision,$*)),$(SIGNOFF_JOBS_$(call run_level,$*))),$(SIGNOFF_RUNS)/$*.verdict)

@@ -147,8 +147,8 @@ Excerpts are in ``signoff/ninth_pass.txt`` and ``signoff/tenth_pass.txt``.
   are open, because the final quadrant's whole run left no report: the
   out-of-memory handler ended it after 1 h 53 min (906b33b, 20 checks passed)
   while it ran beside the base top's run and the own checks, which needed more
-  than the machine's 47 GB. It was not run again. Slack, mutants (25 of 30) and
-  goals are open under their rows.
+  than the machine's 47 GB. Slack, mutants (25 of 30) and goals are open under
+  their rows. Both runs were made again, one at a time (below).
 - Final quadrant Q19 alone (383cafd, -j 8, 2 h 39 min, ``signoff/tenth_pass.txt``):
   **SIGNOFF FAIL**. 24 checks pass, drc, lvs, slack, gatesim, mutants, power and
   ir among them; clocks, sdc, constrained and exceptions err, since their timing
