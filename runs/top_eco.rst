@@ -132,6 +132,43 @@ What is left
   295 ends fail with -2.25 ns in all, against 73 and -0.44 ns, because the
   same lower quadrants' scheduler and ALU inputs then miss by up to 43 ps. That
   trade was not made.
+- The outputs' route is as short as the floorplan allows. On F16 the chain of
+  ``u_quad3/op_ready`` starts just above the quadrant's north edge at x = 505 um,
+  runs west in the channel under ``u_quad2`` to x = 380 um and north in the
+  channel beside it to the port at (343, 542), 436 um of Manhattan distance in
+  all, so the top has little left to gain there.
+- The difference lies in the quadrant. Timed alone at SS on each routed quadrant's
+  own extraction (``make timing-smrf_quad REVISION=... CHECK_STAGE=6_final
+  TIMING_PORT_PATHS=op_ready``, func mode), both revisions drive ``op_ready``
+  from ``u_op_input.port_ready_q`` through an inverter and an output buffer:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - quadrant
+       - clock at the register
+       - register
+       - register to pin
+       - pin (rise)
+     * - base Q19
+       - 313.9 ps
+       - SDFHx4, SLVT
+       - 127.9 ps
+       - 441.8 ps
+     * - final Q19
+       - 359.9 ps
+       - SDFHx1, LVT
+       - 136.5 ps
+       - 496.4 ps
+
+  The final quadrant clocks the register 46 ps later and drives it with the
+  smallest scan flop, because its flow sees 76 ps of slack on the pin: the
+  quadrant's output budget for ``op_ready`` (440 ps of external delay) allows
+  the pin 573 ps after the clock pin, while the top's route on F16 needs it by
+  about 448 ps. A budget in the quadrant's constraints that asks for the
+  top's figure would let the quadrant's repair drive the pin earlier, but it
+  lays out the quadrant again and needs every level's whole run after it, so it
+  was not made in this pass.
 
 Whole runs
 ----------

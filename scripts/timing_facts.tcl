@@ -63,6 +63,15 @@ report_checks -path_delay max -group_path_count 20 -format end > $::env(TIMING_F
 report_checks -path_delay min -group_path_count 20 -format end > $::env(TIMING_FACTS).hold
 report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout} > $::env(TIMING_FACTS).paths
 
+# whole paths to the ports that are asked for
+if {[info exists ::env(TIMING_PORT_PATHS)] && $::env(TIMING_PORT_PATHS) ne ""} {
+    set report [open $::env(TIMING_FACTS).ports w]
+    close $report
+    foreach port $::env(TIMING_PORT_PATHS) {
+        report_checks -path_delay max -to [get_ports $port] -fields {capacitance slew fanout} -digits 1 >> $::env(TIMING_FACTS).ports
+    }
+}
+
 # Clock arrival at every register and memory clock pin, grouped by partition instance.
 if {$propagated} {
     set groups {}
