@@ -170,6 +170,8 @@ corner_code_fast = FF
 TIMING_PROPAGATED = $(if $(placed),0,1)
 # ports whose worst setup path is written out whole (NAME.txt.ports)
 TIMING_PORT_PATHS ?=
+# what-if cell sizes, pairs of instance and cell; give such a run its own SIGNOFF_OWN
+TIMING_RESIZE ?=
 timing_libs = $(call corner_libs,$(corner_code_$(2))) \
 	$(if $(filter smrf,$(1)),$(SIGNOFF_ABSTRACTS)/smrf_quad_$(2).lib $(SIGNOFF_ABSTRACTS)/smrf_sfu_$(2).lib)
 FLAT_NETLISTS = $(call stage_netlist,smrf) $(call stage_netlist,smrf_quad) $(call stage_netlist,smrf_sfu)
@@ -183,7 +185,7 @@ timing_run = mkdir -p $(OWN_DIR)/timing && rm -f $(OWN_DIR)/timing/$(1)_$(2)_$(3
 	TIMING_TOP=$(if $(filter flat,$(1)),smrf,$(1)) \
 	TIMING_SPEF="$(if $(filter flat,$(1)),$(call flat_spef,$(3)),- $(call stage_spef,$(1),$(3)))" \
 	TIMING_SDC=constraints/$(if $(filter flat,$(1)),smrf,$(1)).sdc TIMING_PROPAGATED=$(TIMING_PROPAGATED) \
-	TIMING_PORT_PATHS="$(TIMING_PORT_PATHS)" \
+	TIMING_PORT_PATHS="$(TIMING_PORT_PATHS)" $(if $(TIMING_RESIZE),TIMING_RESIZE='$(TIMING_RESIZE)') \
 	$(PNR_SHELL) scripts/timing_facts.tcl > $(OWN_DIR)/timing/$(1)_$(2)_$(3).log 2>&1 \
 	|| { tail -n 5 $(OWN_DIR)/timing/$(1)_$(2)_$(3).log; false; }
 

@@ -169,6 +169,16 @@ What is left
   top's figure would let the quadrant's repair drive the pin earlier, but it
   lays out the quadrant again and needs every level's whole run after it, so it
   was not made in this pass.
+- A routed ECO of three cells in the final quadrant would serve as well. In a
+  what-if on the same parasitics (``TIMING_RESIZE`` with ``port_ready_q`` as
+  SDFHx4 SLVT, its inverter as INVx2 SLVT and the output buffer as BUFx4f
+  SLVT, into ``SIGNOFF_OWN=build/signoff-whatif``), the pin comes 53.9 ps
+  earlier (442.5 ps), and the quadrant's worst setup (+0.9 ps at SS) and hold
+  (+9.9 ps at FF) do not change. That is more than the top outputs' 30.4 ps,
+  but the larger flop must still be legalized and routed, and the top's hold on
+  the two outputs read again. It needs a new final quadrant, its whole run and
+  the final top's whole run after it (about 7 hours of runs), which did not fit
+  in this pass.
 
 Whole runs
 ----------

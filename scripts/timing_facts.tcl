@@ -53,6 +53,14 @@ if {$propagated} {
 }
 fact clock_tree $propagated
 
+# What-if sizes, as pairs of instance and cell; the parasitics stay those of the layout.
+if {[info exists ::env(TIMING_RESIZE)]} {
+    foreach {instance master} $::env(TIMING_RESIZE) {
+        replace_cell [get_cells $instance] $master
+        fact resized "$instance $master"
+    }
+}
+
 # slack, in ps
 set scale [sta::unit_scale time]
 fact setup_ws_ps [format %.1f [expr {[sta::worst_slack_cmd max] / $scale}]]
