@@ -1873,3 +1873,15 @@ The sign-off command writes it with ``--record``, and it is not edited by hand.
      - \-
      - 0
      - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/tenth_pass.txt``
+   * - signoff-quad, whole run alone
+     - ``smrf_quad``
+     - final, Q19, 773994e
+     - sign-off, SIGNOFF PASS (28 checks, patience 3; the timing audit at SS ended after 2 h 32 min)
+     - 89,301 (the command's count)
+     - 18,543 placed
+     - +2.3
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - Tops after the ring change (``top_eco.rst``, "Whole runs"), ``signoff/eleventh_pass.txt``

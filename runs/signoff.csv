@@ -68,11 +68,14 @@ smrf_quad-final,bench_sfu_issue_pct,99.8
 smrf_quad-final,cell_area_um2,18543.3
 smrf_quad-final,core_area_um2,77929.1
 smrf_quad-final,die_area_um2,77929.1
+smrf_quad-final,excepted_endpoints,16
+smrf_quad-final,exceptions,4
 smrf_quad-final,hold_slack_ns,0.008085
 smrf_quad-final,period_ns,0.714
 smrf_quad-final,power_mw,135.829
 smrf_quad-final,setup_slack_ns,0.002284
 smrf_quad-final,synth_cells,89301
+smrf_quad-final,timed_endpoints,95042
 smrf_quad-final,wire_length_um,1.49185e+06
 smrf_sfu-base,bench_alu_issue_pct,71.8
 smrf_sfu-base,bench_cycles,5998

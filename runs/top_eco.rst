@@ -201,6 +201,13 @@ Excerpts are in ``signoff/ninth_pass.txt`` and ``signoff/tenth_pass.txt``.
   ir among them; clocks, sdc, constrained and exceptions err, since their timing
   audit at SS did not end within 120 minutes (patience 2). The quadrant's
   configuration now gives patience 3.
+- Final quadrant Q19 alone again under patience 3 (773994e, -j 8, 2 h 32 min,
+  ``signoff/eleventh_pass.txt``): **SIGNOFF PASS**, 28 checks. The audits at
+  SS of both modes ended after about two hours of their own, the last checks
+  to end. An ``--only levels`` run of the final top after it passes the
+  quadrant's item and keeps the SFU column's OPEN, which is the frozen
+  ``tool:`` row of that column's final run. The final top's whole run was not
+  made again (about 4 hours), so its record stays that of 383cafd.
 - Final top F16 again, alone after it (383cafd, -j 12, 3 h 48 min): **SIGNOFF
   OPEN**. 25 checks pass, power (707 mW), drc, lvs and frozen against P26 among
   them; slack, mutants, ir (its ``tool:`` row), levels (the final quadrant's
