@@ -25,17 +25,16 @@ around it. This is checked at every level against the base revision's routed lay
      - ports, pin shapes, pin order and outline
      - macros (name, place, orientation)
    * - ``smrf``
-     - kept: sign-off frozen check, F6 against P17 (4 of 4 kinds)
-     - 5 of 5 partitions kept (``make macro-placement``, F6 against P17)
+     - kept: sign-off frozen check, F16 against P26 (4 of 4 kinds)
+     - 5 of 5 partitions kept (``make macro-placement``, F16 against P26)
    * - ``smrf_quad``
-     - kept: sign-off frozen check, final Q13 against base Q13 (4 of 4 kinds;
-       32,034 cells added and 20,239 removed, as the reuse latch brings)
-     - 16 of 16 banks kept (final Q13 against base Q13)
+     - kept: sign-off frozen check, final Q19 against base Q19 (4 of 4 kinds)
+     - 16 of 16 banks kept (final Q19 against base Q19)
    * - ``smrf_sfu``
      - open in a ``tool:`` row: the final SFU column's DEF is the base one byte for
-       byte (S11), which the frozen check refuses as its own start; the own check
+       byte (S17), which the frozen check refuses as its own start; the own check
        finds the outline, rows and all 2,832 pins equal
-     - 16 of 16 FIFO macros kept (S11 in both revisions)
+     - 16 of 16 FIFO macros kept (S17 in both revisions)
 
 Placing the block
 -----------------
@@ -75,25 +74,25 @@ the 0.7 V typical supply).
      - final
      - run
    * - block power at the typical corner, sustained workload
-     - 679.9 mW
-     - 704.5 mW
-     - whole sign-off runs of P17 and F6
+     - 692.3 mW
+     - 707.0 mW
+     - whole sign-off runs of P26 (150f2be) and F16 (383cafd)
    * - power of one partition (quadrant, SFU column)
-     - 129.0 mW, 152.1 mW
-     - 135.2 mW, 152.1 mW
-     - whole sign-off runs of Q13 and S11
+     - 132.3 mW, 152.3 mW
+     - 135.8 mW, 152.3 mW
+     - whole sign-off runs of Q19 (238da95, 773994e) and S17 (c6299df)
    * - standard-cell power at full load, idle share
-     - 223.7 mW, 4.0%
-     - 247.8 mW, 3.8%
-     - own power check on P17 and F6 with their partitions
+     - 235.8 mW, 4.3%
+     - 250.0 mW, 4.1%
+     - own power check on P26 and F16 with their partitions (248f5b8)
    * - static IR drop in a partition, worst rail
-     - 0.59% (quadrant), 1.10% (SFU column)
-     - 0.59% (quadrant), 1.10% (SFU column)
-     - whole sign-off runs of Q13 and S11
+     - 0.66% (quadrant), 1.10% (SFU column)
+     - 0.60% (quadrant), 1.10% (SFU column)
+     - whole sign-off runs of Q19 and S17
    * - static IR drop in the top's grid, worst rail
-     - 0.569%
-     - 0.569%
-     - own check ``make top-ir`` on P17 and F6
+     - 0.570%
+     - 0.570%
+     - own check ``make top-ir`` on P26 and F16
 
 The sign-off command's own IR check at the top stays open in a ``tool:`` row, because
 it feeds each partition's power into one terminal at its centre. The own check spreads
@@ -265,31 +264,34 @@ Figures by revision
      - base
      - final
      - run
-   * - worst setup slack at the block's ports, slow corner
-     - -86.4 ps (inputs, ``scan_in[6]``), -21.4 ps (outputs)
-     - -93.8 ps (inputs, ``scan_in[5]``), -48.9 ps (outputs)
-     - whole sign-off runs of P17 and F6
+   * - worst setup slack, slow corner
+     - -18.9 ps (13 ends, the worst ``sfu_rsp_valid`` into ``u_sfu``), outputs
+       +22.7 ps
+     - -46.3 ps (71 ends, the worst ``sfu_rsp_tag[19]`` into ``u_sfu``), outputs
+       -30.4 ps (``sched3_op_ready``) and -28.7 ps (``sched1_op_ready``)
+     - whole sign-off runs of P26 (150f2be) and F16 (383cafd)
    * - worst hold slack, fast corner
-     - +4.1 ps
-     - +6.2 ps
-     - whole sign-off runs of P17 and F6
+     - +1.0 ps
+     - +1.9 ps
+     - whole sign-off runs of P26 and F16
    * - sign-off verdict, ``smrf_quad``
-     - SIGNOFF OPEN (setup -1.0 ps on two scan-input ends, under its row)
      - SIGNOFF PASS
-     - whole runs of Q13
+     - SIGNOFF PASS
+     - whole runs of Q19 (238da95 and 773994e)
    * - sign-off verdict, ``smrf_sfu``
      - SIGNOFF PASS
-     - SIGNOFF PASS (before its frozen check was added; that check is now an open
-       ``tool:`` row)
-     - whole runs of S11
+     - SIGNOFF OPEN (its frozen check, an open ``tool:`` row; every other check
+       passes)
+     - whole runs of S17 (c6299df)
    * - sign-off verdict, ``smrf``
-     - SIGNOFF FAIL (ir, a ``tool:`` row since; slack, mutants, levels and goals open)
-     - SIGNOFF OPEN (slack, ir, mutants and goals under their rows)
-     - whole runs of P17 and F6
+     - SIGNOFF OPEN (slack, ir as a ``tool:`` row, goals)
+     - SIGNOFF OPEN (slack, mutants, ir as a ``tool:`` row, levels, goals)
+     - whole runs of P26 and F16
 
 The block is not signed off. The misses at the top's ports are crossings between the
-partitions and the ports that the quadrant's budgets leave too little time for, and each
-stands in the pending list with its figure.
+partitions and the ports: the SFU column's response inputs have a window at their pins
+that is narrower than their budget, and the final quadrant drives ``op_ready`` about 50
+ps later than the base quadrant. Each miss stands in the pending list with its figure.
 
 Rules the neighbours keep
 -------------------------
