@@ -291,11 +291,14 @@
     apply_ring_reset(edge_now);
     observe_ring_out(edge_now);
     drive_ring_in(edge_now);
-    if (ring_expect.size() > 0 && edge_now - ring_expect[0].take_edge > 64 && !ring_expect[0].lost) begin
-      fail($sformatf("ring packet %h taken at ring edge %0d never left", ring_expect[0].sent,
-                     ring_expect[0].take_edge));
-      ring_expect[0].lost = 1;
-      void'(ring_expect.pop_front());
+    // Nested, since the simulator may read the head of an empty queue in a single condition.
+    if (ring_expect.size() > 0) begin
+      if (edge_now - ring_expect[0].take_edge > 64 && !ring_expect[0].lost) begin
+        fail($sformatf("ring packet %h taken at ring edge %0d never left", ring_expect[0].sent,
+                       ring_expect[0].take_edge));
+        ring_expect[0].lost = 1;
+        void'(ring_expect.pop_front());
+      end
     end
     ring_done = !ring_done;
   end
