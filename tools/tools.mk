@@ -20,14 +20,22 @@ sources = $(shell python3 -c 'import json,sys; print("\n".join(json.load(open(sy
 FINAL_BASE ?= rtl
 
 .PHONY: final-rtl
+# The copy is patched aside and replaces the old one only where they differ, so that a
+# run that reads the old copy meanwhile never finds it gone.
 final-rtl:
-	rm -rf $(BUILD)/final/rtl
 	mkdir -p $(BUILD)/final
-	cp -r $(FINAL_BASE) $(BUILD)/final/rtl
+	work=$$(mktemp -d $(BUILD)/final/.rtl-XXXXXX) || exit 1; \
+	cp -r $(FINAL_BASE) $$work/rtl || { rm -rf $$work; exit 1; }; \
 	for patch in eco/*.patch; do \
-		[ -e "$$patch" ] || { echo "final-rtl: no patch in eco/"; exit 1; }; \
-		patch -d $(BUILD)/final -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+		[ -e "$$patch" ] || { echo "final-rtl: no patch in eco/"; rm -rf $$work; exit 1; }; \
+		patch -d $$work -p1 --no-backup-if-mismatch < $$patch || { rm -rf $$work; exit 1; }; \
+	done; \
+	if diff -rq $$work/rtl $(BUILD)/final/rtl > /dev/null 2>&1; then \
+		echo "final-rtl: $(BUILD)/final/rtl is up to date"; \
+	else \
+		rm -rf $(BUILD)/final/rtl && mv -T $$work/rtl $(BUILD)/final/rtl || { rm -rf $$work; exit 1; }; \
+	fi; \
+	rm -rf $$work
 
 ifeq ($(REVISION),final)
 SYNTH_RTL := final-rtl
