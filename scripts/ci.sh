@@ -68,6 +68,9 @@ track_flow() {
 tracks=("$@")
 [ ${#tracks[@]} -gt 0 ] || tracks=(function formal flow)
 
+# The final revision's RTL is read by more than one track, so it is written once before them.
+step final_rtl make final-rtl
+
 pids=()
 for track in "${tracks[@]}"; do
     "track_$track" > "$log_dir/track_$track.log" 2>&1 &
