@@ -25,17 +25,17 @@ FINAL_BASE ?= rtl
 final-rtl:
 	mkdir -p $(BUILD)/final
 	work=$$(mktemp -d $(BUILD)/final/.rtl-XXXXXX) || exit 1; \
-	cp -r $(FINAL_BASE) $$work/rtl || { rm -rf $$work; exit 1; }; \
+	trap 'rm -rf "$$work"' EXIT; \
+	cp -r $(FINAL_BASE) $$work/rtl || exit 1; \
 	for patch in eco/*.patch; do \
-		[ -e "$$patch" ] || { echo "final-rtl: no patch in eco/"; rm -rf $$work; exit 1; }; \
-		patch -d $$work -p1 --no-backup-if-mismatch < $$patch || { rm -rf $$work; exit 1; }; \
+		[ -e "$$patch" ] || { echo "final-rtl: no patch in eco/"; exit 1; }; \
+		patch -d $$work -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done; \
 	if diff -rq $$work/rtl $(BUILD)/final/rtl > /dev/null 2>&1; then \
 		echo "final-rtl: $(BUILD)/final/rtl is up to date"; \
 	else \
-		rm -rf $(BUILD)/final/rtl && mv -T $$work/rtl $(BUILD)/final/rtl || { rm -rf $$work; exit 1; }; \
-	fi; \
-	rm -rf $$work
+		rm -rf $(BUILD)/final/rtl && mv -T $$work/rtl $(BUILD)/final/rtl; \
+	fi
 
 ifeq ($(REVISION),final)
 SYNTH_RTL := final-rtl
